@@ -1,0 +1,287 @@
+Eirene-SDD interface
+====================
+
+This is what the decoder shows at its ports and registers. The behaviour
+behind it (framing, decision, weights, reports) is in the Eirene-SDD
+specification.
+
+Ports
+-----
+
+Every pin is on the south edge, in this order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 78 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active, synchronized inside
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - beat valid
+   * - ``smp_first``
+     - in
+     - 1
+     - clk
+     - beat 0 of a set
+   * - ``smp_sym``
+     - in
+     - 1
+     - clk
+     - first set of a symbol, with ``smp_first``
+   * - ``smp_data``
+     - in
+     - 128
+     - clk
+     - 16 samples, slot ``j`` in bits ``8j+7:8j``, electrode ``16 beat + j``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 48 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, low active, released in step with ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hready``, ``hwdata[31:0]``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``rpt_valid``
+     - out
+     - 1
+     - clk
+     - report valid
+   * - ``rpt_ready``
+     - in
+     - 1
+     - clk
+     - report taken when high with ``rpt_valid``
+   * - ``rpt_data``
+     - out
+     - 64
+     - clk
+     - report
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, level, registered
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - 1 while shifting
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - scan
+     - scan chains 0 to 13 on ``clk``, 14 and 15 on ``hclk``
+
+In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+don't-care.
+
+Sample bus
+----------
+
+The channel bank cannot wait, so the bus has no ready. A set is six beats on
+consecutive cycles. Sets should start at least 260 cycles apart. A set that
+finds no free store half, breaks the framing rules of the specification, or
+falls outside a symbol is dropped and counted, and raises ``SET_DROPPED``.
+While the core is in reset, or within the two cycles after ``rst_n`` rises
+while its synchronizer releases, the bus is ignored, and a set whose first
+beat falls there is never taken.
+
+Reports
+-------
+
+``rpt_data`` is held while ``rpt_valid`` is high and ``rpt_ready`` low. A
+report is taken on a rising edge of ``clk`` with both high. The report format
+is in the specification, section Reports. Four reports are written for each
+decided symbol, during the next symbol's first sets.
+
+AHB-Lite slave
+--------------
+
+The slave follows AHB-Lite. A transfer is taken in its address phase when
+``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a
+zero-wait OKAY. Byte, halfword and word transfers are accepted, and a write
+changes only the addressed byte lanes. Registers of the host interface answer
+with no wait state. Core registers and the SRAM 9 window cross into the core
+clock domain, so the data phase is held with ``hreadyout`` low until the core
+has answered (typically 6 to 10 ``hclk`` cycles). An ERROR response takes two
+cycles, the first with ``hreadyout`` low, as AHB-Lite requires.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - 0x5DD0 in bits 31:16, version 1 in 15:8, ``LANES`` in 7:0
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - fabric
+     - bit 0 ``ENABLE``
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - fabric
+     - presence threshold, 32-bit unsigned
+   * - 0x00C
+     - ``WSHIFT``
+     - RW
+     - fabric
+     - bits ``4a+3:4a`` weight shift of host-written weights of pen ``a``
+   * - 0x010
+     - ``STATUS``
+     - RW1C
+     - fabric
+     - events and state (below)
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - fabric
+     - bits 3:0 enable ``STATUS`` bits 3:0 onto ``irq``
+   * - 0x020
+     - ``PERF_SET``
+     - RO, write clears
+     - core
+     - largest set cycles since cleared
+   * - 0x024
+     - ``PERF_DECISION``
+     - RO, write clears
+     - core
+     - largest decision cycles since cleared
+   * - 0x028
+     - ``SYMBOLS``
+     - RO
+     - core
+     - bits 15:0 symbols decided, 31:16 symbols lost (both wrap)
+   * - 0x02C
+     - ``DROPS``
+     - RO, write clears
+     - core
+     - bits 15:0 sets dropped, 31:16 reports dropped (both saturate)
+   * - 0x400 to 0x7FC
+     - SRAM 9
+     - RW
+     - core
+     - word ``haddr[9:2]``
+
+Every other address reads 0 and ignores writes, with OKAY. Reset values are
+0.
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``SET_DROPPED``
+     - a set was dropped (sticky, write 1 to clear)
+   * - 1
+     - ``SYMBOL_LOST``
+     - a symbol ended lost (sticky)
+   * - 2
+     - ``REPORT_DROPPED``
+     - a report found the FIFO full (sticky)
+   * - 3
+     - ``SYMBOL_DONE``
+     - a symbol was decided (sticky)
+   * - 8
+     - ``CORE_READY``
+     - the core is out of reset (live)
+   * - 9
+     - ``CONFIG_PENDING``
+     - a configuration is on its way to the core, or the shadow differs from
+       the hold copy (live)
+
+``irq`` is the registered OR of ``STATUS[3:0] & IRQ_ENABLE[3:0]``. It falls
+in the cycle after the write that clears the last enabled bit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - host write to ``STATUS`` in the cycle an event sets the same bit
+     - the bit stays set (the event wins)
+   * - host write of configuration while a request is pending
+     - the shadow takes it at once; the hold copy follows after the
+       acknowledge, and the core takes the last written values; intermediate
+       values may never reach the core
+   * - host access to SRAM 9 or a core register while the core is in reset
+     - ERROR, nothing written
+   * - core reset during a host access to SRAM 9
+     - ERROR if the core had not yet performed it; otherwise the access
+       completes with intact data, and the host sees OKAY
+   * - fabric reset during a host access to SRAM 9
+     - the access is either performed whole by the core or not at all
+   * - host write to SRAM 9 words 0 to W + 19 while the core is enabled
+     - ERROR, nothing written
+   * - host write to SRAM 9 during the symbol end or the weight run
+     - waits; the decision unit, then the weight and position unit, go first
+   * - host read of SRAM 9 while the combining array reads weights
+     - waits for a free read slot
+   * - host read of the SRAM 9 word that port 0 writes in the same cycle
+     - held one cycle, then returns the new data
+   * - two host accesses to SRAM 9 back to back
+     - performed in order; the second starts after the first has answered
+   * - write to ``PERF_SET``, ``PERF_DECISION`` or ``DROPS``
+     - cleared; a figure or count in the same cycle is lost
+   * - report written while the FIFO is full
+     - dropped, ``DROPS`` counts it, ``REPORT_DROPPED`` is set
+   * - set arriving while both store halves are full
+     - dropped, ``DROPS`` counts it, ``SET_DROPPED`` is set
+   * - event in the core during a fabric reset
+     - lost
+   * - transfer in the first cycle after ``hresetn`` rises
+     - taken, like any other
+   * - set in the first cycle after the core leaves reset
+     - seen by the ingress but discarded, because the core is disabled until
+       it has taken the configuration again, and then waits for the next
+       ``smp_sym``

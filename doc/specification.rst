@@ -1,0 +1,491 @@
+Eirene-SDD specification
+========================
+
+Eirene-SDD is the stylus downlink decoder of the touch controller. The analog
+front end demodulates the panel coherently, because every pen locks to the
+panel's uplink beacon, and delivers signed 8-bit samples of 96 electrodes at
+300 kS/s. Up to four pens send 63-chip m-sequences, and each symbol is one of
+four cyclic shifts of the sequence, so a symbol carries two bits. The decoder
+correlates every electrode against 32 hypotheses (four pens, four shifts, on
+time or one sample late), combines the electrodes into 32 metrics with
+per-electrode weights, decides the pens strongest first while cancelling each
+decided pen from the weaker ones, tracks each pen's code timing, and reports
+symbol, strength and position of every pen once a symbol.
+
+The block is one flat sky130hd level, ``sdd``, of about 38,000 cells and nine
+256x32 SRAMs, closed at 78 MHz. Its ports and registers are given in the
+interface document (Eirene-SDD interface), its integration in Eirene-SDD
+integration notes.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - core period
+     - 12.820 ns
+     - 78 MHz
+   * - set spacing
+     - 260 cycles
+     - 78 MHz / 300 kS/s
+   * - set
+     - 96 samples in 6 beats of 128 bits
+     - 16 samples a beat
+   * - symbol
+     - 126 sets
+     - 63 chips, 2 samples a chip
+   * - hypotheses
+     - 32
+     - 4 pens x 4 shifts x (on time, late)
+   * - electrodes a lane (``EPL``)
+     - 12
+     - ceil(96 / ``LANES``), ``LANES`` = 8
+   * - lane pass
+     - 16 x ``EPL`` = 192 cycles
+     - one word (two correlations) a cycle
+   * - correlation
+     - 16-bit signed, at most 126 x 128 = 16,128
+     - no overflow in a symbol
+   * - metric
+     - 28-bit signed
+     - 96 x 63 x 16,128 < 2^27
+
+``LANES`` may be 6, 7 or 8. With 7 lanes the last lane has two electrodes
+beyond 95, and with 6 lanes a pass takes 256 cycles and sets must come at
+least 280 cycles apart (280 kS/s). Everything below is written for any
+``LANES``. Figures are for 8.
+
+Signal and hypotheses
+---------------------
+
+Samples are signed two's complement. Global electrode ``E`` (0 to 95) is
+slot ``j`` of beat ``b`` of a set, with ``E = 16 b + j``, and its sample is in
+bits ``8j+7`` to ``8j`` of ``smp_data``. Lane ``L`` serves electrodes
+``E = L x EPL + e`` for ``e`` = 0 to ``EPL - 1``. An electrode beyond 95 has
+the sample 0.
+
+The code is the m-sequence of a 6-bit Fibonacci shift register. Its state
+starts at 000001, the output bit is state bit 0, and the next state is
+``{s0 xor s1, s5 ... s1}``. The 63 output bits ``b0`` to ``b62`` are the bits
+0 to 62 of 0x7D59BB49C5E51841. The chip value is ``c_i = +1`` for ``b_i = 0``
+and ``-1`` for ``b_i = 1``. Each chip lasts two samples, so the sample-rate
+sequence is ``S(q) = c_(q >> 1)`` for ``q`` = 0 to 125.
+
+Each pen ``a`` has a code timing ``t_a`` (0 to 125, in samples). Its code phase
+is ``t_a >> 1`` and its timing offset ``t_a & 1``. Hypothesis ``h = 2k + l``
+of pen ``a`` has shift ``k`` (0 to 3) and lateness ``l`` (0 on time, 1 one
+sample late). For set ``n`` of a symbol (0 to 125) its chip is
+
+    chip(a, k, l, n) = S((n - t_a - l + 32k) mod 126)
+
+so shift ``k`` moves the code by 16 chips. The position of a hypothesis is
+
+    pos(a, k, l) = (t_a + l + 94k) mod 126
+
+and two hypotheses whose positions differ by ``d`` (mod 126) correlate to
+``R(d)`` over a symbol: 126 for ``d = 0``, 62 for ``d = 1`` or ``d = 125``,
+and -2 for every other ``d``.
+
+Sets, symbols and framing
+-------------------------
+
+A set is six beats on six consecutive cycles with ``smp_valid`` high, the
+first with ``smp_first`` high. ``smp_sym`` is read only with ``smp_first`` and
+marks the first set of a symbol. The ingress registers the bus at the pins and
+writes the beats into the free half of a double-buffered sample store.
+
+The set index ``n`` comes from an arrival counter. A first beat with
+``smp_sym`` starts a symbol with ``n = 0``. Every later first beat advances
+``n`` by one, whether the set is then kept or dropped, so the chips stay
+aligned. A set is dropped, and ``SET_DROPPED`` is raised, when:
+
+- a beat other than the sixth is followed by a cycle without ``smp_valid``
+  (short set),
+- a beat with ``smp_first`` arrives before the sixth beat (the new beat starts
+  the next set),
+- a seventh beat follows the sixth beat on the next cycle (long set); the set
+  is only committed one cycle after its sixth beat for this reason,
+- no store half is free at its first beat (overrun), or
+- its index would exceed 125 (a symbol longer than 126 sets).
+
+Beats with ``smp_valid`` but neither a first beat nor part of a set are
+ignored. Sets are discarded without a flag until the first ``smp_sym`` after
+reset or enable.
+
+A kept set is committed one cycle after its sixth beat, and its pass starts on
+the next cycle if the lanes are free. The pass of set ``n`` accumulates into
+the lanes' correlations, except that the first set kept in a symbol
+overwrites them (correlation = chip x sample). The symbol ends when the pass
+of set 125 completes. The decision unit then runs (see below).
+
+A symbol is lost, ``SYMBOL_LOST`` is raised, and no decision, slip or report
+is made for it when set 125 is dropped, when a new ``smp_sym`` arrives before
+set 125, or when set 125 is also the first set kept in its symbol (the lanes
+would then hold a single set and the previous symbol's decided words at
+once).
+
+Lane pass
+---------
+
+Every lane works in lockstep. The sequencer walks slot ``s = 16e + p`` for
+``e`` = 0 to ``EPL - 1`` and ``p`` = 0 to 15. Pair ``p`` belongs to pen
+``p >> 2`` and shift ``p & 3``. Word ``s`` of a lane SRAM holds the on-time
+correlation of that pair and electrode in bits 15 to 0 and the late one in
+bits 31 to 16.
+
+The lane pipeline is:
+
+1. read address registered, SRAM port 1 latches it on the rising edge,
+2. read data launched after the falling edge and captured at the next rising
+   edge (half a cycle, no logic),
+3. ``C + chip x x`` for both halves (or ``chip x x`` in an overwrite pass),
+   modulo 2^16, registered,
+4. written back on port 0, three cycles behind its read.
+
+A write never meets a read of the same address in one cycle. Within a pass
+the write trails the read by three slots, and the first reads of a pass
+(slots 0 to 2) never meet the last writes of the one before.
+
+In the last pass of a symbol (set 125) the lane output register takes the new
+word, which goes to the combining array. In an overwrite pass the lane output
+register takes the captured old word, which goes to the weight and position
+unit. In other passes the output register is idle and clock-gated.
+
+Code generators
+---------------
+
+Four code generators hold ``t_a`` and produce, for the current set, the 8
+chips of their pen. For slot ``s`` the lanes receive the on-time and late
+chips of pair ``p``, with the lane's own sample of electrode ``e``. Timings
+are loaded from SRAM 9 when the decoder is enabled and updated by the
+decision unit at each symbol end.
+
+Combining array
+---------------
+
+During the last pass, each slot brings 8 words (one a lane). With ``w`` the
+6-bit weight of pen ``p >> 2`` at lane ``L`` and electrode ``e``:
+
+    M[p][l] = sum over L and e of w(p >> 2, L, e) x C_L[e][p][l]
+
+accumulated in 28-bit signed registers (modulo 2^28) that are cleared at the
+start of the last pass. Sixteen 16 x 6 multipliers and two 8-input adder
+trees do one slot a cycle. Weights are read from SRAM 9 port 1 ahead of use.
+
+Decision unit
+-------------
+
+Each pen ``a`` has a weight shift ``ws_a`` (0 to 15), the shift that belongs
+to the weights in use. Its scaled metric is ``M x 2^ws_a``, so that pens are
+compared in the units of their correlations whatever their weight scale.
+
+The unit runs four steps. In each step, over the undecided pens:
+
+1. each pen's best hypothesis is the largest of its 8 current metrics; ties
+   go to the lowest ``h = 2k + l``,
+2. the pen with the largest scaled best metric is decided; ties go to the
+   lowest pen number,
+3. the decided pen ``a`` has shift ``k_a``, lateness ``l_a`` and metric
+   ``M_a``; it is present when ``M_a > 0`` and ``M_a x 2^ws_a`` is at least
+   ``THRESHOLD``,
+4. its slip is decided and its timing written (below),
+5. in steps 1 to 3, the pen is cancelled from every undecided pen ``b``.
+
+Cancellation uses the factor ``K_ab`` (12-bit unsigned, 10 fraction bits) of
+the weight and position unit and the timings from before this symbol's slips:
+
+    P = floor(M_a x K_ab / 1024)
+    d = (pos(b, k, l) - pos(a, k_a, l_a)) mod 126
+    r = 256 if d = 0, 126 if d = 1 or d = 125, -4 otherwise
+    M[b][k][l] = sat28(M[b][k][l] - floor(P x r / 256))
+
+for all 8 hypotheses of ``b``. ``sat28`` clamps to -2^27 to 2^27 - 1, and
+``floor`` of a negative value rounds down. The values of ``r`` are
+``R(d) / 126`` in units of 1/256. Cancellation applies whether or not pen
+``a`` is present.
+
+Code-timing slips
+-----------------
+
+A pen slips only when it is present. Then:
+
+- if its late hypothesis won (``l_a = 1``), ``t_a`` becomes
+  ``(t_a + 1) mod 126``,
+- if its on-time hypothesis won and ``4 x M[a][k_a][1] < M_a``, using the
+  metrics at its decision, ``t_a`` becomes ``(t_a + 125) mod 126``; an on-time
+  pen gives a late metric near half its own, and a pen one sample early near
+  zero,
+- otherwise ``t_a`` is unchanged.
+
+An absent pen keeps its timing, so that a pen that is lifted does not drift
+on noise and is found again at its beacon-locked timing.
+
+Every pen's timing is written in the cycle after its decision, slipped or
+not, to its code generator and to its byte of the timing word in SRAM 9
+(byte mask). SRAM 9 port 0 belongs to the decision unit from the start of the
+last pass to the last timing write, and a host write waits.
+
+Symbol-end budget
+-----------------
+
+From the last correlation read of the last pass to the last timing write the
+decision must take at most 28 cycles. The plan is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - capture, last add, lane output register
+     - 3
+   * - readout register, multiply (2 stages), adder tree, accumulate
+     - 5
+   * - pens 1 to 3: best hypothesis, strongest pen, cancel
+     - 3 x 5
+   * - pen 4: decide
+     - 2
+   * - last timing written
+     - 1
+   * - total
+     - 26
+
+The decision waits for the factor computation of the weight and position unit
+if it has not finished, which can only happen when fewer than four sets of the
+symbol were kept.
+
+Weight and position unit
+------------------------
+
+The unit works during the overwrite pass of the next symbol. It takes the
+decided word of each pen from every lane as the pass reads it (the slots of
+pair ``4a + k_a``), and from it the correlation of the winning half
+(``l_a``), ``C``. It runs only when the previous symbol ended with decisions
+and the decoder stayed enabled. It skips the first symbol after enable and
+any symbol after a lost one.
+
+New weights
+    ``w = min(63, |C| >> s_a)``, where ``s_a`` is the smallest value in 0 to
+    15 with ``(peak_a >> s_a) <= 63``, and ``peak_a`` is the largest ``|C|``
+    of pen ``a`` seen in the previous run of the unit. When the decoder is
+    enabled, ``peak_a`` is set to ``63 x 2^WSHIFT_a`` so that the first run
+    uses the host's shift. Each run records a new ``peak_a``. When the run
+    ends, ``ws_a`` becomes ``s_a``.
+
+Cross-weight sums
+    ``X_ab = sum over E < 96 of w_a(E) x w_b(E)`` for ``a <= b`` (19 bits).
+
+Factors
+    ``K_ab = min(4095, floor(1024 x X_ab / X_aa))`` for ``a != b``, and 0 when
+    ``X_aa = 0`` (a pen with no weight). ``X_ab = X_ba``. The factors are
+    loaded into the decision unit when computed.
+
+Centroids
+    Rows are electrodes 0 to 47 and columns 48 to 95. With ``E'`` the index
+    within its group,
+    ``centroid = floor(16 x sum(E' x w) / sum(w))`` over the group (0 to 752,
+    in sixteenths of an electrode), and 0 when ``sum(w) = 0``.
+
+One serial divider serves the 12 factors and 8 centroids. New weights, sums
+and factors are written to SRAM 9. The centroids go to the report unit.
+
+Reports
+-------
+
+Once the centroids of symbol ``N`` are known (during symbol ``N + 1``), the
+report unit writes one 64-bit report for each pen, pens 0 to 3 in order, into
+a 16-entry FIFO that drains over ``rpt_valid``/``rpt_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - pen
+   * - 61
+     - present
+   * - 60:59
+     - symbol (shift ``k_a``)
+   * - 58
+     - late hypothesis won (``l_a``)
+   * - 57:56
+     - slip: 0 none, 1 later, 2 earlier
+   * - 55:52
+     - symbol sequence number, modulo 16, counted from 0 at enable
+   * - 51:48
+     - weight shift ``ws_a`` used in the decision
+   * - 47:38
+     - row centroid
+   * - 37:28
+     - column centroid
+   * - 27:0
+     - metric ``M_a`` at its decision
+
+A report that finds the FIFO full is dropped, counted and flagged
+(``REPORT_DROPPED``). Reports still waiting are discarded when the decoder is
+disabled, when the core is reset, and when the next symbol ends lost before
+its first kept set, because the weight run then never takes place.
+
+SRAM 9
+------
+
+SRAM 9 has one write port (port 0) and one read port (port 1). With
+``W = 8 x EPL`` (96):
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to W - 1
+     - weights: word ``2 (a x EPL + e) + half``, byte ``j`` bits 5:0 = weight
+       of pen ``a`` at lane ``4 half + j``, electrode ``e``
+   * - W
+     - timing word: byte ``a`` = ``t_a``
+   * - W + 1 to W + 3
+     - free
+   * - W + 4 to W + 7
+     - ``X_aa`` for a = 0 to 3
+   * - W + 8 to W + 13
+     - ``X_01, X_02, X_03, X_12, X_13, X_23``
+   * - W + 14 to W + 19
+     - factors, two a word (bits 11:0 and 27:16), in the order
+       ``K_01, K_02, K_03, K_10, K_12, K_13, K_20, K_21, K_23, K_30, K_31, K_32``
+   * - W + 20 to 255
+     - free (140 words)
+
+The host writes the weights, the timing word and the factor words before it
+enables the decoder. On enable the core loads the timing word and the factors
+from SRAM 9. Port 0 is shared by the decision unit (symbol end), the weight
+and position unit (its run) and the host, in that order of priority. Port 1 is
+shared by the combining array (weights in the last pass), the enable load,
+and the host. A host read of the word that port 0 writes in the same cycle is
+held one cycle, because the macro's read data is then undefined.
+
+Configuration and enable
+------------------------
+
+The host writes ``CTRL``, ``THRESHOLD`` and ``WSHIFT`` into shadow registers
+at any time. A hold copy is loaded from the shadow when no request is
+pending, and a request is raised to the core. The core takes the hold copy at
+the start of the first pass after a symbol end, or at once while it is idle
+(disabled, or enabled and waiting for ``smp_sym`` with no pass running), and
+acknowledges. While the shadow differs from the hold copy, the request is
+raised again after each acknowledge.
+
+When the core takes a configuration that sets ``ENABLE``, it loads the timing
+word and factors from SRAM 9, sets ``ws_a = WSHIFT_a`` and
+``peak_a = 63 x 2^WSHIFT_a``, and waits for ``smp_sym``. When it takes one
+that clears ``ENABLE``, it discards sets and pending reports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - ``clk``
+     - 12.820 ns
+     - all but the host interface
+   * - ``fabric_clk``
+     - ``hclk``
+     - 20.833 ns
+     - ``sdd_ahb`` and the fabric side of its crossings
+   * - ``scan_clk``
+     - ``clk`` and ``hclk``
+     - 50 ns
+     - shift mode only
+
+``core_clk`` and ``fabric_clk`` are asynchronous. Each domain has its own
+reset, asserted asynchronously. ``rst_n`` is released through a two-flop
+synchronizer, bypassed in test mode. ``hresetn`` is released in step with
+``hclk`` by the fabric and is used directly, so the slave takes a transfer in
+the first cycle after reset. Each reset must be held low for at least three
+cycles of both clocks.
+
+A core reset alone clears the datapath, the report FIFO and the core side of
+every crossing. The sample bus is ignored and ``rpt_valid`` is low. The host
+side sees ``CORE_READY`` low, keeps its registers and answers accesses to
+core registers and SRAM 9 with an ERROR response. When the core leaves reset,
+the host side raises a configuration request, so the core takes the current
+configuration again. SRAM contents are kept.
+
+A fabric reset alone clears the host registers and the interrupt. The core
+keeps decoding with the configuration it last took, and events that arrive
+during the reset are lost.
+
+Only the request, acknowledge and their synchronizers are reset. The held
+address, data, configuration and read-data registers of a crossing have no
+reset, so a transfer in flight at a reset completes with intact data or does
+not happen.
+
+Clock gates stop the lane datapath between passes, the sample-store halves
+outside their writes, the combining and decision registers outside the last
+pass and the symbol end, the weight and position unit outside its run, and
+the factor registers except when they load. Every gate enable is a term of
+the sequencer, and every gate's test enable is ``scan_en``.
+
+Performance registers
+---------------------
+
+The core keeps two figures for the host, each the largest since it was last
+cleared:
+
+- set cycles: from the cycle of a kept set's first beat to the last write of
+  its pass, or for a symbol's last set to the last timing write,
+- decision cycles: from the last correlation read of a last pass (the cycle
+  in which its address is latched by the SRAMs) to the last timing write.
+
+At 260-cycle spacing set cycles must stay at or below 260, and decision
+cycles at or below 28.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side south, at 46% utilization
+of standard cells, taps and macros over the core. Every pin is on the south
+edge, in the order of the interface document. The lane SRAMs form two wings,
+lanes 0 to 3 west and 4 to 7 east, each of two columns and two rows with a
+logic band of about 150 um between the rows. Row A (north) is mirrored about
+the x axis so that the read ports of both rows face the band, where their
+capture flops sit within 150 um of ``dout1``. SRAM 9 heads the central
+column, above the combining array, decision unit, weight and position unit,
+sequencer and report unit. The ingress and sample store sit over the sample
+pins and the host interface over the AHB pins. Every SRAM keeps a channel of
+at least 50 um on each side, and the channels carry no rows.
+
+Signals use met1 to met4. The power grid has met1 rails and straps on met4
+(vertical) and met5 (horizontal), which cross the SRAMs. Supply enters at the
+strap ends on the north and east edges. The static drop is at most 3% of the
+supply on each rail, with 5 mW for each SRAM.
+
+Test
+----
+
+Mux-D scan with 16 chains, 14 on ``core_clk`` and 2 on ``fabric_clk``,
+stitched by location. In shift mode ``scan_clk`` drives both clock ports. No
+chain ends on a synchronizer's first stage.
+
+Spares and the respin
+---------------------
+
+Spare groups of a NAND2, a NOR2, an inverter, a mux2 and a scan flop sit on a
+staggered lattice so that every point of the standard-cell rows lies within
+60 um of each kind, at 2 to 3% of the cell area. Spare gates have tied inputs
+and are never removed. Spare flops hang on an ungated clock leaf of their
+domain and are stitched into its chains.
+
+The respin carries two changes, each under 30 gates from spares only, with
+no cell added, moved or resized:
+
+1. A pen that is not present gives the weaker pens no cancellation.
+2. A sticky status bit is set when any present pen slips.

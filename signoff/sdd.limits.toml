@@ -1,0 +1,69 @@
+kind = "block"
+kit = "sky130hd"
+cells = 76000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power]
+macro_mw = { sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0 }
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 12.82
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["func"]
+period_ns = 20.833
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = ["clk", "hclk"]
+driver = "sky130_fd_sc_hd__clkbuf_4"
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hready", "hwdata*"]
+modes = ["func"]
+input_ns = [0.0, 9.4]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp", "irq"]
+modes = ["func"]
+output_ns = [0.0, 9.4]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+[[goal]]
+figure = "bench_set_cycles"
+max = 260
+
+[[goal]]
+figure = "bench_decision_cycles"
+max = 28
