@@ -1,0 +1,169 @@
+Eirene-SDD design review
+========================
+
+The plan was reviewed before any design work by readers who had no part in
+it and who saw only the requirements and the plan. Each worked concrete cases
+through it and reported faults with a failing case. The plan was fixed, and
+the fixes are part of the specification. A second reading of the plan later
+added two cases (S1 and S2). The table keeps each finding with the test or
+run that covers it. The section Status says which of them exist and pass in
+the current tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The symbol end took 29 cycles: the combining stages were undercounted
+       and four slip words queued on SRAM 9's single write port.
+     - serious
+     - Five combining cycles counted. Each pen's timing is written by byte
+       mask in the cycle after its decision, and port 0 belongs to the
+       decision unit during the symbol end. Budget 26 of 28 cycles.
+     - Workload run (``decision_cycles``), and the RTL assertion that no host
+       write reaches SRAM 9 port 0 during the symbol end.
+   * - R2
+     - Weights of the first electrode of each lane were read between passes,
+       where the capture flops are clock-gated.
+     - serious
+     - The weight run takes each decided word in its own slot of the
+       overwrite pass, which waits for the last timing write.
+     - Bench case with a pen strongest on the first electrode of each lane,
+       weights and centroids compared with the model.
+   * - R3
+     - A pen one sample early was cancelled with R = -2 instead of 62,
+       leaving a phantom pen.
+     - serious
+     - R is 126 at d = 0, 62 at d = 1 or 125, -2 otherwise.
+     - Bench cases with two pens one sample apart in each direction, 20 dB
+       apart.
+   * - R4
+     - A transfer in the first two cycles after ``hresetn`` rose met logic
+       still in reset.
+     - serious
+     - ``hresetn`` is released in step with ``hclk`` and used directly.
+     - Bench access in the first cycle after each reset ends.
+   * - R5
+     - A reset of one domain tore crossing data in flight.
+     - serious
+     - Only request, acknowledge and synchronizers are reset; held data is
+       not.
+     - Bench resets of each domain during a host SRAM 9 write, a read and a
+       configuration transfer.
+   * - R6
+     - A lone core reset left the core on default configuration.
+     - serious
+     - The host side raises a configuration request when the core leaves
+       reset.
+     - Bench core reset alone in mid-traffic, decoding checked afterwards.
+   * - R7
+     - The spare lattice broke the 3% ceiling and reached 60.02 um.
+     - serious
+     - Rows only where logic goes, a 96 x 84 um lattice over each row region.
+     - The spare check at every placement, seen to fail on a thinned map.
+   * - R8
+     - Top-row lane SRAMs had no rows near ``dout1``.
+     - serious
+     - A 150 um logic band between each wing's rows, row A mirrored.
+     - Placed timing of the ``dout1`` capture paths and the electrical check.
+   * - R9
+     - Utilization left out taps.
+     - moderate
+     - Taps counted; outline fixed from measured area.
+     - The utilization check on each placed database.
+   * - R10
+     - ``dont_touch`` spare flops stop the tree builder.
+     - moderate
+     - Spare gates ``dont_touch``, spare flops free, on ungated leaves, in
+       chains.
+     - The spare check after the clock tree.
+   * - R11
+     - Configuration writes stalled or were lost while a request was pending.
+     - moderate
+     - Shadow, hold copy, request repeated while the shadow differs, taken at
+       once while idle.
+     - Bench back-to-back configuration writes while idle and in mid-symbol.
+   * - R12
+     - Shift mode times the crossings between the two clock trees.
+     - moderate
+     - Hold is repaired in shift mode too.
+     - Sign-off hold slack in mode shift at the fast corner.
+   * - R13
+     - Broken sets at set and symbol boundaries were mishandled.
+     - moderate
+     - Contiguous beats, commit one cycle after beat 6, arrival counter,
+       first kept set overwrites, lost last set flagged.
+     - Bench cases with 5 and 7 beats, a dropped first set and a dropped last
+       set.
+   * - R14
+     - The lane forwarded the sum in the overwrite pass.
+     - moderate
+     - The lane output register takes the captured word in the overwrite
+       pass.
+     - Bench comparison of weights and centroids over at least two symbols.
+   * - R15
+     - Nothing was defined after reset: SRAMs are not reset.
+     - serious
+     - Sets discarded until ``smp_sym``, host writes weights, timing and
+       factors before enable, the weight run skips the first symbol.
+     - Four-state simulation, and gate simulation from random starts.
+   * - R16
+     - The cancellation factor divided by the sum of weights, not of their
+       squares.
+     - serious
+     - ``K_ab = X_ab / X_aa``; zero for a pen with no weight.
+     - Bench case with two pens on the same electrodes, every factor compared
+       with the model through SRAM 9.
+   * - R17
+     - Code timing could only slip later.
+     - moderate
+     - An early slip from the decided pair's metrics.
+     - Bench cases with pens drifting early and late.
+   * - R18
+     - A fixed weight shift gave a weak pen zero weights.
+     - moderate
+     - ``w = min(63, |C| >> s_a)`` with the shift from the pen's previous
+       peak.
+     - Bench case with a weak pen 30 dB below the strongest.
+   * - R19
+     - Host and core on one SRAM 9 word in one cycle.
+     - moderate
+     - Such a host read is held one cycle; weights and timing are written
+       only while disabled.
+     - RTL assertion, and bench host reads of the timing word during the
+       symbol end.
+   * - R20
+     - The bench figures measured the wrong events.
+     - moderate
+     - ``set_cycles`` to the end of the pass or last decision;
+       ``decision_cycles`` to the last timing write, made for every pen.
+     - The workload run's two FIGURE lines against the locked goals.
+   * - R21
+     - A full FIFO, an empty pen and tied metrics had no defined outcome.
+     - moderate
+     - Drop, count and flag; empty pen factors and centroids are 0; ties go
+       to the lowest index.
+     - Bench cases with ``rpt_ready`` held low past 16 reports, one pen, and
+       two equal pens.
+   * - S1
+     - An absent pen's timing drifted on noise, so the pen was lost when it
+       returned, and could lock onto another pen.
+     - serious
+     - A pen slips only when present; otherwise its timing is written back
+       unchanged.
+     - Bench case with a pen lifted for several symbols and returning at its
+       original timing.
+   * - S2
+     - Power-of-two weight scaling halved a pen's metric as its peak crossed
+       2,048, breaking presence and the strongest-first order.
+     - serious
+     - Each pen keeps the shift of the weights in use, and presence and order
+       compare ``M x 2^ws``; the host gives the shift of its own weights in
+       ``WSHIFT``.
+     - Bench case with a pen whose peak crosses 2,047 to 2,048 against a
+       steady pen.

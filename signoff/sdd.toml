@@ -1,0 +1,25 @@
+include = "signoff/sdd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sdd/1_synth.v"
+def = "build/sdd/6_final.def"
+gds = "build/sdd/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdd_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
