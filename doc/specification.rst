@@ -124,9 +124,10 @@ of set 125 completes. The decision unit then runs (see below).
 
 A symbol is lost, ``SYMBOL_LOST`` is raised, and no decision, slip or report
 is made for it when set 125 is dropped, when a new ``smp_sym`` arrives before
-set 125, or when set 125 is also the first set kept in its symbol (the lanes
-would then hold a single set and the previous symbol's decided words at
-once).
+set 125, or when set 125 is also the first set kept in its symbol. In the
+last case the pass is an overwrite pass, so the weight run of the previous
+symbol still takes place and its reports are written. A symbol in progress
+when the decoder is disabled is abandoned and is not counted as lost.
 
 Lane pass
 ---------
@@ -290,7 +291,9 @@ Centroids
     in sixteenths of an electrode), and 0 when ``sum(w) = 0``.
 
 One serial divider serves the 12 factors and 8 centroids. New weights, sums
-and factors are written to SRAM 9. The centroids go to the report unit.
+and factors are written to SRAM 9 as whole words, with the unused bits (bits
+7:6 of each weight byte, the bits above each sum or factor) at zero. The
+centroids go to the report unit.
 
 Reports
 -------
@@ -315,7 +318,8 @@ a 16-entry FIFO that drains over ``rpt_valid``/``rpt_ready``.
    * - 57:56
      - slip: 0 none, 1 later, 2 earlier
    * - 55:52
-     - symbol sequence number, modulo 16, counted from 0 at enable
+     - symbol sequence number, modulo 16: the number of symbol ends
+       (decided or lost) since enable, so a lost symbol leaves a gap
    * - 51:48
      - weight shift ``ws_a`` used in the decision
    * - 47:38
@@ -326,9 +330,10 @@ a 16-entry FIFO that drains over ``rpt_valid``/``rpt_ready``.
      - metric ``M_a`` at its decision
 
 A report that finds the FIFO full is dropped, counted and flagged
-(``REPORT_DROPPED``). Reports still waiting are discarded when the decoder is
-disabled, when the core is reset, and when the next symbol ends lost before
-its first kept set, because the weight run then never takes place.
+(``REPORT_DROPPED``). Reports still waiting for their weight run are discarded when
+the decoder is disabled, when the core is reset, and when the next symbol ends
+lost before its first kept set, because the weight run then never takes
+place. Reports already in the FIFO stay there when the decoder is disabled.
 
 SRAM 9
 ------
@@ -359,7 +364,8 @@ SRAM 9 has one write port (port 0) and one read port (port 1). With
      - free (140 words)
 
 The host writes the weights, the timing word and the factor words before it
-enables the decoder. On enable the core loads the timing word and the factors
+enables the decoder. Each timing byte must be 125 or less, and bit 7 is
+ignored. On enable the core loads the timing word and the factors
 from SRAM 9. Port 0 is shared by the decision unit (symbol end), the weight
 and position unit (its run) and the host, in that order of priority. Port 1 is
 shared by the combining array (weights in the last pass), the enable load,
