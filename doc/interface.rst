@@ -237,6 +237,16 @@ Every other address reads 0 and ignores writes, with OKAY. Reset values are
      - a configuration is on its way to the core, or the shadow differs from
        the hold copy (live)
 
+``CORE_READY`` resets to 1 with ``hresetn`` and follows the core reset through
+a two-flop synchronizer, so after a fabric reset alone it can read 1 for two
+``hclk`` cycles while the core is in reset, and a core access taken then ends
+in ERROR. ``CONFIG_PENDING`` is set by any write to ``CTRL``, ``THRESHOLD`` or
+``WSHIFT`` (even of the same value) and while the core is not ready, and
+clears when the core has taken the configuration. A fabric reset alone raises
+no configuration request, so the core keeps its configuration while the
+registers read 0, until the host writes one of them. Transfers wider than a
+word write every byte lane.
+
 ``irq`` is the registered OR of ``STATUS[3:0] & IRQ_ENABLE[3:0]``. It falls
 in the cycle after the write that clears the last enabled bit.
 
@@ -257,10 +267,15 @@ Where requests meet
    * - host access to SRAM 9 or a core register while the core is in reset
      - ERROR, nothing written
    * - core reset during a host access to SRAM 9
-     - ERROR if the core had not yet performed it; otherwise the access
-       completes with intact data, and the host sees OKAY
+     - ERROR if the core had not yet performed it. If the core had performed
+       it, the host sees OKAY, except when the reset comes within about one
+       ``hclk`` and one ``clk`` cycle of the core's answer: the acknowledge is
+       then cleared before the host side sees it, and the host sees ERROR
+       although the write was made. Read data is never torn.
    * - fabric reset during a host access to SRAM 9
-     - the access is either performed whole by the core or not at all
+     - the access is either performed whole by the core or not at all; one
+       that the core had started is finished without an answer, and the next
+       access waits for it
    * - host write to SRAM 9 words 0 to W + 19 while the core is enabled
      - ERROR, nothing written
    * - host write to SRAM 9 during the symbol end or the weight run
@@ -277,7 +292,8 @@ Where requests meet
      - dropped, ``DROPS`` counts it, ``REPORT_DROPPED`` is set
    * - set arriving while both store halves are full
      - dropped, ``DROPS`` counts it, ``SET_DROPPED`` is set
-   * - event in the core during a fabric reset
+   * - event in the core during a fabric reset, or in the first four
+       ``hclk`` cycles after it ends
      - lost
    * - transfer in the first cycle after ``hresetn`` rises
      - taken, like any other

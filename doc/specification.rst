@@ -255,7 +255,8 @@ decision must take at most 28 cycles. The plan is:
      - 26
 
 The decision waits for the factor computation of the weight and position unit
-if it has not finished, which can only happen when fewer than four sets of the
+if it has not finished. The computation ends at most 600 cycles after the
+start of its pass, so a wait can only happen when two or fewer sets of the
 symbol were kept.
 
 Weight and position unit
@@ -290,7 +291,11 @@ Centroids
     ``centroid = floor(16 x sum(E' x w) / sum(w))`` over the group (0 to 752,
     in sixteenths of an electrode), and 0 when ``sum(w) = 0``.
 
-One serial divider serves the 12 factors and 8 centroids. New weights, sums
+A run computes the centroids, then the factors, then writes the sums and
+factors, and only then loads the factors into the decision unit and sets
+``ws_a``. One serial divider serves the 12 factors and 8 centroids. A disable
+during a run stops it, with some SRAM 9 words possibly new and some old, so
+the host rewrites weights and factors before it enables again. New weights, sums
 and factors are written to SRAM 9 as whole words, with the unused bits (bits
 7:6 of each weight byte, the bits above each sum or factor) at zero. The
 centroids go to the report unit.
