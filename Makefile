@@ -1,0 +1,114 @@
+include tools/tools.mk
+
+DESIGN := sdd
+BUILD_DIR := build/$(DESIGN)
+THREADS := 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_SDC_DIR := /opt/signoff
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+export BUILD_DIR THREADS PDK_ROOT FLOW_HOME SIGNOFF_SDC_DIR RTL_FILES
+
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(BUILD_DIR)/views/$(SRAM).lef
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+STAMPS := $(BUILD_DIR)/stamps
+
+.PHONY: all synth floorplan pdn place clean FORCE
+.DELETE_ON_ERROR:
+
+all: pdn
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or its command changes, never on dates alone.
+# $(call stamp,stamp file,input files,command) rewrites the stamp only if the sums differ.
+define stamp
+	@mkdir -p $(dir $(1)) $(BUILD_DIR)/logs
+	@{ sha256sum $(2) && echo '$(3)' && echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
+# SRAM VIEWS
+# Run-time copies: the Liberty view without the 0.04 ns slew limit of the address and mask
+# pins, which no cell meets (the SDC sets the limit instead), and the LEF with a gate area on
+# each input pin, so that antenna repair sees the nets into the SRAM.
+$(STAMPS)/0_views.sha256: FORCE
+	$(call stamp,$@,$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(SRAM).lef Makefile,views)
+
+$(SRAM_VIEWS) &: $(STAMPS)/0_views.sha256
+	@mkdir -p $(BUILD_DIR)/views
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib > $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin=0; next} /DIRECTION/{pin=0} {print}' \
+	  $(SRAM_DIR)/lef/$(SRAM).lef > $(BUILD_DIR)/views/$(SRAM).lef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS)
+
+$(STAMPS)/1_synth.sha256: FORCE $(SRAM_VIEWS)
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_CMD))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth.sha256
+	rm -f $(BUILD_DIR)/logs/1_synth.record.json
+	$(call synth_stage,1_synth)
+
+# FLOORPLAN
+LAYOUT_INPUTS := flow/settings.tcl flow/report_timing.tcl $(SDC_FILES) $(SRAM_VIEWS)
+
+$(STAMPS)/2_floorplan.sha256: FORCE $(BUILD_DIR)/1_synth.v
+	$(call stamp,$@,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha256
+	$(call layout_stage,flow/floorplan.tcl,2_floorplan)
+
+# POWER GRID
+$(STAMPS)/3_pdn.sha256: FORCE $(BUILD_DIR)/2_floorplan.odb
+	$(call stamp,$@,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/3_pdn.sha256
+	$(call layout_stage,flow/pdn.tcl,3_pdn)
+
+# PLACEMENT
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/spares.tcl
+
+$(STAMPS)/4_place.sha256: FORCE $(BUILD_DIR)/3_pdn.odb
+	$(call stamp,$@,$(BUILD_DIR)/3_pdn.odb $(PLACE_SCRIPTS) $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt &: $(STAMPS)/4_place.sha256
+	$(call layout_stage,flow/place.tcl,4_place)
+
+# PLACEMENT CHECKS
+# Each check is also run on a broken copy of the placed design, where it must report the miss
+# that the copy was made to show.
+.PHONY: check-place check-floorplan check-spares test-checks
+check-place: check-floorplan check-spares
+
+check-floorplan: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
+check-spares: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb STAGE=place SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_spares.tcl
+
+test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(BUILD_DIR)/tests
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/spares_thinned.odb \
+	  $(LAYOUT_CMD) tests/cases/spares_thinned.tcl
+	! DESIGN_DB=$(BUILD_DIR)/tests/spares_thinned.odb STAGE=place SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_spares.tcl > $(BUILD_DIR)/tests/spares_thinned.log
+	grep '^MISS a point of the rows lies' $(BUILD_DIR)/tests/spares_thinned.log
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/pin_on_north_edge.odb \
+	  $(LAYOUT_CMD) tests/cases/pin_on_north_edge.tcl
+	! DESIGN_DB=$(BUILD_DIR)/tests/pin_on_north_edge.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/pin_on_north_edge.log
+	grep '^MISS port hsel has a pin .* off the south edge' $(BUILD_DIR)/tests/pin_on_north_edge.log
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,85 @@
+# DESIGN
+set design_name sdd
+set build_dir $::env(BUILD_DIR)
+set report_dir [file join $build_dir reports]
+set thread_count $::env(THREADS)
+
+# LIBRARIES
+set platform_dir [file join $::env(FLOW_HOME) platforms sky130hd]
+set cell_lib_dir [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set slow_cell_lib [file join $cell_lib_dir sky130_fd_sc_hd__${slow_corner}.lib]
+set fast_cell_lib [file join $cell_lib_dir sky130_fd_sc_hd__${fast_corner}.lib]
+set tech_lef [file join $platform_dir lef sky130_fd_sc_hd.tlef]
+set cell_lef [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
+set rc_setup [file join $platform_dir setRC.tcl]
+
+# The SRAM views are run-time copies made by the build (see the Makefile).
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_lib [file join $build_dir views ${sram_master}_TT_1p8V_25C.lib]
+set sram_lef [file join $build_dir views ${sram_master}.lef]
+
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_high_pin HI
+set tie_low_pin LO
+
+# SYNTHESIS
+set func_sdc constraints/sdd_func.sdc
+set shift_sdc constraints/sdd_shift.sdc
+set synth_netlist [file join $build_dir 1_synth.v]
+set reset_ports {rst_n hresetn}
+
+# FLOORPLAN
+# The die is a 2:1 rectangle sized for 46% utilization (cells, taps and macros over the core)
+# at the synthesized area. Synthesis of the complete RTL gave 511,400 um2 of cells, the rows
+# below take 33,100 um2 of taps and the nine SRAMs 1,716,400 um2, so the core needs
+# 2,260,900 / 0.46 = 4.92 mm2, and (2H - 20)(H - 20) = 4.92 mm2 gives H = 1582 um (46.1% once
+# the core snaps to the site grid). Scan flops, the clock tree, repair and spares will add
+# about a quarter to the cells, which puts the placed figure near 48.7%.
+set site unithd
+set die_width 3164.0
+set die_height 1582.0
+set core_margin 10.0
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer met2
+set pin_pitch 5.52
+set pin_size {0.28 2.0}
+set pin_group_margin 120.0
+set sram_channel 60.0
+set sram_band 150.0
+set sram_row_grid 6.9
+set sram_row_grid_offset 0.8
+set south_band_top 350.0
+set channel_max_gap 300.0
+set mouth_depth 25.0
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set min_row_width 14.0
+set floorplan_db [file join $build_dir 2_floorplan.odb]
+
+# POWER GRID
+# Supply enters only at the north ends of the met4 straps and the east ends of the met5 straps.
+# Signals never use met5, so its straps are wide. Signals do use met4, so its straps are sparse
+# and take 6% of the layer. Seen as a sheet fed from the east edge alone, the met5 mesh of one
+# rail has 0.0285 x 27.2 / 3.2 = 0.24 ohm a square, and a uniform load J over the core width W
+# drops 0.24 x J x W^2 / 2, about 14 mV (0.8%) at 105 mW. That is 45 mW in the SRAMs and 60 mW
+# of logic, about twice a hand estimate for 11,000 flops, their clock tree and the datapath at
+# 78 MHz. The pdn stage checks this with the taps standing in for the logic. The limit is 3%.
+set rail_width 0.48
+set m4_strap_width 1.6
+set m4_strap_pitch 54.28
+set m5_strap_width 3.2
+set m5_strap_pitch 27.2
+set supply_pin_length 2.0
+# met4 straps stop 10 um short of each SRAM, so that the router can reach its met4 pins.
+set sram_grid_halo 10.0
+set ir_sram_power 0.005
+set ir_logic_power 0.060
+set pdn_db [file join $build_dir 3_pdn.odb]
