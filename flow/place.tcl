@@ -1,0 +1,58 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# DATABASE
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_cell_lib
+read_liberty $sram_lib
+read_db $pdn_db
+read_sdc $func_sdc
+source $rc_setup
+set_dont_use $dont_use_cells
+
+# SCAN FLOPS
+source flow/scan.tcl
+swap_scan_flops
+
+# GLOBAL PLACEMENT
+# Global-route layer adjustments belong to the routing stage alone, because the placer reads
+# them as congestion and inflates cells.
+set place_density 0.60
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SPARES
+# Spares go in after global placement, so that each spare flop can join the clock domain of
+# the logic around it.
+source flow/spares.tcl
+
+# SCAN CHAINS
+set scan_chain_file [file join $build_dir scan_chains.txt]
+stitch_scan_chains $scan_chain_file
+
+# REPAIR
+# scan_en is held at 0 by case analysis in the functional mode, and repair leaves a constant
+# net alone, so the case is lifted while repair builds the scan_en tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+set scan_enable [[ord::get_db_block] findBTerm scan_en]
+set enable_loads [llength [[$scan_enable getNet] getITerms]]
+puts "scan_en drives $enable_loads pins after repair"
+
+# DETAILED PLACEMENT
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+
+# SAVE
+set place_db [file join $build_dir 4_place.odb]
+write_db $place_db
+write_def [file rootname $place_db].def
+
+set stage_name 4_place
+source flow/report_timing.tcl
