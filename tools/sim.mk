@@ -1,0 +1,81 @@
+sim_default_goal := $(.DEFAULT_GOAL)
+
+# SIMULATION
+# Netlists run from unknown flops with the kit's functional cell models and no timing.
+SIM_CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS := $(SIM_CELL_DIR)/primitives.v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+SIM_CMD = $(SIM_TOOL) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 \
+  --threads $(THREADS) --build-threads $(THREADS)
+SIM_DIR ?= $(BUILD_DIR)/sim
+sim_comma := ,
+
+# $(call simulate,top,log,closing line,files and plusargs) passes only when the simulator
+# exits with 0 and the log holds the bench's closing line of a clean run.
+simulate = $(SIM_CMD) --top $(1) $(SIM_MODELS) $(4) > $(2) 2>&1 && grep -qx '$(3)' $(2) \
+  || { grep -v ' warning: ' $(2) | tail -n 30; echo "failed: $(1), log $(2)"; exit 1; }
+
+# $(call simulate_bad,top,log,expected line,files and plusargs) passes only when the bench
+# fails and its log holds the expected line.
+simulate_bad = if $(SIM_CMD) --top $(1) $(SIM_MODELS) $(4) > $(2) 2>&1; then \
+  grep -v ' warning: ' $(2) | tail -n 30; echo "failed: $(1) passed on a bad input, log $(2)"; exit 1; fi; \
+  grep -q '$(3)' $(2) || { grep -v ' warning: ' $(2) | tail -n 30; echo "failed: $(1) did not fail as expected, log $(2)"; exit 1; }
+
+require = @for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+
+.PHONY: scan-netlist scan-sim scan-sim-cases reset-x-sim reset-x-sim-cases
+
+# SCAN SHIFT
+# SCAN_DB picks a later database than placement, such as the final one.
+SCAN_DB ?= $(BUILD_DIR)/4_place.odb
+SCAN_NETLIST ?= $(basename $(SCAN_DB)).v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_SIM_DIR := $(SIM_DIR)/scan
+
+scan-netlist:
+	$(call require,$(SCAN_DB) $(SCAN_CHAINS))
+	@mkdir -p $(SCAN_SIM_DIR)
+	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_NETLIST) $(LAYOUT_CMD) -log $(SCAN_SIM_DIR)/netlist.log \
+	  scripts/write_netlist.tcl > /dev/null || { tail -n 20 $(SCAN_SIM_DIR)/netlist.log; exit 1; }
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --output $(SCAN_SIM_DIR)/chains.args
+
+scan-sim: scan-netlist
+	$(call simulate,scan_shift_tb,$(SCAN_SIM_DIR)/shift.log,chains: 16 passed$(sim_comma) 0 failed,\
+	  $(SCAN_NETLIST) tests/scan_shift_tb.sv -f $(SCAN_SIM_DIR)/chains.args)
+	@echo "scan-sim: 16 chains shifted, log $(SCAN_SIM_DIR)/shift.log"
+
+scan-sim-cases: scan-netlist
+	python3 tests/cases/scan_flop_bypassed.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --chain 3 --position 100 --output $(SCAN_SIM_DIR)/flop_bypassed.v
+	$(call simulate_bad,scan_shift_tb,$(SCAN_SIM_DIR)/flop_bypassed.log,^chains: 15 passed$(sim_comma) 1 failed$$,\
+	  $(SCAN_SIM_DIR)/flop_bypassed.v tests/scan_shift_tb.sv -f $(SCAN_SIM_DIR)/chains.args)
+	@grep -q '^scan shift: chain 3 length .* FAIL$$' $(SCAN_SIM_DIR)/flop_bypassed.log \
+	  || { echo "scan-sim-cases: chain 3 was not the chain that failed"; exit 1; }
+	@echo "scan-sim-cases: the bypassed flop on chain 3 was caught, log $(SCAN_SIM_DIR)/flop_bypassed.log"
+
+# RESET X
+RESET_SIM_DIR := $(SIM_DIR)/reset_x
+RESET_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_NETLIST ?= $(BUILD_DIR)/1_synth.v
+
+reset-x-sim:
+	$(call require,$(RESET_RTL_FILES) $(RESET_NETLIST))
+	@mkdir -p $(RESET_SIM_DIR)
+	$(call simulate,reset_x_tb,$(RESET_SIM_DIR)/rtl.log,signals: 5 passed$(sim_comma) 0 failed,\
+	  $(RESET_RTL_FILES) tests/reset_x_tb.sv)
+	$(call simulate,reset_x_tb,$(RESET_SIM_DIR)/synth.log,signals: 5 passed$(sim_comma) 0 failed,\
+	  $(RESET_NETLIST) tests/reset_x_tb.sv)
+	@echo "reset-x-sim: RTL and $(RESET_NETLIST) clean, logs in $(RESET_SIM_DIR)"
+
+reset-x-sim-cases:
+	$(call require,$(RESET_NETLIST))
+	@mkdir -p $(RESET_SIM_DIR)
+	python3 tests/cases/reset_removed.py --netlist $(RESET_NETLIST) --flop 'u_ahb.status_events[0]' \
+	  --output $(RESET_SIM_DIR)/reset_removed.v
+	$(call simulate_bad,reset_x_tb,$(RESET_SIM_DIR)/reset_removed.log,^reset x: .*: irq is ,\
+	  $(RESET_SIM_DIR)/reset_removed.v tests/reset_x_tb.sv)
+	@echo "reset-x-sim-cases: the flop without reset was caught, log $(RESET_SIM_DIR)/reset_removed.log"
+
+# Included ahead of the first target, this file must not take over the default goal.
+.DEFAULT_GOAL := $(sim_default_goal)
