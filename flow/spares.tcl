@@ -196,7 +196,7 @@ proc spare_place {x y} {
   set group [format %03d $spare_count]
   incr spare_count
   set db [ord::get_db]
-  set tie_net [odb::dbNet_create $spare_block "spare_${group}_tie"]
+  set tie_net [odb::dbNet_create $spare_block "spare_${group}_low"]
   foreach row $spare_layout place $places {
     lassign $place key start miss orient
     set cursor $start
