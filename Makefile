@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tools/sim.mk
 
 DESIGN := sdd
 BUILD_DIR := build/$(DESIGN)
@@ -113,3 +112,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+include tools/sim.mk
