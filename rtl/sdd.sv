@@ -386,6 +386,7 @@ module sdd #(
     .scan_en           (scan_en),
     .cfg_enable        (cfg_enable),
     .decide_done       (decide_done),
+    .ev_symbol_lost    (ev_symbol_lost),
     .dec_shift         (dec_shift),
     .dec_late          (dec_late),
     .dec_present       (dec_present),

@@ -11,6 +11,7 @@ module sdd_report (
 
   // DECISION UNIT
   input  logic          decide_done,
+  input  logic          ev_symbol_lost,
   input  logic [7:0]    dec_shift,
   input  logic [3:0]    dec_late,
   input  logic [3:0]    dec_present,
@@ -94,8 +95,8 @@ module sdd_report (
       writing <= 1'b0;
       write_pen <= 2'd0;
     end else begin
+      sequence_count <= sequence_count + 4'(decide_done) + 4'(ev_symbol_lost);
       if (decide_done) begin
-        sequence_count <= sequence_count + 4'd1;
         pending <= 1'b1;
       end else if (reports_discard | (writing & (write_pen == 2'd3))) begin
         pending <= 1'b0;
@@ -138,12 +139,6 @@ module sdd_report (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      count <= 5'd0;
-      rpt_valid <= 1'b0;
-      ev_report_dropped <= 1'b0;
-    end else if (!cfg_enable) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       count <= 5'd0;
@@ -203,7 +198,7 @@ module sdd_report (
 
   // CHECKS
   rpt_data_held: assert property (@(posedge clk) disable iff (!core_rst_n)
-    rpt_valid && !rpt_ready && cfg_enable |=> $stable(rpt_data));
+    rpt_valid && !rpt_ready |=> rpt_valid && $stable(rpt_data));
 
   // Every decided symbol's reports are written or discarded before the next decision.
   record_not_overwritten: assert property (@(posedge clk) disable iff (!core_rst_n)
