@@ -388,10 +388,15 @@ the start of the first pass after a symbol end, or at once while it is idle
 acknowledges. While the shadow differs from the hold copy, the request is
 raised again after each acknowledge.
 
-When the core takes a configuration that sets ``ENABLE``, it loads the timing
-word and factors from SRAM 9, sets ``ws_a = WSHIFT_a`` and
-``peak_a = 63 x 2^WSHIFT_a``, and waits for ``smp_sym``. When it takes one
-that clears ``ENABLE``, it discards sets and pending reports.
+When the core takes a configuration that turns ``ENABLE`` on from off, it loads
+the timing word and factors from SRAM 9, sets ``ws_a = WSHIFT_a`` and
+``peak_a = 63 x 2^WSHIFT_a``, and waits for ``smp_sym``. A configuration taken with ``ENABLE`` already on only updates ``THRESHOLD``
+(and ``WSHIFT``, which matters at the next enable). When the core takes one
+that clears ``ENABLE``, it discards the set being received, the queued sets
+and the reports waiting for their weight run, without counting drops or a
+lost symbol. Note that a symbol that stops in mid-course holds every
+configuration, a disable included, until the next ``smp_sym`` or a core
+reset.
 
 Clocks and resets
 -----------------
@@ -451,10 +456,15 @@ Performance registers
 The core keeps two figures for the host, each the largest since it was last
 cleared:
 
-- set cycles: from the cycle of a kept set's first beat to the last write of
-  its pass, or for a symbol's last set to the last timing write,
-- decision cycles: from the last correlation read of a last pass (the cycle
-  in which its address is latched by the SRAMs) to the last timing write.
+- set cycles: from the clock edge that samples a kept set's first beat at the
+  pins to the edge of the last write of its pass, or for a symbol's last set
+  to the edge of the last timing write,
+- decision cycles: from the edge at which the SRAMs latch the last read
+  address of a last pass to the edge of the last timing write.
+
+Both are 16-bit figures. A write with any byte lane clears them. A write to
+``DROPS`` clears the fields whose byte lanes it writes. A store half is freed
+when its pass has read it, or at once when its set is dropped.
 
 At 260-cycle spacing set cycles must stay at or below 260, and decision
 cycles at or below 28.
