@@ -37,14 +37,13 @@ set reset_ports {rst_n hresetn}
 
 # FLOORPLAN
 # The die is a 2:1 rectangle sized for 46% utilization (cells, taps and macros over the core)
-# at the synthesized area. Synthesis of the complete RTL gave 511,400 um2 of cells, the rows
-# below take 33,100 um2 of taps and the nine SRAMs 1,716,400 um2, so the core needs
-# 2,260,900 / 0.46 = 4.92 mm2, and (2H - 20)(H - 20) = 4.92 mm2 gives H = 1582 um (46.1% once
-# the core snaps to the site grid). Scan flops, the clock tree, repair and spares will add
-# about a quarter to the cells, which puts the placed figure near 48.7%.
+# of the routed design. The first placement with scan flops, spares and repair used
+# 2,476,700 um2 (50.6% of a 4.90 mm2 core), and the clock tree and hold repair should add
+# about 15,000 um2 more, so the core needs 2,491,700 / 0.46 = 5.42 mm2, and
+# (2H - 20)(H - 20) = 5.42 mm2 gives H = 1661 um.
 set site unithd
-set die_width 3164.0
-set die_height 1582.0
+set die_width 3322.0
+set die_height 1661.0
 set core_margin 10.0
 set signal_layers met1-met4
 set clock_layers met3-met4
