@@ -108,6 +108,20 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/pin_on_north_edge.log
 	grep '^MISS port hsel has a pin .* off the south edge' $(BUILD_DIR)/tests/pin_on_north_edge.log
 
+# CONSTRAINT CHECK
+# Every endpoint constrained and clocked in both modes, and no constraint that matches nothing.
+.PHONY: check-constraints test-constraints
+constraint_check = DESIGN_DB=$(BUILD_DIR)/4_place.odb MODE=$(1) $(2) $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/check_constraints_$(1).log \
+  scripts/check_constraints.tcl > /dev/null && ! grep -E 'STA-0(363|366|367|471)|not found' $(BUILD_DIR)/logs/check_constraints_$(1).log
+
+check-constraints: $(BUILD_DIR)/4_place.odb
+	$(call constraint_check,func)
+	$(call constraint_check,shift)
+
+test-constraints: $(BUILD_DIR)/4_place.odb
+	! { $(call constraint_check,func,SDC_FILE=tests/cases/unmatched_constraint.sdc); }
+	grep -E "STA-0366.*no_such_port" $(BUILD_DIR)/logs/check_constraints_func.log
+
 clean:
 	rm -rf $(BUILD_DIR)
 
