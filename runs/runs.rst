@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something. Timing is at ss_100C_1v60 in mode
+func, with 5% OCV and the specification's uncertainty; before the clock tree
+the clocks are ideal, so hold figures there mean little. Area is the
+standard-cell area without taps, spares included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - utilization
+     - cell area (um2)
+   * - r01
+     - f688643
+     - placement
+     - +0.180
+     - 0.000
+     - +0.153 (ideal)
+     - not routed
+     - not routed
+     - 50.55%
+     - not measured
+   * - r02
+     - 04b2185
+     - placement
+     - -0.156
+     - -0.457
+     - -0.045 (ideal)
+     - not routed
+     - not routed
+     - 45.94%
+     - 729,900
