@@ -18,24 +18,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.82, "target_ns": 12.82},
-    {"port": "hclk", "period_ns": 20.833, "target_ns": 20.833}
+    {
+      "port": "clk",
+      "period_ns": 12.82,
+      "target_ns": 12.82
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.833,
+      "target_ns": 20.833
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sdd_tb",
-    "files": ["tb/sdd_model_pkg.sv", "tb/sdd_tb.sv"],
+    "files": [
+      "tb/sdd_model_pkg.sv",
+      "tb/sdd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=crosstalk",
+      "+test=tracking",
+      "+test=acquisition",
+      "+test=edges",
+      "+test=fifo",
+      "+test=framing",
+      "+test=host",
+      "+test=resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/sdd_model_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sdd_func.sdc"]},
-  "goal": {"figure": "bench_set_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/sdd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_set_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

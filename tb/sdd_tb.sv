@@ -1,0 +1,2265 @@
+`timescale 1ns / 1ps
+
+module sdd_tb;
+  import sdd_model_pkg::*;
+
+  // ADDRESS MAP
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_CTRL          = 12'h004;
+  localparam logic [11:0] ADDR_THRESHOLD     = 12'h008;
+  localparam logic [11:0] ADDR_WSHIFT        = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS        = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE    = 12'h014;
+  localparam logic [11:0] ADDR_PERF_SET      = 12'h020;
+  localparam logic [11:0] ADDR_PERF_DECISION = 12'h024;
+  localparam logic [11:0] ADDR_SYMBOLS       = 12'h028;
+  localparam logic [11:0] ADDR_DROPS         = 12'h02C;
+  localparam logic [11:0] ADDR_SRAM          = 12'h400;
+
+  localparam int SET_DROPPED    = 0;
+  localparam int SYMBOL_LOST    = 1;
+  localparam int REPORT_DROPPED = 2;
+  localparam int SYMBOL_DONE    = 3;
+  localparam int CORE_READY     = 8;
+  localparam int CONFIG_PENDING = 9;
+
+  localparam int READY_RANDOM = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_HIGH   = 2;
+
+  localparam int AHB_WAIT_LIMIT = 4000;   // fabric cycles; a host write may wait out a weight run
+  localparam int KEEP_ALL    = 0;
+  localparam int KEEP_FIVE   = 1;         // sets 0 to 3 and 125 kept, the others dropped short
+  localparam int KEEP_ENDS   = 2;         // sets 0 and 125 kept
+
+  // CLOCKS
+  real clk_period  = 12.82;
+  real hclk_period = 20.833;
+  logic clk  = 1'b0;
+  logic hclk = 1'b0;
+
+  longint clk_cycle  = 0;
+  longint hclk_cycle = 0;
+
+  // DESIGN PORTS
+  logic         rst_n     = 1'b1;
+  logic         hresetn   = 1'b1;
+  logic         smp_valid = 1'b0;
+  logic         smp_first = 1'b0;
+  logic         smp_sym   = 1'b0;
+  logic [127:0] smp_data  = '0;
+  logic         hsel      = 1'b0;
+  logic [11:0]  haddr     = '0;
+  logic [1:0]   htrans    = 2'b00;
+  logic         hwrite    = 1'b0;
+  logic [2:0]   hsize     = 3'd0;
+  logic         hready;
+  logic [31:0]  hwdata    = '0;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         rpt_valid;
+  logic         rpt_ready = 1'b0;
+  logic [63:0]  rpt_data;
+  logic         irq;
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  // Another slave may hold the bus, which the interconnect shows on hready.
+  logic other_stall = 1'b0;
+  assign hready = hreadyout & !other_stall;
+
+  sdd dut (.*);
+
+  // RESULTS
+  int    failures = 0;
+  int    compared = 0;
+  int    reports_wanted = 0;
+  string test_name = "workload";
+  int    seed = 1;
+  bit    strict = 1'b0;                 // +strict: expectations the specified algorithm is known to miss
+  logic [31:0] scene_state = 32'h0;
+
+  // MODEL OUTCOMES
+  // One outcome is followed for each configuration sequence that the core may have taken; reports
+  // rule the others out. A request is raised by the host side and taken by the core.
+  class outcome;
+    sdd_model    model;
+    bit          pending;
+    logic [31:0] hold_ctrl;
+    logic [31:0] hold_threshold;
+    logic [31:0] hold_wshift;
+    bit          reraise;
+    bit          enabled;
+    string       label;
+  endclass
+
+  outcome outcomes[$];
+
+  logic [31:0] shadow_ctrl      = '0;
+  logic [31:0] shadow_threshold = '0;
+  logic [31:0] shadow_wshift    = '0;
+
+  // STIMULUS AND FRAMING
+  sdd_stimulus stimulus;
+  int  lanes = 8;
+  int  epl = 12;
+  int  weight_words = 96;
+  bit  core_in_reset = 1'b1;
+  bit  core_enabled = 1'b0;
+  bit  symbol_open = 1'b0;
+  int  set_index = 0;
+  int  symbols_started = 0;
+  int  decided_base = 0;
+  int  lost_base = 0;
+  int  expected_set_drops = 0;
+  int  expected_report_drops = 0;
+  logic [3:0] status_expected = '0;
+  int  status_decided_seen = 0;
+  int  status_lost_seen = 0;
+  logic [31:0] timing_before_end = '0;
+  logic [31:0] timing_after_end = '0;
+  longint last_start = -100000;
+  longint last_kept_start = -100000;
+  longint first_kept_start = -100000;
+  int  kept_in_symbol = 0;
+  int  boost_set = -1;
+  int  boost_pen = 0;
+  int  boost_electrode = 0;
+  int  boost_amount = 0;
+  int  host_weight[4][96];
+  logic [15:0] host_wshift = '0;
+
+  typedef struct {
+    int symbol[4];
+    int timing[4];
+  } truth_t;
+
+  truth_t truth_open;
+  event   symbol_end_event;
+  int     outcomes_at_end = 1;
+  bit     release_core_at_beat = 1'b0;
+  truth_t truth[$];
+  report_t received[$];
+
+  // REPORT MONITOR
+  int          ready_mode = READY_RANDOM;
+  int          ready_percent = 60;
+  bit          report_stalled = 1'b0;
+  logic [63:0] report_held = '0;
+  int          reset_clk_edges = 0;
+
+  // AHB PROTOCOL AND INTERRUPT CHECKS
+  bit         bus_data_phase = 1'b0;
+  bit         bus_error_first = 1'b0;
+  int         fabric_reset_edges = 0;
+  logic [3:0] irq_enable_value = '0;
+  int         irq_expect = 0;              // 0 unknown, 1 low, 2 high
+  longint     irq_expect_from = 0;
+
+  // Every single transfer is made by one process; callers post a request and wait for it.
+  logic [11:0] transfer_addr = '0;
+  bit          transfer_write = 1'b0;
+  logic [2:0]  transfer_size = 3'd2;
+  logic [31:0] transfer_wdata = '0;
+  int          transfer_expect = 0;      // 0 OKAY, 1 ERROR, 2 either, 3 unchecked
+  bit          transfer_release = 1'b0;  // raise hresetn with the address phase
+  logic [31:0] transfer_rdata = '0;
+  bit          transfer_error = 1'b0;
+  int          transfer_waits = 0;
+  bit          transfer_aborted = 1'b0;
+  bit          transfer_request = 1'b0;
+  int          transfer_job = 0;
+  logic [11:0] sequence_addrs[$];
+  bit          sequence_writes[$];
+  logic [31:0] sequence_datas[$];
+  logic [31:0] sequence_rdatas[$];
+  bit          sequence_errors[$];
+
+  localparam int BUS_SINGLE   = 0;
+  localparam int BUS_SEQUENCE = 1;
+  localparam int BUS_UNTAKEN  = 2;
+
+  // Every set is driven by one process as well.
+  bit set_request = 1'b0;
+  int set_job = 0;
+  bit set_sym = 1'b0;
+  int set_beats = 6;
+  bit set_trail = 1'b1;
+  bit set_overrun = 1'b0;
+  bit set_counted = 1'b0;
+  int set_n = 0;
+  int set_decided_before = 0;
+  logic signed [7:0] beat_samples[96];
+  bit beat_sym = 1'b0;
+  int beat_count = 6;
+  bit beat_trail = 1'b1;
+
+  localparam int SET_FULL  = 0;
+  localparam int SET_SHORT = 1;
+  localparam int SET_STRAY = 2;
+
+  // Resets, too, are driven by one process.
+  bit reset_request = 1'b0;
+  int reset_job = 0;
+
+  localparam int RESET_CORE     = 0;
+  localparam int RELEASE_CORE   = 1;
+  localparam int RESET_FABRIC   = 2;
+  localparam int RELEASE_FABRIC = 3;
+  localparam int POWER_ON       = 4;
+
+  // TESTS
+  bit traffic_run = 1'b0;
+
+  // PROCEDURES
+  // Methods of a class are compiled once, where a module task would be copied into every caller.
+  class bench_procedures;
+
+    function automatic void fail(string text);
+      failures++;
+      if (failures <= 100) $display("BENCH FAIL %0.1f ns: %s", $realtime, text);
+    endfunction
+
+    function automatic void note(string text);
+      $display("note %0.1f ns: %s", $realtime, text);
+    endfunction
+
+    function automatic string report_text(report_t r);
+      return $sformatf("pen %0d present %0d shift %0d late %0d slip %0d seq %0d ws %0d row %0d col %0d metric %0d",
+                       r.pen, r.present, r.shift, r.late, r.slip, r.sequence_number, r.weight_shift,
+                       r.row, r.col, $signed(r.metric));
+    endfunction
+
+    function automatic outcome copy_outcome(outcome source, string label);
+      outcome result = new source;
+      result.model = new source.model;
+      result.label = label;
+      return result;
+    endfunction
+
+    function automatic string report_diff(report_t got, report_t want);
+      string text = "";
+      if (got.pen !== want.pen) text = {text, $sformatf(" pen %0d/%0d", got.pen, want.pen)};
+      if (got.present !== want.present) text = {text, $sformatf(" present %0d/%0d", got.present, want.present)};
+      if (got.shift !== want.shift) text = {text, $sformatf(" shift %0d/%0d", got.shift, want.shift)};
+      if (got.late !== want.late) text = {text, $sformatf(" late %0d/%0d", got.late, want.late)};
+      if (got.slip !== want.slip) text = {text, $sformatf(" slip %0d/%0d", got.slip, want.slip)};
+      if (got.sequence_number !== want.sequence_number)
+        text = {text, $sformatf(" sequence %0d/%0d", got.sequence_number, want.sequence_number)};
+      if (got.weight_shift !== want.weight_shift)
+        text = {text, $sformatf(" weight_shift %0d/%0d", got.weight_shift, want.weight_shift)};
+      if (got.row !== want.row) text = {text, $sformatf(" row %0d/%0d", got.row, want.row)};
+      if (got.col !== want.col) text = {text, $sformatf(" col %0d/%0d", got.col, want.col)};
+      if (got.metric !== want.metric)
+        text = {text, $sformatf(" metric %0d/%0d", $signed(got.metric), $signed(want.metric))};
+      return text;
+    endfunction
+
+    function automatic void take_report(logic [63:0] data);
+      report_t got = data;
+      int alive[$];
+      if ($isunknown(data)) begin
+        fail($sformatf("report with unknown bits %h", data));
+        return;
+      end
+      foreach (outcomes[i]) begin
+        if (outcomes[i].model.reports.size() > 0 && outcomes[i].model.reports[0] === got) alive.push_back(i);
+      end
+      if (alive.size() == 0) begin
+        if (outcomes[0].model.reports.size() == 0) begin
+          fail($sformatf("unexpected report: %s", report_text(got)));
+        end else begin
+          fail($sformatf("report %0d differs (got/expected):%s; expected %s", compared,
+                         report_diff(got, outcomes[0].model.reports[0]),
+                         report_text(outcomes[0].model.reports[0])));
+          foreach (outcomes[i]) if (outcomes[i].model.reports.size() > 0) void'(outcomes[i].model.reports.pop_front());
+        end
+      end else begin
+        for (int i = outcomes.size() - 1; i >= 0; i--) begin
+          if (!(i inside {alive})) begin
+            note($sformatf("outcome '%s' ruled out by report %0d", outcomes[i].label, compared));
+            outcomes.delete(i);
+          end
+        end
+        foreach (outcomes[i]) void'(outcomes[i].model.reports.pop_front());
+      end
+      compared++;
+      received.push_back(got);
+    endfunction
+
+    function automatic void expect_irq(int level, int delay);
+      irq_expect = level;
+      irq_expect_from = hclk_cycle + delay;
+    endfunction
+
+    // AHB MASTER
+    function automatic logic [3:0] lane_mask(logic [1:0] offset, logic [2:0] size);
+      case (size)
+        3'd0:    return 4'b0001 << offset;
+        3'd1:    return offset[1] ? 4'b1100 : 4'b0011;
+        default: return 4'b1111;
+      endcase
+    endfunction
+
+    function automatic logic [31:0] byte_mask_bits(logic [3:0] lanes_on);
+      logic [31:0] bits;
+      for (int j = 0; j < 4; j++) bits[8*j +: 8] = {8{lanes_on[j]}};
+      return bits;
+    endfunction
+
+    function automatic void judge_transfer();
+      string kind = transfer_write ? "write" : "read";
+      if (transfer_aborted) begin
+        fail($sformatf("%s at %h aborted", kind, transfer_addr));
+        return;
+      end
+      if (transfer_expect == 0 && transfer_error) fail($sformatf("%s at %h got ERROR", kind, transfer_addr));
+      if (transfer_expect == 1 && !transfer_error) fail($sformatf("%s at %h got OKAY, expected ERROR", kind, transfer_addr));
+      if (is_fabric_register(transfer_addr) && transfer_waits != 0)
+        fail($sformatf("fabric register %h answered after %0d wait states", transfer_addr, transfer_waits));
+      if (!is_fabric_register(transfer_addr) && !transfer_error && transfer_waits == 0)
+        fail($sformatf("core access at %h answered with no wait state", transfer_addr));
+      if (transfer_write && !transfer_error) after_write(transfer_addr, transfer_wdata, lane_mask(transfer_addr[1:0], transfer_size));
+    endfunction
+
+    task automatic transfer(input logic [11:0] addr, input bit write, input logic [2:0] size,
+                            input logic [31:0] wdata, input int expect_error, input bit release_reset,
+                            output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
+      transfer_addr = addr;
+      transfer_write = write;
+      transfer_size = size;
+      transfer_wdata = wdata;
+      transfer_expect = expect_error;
+      transfer_release = release_reset;
+      transfer_job = BUS_SINGLE;
+      transfer_request = 1'b1;
+      wait (!transfer_request);
+      rdata = transfer_rdata;
+      error = transfer_error;
+      waits = transfer_waits;
+      aborted = transfer_aborted;
+    endtask
+
+    // An unchecked transfer, for callers that judge the outcome themselves.
+    task automatic ahb(input logic [11:0] addr, input bit write, input logic [2:0] size,
+                       input logic [31:0] wdata, output logic [31:0] rdata,
+                       output bit error, output int waits, output bit aborted);
+      transfer(addr, write, size, wdata, 3, 1'b0, rdata, error, waits, aborted);
+    endtask
+
+    function automatic bit is_fabric_register(logic [11:0] addr);
+      return addr < 12'h020 || (addr >= 12'h030 && addr < 12'h400) || addr >= 12'h800;
+    endfunction
+
+    function automatic bit is_config_register(logic [11:0] addr);
+      return addr[11:2] == ADDR_CTRL[11:2] || addr[11:2] == ADDR_THRESHOLD[11:2] || addr[11:2] == ADDR_WSHIFT[11:2];
+    endfunction
+
+    function automatic logic [31:0] merge_lanes(logic [31:0] old, logic [31:0] data, logic [3:0] lanes_on);
+      logic [31:0] on = byte_mask_bits(lanes_on);
+      return (old & ~on) | (data & on);
+    endfunction
+
+    // CONFIGURATION REQUESTS
+    function automatic void raise_requests();
+      foreach (outcomes[i]) begin
+        if (!outcomes[i].pending) begin
+          outcomes[i].hold_ctrl = shadow_ctrl;
+          outcomes[i].hold_threshold = shadow_threshold;
+          outcomes[i].hold_wshift = shadow_wshift;
+          outcomes[i].pending = 1'b1;
+          outcomes[i].reraise = 1'b1;
+        end
+      end
+    endfunction
+
+    function automatic bit shadow_differs(outcome o);
+      return o.hold_ctrl[0] != shadow_ctrl[0] || o.hold_threshold != shadow_threshold || o.hold_wshift[15:0] != shadow_wshift[15:0];
+    endfunction
+
+    function automatic void take_config(outcome o);
+      o.model.configure(o.hold_ctrl[0], o.hold_threshold, o.hold_wshift[15:0]);
+      o.enabled = o.hold_ctrl[0];
+      o.pending = 1'b0;
+      if (o.reraise && shadow_differs(o)) begin
+        o.hold_ctrl = shadow_ctrl;
+        o.hold_threshold = shadow_threshold;
+        o.hold_wshift = shadow_wshift;
+        o.pending = 1'b1;
+      end
+    endfunction
+
+    function automatic void follow_enable();
+      bit enabled = outcomes[0].enabled;
+      foreach (outcomes[i])
+        if (outcomes[i].enabled != enabled) fail("open outcomes disagree on ENABLE; the bench cannot follow");
+      if (enabled && !core_enabled) symbol_open = 1'b0;
+      if (!enabled) symbol_open = 1'b0;
+      core_enabled = enabled;
+    endfunction
+
+    // The core is idle: every raised request is taken at once.
+    function automatic void take_all_now();
+      foreach (outcomes[i]) begin
+        for (int guard = 0; guard < 8 && outcomes[i].pending; guard++) take_config(outcomes[i]);
+      end
+      follow_enable();
+    endfunction
+
+    // At a symbol end the core takes a pending request. A request raised again after that
+    // acknowledge may still meet the idle gap before the next set or wait for the next symbol
+    // end, so both are followed.
+    function automatic void take_at_symbol_end();
+      int count = outcomes.size();
+      for (int i = 0; i < count; i++) begin
+        if (outcomes[i].pending) begin
+          take_config(outcomes[i]);
+          if (outcomes[i].pending) begin
+            outcome early = copy_outcome(outcomes[i], {outcomes[i].label, "+early"});
+            while (early.pending) take_config(early);
+            outcomes[i].label = {outcomes[i].label, "+late"};
+            outcomes.push_back(early);
+          end
+        end
+      end
+      if (outcomes.size() > 6) fail("too many open configuration outcomes");
+      follow_enable();
+    endfunction
+
+    // MODEL CALLS
+    function automatic void models_symbol_start();
+      foreach (outcomes[i]) outcomes[i].model.symbol_start();
+    endfunction
+
+    function automatic void models_kept_set(int n, logic signed [7:0] samples[96]);
+      foreach (outcomes[i]) outcomes[i].model.kept_set(n, samples);
+    endfunction
+
+    function automatic void models_host_write(int word, logic [31:0] data, logic [3:0] mask);
+      foreach (outcomes[i]) outcomes[i].model.host_write(word, data, mask);
+    endfunction
+
+    function automatic int decided_now();
+      return outcomes[0].model.symbols_decided - decided_base;
+    endfunction
+
+    function automatic int lost_now();
+      return outcomes[0].model.symbols_lost - lost_base;
+    endfunction
+
+    // REGISTER ACCESS
+    // Expected responses: 0 OKAY, 1 ERROR, 2 either.
+    task automatic access(input logic [11:0] addr, input bit write, input logic [2:0] size,
+                          input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                          input int expect_error);
+      int waits;
+      bit aborted;
+      transfer(addr, write, size, wdata, expect_error, 1'b0, rdata, error, waits, aborted);
+    endtask
+
+    function automatic void after_write(logic [11:0] addr, logic [31:0] data, logic [3:0] lanes_on);
+      case (addr[11:2])
+        ADDR_CTRL[11:2]: shadow_ctrl = merge_lanes(shadow_ctrl, data, lanes_on) & 32'h1;
+        ADDR_THRESHOLD[11:2]: shadow_threshold = merge_lanes(shadow_threshold, data, lanes_on);
+        ADDR_WSHIFT[11:2]: shadow_wshift = merge_lanes(shadow_wshift, data, lanes_on) & 32'hFFFF;
+        ADDR_STATUS[11:2]: begin
+          if (lanes_on[0]) status_expected &= ~data[3:0];
+          if (irq_expect == 2) expect_irq(0, 0);
+        end
+        ADDR_IRQ_ENABLE[11:2]: begin
+          if (lanes_on[0]) irq_enable_value = data[3:0];
+          if (irq_enable_value == 0) expect_irq(1, 3);
+          else expect_irq(0, 0);
+        end
+        ADDR_DROPS[11:2]: begin
+          if (lanes_on[1:0] != 0) expected_set_drops = 0;
+          if (lanes_on[3:2] != 0) expected_report_drops = 0;
+        end
+        default: ;
+      endcase
+      if (is_config_register(addr)) raise_requests();
+      if (addr >= ADDR_SRAM && addr < 12'h800) models_host_write(int'(addr[9:2]), data, lanes_on);
+    endfunction
+
+    task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input int expect_error = 0);
+      logic [31:0] rdata;
+      bit error;
+      access(addr, 1'b1, 3'd2, data, rdata, error, expect_error);
+    endtask
+
+    task automatic read_reg(input logic [11:0] addr, output logic [31:0] data, input int expect_error = 0);
+      bit error;
+      access(addr, 1'b0, 3'd2, '0, data, error, expect_error);
+    endtask
+
+    task automatic check_reg(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1,
+                             input string what = "");
+      logic [31:0] data;
+      read_reg(addr, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("register %h reads %h, expected %h (mask %h) %s", addr, data, expected, mask, what));
+    endtask
+
+    task automatic read_status(output logic [31:0] data);
+      read_reg(ADDR_STATUS, data);
+      if ((data[3:0] & irq_enable_value) != 0) expect_irq(2, 2);
+    endtask
+
+    task automatic sram_write(input int word, input logic [31:0] data, input int expect_error = 0);
+      write_reg(ADDR_SRAM + 12'(word * 4), data, expect_error);
+    endtask
+
+    task automatic sram_read(input int word, output logic [31:0] data, input int expect_error = 0);
+      read_reg(ADDR_SRAM + 12'(word * 4), data, expect_error);
+    endtask
+
+    task automatic sram_check(input int word, input string where);
+      logic [31:0] data;
+      bit matched = 1'b0;
+      sram_read(word, data);
+      foreach (outcomes[i]) if (data === outcomes[i].model.sram9(word)) matched = 1'b1;
+      if (!matched)
+        fail($sformatf("SRAM 9 word %0d reads %h, expected %h (%s)", word, data, outcomes[0].model.sram9(word), where));
+    endtask
+
+    // Weights, timing word, sums and factors against the model.
+    task automatic check_sram9(input string where);
+      for (int word = 0; word < weight_words + 20; word++) begin
+        if (word >= weight_words + 1 && word <= weight_words + 3) continue;
+        sram_check(word, where);
+      end
+    endtask
+
+    task automatic wait_config_taken();
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        read_status(status);
+        if (++polls > 400) begin
+          fail("CONFIG_PENDING never cleared");
+          return;
+        end
+      end while (status[CONFIG_PENDING] !== 1'b0);
+    endtask
+
+    task automatic wait_core_ready();
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        read_status(status);
+        if (++polls > 400) begin
+          fail("CORE_READY never rose");
+          return;
+        end
+      end while (status[CORE_READY] !== 1'b1 || status[CONFIG_PENDING] !== 1'b0);
+    endtask
+
+    // Writes that the core takes at once because it is idle.
+    task automatic write_config_idle(input logic [11:0] addr, input logic [31:0] data);
+      bit was_enabled = core_enabled;
+      write_reg(addr, data);
+      take_all_now();
+      wait_config_taken();
+      if (core_enabled && !was_enabled) enable_settles();
+    endtask
+
+    // The core loads the timing word and factors after it acknowledges an enable, and an
+    // smp_sym during that load is not taken, so the next symbol comes a little later.
+    task automatic enable_settles();
+      repeat (100) @(posedge clk);
+    endtask
+
+    task automatic enable_decoder(input logic [31:0] threshold, input logic [15:0] wshift);
+      write_config_idle(ADDR_THRESHOLD, threshold);
+      write_config_idle(ADDR_WSHIFT, {16'h0, wshift});
+      write_config_idle(ADDR_CTRL, 32'h1);
+      if (!core_enabled) fail("the bench did not follow the enable");
+    endtask
+
+    task automatic check_counters(input string where);
+      check_reg(ADDR_SYMBOLS, {16'(lost_now()), 16'(decided_now())}, '1, where);
+      check_reg(ADDR_DROPS, {16'(expected_report_drops > 65535 ? 65535 : expected_report_drops),
+                             16'(expected_set_drops > 65535 ? 65535 : expected_set_drops)}, '1, where);
+    endtask
+
+    task automatic check_status(input string where);
+      logic [31:0] status;
+      logic [3:0] want;
+      note_events();
+      want = status_expected;
+      read_status(status);
+      if (status[3:0] !== want || status[CORE_READY] !== 1'b1)
+        fail($sformatf("STATUS reads %h, expected events %b and CORE_READY (%s)", status, want, where));
+    endtask
+
+    // Sticky bits follow the events the bench has caused since they were last cleared.
+    function automatic void note_events();
+      if (decided_now() > status_decided_seen) begin
+        status_expected[SYMBOL_DONE] = 1'b1;
+        status_decided_seen = decided_now();
+      end
+      if (lost_now() > status_lost_seen) begin
+        status_expected[SYMBOL_LOST] = 1'b1;
+        status_lost_seen = lost_now();
+      end
+    endfunction
+
+    task automatic clear_status(input logic [3:0] bits);
+      write_reg(ADDR_STATUS, {28'h0, bits});
+    endtask
+
+    // SAMPLE BUS
+    function automatic logic [127:0] beat_data(logic signed [7:0] samples[96], int beat);
+      logic [127:0] data;
+      for (int j = 0; j < 16; j++) data[8*j +: 8] = samples[16*beat + j];
+      return data;
+    endfunction
+
+    function automatic logic [127:0] random_data();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    task automatic wait_cycle(longint cycle);
+      while (clk_cycle < cycle) @(posedge clk);
+    endtask
+
+    function automatic void symbol_begin();
+      models_symbol_start();
+      symbol_open = 1'b1;
+      set_index = 0;
+      kept_in_symbol = 0;
+      symbols_started++;
+      for (int a = 0; a < 4; a++) begin
+        truth_open.symbol[a] = stimulus.symbol[a];
+        truth_open.timing[a] = stimulus.true_timing[a];
+      end
+      note_events();
+    endfunction
+
+    function automatic void set_dropped();
+      expected_set_drops++;
+      status_expected[SET_DROPPED] = 1'b1;
+    endfunction
+
+    // Requests to the pin drivers.
+    task automatic reset_pins(input int job);
+      reset_job = job;
+      reset_request = 1'b1;
+      wait (!reset_request);
+    endtask
+
+    task automatic core_reset_assert();
+      reset_pins(RESET_CORE);
+      core_reset_begins();
+    endtask
+
+    task automatic core_reset_release();
+      reset_pins(RELEASE_CORE);
+    endtask
+
+    task automatic fabric_reset_assert();
+      reset_pins(RESET_FABRIC);
+      fabric_reset_begins();
+    endtask
+
+    task automatic stray_beat(input bit sym);
+      set_job = SET_STRAY;
+      set_sym = sym;
+      set_request = 1'b1;
+      wait (!set_request);
+    endtask
+
+    // Transfers issued back to back, each address phase in the data phase of the one before.
+    task automatic ahb_pipelined(input logic [11:0] addrs[$], input bit writes[$], input logic [31:0] datas[$],
+                                 output logic [31:0] rdatas[$], output bit errors[$]);
+      sequence_addrs = addrs;
+      sequence_writes = writes;
+      sequence_datas = datas;
+      transfer_job = BUS_SEQUENCE;
+      transfer_request = 1'b1;
+      wait (!transfer_request);
+      rdatas = sequence_rdatas;
+      errors = sequence_errors;
+    endtask
+
+    task automatic untaken_transfers();
+      transfer_job = BUS_UNTAKEN;
+      transfer_request = 1'b1;
+      wait (!transfer_request);
+    endtask
+
+    // The framing decision at a set's first beat, and its samples.
+    function automatic void prepare_set();
+      set_counted = core_enabled && !core_in_reset;
+      set_decided_before = outcomes[0].model.symbols_decided;
+      beat_sym = set_sym;
+      beat_count = set_beats;
+      beat_trail = set_trail;
+      if (set_job == SET_SHORT) begin
+        beat_sym = 1'b0;
+        beat_count = 1;
+        beat_trail = 1'b1;
+        if (set_counted && symbol_open) set_index++;
+        foreach (beat_samples[e]) beat_samples[e] = 8'($urandom);
+        return;
+      end
+      if (set_counted) begin
+        if (set_sym) symbol_begin();
+        else if (symbol_open) set_index++;
+      end
+      set_n = set_index;
+      stimulus.make_set(set_n, beat_samples);
+      if (set_n == boost_set && set_counted && symbol_open) begin
+        int value = beat_samples[boost_electrode] +
+                    chip(stimulus.true_timing[boost_pen], stimulus.symbol[boost_pen], 0, set_n) * boost_amount;
+        beat_samples[boost_electrode] = 8'(value);
+      end
+    endfunction
+
+    // The set's fate once its beats are on the bus. A set of six beats with an idle cycle after
+    // it is kept unless the bench expects no free store half or its index is past 125.
+    function automatic void account_set();
+      if (!(set_counted && symbol_open)) return;
+      if (set_job == SET_SHORT) begin
+        set_dropped();
+        return;
+      end
+      if (beat_count == 6 && beat_trail && !set_overrun && set_n <= 125) begin
+        last_kept_start = last_start;
+        if (kept_in_symbol++ == 0) first_kept_start = last_start;
+        if (set_n == 125) timing_before_end = outcomes[0].model.sram9(weight_words);
+        models_kept_set(set_n, beat_samples);
+        if (set_n == 125) begin
+          timing_after_end = outcomes[0].model.sram9(weight_words);
+          outcomes_at_end = outcomes.size();
+          if (outcomes[0].model.symbols_decided != set_decided_before) truth.push_back(truth_open);
+          take_at_symbol_end();
+          -> symbol_end_event;
+        end
+      end else begin
+        set_dropped();
+      end
+      note_events();
+    endfunction
+
+    task automatic send_set(input bit sym, input int beats = 6, input bit trail = 1'b1, input bit overrun = 1'b0);
+      set_job = SET_FULL;
+      set_sym = sym;
+      set_beats = beats;
+      set_trail = trail;
+      set_overrun = overrun;
+      set_request = 1'b1;
+      wait (!set_request);
+    endtask
+
+    task automatic send_short();
+      set_job = SET_SHORT;
+      set_request = 1'b1;
+      wait (!set_request);
+    endtask
+
+    function automatic bit keep_in_symbol(int kind, int n);
+      case (kind)
+        KEEP_FIVE: return n <= 3 || n == 125;
+        KEEP_ENDS: return n == 0 || n == 125;
+        default:   return 1'b1;
+      endcase
+    endfunction
+
+    // A whole symbol. Kept sets start spacing cycles apart; the others are one-beat sets two
+    // cycles apart, which keeps the lanes idle while the set index advances.
+    task automatic send_symbol(input int spacing, input int kind = KEEP_ALL);
+      for (int n = 0; n < 126; n++) begin
+        if (keep_in_symbol(kind, n)) begin
+          wait_cycle(last_kept_start + spacing);
+          send_set(n == 0);
+        end else begin
+          wait_cycle(last_start + 2);
+          send_short();
+        end
+      end
+    endtask
+
+    // Symbols come from the bench's own generator, seeded by +seed, so that a reseeded $urandom
+    // changes only rpt_ready and idle data, never the scene.
+    task automatic new_symbols();
+      for (int a = 0; a < 4; a++) begin
+        scene_state = scene_state * 32'd1103515245 + 32'd12345;
+        stimulus.symbol[a] = int'(scene_state[17:16]);
+      end
+    endtask
+
+    // Starts the next symbol so that the last decided one reports, then waits for the FIFO to drain.
+    task automatic flush_reports(input int spacing);
+      wait_cycle(last_kept_start + spacing);
+      new_symbols();
+      send_set(1'b1);
+      drain_reports();
+    endtask
+
+    task automatic drain_reports(input int limit = 20000);
+      longint deadline = clk_cycle + limit;
+      int saved = ready_mode;
+      if (ready_mode == READY_LOW) ready_mode = READY_RANDOM;
+      while (clk_cycle < deadline) begin
+        bit any_empty = 1'b0;
+        foreach (outcomes[i]) if (outcomes[i].model.reports.size() == 0) any_empty = 1'b1;
+        if (any_empty && clk_cycle > deadline - limit + 2000) break;
+        @(posedge clk);
+      end
+      repeat (50) @(posedge clk);
+      for (int i = outcomes.size() - 1; i >= 0 && outcomes.size() > 1; i--) begin
+        if (outcomes[i].model.reports.size() != 0) begin
+          note($sformatf("outcome '%s' ruled out: its reports never came", outcomes[i].label));
+          outcomes.delete(i);
+        end
+      end
+      if (outcomes[0].model.reports.size() != 0)
+        fail($sformatf("%0d expected reports never came, next: %s", outcomes[0].model.reports.size(),
+                       report_text(outcomes[0].model.reports[0])));
+      ready_mode = saved;
+    endtask
+
+    // PENS AND HOST SETUP
+    function automatic void clear_pens();
+      for (int a = 0; a < 4; a++) begin
+        for (int e = 0; e < 96; e++) stimulus.amplitude[a][e] = 0;
+        stimulus.true_timing[a] = 0;
+        stimulus.symbol[a] = 0;
+      end
+    endfunction
+
+    // A pen couples to a few rows (electrodes 0 to 47) and a few columns (48 to 95).
+    function automatic void place_pen(int pen, int row, int col, int peak);
+      int profile[3] = '{100, 50, 20};
+      for (int k = -2; k <= 2; k++) begin
+        int value = peak * profile[k < 0 ? -k : k] / 100;
+        if (row + k >= 0 && row + k < 48) stimulus.amplitude[pen][row + k] = value;
+        if (col + k >= 0 && col + k < 48) stimulus.amplitude[pen][48 + col + k] = value;
+      end
+    endfunction
+
+    // Ideal host weights: the on-time correlation of each electrode, shifted so the peak fits 6 bits.
+    function automatic void derive_weights(int pen, int scale_peak = 0);
+      int peak = 0;
+      int shift = 0;
+      int scale = scale_peak;
+      for (int e = 0; e < 96; e++) begin
+        int c = 126 * (stimulus.amplitude[pen][e] < 0 ? -stimulus.amplitude[pen][e] : stimulus.amplitude[pen][e]);
+        if (c > peak) peak = c;
+      end
+      if (scale == 0) scale = peak;
+      while ((scale >> shift) > 63) shift++;
+      for (int e = 0; e < 96; e++) begin
+        int c = 126 * (stimulus.amplitude[pen][e] < 0 ? -stimulus.amplitude[pen][e] : stimulus.amplitude[pen][e]);
+        host_weight[pen][e] = (c >> shift) > 63 ? 63 : (c >> shift);
+      end
+      host_wshift[4*pen +: 4] = 4'(shift);
+    endfunction
+
+    function automatic longint expected_scaled(int pen);
+      longint total = 0;
+      for (int e = 0; e < 96; e++) total += longint'(126 * stimulus.amplitude[pen][e]) * (126 * stimulus.amplitude[pen][e]);
+      return total;
+    endfunction
+
+    task automatic host_setup(input bit readback = 1'b0);
+      longint sums[4][4];
+      int factors[12];
+      int pairs[12][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 0}, '{1, 2}, '{1, 3},
+                           '{2, 0}, '{2, 1}, '{2, 3}, '{3, 0}, '{3, 1}, '{3, 2}};
+      int cross_pair[6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+
+      // weights
+      for (int pen = 0; pen < 4; pen++) begin
+        for (int e = 0; e < epl; e++) begin
+          for (int half = 0; half < 2; half++) begin
+            logic [31:0] data = '0;
+            for (int j = 0; j < 4; j++) begin
+              int lane = 4 * half + j;
+              int electrode = lane * epl + e;
+              if (lane < lanes && electrode < 96) data[8*j +: 6] = 6'(host_weight[pen][electrode]);
+            end
+            sram_write(2 * (pen * epl + e) + half, data);
+          end
+        end
+      end
+
+      // timing word
+      sram_write(weight_words, {8'(stimulus.true_timing[3]), 8'(stimulus.true_timing[2]),
+                                8'(stimulus.true_timing[1]), 8'(stimulus.true_timing[0])});
+
+      // sums and factors
+      foreach (sums[a, b]) begin
+        sums[a][b] = 0;
+        for (int e = 0; e < 96; e++) sums[a][b] += host_weight[a][e] * host_weight[b][e];
+      end
+      for (int a = 0; a < 4; a++) sram_write(weight_words + 4 + a, 32'(sums[a][a]));
+      for (int i = 0; i < 6; i++) sram_write(weight_words + 8 + i, 32'(sums[cross_pair[i][0]][cross_pair[i][1]]));
+      for (int i = 0; i < 12; i++) begin
+        longint self_sum = sums[pairs[i][0]][pairs[i][0]];
+        longint value = self_sum == 0 ? 0 : (1024 * sums[pairs[i][0]][pairs[i][1]]) / self_sum;
+        factors[i] = value > 4095 ? 4095 : int'(value);
+      end
+      for (int i = 0; i < 6; i++)
+        sram_write(weight_words + 14 + i, {4'h0, 12'(factors[2*i + 1]), 4'h0, 12'(factors[2*i])});
+      if (readback) check_sram9("after the host setup");
+    endtask
+
+    // RESETS
+    function automatic void core_reset_begins();
+      core_in_reset = 1'b1;
+      core_enabled = 1'b0;
+      symbol_open = 1'b0;
+      foreach (outcomes[i]) begin
+        outcomes[i].model.configure(1'b0, '0, '0);
+        outcomes[i].model.reports.delete();
+        outcomes[i].pending = 1'b0;
+        outcomes[i].enabled = 1'b0;
+      end
+      decided_base = outcomes[0].model.symbols_decided;
+      lost_base = outcomes[0].model.symbols_lost;
+      status_decided_seen = 0;
+      status_lost_seen = 0;
+      expected_set_drops = 0;
+      expected_report_drops = 0;
+    endfunction
+
+    // The core leaves reset disabled; the host side raises a request and the core takes it at once.
+    task automatic core_reset_ends();
+      bit was_enabled = core_enabled;
+      core_in_reset = 1'b0;
+      raise_requests();
+      take_all_now();
+      wait_core_ready();
+      if (core_enabled && !was_enabled) enable_settles();
+    endtask
+
+    function automatic void fabric_reset_begins();
+      shadow_ctrl = '0;
+      shadow_threshold = '0;
+      shadow_wshift = '0;
+      irq_enable_value = '0;
+      status_expected = '0;
+      status_decided_seen = decided_now();
+      status_lost_seen = lost_now();
+      expect_irq(1, 0);
+      // A request in flight is either taken or lost; the reset values are never pushed to the core.
+      for (int i = outcomes.size() - 1; i >= 0; i--) begin
+        outcomes[i].reraise = 1'b0;
+        if (outcomes[i].pending) begin
+          outcome lost = copy_outcome(outcomes[i], {outcomes[i].label, "+lost"});
+          lost.pending = 1'b0;
+          outcomes[i].label = {outcomes[i].label, "+taken"};
+          outcomes.push_back(lost);
+        end
+      end
+    endfunction
+
+    task automatic start_bench();
+      outcome first = new;
+      first.model = new;
+      first.label = "written";
+      first.reraise = 1'b1;
+      outcomes.push_back(first);
+      stimulus = new;
+      stimulus.set_seed(seed);
+      scene_state = 32'(seed) * 32'd2654435761;
+      clear_pens();
+      stimulus.noise = 0;
+      reset_pins(POWER_ON);
+      expect_irq(1, 0);
+      core_reset_ends();
+      read_id();
+    endtask
+
+    task automatic read_id();
+      logic [31:0] id;
+      read_reg(ADDR_ID, id);
+      if (id[31:16] !== 16'h5DD0 || id[15:8] !== 8'h01 || !(id[7:0] inside {8'd6, 8'd7, 8'd8}))
+        fail($sformatf("ID reads %h", id));
+      lanes = id[7:0];
+      if (lanes < 6 || lanes > 8) lanes = 8;
+      epl = (96 + lanes - 1) / lanes;
+      weight_words = 8 * epl;
+      if (lanes != LANES) fail($sformatf("the design has %0d lanes, the model %0d", lanes, LANES));
+    endtask
+
+    // END OF RUN
+    task automatic check_physics(input int first_symbol, input int last_symbol, input int pen,
+                                 input int want_present, input int want_late = -1, input int want_slip = -1);
+      int last = (last_symbol < 0 || last_symbol >= truth.size()) ? truth.size() - 1 : last_symbol;
+      if (truth.size() == 0) fail("no decided symbol to judge");
+      for (int j = first_symbol; j <= last; j++) begin
+        int index = 4 * j + pen;
+        report_t r;
+        if (index >= received.size()) begin
+          fail($sformatf("no report for pen %0d of decided symbol %0d", pen, j));
+          continue;
+        end
+        r = received[index];
+        if (r.pen != pen) fail($sformatf("report %0d is for pen %0d, expected pen %0d", index, r.pen, pen));
+        if (want_present >= 0 && r.present != want_present)
+          fail($sformatf("pen %0d symbol %0d present %0d, the scene wants %0d", pen, j, r.present, want_present));
+        if (want_present == 1 && r.shift != truth[j].symbol[pen])
+          fail($sformatf("pen %0d symbol %0d decoded shift %0d, sent %0d", pen, j, r.shift, truth[j].symbol[pen]));
+        if (want_late >= 0 && r.late != want_late)
+          fail($sformatf("pen %0d symbol %0d late %0d, the scene wants %0d", pen, j, r.late, want_late));
+        if (want_slip >= 0 && r.slip != want_slip)
+          fail($sformatf("pen %0d symbol %0d slip %0d, the scene wants %0d", pen, j, r.slip, want_slip));
+      end
+    endtask
+
+    task automatic finish_run();
+      if (compared < reports_wanted)
+        fail($sformatf("only %0d reports compared, the run needs %0d", compared, reports_wanted));
+      if (compared == 0) fail("no report was compared");
+      $display("bench %s: %0d reports compared, %0d symbols started, %0d failures", test_name, compared,
+               symbols_started, failures);
+      if (failures == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d checks failed", failures);
+      $finish;
+    endtask
+
+    // Waits for set n of the open symbol, or of the next one if the open symbol is already past it.
+    task automatic wait_set(input int n);
+      int begun = symbols_started;
+      if (symbol_open && set_index >= n) while (symbols_started == begun) @(posedge clk);
+      while (!(symbol_open && set_index >= n)) @(posedge clk);
+    endtask
+
+    // A weight run ends at most 600 cycles after its pass starts; resets wait for that, because
+    // a run cut short leaves SRAM 9 partly rewritten.
+    task automatic wait_run_done();
+      wait_reports_taken();
+      wait_cycle(first_kept_start + 700);
+    endtask
+
+    task automatic wait_reports_taken(input int limit = 20000);
+      longint deadline = clk_cycle + limit;
+      while (outcomes[0].model.reports.size() != 0 && clk_cycle < deadline) @(posedge clk);
+      if (outcomes[0].model.reports.size() != 0) fail("reports not drained in time");
+    endtask
+
+    task automatic send_kept(input bit sym, input int spacing);
+      wait_cycle(last_kept_start + spacing);
+      send_set(sym);
+    endtask
+
+    task automatic send_drops_until(input int last);
+      while (set_index < last) begin
+        wait_cycle(last_start + 2);
+        send_short();
+      end
+    endtask
+
+    // Continues the open symbol from its current set to a kept set 125.
+    task automatic finish_symbol(input int spacing);
+      send_drops_until(124);
+      send_kept(1'b0, spacing);
+      if (set_index != 125) fail($sformatf("the bench lost its set count (%0d)", set_index));
+    endtask
+
+    // Kept sets without smp_sym at the given spacing while another thread works.
+    task automatic traffic_background(input int spacing);
+      while (traffic_run) begin
+        while (traffic_run && clk_cycle < last_kept_start + spacing) @(posedge clk);
+        if (!traffic_run) break;
+        if (symbol_open && set_index >= 120) send_short();
+        else send_set(1'b0);
+      end
+    endtask
+
+    // Reads of the timing word while the decision unit writes it: each byte is the old or the new
+    // timing, never anything else, and the last read gives the new word.
+    task automatic read_timing_through_end();
+      logic [31:0] data;
+      logic [31:0] earlier_word = timing_before_end;
+      logic [31:0] later_word = timing_after_end;
+      longint deadline = clk_cycle + 600;
+      int reads = 0;
+      if (outcomes_at_end != 1) begin
+        note("timing word reads skipped while outcomes are open");
+        return;
+      end
+      while (clk_cycle < deadline) begin
+        sram_read(weight_words, data);
+        reads++;
+        for (int j = 0; j < 4; j++) begin
+          if (data[8*j +: 8] !== earlier_word[8*j +: 8] && data[8*j +: 8] !== later_word[8*j +: 8])
+            fail($sformatf("timing word read %h during the symbol end, old %h new %h", data, earlier_word, later_word));
+        end
+      end
+      if (data !== later_word) fail($sformatf("timing word %h after the symbol end, expected %h", data, later_word));
+    endtask
+
+    task automatic read_perf(output logic [31:0] set_cycles, output logic [31:0] decision_cycles);
+      read_reg(ADDR_PERF_SET, set_cycles);
+      read_reg(ADDR_PERF_DECISION, decision_cycles);
+    endtask
+
+    // WORKLOAD
+    // Four pens at exactly 260-cycle spacing, two of them overlapping.
+    task automatic test_workload();
+      logic [31:0] set_cycles;
+      logic [31:0] decision_cycles;
+      longint weakest;
+      reports_wanted = 16;
+      stimulus.noise = 3;
+      place_pen(0, 8, 12, 60);
+      place_pen(1, 20, 30, 45);
+      place_pen(2, 33, 5, 30);
+      place_pen(3, 36, 8, 22);
+      stimulus.true_timing = '{17, 60, 95, 4};
+      weakest = expected_scaled(0);
+      for (int a = 0; a < 4; a++) begin
+        derive_weights(a);
+        if (expected_scaled(a) < weakest) weakest = expected_scaled(a);
+      end
+      host_setup();
+      enable_decoder(32'(weakest / 4), host_wshift);
+      for (int s = 0; s < 4; s++) begin
+        new_symbols();
+        if (s == 1) begin
+          fork
+            send_symbol(260);
+            begin
+              wait_set(30);
+              check_sram9("workload, after the first weight run");
+            end
+          join
+        end else begin
+          send_symbol(260);
+        end
+      end
+      flush_reports(260);
+      for (int a = 0; a < 4; a++) check_physics(0, -1, a, 1, 0, 0);
+      check_counters("workload end");
+      check_status("workload end");
+      read_perf(set_cycles, decision_cycles);
+      $display("FIGURE set_cycles %0d", set_cycles);
+      $display("FIGURE decision_cycles %0d", decision_cycles);
+      if (set_cycles > 260 || set_cycles < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", set_cycles));
+      if (decision_cycles > 28 || decision_cycles < 8)
+        fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_cycles));
+    endtask
+
+    // CROSSTALK
+    // Pens 20 dB apart: pen 1 on exactly the electrodes of pen 0 and one sample later, pen 3 one
+    // electrode off pen 2 and one sample earlier. Each weak pen sends its strong pen's symbol, so
+    // its hypotheses sit next to the strong pen's.
+    task automatic test_crosstalk();
+      reports_wanted = 12;
+      stimulus.noise = 1;
+      place_pen(0, 10, 10, 100);
+      place_pen(1, 10, 10, 10);
+      place_pen(2, 34, 34, 100);
+      place_pen(3, 35, 35, 10);
+      stimulus.true_timing = '{20, 21, 70, 69};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      enable_decoder(32'(expected_scaled(1) / 4), host_wshift);
+      for (int s = 0; s < 3; s++) begin
+        new_symbols();
+        stimulus.symbol[1] = stimulus.symbol[0];
+        stimulus.symbol[3] = stimulus.symbol[2];
+        send_symbol(230);
+      end
+      flush_reports(230);
+      for (int a = 0; a < 4; a++) check_physics(0, -1, a, 1, -1, (a % 2 == 0 || strict) ? 0 : -1);
+      check_counters("crosstalk end");
+    endtask
+
+    // TRACKING
+    // Pen 0 drifts one sample later each symbol and pen 1 one sample earlier. Pen 2 is lifted for
+    // one symbol. Pen 3 sits still. The timings keep every pair of pens at least six samples
+    // apart in code position whatever their shifts. With +strict, pen 3 is 30 dB below pen 0,
+    // starts from host weights on pen 0's scale and has a hypothesis on pen 1's true position
+    // in some symbols; it then takes pen 1's weights and pen 1 is lost.
+    task automatic test_tracking();
+      int saved[96];
+      logic [31:0] word;
+      reports_wanted = 16;
+      stimulus.noise = 0;
+      place_pen(0, 6, 10, 95);
+      place_pen(1, 26, 40, 60);
+      place_pen(2, 42, 25, 50);
+      place_pen(3, 16, 2, strict ? 3 : 40);
+      stimulus.true_timing = '{30, 12, 18, 24};
+      if (strict) stimulus.true_timing = '{30, 80, 50, 110};
+      for (int a = 0; a < 3; a++) derive_weights(a);
+      derive_weights(3, strict ? 126 * 95 : 0);
+      host_setup();
+      enable_decoder(32'd50000, host_wshift);
+      for (int e = 0; e < 96; e++) saved[e] = stimulus.amplitude[2][e];
+      for (int s = 0; s < (strict ? 5 : 4); s++) begin
+        new_symbols();
+        if (s >= 1) begin
+          stimulus.true_timing[0] = (stimulus.true_timing[0] + 1) % 126;
+          stimulus.true_timing[1] = (stimulus.true_timing[1] + 125) % 126;
+        end
+        for (int e = 0; e < 96; e++) stimulus.amplitude[2][e] = (s == 1) ? 0 : saved[e];
+        if (s == 2) begin
+          fork
+            send_symbol(230);
+            begin
+              wait_set(20);
+              sram_read(weight_words, word);
+              if (word[23:16] !== 8'(stimulus.true_timing[2]))
+                fail($sformatf("lifted pen 2 moved its timing to %0d", word[23:16]));
+            end
+          join
+        end else begin
+          send_symbol(230);
+        end
+      end
+      flush_reports(230);
+      check_physics(0, 0, 0, 1, 0, 0);
+      check_physics(1, -1, 0, 1, 1, 1);
+      check_physics(0, 0, 1, 1, 0, 0);
+      check_physics(1, -1, 1, 1, 0, 2);
+      check_physics(0, 0, 2, 1, 0, 0);
+      check_physics(1, 1, 2, 0, -1, 0);
+      check_physics(2, 2, 2, -1, -1, 0);
+      check_physics(3, -1, 2, 1, 0, 0);
+      if (strict) check_physics(2, -1, 3, 1);
+      else check_physics(0, -1, 3, 1, 0, 0);
+      sram_read(weight_words, word);
+      for (int a = 0; a < 4; a++) begin
+        if (word[8*a +: 8] !== 8'(stimulus.true_timing[a]))
+          fail($sformatf("pen %0d tracked timing %0d, sent at %0d", a, word[8*a +: 8], stimulus.true_timing[a]));
+      end
+      check_counters("tracking end");
+    endtask
+
+    // ACQUISITION
+    // Pen 3 is 30 dB below pen 0 and starts from host weights on pen 0's scale, so its first
+    // weights come out nearly empty; the weight rule must find it within three symbols.
+    task automatic test_acquisition();
+      reports_wanted = 16;
+      stimulus.noise = 0;
+      place_pen(0, 6, 10, 95);
+      place_pen(1, 26, 40, 50);
+      place_pen(2, 42, 25, 40);
+      place_pen(3, 16, 2, 3);
+      stimulus.true_timing = '{10, 17, 24, 31};
+      for (int a = 0; a < 3; a++) derive_weights(a);
+      derive_weights(3, 126 * 95);
+      host_setup();
+      enable_decoder(32'd50000, host_wshift);
+      for (int s = 0; s < 4; s++) begin
+        new_symbols();
+        send_symbol(230);
+      end
+      flush_reports(230);
+      for (int a = 0; a < 3; a++) check_physics(0, -1, a, 1, 0, 0);
+      check_physics(2, -1, 3, 1, 0, 0);
+      check_counters("acquisition end");
+    endtask
+
+    // EDGES
+    // Pen 0 is strongest at the first electrode of every lane. Pen 1's peak correlation alternates
+    // between 2047 and 2048, where its weight shift changes, and pen 3 is a little weaker in
+    // scaled units and shares an electrode with it. Pen 2 stays below the threshold.
+    task automatic test_edges();
+      reports_wanted = 16;
+      stimulus.noise = 0;
+      for (int e = 0; e < 96; e++) begin
+        int place = e % epl;
+        stimulus.amplitude[0][e] = place == 0 ? 60 : (place == 1 || place == epl - 1) ? 25 : 0;
+      end
+      stimulus.amplitude[1][19] = 8;
+      stimulus.amplitude[1][20] = 16;
+      stimulus.amplitude[1][21] = 8;
+      for (int e = 21; e <= 23; e++) stimulus.amplitude[3][e] = 11;
+      stimulus.amplitude[2][40] = 2;
+      stimulus.amplitude[2][41] = 2;
+      stimulus.amplitude[2][88] = 2;
+      stimulus.true_timing = '{10, 17, 24, 31};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      enable_decoder(32'd1000000, host_wshift);
+      boost_pen = 1;
+      boost_electrode = 20;
+      boost_set = 10;
+      for (int s = 0; s < 4; s++) begin
+        new_symbols();
+        boost_amount = (s % 2 == 0) ? 31 : 32;
+        if (s == 2) begin
+          fork
+            send_symbol(230);
+            begin
+              wait_set(30);
+              check_sram9("edges, after a weight run");
+            end
+          join
+        end else begin
+          send_symbol(230);
+        end
+      end
+      flush_reports(230);
+      check_physics(0, -1, 0, 1, 0, 0);
+      check_physics(0, -1, 1, 1, 0, 0);
+      check_physics(0, -1, 2, 0, -1, 0);
+      check_physics(0, -1, 3, 1, 0, 0);
+      for (int j = 0; j < truth.size() && 4 * j + 3 < received.size(); j++) begin
+        longint scaled1 = longint'($signed(received[4*j + 1].metric)) << received[4*j + 1].weight_shift;
+        longint scaled3 = longint'($signed(received[4*j + 3].metric)) << received[4*j + 3].weight_shift;
+        if (scaled1 <= scaled3)
+          fail($sformatf("symbol %0d: pen 1 scaled metric %0d not above pen 3's %0d", j, scaled1, scaled3));
+      end
+      check_counters("edges end");
+    endtask
+
+    // FIFO
+    // One pen alone, then two pairs of equal pens, with the FIFO held full past 16 reports.
+    task automatic test_fifo();
+      reports_wanted = 28;
+      stimulus.noise = 0;
+      place_pen(0, 20, 20, 50);
+      stimulus.true_timing = '{10, 0, 0, 0};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      enable_decoder(32'd20000, host_wshift);
+      write_reg(ADDR_IRQ_ENABLE, 32'h4);
+
+      // one pen alone
+      for (int s = 0; s < 3; s++) begin
+        new_symbols();
+        if (s == 2) begin
+          fork
+            send_symbol(230, KEEP_FIVE);
+            begin
+              wait_set(2);
+              wait_reports_taken();
+              write_reg(ADDR_CTRL, 32'h0);
+            end
+          join
+        end else begin
+          send_symbol(230, KEEP_FIVE);
+        end
+      end
+      wait_config_taken();
+      if (core_enabled) fail("the bench did not follow the disable");
+      check_counters("after the disable");
+
+      // equal pens: 0 and 1 identical, 2 and 3 alike on their own electrodes
+      clear_pens();
+      place_pen(0, 20, 20, 50);
+      place_pen(1, 20, 20, 50);
+      place_pen(2, 40, 40, 45);
+      place_pen(3, 4, 4, 45);
+      stimulus.true_timing = '{10, 10, 60, 60};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      enable_decoder(32'd20000, host_wshift);
+      for (int s = 0; s < 6; s++) begin
+        new_symbols();
+        stimulus.symbol[1] = stimulus.symbol[0];
+        stimulus.symbol[3] = stimulus.symbol[2];
+        if (s == 1) begin
+          wait_reports_taken();
+          ready_mode = READY_LOW;
+          send_symbol(230, KEEP_FIVE);
+        end else if (s == 5) begin
+          // The fifth symbol's reports find the FIFO full.
+          send_symbol(230, KEEP_FIVE);
+          repeat (300) @(posedge clk);
+          if (rpt_valid !== 1'b1) fail("rpt_valid low with a full FIFO");
+          foreach (outcomes[i]) begin
+            if (outcomes[i].model.reports.size() != 20)
+              fail($sformatf("expected 20 reports queued, the model has %0d", outcomes[i].model.reports.size()));
+            while (outcomes[i].model.reports.size() > 16) void'(outcomes[i].model.reports.pop_back());
+          end
+          expected_report_drops += 4;
+          status_expected[REPORT_DROPPED] = 1'b1;
+          check_reg(ADDR_DROPS, {16'd4, 16'(expected_set_drops)}, '1, "with the FIFO full");
+          check_status("with the FIFO full");
+          ready_mode = READY_RANDOM;
+          wait_reports_taken();
+        end else begin
+          send_symbol(230, KEEP_FIVE);
+        end
+      end
+      flush_reports(230);
+      clear_status(4'b0100);
+      expect_irq(1, 2);
+      repeat (10) @(posedge hclk);
+      check_counters("fifo end");
+    endtask
+
+    // FRAMING
+    task automatic test_framing();
+      reports_wanted = 16;
+      stimulus.noise = 2;
+      place_pen(0, 8, 12, 60);
+      place_pen(1, 22, 30, 50);
+      place_pen(2, 40, 3, 40);
+      place_pen(3, 30, 44, 30);
+      stimulus.true_timing = '{3, 44, 90, 120};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      enable_decoder(32'd100000, host_wshift);
+
+      // before the first smp_sym: sets, a stray beat and smp_sym without smp_first, none counted
+      send_kept(1'b0, 230);
+      stray_beat(1'b1);
+      send_kept(1'b0, 230);
+      check_counters("before the first symbol");
+      check_status("before the first symbol");
+
+      // symbol A: short, long, early and overrun sets among kept ones
+      new_symbols();
+      send_kept(1'b1, 230);
+      for (int n = 1; n <= 3; n++) send_kept(1'b0, 230);
+      wait_cycle(last_kept_start + 230);
+      send_set(1'b0, 5);
+      wait_cycle(last_start + 20);
+      send_set(1'b0, 7);
+      wait_cycle(last_start + 20);
+      send_set(1'b0, 3, 1'b0);
+      send_set(1'b0);
+      if (set_index != 7) fail("set count after the early first beat");
+      send_kept(1'b0, 230);
+      wait_cycle(last_start + 8);
+      send_set(1'b0);
+      wait_cycle(last_start + 8);
+      send_set(1'b0, 6, 1'b1, 1'b1);
+      wait_cycle(last_start + 100);
+      stray_beat(1'b0);
+      wait_cycle(last_start + 460);
+      send_drops_until(124);
+      wait_cycle(last_start + 460);
+      send_set(1'b0);
+
+      // symbol B: its first set is dropped
+      new_symbols();
+      wait_cycle(last_kept_start + 230);
+      send_set(1'b1, 5);
+      for (int n = 1; n <= 3; n++) send_kept(1'b0, 230);
+      check_counters("symbol B");
+      check_status("symbol B");
+      finish_symbol(230);
+
+      // symbol C: its last set is dropped
+      new_symbols();
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      send_drops_until(124);
+      wait_cycle(last_start + 230);
+      send_set(1'b0, 4);
+
+      // symbol D: set 125 is its first kept set
+      new_symbols();
+      wait_cycle(last_start + 230);
+      send_set(1'b1, 2);
+      send_drops_until(124);
+      send_kept(1'b0, 230);
+
+      // symbol E: a new smp_sym before set 125
+      new_symbols();
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      send_drops_until(59);
+
+      // symbol G: starts there, and a set after its set 125 is dropped
+      new_symbols();
+      send_kept(1'b1, 230);
+      check_counters("symbol G");
+      check_status("symbol G");
+      for (int n = 1; n <= 3; n++) send_kept(1'b0, 230);
+      finish_symbol(230);
+      send_kept(1'b0, 230);
+
+      // symbol H: only its first and last sets are kept
+      new_symbols();
+      send_symbol(230, KEEP_ENDS);
+      flush_reports(230);
+      if (decided_now() != 4 || lost_now() != 3)
+        fail($sformatf("the model decided %0d and lost %0d symbols, the run expects 4 and 3", decided_now(), lost_now()));
+      check_counters("framing end");
+      check_status("framing end");
+    endtask
+
+    // HOST INTERFACE
+    task automatic test_host();
+      logic [31:0] data;
+      logic [31:0] set_cycles;
+      logic [31:0] decision_cycles;
+      logic [11:0] addrs[$];
+      bit writes[$];
+      logic [31:0] datas[$];
+      logic [31:0] rdatas[$];
+      bit errors[$];
+      bit error;
+      int waits;
+      bit aborted;
+      logic [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h3FC, 12'h800, 12'hFFC};
+      reports_wanted = 16;
+      stimulus.noise = 2;
+      place_pen(0, 5, 40, 60);
+      place_pen(1, 18, 22, 50);
+      place_pen(2, 30, 10, 40);
+      place_pen(3, 44, 30, 35);
+      stimulus.true_timing = '{64, 1, 125, 33};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+
+      // reset values and unmapped addresses
+      check_reg(ADDR_CTRL, 32'h0, '1, "after reset");
+      check_reg(ADDR_THRESHOLD, 32'h0, '1, "after reset");
+      check_reg(ADDR_WSHIFT, 32'h0, '1, "after reset");
+      check_reg(ADDR_STATUS, 32'h100, '1, "after reset");
+      check_reg(ADDR_IRQ_ENABLE, 32'h0, '1, "after reset");
+      check_reg(ADDR_PERF_SET, 32'h0, '1, "after reset");
+      check_reg(ADDR_PERF_DECISION, 32'h0, '1, "after reset");
+      check_reg(ADDR_SYMBOLS, 32'h0, '1, "after reset");
+      check_reg(ADDR_DROPS, 32'h0, '1, "after reset");
+      foreach (unmapped[i]) check_reg(unmapped[i], 32'h0, '1, "unmapped");
+      write_reg(12'h018, 32'hFFFF_FFFF);
+      write_reg(12'h800, 32'hFFFF_FFFF);
+      write_reg(ADDR_ID, 32'h0);
+      write_reg(ADDR_SYMBOLS, 32'hFFFF_FFFF);
+      check_reg(12'h018, 32'h0, '1, "after a write to an unmapped address");
+      check_reg(12'h800, 32'h0, '1, "after a write to an unmapped address");
+      check_reg(ADDR_SYMBOLS, 32'h0, '1, "after a write to a read-only register");
+      read_id();
+
+      // configuration written back to back while the core is idle
+      addrs = '{ADDR_THRESHOLD, ADDR_WSHIFT, ADDR_THRESHOLD, ADDR_WSHIFT, ADDR_IRQ_ENABLE, ADDR_STATUS};
+      writes = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+      datas = '{32'hA5C3_5A3C, 32'hFFFF_FFFF, 32'h1234_5678, 32'h0000_BEEF, 32'hF, 32'h0};
+      ahb_pipelined(addrs, writes, datas, rdatas, errors);
+      foreach (errors[i]) if (errors[i]) fail($sformatf("pipelined transfer %0d got ERROR", i));
+      for (int i = 0; i < 5; i++) after_write(addrs[i], datas[i], 4'hF);
+      if (rdatas.size() == 6 && rdatas[5][CONFIG_PENDING] !== 1'b1)
+        fail("CONFIG_PENDING low right after configuration writes");
+      expect_irq(1, 2);
+      take_all_now();
+      wait_config_taken();
+      check_reg(ADDR_THRESHOLD, 32'h1234_5678);
+      check_reg(ADDR_WSHIFT, 32'h0000_BEEF, 32'hFFFF);
+      check_reg(ADDR_IRQ_ENABLE, 32'hF, 32'hF);
+
+      // byte and halfword transfers
+      access(ADDR_THRESHOLD + 12'd2, 1'b1, 3'd0, 32'h007E_0000, data, error, 0);
+      access(ADDR_THRESHOLD, 1'b1, 3'd1, 32'h0000_ABCD, data, error, 0);
+      check_reg(ADDR_THRESHOLD, 32'h127E_ABCD);
+      access(ADDR_THRESHOLD + 12'd2, 1'b1, 3'd1, 32'h9876_0000, data, error, 0);
+      access(ADDR_THRESHOLD + 12'd1, 1'b0, 3'd0, 32'h0, data, error, 0);
+      if (data[15:8] !== 8'hAB) fail($sformatf("byte read of THRESHOLD lane 1 gives %h", data));
+      access(ADDR_THRESHOLD + 12'd2, 1'b0, 3'd1, 32'h0, data, error, 0);
+      if (data[31:16] !== 16'h9876) fail($sformatf("halfword read of THRESHOLD lanes 2 and 3 gives %h", data));
+      access(ADDR_THRESHOLD, 1'b1, 3'd3, 32'h1357_9BDF, data, error, 0);
+      check_reg(ADDR_THRESHOLD, 32'h1357_9BDF, '1, "after a transfer wider than a word");
+      access(ADDR_IRQ_ENABLE, 1'b1, 3'd0, 32'h0000_0000, data, error, 0);
+      take_all_now();
+      wait_config_taken();
+      check_reg(ADDR_IRQ_ENABLE, 32'h0, 32'hF);
+
+      // hready low from another slave, then IDLE and BUSY transfers: none of them is taken
+      untaken_transfers();
+      check_reg(ADDR_IRQ_ENABLE, 32'h0, 32'hF, "after transfers that must not be taken");
+
+      // free SRAM 9 words
+      sram_write(weight_words + 20, 32'h1122_3344);
+      sram_write(weight_words + 21, 32'hCAFE_F00D);
+      access(ADDR_SRAM + 12'((weight_words + 21) * 4 + 1), 1'b1, 3'd0, 32'h0000_AB00, data, error, 0);
+      access(ADDR_SRAM + 12'((weight_words + 21) * 4 + 2), 1'b1, 3'd1, 32'h1234_0000, data, error, 0);
+      sram_check(weight_words + 20, "free word");
+      sram_check(weight_words + 21, "byte and halfword writes");
+      access(ADDR_SRAM + 12'((weight_words + 21) * 4 + 3), 1'b0, 3'd0, 32'h0, data, error, 0);
+      if (data[31:24] !== 8'h12) fail($sformatf("byte read of SRAM 9 lane 3 gives %h", data));
+      addrs = '{ADDR_SRAM + 12'((weight_words + 22) * 4), ADDR_SRAM + 12'((weight_words + 22) * 4),
+                ADDR_SRAM + 12'((weight_words + 23) * 4), ADDR_SRAM + 12'((weight_words + 23) * 4),
+                ADDR_SRAM + 12'((weight_words + 22) * 4)};
+      writes = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+      datas = '{32'h5555_AAAA, 32'h0, 32'h0F0F_0F0F, 32'h0, 32'h0};
+      ahb_pipelined(addrs, writes, datas, rdatas, errors);
+      foreach (errors[i]) if (errors[i]) fail($sformatf("pipelined SRAM 9 transfer %0d got ERROR", i));
+      after_write(addrs[0], datas[0], 4'hF);
+      after_write(addrs[2], datas[2], 4'hF);
+      if (rdatas.size() == 5 && (rdatas[1] !== 32'h5555_AAAA || rdatas[3] !== 32'h0F0F_0F0F || rdatas[4] !== 32'h5555_AAAA))
+        fail($sformatf("back-to-back SRAM 9 reads gave %h %h %h", rdatas[1], rdatas[3], rdatas[4]));
+
+      // setup, with bit 7 of pen 3's timing byte set, which the core ignores; then the write
+      // protection while enabled
+      host_setup(1'b1);
+      sram_write(weight_words, outcomes[0].model.sram9(weight_words) | 32'h8000_0000);
+      enable_decoder(32'd100000, host_wshift);
+      sram_write(0, 32'hFFFF_FFFF, 1);
+      sram_write(weight_words, 32'h0, 1);
+      sram_write(weight_words + 19, 32'h0, 1);
+      sram_write(weight_words + 20, 32'hA0A0_A0A0);
+      sram_check(0, "after a refused write");
+      sram_check(weight_words, "after a refused write");
+      sram_check(weight_words + 19, "after a refused write");
+      sram_check(weight_words + 20, "free word while enabled");
+      write_reg(ADDR_IRQ_ENABLE, 32'h8);
+
+      // symbol 1: timing word reads through the symbol end
+      new_symbols();
+      fork
+        send_symbol(230, KEEP_FIVE);
+        begin
+          @(symbol_end_event);
+          read_timing_through_end();
+        end
+      join
+
+      // symbol 2: three threshold writes while a request is pending, and a host write that
+      // must wait out the symbol end
+      new_symbols();
+      fork
+        send_symbol(230, KEEP_FIVE);
+        begin
+          wait_set(2);
+          write_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+          read_status(data);
+          if (data[CONFIG_PENDING] !== 1'b1) fail("CONFIG_PENDING low while a request waits for the symbol end");
+          write_reg(ADDR_THRESHOLD, 32'd7);
+          write_reg(ADDR_THRESHOLD, 32'd1);
+          check_reg(ADDR_THRESHOLD, 32'd1);
+          @(symbol_end_event);
+          repeat (120) @(posedge clk);
+          ahb(ADDR_SRAM + 12'((weight_words + 25) * 4), 1'b1, 3'd2, 32'h600D_F00D, data, error, waits, aborted);
+          if (error || aborted) fail("host write during the symbol end failed");
+          else after_write(ADDR_SRAM + 12'((weight_words + 25) * 4), 32'h600D_F00D, 4'hF);
+          sram_check(weight_words + 25, "written during the symbol end");
+        end
+      join
+
+      // symbol 3: counters cleared, the interrupt cleared, timing reads again
+      new_symbols();
+      fork
+        send_symbol(230, KEEP_FIVE);
+        begin
+          wait_set(1);
+          access(ADDR_DROPS + 12'd2, 1'b1, 3'd1, 32'h0, data, error, 0);
+          check_counters("report drops cleared");
+          access(ADDR_DROPS, 1'b1, 3'd0, 32'h0, data, error, 0);
+          check_counters("set drops cleared");
+          check_status("symbol 3");
+          clear_status(4'b1111);
+          expect_irq(1, 2);
+          repeat (20) @(posedge hclk);
+          expect_irq(0, 0);
+          check_reg(ADDR_STATUS, 32'h100, 32'h30F, "after clearing every event");
+          wait_set(10);
+          write_reg(ADDR_PERF_SET, 32'h0);
+          write_reg(ADDR_PERF_DECISION, 32'h0);
+          check_reg(ADDR_PERF_SET, 32'h0, '1, "cleared");
+          check_reg(ADDR_PERF_DECISION, 32'h0, '1, "cleared");
+          @(symbol_end_event);
+          read_timing_through_end();
+        end
+      join
+
+      // symbol 4: disabled at its end, so its reports are discarded
+      new_symbols();
+      fork
+        send_symbol(230, KEEP_FIVE);
+        begin
+          wait_set(2);
+          write_reg(ADDR_CTRL, 32'h0);
+        end
+      join
+      wait_config_taken();
+      if (core_enabled) fail("the bench did not follow the disable");
+      sram_write(weight_words + 19, outcomes[0].model.sram9(weight_words + 19));
+      check_counters("disabled");
+      write_config_idle(ADDR_CTRL, 32'h1);
+
+      // symbol 5
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+      flush_reports(230);
+      check_counters("host end");
+      check_status("host end");
+      read_perf(set_cycles, decision_cycles);
+      if (set_cycles > 260 || set_cycles < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", set_cycles));
+      if (decision_cycles > 28 || decision_cycles < 8)
+        fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_cycles));
+    endtask
+
+    // RESETS
+    task automatic wait_core_ready_low();
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        read_status(status);
+        if (++polls > 100) begin
+          fail("CORE_READY stayed high in core reset");
+          return;
+        end
+      end while (status[CORE_READY] !== 1'b0);
+    endtask
+
+    // Holds the core in reset for at least min_cycles, with sets still arriving.
+    task automatic hold_core_reset(input longint min_cycles, input longint since);
+      wait_cycle(since + min_cycles);
+    endtask
+
+    task automatic fabric_release(input logic [11:0] addr, input bit write, input logic [31:0] wdata);
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit aborted;
+      transfer(addr, write, 3'd2, wdata, 0, 1'b1, rdata, error, waits, aborted);
+      if (!write && addr == ADDR_ID && rdata[31:16] !== 16'h5DD0)
+        fail($sformatf("ID read in the first cycle after the fabric reset gives %h", rdata));
+    endtask
+
+    task automatic check_fabric_cleared(input string where);
+      check_reg(ADDR_CTRL, 32'h0, '1, where);
+      check_reg(ADDR_THRESHOLD, 32'h0, '1, where);
+      check_reg(ADDR_WSHIFT, 32'h0, '1, where);
+      check_reg(ADDR_STATUS, 32'h100, 32'h10F, where);
+    endtask
+
+    task automatic test_resets();
+      bit cut_write_error;
+      logic [31:0] data;
+      logic [31:0] earlier_word;
+      bit error;
+      int waits;
+      bit aborted;
+      longint since;
+      reports_wanted = 36;
+      stimulus.noise = 2;
+      place_pen(0, 12, 3, 70);
+      place_pen(1, 27, 27, 55);
+      place_pen(2, 38, 14, 45);
+      place_pen(3, 2, 44, 40);
+      stimulus.true_timing = '{11, 57, 88, 100};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      sram_write(weight_words + 30, 32'h0BAD_F00D);
+      sram_write(weight_words + 31, 32'h1234_5678);
+      enable_decoder(32'd200000, host_wshift);
+      write_reg(ADDR_IRQ_ENABLE, 32'h8);
+      for (int s = 0; s < 2; s++) begin
+        new_symbols();
+        send_symbol(230, KEEP_FIVE);
+      end
+
+      // core reset alone in mid-traffic, during a host write to SRAM 9
+      new_symbols();
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      wait_run_done();
+      traffic_run = 1'b1;
+      fork
+        traffic_background(230);
+        begin
+          earlier_word = outcomes[0].model.sram9(weight_words + 30);
+          fork
+            ahb(ADDR_SRAM + 12'((weight_words + 30) * 4), 1'b1, 3'd2, 32'hC0DE_0001, data, error, waits, aborted);
+            begin
+              @(posedge hclk);
+              core_reset_assert();
+            end
+          join
+          cut_write_error = error;
+          since = clk_cycle;
+          wait_core_ready_low();
+          sram_read(weight_words, data, 1);
+          sram_write(weight_words + 31, 32'hDEAD_0000, 1);
+          read_reg(ADDR_SYMBOLS, data, 1);
+          write_reg(ADDR_DROPS, 32'h0, 1);
+          check_reg(ADDR_THRESHOLD, shadow_threshold, '1, "in core reset");
+          check_reg(ADDR_STATUS, {28'h0, status_expected}, 32'h10F, "in core reset");
+          hold_core_reset(400, since);
+          traffic_run = 1'b0;
+        end
+      join
+
+      // the release, with a set and a host read in its first cycle
+      new_symbols();
+      release_core_at_beat = 1'b1;
+      fork
+        send_set(1'b1);
+        begin
+          @(posedge clk);
+          while (rst_n !== 1'b1) @(posedge clk);
+          ahb(ADDR_SRAM + 12'(weight_words * 4), 1'b0, 3'd2, 32'h0, data, error, waits, aborted);
+          if (!error && data !== outcomes[0].model.sram9(weight_words))
+            fail($sformatf("timing word read as the core left reset gives %h", data));
+        end
+      join
+      core_reset_ends();
+      check_counters("after the core reset");
+      check_sram9("after the core reset");
+
+      // An OKAY means the write was made; an ERROR may come for a write made just before the reset.
+      sram_read(weight_words + 30, data);
+      if (data !== 32'hC0DE_0001 && (!cut_write_error || data !== earlier_word))
+        fail($sformatf("word written as the core reset reads %h (response %s)", data, cut_write_error ? "ERROR" : "OKAY"));
+      models_host_write(weight_words + 30, data, 4'hF);
+      sram_check(weight_words + 31, "refused in core reset");
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+
+      // core reset during a host read and a configuration transfer
+      new_symbols();
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      wait_run_done();
+      traffic_run = 1'b1;
+      fork
+        traffic_background(230);
+        begin
+          write_reg(ADDR_THRESHOLD, 32'd1);
+          read_status(data);
+          if (data[CONFIG_PENDING] !== 1'b1) fail("CONFIG_PENDING low with a request waiting");
+          earlier_word = outcomes[0].model.sram9(weight_words);
+          fork
+            access(ADDR_SRAM + 12'(weight_words * 4), 1'b0, 3'd2, 32'h0, data, error, 2);
+            begin
+              repeat (3) @(posedge hclk);
+              core_reset_assert();
+            end
+          join
+          if (!error && data !== earlier_word) fail($sformatf("read cut by the core reset gives %h, expected %h", data, earlier_word));
+          since = clk_cycle;
+          wait_core_ready_low();
+          hold_core_reset(400, since);
+          traffic_run = 1'b0;
+        end
+      join
+      core_reset_release();
+      core_reset_ends();
+      for (int s = 0; s < 2; s++) begin
+        new_symbols();
+        send_symbol(230, KEEP_FIVE);
+      end
+
+      // fabric reset alone in mid-traffic, during a configuration transfer
+      new_symbols();
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      wait_run_done();
+      read_status(data);
+      traffic_run = 1'b1;
+      fork
+        traffic_background(230);
+        begin
+          write_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+          fabric_reset_assert();
+          repeat (6) @(posedge hclk);
+          fabric_release(ADDR_IRQ_ENABLE, 1'b1, 32'h8);
+          check_reg(ADDR_IRQ_ENABLE, 32'h8, 32'hF, "written in the first cycle after the fabric reset");
+          check_fabric_cleared("after the fabric reset");
+          sram_write(0, 32'h0, 1);
+          traffic_run = 1'b0;
+        end
+      join
+      finish_symbol(230);
+      for (int s = 0; s < 2; s++) begin
+        new_symbols();
+        send_symbol(230, KEEP_FIVE);
+      end
+
+      // fabric resets during a host write and a host read of SRAM 9
+      new_symbols();
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      wait_run_done();
+      traffic_run = 1'b1;
+      fork
+        traffic_background(230);
+        begin
+          earlier_word = outcomes[0].model.sram9(weight_words + 31);
+          fork
+            ahb(ADDR_SRAM + 12'((weight_words + 31) * 4), 1'b1, 3'd2, 32'h5EED_0002, data, error, waits, aborted);
+            begin
+              repeat (2) @(posedge hclk);
+              fabric_reset_assert();
+            end
+          join
+          repeat (6) @(posedge hclk);
+          fabric_release(ADDR_ID, 1'b0, 32'h0);
+          sram_read(weight_words + 31, data);
+          if (data !== earlier_word && data !== 32'h5EED_0002)
+            fail($sformatf("word written across a fabric reset reads %h", data));
+          else models_host_write(weight_words + 31, data, 4'hF);
+          check_fabric_cleared("after the second fabric reset");
+          fork
+            ahb(ADDR_SRAM + 12'(weight_words * 4), 1'b0, 3'd2, 32'h0, data, error, waits, aborted);
+            begin
+              repeat (3) @(posedge hclk);
+              fabric_reset_assert();
+            end
+          join
+          repeat (6) @(posedge hclk);
+          reset_pins(RELEASE_FABRIC);
+          check_sram9("after fabric resets");
+          traffic_run = 1'b0;
+        end
+      join
+      finish_symbol(230);
+
+      // core reset with the registers at their reset values: the core comes back disabled
+      new_symbols();
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      wait_run_done();
+      traffic_run = 1'b1;
+      fork
+        traffic_background(230);
+        begin
+          core_reset_assert();
+          since = clk_cycle;
+          hold_core_reset(400, since);
+          traffic_run = 1'b0;
+        end
+      join
+      core_reset_release();
+      core_reset_ends();
+      if (core_enabled) fail("the bench did not follow the reset configuration");
+      new_symbols();
+      send_symbol(230, KEEP_ENDS);
+      check_counters("disabled after the core reset");
+      enable_decoder(32'd200000, host_wshift);
+      for (int s = 0; s < 2; s++) begin
+        new_symbols();
+        send_symbol(230, KEEP_FIVE);
+      end
+      flush_reports(230);
+      check_counters("resets end");
+    endtask
+  endclass
+
+  bench_procedures bench = new;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Both resets fall after time zero, so that the asynchronous clears act before the first
+  // clock edge whatever state the registers start in.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
+
+  // The fabric clock starts at an odd offset so that its phase against clk drifts.
+  initial begin
+    #3.7;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      report_stalled <= 1'b0;
+      reset_clk_edges <= reset_clk_edges + 1;
+      if (reset_clk_edges > 0 && rpt_valid !== 1'b0) bench.fail("rpt_valid not low during core reset");
+    end else begin
+      reset_clk_edges <= 0;
+      if (!core_in_reset && $isunknown(rpt_valid)) bench.fail("rpt_valid unknown");
+      if (report_stalled && (rpt_valid !== 1'b1 || rpt_data !== report_held))
+        bench.fail("report withdrawn or changed while rpt_ready was low");
+      if (rpt_valid === 1'b1 && rpt_ready === 1'b1) bench.take_report(rpt_data);
+      report_stalled <= (rpt_valid === 1'b1) && (rpt_ready !== 1'b1);
+      report_held <= rpt_data;
+    end
+    case (ready_mode)
+      READY_LOW:  rpt_ready <= 1'b0;
+      READY_HIGH: rpt_ready <= 1'b1;
+      default:    rpt_ready <= ($urandom_range(99) < ready_percent);
+    endcase
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      bus_data_phase <= 1'b0;
+      bus_error_first <= 1'b0;
+      fabric_reset_edges <= fabric_reset_edges + 1;
+      if (fabric_reset_edges > 0) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) bench.fail("hreadyout low or hresp high during fabric reset");
+        if (irq !== 1'b0) bench.fail("irq not low during fabric reset");
+      end
+    end else begin
+      fabric_reset_edges <= 0;
+      if ($isunknown({hreadyout, hresp, irq})) bench.fail("hreadyout, hresp or irq unknown");
+      if (!bus_data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        bench.fail($sformatf("response outside a data phase (hreadyout %b hresp %b)", hreadyout, hresp));
+      if (bus_error_first && !(hresp === 1'b1 && hreadyout === 1'b1))
+        bench.fail("ERROR response not completed in its second cycle");
+      if (!bus_error_first && hresp === 1'b1 && hreadyout === 1'b1)
+        bench.fail("ERROR response without its first cycle");
+      bus_error_first <= (hresp === 1'b1 && hreadyout === 1'b0);
+      bus_data_phase <= (bus_data_phase && hreadyout !== 1'b1) || (hsel && htrans[1] && hready);
+      if (hclk_cycle >= irq_expect_from) begin
+        if (irq_expect == 1 && irq !== 1'b0) bench.fail("irq high where no enabled status bit is set");
+        if (irq_expect == 2 && irq !== 1'b1) bench.fail("irq low while an enabled status bit is set");
+      end
+    end
+  end
+
+  // PIN DRIVERS
+  // Only module processes write the design's inputs: in Verilator a write from a class method
+  // does not wake the design's combinational logic until the next clock edge. Inputs change
+  // 1 ns after a rising edge, and outputs are sampled at the falling edge before the rising
+  // edge that takes them.
+  task automatic hclk_step();
+    @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic clk_step();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic bus_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 12'($urandom);
+    hsize = 3'd2;
+  endtask
+
+  task automatic bus_address(logic [11:0] addr, bit write, logic [2:0] size);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = addr;
+    hwrite = write;
+    hsize = size;
+  endtask
+
+  // One transfer. Lanes outside it carry random data, which the slave must ignore.
+  task automatic drive_single();
+    logic [31:0] on = bench.byte_mask_bits(bench.lane_mask(transfer_addr[1:0], transfer_size));
+    bit taken;
+    bit done;
+    transfer_error = 1'b0;
+    transfer_waits = 0;
+    transfer_aborted = 1'b0;
+    transfer_rdata = '0;
+    hclk_step();
+    if (transfer_release) hresetn = 1'b1;
+    while (hresetn !== 1'b1) hclk_step();
+    bus_address(transfer_addr, transfer_write, transfer_size);
+    do begin
+      @(negedge hclk);
+      taken = (hready === 1'b1) && (hresetn === 1'b1);
+      hclk_step();
+      if (hresetn !== 1'b1) begin
+        bus_idle();
+        transfer_aborted = 1'b1;
+        return;
+      end
+    end while (!taken);
+    bus_idle();
+    hwdata = transfer_write ? ((transfer_wdata & on) | ($urandom & ~on)) : $urandom;
+    do begin
+      @(negedge hclk);
+      done = (hreadyout === 1'b1);
+      transfer_rdata = hrdata;
+      transfer_error = hresp;
+      hclk_step();
+      if (hresetn !== 1'b1) begin
+        transfer_aborted = 1'b1;
+        return;
+      end
+      if (!done) transfer_waits++;
+      if (transfer_waits > AHB_WAIT_LIMIT) begin
+        bench.fail($sformatf("data phase at %h never completed", transfer_addr));
+        transfer_aborted = 1'b1;
+        return;
+      end
+    end while (!done);
+  endtask
+
+  task automatic drive_sequence();
+    int issued = 0;
+    int done = 0;
+    int waits = 0;
+    bit ready;
+    sequence_rdatas = {};
+    sequence_errors = {};
+    hclk_step();
+    while (hresetn !== 1'b1) hclk_step();
+    bus_address(sequence_addrs[0], sequence_writes[0], 3'd2);
+    forever begin
+      @(negedge hclk);
+      ready = (hready === 1'b1);
+      if (!ready) waits++;
+      if (ready && done < issued) begin
+        sequence_rdatas.push_back(hrdata);
+        sequence_errors.push_back(hresp);
+        done++;
+      end
+      hclk_step();
+      if (hresetn !== 1'b1) begin
+        bus_idle();
+        bench.fail("fabric reset during a pipelined sequence");
+        return;
+      end
+      if (ready) begin
+        if (issued == sequence_addrs.size()) break;
+        hwdata = sequence_writes[issued] ? sequence_datas[issued] : $urandom;
+        issued++;
+        if (issued < sequence_addrs.size()) bus_address(sequence_addrs[issued], sequence_writes[issued], 3'd2);
+        else bus_idle();
+      end else if (waits > AHB_WAIT_LIMIT) begin
+        bench.fail("pipelined sequence never completed");
+        bus_idle();
+        return;
+      end
+    end
+  endtask
+
+  // A write held off by another slave's hready and dropped before it is taken, then IDLE and
+  // BUSY transfers; the slave must take none of them.
+  task automatic drive_untaken();
+    hclk_step();
+    other_stall = 1'b1;
+    bus_address(ADDR_IRQ_ENABLE, 1'b1, 3'd2);
+    repeat (3) hclk_step();
+    other_stall = 1'b0;
+    bus_idle();
+    hwdata = 32'hF;
+    hclk_step();
+    hsel = 1'b1;
+    haddr = ADDR_IRQ_ENABLE;
+    hwrite = 1'b1;
+    htrans = 2'b00;
+    hclk_step();
+    htrans = 2'b01;
+    hclk_step();
+    bus_idle();
+    repeat (2) hclk_step();
+  endtask
+
+  initial forever begin
+    wait (transfer_request);
+    case (transfer_job)
+      BUS_SEQUENCE: drive_sequence();
+      BUS_UNTAKEN:  drive_untaken();
+      default: begin
+        drive_single();
+        if (transfer_expect != 3) bench.judge_transfer();
+      end
+    endcase
+    transfer_request = 1'b0;
+  end
+
+  task automatic sample_idle();
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
+    smp_sym = 1'b0;
+    smp_data = bench.random_data();
+  endtask
+
+  task automatic drive_beats();
+    for (int b = 0; b < beat_count; b++) begin
+      clk_step();
+      if (b == 0) begin
+        last_start = clk_cycle;
+        if (release_core_at_beat) begin
+          rst_n = 1'b1;
+          release_core_at_beat = 1'b0;
+        end
+      end
+      smp_valid = 1'b1;
+      smp_first = (b == 0);
+      smp_sym = beat_sym && (b == 0);
+      smp_data = (b < 6) ? bench.beat_data(beat_samples, b) : bench.random_data();
+    end
+    if (beat_trail) begin
+      clk_step();
+      sample_idle();
+    end
+  endtask
+
+  // A beat outside any set, then smp_sym without smp_first.
+  task automatic drive_stray();
+    clk_step();
+    smp_valid = 1'b1;
+    smp_first = 1'b0;
+    smp_sym = set_sym;
+    smp_data = bench.random_data();
+    clk_step();
+    sample_idle();
+    clk_step();
+    smp_sym = 1'b1;
+    clk_step();
+    sample_idle();
+  endtask
+
+  initial forever begin
+    wait (set_request);
+    if (set_job == SET_STRAY) begin
+      drive_stray();
+    end else begin
+      bench.prepare_set();
+      drive_beats();
+      bench.account_set();
+    end
+    set_request = 1'b0;
+  end
+
+  // Resets are asserted at odd points of the cycle; the fabric reset is released in step with
+  // hclk, as the fabric does.
+  initial forever begin
+    wait (reset_request);
+    case (reset_job)
+      RESET_CORE: begin
+        @(posedge hclk);
+        #1.3 rst_n = 1'b0;
+      end
+      RELEASE_CORE: begin
+        @(posedge clk);
+        #2.1 rst_n = 1'b1;
+      end
+      RESET_FABRIC: begin
+        @(posedge hclk);
+        #4.2 hresetn = 1'b0;
+      end
+      RELEASE_FABRIC: begin
+        hclk_step();
+        hresetn = 1'b1;
+      end
+      default: begin
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        repeat (10) @(posedge hclk);
+        hclk_step();
+        hresetn = 1'b1;
+        #5.3 rst_n = 1'b1;
+      end
+    endcase
+    reset_request = 1'b0;
+  end
+
+  initial begin
+    static longint limit_ns = 20_000_000;
+    #(limit_ns);
+    bench.fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    strict = $test$plusargs("strict");
+    bench.start_bench();
+    case (test_name)
+      "workload":  bench.test_workload();
+      "crosstalk": bench.test_crosstalk();
+      "tracking":  bench.test_tracking();
+      "acquisition": bench.test_acquisition();
+      "edges":     bench.test_edges();
+      "fifo":      bench.test_fifo();
+      "framing":   bench.test_framing();
+      "host":      bench.test_host();
+      "resets":    bench.test_resets();
+      default:     bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
