@@ -390,7 +390,9 @@ raised again after each acknowledge.
 
 When the core takes a configuration that turns ``ENABLE`` on from off, it loads
 the timing word and factors from SRAM 9, sets ``ws_a = WSHIFT_a`` and
-``peak_a = 63 x 2^WSHIFT_a``, and waits for ``smp_sym``. A configuration taken with ``ENABLE`` already on only updates ``THRESHOLD``
+``peak_a = 63 x 2^WSHIFT_a``, and then waits for ``smp_sym``. An ``smp_sym``
+that comes during the load is not honoured, so the channel bank should start a
+symbol no earlier than 16 core cycles after ``CONFIG_PENDING`` clears. A configuration taken with ``ENABLE`` already on only updates ``THRESHOLD``
 (and ``WSHIFT``, which matters at the next enable). When the core takes one
 that clears ``ENABLE``, it discards the set being received, the queued sets
 and the reports waiting for their weight run, without counting drops or a
@@ -495,6 +497,24 @@ Test
 Mux-D scan with 16 chains, 14 on ``core_clk`` and 2 on ``fabric_clk``,
 stitched by location. In shift mode ``scan_clk`` drives both clock ports. No
 chain ends on a synchronizer's first stage.
+
+Limits of the method
+--------------------
+
+These follow from the rules above, which the reference model shares, so the
+testbench cannot catch them by comparison. Two probe runs of the testbench
+show the first and third.
+
+- Pens must be scheduled so that every hypothesis position of one pen lies
+  at least 6 samples from every hypothesis position of another. Two pens
+  whose positions meet in a symbol take each other's weights.
+- A pen 30 dB below the others gets weights on the strong pens' electrodes,
+  because the code's sidelobe there is about half of its own peak. When a
+  strong pen drifts one sample early, it is cancelled from its old position
+  and only about a quarter of its energy is removed, so the weak pen can
+  lock onto it, be reported absent, and end several samples off.
+- A pen 20 dB below another, one sample early and on overlapping electrodes,
+  can slip earlier and then later again.
 
 Spares and the respin
 ---------------------
