@@ -830,12 +830,17 @@ module sdd_wpos #(
     .gated_clk   (factor_clk)
   );
 
+  // Each factor is written under its own decode: a part-select on the left whose offset is
+  // computed at run time was read wrongly by the Yosys front end that mutation testing uses.
   always_ff @(posedge factor_clk) begin
-    if (load_factor_q2) begin
-      factors[24*(int'(load_index_q2)-1) +: 12] <= read_capture[11:0];
-      factors[24*(int'(load_index_q2)-1)+12 +: 12] <= read_capture[27:16];
-    end else begin
-      factors[12*factor_index +: 12] <= quotient;
+    for (int index = 0; index < 12; index++) begin
+      if (load_factor_q2) begin
+        if (int'(load_index_q2) - 1 == index / 2) begin
+          factors[12*index +: 12] <= (index % 2 == 0) ? read_capture[11:0] : read_capture[27:16];
+        end
+      end else if (factor_index == 4'(index)) begin
+        factors[12*index +: 12] <= quotient;
+      end
     end
   end
 
@@ -848,10 +853,14 @@ module sdd_wpos #(
   );
 
   always_ff @(posedge centroid_clk) begin
-    if (divide_index[0]) begin
-      centroid_col[10*centroid_pen +: 10] <= quotient[9:0];
-    end else begin
-      centroid_row[10*centroid_pen +: 10] <= quotient[9:0];
+    for (int pen = 0; pen < 4; pen++) begin
+      if (centroid_pen == 2'(pen)) begin
+        if (divide_index[0]) begin
+          centroid_col[10*pen +: 10] <= quotient[9:0];
+        end else begin
+          centroid_row[10*pen +: 10] <= quotient[9:0];
+        end
+      end
     end
   end
 
