@@ -79,3 +79,16 @@ reset-x-sim-cases:
 
 # Included ahead of the first target, this file must not take over the default goal.
 .DEFAULT_GOAL := $(sim_default_goal)
+
+# BENCH PROBES
+# Two testbench runs with +strict hold the decoder to what a user would expect where the specified
+# method itself falls short. They fail today and stay as listed misses, outside CI.
+PROBE_DIR := $(SIM_DIR)/probes
+.PHONY: bench-probes
+bench-probes:
+	@mkdir -p $(PROBE_DIR)
+	@status=0; for run in tracking crosstalk; do \
+	  $(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(RESET_RTL_FILES) tb/sdd_model_pkg.sv tb/sdd_tb.sv \
+	    +test=$$run +strict +period_ns=12.82 > $(PROBE_DIR)/$$run.log 2>&1 || status=1; \
+	  echo "bench-probes: $$run +strict, $$(grep -c 'BENCH FAIL' $(PROBE_DIR)/$$run.log) failed checks, log $(PROBE_DIR)/$$run.log"; \
+	done; exit $$status
