@@ -127,3 +127,4 @@ clean:
 
 FORCE:
 include tools/sim.mk
+include tools/equiv.mk
