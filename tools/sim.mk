@@ -92,3 +92,11 @@ bench-probes:
 	    +test=$$run +strict +period_ns=12.82 > $(PROBE_DIR)/$$run.log 2>&1 || status=1; \
 	  echo "bench-probes: $$run +strict, $$(grep -c 'BENCH FAIL' $(PROBE_DIR)/$$run.log) failed checks, log $(PROBE_DIR)/$$run.log"; \
 	done; exit $$status
+
+# MODEL SELF-CHECK
+.PHONY: model-check
+model-check:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_TOOL) sim tb/sdd_model_pkg.sv tests/model_check.sv --top model_check --seed 1 --threads 1 \
+	  > $(SIM_DIR)/model_check.log 2>&1 || { tail -n 20 $(SIM_DIR)/model_check.log; exit 1; }
+	@grep -E '^model check: [0-9]+ passed, 0 failed$$' $(SIM_DIR)/model_check.log
