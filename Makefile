@@ -122,6 +122,21 @@ test-constraints: $(BUILD_DIR)/4_place.odb
 	! { $(call constraint_check,func,SDC_FILE=tests/cases/unmatched_constraint.sdc); }
 	grep -E "STA-0366.*no_such_port" $(BUILD_DIR)/logs/check_constraints_func.log
 
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the last line counts both.
+SIGNOFF := signoff
+CI_OUT := build/signoff
+.PHONY: ci
+ci:
+	scripts/ci.sh \
+	  "$(MAKE) model-check" \
+	  "$(SIGNOFF) run signoff/sdd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci-function" \
+	  "$(MAKE) place check-constraints check-place" \
+	  "$(MAKE) test-checks test-constraints" \
+	  "$(MAKE) equiv-place equiv-cases" \
+	  "$(MAKE) scan-sim scan-sim-cases reset-x-sim reset-x-sim-cases" \
+	  "$(SIGNOFF) run signoff/sdd.toml --early $(BUILD_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-early"
+
 clean:
 	rm -rf $(BUILD_DIR)
 
