@@ -126,6 +126,7 @@ module sdd_tb;
   longint first_kept_start = -100000;
   int  kept_in_symbol = 0;
   int  boost_set = -1;
+  int  start_lag = -1;
   int  boost_pen = 0;
   int  boost_electrode = 0;
   int  boost_amount = 0;
@@ -210,6 +211,8 @@ module sdd_tb;
   localparam int RESET_FABRIC   = 2;
   localparam int RELEASE_FABRIC = 3;
   localparam int POWER_ON       = 4;
+  localparam int TEST_MODE_ON   = 5;
+  localparam int TEST_MODE_OFF  = 6;
 
   // TESTS
   bit traffic_run = 1'b0;
@@ -771,10 +774,10 @@ module sdd_tb;
 
     // A whole symbol. Kept sets start spacing cycles apart; the others are one-beat sets two
     // cycles apart, which keeps the lanes idle while the set index advances.
-    task automatic send_symbol(input int spacing, input int kind = KEEP_ALL);
+    task automatic send_symbol(input int spacing, input int kind = KEEP_ALL, input int first_spacing = 0);
       for (int n = 0; n < 126; n++) begin
         if (keep_in_symbol(kind, n)) begin
-          wait_cycle(last_kept_start + spacing);
+          wait_cycle(last_kept_start + ((n == 0 && first_spacing > 0) ? first_spacing : spacing));
           send_set(n == 0);
         end else begin
           wait_cycle(last_start + 2);
@@ -1099,6 +1102,71 @@ module sdd_tb;
     task automatic read_perf(output logic [31:0] set_cycles, output logic [31:0] decision_cycles);
       read_reg(ADDR_PERF_SET, set_cycles);
       read_reg(ADDR_PERF_DECISION, decision_cycles);
+    endtask
+
+    // Starts a set with its first beat in the given cycle, which must be at least two cycles off.
+    // A simulator may schedule the driver a cycle later; the lag must then stay the same, so
+    // that spacings hold.
+    task automatic start_set_at(input longint cycle, input bit sym = 1'b0);
+      if (clk_cycle > cycle - 2) fail($sformatf("bench: set wanted in cycle %0d, now %0d", cycle, clk_cycle));
+      wait_cycle(cycle - 2);
+      send_set(sym);
+      if (start_lag < 0) start_lag = int'(last_start - cycle);
+      if (last_start != cycle + start_lag)
+        fail($sformatf("bench: set started in cycle %0d, wanted %0d", last_start, cycle + start_lag));
+    endtask
+
+    // PERFORMANCE FIGURES
+    // Sets 0 to 124 of a symbol. A set alone in the lanes gives one figure whatever its start
+    // cycle. Starts step through the powers of two, so that each low bit of the start cycle
+    // takes both values in each store half. A set that comes while the first half is still
+    // being read lands in the second half, and its pass follows the pass before with no gap,
+    // so its figure is the lone figure plus 192 less the spacing.
+    task automatic perf_sets(input int spacing, output logic [31:0] alone, output longint last_start_124);
+      logic [31:0] figure;
+      longint base;
+      int offset;
+      alone = '0;
+      start_set_at(clk_cycle + 20, 1'b1);
+      wait_run_done();
+
+      // first store half
+      base = last_start + 1024;
+      for (int i = 0; i < 9; i++) begin
+        offset = (i == 0) ? 0 : 1 << (i - 1);
+        write_reg(ADDR_PERF_SET, 32'h0);
+        start_set_at(base + 512 * i + offset);
+        wait_cycle(last_start + 300);
+        read_reg(ADDR_PERF_SET, figure);
+        if (i == 0) alone = figure;
+        else if (figure !== alone)
+          fail($sformatf("PERF_SET %0d for a lone set started %0d cycles later than one that gave %0d",
+                         figure, 512 * i + offset, alone));
+      end
+      // six beats, the commit cycle and 192 slots, with a few register stages around them
+      if (alone < 198 || alone > 210) fail($sformatf("PERF_SET %0d for a lone set, outside 198 to 210", alone));
+
+      // second store half
+      base = last_start + 1024;
+      for (int i = 0; i < 9; i++) begin
+        longint first_start;
+        offset = (i == 0) ? 0 : 1 << (i - 1);
+        write_reg(ADDR_PERF_SET, 32'h0);
+        start_set_at(base + 1024 * i + offset - spacing);
+        first_start = last_start;
+        start_set_at(base + 1024 * i + offset);
+        wait_cycle(last_start + 450);
+        read_reg(ADDR_PERF_SET, figure);
+        if (figure !== alone + 192 - (last_start - first_start))
+          fail($sformatf("PERF_SET %0d for a set %0d cycles after another, expected %0d",
+                         figure, last_start - first_start, alone + 192 - (last_start - first_start)));
+      end
+      send_drops_until(123);
+      wait_cycle(last_start + 100);
+      write_reg(ADDR_PERF_SET, 32'h0);
+      write_reg(ADDR_PERF_DECISION, 32'h0);
+      start_set_at(clk_cycle + 20);
+      last_start_124 = last_start;
     endtask
 
     // WORKLOAD
@@ -1475,9 +1543,29 @@ module sdd_tb;
       // symbol H: only its first and last sets are kept
       new_symbols();
       send_symbol(230, KEEP_ENDS);
+
+      // symbol I: only sets 124 and 125 are kept, so its decision waits for the factors of the
+      // weight run that its set 124 carries for symbol H
+      new_symbols();
+      wait_cycle(last_kept_start + 230);
+      send_set(1'b1, 2);
+      send_drops_until(123);
+      send_kept(1'b0, 230);
+      send_kept(1'b0, 230);
+      if (set_index != 125) fail($sformatf("the bench lost its set count (%0d)", set_index));
+
+      // symbol J: starts during the decision of symbol I with a dropped set and is lost at the
+      // start of symbol K, before its first kept set, so the reports of symbol I are discarded
+      new_symbols();
+      wait_cycle(last_kept_start + 20);
+      send_set(1'b1, 2);
+
+      // symbol K: its first set waits for the decision of symbol I, and it has no weight run
+      new_symbols();
+      send_symbol(230, KEEP_ENDS, 40);
       flush_reports(230);
-      if (decided_now() != 4 || lost_now() != 3)
-        fail($sformatf("the model decided %0d and lost %0d symbols, the run expects 4 and 3", decided_now(), lost_now()));
+      if (decided_now() != 6 || lost_now() != 4)
+        fail($sformatf("the model decided %0d and lost %0d symbols, the run expects 6 and 4", decided_now(), lost_now()));
       check_counters("framing end");
       check_status("framing end");
     endtask
@@ -1495,6 +1583,11 @@ module sdd_tb;
       bit error;
       int waits;
       bit aborted;
+      logic [31:0] last_figure;
+      logic [31:0] decision_figure;
+      logic [31:0] alone_figure;
+      longint end_cycle;
+      longint start_124;
       logic [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h3FC, 12'h800, 12'hFFC};
       reports_wanted = 16;
       stimulus.noise = 2;
@@ -1552,6 +1645,13 @@ module sdd_tb;
       if (data[31:16] !== 16'h9876) fail($sformatf("halfword read of THRESHOLD lanes 2 and 3 gives %h", data));
       access(ADDR_THRESHOLD, 1'b1, 3'd3, 32'h1357_9BDF, data, error, 0);
       check_reg(ADDR_THRESHOLD, 32'h1357_9BDF, '1, "after a transfer wider than a word");
+      for (int j = 0; j < 4; j++)
+        access(ADDR_THRESHOLD + 12'(j), 1'b1, 3'd0, 32'(8'h11 * (j + 1)) << (8 * j), data, error, 0);
+      check_reg(ADDR_THRESHOLD, 32'h4433_2211, '1, "after a byte write to each lane");
+      for (int j = 0; j < 4; j++) begin
+        access(ADDR_THRESHOLD + 12'(j), 1'b0, 3'd0, 32'h0, data, error, 0);
+        if (data[8*j +: 8] !== 8'(8'h11 * (j + 1))) fail($sformatf("byte read of THRESHOLD lane %0d gives %h", j, data));
+      end
       access(ADDR_IRQ_ENABLE, 1'b1, 3'd0, 32'h0000_0000, data, error, 0);
       take_all_now();
       wait_config_taken();
@@ -1570,6 +1670,13 @@ module sdd_tb;
       sram_check(weight_words + 21, "byte and halfword writes");
       access(ADDR_SRAM + 12'((weight_words + 21) * 4 + 3), 1'b0, 3'd0, 32'h0, data, error, 0);
       if (data[31:24] !== 8'h12) fail($sformatf("byte read of SRAM 9 lane 3 gives %h", data));
+      sram_write(weight_words + 24, 32'h0);
+      for (int j = 0; j < 4; j++)
+        access(ADDR_SRAM + 12'((weight_words + 24) * 4 + j), 1'b1, 3'd0, 32'(8'hA1 + j) << (8 * j), data, error, 0);
+      sram_check(weight_words + 24, "byte writes to each lane");
+      access(ADDR_SRAM + 12'((weight_words + 26) * 4), 1'b1, 3'd1, 32'h0000_B00C, data, error, 0);
+      access(ADDR_SRAM + 12'((weight_words + 26) * 4 + 2), 1'b1, 3'd1, 32'h5A7E_0000, data, error, 0);
+      sram_check(weight_words + 26, "halfword writes to each half");
       addrs = '{ADDR_SRAM + 12'((weight_words + 22) * 4), ADDR_SRAM + 12'((weight_words + 22) * 4),
                 ADDR_SRAM + 12'((weight_words + 23) * 4), ADDR_SRAM + 12'((weight_words + 23) * 4),
                 ADDR_SRAM + 12'((weight_words + 22) * 4)};
@@ -1651,26 +1758,58 @@ module sdd_tb;
           check_reg(ADDR_PERF_SET, 32'h0, '1, "cleared");
           check_reg(ADDR_PERF_DECISION, 32'h0, '1, "cleared");
           @(symbol_end_event);
+          end_cycle = clk_cycle;
           read_timing_through_end();
+          wait_cycle(end_cycle + 400);
+          read_perf(last_figure, decision_figure);
+          if (last_figure > 260 || last_figure < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", last_figure));
+          if (decision_figure > 28 || decision_figure < 8)
+            fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_figure));
         end
       join
 
-      // symbol 4: disabled at its end, so its reports are discarded
+      // symbol 4: figures of lone sets and of sets in the second store half; its set 125 comes
+      // 150 cycles after set 124 and lands in the second half
       new_symbols();
+      perf_sets(150, alone_figure, start_124);
       fork
-        send_symbol(230, KEEP_FIVE);
         begin
-          wait_set(2);
-          write_reg(ADDR_CTRL, 32'h0);
+          start_set_at(last_start + 150);
+
+          // symbol 5: its first set comes during the decision of symbol 4, and it is disabled
+          // at its end, so its reports are discarded
+          new_symbols();
+          fork
+            send_symbol(230, KEEP_FIVE, 150);
+            begin
+              wait_set(2);
+              write_reg(ADDR_CTRL, 32'h0);
+            end
+          join
+        end
+        begin
+          @(symbol_end_event);
+          end_cycle = last_start;
+          wait_cycle(end_cycle + 290);
+          read_perf(set_cycles, decision_cycles);
+          if (decision_cycles !== decision_figure)
+            fail($sformatf("PERF_DECISION %0d for a last set in the second store half, %0d in the first",
+                           decision_cycles, decision_figure));
+          if (set_cycles !== last_figure + 192 - (end_cycle - start_124))
+            fail($sformatf("PERF_SET %0d for a last set %0d cycles after set 124, expected %0d",
+                           set_cycles, end_cycle - start_124, last_figure + 192 - (end_cycle - start_124)));
         end
       join
+
       wait_config_taken();
       if (core_enabled) fail("the bench did not follow the disable");
       sram_write(weight_words + 19, outcomes[0].model.sram9(weight_words + 19));
       check_counters("disabled");
       write_config_idle(ADDR_CTRL, 32'h1);
+      write_reg(ADDR_PERF_SET, 32'h0);
+      write_reg(ADDR_PERF_DECISION, 32'h0);
 
-      // symbol 5
+      // symbol 6
       new_symbols();
       send_symbol(230, KEEP_FIVE);
       flush_reports(230);
@@ -1895,6 +2034,35 @@ module sdd_tb;
       join
       finish_symbol(230);
 
+      // fabric reset during a host write that waits out a symbol end; 20 fabric cycles after its
+      // address phase the core has taken it, so it is made, and a read after the reset sees it
+      new_symbols();
+      fork
+        send_symbol(230, KEEP_FIVE);
+        begin
+          @(symbol_end_event);
+          fork
+            ahb(ADDR_SRAM + 12'((weight_words + 32) * 4), 1'b1, 3'd2, 32'h7A1E_0003, data, error, waits, aborted);
+            begin
+              repeat (20) @(posedge hclk);
+              fabric_reset_assert();
+            end
+          join
+          if (!aborted) fail("host write answered during the symbol end");
+          repeat (6) @(posedge hclk);
+          reset_pins(RELEASE_FABRIC);
+          sram_read(weight_words + 32, data);
+          if (data !== 32'h7A1E_0003)
+            fail($sformatf("write taken by the core before a fabric reset reads back %h", data));
+          models_host_write(weight_words + 32, 32'h7A1E_0003, 4'hF);
+
+          // The decision ends after the reset, so its event is seen.
+          repeat (10) @(posedge hclk);
+          status_expected[SYMBOL_DONE] = 1'b1;
+          check_reg(ADDR_STATUS, {28'h0, status_expected} | 32'h100, 32'h10F, "after a decision that followed a fabric reset");
+        end
+      join
+
       // core reset with the registers at their reset values: the core comes back disabled
       new_symbols();
       for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
@@ -1922,6 +2090,24 @@ module sdd_tb;
       end
       flush_reports(230);
       check_counters("resets end");
+
+      // test mode: rst_n drives the core reset without the synchronizer
+      reset_pins(TEST_MODE_ON);
+      repeat (10) @(posedge hclk);
+      check_status("in test mode");
+      check_counters("in test mode");
+      core_reset_assert();
+      wait_core_ready_low();
+      read_reg(ADDR_SYMBOLS, data, 1);
+      repeat (10) @(posedge hclk);
+      core_reset_release();
+      core_reset_ends();
+      reset_pins(TEST_MODE_OFF);
+      check_counters("after a core reset in test mode");
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+      flush_reports(230);
+      check_counters("after test mode");
     endtask
   endclass
 
@@ -2220,6 +2406,14 @@ module sdd_tb;
       RELEASE_FABRIC: begin
         hclk_step();
         hresetn = 1'b1;
+      end
+      TEST_MODE_ON: begin
+        clk_step();
+        test_mode = 1'b1;
+      end
+      TEST_MODE_OFF: begin
+        clk_step();
+        test_mode = 1'b0;
       end
       default: begin
         rst_n = 1'b0;
