@@ -62,8 +62,8 @@ address, and for the decision unit's cycle budget.
 Results
 -------
 
-From ``signoff run signoff/sdd.toml --only bench,mutants,coverage`` at commit
-``504cdd0``:
+From ``signoff run signoff/sdd.toml --only bench,mutants,coverage`` on the
+testbench with its cases for surviving mutants (run ``bm3``):
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +73,9 @@ From ``signoff run signoff/sdd.toml --only bench,mutants,coverage`` at commit
    * - bench
      - 9 runs pass; ``set_cycles`` 228, ``decision_cycles`` 26
    * - coverage
-     - lines 98.5%, branches 97.6%
+     - lines 98.8%, branches 98.3%
    * - mutants
-     - 26 of 30 caught (86.7%), 15 of 20 in control logic (75%)
+     - 28 of 30 caught (93.3%), 19 of 20 in control logic (95%)
 
 Gate simulation of the synthesized netlist passed every run from three random
 starts and from all ones (``--only gatesim``, before the final netlist
@@ -121,8 +121,15 @@ Known misses and weaknesses
   decoder to what a user would expect where the specified method itself falls
   short, as the specification's section Limits of the method describes. The
   model shares the method, so the regular runs cannot see these cases.
-- Nine mutants survive (listed in the sign-off report). Better tests for them
-  are being written.
+- Three mutants survive. By reading the RTL, none of them changes what the
+  ports show, but this is reasoning and not a proof: a write answer that also
+  loads the read-hold register (``sdd_ahb``), a dropped report that also
+  writes FIFO entry 15 while it is the head (``sdd_report``), and a term of
+  the lost-symbol logic that is never true together with its partner
+  (``sdd_seq``).
+- The bench never calls the model's dropped-set entry, so a symbol lost
+  through a dropped set 125 is counted only at the next ``smp_sym``; a counter
+  check between the two would fail wrongly. No run checks there today.
 - A flipped gate in the decision unit ends the equivalence check with no
   answer instead of a counterexample. The target still fails on it, because
   only a proof passes, but the bad-input case uses the host interface.
