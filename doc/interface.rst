@@ -106,7 +106,9 @@ Every pin is on the south edge, in this order from west to east.
      - scan chains 0 to 13 on ``clk``, 14 and 15 on ``hclk``
 
 In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
-don't-care.
+don't-care. With ``test_mode`` at 1 and ``scan_en`` at 0 the decoder works as
+usual, except that ``rst_n`` resets and releases the core directly, without
+its synchronizer.
 
 Sample bus
 ----------

@@ -116,8 +116,10 @@ Beats with ``smp_valid`` but neither a first beat nor part of a set are
 ignored. Sets are discarded without a flag until the first ``smp_sym`` after
 reset or enable.
 
-A kept set is committed one cycle after its sixth beat, and its pass starts on
-the next cycle if the lanes are free. The pass of set ``n`` accumulates into
+A kept set is committed one cycle after its sixth beat. Its pass starts 10
+cycles after the edge that samples its first beat at the pins, if the lanes
+are free, so a lone set ends its pass 13 + 16 x ``EPL`` cycles after that edge
+(205 at 8 lanes). The pass of set ``n`` accumulates into
 the lanes' correlations, except that the first set kept in a symbol
 overwrites them (correlation = chip x sample). The symbol ends when the pass
 of set 125 completes. The decision unit then runs (see below).
