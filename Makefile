@@ -18,7 +18,7 @@ STAMPS := $(BUILD_DIR)/stamps
 .PHONY: all synth floorplan pdn place clean FORCE
 .DELETE_ON_ERROR:
 
-all: pdn
+all: gds picture
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -108,6 +108,64 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/pin_on_north_edge.log
 	grep '^MISS port hsel has a pin .* off the south edge' $(BUILD_DIR)/tests/pin_on_north_edge.log
 
+# AFTER PLACEMENT
+.PHONY: cts route finish gds picture check-clocks
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+picture: $(BUILD_DIR)/layout.png
+
+# CLOCK TREE
+$(STAMPS)/5_cts.sha256: FORCE $(BUILD_DIR)/4_place.odb
+	$(call stamp,$@,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/5_cts.sha256
+	$(call layout_stage,flow/cts.tcl,5_cts)
+
+# ROUTING
+$(STAMPS)/6_route.sha256: FORCE $(BUILD_DIR)/5_cts.odb
+	$(call stamp,$@,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/6_route.sha256
+	$(call layout_stage,flow/route.tcl,6_route)
+
+# FINISHING
+$(STAMPS)/6_final.sha256: FORCE $(BUILD_DIR)/6_route.odb
+	$(call stamp,$@,$(BUILD_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMPS)/6_final.sha256
+	$(call layout_stage,flow/finish.tcl,6_final)
+
+# GDS
+# The cells and the SRAM are streamed from the kit's own GDS, in place.
+PYTHON_EXE ?= python3
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(BUILD_DIR)/views/$(SRAM).lef
+GDS_CMD = $(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/6_final.def --tech $(GDS_TECH) \
+  $(addprefix --lef ,$(GDS_LEFS)) --gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(DESIGN) \
+  --out $(BUILD_DIR)/6_final.gds
+
+$(STAMPS)/6_gds.sha256: FORCE $(BUILD_DIR)/6_final.def
+	$(call stamp,$@,$(BUILD_DIR)/6_final.def flow/gds.py $(GDS_TECH) $(GDS_LEFS) $(CELL_GDS) $(SRAM_GDS),$(GDS_CMD))
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/6_gds.sha256
+	$(GDS_CMD) > $(BUILD_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
+
+# PICTURE
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	  > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/picture.log; exit 1; }
+
+# CLOCK REPORT
+# Skew and insertion delay of each clock at the registers and SRAM pins, at both corners.
+CLOCK_DB ?= $(BUILD_DIR)/6_route.odb
+check-clocks: $(CLOCK_DB)
+	DESIGN_DB=$(CLOCK_DB) $(LAYOUT_CMD) scripts/clock_report.tcl
+
 # CONSTRAINT CHECK
 # Every endpoint constrained and clocked in both modes, and no constraint that matches nothing.
 .PHONY: check-constraints test-constraints
@@ -136,6 +194,23 @@ ci:
 	  "$(MAKE) equiv-place equiv-cases" \
 	  "$(MAKE) scan-sim scan-sim-cases reset-x-sim reset-x-sim-cases" \
 	  "$(SIGNOFF) run signoff/sdd.toml --early $(BUILD_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-early"
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command over every check, and our own checks on the final
+# database and netlist.
+FINAL_DB := $(BUILD_DIR)/6_final.odb
+.PHONY: signoff check-final
+check-final: $(FINAL_DB) $(BUILD_DIR)/scan_chains.txt
+	DESIGN_DB=$(FINAL_DB) SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_floorplan.tcl
+	DESIGN_DB=$(FINAL_DB) STAGE=cts SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_spares.tcl
+
+signoff: gds picture
+	scripts/ci.sh \
+	  "$(SIGNOFF) run signoff/sdd.toml -j 8 --out $(CI_OUT)/sdd" \
+	  "$(MAKE) check-constraints check-final check-clocks CLOCK_DB=$(FINAL_DB)" \
+	  "$(MAKE) scan-sim SCAN_DB=$(FINAL_DB)" \
+	  "$(MAKE) reset-x-sim" \
+	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)"
 
 clean:
 	rm -rf $(BUILD_DIR)

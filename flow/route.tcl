@@ -1,0 +1,184 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# DATABASE
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_cell_lib
+read_liberty $fast_cell_lib
+read_liberty $sram_lib
+read_db [file join $build_dir 5_cts.odb]
+source $rc_setup
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+set_extraction_rules_file $extraction_rules
+set_dont_use $dont_use_cells
+
+# SCENES
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+set scenes {}
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_cell_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_cell_lib $sram_lib]
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+proc report_scene_slack {file} {
+  global scenes
+  foreach scene $scenes {
+    puts $file "scene $scene"
+    foreach side {max min} {
+      with_output_to_variable slack [list report_checks -scenes $scene -path_delay $side -format slack_only -digits 3]
+      puts $file $slack
+    }
+  }
+}
+
+# GLOBAL ROUTE
+# The adjustments belong here and not in placement, because the placer reads them as congestion
+# and inflates cells. The lower layers are cut most, since pin access and the rails crowd them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+file mkdir $report_dir
+set congestion_report [file join $report_dir 6_congestion.rpt]
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+  error "global routing stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
+}
+
+# REPAIR AT GLOBAL ROUTE
+# Setup goes first and hold last, because setup repair takes out buffers that hold repair adds.
+set hold_margin 0.1
+global_route -start_incremental
+estimate_parasitics -global_routing
+# Sign-off extracts the slow corner with maximum RC, above the rules used here: long nets into
+# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent).
+set slew_margin 40
+set cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Both modes hold scan_en and test_mode constant, so timing repair sees no slew on their trees
+# and shrinks the buffers there as if they were idle. The case is lifted while repair_design
+# mends their slew, and the constraints are then read again.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+  error "global routing after repair stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
+}
+
+# ANTENNAS
+# Diodes go in after timing repair, whose new cells and moves route anew. The margin keeps the
+# ratios clear of the rule once detailed routing has moved the wires.
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+set file [open [file join $report_dir 6_global_route_slack.rpt] w]
+puts $file "stage 6_route before detailed routing, parasitics: global routes"
+report_scene_slack $file
+close $file
+
+# TIE CELL NEIGHBOURS
+# Decap cells carry nitride poly cut across their width, so beside conb_1 they break npc.2 as
+# logic cells do. The site that the padding kept free on each side of a tie cell gets a fill_1,
+# which has none, before the decaps go in.
+set block [ord::get_db_block]
+set spacer_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+set spacer_width [$spacer_master getWidth]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set spacers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tie_cell} continue
+  set box [$inst getBBox]
+  set y [$box yMin]
+  foreach x [list [expr {[$box xMin] - $spacer_width}] [$box xMax]] {
+    set high [expr {$x + $spacer_width}]
+    set free 0
+    foreach span [dict get $row_spans $y] {
+      if {$x >= [lindex $span 0] && $high <= [lindex $span 1]} {
+        set free 1
+      }
+    }
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $high && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set spacer [odb::dbInst_create $block $spacer_master "tie_spacer_[incr spacers]"]
+    $spacer setOrient [$inst getOrient]
+    $spacer setLocation $x $y
+    $spacer setPlacementStatus PLACED
+    dict lappend taken $y [list $x $high]
+  }
+}
+puts "tie cells: $spacers spacers placed beside them"
+set_placement_padding -masters $tie_cell -left 0 -right 0
+
+# DECAPS AND FILLERS
+# Decap cells go in before detailed routing, because placed afterwards they can break spacing
+# to the wires. Filler cells take the gaps that are too narrow for them in the same pass.
+filler_placement -prefix FILLER_ {
+  sky130_fd_sc_hd__decap_12
+  sky130_fd_sc_hd__decap_8
+  sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_1
+}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+set drc_report [file join $report_dir 6_route_drc.rpt]
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# SAVE
+# The database is written before extraction, which drops the router's patches.
+write_db [file join $build_dir 6_route.odb]
+
+set stage_name 6_route
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set stage_parasitics extracted
+source flow/report_timing.tcl
+set file [open [file join $report_dir 6_route_slack.rpt] w]
+puts $file "stage 6_route, parasitics: extracted"
+report_scene_slack $file
+close $file
