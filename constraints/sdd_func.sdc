@@ -38,13 +38,20 @@ set_output_delay {*}$fabric_outside -max 9.4 $host_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $host_outputs
 
 # Scan pins carry nothing in this mode, but the scan flops check their scan data pin whatever
-# scan_en holds, so these pins get the report stream's budget.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# scan_en holds, so these pins get the report stream's budget, each against the clock of its
+# chain: chains 14 and 15 run on the fabric clock.
+set fabric_scan_inputs [get_ports {scan_in[14] scan_in[15]}]
+set fabric_scan_outputs [get_ports {scan_out[14] scan_out[15]}]
+set scan_inputs [delete_from_list [get_ports {scan_in[*]}] $fabric_scan_inputs]
+set scan_outputs [delete_from_list [get_ports {scan_out[*]}] $fabric_scan_outputs]
 set_input_delay {*}$core_outside -max 6.4 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 6.4 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+set_input_delay {*}$fabric_outside -max 6.4 $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -max 6.4 $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_outputs
 
 # ASYNCHRONOUS RESET
 # rst_n reaches only the clear pins of the core reset synchronizer, so it has no clock. Its

@@ -37,6 +37,7 @@ stitch_scan_chains $scan_chain_file
 # net alone, so the case is lifted while repair builds the scan_en tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -3,6 +3,7 @@
 # global_routing or extracted (its own extraction); otherwise wires count once most cells
 # are placed.
 source $rc_setup
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 if {![info exists stage_parasitics]} {
   set logic_cells 0
   set placed_cells 0
