@@ -488,10 +488,24 @@ sequencer and report unit. The ingress and sample store sit over the sample
 pins and the host interface over the AHB pins. Every SRAM keeps a channel of
 at least 50 um on each side, and the channels carry no rows.
 
+The outline follows from the placed area. The first placement with scan
+flops, spares and repair used 2,476,700 um2 of cells, taps and SRAMs, and the
+clock tree and hold repair were expected to add about 15,000 um2. At 46% the
+core needs 5.42 mm2, and a 2:1 die with a 10 um margin,
+(2H - 20)(H - 20) = 5.42 mm2, gives 3,322 x 1,661 um. Rows A and B of each
+wing are placed with their top edges 0.8 um above a multiple of 6.9 um, where
+SRAMs routed cleanly in earlier sky130 blocks, and every row-free channel is
+60 um wide.
+
 Signals use met1 to met4. The power grid has met1 rails and straps on met4
-(vertical) and met5 (horizontal), which cross the SRAMs. Supply enters at the
-strap ends on the north and east edges. The static drop is at most 3% of the
-supply on each rail, with 5 mW for each SRAM.
+(vertical, 1.6 um every 54.28 um) and met5 (horizontal, 3.2 um every
+27.2 um), which cross the SRAMs. Supply enters at the strap ends on the north
+and east edges. The static drop is at most 3% of the supply on each rail, with
+5 mW for each SRAM. Seen as a sheet fed from the east edge alone, the met5
+mesh of one rail has 0.0285 x 27.2 / 3.2 = 0.24 ohm a square, and a uniform
+load J over the core width W drops 0.24 x J x W^2 / 2, about 14 mV (0.8%) at
+105 mW (45 mW in the SRAMs and an allowance of 60 mW for the logic). Met4 is
+shared with signals, so its straps are sparse and take 6% of the layer.
 
 Test
 ----
