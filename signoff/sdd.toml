@@ -51,3 +51,42 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["*u_sram.u_macro/addr0[*]", "*u_sram.u_macro/addr1[*]", "*u_sram.u_macro/wmask0[*]"]
 reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no kit cell; held to the SDC's 0.5 ns"
+
+# An AHB-Lite slave without bursts need not tell SEQ from NONSEQ, so htrans[0] drives nothing.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] only separates SEQ from NONSEQ, which a slave without burst support treats alike"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.acc_ack_error", "u_ahb.acc_ack_okay", "u_ahb.acc_req", "u_ahb.cfg_ack", "u_ahb.cfg_req", "u_ahb.event_toggle"]
+reason = "requests, acknowledges and event toggles between the host interface's two clock domains, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+reason = "the synchronized core reset, which the host side reads as CORE_READY through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_hold_enable", "u_ahb.cfg_hold_threshold", "u_ahb.cfg_hold_wshift"]
+reason = "the configuration hold copy is stable while its request is raised, and the core loads it only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.acc_hold_write", "u_ahb.acc_hold_addr", "u_ahb.acc_hold_mask", "u_ahb.acc_hold_wdata"]
+reason = "a host access is held stable before its request rises, and the core captures it through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.read_hold_data"]
+reason = "read data is held before the acknowledge rises, and the host side captures it through a clock gate that the synchronized acknowledge opens"
