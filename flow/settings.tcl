@@ -20,10 +20,13 @@ set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_lib [file join $build_dir views ${sram_master}_TT_1p8V_25C.lib]
 set sram_lef [file join $build_dir views ${sram_master}.lef]
 
+# and2_0 is barred because its npc shape comes within 0.27 um of a decap cell's beside it, which
+# broke rule npc.2 at 55 of its 259 instances in the first routed layout.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 set tie_cell sky130_fd_sc_hd__conb_1
 set tie_high_pin HI

@@ -352,7 +352,7 @@ proc trace_back {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
+    if {[regexp {__(clk)?buf_|__bufbuf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {__(clk)?inv_} $master]} {
       set inverted [expr {!$inverted}]
