@@ -20,7 +20,9 @@ EQUIV_JUDGE := python3 tools/equiv_report.py
 # off both sides. Only scan_en is held low. test_mode stays free, and the proof covers both values.
 EQUIV_SCAN_PORTS := scan_out
 EQUIV_SCAN_CONSTANTS := scan_en: 0
-EQUIV_LAYOUT_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1
+# Taps, fill, decap cells and antenna diodes carry no logic, so the checker may drop them.
+EQUIV_LAYOUT_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__diode_2 \
+  $(addprefix sky130_fd_sc_hd__decap_,3 4 6 8 12) $(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)
 EQUIV_PLACE_DB ?= $(BUILD_DIR)/4_place.odb
 
 equiv_empty :=
