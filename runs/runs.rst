@@ -39,3 +39,23 @@ standard-cell area without taps, spares included.
      - not routed
      - 45.94%
      - 729,900
+   * - r03
+     - e92fc4b
+     - routed, GDS
+     - +0.526
+     - 0.000
+     - +0.103
+     - 172 tracks on 155 edges over the adjusted capacity, none short of tracks
+     - 0 router markers
+     - 46.73%
+     - 772,570
+   * - r04
+     - e92fc4b
+     - whole sign-off of r03
+     - +0.557
+     - 0.000
+     - +0.069
+     - as r03
+     - 55 (npc.2, KLayout deck)
+     - 46.73% (sign-off figure 68.4%)
+     - 772,570
