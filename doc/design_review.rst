@@ -167,3 +167,22 @@ the current tree.
        ``WSHIFT``.
      - Bench case with a pen whose peak crosses 2,047 to 2,048 against a
        steady pen.
+
+Status
+------
+
+Every bench case that the table names is in the testbench, and all nine runs
+pass on the RTL and, in the sign-off command's gate simulation, on the
+synthesized and final netlists (whole sign-off run ``r04``). The workload
+run prints ``decision_cycles`` 26 and ``set_cycles`` 228 (R1, R20). The
+assertions of R1 and R19 are in the RTL and did not fire. The runs that need
+a layout passed in run ``r04``: placed and routed timing of the ``dout1``
+capture paths and the electrical check (R8), hold in mode shift at the fast
+corner (R12), utilization (R9), and the spare check after the clock tree
+(R7, R10). The four-state reset simulation passes on the RTL and the
+synthesized netlist (R15).
+
+The specified method still fails in three cases that comparison with the
+model cannot show, listed in the specification's section Limits of the
+method. The two probe runs that show them fail today and are kept as listed
+misses.
