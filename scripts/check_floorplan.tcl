@@ -354,7 +354,7 @@ proc trace_back {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {__(clk)?buf_|__bufbuf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {__(clk)?inv_} $master]} {
+    } elseif {[regexp {__(clk)?inv_|__bufinv_|__clkinvlp_} $master]} {
       set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {__s?dlclkp_} $master]} {
