@@ -75,6 +75,14 @@ set fabric_delay_location [list [ord::dbu_to_microns [$fabric_port_box xMin]] \
 set core_arrival [mean_clock_arrival core_clk func_slow]
 set fabric_gap [expr {$core_arrival - [mean_clock_arrival fabric_clk func_slow]}]
 
+# A clock buffer goes in first, so that it drives the tree's root buffer: the slow edge of a
+# delay cell there broke the slew limit (0.65 ns at the slow corner in run r05). Each later
+# cell goes in between the port and the cells before it.
+insert_buffer -net [get_nets $fabric_net_name] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+  -buffer_name fabric_clock_root -net_name fabric_clock_root -location $fabric_delay_location
+estimate_parasitics -placement
+set fabric_gap [expr {$core_arrival - [mean_clock_arrival fabric_clk func_slow]}]
+
 # Coarse cells go in while a whole stage fits the gap, fine ones to within half a stage. The
 # stage delays are first guesses at the slow corner and are measured at each step.
 set fabric_delay_cells 0
