@@ -59,3 +59,13 @@ standard-cell area without taps, spares included.
      - 55 (npc.2, KLayout deck)
      - 46.73% (sign-off figure 68.4%)
      - 772,570
+   * - r05
+     - 6498b0d
+     - whole sign-off, stopped before DRC
+     - +0.311 (routed estimate)
+     - 0.000
+     - passed at every corner
+     - 97 tracks on 88 edges over the adjusted capacity, none short of tracks
+     - not reached
+     - 46.66%
+     - not recorded
