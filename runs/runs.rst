@@ -69,3 +69,13 @@ standard-cell area without taps, spares included.
      - not reached
      - 46.66%
      - not recorded
+   * - r06
+     - 6371ffc
+     - whole sign-off, SIGNOFF PASS
+     - +0.851
+     - 0.000
+     - +0.088
+     - 73 tracks on 67 edges over the adjusted capacity, none short of tracks
+     - 0
+     - 46.68% (sign-off figure 68.4%)
+     - 770,141
