@@ -56,7 +56,10 @@ The cell count is far above the plan's estimate. The decision unit alone is
 about 23,000 cells, because its four decide-and-cancel steps run their
 comparators, multipliers and 32 saturating cancel adders in parallel to fit
 the 28-cycle budget. Fewer lanes would not fit the set budget (at `LANES` =
-6 a last set takes 292 cycles), so `LANES` stays at 8.
+6 a last set takes 292 cycles), so `LANES` stays at 8. The locked limits plan
+76,000 cells where the requirements estimate about 38,000; the size check
+would pass against either, since 48,970 synthesized cells lie under
+1.5 x 38,000 = 57,000.
 
 The sign-off command takes the core as the bounding box of the rows
 (3,302 x 1,118 um). The plan keeps rows out of the channels and of the strip
