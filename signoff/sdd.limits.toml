@@ -67,3 +67,11 @@ max = 260
 [[goal]]
 figure = "bench_decision_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 46% utilization (cells with spares, taps and SRAMs over the
+# core) of the frozen design's measured area, as a 2:1 die of about 3,343 x 1,671 um, with a
+# window of about 0.25% utilization on either side.
+[[goal]]
+figure = "die_area_um2"
+min = 5555000
+max = 5620000
