@@ -108,6 +108,7 @@ module sdd #(
   logic [15:0]          cfg_wshift;
   logic                 enable_load;
   logic                 load_done;
+  logic                 run_active;
   logic                 timing_load;
   logic [27:0]          timing_load_value;
 
@@ -230,6 +231,7 @@ module sdd #(
     .readout_slot       (readout_slot),
     .readout_overwrite  (readout_overwrite),
     .decide_done        (decide_done),
+    .run_active         (run_active),
     .reports_discard    (reports_discard),
     .cfg_request        (cfg_request),
     .cfg_hold_enable    (cfg_hold_enable),
@@ -349,6 +351,7 @@ module sdd #(
     .cfg_wshift        (cfg_wshift),
     .enable_load       (enable_load),
     .load_done         (load_done),
+    .run_active        (run_active),
     .timing_load       (timing_load),
     .timing_load_value (timing_load_value),
     .readout_valid     (readout_valid),

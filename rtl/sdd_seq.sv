@@ -47,8 +47,9 @@ module sdd_seq #(
   output logic [7:0]  readout_slot,
   output logic        readout_overwrite,
 
-  // DECISION AND REPORTS
+  // DECISION, WEIGHT RUN AND REPORTS
   input  logic        decide_done,
+  input  logic        run_active,
   output logic        reports_discard,
 
   // CONFIGURATION
@@ -109,13 +110,18 @@ module sdd_seq #(
   logic        pass_half;
 
   // CONFIGURATION TAKE
+  // An update is taken only between a symbol end and the next pass. A disable waits only for work
+  // already under way (a pass, a decision or a weight run), so it also ends a symbol that stopped
+  // midway.
+  logic core_idle;
   logic take;
   logic take_enable;
   logic take_disable;
 
   assign accept = cfg_enable & ~loading;
+  assign core_idle = ~loading & ~pass_active & ~decision_busy;
   assign take = cfg_request & ~request_seen
-              & (~cfg_enable | (take_window & ~loading & ~pass_active & ~decision_busy));
+              & (~cfg_enable | (core_idle & (cfg_hold_enable ? take_window : ~run_active)));
   assign take_enable = take & cfg_hold_enable & ~cfg_enable;
   assign take_disable = take & ~cfg_hold_enable;
 

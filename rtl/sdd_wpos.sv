@@ -16,6 +16,7 @@ module sdd_wpos #(
   input  logic [15:0]           cfg_wshift,
   input  logic                  enable_load,
   output logic                  load_done,
+  output logic                  run_active,
   output logic                  timing_load,
   output logic [27:0]           timing_load_value,
 
@@ -465,6 +466,7 @@ module sdd_wpos #(
 
   // RUN CONTROL
   assign run_start = pass_start & pass_overwrite & wpos_run & cfg_enable & (run_state == RUN_IDLE);
+  assign run_active = run_state != RUN_IDLE;
   assign run_finish = (run_state == RUN_WRITE) & (burst_index == 4'd15) & cfg_enable;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
