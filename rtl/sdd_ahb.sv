@@ -91,8 +91,8 @@ module sdd_ahb #(
   logic        cfg_load;
   logic        cfg_hold_clk;
 
-  logic [3:0]  status_events;
-  logic [3:0]  irq_enable;
+  logic [4:0]  status_events;
+  logic [4:0]  irq_enable;
   logic [3:0]  event_sync;
   logic [3:0]  event_sync_late;
   logic [3:0]  event_seen;
@@ -321,9 +321,9 @@ module sdd_ahb #(
   logic write_status;
   logic write_irq_enable;
   logic config_write;
-  logic [3:0] status_clear;
-  logic [3:0] status_next;
-  logic [3:0] irq_enable_next;
+  logic [4:0] status_clear;
+  logic [4:0] status_next;
+  logic [4:0] irq_enable_next;
 
   assign write_ctrl = data_write & (data_select == SEL_CTRL);
   assign write_threshold = data_write & (data_select == SEL_THRESHOLD);
@@ -332,20 +332,25 @@ module sdd_ahb #(
   assign write_irq_enable = data_write & (data_select == SEL_IRQ_ENABLE) & data_mask[0];
   assign config_write = write_ctrl | write_threshold | write_wshift;
 
-  assign status_clear = write_status ? hwdata[3:0] : 4'd0;
-  assign status_next = (status_events & ~status_clear) | event_arrive;
-  assign irq_enable_next = write_irq_enable ? hwdata[3:0] : irq_enable;
+  // CORE_RESET is set in every cycle that the core is not ready, so a clear loses to a reset.
+  assign status_clear = write_status ? hwdata[4:0] : 5'd0;
+  assign status_next = (status_events & ~status_clear) | {~core_ready, event_arrive};
+  assign irq_enable_next = write_irq_enable ? hwdata[4:0] : irq_enable;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       cfg_shadow_enable <= 1'b0;
       cfg_shadow_threshold <= 32'd0;
       cfg_shadow_wshift <= 16'd0;
-      status_events <= 4'd0;
-      irq_enable <= 4'd0;
+      // The host side cannot see a core reset during its own, so CORE_RESET starts at 1.
+      status_events <= 5'b10000;
+      irq_enable <= 5'd0;
       irq <= 1'b0;
     end else begin
-      if (write_ctrl && data_mask[0]) begin
+      // A core reset may tear an SRAM 9 word, so the core must come back disabled.
+      if (!core_ready) begin
+        cfg_shadow_enable <= 1'b0;
+      end else if (write_ctrl && data_mask[0]) begin
         cfg_shadow_enable <= hwdata[0];
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -424,7 +429,7 @@ module sdd_ahb #(
   // READ MULTIPLEXER
   logic config_pending;
 
-  assign config_pending = cfg_dirty | cfg_loaded | cfg_req;
+  assign config_pending = cfg_dirty | cfg_loaded | cfg_req | ~core_ready;
 
   always_comb begin
     case (data_select)
@@ -432,8 +437,8 @@ module sdd_ahb #(
       SEL_CTRL:       hrdata = {31'd0, cfg_shadow_enable};
       SEL_THRESHOLD:  hrdata = cfg_shadow_threshold;
       SEL_WSHIFT:     hrdata = {16'd0, cfg_shadow_wshift};
-      SEL_STATUS:     hrdata = {22'd0, config_pending, core_ready, 4'd0, status_events};
-      SEL_IRQ_ENABLE: hrdata = {28'd0, irq_enable};
+      SEL_STATUS:     hrdata = {22'd0, config_pending, core_ready, 3'd0, status_events};
+      SEL_IRQ_ENABLE: hrdata = {27'd0, irq_enable};
       SEL_CORE:       hrdata = read_capture_data;
       default:        hrdata = 32'd0;
     endcase
@@ -442,7 +447,12 @@ module sdd_ahb #(
   // CORE DOMAIN
 
   // CONFIGURATION HANDSHAKE
-  sdd_sync u_cfg_request_sync (
+  // A core reset leaves the handshake acknowledged, and the core takes nothing until the request
+  // has been seen low. A request raised before the reset would otherwise be taken after it, with
+  // a hold copy whose ENABLE may still be 1.
+  sdd_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_cfg_request_sync (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .async_in (cfg_req),
@@ -451,7 +461,7 @@ module sdd_ahb #(
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_ack <= 1'b0;
+      cfg_ack <= 1'b1;
     end else begin
       cfg_ack <= (cfg_ack | cfg_taken) & cfg_request_sync;
     end

@@ -1,6 +1,7 @@
 // Two-flop synchronizer for a level signal entering the clock domain of clk.
 module sdd_sync #(
-  parameter int WIDTH = 1
+  parameter int   WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,8 @@ module sdd_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      sync_out <= '0;
+      stage1 <= {WIDTH{RESET_VALUE}};
+      sync_out <= {WIDTH{RESET_VALUE}};
     end else begin
       stage1 <= async_in;
       sync_out <= stage1;
