@@ -161,7 +161,7 @@ Address map
      - ``CTRL``
      - RW
      - fabric
-     - bit 0 ``ENABLE``
+     - bit 0 ``ENABLE``, held at 0 while ``CORE_READY`` is 0
    * - 0x008
      - ``THRESHOLD``
      - RW
@@ -181,7 +181,7 @@ Address map
      - ``IRQ_ENABLE``
      - RW
      - fabric
-     - bits 3:0 enable ``STATUS`` bits 3:0 onto ``irq``
+     - bits 4:0 enable ``STATUS`` bits 4:0 onto ``irq``
    * - 0x020
      - ``PERF_SET``
      - RO, write clears
@@ -209,7 +209,7 @@ Address map
      - word ``haddr[9:2]``
 
 Every other address reads 0 and ignores writes, with OKAY. Reset values are
-0.
+0, except that ``CORE_RESET`` and ``CORE_READY`` reset to 1.
 
 ``STATUS`` bits:
 
@@ -231,6 +231,9 @@ Every other address reads 0 and ignores writes, with OKAY. Reset values are
    * - 3
      - ``SYMBOL_DONE``
      - a symbol was decided (sticky)
+   * - 4
+     - ``CORE_RESET``
+     - the core has been reset, or the host interface has (sticky)
    * - 8
      - ``CORE_READY``
      - the core is out of reset (live)
@@ -249,8 +252,46 @@ no configuration request, so the core keeps its configuration while the
 registers read 0, until the host writes one of them. Transfers wider than a
 word write every byte lane.
 
-``irq`` is the registered OR of ``STATUS[3:0] & IRQ_ENABLE[3:0]``. It falls
+``CORE_RESET`` is set in every ``hclk`` cycle in which ``CORE_READY`` reads
+0, so a write that clears it during a core reset has no effect, and it is set
+by ``hresetn`` because the host interface cannot see a core reset during its
+own. It therefore reads 1 after power-up, and the host clears it at start-up.
+While ``CORE_READY`` reads 0, ``CTRL.ENABLE`` is held at 0 and a write of 1 to
+it is lost, so the core always takes ``ENABLE`` at 0 when it leaves reset.
+
+``irq`` is the registered OR of ``STATUS[4:0] & IRQ_ENABLE[4:0]``. It falls
 in the cycle after the write that clears the last enabled bit.
+
+Enable and disable
+------------------
+
+The core never computes sums or factors from weights that the host writes.
+On enable it loads the timing word and the factor words of SRAM 9 as they
+stand (Eirene-SDD specification, section SRAM 9). So before every enable
+after which the host has written weights (words 0 to W - 1), it writes:
+
+- the timing word (W), each byte 125 or less,
+- the sums ``X_aa`` and ``X_ab`` (words W + 4 to W + 13),
+- the factors ``K_ab`` (words W + 14 to W + 19), two a word at bits 11:0 and
+  27:16,
+
+computed from those weights by the formulas of the specification's section
+Weight and position unit. ``WSHIFT`` gives the weight shift of each pen's
+weights. The host then sets ``CTRL.ENABLE`` and waits for ``CONFIG_PENDING``
+to read 0. The channel bank may start a symbol 16 core cycles later.
+
+To change weights, the host writes ``CTRL.ENABLE = 0`` and waits until
+``STATUS`` reads ``CONFIG_PENDING`` at 0 with ``CORE_READY`` at 1. The core
+has then taken the disable, abandoned the symbol in progress, and finished or
+discarded every write to SRAM 9 and all weight and report work of the last
+symbol, and it does not write SRAM 9 again until the next enable. Writes to
+words 0 to W + 19 are performed from then on, and the host writes the weights,
+sums and factors as above before it enables again.
+
+After a core reset (``CORE_RESET`` set) the core is disabled, and a word that
+SRAM 9 port 0 was writing may be torn. The host waits for ``CORE_READY``,
+clears ``CORE_RESET``, and rewrites the weights, timing word, sums and factors
+before it enables again.
 
 Where requests meet
 -------------------
@@ -261,13 +302,44 @@ Where requests meet
    * - case
      - outcome
    * - host write to ``STATUS`` in the cycle an event sets the same bit
-     - the bit stays set (the event wins)
+     - the bit stays set (the event wins); ``CORE_RESET`` stays set while
+       ``CORE_READY`` reads 0
    * - host write of configuration while a request is pending
      - the shadow takes it at once; the hold copy follows after the
        acknowledge, and the core takes the last written values; intermediate
        values may never reach the core
+   * - enable with factor words that do not belong to the weights (stale,
+       or never written)
+     - the core loads them as they stand and cancels with them until its
+       first weight run replaces them; the reports follow from those factors
+   * - host write of ``CTRL.ENABLE = 0`` in mid-symbol, also while the sample
+       bus has stopped
+     - taken in the first cycle with no pass, decision, weight run or enable
+       load under way; the symbol is abandoned, counted neither as lost nor
+       as decided, and reports waiting for their weight run are discarded
+   * - host write of ``THRESHOLD`` while the sample bus has stopped in
+       mid-symbol
+     - held until the next ``smp_sym`` ends the symbol as lost, or until a
+       disable
+   * - fabric reset while a configuration is pending
+     - the core takes the pending configuration whole before the reset, or
+       keeps the one it last took; never a mix
+   * - configuration write in the first ``hclk`` cycle after ``hresetn``
+       rises
+     - taken whole, like any other
+   * - core reset while a configuration is pending
+     - the request is dropped; after the reset the core takes the shadow
+       values, with ``ENABLE`` at 0
+   * - host write of ``CTRL.ENABLE = 1`` while ``CORE_READY`` reads 0
+     - lost; ``ENABLE`` stays 0
+   * - core reset while SRAM 9 port 0 writes (timing word, weight run or host)
+     - the word may be torn; ``CORE_RESET`` is set, and the host rewrites
+       SRAM 9 before it enables again
    * - host access to SRAM 9 or a core register while the core is in reset
      - ERROR, nothing written
+   * - host access to SRAM 9 or a core register in the first ``hclk`` cycle
+       with ``CORE_READY`` at 1 after a core reset
+     - performed normally
    * - core reset during a host access to SRAM 9
      - ERROR if the core had not yet performed it. If the core had performed
        it, the host sees OKAY, except when the reset comes within about one
@@ -279,7 +351,11 @@ Where requests meet
        that the core had started is finished without an answer, and the next
        access waits for it
    * - host write to SRAM 9 words 0 to W + 19 while the core is enabled
-     - ERROR, nothing written
+     - ERROR, nothing written; reads are served
+   * - host write to SRAM 9 words 0 to W + 19 once ``CONFIG_PENDING`` reads 0
+       after a disable
+     - performed; the core does not write SRAM 9 until the next enable,
+       which loads the host's values
    * - host write to SRAM 9 during the symbol end or the weight run
      - waits; the decision unit, then the weight and position unit, go first
    * - host read of SRAM 9 while the combining array reads weights
@@ -300,6 +376,5 @@ Where requests meet
    * - transfer in the first cycle after ``hresetn`` rises
      - taken, like any other
    * - set in the first cycle after the core leaves reset
-     - seen by the ingress but discarded, because the core is disabled until
-       it has taken the configuration again, and then waits for the next
-       ``smp_sym``
+     - seen by the ingress but discarded, because the core comes back from
+       its reset disabled

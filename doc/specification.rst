@@ -129,7 +129,8 @@ is made for it when set 125 is dropped, when a new ``smp_sym`` arrives before
 set 125, or when set 125 is also the first set kept in its symbol. In the
 last case the pass is an overwrite pass, so the weight run of the previous
 symbol still takes place and its reports are written. A symbol in progress
-when the decoder is disabled is abandoned and is not counted as lost.
+when the decoder is disabled is abandoned and is counted neither as lost nor
+as decided.
 
 Lane pass
 ---------
@@ -296,11 +297,15 @@ Centroids
 A run computes the centroids, then the factors, then writes the sums and
 factors, and only then loads the factors into the decision unit and sets
 ``ws_a``. One serial divider serves the 12 factors and 8 centroids. A disable
-during a run stops it, with some SRAM 9 words possibly new and some old, so
-the host rewrites weights and factors before it enables again. New weights, sums
-and factors are written to SRAM 9 as whole words, with the unused bits (bits
-7:6 of each weight byte, the bits above each sum or factor) at zero. The
-centroids go to the report unit.
+waits for a run to end. A core reset stops a run, with some SRAM 9 words
+possibly new and some old. New weights, sums and factors are written to SRAM 9
+as whole words, with the unused bits (bits 7:6 of each weight byte, the bits
+above each sum or factor) at zero. The centroids go to the report unit.
+
+The unit computes sums and factors only from the weights of its own runs.
+Weights that the host writes are used by the combining array as they stand,
+and the factors that go with them are the host's factor words, loaded at
+enable (section SRAM 9).
 
 Reports
 -------
@@ -370,10 +375,24 @@ SRAM 9 has one write port (port 0) and one read port (port 1). With
    * - W + 20 to 255
      - free (140 words)
 
-The host writes the weights, the timing word and the factor words before it
-enables the decoder. Each timing byte must be 125 or less, and bit 7 is
-ignored. On enable the core loads the timing word and the factors
-from SRAM 9. Port 0 is shared by the decision unit (symbol end), the weight
+The host writes the weights, the timing word, the sums and the factor words
+before it enables the decoder. Each timing byte must be 125 or less, and bit 7
+is ignored. On enable the core loads the timing word and the twelve factors
+from words W and W + 14 to W + 19 as they stand. It never computes sums or
+factors from weights that the host wrote, so whenever the host writes weights
+before an enable, after a disable too, it must also write the sums and factors
+computed from those weights by the formulas of section Weight and position
+unit, packed as in the table. With factor words that do not belong to the
+weights, the decoder cancels with them until its first weight run replaces
+them, which is normally during the second symbol after the enable.
+
+Words 0 to W + 19 are protected while the core is enabled: a host write to
+them ends in an ERROR response and writes nothing, and reads are served. Once
+a disable has been taken (section Configuration and enable), the core does not
+write SRAM 9 again until the next enable, so host writes are performed and
+their values are the ones loaded at that enable.
+
+Port 0 is shared by the decision unit (symbol end), the weight
 and position unit (its run) and the host, in that order of priority. Port 1 is
 shared by the combining array (weights in the last pass), the enable load,
 and the host. A host read of the word that port 0 writes in the same cycle is
@@ -384,23 +403,40 @@ Configuration and enable
 
 The host writes ``CTRL``, ``THRESHOLD`` and ``WSHIFT`` into shadow registers
 at any time. A hold copy is loaded from the shadow when no request is
-pending, and a request is raised to the core. The core takes the hold copy at
-the start of the first pass after a symbol end, or at once while it is idle
-(disabled, or enabled and waiting for ``smp_sym`` with no pass running), and
-acknowledges. While the shadow differs from the hold copy, the request is
-raised again after each acknowledge.
+pending, and a request is raised to the core. The core takes the hold copy
+and acknowledges. While the shadow differs from the hold copy, the request is
+raised again after each acknowledge. When the core takes a configuration
+depends on what it changes:
+
+- While the core is disabled, it takes any configuration at once, an enable
+  included.
+- With ``ENABLE`` staying on, it takes it between a symbol end (decided or
+  lost) and the next pass, or at once while it is waiting for ``smp_sym`` after
+  the enable load with no pass running. Only ``THRESHOLD`` changes (and
+  ``WSHIFT``, which matters at the next enable).
+- With ``ENABLE`` going off, it takes it in the first cycle in which no lane
+  pass, no decision, no weight run and no enable load is under way, in
+  mid-symbol too.
 
 When the core takes a configuration that turns ``ENABLE`` on from off, it loads
 the timing word and factors from SRAM 9, sets ``ws_a = WSHIFT_a`` and
 ``peak_a = 63 x 2^WSHIFT_a``, and then waits for ``smp_sym``. An ``smp_sym``
 that comes during the load is not honoured, so the channel bank should start a
-symbol no earlier than 16 core cycles after ``CONFIG_PENDING`` clears. A configuration taken with ``ENABLE`` already on only updates ``THRESHOLD``
-(and ``WSHIFT``, which matters at the next enable). When the core takes one
-that clears ``ENABLE``, it discards the set being received, the queued sets
-and the reports waiting for their weight run, without counting drops or a
-lost symbol. Note that a symbol that stops in mid-course holds every
-configuration, a disable included, until the next ``smp_sym`` or a core
-reset.
+symbol no earlier than 16 core cycles after ``CONFIG_PENDING`` clears.
+
+When the core takes a configuration that clears ``ENABLE``, it abandons the
+symbol in progress. The set being received and the queued sets are discarded,
+and so are the reports still waiting for their weight run, without counting
+drops, a lost symbol or a decided one. A pass, decision or weight run that is
+under way when the disable arrives is finished first. A weight run ends within
+600 cycles of the start of its pass, so the core takes a disable at most about
+800 cycles after its request arrives, at 260-cycle set spacing. The host
+knows that the disable has been taken when ``STATUS.CONFIG_PENDING``
+reads 0, with ``CORE_READY`` at 1, after its write of ``CTRL.ENABLE = 0``. By
+then every core write to SRAM 9 and all weight and report work of the last
+symbol are over, finished or discarded. Note that a symbol that stops
+midway still holds a ``THRESHOLD`` update until the next ``smp_sym``, which
+ends it as lost, or until a disable.
 
 Clocks and resets
 -----------------
@@ -434,14 +470,32 @@ cycles of both clocks.
 
 A core reset alone clears the datapath, the report FIFO and the core side of
 every crossing. The sample bus is ignored and ``rpt_valid`` is low. The host
-side sees ``CORE_READY`` low, keeps its registers and answers accesses to
-core registers and SRAM 9 with an ERROR response. When the core leaves reset,
-the host side raises a configuration request, so the core takes the current
-configuration again. SRAM contents are kept.
+side sees ``CORE_READY`` low and answers accesses to core registers and SRAM 9
+with an ERROR response. It keeps its registers, except that ``CTRL.ENABLE`` is
+held at 0 and ``STATUS.CORE_RESET`` is set in every cycle that ``CORE_READY``
+reads 0. When the core leaves reset, the host side raises a configuration
+request, so the core takes the current configuration again, with ``ENABLE``
+off. SRAM contents are kept, but a word that port 0 was writing when the reset
+came may be torn. The host therefore rewrites the weights, the timing word,
+the sums and the factors before it enables again.
 
-A fabric reset alone clears the host registers and the interrupt. The core
-keeps decoding with the configuration it last took, and events that arrive
-during the reset are lost.
+The core side of the configuration handshake resets to the acknowledged
+state (request synchronizer and acknowledge at 1), so the core takes no
+request until it has seen the request low. A request that was raised before a
+core reset, with a hold copy that may still carry ``ENABLE`` at 1, is
+therefore never taken after it.
+
+A fabric reset alone clears the host registers and the interrupt, and sets
+``CORE_RESET``, because the host side cannot see a core reset while its own
+reset is asserted. The core keeps decoding with the configuration it last
+took, and events that arrive during the reset are lost. A configuration that
+was pending is either taken whole before the core sees its request fall, or
+not at all. The hold copy cannot be loaded while ``hresetn`` is low, the
+core's synchronized request falls within three core cycles of the reset, and
+the reset lasts at least three cycles of both clocks, so the hold copy never
+changes while the core can still take it. This holds for a configuration
+written in the first ``hclk`` cycle after ``hresetn`` rises too, which reaches
+the hold copy at the third ``hclk`` edge after the rise.
 
 Only the request, acknowledge and their synchronizers are reset. The held
 address, data, configuration and read-data registers of a crossing have no
