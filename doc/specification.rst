@@ -600,3 +600,127 @@ no cell added, moved or resized:
 
 1. A pen that is not present gives the weaker pens no cancellation.
 2. A sticky status bit is set when any present pen slips.
+
+Each spare group has a tie cell whose low output holds the group's inputs, so
+a mux2 with one data input left on that net serves as an AND gate.
+
+Taps of the respin
+~~~~~~~~~~~~~~~~~~
+
+Every net that a change taps or cuts is a net of its own in the base RTL.
+Register outputs keep their names through synthesis, and the combinational
+terms are marked ``keep``, so the synthesized netlist carries them under their
+RTL names. The read data of the core registers is an AND-OR of one select a
+register, so that the select of ``PERF_DECISION`` is one net shared by its
+bits. A cut pin is moved off its net onto the patch's output.
+
+Change 1 lets a decided pen cancel only when it is present. The working
+registers of pen ``b`` are clocked through their own clock gate, whose enable
+is ``work_enable = begin_decision | (cancel_stage & ~decided[b])``. The patch
+gives that gate ``work_enable & (begin_decision | present)``, where
+``present = |(dec_present & current_pen)`` says that the pen decided in this
+step is present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - RTL signal
+     - netlist net or pin
+   * - tap
+     - ``begin_decision``
+     - ``u_decide.begin_decision``
+   * - tap
+     - ``work_enable`` of pen ``b``, 0 to 3
+     - ``u_decide.g_pen[b].work_enable``
+   * - tap
+     - ``dec_present[a]``, 0 to 3
+     - ``u_decide.dec_present[a]``
+   * - tap
+     - ``current_pen[a]``, 0 to 3
+     - ``u_decide.current_pen[a]``
+   * - drive
+     - enable of the working clock gate of pen ``b``
+     - pin ``GATE`` of ``u_decide.g_pen[b].u_work_gate.u_gate``, cut from
+       ``u_decide.g_pen[b].work_enable``
+
+The patch takes 13 gates: four NAND2 for ``dec_present[a] & current_pen[a]``,
+two NAND2 and a NOR2 that give ``~present``, an inverter on
+``begin_decision``, a NAND2 for ``begin_decision | present``, and four mux2
+as the AND gates of the enables.
+
+Change 2 adds ``SLIP_SEEN`` at bit 31 of ``PERF_DECISION`` in a spare flop,
+``u_seq.slip_seen``. The flop has no reset pin, so the core reset clears it
+through its data input while the clock runs::
+
+    slip_seen.D = core_rst_n & ((decide_done & |dec_slip) | (slip_seen & ~clear_perf_decision))
+
+    acc_rdata[31].D = register_value[31] | (read_perf_decision & slip_seen)
+
+``dec_slip`` is 0 for an absent pen, and in the cycle of ``decide_done`` it
+holds the slips of all four pens of the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - RTL signal
+     - netlist net or pin
+   * - tap
+     - ``decide_done``
+     - ``u_decide.done``
+   * - tap
+     - ``dec_slip[i]``, 0 to 7
+     - ``u_decide.dec_slip[i]``
+   * - tap
+     - ``clear_perf_decision`` (write to ``PERF_DECISION``, any byte lane)
+     - ``u_seq.clear_perf_decision``
+   * - tap
+     - ``core_rst_n`` (synchronized core reset, low active)
+     - ``core_rst_n``
+   * - tap
+     - ``read_perf_decision`` (read of ``PERF_DECISION``)
+     - ``u_seq.read_perf_decision``
+   * - tap
+     - ``register_value[31]``
+     - ``u_seq.register_value[31]``
+   * - drive
+     - data of the spare flop, which becomes ``slip_seen``
+     - pin ``D`` of a spare ``sdfxtp_1`` on an ungated ``clk`` leaf
+   * - drive
+     - data of ``acc_rdata[31]``
+     - pin ``D`` of the flop of ``u_seq.acc_rdata[31]``, cut from
+       ``u_seq.register_value[31]``
+
+The patch takes 17 cells: four NOR2, two NAND2 and a NOR2 that give no slip
+in any pen, an inverter on ``decide_done`` and a NOR2 for the set term, a
+mux2 that holds the flop unless ``clear_perf_decision``, a NOR2, an inverter
+on ``core_rst_n`` and a NOR2 for the data input, the flop, and a NAND2, an
+inverter and a NAND2 for the read data. The flop's scan input and enable stay
+in its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - NAND2
+     - NOR2
+     - inverter
+     - mux2
+     - flop
+     - total
+   * - 1
+     - 7
+     - 1
+     - 1
+     - 4
+     - 0
+     - 13
+   * - 2
+     - 4
+     - 8
+     - 3
+     - 1
+     - 1
+     - 17
+

@@ -46,7 +46,7 @@ module sdd #(
   localparam int EPL = (96 + LANES - 1) / LANES;
 
   // CORE RESET
-  logic core_rst_n;
+  (* keep *) logic core_rst_n;          // kept for the respin, which taps it
 
   sdd_reset_sync u_core_reset_sync (
     .clk       (clk),

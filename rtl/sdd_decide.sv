@@ -51,7 +51,7 @@ module sdd_decide (
   logic [1:0] step;
   logic [3:0] decided;
   logic       running;
-  logic       begin_decision;
+  (* keep *) logic begin_decision;    // kept for the respin, which taps it
   logic       best_stage;
   logic       decide_stage;
   logic       multiply_stage;
@@ -475,7 +475,7 @@ module sdd_decide (
   // With the distance flags and the far amount cleared, the first cycle of a decision copies the
   // metrics through the adders into the working registers, so that these need no load path.
   for (genvar b = 0; b < 4; b++) begin : g_pen
-    logic work_enable;
+    (* keep *) logic work_enable;       // kept for the respin, which gates it
     logic work_clk;
 
     assign work_enable = begin_decision || (cancel_stage && !decided[b]);

@@ -421,7 +421,7 @@ module sdd_seq #(
   logic [15:0] sets_dropped;
   logic [15:0] reports_dropped;
   logic        clear_perf_set;
-  logic        clear_perf_decision;
+  (* keep *) logic clear_perf_decision;    // kept for the respin, which taps it
   logic        clear_sets_dropped;
   logic        clear_reports_dropped;
   logic [16:0] sets_dropped_sum;
@@ -541,17 +541,25 @@ module sdd_seq #(
   end
 
   // HOST ACCESS
-  logic [31:0] register_value;
+  // One read select a register, shared by all its bits. The kept nets are where a metal change
+  // adds a bit to PERF_DECISION: its select, its clear and the read data.
+  logic            read_request;
+  logic            read_perf_set;
+  (* keep *) logic read_perf_decision;
+  logic            read_symbols;
+  logic            read_drops;
+  (* keep *) logic [31:0] register_value;
 
-  always_comb begin
-    case (acc_addr)
-      ADDR_PERF_SET: register_value = {16'd0, perf_set};
-      ADDR_PERF_DECISION: register_value = {16'd0, perf_decision};
-      ADDR_SYMBOLS: register_value = {symbols_lost, symbols_decided};
-      ADDR_DROPS: register_value = {reports_dropped, sets_dropped};
-      default: register_value = '0;
-    endcase
-  end
+  assign read_request = acc_request & ~acc_write;
+  assign read_perf_set = read_request & (acc_addr == ADDR_PERF_SET);
+  assign read_perf_decision = read_request & (acc_addr == ADDR_PERF_DECISION);
+  assign read_symbols = read_request & (acc_addr == ADDR_SYMBOLS);
+  assign read_drops = read_request & (acc_addr == ADDR_DROPS);
+
+  assign register_value = ({32{read_perf_set}} & {16'd0, perf_set})
+                        | ({32{read_perf_decision}} & {16'd0, perf_decision})
+                        | ({32{read_symbols}} & {symbols_lost, symbols_decided})
+                        | ({32{read_drops}} & {reports_dropped, sets_dropped});
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -559,7 +567,7 @@ module sdd_seq #(
       acc_rdata <= '0;
     end else begin
       acc_done <= acc_request;
-      acc_rdata <= (acc_request && !acc_write) ? register_value : '0;
+      acc_rdata <= register_value;
     end
   end
 
