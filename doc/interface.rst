@@ -191,7 +191,8 @@ Address map
      - ``PERF_DECISION``
      - RO, write clears
      - core
-     - largest decision cycles since cleared
+     - bits 15:0 largest decision cycles since cleared, bit 31 ``SLIP_SEEN``
+       (stepping B, below)
    * - 0x028
      - ``SYMBOLS``
      - RO
@@ -293,6 +294,38 @@ SRAM 9 port 0 was writing may be torn. The host waits for ``CORE_READY``,
 clears ``CORE_RESET``, and rewrites the weights, timing word, sums and factors
 before it enables again.
 
+Stepping B
+----------
+
+Stepping B, the respin (Eirene-SDD specification, section Stepping B), adds
+one bit to ``PERF_DECISION``. Everything else in this document holds for both
+steppings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 15:0
+     -
+     - largest decision cycles since cleared
+   * - 30:16
+     -
+     - 0
+   * - 31
+     - ``SLIP_SEEN``
+     - a present pen slipped at a symbol end since the bit was cleared
+       (sticky); 0 in stepping A
+
+``SLIP_SEEN`` is set at the end of a decided symbol at which any present pen
+slipped its code timing, later or earlier. A write to ``PERF_DECISION`` with
+any byte lane clears it together with the decision cycles. When a slip sets it
+in the core cycle in which such a write clears it, it ends set. A core reset
+clears it (it reads 0 once ``CORE_READY`` is 1 again), and a fabric reset
+leaves it as it is. The bit lies in the core domain, so it is read like the
+other core registers.
+
 Where requests meet
 -------------------
 
@@ -366,6 +399,10 @@ Where requests meet
      - performed in order; the second starts after the first has answered
    * - write to ``PERF_SET``, ``PERF_DECISION`` or ``DROPS``
      - cleared; a figure or count in the same cycle is lost
+   * - write to ``PERF_DECISION`` at the symbol end at which a present pen
+       slipped (stepping B)
+     - the decision cycles are cleared, ``SLIP_SEEN`` stays set (the slip
+       wins)
    * - report written while the FIFO is full
      - dropped, ``DROPS`` counts it, ``REPORT_DROPPED`` is set
    * - set arriving while both store halves are full

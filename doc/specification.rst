@@ -209,8 +209,9 @@ the weight and position unit and the timings from before this symbol's slips:
 
 for all 8 hypotheses of ``b``. ``sat28`` clamps to -2^27 to 2^27 - 1, and
 ``floor`` of a negative value rounds down. The values of ``r`` are
-``R(d) / 126`` in units of 1/256. Cancellation applies whether or not pen
-``a`` is present.
+``R(d) / 126`` in units of 1/256. In stepping A cancellation applies whether
+or not pen ``a`` is present. Stepping B cancels present pens only (section
+Stepping B).
 
 Code-timing slips
 -----------------
@@ -585,6 +586,34 @@ show the first and third.
   lock onto it, be reported absent, and end several samples off.
 - A pen 20 dB below another, one sample early and on overlapping electrodes,
   can slip earlier and then later again.
+
+Stepping B
+----------
+
+Stepping B is the respin, made from stepping A by metal changes alone
+(section Spares and the respin). It differs in two points, and everything
+else stays as in stepping A, the ``ID`` register included.
+
+- A decided pen that is not present (``M_a <= 0``, or ``M_a x 2^ws_a`` below
+  ``THRESHOLD``) is not cancelled from the weaker pens, whose metrics go to
+  the next step as they are. A present pen is cancelled as in stepping A.
+  This change holds no state, so resets act as in stepping A.
+- ``SLIP_SEEN``, bit 31 of ``PERF_DECISION``, is set at a symbol end at which
+  any present pen slipped, later or earlier. An absent pen never slips, so it
+  never sets the bit. A write to ``PERF_DECISION`` with any byte lane clears
+  it together with the decision cycles, but a slip in the same cycle as the
+  clear leaves it set. A core reset clears it and a fabric reset leaves it as
+  it is. In stepping A bit 31 reads 0.
+
+``SLIP_SEEN`` is held in a spare flop without a reset pin. It is cleared by
+its data input at every ``clk`` edge while the synchronized core reset is
+asserted, which happens at least once in every core reset because a reset
+lasts three cycles of both clocks. In test mode the synchronized core reset
+is the ``rst_n`` pin itself, so the same holds.
+
+The RTL of stepping B is the base RTL with two patches applied, one for each
+change (``rtl_change1`` and ``rtl_change2`` in the ECO folder). The second
+adds the register ``u_seq.slip_seen``.
 
 Spares and the respin
 ---------------------
