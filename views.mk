@@ -23,7 +23,7 @@ VIEW_FILES = $(VIEWS_DIR)/sdd.gds $(VIEWS_DIR)/sdd.lef $(VIEWS_DIR)/sdd.v $(VIEW
 view_step = @mkdir -p $(VIEWS_LOGS); $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 \
   || { tail -n 20 $(VIEWS_LOGS)/$(1).log; exit 1; }
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEW_FILES)
 
 # LAYOUT VIEWS
@@ -71,3 +71,68 @@ $(VIEWS_LIB_slow): $(VIEWS_SPEF_slow) $(VIEWS_DIR)/sdd_func_ss_100C_1v60.sdc $(V
 
 $(VIEWS_LIB_fast): $(VIEWS_SPEF_fast) $(VIEWS_DIR)/sdd_func_ff_n40C_1v95.sdc $(VIEWS_LIBERTY_INPUTS)
 	$(call view_liberty,fast)
+
+# CHECKS
+VIEWS_CHECKS = $(VIEWS_DIR)/checks
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py
+# Port slacks through the model may exceed full timing's by a tenth of the hold uncertainty,
+# and fall short of them by half of it (ns).
+VIEWS_MODEL_OPTIMISM := 0.005
+VIEWS_MODEL_PESSIMISM := 0.025
+# Worst slacks under the standalone constraints may differ from the source's by this much (ns).
+VIEWS_SDC_TOLERANCE := 0.001
+# Lines that the readback of the constraints may warn with: no LEF in a timing session, and
+# fill and tap cells, which have no timing view.
+VIEWS_SDC_ALLOW := LPN-0068|STA-0198.*sky130_fd_sc_hd__(fill|tapvpwrvgnd)_
+
+# $(call views_session,view,corner,folder,variables) runs one timing session of the checks.
+views_session = @mkdir -p $(3); VIEW=$(1) CORNER=$(2) WORK_DIR=$(3) $(4) $(LAYOUT_CMD) -log $(3)/$(1).log \
+  scripts/check_views_timing.tcl > /dev/null || { tail -n 20 $(3)/$(1).log; exit 1; }
+
+# $(call model_compare,model,folder) compares a model with the full timing in the folder.
+model_compare = $(CHECK_VIEWS) liberty --lib $(1) --def $(FINAL_STEM).def --port-clocks $(2)/port_clocks.tsv \
+  --written $(2)/written.sdc --full $(2)/full_slacks.tsv --model $(2)/model_slacks.tsv \
+  --optimism $(VIEWS_MODEL_OPTIMISM) --pessimism $(VIEWS_MODEL_PESSIMISM)
+
+.PHONY: check-views-gds check-views-lef check-views-spef check-views-liberty check-views-sdc
+check-views: check-views-gds check-views-lef check-views-spef check-views-liberty check-views-sdc
+
+check-views-gds: $(VIEWS_DIR)/sdd.gds $(FINAL_STEM).def
+	$(CHECK_VIEWS) gds --gds $< --def $(FINAL_STEM).def
+
+check-views-lef: $(VIEWS_DIR)/sdd.lef $(FINAL_STEM).def
+	$(CHECK_VIEWS) lef --lef $< --def $(FINAL_STEM).def
+
+check-views-spef: $(VIEWS_DIR)/sdd.v $(VIEW_SPEFS)
+	$(CHECK_VIEWS) spef --netlist $(VIEWS_DIR)/sdd.v --spef $(VIEWS_DIR)/sdd_rcmax.spef
+	$(CHECK_VIEWS) spef --netlist $(VIEWS_DIR)/sdd.v --spef $(VIEWS_DIR)/sdd_rcmin.spef
+
+check-views-liberty: check-views-liberty-slow check-views-liberty-fast
+
+check-views-liberty-%: views
+	$(call views_session,full,$*,$(VIEWS_CHECKS)/liberty_$*,NETLIST_FILE=$(VIEWS_DIR)/sdd.v \
+	  SPEF_FILE=$(VIEWS_SPEF_$*) SDC_FILE=$(VIEWS_DIR)/sdd_func_$(VIEWS_CORNER_$*).sdc)
+	$(CHECK_VIEWS) wrapper --netlist $(VIEWS_DIR)/sdd.v --out $(VIEWS_CHECKS)/liberty_$*/wrapper.v
+	$(call views_session,model,$*,$(VIEWS_CHECKS)/liberty_$*,MODEL_FILE=$(VIEWS_LIB_$*) \
+	  WRAPPER_FILE=$(VIEWS_CHECKS)/liberty_$*/wrapper.v)
+	$(call model_compare,$(VIEWS_LIB_$*),$(VIEWS_CHECKS)/liberty_$*)
+
+check-views-sdc: $(foreach mode,func shift,$(foreach corner,slow fast,check-views-sdc-$(mode)-$(corner)))
+
+# Each file is read alone at its corner, and the worst slack of each path group is compared
+# with the source constraints read with the helper. The stem is MODE-CORNER.
+views_mode = $(word 1,$(subst -, ,$*))
+views_corner = $(word 2,$(subst -, ,$*))
+views_sdc = $(VIEWS_DIR)/sdd_$(views_mode)_$(VIEWS_CORNER_$(views_corner)).sdc
+check-views-sdc-%: views
+	$(call views_session,sdc,$(views_corner),$(VIEWS_CHECKS)/sdc_$*,NETLIST_FILE=$(VIEWS_DIR)/sdd.v \
+	  SPEF_FILE=$(VIEWS_SPEF_$(views_corner)) SDC_FILE=$(views_sdc))
+	$(CHECK_VIEWS) sdc --sdc $(views_sdc) --netlist $(VIEWS_DIR)/sdd.v --log $(VIEWS_CHECKS)/sdc_$*/sdc.log \
+	  --written $(VIEWS_CHECKS)/sdc_$*/written.sdc --allow '$(VIEWS_SDC_ALLOW)'
+	$(call views_session,sdc_slack,$(views_corner),$(VIEWS_CHECKS)/sdc_$*_alone,NETLIST_FILE=$(VIEWS_DIR)/sdd.v \
+	  SPEF_FILE=$(VIEWS_SPEF_$(views_corner)) SDC_FILE=$(views_sdc) SLACK_FILE=$(VIEWS_CHECKS)/sdc_$*_alone/slack.tsv)
+	$(call views_session,sdc_slack,$(views_corner),$(VIEWS_CHECKS)/sdc_$*_helper,NETLIST_FILE=$(VIEWS_DIR)/sdd.v \
+	  SPEF_FILE=$(VIEWS_SPEF_$(views_corner)) SDC_FILE=$(VIEWS_SDC_DIR)/sdd_$(views_mode).sdc \
+	  SLACK_FILE=$(VIEWS_CHECKS)/sdc_$*_helper/slack.tsv)
+	$(CHECK_VIEWS) sdc-slack --alone $(VIEWS_CHECKS)/sdc_$*_alone/slack.tsv \
+	  --helper $(VIEWS_CHECKS)/sdc_$*_helper/slack.tsv --tolerance $(VIEWS_SDC_TOLERANCE)
