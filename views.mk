@@ -23,7 +23,7 @@ VIEW_FILES = $(VIEWS_DIR)/sdd.gds $(VIEWS_DIR)/sdd.lef $(VIEWS_DIR)/sdd.v $(VIEW
 view_step = @mkdir -p $(VIEWS_LOGS); $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 \
   || { tail -n 20 $(VIEWS_LOGS)/$(1).log; exit 1; }
 
-.PHONY: views check-views
+.PHONY: views check-views test-views
 views: $(VIEW_FILES)
 
 # LAYOUT VIEWS
@@ -73,6 +73,7 @@ $(VIEWS_LIB_fast): $(VIEWS_SPEF_fast) $(VIEWS_DIR)/sdd_func_ff_n40C_1v95.sdc $(V
 	$(call view_liberty,fast)
 
 # CHECKS
+# Each check is also run on a broken copy of its view in test-views, where it must fail.
 VIEWS_CHECKS = $(VIEWS_DIR)/checks
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py
 # Port slacks through the model may exceed full timing's by a tenth of the hold uncertainty,
@@ -136,3 +137,60 @@ check-views-sdc-%: views
 	  SLACK_FILE=$(VIEWS_CHECKS)/sdc_$*_helper/slack.tsv)
 	$(CHECK_VIEWS) sdc-slack --alone $(VIEWS_CHECKS)/sdc_$*_alone/slack.tsv \
 	  --helper $(VIEWS_CHECKS)/sdc_$*_helper/slack.tsv --tolerance $(VIEWS_SDC_TOLERANCE)
+
+# BAD INPUTS
+# Each check runs on a copy of a view broken in one way, and must fail with the miss that the
+# copy was made to show. The source constraints, which source the helper, serve as one case.
+VIEWS_TESTS = $(VIEWS_DIR)/tests
+VIEWS_TEST_SDC = $(VIEWS_DIR)/sdd_func_ss_100C_1v60.sdc
+views_slow = NETLIST_FILE=$(VIEWS_DIR)/sdd.v SPEF_FILE=$(VIEWS_SPEF_slow)
+views_sdc_check = $(CHECK_VIEWS) sdc --sdc $(1) --netlist $(VIEWS_DIR)/sdd.v --log $(2)/sdc.log \
+  --written $(2)/written.sdc --allow '$(VIEWS_SDC_ALLOW)'
+
+# $(call lef_case,name,break,miss) and the like break a copy, check it and look for the miss.
+lef_case = $(PYTHON_EXE) tests/cases/views_lef_broken.py $(VIEWS_DIR)/sdd.lef $(VIEWS_TESTS)/$(1).lef $(2) \
+  && ! $(CHECK_VIEWS) lef --lef $(VIEWS_TESTS)/$(1).lef --def $(FINAL_STEM).def > $(VIEWS_TESTS)/$(1).log \
+  && grep '$(3)' $(VIEWS_TESTS)/$(1).log
+spef_case = $(PYTHON_EXE) tests/cases/views_spef_broken.py $(VIEWS_SPEF_slow) $(VIEWS_TESTS)/$(1).spef $(2) \
+  && ! $(CHECK_VIEWS) spef --netlist $(VIEWS_DIR)/sdd.v --spef $(VIEWS_TESTS)/$(1).spef > $(VIEWS_TESTS)/$(1).log \
+  && grep '$(3)' $(VIEWS_TESTS)/$(1).log
+liberty_case = $(PYTHON_EXE) tests/cases/views_liberty_broken.py $(VIEWS_LIB_slow) $(VIEWS_TESTS)/$(1).lib $(2) \
+  && VIEW=model CORNER=slow WORK_DIR=$(VIEWS_TESTS)/liberty MODEL_FILE=$(VIEWS_TESTS)/$(1).lib \
+  WRAPPER_FILE=$(VIEWS_TESTS)/liberty/wrapper.v $(LAYOUT_CMD) -log $(VIEWS_TESTS)/$(1).model.log \
+  scripts/check_views_timing.tcl > /dev/null \
+  && ! $(call model_compare,$(VIEWS_TESTS)/$(1).lib,$(VIEWS_TESTS)/liberty) > $(VIEWS_TESTS)/$(1).log \
+  && grep '$(3)' $(VIEWS_TESTS)/$(1).log
+sdc_case = $(PYTHON_EXE) tests/cases/views_sdc_broken.py $(VIEWS_TEST_SDC) $(VIEWS_TESTS)/$(1).sdc $(2) \
+  && mkdir -p $(VIEWS_TESTS)/$(1) && VIEW=sdc CORNER=slow WORK_DIR=$(VIEWS_TESTS)/$(1) $(views_slow) \
+  SDC_FILE=$(VIEWS_TESTS)/$(1).sdc $(LAYOUT_CMD) -log $(VIEWS_TESTS)/$(1)/sdc.log scripts/check_views_timing.tcl > /dev/null; \
+  ! $(call views_sdc_check,$(VIEWS_TESTS)/$(1).sdc,$(VIEWS_TESTS)/$(1)) > $(VIEWS_TESTS)/$(1).log \
+  && grep '$(3)' $(VIEWS_TESTS)/$(1).log
+
+test-views: views
+	@mkdir -p $(VIEWS_TESTS)
+	$(PYTHON_EXE) tests/cases/views_gds_broken.py $(VIEWS_DIR)/sdd.lef $(VIEWS_DIR)/sdd.gds $(VIEWS_TESTS)/pin_undrawn.gds hsel
+	! $(CHECK_VIEWS) gds --gds $(VIEWS_TESTS)/pin_undrawn.gds --def $(FINAL_STEM).def > $(VIEWS_TESTS)/pin_undrawn.log
+	grep '^MISS pin hsel: met2 69/20 does not cover' $(VIEWS_TESTS)/pin_undrawn.log
+	$(call lef_case,pin_east,shift hsel 0.46 0,^MISS pin hsel: shapes differ)
+	$(call lef_case,pin_north,shift hsel 0 0.46,^MISS signal pin hsel .* not on met2 at the south edge)
+	$(call lef_case,met3_open,unblock met3,^MISS met3 is not blocked over the whole die)
+	$(call lef_case,antenna_stripped,strip-antenna hsel,^MISS input hsel drives .* but has no ANTENNAGATEAREA)
+	$(call spef_case,net_dropped,drop rpt_ready,^MISS net rpt_ready with .* has no parasitics)
+	$(call spef_case,pin_unconnected,unconnect rpt_ready,^MISS net rpt_ready: connections differ)
+	$(call views_session,full,slow,$(VIEWS_TESTS)/liberty,$(views_slow) SDC_FILE=$(VIEWS_TEST_SDC))
+	$(CHECK_VIEWS) wrapper --netlist $(VIEWS_DIR)/sdd.v --out $(VIEWS_TESTS)/liberty/wrapper.v
+	$(call liberty_case,setup_dropped,drop-setup hsel,^MISS pin hsel: no setup_rising arc from hclk)
+	$(call liberty_case,hold_lowered,lower-hold hsel,^MISS port hsel: hold slack .* (+50.0 ps))
+	$(call views_session,sdc,slow,$(VIEWS_TESTS)/sdc_source,$(views_slow) SDC_FILE=$(VIEWS_SDC_DIR)/sdd_func.sdc)
+	! $(call views_sdc_check,$(VIEWS_SDC_DIR)/sdd_func.sdc,$(VIEWS_TESTS)/sdc_source) > $(VIEWS_TESTS)/sdc_source.log
+	grep '^MISS .* needs another file or the helper: source /' $(VIEWS_TESTS)/sdc_source.log
+	$(call sdc_case,delay_dropped,drop-delay,^MISS input rpt_ready has no input delay)
+	$(call sdc_case,unknown_port,unknown-port,^MISS readback: .*no_such_port)
+	$(PYTHON_EXE) tests/cases/views_sdc_broken.py $(VIEWS_TEST_SDC) $(VIEWS_TESTS)/reference_swapped.sdc swap-reference
+	$(call views_session,sdc_slack,slow,$(VIEWS_TESTS)/reference_swapped,$(views_slow) \
+	  SDC_FILE=$(VIEWS_TESTS)/reference_swapped.sdc SLACK_FILE=$(VIEWS_TESTS)/reference_swapped/slack.tsv)
+	$(call views_session,sdc_slack,slow,$(VIEWS_TESTS)/reference_source,$(views_slow) \
+	  SDC_FILE=$(VIEWS_SDC_DIR)/sdd_func.sdc SLACK_FILE=$(VIEWS_TESTS)/reference_source/slack.tsv)
+	! $(CHECK_VIEWS) sdc-slack --alone $(VIEWS_TESTS)/reference_swapped/slack.tsv \
+	  --helper $(VIEWS_TESTS)/reference_source/slack.tsv --tolerance $(VIEWS_SDC_TOLERANCE) > $(VIEWS_TESTS)/reference_swapped.log
+	grep '^MISS group core_clk' $(VIEWS_TESTS)/reference_swapped.log
