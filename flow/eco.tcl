@@ -1,14 +1,16 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# The base is the routed database of the frozen design, the edits a Tcl file of odb commands
-# that reconnect spare cells, and the result goes to this build's own folder.
-foreach name {ECO_BASE_DB ECO_EDITS} {
-  if {![info exists ::env($name)]} {
-    error "$name is not set"
+foreach name {ECO_BASE_DB ECO_PATCHES ECO_SCAN_CHAINS} {
+  if {![info exists ::env($name)] || $::env($name) eq {}} {
+    puts "MISS $name is not set"
+    exit 1
   }
 }
-set eco_edits $::env(ECO_EDITS)
+set eco_patch_files $::env(ECO_PATCHES)
+set eco_scan_chains $::env(ECO_SCAN_CHAINS)
+set eco_map_file [file join $build_dir eco_spares.txt]
+file mkdir $report_dir
 
 # DATABASE
 read_lef $tech_lef
@@ -18,26 +20,11 @@ read_liberty $slow_cell_lib
 read_liberty $fast_cell_lib
 read_liberty $sram_lib
 read_db $::env(ECO_BASE_DB)
-source $rc_setup
-set extraction_rules [file join $platform_dir rcx_patterns.rules]
-set_extraction_rules_file $extraction_rules
-
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty [list $slow_cell_lib $sram_lib]
-  define_scene ${mode}_fast -mode $mode -liberty [list $fast_cell_lib $sram_lib]
-}
-foreach mode {shift func} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-
-# BASE SNAPSHOT
-# A metal-only change keeps every cell, its master and its place, so both are recorded here
-# and compared after the edits. The pins of each net tell which nets the edits touched.
 set block [ord::get_db_block]
+
+# BASE RECORD
+# Every cell keeps its master, place and orientation. The pins of each net show afterwards
+# which nets the patches touched.
 proc cell_record {} {
   set record [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -59,10 +46,87 @@ proc net_record {} {
 set base_cells [cell_record]
 set base_nets [net_record]
 
-# EDITS
-global_route -start_incremental
-source $eco_edits
+# SPARE CHOICE
+source flow/eco_spares.tcl
 
+# LOCK
+# Nothing may move. Each cell is locked for the stage, and its own status comes back before
+# the database is written.
+set base_status [dict create]
+foreach inst [$block getInsts] {
+  dict set base_status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# EDITS
+# Spares, tie nets and clock gates carry dont_touch, which forbids new connections, so it is
+# lifted around each edit and set again on every spare that a patch used.
+proc eco_connect {iterm net} {
+  set objects [list [$iterm getInst] $net]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend objects [$iterm getNet]
+  }
+  set held [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach object $objects state $held {
+    $object setDoNotTouch $state
+  }
+}
+
+global_route -start_incremental
+
+set spare_of [dict create]
+foreach entry $eco_map {
+  lassign $entry change name kind inst
+  dict set spare_of $change $name $inst
+}
+foreach patch $eco_patches {
+  set change [dict get $patch change]
+  set gates [dict get $patch gates]
+
+  # Output nets first, so that gates may read each other in any order.
+  set signals [dict get $eco_tap_nets $change]
+  foreach name [dict get $patch order] {
+    set kind [dict get $gates $name kind]
+    set inst [dict get $spare_of $change $name]
+    set pin [$inst findITerm [dict get $eco_kinds $kind output]]
+    if {$kind eq "flop"} {
+      dict set signals $name [$pin getNet]
+      continue
+    }
+    set net_name "${change}_$name"
+    if {[$block findNet $net_name] ne "NULL"} {
+      eco_fail "$change: net $net_name is in the base already"
+    }
+    set net [odb::dbNet_create $block $net_name]
+    eco_connect $pin $net
+    dict set signals $name $net
+  }
+
+  foreach name [dict get $patch order] {
+    set inst [dict get $spare_of $change $name]
+    dict for {pin signal} [dict get $gates $name inputs] {
+      if {$signal ne "low"} {
+        eco_connect [$inst findITerm $pin] [dict get $signals $signal]
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  foreach drive [dict get $patch drives] {
+    lassign $drive reference signal
+    eco_connect [eco_pin $reference] [dict get $signals $signal]
+  }
+}
+
+# METAL ONLY
 set changed_cells {}
 set eco_cells [cell_record]
 foreach name [lsort -unique [concat [dict keys $base_cells] [dict keys $eco_cells]]] {
@@ -72,7 +136,7 @@ foreach name [lsort -unique [concat [dict keys $base_cells] [dict keys $eco_cell
   }
 }
 if {[llength $changed_cells] > 0} {
-  error "the edits added, removed, moved or resized [llength $changed_cells] cells, first [lrange $changed_cells 0 4]"
+  eco_fail "the patches added, removed, moved or resized [llength $changed_cells] cells, such as [lrange $changed_cells 0 4]"
 }
 
 set touched_nets {}
@@ -82,13 +146,15 @@ dict for {name pins} $eco_nets {
     lappend touched_nets $name
   }
 }
+set file [open [file join $report_dir eco_touched_nets.txt] w]
+puts $file [join $touched_nets \n]
+close $file
 puts "eco: [llength $touched_nets] nets touched"
 
-# Wires of a touched net are taken off, so that the router connects its new pins and drops the
-# old branches.
+# Only the touched nets lose their wires, so that the router joins their new pins and drops the
+# branches to pins that left them.
 foreach name $touched_nets {
-  set net [$block findNet $name]
-  set wire [$net getWire]
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -96,26 +162,39 @@ foreach name $touched_nets {
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Every other net keeps its wires, and only the touched nets are routed.
-file mkdir $report_dir
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+detailed_route -output_drc [file join $report_dir eco_route_drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-check_antennas -report_file [file join $report_dir eco_antennas.rpt]
-global_connect
 
-# SAVE
-set eco_db [file join $build_dir 6_final.odb]
-write_db $eco_db
-write_def [file rootname $eco_db].def
-
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-set file [open [file join $report_dir eco_slack.rpt] w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $file "scene $scene"
-  foreach side {max min} {
-    with_output_to_variable slack [list report_checks -scenes $scene -path_delay $side -format slack_only -digits 3]
-    puts $file $slack
+# CHECKS
+# Antenna faults are counted here and judged by sign-off. No diode may be added, because a
+# diode is a new cell.
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus [dict get $base_status [$inst getName]]
+}
+check_placement
+set antenna_nets [check_antennas -report_file [file join $report_dir eco_antennas.rpt]]
+set drc_report [file join $report_dir eco_drc.rpt]
+drt::check_drc -output_file $drc_report
+set drc_markers 0
+set file [open $drc_report]
+while {[gets $file line] >= 0} {
+  if {[regexp -nocase {^\s*violation type} $line]} {
+    incr drc_markers
   }
 }
 close $file
+set wiring_faults [check_wiring]
+set file [open [file join $report_dir eco_checks.rpt] w]
+puts $file "nets touched [llength $touched_nets]"
+puts $file "antenna violations $antenna_nets"
+puts $file "router markers $drc_markers"
+puts $file "wiring faults $wiring_faults"
+close $file
+puts "eco checks: [llength $touched_nets] nets touched, $antenna_nets antenna violations, $drc_markers router markers, $wiring_faults wiring faults"
+
+# SAVE
+set final_db [file join $build_dir 6_final.odb]
+write_db $final_db
+write_def [file rootname $final_db].def
+write_verilog [file rootname $final_db].v

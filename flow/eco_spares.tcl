@@ -1,0 +1,426 @@
+# SPARE KINDS
+# Inputs in the order that a patch names them, and the output pin. A flop keeps its clock and
+# scan pins, and its output is the net that already carries its chain onwards.
+set eco_kinds {
+  nand2 {master sky130_fd_sc_hd__nand2_1 inputs {A B} output Y}
+  nor2  {master sky130_fd_sc_hd__nor2_1 inputs {A B} output Y}
+  inv   {master sky130_fd_sc_hd__inv_1 inputs {A} output Y}
+  mux2  {master sky130_fd_sc_hd__mux2_1 inputs {A0 A1 S} output X}
+  flop  {master sky130_fd_sc_hd__sdfxtp_1 inputs {D} output Q}
+}
+set eco_block [ord::get_db_block]
+set eco_dbu [$eco_block getDbUnitsPerMicron]
+
+proc eco_fail {text} {
+  puts "MISS $text"
+  error $text
+}
+
+proc eco_centre {inst} {
+  global eco_dbu
+  set box [$inst getBBox]
+  return [list [expr {double([$box xCenter]) / $eco_dbu}] [expr {double([$box yCenter]) / $eco_dbu}]]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# A net by its name or an instance pin. Names are tried as written and with escaped brackets.
+proc eco_find {kind name} {
+  global eco_block
+  set escaped [string map {[ \\[ ] \\]} $name]
+  foreach candidate [list $name $escaped] {
+    set object [$eco_block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return {}
+}
+
+# A register may be named without the suffix that synthesis gives its flop ($_DFF_PP0_ and the
+# like), as long as exactly one flop carries that name.
+proc eco_instance {name} {
+  global eco_block
+  set inst [eco_find Inst $name]
+  if {$inst ne {}} {
+    return $inst
+  }
+  set found {}
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pattern "[string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $candidate]\\$*"
+    foreach inst [$eco_block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] > 0} {
+      break
+    }
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  return {}
+}
+
+proc eco_pin {reference} {
+  set cut [string last / $reference]
+  set inst [eco_instance [string range $reference 0 [expr {$cut - 1}]]]
+  if {$cut < 1 || $inst eq {}} {
+    eco_fail "no single instance for the pin $reference"
+  }
+  set iterm [$inst findITerm [string range $reference [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    eco_fail "no pin $reference"
+  }
+  return $iterm
+}
+
+# Where a net is joined: its driver, or the port that drives it.
+proc eco_net_place {net} {
+  global eco_dbu
+  set driver [eco_driver $net]
+  if {$driver ne {}} {
+    return [eco_centre [$driver getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {double([$box xCenter]) / $eco_dbu}] [expr {double([$box yCenter]) / $eco_dbu}]]
+  }
+  eco_fail "net [$net getName] has neither a driver nor a port"
+}
+
+# Follows a clock net back through buffers and inverters. Returns the port and whether a clock
+# gate or an odd number of inverters lies on the way.
+proc eco_clock_root {net} {
+  set gated 0
+  set inverted 0
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gated $inverted]
+      }
+    }
+    set driver [eco_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {__(clk)?inv_} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list {} $gated $inverted]
+}
+
+# PATCHES
+# Lines: 'tap NAME net NET', 'tap NAME pin INST/PIN', 'gate NAME KIND PIN=SIGNAL...' (a flop adds
+# clock=PORT) and 'drive INST/PIN SIGNAL'. A signal is a tap, a gate of the same patch, or low,
+# which leaves the input on its spare's tie net.
+set eco_patches {}
+foreach patch_file $eco_patch_files {
+  set change [file rootname [file tail $patch_file]]
+  set taps [dict create]
+  set gates [dict create]
+  set order {}
+  set drives {}
+  set file [open $patch_file]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq {}} {
+      continue
+    }
+    set where "$patch_file line $number"
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      tap {
+        lassign $words - name form reference
+        if {[llength $words] != 4 || $form ni {net pin}} {
+          eco_fail "$where: a tap is 'tap NAME net NET' or 'tap NAME pin INST/PIN'"
+        }
+        if {[dict exists $taps $name]} {
+          eco_fail "$where: tap $name is named twice"
+        }
+        dict set taps $name [list $form $reference]
+      }
+      gate {
+        lassign $words - name kind
+        if {![dict exists $eco_kinds $kind]} {
+          eco_fail "$where: no spare kind $kind"
+        }
+        if {[dict exists $gates $name]} {
+          eco_fail "$where: gate $name is named twice"
+        }
+        set inputs [dict create]
+        set clock {}
+        foreach word [lrange $words 3 end] {
+          if {[regexp {^clock=(\S+)$} $word -> clock]} {
+            continue
+          }
+          if {![regexp {^([A-Z0-9_]+)=(\S+)$} $word -> pin signal]} {
+            eco_fail "$where: '$word' is not PIN=SIGNAL"
+          }
+          dict set inputs $pin $signal
+        }
+        set wanted [dict get $eco_kinds $kind inputs]
+        if {[lsort [dict keys $inputs]] ne [lsort $wanted]} {
+          eco_fail "$where: a $kind takes exactly the inputs $wanted"
+        }
+        if {$kind eq "flop" && $clock eq {}} {
+          eco_fail "$where: a flop names its clock port (clock=PORT)"
+        }
+        dict set gates $name [list kind $kind inputs $inputs clock $clock]
+        lappend order $name
+      }
+      drive {
+        lassign $words - reference signal
+        if {[llength $words] != 3} {
+          eco_fail "$where: a sink is 'drive INST/PIN SIGNAL'"
+        }
+        lappend drives [list $reference $signal]
+      }
+      default {
+        eco_fail "$where: unread line '$line'"
+      }
+    }
+  }
+  close $file
+  if {[llength $order] == 0} {
+    eco_fail "$patch_file has no gate"
+  }
+
+  # Every signal must be a tap, a gate or low, and every gate must reach a sink.
+  foreach name $order {
+    dict for {pin signal} [dict get $gates $name inputs] {
+      if {$signal ne "low" && ![dict exists $taps $signal] && ![dict exists $gates $signal]} {
+        eco_fail "$patch_file: gate $name pin $pin reads $signal, which is neither a tap nor a gate"
+      }
+      if {[dict exists $taps $signal] && [dict exists $gates $signal]} {
+        eco_fail "$patch_file: $signal is both a tap and a gate"
+      }
+    }
+  }
+  foreach drive $drives {
+    if {![dict exists $gates [lindex $drive 1]]} {
+      eco_fail "$patch_file: sink [lindex $drive 0] takes [lindex $drive 1], which is no gate"
+    }
+  }
+  set read {}
+  foreach name $order {
+    lappend read {*}[dict values [dict get $gates $name inputs]]
+  }
+  lappend read {*}[lmap drive $drives {lindex $drive 1}]
+  foreach name $order {
+    if {$name ni $read} {
+      eco_fail "$patch_file: the output of gate $name goes nowhere"
+    }
+  }
+  lappend eco_patches [list change $change file $patch_file taps $taps gates $gates order $order drives $drives]
+}
+
+# TAPS
+# Resolved on the base before any edit, so that a pin tap names the net the pin had there.
+set eco_tap_nets [dict create]
+set eco_tap_places [dict create]
+foreach patch $eco_patches {
+  set change [dict get $patch change]
+  dict for {name tap} [dict get $patch taps] {
+    lassign $tap form reference
+    if {$form eq "net"} {
+      set net [eco_find Net $reference]
+      if {$net eq {}} {
+        eco_fail "$change: no net $reference for tap $name"
+      }
+      set place [eco_net_place $net]
+    } else {
+      set iterm [eco_pin $reference]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        eco_fail "$change: pin $reference of tap $name is not connected"
+      }
+      set place [eco_centre [$iterm getInst]]
+    }
+    dict set eco_tap_nets $change $name $net
+    dict set eco_tap_places $change $name $place
+  }
+}
+
+# FREE SPARES
+# A gate is free while it is of its kind's master, every input sits on its group's tie net and
+# its output drives nothing. A flop is free while its data input is tied, and it serves a clock
+# port only on an ungated, uninverted leaf of that port and in a chain of that port.
+set chain_port [dict create]
+set flop_chain_port [dict create]
+set file [open $eco_scan_chains]
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain clock port length]} {
+    dict set chain_port $chain $port
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && [info exists chain]} {
+    dict set flop_chain_port [string map {\\ {}} $name] [dict get $chain_port $chain]
+  }
+}
+close $file
+
+set eco_free [dict create]
+foreach kind [dict keys $eco_kinds] {
+  dict set eco_free $kind {}
+}
+foreach inst [$eco_block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind] || ![dict exists $eco_kinds $kind]} {
+    continue
+  }
+  set tie_net [eco_find Net "spare_${group}_low"]
+  set free [expr {$tie_net ne {} && [[$inst getMaster] getName] eq [dict get $eco_kinds $kind master]}]
+  foreach pin [dict get $eco_kinds $kind inputs] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || $net ne $tie_net} {
+      set free 0
+    }
+  }
+  set output [[$inst findITerm [dict get $eco_kinds $kind output]] getNet]
+  if {$kind ne "flop" && $output ne "NULL" && [llength [$output getITerms]] > 1} {
+    set free 0
+  }
+  if {!$free} {
+    continue
+  }
+  set port {}
+  if {$kind eq "flop"} {
+    lassign [eco_clock_root [[$inst findITerm CLK] getNet]] port gated inverted
+    set name [string map {\\ {}} [$inst getName]]
+    if {$gated || $inverted || ![dict exists $flop_chain_port $name] || [dict get $flop_chain_port $name] ne $port} {
+      continue
+    }
+  }
+  dict lappend eco_free $kind [list $inst {*}[eco_centre $inst] $port]
+}
+dict for {kind spares} $eco_free {
+  puts "eco: [llength $spares] free spare $kind cells"
+}
+
+# PLACES
+# Each gate wants to sit at the mean of the pins and gates that it joins. Taps and sinks stay
+# put, and so does a gate once it has its spare. The pair of a waiting gate and a free spare of
+# its kind that lie closest is taken first, and the others settle again.
+proc eco_relax {names neighbours places} {
+  for {set round 0} {$round < 200} {incr round} {
+    foreach name $names {
+      set sum_x 0.0
+      set sum_y 0.0
+      set links [dict get $neighbours $name]
+      foreach link $links {
+        if {[lindex $link 0] eq "fixed"} {
+          lassign [lrange $link 1 2] x y
+        } else {
+          lassign [dict get $places [lindex $link 1]] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      dict set places $name [list [expr {$sum_x / [llength $links]}] [expr {$sum_y / [llength $links]}]]
+    }
+  }
+  return $places
+}
+
+set eco_map {}
+foreach patch $eco_patches {
+  set change [dict get $patch change]
+  set gates [dict get $patch gates]
+  set neighbours [dict create]
+  foreach name [dict get $patch order] {
+    dict set neighbours $name {}
+  }
+  foreach name [dict get $patch order] {
+    foreach signal [dict values [dict get $gates $name inputs]] {
+      if {$signal eq "low"} {
+        continue
+      }
+      if {[dict exists $gates $signal]} {
+        dict lappend neighbours $name [list gate $signal]
+        dict lappend neighbours $signal [list gate $name]
+      } else {
+        dict lappend neighbours $name [list fixed {*}[dict get $eco_tap_places $change $signal]]
+      }
+    }
+  }
+  foreach drive [dict get $patch drives] {
+    lassign $drive reference signal
+    dict lappend neighbours $signal [list fixed {*}[eco_centre [[eco_pin $reference] getInst]]]
+  }
+
+  set fixed_points {}
+  dict for {name links} $neighbours {
+    foreach link $links {
+      if {[lindex $link 0] eq "fixed"} {
+        lappend fixed_points [lrange $link 1 2]
+      }
+    }
+  }
+  set start_x [expr {[tcl::mathop::+ {*}[lmap point $fixed_points {lindex $point 0}]] / [llength $fixed_points]}]
+  set start_y [expr {[tcl::mathop::+ {*}[lmap point $fixed_points {lindex $point 1}]] / [llength $fixed_points]}]
+  set places [dict create]
+  foreach name [dict get $patch order] {
+    dict set places $name [list $start_x $start_y]
+  }
+
+  set pending [dict get $patch order]
+  while {[llength $pending] > 0} {
+    set places [eco_relax $pending $neighbours $places]
+    set best {}
+    foreach name $pending {
+      set kind [dict get $gates $name kind]
+      set clock [dict get $gates $name clock]
+      lassign [dict get $places $name] x y
+      set index 0
+      foreach spare [dict get $eco_free $kind] {
+        lassign $spare inst spare_x spare_y port
+        if {$kind ne "flop" || $port eq $clock} {
+          set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $name $index]
+          }
+        }
+        incr index
+      }
+    }
+    if {$best eq {}} {
+      eco_fail "$change: no free spare left for the gates $pending"
+    }
+    lassign $best distance name index
+    set kind [dict get $gates $name kind]
+    set spare [lindex [dict get $eco_free $kind] $index]
+    dict set eco_free $kind [lreplace [dict get $eco_free $kind] $index $index]
+    lassign $spare inst spare_x spare_y
+    dict set places $name [list $spare_x $spare_y]
+    lappend eco_map [list $change $name $kind $inst $spare_x $spare_y $distance]
+    set pending [lsearch -all -inline -exact -not $pending $name]
+  }
+}
+
+set file [open $eco_map_file w]
+puts $file "# Generated by flow/eco_spares.tcl: change, gate, kind, spare instance, its centre in um, and its distance from the gate's wanted place."
+foreach entry $eco_map {
+  lassign $entry change name kind inst x y distance
+  puts $file [format "%s %s %s %s %.2f %.2f %.2f" $change $name $kind [$inst getName] $x $y $distance]
+}
+close $file
+puts "eco: [llength $eco_map] gates mapped onto spares, map in $eco_map_file"
