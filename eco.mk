@@ -1,0 +1,188 @@
+# RESPIN
+# A metal-only ECO on the final database of a base layout (FINAL_DB). The tree of a revision is
+# copied and patched, its RTL is synthesized as the reference, each change's gate list goes onto
+# spare cells of the base, and only the nets that the changes touch are routed again.
+RESPIN_DIR := build/respin
+RESPIN_REVISION ?= HEAD
+RESPIN_TREE = $(RESPIN_DIR)/tree
+RESPIN_STAMPS = $(RESPIN_DIR)/stamps
+RESPIN_SYNTH_DIR = $(RESPIN_DIR)/synth
+RESPIN_VIEWS = $(RESPIN_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(RESPIN_DIR)/views/$(SRAM).lef
+
+# RTL and bench patches of the tree, its own eco/*.patch unless named here.
+RESPIN_PATCHES ?=
+# Gate lists, one a change. Each change names its new nets after its file.
+ECO_PATCHES ?= eco/change1.eco eco/change2.eco
+ECO_CHANGES = $(basename $(notdir $(ECO_PATCHES)))
+ECO_GATE_LIMIT := 29
+
+RESPIN_BASE_DIR = $(dir $(FINAL_DB))
+RESPIN_BASE_DEF = $(basename $(FINAL_DB)).def
+RESPIN_BASE_GDS = $(basename $(FINAL_DB)).gds
+RESPIN_BASE_CHAINS = $(RESPIN_BASE_DIR)scan_chains.txt
+RESPIN_LOGS = $(RESPIN_DIR)/logs
+
+.PHONY: respin respin-tree respin-synth respin-eco respin-gds respin-picture respin-checks \
+  respin-gate-count respin-gds-xor respin-spare-map respin-equiv respin-test-checks \
+  respin-test-gate-count respin-test-gds-xor respin-test-spare-map
+
+respin: respin-gds respin-picture respin-checks respin-equiv
+
+# PATCHED TREE
+# The tracked files of the revision, so that edits in the work tree stay out. Patches must
+# apply exactly.
+$(RESPIN_STAMPS)/tree.sha256: FORCE
+	$(call stamp,$@,eco.mk $(RESPIN_PATCHES),tree $(shell git rev-parse $(RESPIN_REVISION)^{tree}))
+
+$(RESPIN_TREE)/design.json: $(RESPIN_STAMPS)/tree.sha256
+	rm -rf $(RESPIN_TREE)
+	mkdir -p $(RESPIN_TREE) $(RESPIN_LOGS)
+	git archive $(RESPIN_REVISION) | tar -x -C $(RESPIN_TREE)
+	patches="$(RESPIN_PATCHES)"; test -n "$$patches" || patches=$$(ls $(RESPIN_TREE)/eco/*.patch 2> /dev/null); \
+	  test -n "$$patches" || { echo "MISS no RTL or bench patch for the tree"; exit 1; }; \
+	  for patch in $$patches; do \
+	    patch -d $(RESPIN_TREE) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch >> $(RESPIN_LOGS)/tree.log \
+	      || { echo "MISS $$patch does not apply, see $(RESPIN_LOGS)/tree.log"; exit 1; }; \
+	    echo "applied $$patch" | tee -a $(RESPIN_LOGS)/tree.log; \
+	  done
+	touch $@
+
+# The paths of a design file count from the project's root, so the sign-off configuration of the
+# respin reads a copy of the tree's design file with every path moved under the tree.
+define respin_design_py
+import json, sys
+tree, source, target = sys.argv[1:]
+design = json.load(open(source))
+moved = lambda path: f"{tree}/{path}"
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [moved(path) for path in design["bench"][key]]
+for key in ("spec", "model"):
+    if design[key] is not None:
+        design[key] = moved(design[key])
+design["flow"]["config"] = moved(design["flow"]["config"])
+design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+json.dump(design, open(target, "w"), indent=2)
+endef
+export respin_design_py
+
+$(RESPIN_DIR)/design.json: $(RESPIN_TREE)/design.json
+	python3 -c "$$respin_design_py" $(RESPIN_TREE) $< $@
+
+respin-tree: $(RESPIN_DIR)/design.json
+
+# REFERENCE SYNTHESIS
+# The flow's own synthesis on the patched RTL, in a folder of its own, so that its targets
+# never meet the respin's layout files.
+respin-synth: $(RESPIN_TREE)/design.json
+	$(MAKE) --no-print-directory BUILD_DIR=$(RESPIN_SYNTH_DIR) \
+	  RTL_FILES="$$(echo $(RESPIN_TREE)/rtl/*.sv)" synth
+
+# ECO STAGE
+# The run-time views are the base's own, so that the GDS takes the same SRAM abstract.
+$(RESPIN_VIEWS) &: $(RESPIN_BASE_DIR)views/$(SRAM)_TT_1p8V_25C.lib $(RESPIN_BASE_DIR)views/$(SRAM).lef
+	mkdir -p $(RESPIN_DIR)/views
+	cp $^ $(RESPIN_DIR)/views/
+
+$(RESPIN_STAMPS)/eco.sha256: FORCE
+	$(call stamp,$@,$(FINAL_DB) $(RESPIN_BASE_CHAINS) $(ECO_PATCHES) flow/eco.tcl flow/eco_spares.tcl \
+	  flow/settings.tcl,$(LAYOUT_CMD) $(ECO_PATCHES))
+
+$(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/eco_spares.txt &: \
+  $(RESPIN_STAMPS)/eco.sha256 $(RESPIN_VIEWS)
+	mkdir -p $(RESPIN_LOGS)
+	BUILD_DIR=$(RESPIN_DIR) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES="$(ECO_PATCHES)" ECO_SCAN_CHAINS=$(RESPIN_BASE_CHAINS) \
+	  $(LAYOUT_CMD) -log $(RESPIN_LOGS)/eco.log flow/eco.tcl > /dev/null \
+	  || { grep -h '^MISS' $(RESPIN_LOGS)/eco.log; tail -n 20 $(RESPIN_LOGS)/eco.log; exit 1; }
+	cp $(RESPIN_BASE_CHAINS) $(RESPIN_DIR)/scan_chains.txt
+	@grep -h '^eco' $(RESPIN_LOGS)/eco.log
+
+respin-eco: $(RESPIN_DIR)/6_final.odb
+
+# GDS AND PICTURE
+RESPIN_GDS_LEFS = $(filter-out %/views/$(SRAM).lef,$(GDS_LEFS)) $(RESPIN_DIR)/views/$(SRAM).lef
+RESPIN_GDS_CMD = $(PYTHON_EXE) flow/gds.py --def $(RESPIN_DIR)/6_final.def --tech $(GDS_TECH) \
+  $(addprefix --lef ,$(RESPIN_GDS_LEFS)) --gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(DESIGN) \
+  --out $(RESPIN_DIR)/6_final.gds
+
+$(RESPIN_DIR)/6_final.gds: $(RESPIN_DIR)/6_final.def flow/gds.py
+	$(RESPIN_GDS_CMD) > $(RESPIN_LOGS)/gds.log 2>&1 || { tail -n 20 $(RESPIN_LOGS)/gds.log; exit 1; }
+
+respin-gds: $(RESPIN_DIR)/6_final.gds
+
+$(RESPIN_DIR)/layout.png: $(RESPIN_DIR)/6_final.def flow/picture.tcl
+	BUILD_DIR=$(RESPIN_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	  > $(RESPIN_LOGS)/picture.log 2>&1 || { tail -n 20 $(RESPIN_LOGS)/picture.log; exit 1; }
+
+respin-picture: $(RESPIN_DIR)/layout.png
+
+# OWN CHECKS
+respin-checks: respin-gate-count respin-gds-xor respin-spare-map
+
+# The base netlist is written from FINAL_DB by the same writer as the respin's.
+$(RESPIN_DIR)/base.v: $(FINAL_DB)
+	mkdir -p $(RESPIN_LOGS)
+	BUILD_DIR=$(RESPIN_DIR) NETLIST_DB=$(FINAL_DB) NETLIST_FILE=$@ $(LAYOUT_CMD) -log $(RESPIN_LOGS)/base_netlist.log \
+	  scripts/write_netlist.tcl > /dev/null || { tail -n 20 $(RESPIN_LOGS)/base_netlist.log; exit 1; }
+
+gate_count = python3 scripts/eco_gate_count.py --base $(RESPIN_DIR)/base.v --respin $(1) \
+  $(addprefix --change ,$(2)) --limit $(ECO_GATE_LIMIT)
+
+# Each check keeps its log, and its own status decides.
+respin-gate-count: $(RESPIN_DIR)/base.v $(RESPIN_DIR)/6_final.v
+	$(call gate_count,$(RESPIN_DIR)/6_final.v,$(ECO_CHANGES)) --map $(RESPIN_DIR)/eco_spares.txt \
+	  > $(RESPIN_LOGS)/gate_count.log; status=$$?; cat $(RESPIN_LOGS)/gate_count.log; exit $$status
+
+gds_xor = $(PYTHON_EXE) scripts/gds_xor.py --base $(RESPIN_BASE_GDS) --top $(DESIGN) --threads $(THREADS)
+
+respin-gds-xor: $(RESPIN_DIR)/6_final.gds
+	$(gds_xor) --respin $(RESPIN_DIR)/6_final.gds --markers $(RESPIN_DIR)/gds_xor.gds \
+	  > $(RESPIN_LOGS)/gds_xor.log; status=$$?; cat $(RESPIN_LOGS)/gds_xor.log; exit $$status
+
+# The table and picture are committed, so they go to doc/ and name the run that made them.
+RESPIN_RUN ?= the respin of $(FINAL_DB)
+SPARE_MAP_TABLE ?= doc/respin_spares.rst
+SPARE_MAP_PICTURE ?= doc/respin_spares.png
+SPARE_MAP_CMD = $(PYTHON_EXE) scripts/spare_map.py --def $(RESPIN_DIR)/6_final.def --netlist $(RESPIN_DIR)/6_final.v \
+  $(addprefix --change ,$(ECO_CHANGES))
+
+respin-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/eco_spares.txt
+	BUILD_DIR=$(RESPIN_DIR) SPARE_MAP_DEF=$(RESPIN_DIR)/6_final.def SPARE_MAP_IMAGE=$(RESPIN_DIR)/spare_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/spare_map.tcl \
+	  > $(RESPIN_LOGS)/spare_map.log 2>&1 || { tail -n 20 $(RESPIN_LOGS)/spare_map.log; exit 1; }
+	$(SPARE_MAP_CMD) --map $(RESPIN_DIR)/eco_spares.txt --run "$(RESPIN_RUN)" \
+	  --table $(SPARE_MAP_TABLE) --image $(RESPIN_DIR)/spare_layout.png --picture $(SPARE_MAP_PICTURE)
+
+# EQUIVALENCE
+respin-equiv: respin-synth $(RESPIN_DIR)/6_final.odb
+	$(MAKE) --no-print-directory equiv-respin RESPIN_DIR=$(RESPIN_DIR)
+
+# BAD INPUTS
+# Each check runs once on a copy that was broken on purpose, and must fail with the miss that
+# the copy was made to show.
+RESPIN_CASES = $(RESPIN_DIR)/cases
+respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map
+
+respin-test-gate-count: $(RESPIN_DIR)/base.v
+	mkdir -p $(RESPIN_CASES)
+	python3 tests/cases/eco_thirty_gates.py --netlist $(RESPIN_DIR)/base.v --change change1 --gates 30 \
+	  --output $(RESPIN_CASES)/thirty_gates.v
+	! $(call gate_count,$(RESPIN_CASES)/thirty_gates.v,change1) > $(RESPIN_CASES)/thirty_gates.log
+	grep '^MISS change1 takes 30 gates, above the limit of 29$$' $(RESPIN_CASES)/thirty_gates.log
+
+respin-test-gds-xor: $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.def
+	mkdir -p $(RESPIN_CASES)
+	$(PYTHON_EXE) tests/cases/gds_spare_moved.py --gds $(RESPIN_DIR)/6_final.gds --def $(RESPIN_DIR)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --top $(DESIGN) --spare spare_000_nand2 \
+	  --output $(RESPIN_CASES)/spare_moved.gds
+	! $(gds_xor) --respin $(RESPIN_CASES)/spare_moved.gds > $(RESPIN_CASES)/spare_moved.log
+	grep '^MISS layer 66/20 poly differs' $(RESPIN_CASES)/spare_moved.log
+	grep '^MISS layer 65/20 diff differs' $(RESPIN_CASES)/spare_moved.log
+
+respin-test-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/eco_spares.txt
+	mkdir -p $(RESPIN_CASES)
+	sed '$$d' $(RESPIN_DIR)/eco_spares.txt > $(RESPIN_CASES)/spare_map_short.txt
+	! $(SPARE_MAP_CMD) --map $(RESPIN_CASES)/spare_map_short.txt --run test \
+	  --table $(RESPIN_CASES)/spare_map_short.rst > $(RESPIN_CASES)/spare_map_short.log
+	grep '^MISS spare .* is used by .* but missing from the spare map$$' $(RESPIN_CASES)/spare_map_short.log
