@@ -124,3 +124,20 @@ equiv-case-synth-decide: $(BUILD_DIR)/1_synth.v
 
 equiv-case-place-decide: $(EQUIV_PLACE_DB) $(BUILD_DIR)/1_synth.v
 	$(call equiv_place_case,place_decide_flipped,u_decide)
+
+# RESPIN
+# The respin's final netlist against the RTL of its patched tree, with scan_en held low as for
+# the placed netlist. The hints are the stages of the patched RTL's own synthesis, whose folder
+# also holds the run.
+RESPIN_DIR ?= build/respin
+.PHONY: equiv-respin
+equiv-respin: RTL_FILES = $(sort $(wildcard $(RESPIN_DIR)/tree/rtl/*.sv))
+equiv-respin: BUILD_DIR = $(RESPIN_DIR)/synth
+equiv-respin: EQUIV_DIR = $(RESPIN_DIR)/synth/equiv
+equiv-respin: EQUIV_PLACE_DB = $(RESPIN_DIR)/6_final.odb
+equiv-respin:
+	@test -n "$(RTL_FILES)" || { echo "missing input: no RTL in $(RESPIN_DIR)/tree/rtl"; exit 1; }
+	$(call require,$(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/synth/1_synth.v $(RTL_FILES))
+	$(call equiv_setup,respin,$(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)),$(EQUIV_SCAN_CONSTANTS),$(EQUIV_LAYOUT_CELLS))
+	$(call equiv_place_netlist,respin)
+	$(call equiv_check,respin,equivalent,$(EQUIV_LAYOUT_CELLS),)
