@@ -59,7 +59,9 @@
       "+test=fifo",
       "+test=framing",
       "+test=host",
-      "+test=resets"
+      "+test=resets",
+      "+test=config",
+      "+test=stepping"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,9 @@ package sdd_model_pkg;
   localparam longint METRIC_MAX = 134217727;
   localparam longint METRIC_MIN = -134217728;
 
+  // Stepping of the design under test; the bench's +stepping=A or +stepping=B overrides it.
+  localparam string STEPPING = "A";
+
   typedef struct packed {
     logic [1:0]  pen;
     logic        present;
@@ -129,8 +132,10 @@ package sdd_model_pkg;
     logic [31:0] memory[256];
     bit   [3:0]  memory_known[256];  // bytes written since the model was built
 
-    // Respin change 1: a pen that is not present cancels nothing.
-    bit          respin;
+    // Stepping B: a pen that is not present cancels nothing, and SLIP_SEEN records the
+    // slips of present pens.
+    bit          stepping_b;
+    bit          slip_seen;
 
     // configuration taken by the core
     bit          enabled;
@@ -181,7 +186,7 @@ package sdd_model_pkg;
       end
       foreach (correlations[e, i]) correlations[e][i] = 0;
       foreach (factors[a, b]) factors[a][b] = 0;
-      respin = 0;
+      stepping_b = (STEPPING == "B");
       weight_runs = 0;
       for (int a = 0; a < PENS; a++) begin
         timings[a] = 0;
@@ -203,6 +208,7 @@ package sdd_model_pkg;
       sequence_count = 0;
       symbols_decided = 0;
       symbols_lost = 0;
+      slip_seen = 0;
     endfunction
 
     // SRAM 9
@@ -233,6 +239,8 @@ package sdd_model_pkg;
     endfunction
 
     // CONFIGURATION
+    // A disable is taken between passes, so the symbol in progress is abandoned: it is
+    // neither decided nor lost, and reports that wait for their weight run are discarded.
     function void configure(bit enable, logic [31:0] threshold, logic [15:0] wshift);
       this.threshold = threshold;
       this.wshift = wshift;
@@ -379,6 +387,7 @@ package sdd_model_pkg;
           if (late == 1) slip = 1;
           else if (4 * m[pen][2 * shift + 1] < m_a) slip = 2;
         end
+        if (stepping_b && slip != 0) slip_seen = 1;
         if (slip == 1) timings[pen] = modulo126(timings[pen] + 1);
         if (slip == 2) timings[pen] = modulo126(timings[pen] + 125);
         write_memory(TIMING_WORD, 32'(timings[pen]) << (8 * pen), 4'b0001 << pen);
@@ -396,7 +405,7 @@ package sdd_model_pkg;
         // cancellation from the weaker pens
         for (int b = 0; b < PENS; b++) begin
           int origin;
-          if (done[b] || (respin && !present)) continue;
+          if (done[b] || (stepping_b && !present)) continue;
           origin = position(earlier[pen], shift, late);
           for (int h = 0; h < HYPOTHESES; h++)
             m[b][h] = cancel(m[b][h], m_a, factors[pen][b],
@@ -495,6 +504,12 @@ package sdd_model_pkg;
       report.col = 10'(column_centroids[pen]);
       report.metric = 28'(decided_metric[pen]);
       return report;
+    endfunction
+
+    // PERFORMANCE REGISTERS
+    // A write to PERF_DECISION clears SLIP_SEEN with the figure, and so does a core reset.
+    function void clear_slip_seen();
+      slip_seen = 0;
     endfunction
 
     // STATE FOR THE BENCH

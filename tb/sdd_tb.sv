@@ -20,8 +20,10 @@ module sdd_tb;
   localparam int SYMBOL_LOST    = 1;
   localparam int REPORT_DROPPED = 2;
   localparam int SYMBOL_DONE    = 3;
+  localparam int CORE_RESET     = 4;
   localparam int CORE_READY     = 8;
   localparam int CONFIG_PENDING = 9;
+  localparam int SLIP_SEEN      = 31;         // of PERF_DECISION, stepping B
 
   localparam int READY_RANDOM = 0;
   localparam int READY_LOW    = 1;
@@ -80,6 +82,7 @@ module sdd_tb;
   string test_name = "workload";
   int    seed = 1;
   bit    strict = 1'b0;                 // +strict: expectations the specified algorithm is known to miss
+  bit    stepping_b = 1'b0;             // +stepping=B, or the model's default stepping
   logic [31:0] scene_state = 32'h0;
 
   // MODEL OUTCOMES
@@ -97,6 +100,10 @@ module sdd_tb;
   endclass
 
   outcome outcomes[$];
+
+  // A second model beside the outcomes, fed the same sets, for cases that show what a change of
+  // factors or of stepping does to the reports. It is never compared with the design.
+  sdd_model shadow_model;
 
   logic [31:0] shadow_ctrl      = '0;
   logic [31:0] shadow_threshold = '0;
@@ -116,7 +123,7 @@ module sdd_tb;
   int  lost_base = 0;
   int  expected_set_drops = 0;
   int  expected_report_drops = 0;
-  logic [3:0] status_expected = '0;
+  logic [4:0] status_expected = '0;
   int  status_decided_seen = 0;
   int  status_lost_seen = 0;
   logic [31:0] timing_before_end = '0;
@@ -156,7 +163,7 @@ module sdd_tb;
   bit         bus_data_phase = 1'b0;
   bit         bus_error_first = 1'b0;
   int         fabric_reset_edges = 0;
-  logic [3:0] irq_enable_value = '0;
+  logic [4:0] irq_enable_value = '0;
   int         irq_expect = 0;              // 0 unknown, 1 low, 2 high
   longint     irq_expect_from = 0;
 
@@ -213,6 +220,12 @@ module sdd_tb;
   localparam int POWER_ON       = 4;
   localparam int TEST_MODE_ON   = 5;
   localparam int TEST_MODE_OFF  = 6;
+  localparam int RESET_CORE_AT  = 7;        // rst_n falls at reset_time_ns
+  localparam int RESET_FABRIC_AFTER = 8;    // hresetn falls reset_delay_ns after the request
+
+  real    reset_time_ns = 0.0;
+  real    reset_delay_ns = 0.0;
+  real    last_start_time = 0.0;            // when the last set's first beat was driven
 
   // TESTS
   bit traffic_run = 1'b0;
@@ -435,14 +448,33 @@ module sdd_tb;
     // MODEL CALLS
     function automatic void models_symbol_start();
       foreach (outcomes[i]) outcomes[i].model.symbol_start();
+      if (shadow_model != null) shadow_model.symbol_start();
     endfunction
 
     function automatic void models_kept_set(int n, logic signed [7:0] samples[96]);
       foreach (outcomes[i]) outcomes[i].model.kept_set(n, samples);
+      if (shadow_model != null) shadow_model.kept_set(n, samples);
     endfunction
 
     function automatic void models_host_write(int word, logic [31:0] data, logic [3:0] mask);
       foreach (outcomes[i]) outcomes[i].model.host_write(word, data, mask);
+      if (shadow_model != null) shadow_model.host_write(word, data, mask);
+    endfunction
+
+    // SLIP_SEEN as read rules out the open outcomes that expect the other value.
+    function automatic void match_slip_seen(logic seen, string where);
+      int alive = 0;
+      foreach (outcomes[i]) if (outcomes[i].model.slip_seen === seen) alive++;
+      if (alive == 0) begin
+        fail($sformatf("PERF_DECISION SLIP_SEEN reads %b, expected %0d %s", seen, outcomes[0].model.slip_seen, where));
+        return;
+      end
+      for (int i = outcomes.size() - 1; i >= 0; i--) begin
+        if (outcomes[i].model.slip_seen !== seen) begin
+          note($sformatf("outcome '%s' ruled out by SLIP_SEEN %s", outcomes[i].label, where));
+          outcomes.delete(i);
+        end
+      end
     endfunction
 
     function automatic int decided_now();
@@ -465,21 +497,29 @@ module sdd_tb;
 
     function automatic void after_write(logic [11:0] addr, logic [31:0] data, logic [3:0] lanes_on);
       case (addr[11:2])
-        ADDR_CTRL[11:2]: shadow_ctrl = merge_lanes(shadow_ctrl, data, lanes_on) & 32'h1;
+        ADDR_CTRL[11:2]: begin
+          shadow_ctrl = merge_lanes(shadow_ctrl, data, lanes_on) & 32'h1;
+          if (core_in_reset) shadow_ctrl = '0;
+        end
         ADDR_THRESHOLD[11:2]: shadow_threshold = merge_lanes(shadow_threshold, data, lanes_on);
         ADDR_WSHIFT[11:2]: shadow_wshift = merge_lanes(shadow_wshift, data, lanes_on) & 32'hFFFF;
         ADDR_STATUS[11:2]: begin
-          if (lanes_on[0]) status_expected &= ~data[3:0];
+          if (lanes_on[0]) status_expected &= ~data[4:0];
+          if (core_in_reset) status_expected[CORE_RESET] = 1'b1;
           if (irq_expect == 2) expect_irq(0, 0);
         end
         ADDR_IRQ_ENABLE[11:2]: begin
-          if (lanes_on[0]) irq_enable_value = data[3:0];
+          if (lanes_on[0]) irq_enable_value = data[4:0];
           if (irq_enable_value == 0) expect_irq(1, 3);
           else expect_irq(0, 0);
         end
         ADDR_DROPS[11:2]: begin
           if (lanes_on[1:0] != 0) expected_set_drops = 0;
           if (lanes_on[3:2] != 0) expected_report_drops = 0;
+        end
+        ADDR_PERF_DECISION[11:2]: begin
+          foreach (outcomes[i]) outcomes[i].model.clear_slip_seen();
+          if (shadow_model != null) shadow_model.clear_slip_seen();
         end
         default: ;
       endcase
@@ -508,7 +548,7 @@ module sdd_tb;
 
     task automatic read_status(output logic [31:0] data);
       read_reg(ADDR_STATUS, data);
-      if ((data[3:0] & irq_enable_value) != 0) expect_irq(2, 2);
+      if ((data[4:0] & irq_enable_value) != 0) expect_irq(2, 2);
     endtask
 
     task automatic sram_write(input int word, input logic [31:0] data, input int expect_error = 0);
@@ -582,6 +622,16 @@ module sdd_tb;
       if (!core_enabled) fail("the bench did not follow the enable");
     endtask
 
+    // A disable is taken once no pass, decision or weight run is running or due, even in
+    // mid-symbol. The caller sends no kept set until CONFIG_PENDING has cleared, so the model
+    // takes it after every set accounted so far.
+    task automatic disable_decoder();
+      write_reg(ADDR_CTRL, 32'h0);
+      take_all_now();
+      wait_config_taken();
+      if (core_enabled) fail("the bench did not follow the disable");
+    endtask
+
     task automatic check_counters(input string where);
       check_reg(ADDR_SYMBOLS, {16'(lost_now()), 16'(decided_now())}, '1, where);
       check_reg(ADDR_DROPS, {16'(expected_report_drops > 65535 ? 65535 : expected_report_drops),
@@ -590,11 +640,11 @@ module sdd_tb;
 
     task automatic check_status(input string where);
       logic [31:0] status;
-      logic [3:0] want;
+      logic [4:0] want;
       note_events();
       want = status_expected;
       read_status(status);
-      if (status[3:0] !== want || status[CORE_READY] !== 1'b1)
+      if (status[4:0] !== want || status[CORE_READY] !== 1'b1)
         fail($sformatf("STATUS reads %h, expected events %b and CORE_READY (%s)", status, want, where));
     endtask
 
@@ -610,8 +660,8 @@ module sdd_tb;
       end
     endfunction
 
-    task automatic clear_status(input logic [3:0] bits);
-      write_reg(ADDR_STATUS, {28'h0, bits});
+    task automatic clear_status(input logic [4:0] bits);
+      write_reg(ADDR_STATUS, {27'h0, bits});
     endtask
 
     // SAMPLE BUS
@@ -869,14 +919,24 @@ module sdd_tb;
       return total;
     endfunction
 
-    task automatic host_setup(input bit readback = 1'b0);
-      longint sums[4][4];
-      int factors[12];
+    // Sums and factors of the host's weights, by the formulas of the weight and position unit,
+    // factors in the order of the factor words.
+    function automatic void host_factors(output longint sums[4][4], output int factors[12]);
       int pairs[12][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 0}, '{1, 2}, '{1, 3},
                            '{2, 0}, '{2, 1}, '{2, 3}, '{3, 0}, '{3, 1}, '{3, 2}};
-      int cross_pair[6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+      foreach (sums[a, b]) begin
+        sums[a][b] = 0;
+        for (int e = 0; e < 96; e++) sums[a][b] += host_weight[a][e] * host_weight[b][e];
+      end
+      for (int i = 0; i < 12; i++) begin
+        longint self_sum = sums[pairs[i][0]][pairs[i][0]];
+        longint value = self_sum == 0 ? 0 : (1024 * sums[pairs[i][0]][pairs[i][1]]) / self_sum;
+        factors[i] = value > 4095 ? 4095 : int'(value);
+      end
+    endfunction
 
-      // weights
+    // Weights and the timing word, without the sums and factors that belong to them.
+    task automatic write_host_weights();
       for (int pen = 0; pen < 4; pen++) begin
         for (int e = 0; e < epl; e++) begin
           for (int half = 0; half < 2; half++) begin
@@ -890,36 +950,42 @@ module sdd_tb;
           end
         end
       end
-
-      // timing word
       sram_write(weight_words, {8'(stimulus.true_timing[3]), 8'(stimulus.true_timing[2]),
                                 8'(stimulus.true_timing[1]), 8'(stimulus.true_timing[0])});
+    endtask
 
-      // sums and factors
-      foreach (sums[a, b]) begin
-        sums[a][b] = 0;
-        for (int e = 0; e < 96; e++) sums[a][b] += host_weight[a][e] * host_weight[b][e];
-      end
+    task automatic write_host_factors();
+      longint sums[4][4];
+      int factors[12];
+      int cross_pair[6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+      host_factors(sums, factors);
       for (int a = 0; a < 4; a++) sram_write(weight_words + 4 + a, 32'(sums[a][a]));
       for (int i = 0; i < 6; i++) sram_write(weight_words + 8 + i, 32'(sums[cross_pair[i][0]][cross_pair[i][1]]));
-      for (int i = 0; i < 12; i++) begin
-        longint self_sum = sums[pairs[i][0]][pairs[i][0]];
-        longint value = self_sum == 0 ? 0 : (1024 * sums[pairs[i][0]][pairs[i][1]]) / self_sum;
-        factors[i] = value > 4095 ? 4095 : int'(value);
-      end
       for (int i = 0; i < 6; i++)
         sram_write(weight_words + 14 + i, {4'h0, 12'(factors[2*i + 1]), 4'h0, 12'(factors[2*i])});
+    endtask
+
+    // The host's rule before an enable: weights, timing word, sums and factors.
+    task automatic host_setup(input bit readback = 1'b0);
+      write_host_weights();
+      write_host_factors();
       if (readback) check_sram9("after the host setup");
     endtask
 
     // RESETS
+    // A core reset clears ENABLE in the host's CTRL and sets CORE_RESET, so the core comes
+    // back disabled until the host has rewritten SRAM 9 and enabled it again.
     function automatic void core_reset_begins();
       core_in_reset = 1'b1;
       core_enabled = 1'b0;
       symbol_open = 1'b0;
+      shadow_ctrl = '0;
+      status_expected[CORE_RESET] = 1'b1;
+      if (irq_enable_value[CORE_RESET]) expect_irq(2, 8);
       foreach (outcomes[i]) begin
         outcomes[i].model.configure(1'b0, '0, '0);
         outcomes[i].model.reports.delete();
+        outcomes[i].model.clear_slip_seen();
         outcomes[i].pending = 1'b0;
         outcomes[i].enabled = 1'b0;
       end
@@ -941,23 +1007,32 @@ module sdd_tb;
       if (core_enabled && !was_enabled) enable_settles();
     endtask
 
+    // A fabric reset sets CORE_RESET, because the host side cannot see a core reset during its own.
     function automatic void fabric_reset_begins();
+      bit could_take;
       shadow_ctrl = '0;
       shadow_threshold = '0;
       shadow_wshift = '0;
       irq_enable_value = '0;
       status_expected = '0;
+      status_expected[CORE_RESET] = 1'b1;
       status_decided_seen = decided_now();
       status_lost_seen = lost_now();
       expect_irq(1, 0);
-      // A request in flight is either taken or lost; the reset values are never pushed to the core.
+
+      // A pending request is taken whole before the core sees it fall, or never; the reset values
+      // are never pushed to the core. In mid-symbol only a disable can be taken at once.
+      could_take = !core_enabled || !symbol_open || set_index >= 125;
       for (int i = outcomes.size() - 1; i >= 0; i--) begin
         outcomes[i].reraise = 1'b0;
         if (outcomes[i].pending) begin
-          outcome lost = copy_outcome(outcomes[i], {outcomes[i].label, "+lost"});
-          lost.pending = 1'b0;
-          outcomes[i].label = {outcomes[i].label, "+taken"};
-          outcomes.push_back(lost);
+          if (could_take || !outcomes[i].hold_ctrl[0]) begin
+            outcome taken = copy_outcome(outcomes[i], {outcomes[i].label, "+taken"});
+            take_config(taken);
+            outcomes.push_back(taken);
+          end
+          outcomes[i].pending = 1'b0;
+          outcomes[i].label = {outcomes[i].label, "+lost"};
         end
       end
     endfunction
@@ -965,6 +1040,7 @@ module sdd_tb;
     task automatic start_bench();
       outcome first = new;
       first.model = new;
+      first.model.stepping_b = stepping_b;
       first.label = "written";
       first.reraise = 1'b1;
       outcomes.push_back(first);
@@ -975,8 +1051,14 @@ module sdd_tb;
       stimulus.noise = 0;
       reset_pins(POWER_ON);
       expect_irq(1, 0);
+      status_expected[CORE_RESET] = 1'b1;
       core_reset_ends();
       read_id();
+
+      // The core reset of power-up leaves CORE_RESET set, and the host clears it.
+      check_status("after power-up");
+      clear_status(5'b10000);
+      check_status("after CORE_RESET is cleared");
     endtask
 
     task automatic read_id();
@@ -1099,9 +1181,20 @@ module sdd_tb;
       if (data !== later_word) fail($sformatf("timing word %h after the symbol end, expected %h", data, later_word));
     endtask
 
+    // Only the figures are returned. PERF_DECISION bit 31 is SLIP_SEEN in stepping B and 0
+    // in stepping A; no read may meet a symbol end.
     task automatic read_perf(output logic [31:0] set_cycles, output logic [31:0] decision_cycles);
+      logic [31:0] data;
       read_reg(ADDR_PERF_SET, set_cycles);
-      read_reg(ADDR_PERF_DECISION, decision_cycles);
+      if (set_cycles[31:16] !== 16'h0) fail($sformatf("PERF_SET reads %h, bits 31:16 set", set_cycles));
+      read_decision(data);
+      decision_cycles = {16'h0, data[15:0]};
+    endtask
+
+    task automatic read_decision(output logic [31:0] data, input string where = "");
+      read_reg(ADDR_PERF_DECISION, data);
+      if (data[30:16] !== 15'h0) fail($sformatf("PERF_DECISION reads %h, bits 30:16 set %s", data, where));
+      match_slip_seen(data[SLIP_SEEN], where);
     endtask
 
     // Starts a set with its first beat in the given cycle, which must be at least two cycles off.
@@ -1394,24 +1487,13 @@ module sdd_tb;
       enable_decoder(32'd20000, host_wshift);
       write_reg(ADDR_IRQ_ENABLE, 32'h4);
 
-      // one pen alone
+      // one pen alone, disabled after the third symbol's end, whose reports are then discarded
       for (int s = 0; s < 3; s++) begin
         new_symbols();
-        if (s == 2) begin
-          fork
-            send_symbol(230, KEEP_FIVE);
-            begin
-              wait_set(2);
-              wait_reports_taken();
-              write_reg(ADDR_CTRL, 32'h0);
-            end
-          join
-        end else begin
-          send_symbol(230, KEEP_FIVE);
-        end
+        send_symbol(230, KEEP_FIVE);
       end
-      wait_config_taken();
-      if (core_enabled) fail("the bench did not follow the disable");
+      wait_reports_taken();
+      disable_decoder();
       check_counters("after the disable");
 
       // equal pens: 0 and 1 identical, 2 and 3 alike on their own electrodes
@@ -1452,6 +1534,34 @@ module sdd_tb;
           send_symbol(230, KEEP_FIVE);
         end
       end
+
+      // Reports dropped at every phase of hclk against clk. Each symbol comes one core cycle
+      // later than the spacing, and 13 core cycles last 8 fabric cycles within 0.01 ns, so
+      // fourteen symbols of drops meet every phase.
+      wait_reports_taken();
+      ready_mode = READY_LOW;
+      for (int s = 0; s < 18; s++) begin
+        int dropped = 0;
+        new_symbols();
+        stimulus.symbol[1] = stimulus.symbol[0];
+        stimulus.symbol[3] = stimulus.symbol[2];
+        if (outcomes[0].model.reports.size() >= 16) clear_status(5'b00100);
+        send_symbol(230, KEEP_FIVE, 231);
+        repeat (300) @(posedge clk);
+        foreach (outcomes[i]) begin
+          dropped = outcomes[i].model.reports.size() - 16;
+          while (outcomes[i].model.reports.size() > 16) void'(outcomes[i].model.reports.pop_back());
+        end
+        if (dropped > 0) begin
+          expected_report_drops += dropped;
+          status_expected[REPORT_DROPPED] = 1'b1;
+          check_counters($sformatf("reports dropped by symbol %0d of the phase steps", s));
+          check_status($sformatf("reports dropped by symbol %0d of the phase steps", s));
+        end
+      end
+      ready_mode = READY_RANDOM;
+      wait_reports_taken();
+
       flush_reports(230);
       clear_status(4'b0100);
       expect_irq(1, 2);
@@ -1751,7 +1861,7 @@ module sdd_tb;
           expect_irq(1, 2);
           repeat (20) @(posedge hclk);
           expect_irq(0, 0);
-          check_reg(ADDR_STATUS, 32'h100, 32'h30F, "after clearing every event");
+          check_reg(ADDR_STATUS, 32'h100, 32'h31F, "after clearing every event");
           wait_set(10);
           write_reg(ADDR_PERF_SET, 32'h0);
           write_reg(ADDR_PERF_DECISION, 32'h0);
@@ -1776,16 +1886,9 @@ module sdd_tb;
         begin
           start_set_at(last_start + 150);
 
-          // symbol 5: its first set comes during the decision of symbol 4, and it is disabled
-          // at its end, so its reports are discarded
+          // symbol 5: its first set comes during the decision of symbol 4
           new_symbols();
-          fork
-            send_symbol(230, KEEP_FIVE, 150);
-            begin
-              wait_set(2);
-              write_reg(ADDR_CTRL, 32'h0);
-            end
-          join
+          send_symbol(230, KEEP_FIVE, 150);
         end
         begin
           @(symbol_end_event);
@@ -1801,8 +1904,8 @@ module sdd_tb;
         end
       join
 
-      wait_config_taken();
-      if (core_enabled) fail("the bench did not follow the disable");
+      // disabled at the end of symbol 5, so its reports are discarded
+      disable_decoder();
       sram_write(weight_words + 19, outcomes[0].model.sram9(weight_words + 19));
       check_counters("disabled");
       write_config_idle(ADDR_CTRL, 32'h1);
@@ -1819,6 +1922,517 @@ module sdd_tb;
       if (set_cycles > 260 || set_cycles < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", set_cycles));
       if (decision_cycles > 28 || decision_cycles < 8)
         fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_cycles));
+    endtask
+
+    // CONFIGURATION
+    task automatic start_part();
+      truth.delete();
+      received.delete();
+    endtask
+
+    // A last symbol of two kept sets brings the reports of the symbol before it, and the
+    // decoder is disabled after its end, so its own reports are discarded.
+    task automatic finish_part();
+      new_symbols();
+      send_symbol(230, KEEP_ENDS);
+      wait_reports_taken();
+      wait_cycle(last_start + 300);
+      disable_decoder();
+    endtask
+
+    // A model beside the outcomes that cancels with the factors of the host's rule.
+    function automatic void follow_rule_beside();
+      longint sums[4][4];
+      int factors[12];
+      host_factors(sums, factors);
+      shadow_model = new outcomes[0].model;
+      shadow_model.reports.delete();
+      for (int i = 0; i < 12; i++) shadow_model.factors[i / 3][factor_target(i)] = factors[i];
+    endfunction
+
+    // The first symbol's reports, beside those that the rule's factors would have given.
+    task automatic show_first_symbol(input string what);
+      int differ = 0;
+      if (received.size() < 4 || shadow_model == null || shadow_model.reports.size() < 4) begin
+        fail($sformatf("%s: the first symbol's reports are missing", what));
+        return;
+      end
+      for (int a = 0; a < 4; a++) begin
+        note($sformatf("%s: %s", what, report_text(received[a])));
+        if (received[a] !== shadow_model.reports[a]) begin
+          differ++;
+          note($sformatf("%s: the rule's factors give %s", what, report_text(shadow_model.reports[a])));
+        end
+      end
+      if (differ == 0) fail($sformatf("%s: the reports equal those of the rule's factors, so the case shows nothing", what));
+    endtask
+
+    // Sum and factor words as SRAM 9 holds them at power-up, mirrored into the model. Where the
+    // simulator starts the memory unknown or at zero, the words get random values instead, so
+    // that the factors are never those of an empty pen.
+    task automatic adopt_power_up_factors();
+      logic [31:0] words[16];
+      bit usable = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        sram_read(weight_words + 4 + i, words[i]);
+        if (i >= 10 && words[i] != 0) usable = 1'b1;
+      end
+      foreach (words[i]) if ($isunknown(words[i])) usable = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        if (usable) begin
+          models_host_write(weight_words + 4 + i, words[i], 4'hF);
+        end else begin
+          scene_state = scene_state * 32'd1103515245 + 32'd12345;
+          sram_write(weight_words + 4 + i, scene_state);
+        end
+      end
+      if (!usable) note("SRAM 9 started unknown or at zero; the sum and factor words were given random values");
+      note($sformatf("factor words at power-up: %h %h %h %h %h %h", outcomes[0].model.sram9(weight_words + 14),
+                     outcomes[0].model.sram9(weight_words + 15), outcomes[0].model.sram9(weight_words + 16),
+                     outcomes[0].model.sram9(weight_words + 17), outcomes[0].model.sram9(weight_words + 18),
+                     outcomes[0].model.sram9(weight_words + 19)));
+    endtask
+
+    // Two pairs of pens share electrodes, so that every factor of a pair is large.
+    function automatic void config_scene(int row_shift);
+      clear_pens();
+      place_pen(0, 8 + row_shift, 12, 60);
+      place_pen(1, 10 + row_shift, 14, 50);
+      place_pen(2, 32 - row_shift, 30, 45);
+      place_pen(3, 34 - row_shift, 27, 40);
+      stimulus.true_timing = '{30, 12, 18, 24};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+    endfunction
+
+    // S3: factor words that the host never wrote, or that belong to other weights, and the
+    // rule that the host writes sums and factors with its weights.
+    task automatic factors_not_written();
+      // SRAM 9 as found at power-up, with the host's weights and timing word alone
+      config_scene(0);
+      adopt_power_up_factors();
+      write_host_weights();
+      enable_decoder(32'd100000, host_wshift);
+      follow_rule_beside();
+      start_part();
+      new_symbols();
+      send_symbol(230);
+      new_symbols();
+      fork
+        send_symbol(230, KEEP_FIVE);
+        begin
+          wait_set(30);
+          check_sram9("sums and factors of the first weight run");
+        end
+      join
+      show_first_symbol("power-up factor words");
+      shadow_model = null;
+      finish_part();
+
+      // the host's rule: the reports are right from the first symbol
+      host_setup();
+      enable_decoder(32'd100000, host_wshift);
+      start_part();
+      new_symbols();
+      send_symbol(230);
+      finish_part();
+      for (int a = 0; a < 4; a++) check_physics(0, 0, a, 1, 0, 0);
+
+      // after a disable, new weights without their sums and factors
+      config_scene(3);
+      write_host_weights();
+      enable_decoder(32'd100000, host_wshift);
+      follow_rule_beside();
+      start_part();
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+      finish_part();
+      show_first_symbol("factor words of the earlier weights");
+      shadow_model = null;
+
+      // and with them
+      config_scene(-3);
+      host_setup();
+      enable_decoder(32'd100000, host_wshift);
+      start_part();
+      new_symbols();
+      send_symbol(230);
+      finish_part();
+      for (int a = 0; a < 4; a++) check_physics(0, 0, a, 1, 0, 0);
+    endtask
+
+    // S5: fabric resets while the core can take a pending enable, with the reset falling at
+    // steps through the request's way to the core and back, and an enable written in the
+    // first fabric cycle after each. The host then writes a threshold and a weight shift. The
+    // weight shift of the first decision tells which enable loaded the core: the old one
+    // (0x5 a pen) or the new one (0). Any mix of the two matches neither outcome.
+    task automatic fabric_reset_sweep();
+      logic [11:0] addrs[$];
+      bit writes[$];
+      logic [31:0] datas[$];
+      logic [31:0] rdatas[$];
+      bit errors[$];
+      int round_trip = -1;
+      int old_taken = 0;
+      int new_taken = 0;
+      int steps = 20;
+
+      // fabric cycles from a configuration write to CONFIG_PENDING at 0, with the core idle
+      addrs.push_back(ADDR_THRESHOLD);
+      writes.push_back(1'b1);
+      datas.push_back(32'd777);
+      for (int k = 0; k < 20; k++) begin
+        addrs.push_back(ADDR_STATUS);
+        writes.push_back(1'b0);
+        datas.push_back(32'h0);
+      end
+      ahb_pipelined(addrs, writes, datas, rdatas, errors);
+      after_write(ADDR_THRESHOLD, 32'd777, 4'hF);
+      take_all_now();
+      for (int k = 1; k < rdatas.size() && round_trip < 0; k++)
+        if (rdatas[k][CONFIG_PENDING] === 1'b0) round_trip = k;
+      if (round_trip < 2) begin
+        fail($sformatf("CONFIG_PENDING cleared %0d fabric cycles after a write", round_trip));
+        round_trip = 10;
+      end
+      note($sformatf("a configuration write is taken within %0d fabric cycles while the core is idle", round_trip));
+
+      for (int step = 0; step < steps; step++) begin
+        write_config_idle(ADDR_THRESHOLD, 32'hFFFF_0000);
+        write_config_idle(ADDR_WSHIFT, 32'h5555);
+        write_reg(ADDR_CTRL, 32'h1);
+        reset_delay_ns = real'(step) * real'(round_trip + 1) * hclk_period / real'(steps);
+        reset_pins(RESET_FABRIC_AFTER);
+        fabric_reset_begins();
+        repeat (3 + step % 3) @(posedge hclk);
+        fabric_release(ADDR_CTRL, 1'b1, 32'h1);
+        take_all_now();
+        write_config_idle(ADDR_THRESHOLD, 32'd60000);
+        write_config_idle(ADDR_WSHIFT, 32'hAAAA);
+        if (!core_enabled) fail("the bench did not follow the enable after the fabric reset");
+        enable_settles();
+        check_fabric_state(32'd60000, 32'hAAAA);
+
+        new_symbols();
+        send_symbol(230, KEEP_ENDS);
+        new_symbols();
+        send_symbol(230, KEEP_ENDS);
+        wait_reports_taken();
+        if (outcomes.size() != 1) fail("the reports did not tell which enable loaded the core");
+        else if (outcomes[0].label.len() >= 6 && outcomes[0].label.substr(outcomes[0].label.len() - 6, outcomes[0].label.len() - 1) == "+taken") old_taken++;
+        else new_taken++;
+        note($sformatf("fabric reset %.1f ns after the enable write: %s", reset_delay_ns, outcomes[0].label));
+        outcomes[0].label = "written";
+        wait_cycle(last_start + 300);
+        check_status("after a fabric reset and a decoded symbol");
+        clear_status(5'b11111);
+        disable_decoder();
+      end
+      note($sformatf("fabric reset sweep: the old enable was taken %0d times, the new one %0d times", old_taken, new_taken));
+      if (old_taken == 0 || new_taken == 0) fail("the fabric resets did not straddle the core taking the enable");
+    endtask
+
+    task automatic check_fabric_state(input logic [31:0] threshold, input logic [31:0] wshift);
+      check_reg(ADDR_CTRL, 32'h1, '1, "after the writes that followed a fabric reset");
+      check_reg(ADDR_THRESHOLD, threshold, '1, "after the writes that followed a fabric reset");
+      check_reg(ADDR_WSHIFT, wshift, '1, "after the writes that followed a fabric reset");
+    endtask
+
+    // S4: disables in mid-symbol, with a pass running, with the sample bus stopped, and right
+    // after a symbol end before and during the weight run.
+    task automatic disable_in_mid_symbol();
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      int new_timing = 70;
+
+      config_scene(0);
+      host_setup();
+      enable_decoder(32'd100000, host_wshift);
+
+      // a new timing byte for pen 1 is refused until CONFIG_PENDING reads 0
+      new_symbols();
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      write_reg(ADDR_CTRL, 32'h0);
+      access(ADDR_SRAM + 12'(weight_words * 4 + 1), 1'b1, 3'd0, 32'(new_timing) << 8, data, error, 1);
+      take_all_now();
+      wait_config_taken();
+      read_status(status);
+      if (status[CORE_READY] !== 1'b1) fail("CORE_READY low after the disable");
+      access(ADDR_SRAM + 12'(weight_words * 4 + 1), 1'b1, 3'd0, 32'(new_timing) << 8, data, error, 0);
+      sram_check(weight_words, "timing byte of pen 1 written after the disable");
+      check_counters("symbol abandoned by a disable");
+      check_status("symbol abandoned by a disable");
+
+      // The core writes SRAM 9 no more: a symbol on the bus changes nothing.
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+      wait_cycle(last_start + 400);
+      check_sram9("a symbol after the disable");
+      check_counters("a symbol after the disable");
+
+      // and loads the new timing at the next enable
+      stimulus.true_timing[1] = new_timing;
+      write_config_idle(ADDR_CTRL, 32'h1);
+      start_part();
+      new_symbols();
+      send_symbol(230);
+      flush_reports(230);
+      check_physics(0, 0, 1, 1, 0, 0);
+      sram_read(weight_words, data);
+      if (data[15:8] !== 8'(new_timing)) fail($sformatf("pen 1 left its new timing %0d for %0d", new_timing, data[15:8]));
+
+      // the bus stops in mid-symbol, and a disable is taken
+      for (int n = 1; n <= 2; n++) send_kept(1'b0, 230);
+      wait_cycle(last_start + 1500);
+      disable_decoder();
+      check_counters("disabled while the bus had stopped");
+      check_status("disabled while the bus had stopped");
+
+      // right after a symbol end, before the weight run: the symbol's reports are discarded
+      write_config_idle(ADDR_CTRL, 32'h1);
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+      wait_cycle(last_start + 300);
+      disable_decoder();
+      repeat (1500) @(posedge clk);
+      check_counters("disabled before a weight run");
+      check_status("disabled before a weight run");
+
+      // during the weight run: the run ends and its reports come
+      write_config_idle(ADDR_CTRL, 32'h1);
+      new_symbols();
+      send_symbol(230, KEEP_FIVE);
+      new_symbols();
+      send_kept(1'b1, 230);
+      wait_cycle(last_start + 100);
+      disable_decoder();
+      drain_reports();
+      check_sram9("disabled during a weight run");
+      check_counters("disabled during a weight run");
+      check_status("disabled during a weight run");
+
+      // The bus stops in mid-symbol with a threshold update waiting, which a disable must
+      // release.
+      write_config_idle(ADDR_CTRL, 32'h1);
+      new_symbols();
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      wait_cycle(last_start + 1500);
+      write_reg(ADDR_THRESHOLD, 32'd90000);
+      repeat (200) @(posedge hclk);
+      read_status(status);
+      if (status[CONFIG_PENDING] !== 1'b1) fail("a threshold was taken while the bus had stopped in mid-symbol");
+      disable_decoder();
+      check_counters("disabled with a threshold waiting");
+      check_status("disabled with a threshold waiting");
+    endtask
+
+    task automatic test_config();
+      reports_wanted = 104;
+      stimulus.noise = 2;
+      factors_not_written();
+      fabric_reset_sweep();
+      disable_in_mid_symbol();
+    endtask
+
+    // STEPPING
+    // The figure of a lone last set: cycles from its first beat to its last timing write.
+    task automatic last_set_figure(output int figure);
+      logic [31:0] data;
+      send_drops_until(124);
+      wait_cycle(last_kept_start + 400);
+      write_reg(ADDR_PERF_SET, 32'h0);
+      send_kept(1'b0, 230);
+      wait_cycle(last_start + 400);
+      read_reg(ADDR_PERF_SET, data);
+      figure = int'(data[15:0]);
+      if (figure < 200 || figure > 260) fail($sformatf("PERF_SET %0d for a lone last set, outside 200 to 260", figure));
+    endtask
+
+    // Change 1: pen 0 is decided first and is absent, and pen 1's metric then depends on
+    // whether pen 0 is cancelled. Pen 1's own weights on pen 0's electrodes make K_01 = 4095,
+    // and its weight shift of 6 turns the cancelled crosstalk into presence: in stepping A
+    // pen 1 is present at metric 615, in stepping B absent at -330.
+    task automatic absent_pen_ahead();
+      clear_pens();
+      foreach (host_weight[a, e]) host_weight[a][e] = 0;
+      for (int e = 10; e <= 12; e++) begin
+        stimulus.amplitude[0][e] = 20;
+        stimulus.amplitude[0][e + 50] = 20;
+        host_weight[0][e] = 1;
+        host_weight[0][e + 50] = 1;
+        host_weight[1][e] = 4;
+        host_weight[1][e + 50] = 4;
+      end
+      for (int e = 30; e <= 34; e++) begin
+        stimulus.amplitude[1][e] = 1;
+        host_weight[1][e] = 1;
+      end
+      stimulus.true_timing = '{30, 12, 18, 24};
+      stimulus.noise = 0;
+      host_setup();
+      enable_decoder(32'd30240, 16'h0060);
+      shadow_model = new outcomes[0].model;
+      shadow_model.stepping_b = !stepping_b;
+      shadow_model.reports.delete();
+      start_part();
+      new_symbols();
+      send_symbol(230);
+      if (outcomes[0].model.decided_order[0] != 0 || outcomes[0].model.decided_present[0])
+        fail("pen 0 was not decided first as an absent pen; the scene misses its aim");
+      if (outcomes[0].model.decided_present[1] != !stepping_b || shadow_model.decided_present[1] != stepping_b)
+        fail("pen 1 is not present in stepping A alone; the scene misses its aim");
+      flush_reports(230);
+      if (received.size() < 4 || shadow_model.reports.size() < 4) begin
+        fail("the reports of the symbol with an absent pen ahead are missing");
+      end else begin
+        note($sformatf("absent pen ahead: %s", report_text(received[1])));
+        note($sformatf("absent pen ahead, the other stepping: %s", report_text(shadow_model.reports[1])));
+        if (received[1].metric === shadow_model.reports[1].metric)
+          fail("pen 1's metric is the same in both steppings; the case shows nothing");
+      end
+      shadow_model = null;
+      finish_part();
+    endtask
+
+    // Change 2: slips of an absent pen leave SLIP_SEEN clear, a later and an earlier slip of a
+    // present pen set it. Pen 3 is 30 dB down and one sample late, so its late hypothesis
+    // wins, but it is absent and keeps its timing.
+    task automatic slips_seen();
+      logic [31:0] data;
+      clear_pens();
+      place_pen(0, 6, 40, 50);
+      place_pen(1, 22, 8, 45);
+      place_pen(2, 36, 24, 40);
+      place_pen(3, 44, 44, 2);
+      stimulus.true_timing = '{30, 12, 18, 24};
+      stimulus.noise = 0;
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      sram_write(weight_words, outcomes[0].model.sram9(weight_words) - 32'h0100_0000);
+      enable_decoder(32'd5000000, host_wshift);
+      write_reg(ADDR_PERF_DECISION, 32'h0);
+      for (int s = 0; s < 3; s++) begin
+        new_symbols();
+        if (s == 1) stimulus.true_timing[0] = 31;
+        if (s == 2) stimulus.true_timing[1] = 11;
+        send_symbol(230);
+        if (outcomes[0].model.decided_present[3] || outcomes[0].model.decided_late[3] != 1)
+          fail("pen 3 is not an absent pen whose late hypothesis won; the scene misses its aim");
+        for (int a = 0; a < 3; a++) begin
+          int want = (s == 1 && a == 0) ? 1 : (s == 2 && a == 1) ? 2 : 0;
+          if (!outcomes[0].model.decided_present[a] || outcomes[0].model.decided_slip[a] != want)
+            fail($sformatf("pen %0d did not slip as the scene wants (%0d) in symbol %0d", a, want, s));
+        end
+        wait_cycle(last_start + 400);
+        read_decision(data, $sformatf("after symbol %0d of the slip cases", s));
+        if (stepping_b && data[SLIP_SEEN] !== (s != 0)) fail($sformatf("SLIP_SEEN %0d after symbol %0d", data[SLIP_SEEN], s));
+        if (!stepping_b && data[SLIP_SEEN] !== 1'b0) fail("SLIP_SEEN set in stepping A");
+        write_reg(ADDR_PERF_DECISION, 32'h0);
+        read_decision(data, "after a clear");
+      end
+      finish_part();
+    endtask
+
+    // A clear of PERF_DECISION that meets the setting slip. A lone pen moves one sample later
+    // before every symbol and slips at each end. The clear is written at steps across the
+    // symbol end, coarse and then one core cycle apart where it starts to clear the figure.
+    // SLIP_SEEN is set when the decision is done, which is no later than the last timing write
+    // that ends the figure. So a clear that keeps the figure must keep the bit set, and a clear
+    // that zeroes the figure but leaves the bit set can only have met the slip in its own
+    // cycle: at least one such clear is required.
+    task automatic clear_meets_slip();
+      int figure;
+      int coarse_zero = 1000;
+      int kept_set = 0, zero_set = 0, zero_clear = 0;
+      clear_pens();
+      place_pen(0, 20, 20, 60);
+      stimulus.true_timing = '{40, 0, 0, 0};
+      stimulus.noise = 0;
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      host_setup();
+      enable_decoder(32'd20000, host_wshift);
+      new_symbols();
+      for (int n = 0; n <= 8; n++) send_kept(n == 0, 230);
+      last_set_figure(figure);
+      for (int step = 0; step < 21; step++) begin
+        int delta = (step < 13) ? -40 + 4 * step : coarse_zero - 19 + step;
+        logic [31:0] data;
+        logic [31:0] rdata;
+        bit error;
+        int waits;
+        bit aborted;
+        bit slipped;
+        if (step == 13 && coarse_zero == 1000) begin
+          fail("no clear of PERF_DECISION reached the symbol end");
+          break;
+        end
+        write_reg(ADDR_PERF_DECISION, 32'h0);
+        new_symbols();
+        stimulus.true_timing[0] = (stimulus.true_timing[0] + 1) % 126;
+        for (int n = 0; n <= 8; n++) send_kept(n == 0, 230);
+        send_drops_until(124);
+        send_kept(1'b0, 230);
+        slipped = outcomes[0].model.decided_present[0] && outcomes[0].model.decided_slip[0] != 0;
+        wait_cycle(last_start + figure + delta);
+        ahb(ADDR_PERF_DECISION, 1'b1, 3'd2, 32'h0, rdata, error, waits, aborted);
+        if (error || aborted) fail("write to PERF_DECISION failed");
+        wait_cycle(last_start + figure + 400);
+        read_reg(ADDR_PERF_DECISION, data);
+        if (data[15:0] == 0 && step < 13 && coarse_zero == 1000) coarse_zero = delta;
+        if (!slipped) begin
+          note($sformatf("clear %0d cycles from the symbol end: no slip in this symbol", delta));
+        end else if (!stepping_b) begin
+          if (data[SLIP_SEEN] !== 1'b0) fail("SLIP_SEEN set in stepping A");
+        end else begin
+          if (data[15:0] != 0 && data[SLIP_SEEN] !== 1'b1)
+            fail($sformatf("clear %0d cycles from the symbol end kept the figure %0d but cleared SLIP_SEEN",
+                           delta, data[15:0]));
+          if (data[15:0] != 0 && data[SLIP_SEEN] === 1'b1) kept_set++;
+          if (data[15:0] == 0 && data[SLIP_SEEN] === 1'b1) zero_set++;
+          if (data[15:0] == 0 && data[SLIP_SEEN] === 1'b0) zero_clear++;
+        end
+        note($sformatf("clear %0d cycles from the symbol end: PERF_DECISION %h", delta, data));
+        write_reg(ADDR_PERF_DECISION, 32'h0);
+      end
+      if (stepping_b) begin
+        note($sformatf("clears across the symbol end: %0d kept/set, %0d zero/set, %0d zero/clear", kept_set, zero_set, zero_clear));
+        if (kept_set == 0 || zero_clear == 0) fail("the clears did not straddle the slip");
+        if (zero_set == 0) fail("no clear met the slip in its own cycle and left SLIP_SEEN set");
+      end
+      flush_reports(230);
+    endtask
+
+    // SLIP_SEEN stays through a fabric reset and is cleared by a core reset.
+    task automatic slip_seen_resets();
+      logic [31:0] data;
+      write_reg(ADDR_PERF_DECISION, 32'h0);
+      stimulus.true_timing[0] = (stimulus.true_timing[0] + 1) % 126;
+      for (int n = 1; n <= 8; n++) send_kept(1'b0, 230);
+      send_drops_until(124);
+      send_kept(1'b0, 230);
+      if (!outcomes[0].model.decided_slip[0]) fail("pen 0 did not slip before the resets");
+      wait_cycle(last_start + 400);
+      read_decision(data, "before the resets");
+      fabric_reset_assert();
+      repeat (4) @(posedge hclk);
+      reset_pins(RELEASE_FABRIC);
+      repeat (8) @(posedge hclk);
+      read_decision(data, "after a fabric reset");
+      if (stepping_b && data[SLIP_SEEN] !== 1'b1) fail("SLIP_SEEN lost in a fabric reset");
+      core_reset_assert();
+      repeat (20) @(posedge hclk);
+      core_reset_release();
+      core_reset_ends();
+      read_decision(data, "after a core reset");
+      check_status("after the resets");
+    endtask
+
+    task automatic test_stepping();
+      reports_wanted = 90;
+      absent_pen_ahead();
+      slips_seen();
+      clear_meets_slip();
+      slip_seen_resets();
     endtask
 
     // RESETS
@@ -1853,7 +2467,197 @@ module sdd_tb;
       check_reg(ADDR_CTRL, 32'h0, '1, where);
       check_reg(ADDR_THRESHOLD, 32'h0, '1, where);
       check_reg(ADDR_WSHIFT, 32'h0, '1, where);
-      check_reg(ADDR_STATUS, 32'h100, 32'h10F, where);
+      check_reg(ADDR_STATUS, 32'h110, 32'h11F, where);
+    endtask
+
+    // After a core reset ENABLE reads 0, CORE_RESET is set and drives irq where enabled, and the
+    // core ignores a whole symbol. The host then clears the event.
+    task automatic check_core_reset_seen(input string where);
+      check_reg(ADDR_CTRL, 32'h0, '1, where);
+      check_status(where);
+      if (status_expected[CORE_RESET] !== 1'b1) fail($sformatf("bench: no core reset to check %s", where));
+      if (irq_enable_value[CORE_RESET] && irq !== 1'b1) fail($sformatf("irq low with CORE_RESET set and enabled %s", where));
+      new_symbols();
+      send_symbol(230, KEEP_ENDS);
+      repeat (300) @(posedge clk);
+      if (core_enabled) fail($sformatf("the bench expects the core enabled %s", where));
+      check_counters(where);
+      clear_status(5'b11111);
+      if (irq_enable_value != 0) expect_irq(1, 3);
+      repeat (6) @(posedge hclk);
+      check_status({where, ", events cleared"});
+
+      // Decisions after the next enable raise irq again.
+      expect_irq(0, 0);
+    endtask
+
+    // Accesses in the first fabric cycles after a core reset ends. A pipelined stream of STATUS
+    // reads runs across the release of rst_n and ends in an SRAM 9 write or a read of SYMBOLS;
+    // the release comes one fabric cycle later at each step. An access after a read that saw
+    // CORE_READY must be performed; one still in the reset gets ERROR and changes nothing.
+    task automatic access_after_core_reset();
+      int stream = 16;
+      int edge_hits = 0;
+      int refused = 0;
+      int word = weight_words + 40;
+      sram_write(word, 32'h0000_0000);
+      for (int step = 0; step < 14; step++) begin
+        logic [11:0] addrs[$];
+        bit writes[$];
+        logic [31:0] datas[$];
+        logic [31:0] rdatas[$];
+        bit errors[$];
+        bit to_sram = (step % 2 == 0);
+        logic [31:0] value = 32'hF1C0_0000 | 32'(step);
+        bit seen_ready;
+        bit seen_ready_before;
+        core_reset_assert();
+        repeat (4) @(posedge hclk);
+        for (int k = 0; k < stream; k++) begin
+          addrs.push_back(ADDR_STATUS);
+          writes.push_back(1'b0);
+          datas.push_back(32'h0);
+        end
+        addrs.push_back(to_sram ? ADDR_SRAM + 12'(word * 4) : ADDR_SYMBOLS);
+        writes.push_back(to_sram);
+        datas.push_back(value);
+        fork
+          ahb_pipelined(addrs, writes, datas, rdatas, errors);
+          begin
+            repeat (step + 6) @(posedge hclk);
+            core_reset_release();
+          end
+        join
+        if (rdatas.size() != stream + 1) begin
+          fail($sformatf("pipelined stream across the core release gave %0d answers", rdatas.size()));
+          core_reset_ends();
+          continue;
+        end
+        for (int k = 0; k < stream; k++)
+          if (errors[k] || rdatas[k][CORE_RESET] !== 1'b1)
+            fail($sformatf("STATUS read %0d across the core release gives %h (error %0d)", k, rdatas[k], errors[k]));
+        seen_ready = rdatas[stream - 1][CORE_READY];
+        seen_ready_before = rdatas[stream - 2][CORE_READY];
+        if (seen_ready && errors[stream])
+          fail($sformatf("%s after STATUS showed CORE_READY got ERROR", to_sram ? "SRAM 9 write" : "SYMBOLS read"));
+        if (!errors[stream]) begin
+          if (to_sram) after_write(addrs[stream], value, 4'hF);
+          else if (rdatas[stream] !== 32'h0)
+            fail($sformatf("SYMBOLS read in the first cycles after a core reset gives %h", rdatas[stream]));
+        end
+        if (!seen_ready_before && (seen_ready || !errors[stream])) edge_hits++;
+        if (errors[stream]) refused++;
+        begin
+          string seen = "";
+          for (int k = 0; k < stream; k++) seen = {seen, rdatas[k][CORE_READY] ? "1" : "0"};
+          note($sformatf("release %0d fabric cycles into the stream: CORE_READY %s before the %s, %s",
+                         step + 6, seen, to_sram ? "SRAM 9 write" : "SYMBOLS read", errors[stream] ? "ERROR" : "OKAY"));
+        end
+        core_reset_ends();
+        if (to_sram) sram_check(word, errors[stream] ? "refused as the core left reset" : "written as the core left reset");
+      end
+      if (edge_hits == 0) fail("no access met the first cycles after a core reset");
+      if (refused == 0) fail("no access met the core still in reset; the release steps missed");
+      check_core_reset_seen("after the release steps");
+    endtask
+
+    // Core resets near a clock edge while SRAM 9 port 0 writes the timing words of a symbol end
+    // with slips, with sets still arriving. Pens 0 and 1 move one sample before every symbol,
+    // in opposite directions, so both slip at each end; the directions swap at each step to
+    // keep them six samples clear of pens 3 and 2. The reset steps one core cycle at a time
+    // back from the last timing write, over the four writes, alternately 0.4 ns before and
+    // after the edge.
+    task automatic core_reset_at_timing_writes();
+      logic [31:0] figure;
+      logic [31:0] data;
+      int last_set_figure;
+      int slipless = 0;
+      int kinds[4] = '{0, 0, 0, 0};
+      string kind_names[4] = '{"old", "new", "old and new bytes", "torn"};
+      clear_pens();
+      place_pen(0, 6, 40, 60);
+      place_pen(1, 22, 8, 55);
+      place_pen(2, 36, 24, 50);
+      place_pen(3, 44, 44, 45);
+      stimulus.true_timing = '{30, 12, 18, 24};
+      stimulus.noise = 1;
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      write_reg(ADDR_IRQ_ENABLE, 32'h10);
+
+      // the cycles from a lone last set's first beat to its last timing write
+      host_setup();
+      enable_decoder(32'd20000, host_wshift);
+      new_symbols();
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      send_drops_until(124);
+      wait_cycle(last_kept_start + 400);
+      write_reg(ADDR_PERF_SET, 32'h0);
+      send_kept(1'b0, 230);
+      wait_cycle(last_start + 400);
+      read_reg(ADDR_PERF_SET, figure);
+      last_set_figure = int'(figure[15:0]);
+      if (last_set_figure < 200 || last_set_figure > 260)
+        fail($sformatf("PERF_SET %0d for a lone last set, outside 200 to 260", last_set_figure));
+      flush_reports(230);
+      disable_decoder();
+
+      for (int step = 0; step < 18; step++) begin
+        int back = step;
+        real offset = (step % 2 == 0) ? -0.4 : 0.4;
+        host_setup();
+        enable_decoder(32'd20000, host_wshift);
+        for (int s = 0; s < 2; s++) begin
+          new_symbols();
+          stimulus.true_timing[0] = (stimulus.true_timing[0] + ((step % 2 == 0) ? 1 : 125)) % 126;
+          stimulus.true_timing[1] = (stimulus.true_timing[1] + ((step % 2 == 0) ? 125 : 1)) % 126;
+          if (s == 0) begin
+            send_symbol(230, KEEP_FIVE);
+            continue;
+          end
+          for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+          send_drops_until(124);
+          send_kept(1'b0, 230);
+          if (outcomes[0].model.decided_slip[0] == 0 && outcomes[0].model.decided_slip[1] == 0) slipless++;
+          reset_time_ns = last_start_time - 1.0 + real'(1 + last_set_figure - back) * clk_period + offset;
+          fork
+            begin
+              reset_pins(RESET_CORE_AT);
+              core_reset_begins();
+            end
+            for (int n = 0; n < 3; n++) send_kept(n == 0, 260);
+          join
+          repeat (30) @(posedge clk);
+          core_reset_release();
+          core_reset_ends();
+        end
+
+        // The word that port 0 was writing may be torn; the host rewrites it.
+        sram_read(weight_words, data);
+        begin
+          int kind = (data === timing_before_end) ? 0 : (data === timing_after_end) ? 1 : 2;
+          for (int j = 0; j < 4; j++)
+            if (data[8*j +: 8] !== timing_before_end[8*j +: 8] && data[8*j +: 8] !== timing_after_end[8*j +: 8]) kind = 3;
+          kinds[kind]++;
+          note($sformatf("core reset %0d cycles before the last timing write %s its edge: timing word %h (old %h, new %h)",
+                         back, offset < 0 ? "before" : "after", data, timing_before_end, timing_after_end));
+        end
+        models_host_write(weight_words, data, 4'hF);
+        check_core_reset_seen("after a core reset at a symbol end");
+      end
+      if (slipless != 0) fail($sformatf("%0d symbol ends cut by a reset had no slip; the scene misses its aim", slipless));
+      note($sformatf("timing words after the resets: %0d %s, %0d %s, %0d %s, %0d %s", kinds[0], kind_names[0],
+                     kinds[1], kind_names[1], kinds[2], kind_names[2], kinds[3], kind_names[3]));
+
+      // decoding after the host has rewritten SRAM 9
+      host_setup();
+      enable_decoder(32'd20000, host_wshift);
+      for (int s = 0; s < 2; s++) begin
+        new_symbols();
+        send_symbol(230, KEEP_FIVE);
+      end
+      flush_reports(230);
+      check_sram9("after the resets at symbol ends");
+      check_counters("after the resets at symbol ends");
     endtask
 
     task automatic test_resets();
@@ -1876,7 +2680,7 @@ module sdd_tb;
       sram_write(weight_words + 30, 32'h0BAD_F00D);
       sram_write(weight_words + 31, 32'h1234_5678);
       enable_decoder(32'd200000, host_wshift);
-      write_reg(ADDR_IRQ_ENABLE, 32'h8);
+      write_reg(ADDR_IRQ_ENABLE, 32'h18);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
         send_symbol(230, KEEP_FIVE);
@@ -1906,7 +2710,13 @@ module sdd_tb;
           read_reg(ADDR_SYMBOLS, data, 1);
           write_reg(ADDR_DROPS, 32'h0, 1);
           check_reg(ADDR_THRESHOLD, shadow_threshold, '1, "in core reset");
-          check_reg(ADDR_STATUS, {28'h0, status_expected}, 32'h10F, "in core reset");
+          check_reg(ADDR_STATUS, {27'h0, status_expected}, 32'h11F, "in core reset");
+
+          // ENABLE is held at 0 and CORE_RESET stays set while CORE_READY reads 0.
+          write_reg(ADDR_CTRL, 32'h1);
+          check_reg(ADDR_CTRL, 32'h0, '1, "after a write of ENABLE in core reset");
+          clear_status(5'b10000);
+          check_reg(ADDR_STATUS, {27'h0, status_expected}, 32'h11F, "after a clear of CORE_RESET in core reset");
           hold_core_reset(400, since);
           traffic_run = 1'b0;
         end
@@ -1935,6 +2745,9 @@ module sdd_tb;
         fail($sformatf("word written as the core reset reads %h (response %s)", data, cut_write_error ? "ERROR" : "OKAY"));
       models_host_write(weight_words + 30, data, 4'hF);
       sram_check(weight_words + 31, "refused in core reset");
+      check_core_reset_seen("after the core reset in mid-traffic");
+      host_setup();
+      enable_decoder(32'd200000, host_wshift);
       new_symbols();
       send_symbol(230, KEEP_FIVE);
 
@@ -1966,6 +2779,12 @@ module sdd_tb;
       join
       core_reset_release();
       core_reset_ends();
+
+      // The threshold written before the reset stays in use once CTRL alone enables again.
+      check_core_reset_seen("after the core reset during a configuration transfer");
+      check_reg(ADDR_THRESHOLD, 32'd1, '1, "after the core reset during a configuration transfer");
+      host_setup();
+      write_config_idle(ADDR_CTRL, 32'h1);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
         send_symbol(230, KEEP_FIVE);
@@ -2059,7 +2878,7 @@ module sdd_tb;
           // The decision ends after the reset, so its event is seen.
           repeat (10) @(posedge hclk);
           status_expected[SYMBOL_DONE] = 1'b1;
-          check_reg(ADDR_STATUS, {28'h0, status_expected} | 32'h100, 32'h10F, "after a decision that followed a fabric reset");
+          check_reg(ADDR_STATUS, {27'h0, status_expected} | 32'h100, 32'h11F, "after a decision that followed a fabric reset");
         end
       join
 
@@ -2080,9 +2899,8 @@ module sdd_tb;
       core_reset_release();
       core_reset_ends();
       if (core_enabled) fail("the bench did not follow the reset configuration");
-      new_symbols();
-      send_symbol(230, KEEP_ENDS);
-      check_counters("disabled after the core reset");
+      check_core_reset_seen("after the core reset with the registers at reset values");
+      host_setup();
       enable_decoder(32'd200000, host_wshift);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
@@ -2104,10 +2922,16 @@ module sdd_tb;
       core_reset_ends();
       reset_pins(TEST_MODE_OFF);
       check_counters("after a core reset in test mode");
+      check_core_reset_seen("after a core reset in test mode");
+      host_setup();
+      enable_decoder(32'd200000, host_wshift);
       new_symbols();
       send_symbol(230, KEEP_FIVE);
       flush_reports(230);
       check_counters("after test mode");
+
+      access_after_core_reset();
+      core_reset_at_timing_writes();
     endtask
   endclass
 
@@ -2343,6 +3167,7 @@ module sdd_tb;
       clk_step();
       if (b == 0) begin
         last_start = clk_cycle;
+        last_start_time = $realtime;
         if (release_core_at_beat) begin
           rst_n = 1'b1;
           release_core_at_beat = 1'b0;
@@ -2403,6 +3228,13 @@ module sdd_tb;
         @(posedge hclk);
         #4.2 hresetn = 1'b0;
       end
+      RESET_CORE_AT: begin
+        if (reset_time_ns > $realtime) #(reset_time_ns - $realtime);
+        rst_n = 1'b0;
+      end
+      RESET_FABRIC_AFTER: begin
+        #(reset_delay_ns) hresetn = 1'b0;
+      end
       RELEASE_FABRIC: begin
         hclk_step();
         hresetn = 1'b1;
@@ -2440,6 +3272,13 @@ module sdd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     strict = $test$plusargs("strict");
+    begin
+      string stepping_name = STEPPING;
+      void'($value$plusargs("stepping=%s", stepping_name));
+      if (stepping_name != "A" && stepping_name != "B") bench.fail($sformatf("unknown stepping %s", stepping_name));
+      stepping_b = (stepping_name == "B");
+      $display("bench %s: stepping %s", test_name, stepping_b ? "B" : "A");
+    end
     bench.start_bench();
     case (test_name)
       "workload":  bench.test_workload();
@@ -2451,6 +3290,8 @@ module sdd_tb;
       "framing":   bench.test_framing();
       "host":      bench.test_host();
       "resets":    bench.test_resets();
+      "config":    bench.test_config();
+      "stepping":  bench.test_stepping();
       default:     bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

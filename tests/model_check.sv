@@ -238,7 +238,7 @@ module model_check;
     expect_value("case 4 t0", model.timing(0), 125);
     expect_value("case 4 t1", model.timing(1), 0);
 
-    // Case 5: respin change 1. Pen 0 (1000 at h0, t 0) is absent under threshold 2000,
+    // Case 5: stepping B, change 1. Pen 0 (1000 at h0, t 0) is absent under threshold 2000,
     // K_01 = 1024. Pen 1 h0 (d = 0) keeps 500 with the respin, else 500 - 1000 = -500.
     decision_setup(model, 0, 0, 0, 0, 0, 0, 0, 0, 2000);
     model.factors[0][1] = 1024;
@@ -246,13 +246,36 @@ module model_check;
     model.metrics[1][0] = 500;
     model.decide();
     expect_value("case 5 base", model.decision_metrics[1][0], -500);
-    model.respin = 1;
+    model.stepping_b = 1;
     decision_setup(model, 0, 0, 0, 0, 0, 0, 0, 0, 2000);
     model.factors[0][1] = 1024;
     model.metrics[0][0] = 1000;
     model.metrics[1][0] = 500;
     model.decide();
-    expect_value("case 5 respin", model.decision_metrics[1][0], 500);
+    expect_value("case 5 stepping B", model.decision_metrics[1][0], 500);
+
+    // Case 6: SLIP_SEEN, stepping B. Threshold 2000. Pen 0 (h1 = 1000 wins, late) is absent
+    // and keeps t 0, so the bit stays clear; pen 1 then gets 3000 at h1 (late, present) and
+    // slips later to 1, which sets it. A clear drops it, and stepping A never sets it.
+    decision_setup(model, 0, 0, 0, 0, 0, 0, 0, 0, 2000);
+    model.clear_slip_seen();
+    model.metrics[0][1] = 1000;
+    model.decide();
+    expect_value("case 6 absent late no slip", model.decided_slip[0], 0);
+    expect_value("case 6 absent pen leaves the bit", model.slip_seen, 0);
+    decision_setup(model, 0, 0, 0, 0, 0, 0, 0, 0, 2000);
+    model.metrics[1][1] = 3000;
+    model.decide();
+    expect_value("case 6 present late slips", model.decided_slip[1], 1);
+    expect_value("case 6 present pen sets the bit", model.slip_seen, 1);
+    model.clear_slip_seen();
+    expect_value("case 6 cleared", model.slip_seen, 0);
+    model.stepping_b = 0;
+    decision_setup(model, 0, 0, 0, 0, 0, 0, 0, 0, 2000);
+    model.metrics[1][1] = 3000;
+    model.decide();
+    expect_value("case 6 stepping A slips", model.decided_slip[1], 1);
+    expect_value("case 6 stepping A leaves the bit", model.slip_seen, 0);
   endtask
 
   // STIMULUS
