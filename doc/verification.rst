@@ -19,6 +19,21 @@ register values and ``irq`` in every ``hclk`` cycle, and the AHB-Lite response
 protocol on every transfer. A run prints ``BENCH PASS`` last only when every
 check passed and at least the expected number of reports was compared.
 
+The bench follows the host's side of the configuration handshake. A disable
+is taken by the model once the bench has stopped sending kept sets, which is
+how every case writes one, and a fabric reset leaves two outcomes where the
+core could have taken a pending configuration, one with it taken before the
+reset and one without. Reports and ``SLIP_SEEN`` rule out the outcome that
+did not happen. A core reset clears ``ENABLE`` and sets ``CORE_RESET`` in the
+bench's copy of the registers, and every run checks that ``CORE_RESET`` reads
+1 after power-up before it clears it.
+
+The bench runs stepping A unless ``+stepping=B`` is given or the model's
+``STEPPING`` constant says B. Stepping B changes the model's cancellation of
+absent pens and makes it keep ``SLIP_SEEN``, which the bench checks at every
+read of ``PERF_DECISION``. The respin's tree gets the bench of stepping B
+from ``eco/tb_stepping_b.patch``, which sets that constant.
+
 .. list-table::
    :header-rows: 1
 
@@ -41,18 +56,53 @@ check passed and at least the expected number of reports was compared.
      - one pen alone and equal pens (R21), a pen whose peak crosses 2,047 to
        2,048 (S2), a pen below the threshold
    * - ``fifo``
-     - ``rpt_ready`` held low past 16 reports, drops counted and flagged (R21)
+     - ``rpt_ready`` held low past 16 reports, drops counted and flagged (R21),
+       then report drops in fourteen symbols that step one core cycle apart,
+       so that they meet every phase of ``hclk`` against ``clk``, each with
+       ``REPORT_DROPPED`` cleared before and checked after
    * - ``framing``
      - sets of 5 and 7 beats, an early ``smp_first``, dropped first and last
        sets of a symbol, overrun, lost symbols (R13)
    * - ``host``
      - every register and byte lane, configuration writes while idle and in
        mid-symbol (R11), write protection, host reads of the timing word
-       during the symbol end (R19)
+       during the symbol end (R19), a disable after a symbol end that
+       discards its reports
    * - ``resets``
      - each reset alone in mid-traffic and during an SRAM 9 write, a read
        and a configuration transfer (R5, R6), an access in the first cycle
-       after each reset (R4)
+       after each reset (R4); after every core reset ``CTRL`` reads 0,
+       ``CORE_RESET`` is set and drives ``irq``, a whole symbol is ignored,
+       and the host rewrites SRAM 9 before it enables again; a write of
+       ``ENABLE`` and a clear of ``CORE_RESET`` during the reset have no
+       effect; a stream of ``STATUS`` reads across the release ends in an
+       SRAM 9 write or a core register read, with the release stepped one
+       ``hclk`` cycle at a time (S6); 18 core resets 0.4 ns before or after a
+       ``clk`` edge, stepped one cycle at a time back from the last timing
+       write of a symbol end with slips, with sets arriving, then decoding
+       after the host's rewrite (S6)
+   * - ``config``
+     - enable with the sum and factor words as SRAM 9 holds them at
+       power-up, then with the host's rule from the first symbol, then after
+       a disable with new weights without and with their sums and factors,
+       the first reports shown beside a second model that cancels with the
+       rule's factors (S3); 20 fabric resets falling at steps through an
+       enable's way to the idle core and back, each followed by an enable in
+       the first ``hclk`` cycle after ``hresetn`` rises, the weight shift of
+       the first decision telling which enable was taken (S5); disables with
+       a pass running, with a new timing byte refused until
+       ``CONFIG_PENDING`` reads 0 and then written, kept and loaded, with the
+       sample bus stopped, right after a symbol end, during a weight run, and
+       with a threshold update waiting (S4)
+   * - ``stepping``
+     - an absent pen decided ahead of a weaker pen, which is present at
+       metric 615 in stepping A and absent at -330 in stepping B (change 1);
+       an absent pen whose late hypothesis wins, then a later and an earlier
+       slip of present pens, with ``SLIP_SEEN`` read after each; clears of
+       ``PERF_DECISION`` stepped one core cycle apart across symbol ends with
+       slips; ``SLIP_SEEN`` through a fabric reset and a core reset
+       (change 2). In stepping A the same cases check that bit 31 reads 0
+       and that absent pens are cancelled.
 
 The RTL holds assertions for the review findings R1 (no host write on SRAM 9
 port 0 during the symbol end) and R19 (no read of the word written in the
@@ -79,7 +129,68 @@ testbench with its cases for surviving mutants (run ``bm3``):
 
 Gate simulation of the synthesized netlist passed every run from three random
 starts and from all ones (``--only gatesim``, before the final netlist
-existed).
+existed). These figures predate the runs ``config`` and ``stepping``.
+
+Review findings S3 to S6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of commit 601f298 was run with ``signoff run signoff/sdd.toml
+--only bench -j 4`` in copies of the tree (``git archive``) with the RTL
+before and after the fixes of S4 and S6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - 44cf9b7, before the fixes (run ``tb-pre``)
+     - all 11 runs fail, each at its first check, because ``STATUS`` has no
+       ``CORE_RESET`` after power-up (S6). Beyond that, ``resets`` fails on
+       ``ENABLE`` and ``CORE_RESET`` after each core reset (S6), and
+       ``config`` fails on every disable in mid-symbol, which is never taken
+       (S4). The S3 cases pass, and the S5 outcomes are whole (old enable
+       taken 15 times, new one 5 times) and fail only on ``CORE_RESET``
+       after a fabric reset.
+   * - 94ff5a4, after the fixes (run ``tb-head``, tree of commit 0490be3)
+     - 9 runs pass, ``fifo`` and ``config`` fail on the two misses listed
+       below; 22.4 s of simulation for the 11 runs
+
+In ``config`` the first symbol after an enable with power-up factor words
+reported metrics 1,009,173, 831,527 and 768,972 for pens 1 to 3 where the
+host's rule gives 964,096, 766,679 and 613,913, with the same decisions.
+Words that the simulator starts at zero are replaced by random ones, so the
+case never enables with empty factors. In the S5 sweep the old enable was
+taken whole 14 times and lost 6 times over 20 reset times, never mixed.
+Across the 18 core resets of ``resets`` the timing word held the old word 2
+times, the new word 5 times, and old and new bytes 11 times; no byte was
+torn, since the memory model writes whole byte lanes.
+
+Stepping B
+~~~~~~~~~~
+
+The respin's cases were shown to fail on the base RTL and pass on the
+patched RTL. A tree copy of commit 0490be3 had ``eco/tb_stepping_b.patch``
+applied, with or without ``eco/rtl_change1.patch`` and
+``eco/rtl_change2.patch`` before it (``patch -p1 --fuzz=0``), and
+``signoff run signoff/sdd.toml --only bench -j 4`` ran in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``stepping`` run
+     - other runs
+   * - base (run ``tb-base-b``)
+     - fails in every case: pen 1 reported present at 615 where stepping B
+       gives absent at -330, ``SLIP_SEEN`` 0 after the later and the earlier
+       slip, every clear read with the figure kept and the bit clear, and
+       ``SLIP_SEEN`` 0 before and after the fabric reset
+     - ``fifo``, ``framing``, ``host``, ``resets`` and ``config`` fail on
+       reports of pens decided after an absent pen; the other five pass
+   * - patched (run ``tb-respin``)
+     - passes; the clears gave 13 kept figures with the bit set, 2 zeroed
+       figures with the bit set and 6 zeroed figures with the bit clear
+     - 9 runs pass, ``fifo`` and ``config`` fail as in stepping A
 
 Our own checks
 --------------
@@ -139,3 +250,26 @@ Known misses and weaknesses
 - The reset check misses a flop without reset whose input settles while the
   clock runs during reset.
 - The testbench never runs ``LANES`` other than 8.
+- ``fifo`` fails: in 3 of the 14 symbols whose report drops step through the
+  phases of ``hclk`` against ``clk``, ``DROPS`` counts the 4 dropped reports
+  but ``REPORT_DROPPED`` is never set. The base RTL before the fixes loses it
+  at 4 of the 14, and at the single drop of the older part of the run. The
+  interface loses events only around a fabric reset, so this is a fault of
+  the RTL, not yet fixed.
+- ``config`` fails in its last case: with the sample bus stopped in
+  mid-symbol and a ``THRESHOLD`` update waiting, a write of
+  ``CTRL.ENABLE = 0`` is never taken and ``CONFIG_PENDING`` stays 1, so the
+  host can never rewrite SRAM 9. The specification says that a disable
+  releases such an update. The waiting request holds the hold copy, so the
+  disable never reaches the core.
+- The clears of ``PERF_DECISION`` across a symbol end show the slip winning
+  only if ``SLIP_SEEN`` is set no later than the last timing write that ends
+  the decision figure. That order follows from the specification's symbol-end
+  plan but was not seen directly, and no RTL with the clear winning was built
+  to see the case fail on it.
+- The S5 sweep resets the fabric while the core is idle and can take the
+  enable at once. A fabric reset in mid-symbol is run once, with a
+  threshold update that the core cannot take before the reset.
+- A core reset that tears a word inside a byte lane cannot show in the RTL
+  simulation, because the memory model writes whole byte lanes.
+
