@@ -253,6 +253,10 @@ no configuration request, so the core keeps its configuration while the
 registers read 0, until the host writes one of them. Transfers wider than a
 word write every byte lane.
 
+Events of one kind that come less than three core cycles apart set their
+bit once, as when four reports in a row find the FIFO full. ``DROPS`` counts
+each of them.
+
 ``CORE_RESET`` is set in every ``hclk`` cycle in which ``CORE_READY`` reads
 0, so a write that clears it during a core reset has no effect, and it is set
 by ``hresetn`` because the host interface cannot see a core reset during its

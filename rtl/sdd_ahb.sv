@@ -125,6 +125,9 @@ module sdd_ahb #(
   logic        acc_answer;
   logic [31:0] read_hold_data;
   logic [3:0]  event_toggle;
+  logic [3:0]  event_flip;
+  logic [3:0]  event_flipped;
+  logic [3:0]  event_flipped_late;
   logic        acc_capture_write;
   logic [9:0]  acc_capture_addr;
   logic [3:0]  acc_capture_mask;
@@ -534,11 +537,21 @@ module sdd_ahb #(
   end
 
   // EVENT TOGGLES
+  // Each toggle level is held for at least three core cycles, longer than an hclk period, so the
+  // fabric side sees every flip whatever the phase. Four dropped reports in a row would otherwise
+  // flip a toggle back before it was sampled. Events of one kind closer than that count once.
+  assign event_flip = {ev_symbol_done, ev_report_dropped, ev_symbol_lost, ev_set_dropped}
+                    & ~event_flipped & ~event_flipped_late;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_toggle <= 4'd0;
+      event_flipped <= 4'd0;
+      event_flipped_late <= 4'd0;
     end else begin
-      event_toggle <= event_toggle ^ {ev_symbol_done, ev_report_dropped, ev_symbol_lost, ev_set_dropped};
+      event_toggle <= event_toggle ^ event_flip;
+      event_flipped <= event_flip;
+      event_flipped_late <= event_flipped;
     end
   end
 
