@@ -358,6 +358,10 @@ Where requests meet
        mid-symbol
      - held until the next ``smp_sym`` ends the symbol as lost, or until a
        disable
+   * - host write of ``CTRL.ENABLE = 0`` while an update waits for a symbol
+       end
+     - the core takes the update when it could take a disable, then the
+       disable
    * - fabric reset while a configuration is pending
      - the core takes the pending configuration whole before the reset, or
        keeps the one it last took; never a mix

@@ -419,6 +419,12 @@ depends on what it changes:
   pass, no decision, no weight run and no enable load is under way, in
   mid-symbol too.
 
+An update that waits for a symbol end holds the hold copy, so a disable that
+the host writes behind it could not reach the core while the sample bus has
+stopped. The shadow ``ENABLE`` therefore also reaches the core through a
+two-flop synchronizer. While it reads 0, the core takes a waiting update as it
+would take a disable, and then takes the disable.
+
 When the core takes a configuration that turns ``ENABLE`` on from off, it loads
 the timing word and factors from SRAM 9, sets ``ws_a = WSHIFT_a`` and
 ``peak_a = 63 x 2^WSHIFT_a``, and then waits for ``smp_sym``. An ``smp_sym``

@@ -102,6 +102,7 @@ module sdd #(
   logic                 cfg_hold_enable;
   logic [31:0]          cfg_hold_threshold;
   logic [15:0]          cfg_hold_wshift;
+  logic                 cfg_disable_waiting;
   logic                 cfg_taken;
   logic                 cfg_enable;
   logic [31:0]          cfg_threshold;
@@ -237,6 +238,7 @@ module sdd #(
     .cfg_hold_enable    (cfg_hold_enable),
     .cfg_hold_threshold (cfg_hold_threshold),
     .cfg_hold_wshift    (cfg_hold_wshift),
+    .cfg_disable_waiting (cfg_disable_waiting),
     .cfg_taken          (cfg_taken),
     .cfg_enable         (cfg_enable),
     .cfg_threshold      (cfg_threshold),
@@ -430,6 +432,7 @@ module sdd #(
     .cfg_hold_enable    (cfg_hold_enable),
     .cfg_hold_threshold (cfg_hold_threshold),
     .cfg_hold_wshift    (cfg_hold_wshift),
+    .cfg_disable_waiting (cfg_disable_waiting),
     .cfg_taken          (cfg_taken),
     .acc_request        (acc_request),
     .acc_write          (acc_write),

@@ -29,6 +29,7 @@ module sdd_ahb #(
   output logic        cfg_hold_enable,
   output logic [31:0] cfg_hold_threshold,
   output logic [15:0] cfg_hold_wshift,
+  output logic        cfg_disable_waiting,
   input  logic        cfg_taken,
 
   // ACCESS TO THE CORE
@@ -114,6 +115,7 @@ module sdd_ahb #(
 
   // CORE DOMAIN SIGNALS
   logic        cfg_request_sync;
+  logic        cfg_enable_sync;
   logic        cfg_ack;
   logic        acc_request_sync;
   logic        acc_busy;
@@ -471,6 +473,18 @@ module sdd_ahb #(
   end
 
   assign cfg_request = cfg_request_sync & ~cfg_ack;
+
+  // An update waits for a symbol end, and its hold copy would keep a later disable from the core
+  // while the sample bus has stopped. The core therefore also sees the shadow ENABLE, and takes a
+  // waiting update as soon as it could take a disable.
+  sdd_sync u_enable_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .async_in (cfg_shadow_enable),
+    .sync_out (cfg_enable_sync)
+  );
+
+  assign cfg_disable_waiting = ~cfg_enable_sync;
 
   // ACCESS HANDSHAKE
   // A read is acknowledged one cycle after its data is held, a write at once. A request that

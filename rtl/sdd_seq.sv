@@ -57,6 +57,7 @@ module sdd_seq #(
   input  logic        cfg_hold_enable,
   input  logic [31:0] cfg_hold_threshold,
   input  logic [15:0] cfg_hold_wshift,
+  input  logic        cfg_disable_waiting,
   output logic        cfg_taken,
   output logic        cfg_enable,
   output logic [31:0] cfg_threshold,
@@ -112,16 +113,18 @@ module sdd_seq #(
   // CONFIGURATION TAKE
   // An update is taken only between a symbol end and the next pass. A disable waits only for work
   // already under way (a pass, a decision or a weight run), so it also ends a symbol that stopped
-  // midway.
+  // midway. An update with a disable written behind it is taken like a disable, to let that through.
   logic core_idle;
+  logic update_only;
   logic take;
   logic take_enable;
   logic take_disable;
 
   assign accept = cfg_enable & ~loading;
   assign core_idle = ~loading & ~pass_active & ~decision_busy;
+  assign update_only = cfg_hold_enable & ~cfg_disable_waiting;
   assign take = cfg_request & ~request_seen
-              & (~cfg_enable | (core_idle & (cfg_hold_enable ? take_window : ~run_active)));
+              & (~cfg_enable | (core_idle & (update_only ? take_window : ~run_active)));
   assign take_enable = take & cfg_hold_enable & ~cfg_enable;
   assign take_disable = take & ~cfg_hold_enable;
 
