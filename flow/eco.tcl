@@ -43,8 +43,28 @@ proc net_record {} {
   }
   return $record
 }
+proc wire_record {} {
+  set record [dict create]
+  set shape_iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      set box [$shape getBox]
+      lappend shapes [list [$shape getType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set record [$net getName] $shapes
+  }
+  return $record
+}
 set base_cells [cell_record]
 set base_nets [net_record]
+set base_wires [wire_record]
 
 # SPARE CHOICE
 source flow/eco_spares.tcl
@@ -161,10 +181,110 @@ foreach name $touched_nets {
 }
 global_route -end_incremental
 
+# HELD WIRES
+# The router reroutes the neighbours of new wires, clock trunks among them, whatever their wire
+# type or dont_touch. Every other routed net is therefore made special for the detailed route,
+# with a copy of its wiring as special wires that the router keeps clear of, and gets its own
+# wiring back afterwards. A net with li1, met1 or met2 wiring within half a micron of a pin that
+# the patches connect stays free, because a spare's pins were unconnected when that net was
+# routed and its wires may shut them in.
+set touched [dict create]
+foreach name $touched_nets {
+  dict set touched $name 1
+}
+set access_margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set access_layers {li1 met1 met2}
+set connected_pins {}
+foreach entry $eco_map {
+  lassign $entry change name kind inst
+  set gate [dict get [lindex $eco_patches [lsearch -index 1 $eco_patches $change]] gates $name]
+  dict for {pin signal} [dict get $gate inputs] {
+    if {$signal ne "low"} {
+      lappend connected_pins [$inst findITerm $pin]
+    }
+  }
+  if {$kind ne "flop"} {
+    lappend connected_pins [$inst findITerm [dict get $eco_kinds $kind output]]
+  }
+}
+foreach patch $eco_patches {
+  foreach drive [dict get $patch drives] {
+    lappend connected_pins [eco_pin [lindex $drive 0]]
+  }
+}
+set access_boxes {}
+foreach iterm $connected_pins {
+  set box [$iterm getBBox]
+  lappend access_boxes [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
+    [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
+}
+
+set held_nets {}
+set freed_nets {}
+set held_shapes 0
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set shapes {}
+  set free 0
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} {
+    set box [$shape getBox]
+    if {[$shape getType] == 2 && [[$shape getTechLayer] getName] ni $access_layers} {
+      set reach {}
+    } else {
+      set reach $access_boxes
+    }
+    foreach access $reach {
+      lassign $access x_min y_min x_max y_max
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+        set free 1
+      }
+    }
+    switch -- [$shape getType] {
+      0 {
+        lappend shapes [list via [$shape getVia] {*}[$shape getViaXY]]
+      }
+      1 {
+        lappend shapes [list via [$shape getTechVia] {*}[$shape getViaXY]]
+      }
+      2 {
+        lappend shapes [list segment [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      default {
+        eco_fail "net [$net getName] has a wire shape of type [$shape getType], which is not copied"
+      }
+    }
+  }
+  if {$free} {
+    lappend freed_nets [$net getName]
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $shapes {
+    lassign $item kind object
+    odb::dbSBox_create $swire $object {*}[lrange $item 2 end] NONE
+  }
+  incr held_shapes [llength $shapes]
+  $net setSpecial
+  lappend held_nets $net
+}
+puts "eco: [llength $held_nets] nets held with $held_shapes shapes, [llength $freed_nets] left free beside new pins"
+
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc [file join $report_dir eco_route_drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+foreach net $held_nets {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
 
 # CHECKS
 # Antenna faults are counted here and judged by sign-off. No diode may be added, because a
@@ -172,6 +292,20 @@ detailed_route -output_drc [file join $report_dir eco_route_drc.rpt] \
 foreach inst [$block getInsts] {
   $inst setPlacementStatus [dict get $base_status [$inst getName]]
 }
+set rerouted_nets {}
+dict for {name shapes} [wire_record] {
+  if {![dict exists $touched $name] && (![dict exists $base_wires $name] || [dict get $base_wires $name] ne $shapes)} {
+    lappend rerouted_nets $name
+  }
+}
+dict for {name shapes} $base_wires {
+  if {![dict exists $touched $name] && [[$block findNet $name] getWire] eq "NULL"} {
+    lappend rerouted_nets $name
+  }
+}
+set file [open [file join $report_dir eco_rerouted_nets.txt] w]
+puts $file [join [lsort $rerouted_nets] \n]
+close $file
 check_placement
 set antenna_nets [check_antennas -report_file [file join $report_dir eco_antennas.rpt]]
 set drc_report [file join $report_dir eco_drc.rpt]
@@ -187,14 +321,51 @@ close $file
 set wiring_faults [check_wiring]
 set file [open [file join $report_dir eco_checks.rpt] w]
 puts $file "nets touched [llength $touched_nets]"
+puts $file "untouched nets rerouted [llength $rerouted_nets]"
 puts $file "antenna violations $antenna_nets"
 puts $file "router markers $drc_markers"
 puts $file "wiring faults $wiring_faults"
 close $file
-puts "eco checks: [llength $touched_nets] nets touched, $antenna_nets antenna violations, $drc_markers router markers, $wiring_faults wiring faults"
+puts "eco checks: [llength $touched_nets] nets touched, [llength $rerouted_nets] untouched nets rerouted,\
+  $antenna_nets antenna violations, $drc_markers router markers, $wiring_faults wiring faults"
 
 # SAVE
+# Written before extraction, which drops the router's patches.
 set final_db [file join $build_dir 6_final.odb]
 write_db $final_db
 write_def [file rootname $final_db].def
 write_verilog [file rootname $final_db].v
+
+# TIMING
+# The same scenes and extraction as the routing stage, so that its slack report is the base's
+# side of the comparison.
+source $rc_setup
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+set_extraction_rules_file $extraction_rules
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+set scenes {}
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_cell_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_cell_lib $sram_lib]
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set file [open [file join $report_dir eco_slack.rpt] w]
+puts $file "stage eco, parasitics: extracted"
+foreach scene $scenes {
+  puts $file "scene $scene"
+  foreach side {max min} {
+    with_output_to_variable slack [list report_checks -scenes $scene -path_delay $side -format slack_only -digits 3]
+    puts $file $slack
+  }
+}
+close $file
+set stage_name eco
+set stage_parasitics extracted
+source flow/report_timing.tcl
