@@ -148,6 +148,9 @@ views_sdc_check = $(CHECK_VIEWS) sdc --sdc $(1) --netlist $(VIEWS_DIR)/sdd.v --l
   --written $(2)/written.sdc --allow '$(VIEWS_SDC_ALLOW)'
 
 # $(call lef_case,name,break,miss) and the like break a copy, check it and look for the miss.
+gds_case = $(PYTHON_EXE) tests/cases/views_gds_broken.py $(VIEWS_DIR)/sdd.gds $(VIEWS_TESTS)/$(1).gds $(2) \
+  && ! $(CHECK_VIEWS) gds --gds $(VIEWS_TESTS)/$(1).gds --def $(FINAL_STEM).def > $(VIEWS_TESTS)/$(1).log \
+  && grep '$(3)' $(VIEWS_TESTS)/$(1).log
 lef_case = $(PYTHON_EXE) tests/cases/views_lef_broken.py $(VIEWS_DIR)/sdd.lef $(VIEWS_TESTS)/$(1).lef $(2) \
   && ! $(CHECK_VIEWS) lef --lef $(VIEWS_TESTS)/$(1).lef --def $(FINAL_STEM).def > $(VIEWS_TESTS)/$(1).log \
   && grep '$(3)' $(VIEWS_TESTS)/$(1).log
@@ -168,9 +171,8 @@ sdc_case = $(PYTHON_EXE) tests/cases/views_sdc_broken.py $(VIEWS_TEST_SDC) $(VIE
 
 test-views: views
 	@mkdir -p $(VIEWS_TESTS)
-	$(PYTHON_EXE) tests/cases/views_gds_broken.py $(VIEWS_DIR)/sdd.lef $(VIEWS_DIR)/sdd.gds $(VIEWS_TESTS)/pin_undrawn.gds hsel
-	! $(CHECK_VIEWS) gds --gds $(VIEWS_TESTS)/pin_undrawn.gds --def $(FINAL_STEM).def > $(VIEWS_TESTS)/pin_undrawn.log
-	grep '^MISS pin hsel: met2 69/20 does not cover' $(VIEWS_TESTS)/pin_undrawn.log
+	$(call gds_case,pin_undrawn,undraw $(VIEWS_DIR)/sdd.lef hsel,^MISS pin hsel: met2 69/20 does not cover)
+	$(call gds_case,cell_dropped,drop-cell sky130_sram_1kbyte_1rw1r_32x256_8,^MISS sky130_sram_1kbyte_1rw1r_32x256_8: 8 instances in the GDS)
 	$(call lef_case,pin_east,shift hsel 0.46 0,^MISS pin hsel: shapes differ)
 	$(call lef_case,pin_north,shift hsel 0 0.46,^MISS signal pin hsel .* not on met2 at the south edge)
 	$(call lef_case,met3_open,unblock met3,^MISS met3 is not blocked over the whole die)

@@ -287,6 +287,21 @@ def check_gds(args):
     if not die_box.contains(bounds.p1) or not die_box.contains(bounds.p2):
         misses.add(f"layout {bounds} reaches outside the die {die_box}")
 
+    # The same cells as the DEF, master by master, so that a GDS of another layout shows. The
+    # reader places each via of the routing as a cell of its own, named VIA_ and the via.
+    components = {}
+    for tokens in def_statements(args.def_file, "COMPONENTS"):
+        components[tokens[1]] = components.get(tokens[1], 0) + 1
+    placed = {}
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA_") and name not in components:
+            continue
+        placed[name] = placed.get(name, 0) + instance.size()
+    for name in sorted(set(components) | set(placed)):
+        if components.get(name, 0) != placed.get(name, 0):
+            misses.add(f"{name}: {placed.get(name, 0)} instances in the GDS, {components.get(name, 0)} in the DEF")
+
     # Every pin shape of the DEF is metal in the GDS, on the drawing datatype, so that wires
     # of the top meet it, and on the pin datatype.
     shapes = 0
@@ -305,8 +320,8 @@ def check_gds(args):
                 if not (db.Region(box) - found).is_empty():
                     misses.add(f"pin {name}: {layer} {GDS_METALS[layer]}/{datatype} does not cover {box}")
             shapes += 1
-    misses.finish(f"top {args.top} inside the die, {shapes} pin shapes of {len(pins)} ports on datatypes "
-                  f"{GDS_DRAWING} and {GDS_PIN}")
+    misses.finish(f"top {args.top} inside the die with the DEF's {sum(components.values())} instances, {shapes} pin "
+                  f"shapes of {len(pins)} ports on datatypes {GDS_DRAWING} and {GDS_PIN}")
 
 
 # VERILOG NETLIST
