@@ -95,8 +95,8 @@ outputs in the fabric's order, ``rpt_valid``, ``rpt_ready``, ``rpt_data``,
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND`` (the SRAMs' ``vccd1`` and
-``vssd1`` are joined to them). Its supply pins are the ends of the met5 and
+The block has one supply pair, pins ``VDD`` and ``VSS``, which feed the cells'
+``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1``. Its supply pins are the ends of the met5 and
 met4 straps on the north and east edges, where the pad ring feeds them. The
 block's own static drop is held to 3% of the supply on each rail, with 5 mW
 for each SRAM. A chip-level IR budget must add the drop from the pads to
@@ -110,3 +110,158 @@ on ``clk`` and 14 and 15 on ``hclk``. Shift with ``test_mode`` and
 ``scan_en`` at 1 and ``scan_clk`` on both clock ports. ``test_mode``
 bypasses the core reset synchronizer so that ``rst_n`` controls the core
 registers directly.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a final database into a folder beside it,
+``build/sdd/views_handoff`` for the base. A respin passes its own database,
+as in ``make views FINAL_DB=build/respin/6_final.odb``, and gets
+``build/respin/views_handoff``. ``make check-views`` checks the views, and
+``make test-views`` runs each check on a copy of a view broken on purpose,
+where the check must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - ``sdd.gds``
+     - copy of the final GDS, pins on the drawing and pin datatypes
+     - the flow's GDS step
+   * - ``sdd.lef``
+     - abstract with 324 pins and their antenna figures, every layer from
+       nwell to met5 blocked over the whole die
+     - written from the final database
+   * - ``sdd.v``
+     - netlist without supply pins, fill and tap cells included
+     - written from the final database
+   * - ``sdd_rcmax.spef``, ``sdd_rcmin.spef``
+     - parasitics for ``ss_100C_1v60`` and ``ff_n40C_1v95``, couplings
+       kept
+     - extracted from the final DEF with the kit's maximum and minimum RC
+       rules, the ones sign-off uses
+   * - ``sdd_MODE_CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at each corner, reading
+       without the sign-off helper
+     - the mode's constraints, read on the final database and SPEF of the
+       corner
+   * - ``sdd_func_ss_100C_1v60.lib``, ``sdd_func_ff_n40C_1v95.lib``
+     - timing model of the functional mode
+     - one session a corner, from that corner's constraints and SPEF
+
+The netlist has no supply pins because it serves simulation and flat timing.
+A top that needs them for LVS takes them from the LEF and GDS.
+
+The port budgets count from the mean clock arrival at the registers, so the
+constraints name the register clock pin nearest that mean as the reference
+pin of every port delay. The pin is found at each corner alone, as sign-off
+does, and the two corners give different pins. A pin also decides how much
+clock path a port path shares with its register, so one file for both
+corners moved the worst core setup slack at ``ff_n40C_1v95`` by 39 ps. Each
+mode therefore has a file per corner.
+
+The timing models are written from the constraints without their
+``set_driving_cell`` lines, so that the model does not count the block's
+assumed driver into the arcs, and the top's own driver counts instead. Note
+these points when the models are used:
+
+- The setup and hold figures of the inputs carry the block's derates (5%,
+  10% on the SRAMs). The clock-to-output and clock-tree arcs are nominal, so
+  the top must derate the ``sdd`` instance's delays by 5% early and late, as
+  it does its own cells.
+- Clock uncertainty is not in the model. The top applies its own.
+- The 6.41 ns bound from ``rst_n`` to the reset synchronizer lies inside the
+  block and is not in the model. It was met at sign-off.
+- ``htrans[0]``, ``scan_en`` and ``test_mode`` have no arcs in the
+  functional model. The first drives nothing and the other two are held at 0.
+
+Checks
+~~~~~~
+
+Each check below was run on the views of the r06 database (``make views
+check-views test-views`` with the base database), and each failed on its
+broken copies in ``test-views``. The comparison of cell instances in the GDS
+came later and has not run on r06. It passed on the database of the base
+rebuild that followed r06, as did every other check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what is checked
+     - result on r06
+   * - GDS
+     - one top cell ``sdd`` inside the die, the DEF's cell instances master
+       by master, and every pin shape of the DEF covered on its metal's
+       drawing and pin datatypes
+     - 564 shapes of 324 pins
+   * - LEF
+     - pins equal the DEF's ports in name, direction, use and shape; signal
+       pins on met2 at the south edge; met1 to met5 blocked over the die; a
+       gate area on every input that reaches a gate, a diffusion area on every
+       output
+     - 324 pins, 564 shapes
+   * - SPEF, each corner
+     - every net with two or more connections annotated, with exactly the
+       netlist's connections, and no net that the netlist lacks
+     - 78,068 nets; 295 nets with one connection (unused SRAM outputs and
+       ``htrans[0]``) have none
+   * - timing models
+     - pins and directions against the DEF, supply pins, a setup and hold arc
+       on every timed input and a clock-to-output arc on every timed output;
+       port slacks through the model against full timing of ``sdd.v`` and
+       the SPEF at the same corner, with zero port delays and no uncertainty
+     - 200 inputs and 116 outputs; at ``ss_100C_1v60`` from 0.3 ps
+       optimistic to 15.1 ps pessimistic, at ``ff_n40C_1v95`` from 0.0 to
+       3.0 ps pessimistic
+   * - constraints, each file
+     - reads alone in a new session with no error, and no warning but those
+       of a netlist read without LEF, constrains every port, and gives the
+       same worst slack in each path group as the source constraints with the
+       helper at that corner
+     - 322 of 322 ports; slacks differ by less than 0.05 ps
+
+The model may show at most 5 ps more slack than full timing and at most 25 ps
+less, a tenth and a half of the 50 ps hold uncertainty. The constraints may
+differ from the source's by 1 ps.
+
+Timed with the standalone constraints on ``sdd.v`` and the SPEF, the r06
+layout gives the following worst slacks, against the whole sign-off of r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ns)
+     - hold (ns)
+     - sign-off r06
+   * - ``func``, ``ss_100C_1v60``
+     - 0.849
+     - 0.406
+     - setup 0.851
+   * - ``func``, ``ff_n40C_1v95``
+     - 4.396
+     - 0.088
+     - hold 0.088
+   * - ``shift``, ``ss_100C_1v60``
+     - 17.737
+     - 0.473
+     - setup 17.7
+   * - ``shift``, ``ff_n40C_1v95``
+     - 23.586
+     - 0.092
+     - hold 0.090
+
+Left unchecked:
+
+- The recovery arc of ``rst_n`` in the model. The constraints give
+  ``rst_n`` no port delay, so full timing has no figure to compare.
+- The models were read only by the layout flow's timer, in the checks'
+  wrapper, and by no other timer.
+- The GDS and netlist views are byte copies of the signed-off ``6_final.gds``
+  and ``6_final.v`` of r06 (compared with ``cmp``). No DRC or LVS was run on
+  them here.
+- No respin database existed yet, so the views were made only from r06.
+
