@@ -152,7 +152,8 @@ where the check must fail.
      - one session a corner, from that corner's constraints and SPEF
 
 The netlist has no supply pins because it serves simulation and flat timing.
-A top that needs them for LVS takes them from the LEF and GDS.
+A netlist with them, for LVS of the chip, is written from the final database
+by ``write_verilog -include_pwr_gnd`` and is not among the views.
 
 The port budgets count from the mean clock arrival at the registers, so the
 constraints name the register clock pin nearest that mean as the reference
@@ -167,8 +168,8 @@ The timing models are written from the constraints without their
 assumed driver into the arcs, and the top's own driver counts instead. Note
 these points when the models are used:
 
-- The setup and hold figures of the inputs carry the block's derates (5%,
-  10% on the SRAMs). The clock-to-output and clock-tree arcs are nominal, so
+- The setup and hold figures of the inputs carry the block's derates. The
+  clock-to-output and clock-tree arcs are nominal, so
   the top must derate the ``sdd`` instance's delays by 5% early and late, as
   it does its own cells.
 - Clock uncertainty is not in the model. The top applies its own.
