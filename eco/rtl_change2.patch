@@ -1,6 +1,6 @@
 --- a/rtl/sdd.sv
 +++ b/rtl/sdd.sv
-@@ -231,6 +231,7 @@
+@@ -232,6 +232,7 @@
      .readout_slot       (readout_slot),
      .readout_overwrite  (readout_overwrite),
      .decide_done        (decide_done),
@@ -18,7 +18,7 @@
    input  logic        run_active,
    output logic        reports_discard,
  
-@@ -540,6 +541,21 @@
+@@ -543,6 +544,21 @@
      end
    end
  
@@ -40,7 +40,7 @@
    // HOST ACCESS
    // One read select a register, shared by all its bits. The kept nets are where a metal change
    // adds a bit to PERF_DECISION: its select, its clear and the read data.
-@@ -557,7 +573,7 @@
+@@ -560,7 +576,7 @@
    assign read_drops = read_request & (acc_addr == ADDR_DROPS);
  
    assign register_value = ({32{read_perf_set}} & {16'd0, perf_set})
