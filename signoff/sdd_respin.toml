@@ -1,0 +1,122 @@
+include = "signoff/sdd.limits.toml"
+
+# The design file is written by the respin's make rules and names the patched tree's RTL and
+# bench, because the paths of a design file count from the project's root.
+design = "$respin/design.json"
+
+# The respin's folder and the base whose final database it was patched from.
+[vars]
+respin = "build/respin"
+base = "build/sdd"
+
+[files]
+synth = "$respin/synth/1_synth.v"
+def = "$respin/6_final.def"
+gds = "$respin/6_final.gds"
+
+# A metal-only change: every cell of the base stays as it was, with its master and its place,
+# and so do the front-end layers, the pins, the outline, the ports and the clock tree.
+[frozen]
+start = "$base/6_final.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The respin's layout uses the base's run-time copy of the SRAM's LEF, with a gate area on each
+# input pin, so that the antenna check sees the nets into the SRAMs.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["$respin/tree/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+lef = "$respin/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["$respin/tree/constraints/sdd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$respin/tree/constraints/sdd_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# Scan ports carry nothing in func mode, but the scan flops time their scan data pins whatever
+# scan_en holds, so they get the report stream's budget.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.4]
+
+# In shift mode the tester drives and strobes every pin against the 50 ns scan clock.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# The SRAM's typical view limits these pins to 0.04 ns, which no cell of the kit reaches; they
+# are held to the constraints' 0.5 ns instead, which is the view's default for its other pins.
+[[timing.macro_pin]]
+name = ["*u_sram.u_macro/addr0[*]", "*u_sram.u_macro/addr1[*]", "*u_sram.u_macro/wmask0[*]"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no kit cell; held to the SDC's 0.5 ns"
+
+# An AHB-Lite slave without bursts need not tell SEQ from NONSEQ, so htrans[0] drives nothing.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] only separates SEQ from NONSEQ, which a slave without burst support treats alike"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.acc_ack_error", "u_ahb.acc_ack_okay", "u_ahb.acc_req", "u_ahb.cfg_ack", "u_ahb.cfg_req", "u_ahb.event_toggle"]
+reason = "requests, acknowledges and event toggles between the host interface's two clock domains, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+reason = "the synchronized core reset, which the host side reads as CORE_READY through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_hold_enable", "u_ahb.cfg_hold_threshold", "u_ahb.cfg_hold_wshift"]
+reason = "the configuration hold copy is stable while its request is raised, and the core loads it only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.acc_hold_write", "u_ahb.acc_hold_addr", "u_ahb.acc_hold_mask", "u_ahb.acc_hold_wdata"]
+reason = "a host access is held stable before its request rises, and the core captures it through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.read_hold_data"]
+reason = "read data is held before the acknowledge rises, and the host side captures it through a clock gate that the synchronized acknowledge opens"
