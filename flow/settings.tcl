@@ -8,8 +8,10 @@ set thread_count $::env(THREADS)
 set platform_dir [file join $::env(FLOW_HOME) platforms sky130hd]
 set cell_lib_dir [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
 set slow_corner ss_100C_1v60
+set typical_corner tt_025C_1v80
 set fast_corner ff_n40C_1v95
 set slow_cell_lib [file join $cell_lib_dir sky130_fd_sc_hd__${slow_corner}.lib]
+set typical_cell_lib [file join $cell_lib_dir sky130_fd_sc_hd__${typical_corner}.lib]
 set fast_cell_lib [file join $cell_lib_dir sky130_fd_sc_hd__${fast_corner}.lib]
 set tech_lef [file join $platform_dir lef sky130_fd_sc_hd.tlef]
 set cell_lef [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
@@ -39,14 +41,13 @@ set synth_netlist [file join $build_dir 1_synth.v]
 set reset_ports {rst_n hresetn}
 
 # FLOORPLAN
-# The die is a 2:1 rectangle sized for 46% utilization (cells, taps and macros over the core)
-# of the routed design. The first placement with scan flops, spares and repair used
-# 2,476,700 um2 (50.6% of a 4.90 mm2 core), and the clock tree and hold repair should add
-# about 15,000 um2 more, so the core needs 2,491,700 / 0.46 = 5.42 mm2, and
-# (2H - 20)(H - 20) = 5.42 mm2 gives H = 1661 um.
+# The outline was frozen with the RTL. It is a 2:1 rectangle at 46% utilization (cells with
+# spares, taps and macros over the core) of the routed design of run r06: 770,141 + 37,377 +
+# 1,716,413 = 2,523,931 um2 needs a core of 5.487 mm2, and (2H - 20)(H - 20) = 5.487 mm2 gives
+# H = 1671.3 um, taken up to 1672 um.
 set site unithd
-set die_width 3322.0
-set die_height 1661.0
+set die_width 3344.0
+set die_height 1672.0
 set core_margin 10.0
 set signal_layers met1-met4
 set clock_layers met3-met4

@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 set utilization_target 46.0   ;# percent, cells, taps and macros over the core
 set utilization_tolerance 1.0
+set outline {3344.0 1672.0}   ;# um, frozen with the RTL
 set sram_clearance 50.0       ;# um, to other SRAMs and to the core edge
 set core_chains 14
 set fabric_chains 2
@@ -103,6 +104,9 @@ figure die_width_um $width
 figure die_height_um $height
 if {abs($width / $height - 2.0) > 0.01} {
   miss [format "the outline is %.1f x %.1f um, not 2:1 with the long side south" $width $height]
+}
+if {abs($width - [lindex $outline 0]) > 1e-3 || abs($height - [lindex $outline 1]) > 1e-3} {
+  miss [format "the outline is %.1f x %.1f um, not the frozen %.1f x %.1f um" $width $height {*}$outline]
 }
 
 # SRAM ORIENTATION
