@@ -24,6 +24,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_liberty $slow_cell_lib
+read_liberty $typical_cell_lib
 read_liberty $fast_cell_lib
 read_liberty $sram_lib
 read_db $::env(DESIGN_DB)
@@ -36,7 +37,7 @@ read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 set scenes {}
 foreach mode {func shift} {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     define_scene ${mode}_$corner -mode $mode -liberty [list [set ${corner}_cell_lib] $sram_lib]
     lappend scenes ${mode}_$corner
   }
@@ -85,7 +86,7 @@ set clock_modes {core_clk func fabric_clk func scan_clk shift}
 set sram_clocks {core_clk scan_clk}
 set sram_tolerance 0.1  ;# ns
 foreach {clock mode} $clock_modes {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     set scene ${mode}_$corner
     set_scene $scene
     set registers {}
