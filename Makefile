@@ -11,6 +11,7 @@ export BUILD_DIR THREADS PDK_ROOT FLOW_HOME SIGNOFF_SDC_DIR RTL_FILES
 
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_INPUT_SLEW := 0.15
 SRAM_VIEWS := $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(BUILD_DIR)/views/$(SRAM).lef
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 STAMPS := $(BUILD_DIR)/stamps
@@ -34,15 +35,22 @@ define stamp
 endef
 
 # SRAM VIEWS
-# Run-time copies: the Liberty view without the 0.04 ns slew limit of the address and mask
-# pins, which no cell meets (the SDC sets the limit instead), and the LEF with a gate area on
-# each input pin, so that antenna repair sees the nets into the SRAM.
+# Run-time copies. The Liberty view's tables end at an input slew of 0.04 ns, and it limits the
+# address and mask pins to that, which no cell meets. The copy holds every input but the clocks
+# to 0.15 ns instead, which a driver beside the macro meets at the slow corner, so that the
+# SRAM's setup, hold and access figures are not read far beyond the tables. The timer takes a
+# slew limit only on the design, ports and clocks, so the limit goes into the view and not into
+# the SDC. The LEF gets a gate area on each input pin, so that antenna repair sees the nets into
+# the SRAM.
 $(STAMPS)/0_views.sha256: FORCE
 	$(call stamp,$@,$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(SRAM).lef Makefile,views)
 
 $(SRAM_VIEWS) &: $(STAMPS)/0_views.sha256
 	@mkdir -p $(BUILD_DIR)/views
-	sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib > $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+	awk '/^    (bus|pin)\(/ { match($$0, /\(([^)]*)\)/); name = substr($$0, RSTART + 1, RLENGTH - 2); seen = 0 } \
+	  /max_transition *: *0\.04 *;/ { next } { print } \
+	  /direction *: *input *;/ && name !~ /^clk/ && !seen { print "        max_transition : $(SRAM_INPUT_SLEW) ;"; seen = 1 }' \
+	  $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib > $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
 	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin=0; next} /DIRECTION/{pin=0} {print}' \
 	  $(SRAM_DIR)/lef/$(SRAM).lef > $(BUILD_DIR)/views/$(SRAM).lef
 
@@ -107,6 +115,11 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN_DB=$(BUILD_DIR)/tests/pin_on_north_edge.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/pin_on_north_edge.log
 	grep '^MISS port hsel has a pin .* off the south edge' $(BUILD_DIR)/tests/pin_on_north_edge.log
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/outline_grown.odb \
+	  $(LAYOUT_CMD) tests/cases/outline_grown.tcl
+	! DESIGN_DB=$(BUILD_DIR)/tests/outline_grown.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/outline_grown.log
+	grep '^MISS the outline is .* not the frozen 3344.0 x 1672.0 um' $(BUILD_DIR)/tests/outline_grown.log
 
 # AFTER PLACEMENT
 .PHONY: cts route finish gds picture check-clocks
@@ -120,14 +133,14 @@ picture: $(BUILD_DIR)/layout.png
 $(STAMPS)/5_cts.sha256: FORCE $(BUILD_DIR)/4_place.odb
 	$(call stamp,$@,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
 
-$(BUILD_DIR)/5_cts.odb: $(STAMPS)/5_cts.sha256
+$(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.def &: $(STAMPS)/5_cts.sha256
 	$(call layout_stage,flow/cts.tcl,5_cts)
 
 # ROUTING
 $(STAMPS)/6_route.sha256: FORCE $(BUILD_DIR)/5_cts.odb
 	$(call stamp,$@,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
 
-$(BUILD_DIR)/6_route.odb: $(STAMPS)/6_route.sha256
+$(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route.sha256
 	$(call layout_stage,flow/route.tcl,6_route)
 
 # FINISHING
@@ -161,10 +174,23 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/6_final.def flow/picture.tcl
 	  > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/picture.log; exit 1; }
 
 # CLOCK REPORT
-# Skew and insertion delay of each clock at the registers and SRAM pins, at both corners.
+# Skew and insertion delay of each clock at the registers and SRAM pins, at each corner.
 CLOCK_DB ?= $(BUILD_DIR)/6_route.odb
 check-clocks: $(CLOCK_DB)
 	DESIGN_DB=$(CLOCK_DB) $(LAYOUT_CMD) scripts/clock_report.tcl
+
+# RUN REPORT
+# The worst paths of each mode with the units they cross, and the slew at the SRAM inputs.
+RUN_DB ?= $(BUILD_DIR)/6_final.odb
+.PHONY: run-report cell-breakdown
+run-report: $(RUN_DB)
+	DESIGN_DB=$(RUN_DB) SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) $(LAYOUT_CMD) scripts/run_report.tcl
+
+# Cells that each stage adds and removes, by cause.
+cell-breakdown: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/5_cts.def $(BUILD_DIR)/6_route.def $(BUILD_DIR)/6_final.def
+	$(PYTHON_EXE) scripts/cell_breakdown.py --synth $(BUILD_DIR)/1_synth.v --causes tools/cell_causes.txt \
+	  --stage place=$(BUILD_DIR)/4_place.def --stage cts=$(BUILD_DIR)/5_cts.def \
+	  --stage route=$(BUILD_DIR)/6_route.def --stage final=$(BUILD_DIR)/6_final.def
 
 # CONSTRAINT CHECK
 # Every endpoint constrained and clocked in both modes, and no constraint that matches nothing.

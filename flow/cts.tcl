@@ -123,10 +123,12 @@ foreach mode {shift func} {
 # Setup goes first and hold last, because setup repair takes out buffers that hold repair adds.
 estimate_parasitics -placement
 # Sign-off extracts the slow corner with maximum RC, above the rules used here: long nets into
-# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent).
+# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent). The
+# SRAM inputs' 0.15 ns limit is tighter than any cell's limit less that margin, and is kept
+# whole, since a driver beside the macro meets it but none meets 60% of it.
 set slew_margin 40
 set cap_margin 10
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
 repair_timing -setup
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
@@ -139,7 +141,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 foreach mode {shift func} {
@@ -155,6 +157,7 @@ check_placement
 # SAVE
 set cts_db [file join $build_dir 5_cts.odb]
 write_db $cts_db
+write_def [file rootname $cts_db].def
 
 set file [open [file join $report_dir 5_cts_slack.rpt] w]
 puts $file "stage 5_cts, parasitics: placement"
