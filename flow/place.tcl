@@ -18,10 +18,14 @@ swap_scan_flops
 
 # GLOBAL PLACEMENT
 # Global-route layer adjustments belong to the routing stage alone, because the placer reads
-# them as congestion and inflates cells.
-set place_density 0.60
+# them as congestion and inflates cells. The placer therefore judges routes against every
+# track, while the router later keeps 55% of met1 and 65% of met2, so cells are swollen where
+# routes reach 70% of the tracks. At a density of 0.6 the datapath in the centre column and
+# the south band overflowed the router's capacity on 67 to 350 gcell edges; 0.8 left one or
+# two, and 0.6 swelled the datapath until it overflowed again.
+set place_density 0.50
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -routability_target_rc_metric 0.7
 
 # SPARES
 # Spares go in after global placement, so that each spare flop can join the clock domain of

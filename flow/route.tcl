@@ -54,16 +54,39 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
   error "global routing stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
 }
 
+# Each global route stores a marker for each gcell edge over its adjusted capacity, but one that
+# finds none leaves the markers of the route before in place, and its report repeats them. The
+# markers are cleared ahead of each route that counts, and counted after it.
+proc overflow_edges {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+proc clear_overflow_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+if {[file exists $congestion_report]} {
+  file copy -force $congestion_report [file join $report_dir 6_congestion_first.rpt]
+}
+puts "global route: [overflow_edges] gcell edges over the adjusted capacity before repair"
+
 # REPAIR AT GLOBAL ROUTE
 # Setup goes first and hold last, because setup repair takes out buffers that hold repair adds.
 set hold_margin 0.1
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Sign-off extracts the slow corner with maximum RC, above the rules used here: long nets into
-# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent).
+# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent). The
+# SRAM inputs' 0.15 ns limit is tighter than any cell's limit less that margin, and is kept
+# whole, since a driver beside the macro meets it but none meets 60% of it.
 set slew_margin 40
 set cap_margin 10
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
@@ -74,7 +97,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 foreach mode {shift func} {
@@ -84,8 +107,21 @@ foreach mode {shift func} {
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+clear_overflow_markers
+file delete $congestion_report
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
   error "global routing after repair stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
+}
+
+# The incremental route keeps the routes of untouched nets, so an edge that repair filled can
+# stay over capacity. All nets are then routed anew, with more rounds against congestion.
+if {[overflow_edges] > 0} {
+  puts "global route: [overflow_edges] gcell edges over the adjusted capacity after the incremental route"
+  clear_overflow_markers
+  file delete $congestion_report
+  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report} message]} {
+    error "global routing anew after repair stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
+  }
 }
 
 # ANTENNAS
@@ -166,6 +202,12 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+# Detailed routing starts only from global routes within the adjusted capacity everywhere.
+set overflow [overflow_edges]
+puts "global route: $overflow gcell edges over the adjusted capacity after repair"
+if {$overflow > 0} {
+  error "global routing leaves $overflow gcell edges over the adjusted capacity, so detailed routing was not started (congestion in $congestion_report)"
+}
 set drc_report [file join $report_dir 6_route_drc.rpt]
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
@@ -173,6 +215,7 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_
 # SAVE
 # The database is written before extraction, which drops the router's patches.
 write_db [file join $build_dir 6_route.odb]
+write_def [file join $build_dir 6_route.def]
 
 set stage_name 6_route
 extract_parasitics -ext_model_file $extraction_rules -for_timing
