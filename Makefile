@@ -192,6 +192,16 @@ cell-breakdown: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/5_c
 	  --stage place=$(BUILD_DIR)/4_place.def --stage cts=$(BUILD_DIR)/5_cts.def \
 	  --stage route=$(BUILD_DIR)/6_route.def --stage final=$(BUILD_DIR)/6_final.def
 
+# CONGESTION MAP
+# Cell density of the routed placement, with the gcell edges that the first global route left
+# over the adjusted capacity.
+MAP_DEF ?= $(BUILD_DIR)/6_route.def
+MAP_REPORT ?= $(BUILD_DIR)/reports/6_congestion_first.rpt
+.PHONY: congestion-map
+congestion-map: $(MAP_DEF)
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(MAP_DEF) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(BUILD_DIR)/views/$(SRAM).lef $(if $(wildcard $(MAP_REPORT)),--congestion $(MAP_REPORT)) --out $(BUILD_DIR)/congestion.png
+
 # CONSTRAINT CHECK
 # Every endpoint constrained and clocked in both modes, and no constraint that matches nothing.
 .PHONY: check-constraints test-constraints
