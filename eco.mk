@@ -1,7 +1,8 @@
 # RESPIN
 # A metal-only ECO on the final database of a base layout (FINAL_DB). The tree of a revision is
 # copied and patched, its RTL is synthesized as the reference, each change's gate list goes onto
-# spare cells of the base, and only the nets that the changes touch are routed again.
+# spare cells of the base, and only the nets that the changes touch are routed again, with those
+# whose wiring lies over the pins that they connect.
 RESPIN_DIR := build/respin
 RESPIN_REVISION ?= HEAD
 RESPIN_TREE = $(RESPIN_DIR)/tree
@@ -24,7 +25,7 @@ RESPIN_LOGS = $(RESPIN_DIR)/logs
 
 .PHONY: respin respin-tree respin-synth respin-eco respin-gds respin-picture respin-checks \
   respin-gate-count respin-gds-xor respin-spare-map respin-equiv respin-test-checks \
-  respin-test-gate-count respin-test-gds-xor respin-test-spare-map
+  respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv
 
 respin: respin-gds respin-picture respin-checks respin-equiv
 
@@ -158,11 +159,14 @@ respin-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR
 respin-equiv: respin-synth $(RESPIN_DIR)/6_final.odb
 	$(MAKE) --no-print-directory equiv-respin RESPIN_DIR=$(RESPIN_DIR)
 
+respin-test-equiv: respin-synth $(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/eco_spares.txt
+	$(MAKE) --no-print-directory equiv-respin-case RESPIN_DIR=$(RESPIN_DIR)
+
 # BAD INPUTS
 # Each check runs once on a copy that was broken on purpose, and must fail with the miss that
 # the copy was made to show.
 RESPIN_CASES = $(RESPIN_DIR)/cases
-respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map
+respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv
 
 respin-test-gate-count: $(RESPIN_DIR)/base.v
 	mkdir -p $(RESPIN_CASES)
