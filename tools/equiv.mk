@@ -141,3 +141,35 @@ equiv-respin:
 	$(call equiv_setup,respin,$(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)),$(EQUIV_SCAN_CONSTANTS),$(EQUIV_LAYOUT_CELLS))
 	$(call equiv_place_netlist,respin)
 	$(call equiv_check,respin,equivalent,$(EQUIV_LAYOUT_CELLS),)
+
+# BAD INPUT OF THE RESPIN
+# The respin's netlist with the NAND2 of change 2 that reads SLIP_SEEN turned into a NOR2 must be
+# proved different, with that spare as the suspect.
+respin_case_targets := equiv-respin-case equiv-respin-case-base
+.PHONY: $(respin_case_targets)
+$(respin_case_targets): RTL_FILES = $(sort $(wildcard $(RESPIN_DIR)/tree/rtl/*.sv))
+$(respin_case_targets): BUILD_DIR = $(RESPIN_DIR)/synth
+$(respin_case_targets): EQUIV_DIR = $(RESPIN_DIR)/synth/equiv
+equiv-respin-case: EQUIV_PLACE_DB = $(RESPIN_DIR)/6_final.odb
+equiv-respin-case:
+	@test -n "$(RTL_FILES)" || { echo "missing input: no RTL in $(RESPIN_DIR)/tree/rtl"; exit 1; }
+	$(call require,$(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/eco_spares.txt $(RESPIN_DIR)/synth/1_synth.v $(RTL_FILES))
+	$(call equiv_setup,respin_flipped,$(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)),$(EQUIV_SCAN_CONSTANTS),$(EQUIV_LAYOUT_CELLS))
+	$(call equiv_place_netlist,respin_flipped)
+	mv $(EQUIV_ROOT)/respin_flipped/in/netlist.v $(EQUIV_ROOT)/respin_flipped/unflipped.v
+	python3 tests/cases/eco_flipped_spare.py --netlist $(EQUIV_ROOT)/respin_flipped/unflipped.v \
+	  --map $(RESPIN_DIR)/eco_spares.txt --change change2 --gate slip_read_n \
+	  --output $(EQUIV_ROOT)/respin_flipped/in/netlist.v --record $(EQUIV_ROOT)/respin_flipped/flipped_gate.txt
+	$(call equiv_check,respin_flipped,different,$(EQUIV_LAYOUT_CELLS),$(call equiv_suspect,respin_flipped))
+
+# KNOWN MISS OF THE RESPIN
+# Kept out of the respin's targets. The base's final netlist, without the patches, against the
+# patched RTL ended with no answer (exit 2) after 819 s: no relation between the registers was
+# found, because the differences lie behind a slip in a decision or a cancel step.
+equiv-respin-case-base: EQUIV_PLACE_DB = $(FINAL_DB)
+equiv-respin-case-base:
+	@test -n "$(RTL_FILES)" || { echo "missing input: no RTL in $(RESPIN_DIR)/tree/rtl"; exit 1; }
+	$(call require,$(FINAL_DB) $(RESPIN_DIR)/synth/1_synth.v $(RTL_FILES))
+	$(call equiv_setup,respin_base,$(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)),$(EQUIV_SCAN_CONSTANTS),$(EQUIV_LAYOUT_CELLS))
+	$(call equiv_place_netlist,respin_base)
+	$(call equiv_check,respin_base,different,$(EQUIV_LAYOUT_CELLS),)
