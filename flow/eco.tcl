@@ -147,16 +147,20 @@ foreach patch $eco_patches {
 }
 
 # METAL ONLY
-set changed_cells {}
-set eco_cells [cell_record]
-foreach name [lsort -unique [concat [dict keys $base_cells] [dict keys $eco_cells]]] {
-  if {![dict exists $base_cells $name] || ![dict exists $eco_cells $name]
-      || [dict get $base_cells $name] ne [dict get $eco_cells $name]} {
-    lappend changed_cells $name
+proc changed_cells {base_cells} {
+  set changed {}
+  set cells [cell_record]
+  foreach name [lsort -unique [concat [dict keys $base_cells] [dict keys $cells]]] {
+    if {![dict exists $base_cells $name] || ![dict exists $cells $name]
+        || [dict get $base_cells $name] ne [dict get $cells $name]} {
+      lappend changed $name
+    }
   }
+  return $changed
 }
-if {[llength $changed_cells] > 0} {
-  eco_fail "the patches added, removed, moved or resized [llength $changed_cells] cells, such as [lrange $changed_cells 0 4]"
+set changed [changed_cells $base_cells]
+if {[llength $changed] > 0} {
+  eco_fail "the patches added, removed, moved or resized [llength $changed] cells, such as [lrange $changed 0 4]"
 }
 
 set touched_nets {}
@@ -287,11 +291,16 @@ foreach net $held_nets {
 }
 
 # CHECKS
-# Antenna faults are counted here and judged by sign-off. No diode may be added, because a
-# diode is a new cell.
+# The router's antenna repair may add diodes, which a metal-only change cannot take. Antenna
+# faults are counted here and judged by sign-off.
+set changed [changed_cells $base_cells]
+if {[llength $changed] > 0} {
+  eco_fail "the route added, removed, moved or resized [llength $changed] cells, such as [lrange $changed 0 4]"
+}
 foreach inst [$block getInsts] {
   $inst setPlacementStatus [dict get $base_status [$inst getName]]
 }
+
 set rerouted_nets {}
 dict for {name shapes} [wire_record] {
   if {![dict exists $touched $name] && (![dict exists $base_wires $name] || [dict get $base_wires $name] ne $shapes)} {
