@@ -8,7 +8,6 @@ RESPIN_REVISION ?= HEAD
 RESPIN_TREE = $(RESPIN_DIR)/tree
 RESPIN_STAMPS = $(RESPIN_DIR)/stamps
 RESPIN_SYNTH_DIR = $(RESPIN_DIR)/synth
-RESPIN_VIEWS = $(RESPIN_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(RESPIN_DIR)/views/$(SRAM).lef
 
 # RTL and bench patches of the tree, its own eco/*.patch unless named here.
 RESPIN_PATCHES ?=
@@ -23,6 +22,14 @@ RESPIN_BASE_GDS = $(basename $(FINAL_DB)).gds
 RESPIN_BASE_CHAINS = $(RESPIN_BASE_DIR)scan_chains.txt
 RESPIN_LOGS = $(RESPIN_DIR)/logs
 
+# $(call respin_stamp,stamp file,input files,command), as the flow's stamp but with nothing
+# made in the base's folder.
+define respin_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)' && echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
 .PHONY: respin respin-tree respin-synth respin-eco respin-gds respin-picture respin-checks \
   respin-gate-count respin-gds-xor respin-spare-map respin-equiv respin-test-checks \
   respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv
@@ -33,7 +40,7 @@ respin: respin-gds respin-picture respin-checks respin-equiv
 # The tracked files of the revision, so that edits in the work tree stay out. Patches must
 # apply exactly.
 $(RESPIN_STAMPS)/tree.sha256: FORCE
-	$(call stamp,$@,eco.mk $(RESPIN_PATCHES),tree $(shell git rev-parse $(RESPIN_REVISION)^{tree}))
+	$(call respin_stamp,$@,eco.mk $(RESPIN_PATCHES),tree $(shell git rev-parse $(RESPIN_REVISION)^{tree}))
 
 $(RESPIN_TREE)/design.json: $(RESPIN_STAMPS)/tree.sha256
 	rm -rf $(RESPIN_TREE)
@@ -81,22 +88,25 @@ respin-synth: $(RESPIN_TREE)/design.json
 	  RTL_FILES="$$(echo $(RESPIN_TREE)/rtl/*.sv)" synth
 
 # ECO STAGE
+# The base's files are never prerequisites, because the flow's own rules would build the base
+# anew into its folder. Their content goes into the stamp instead, and the stage only reads them.
 # The run-time views are the base's own, so that the GDS takes the same SRAM abstract.
-$(RESPIN_VIEWS) &: $(RESPIN_BASE_DIR)views/$(SRAM)_TT_1p8V_25C.lib $(RESPIN_BASE_DIR)views/$(SRAM).lef
-	mkdir -p $(RESPIN_DIR)/views
-	cp $^ $(RESPIN_DIR)/views/
+RESPIN_BASE_FILES = $(FINAL_DB) $(RESPIN_BASE_DEF) $(RESPIN_BASE_CHAINS) \
+  $(RESPIN_BASE_DIR)views/$(SRAM)_TT_1p8V_25C.lib $(RESPIN_BASE_DIR)views/$(SRAM).lef
 
 $(RESPIN_STAMPS)/eco.sha256: FORCE
-	$(call stamp,$@,$(FINAL_DB) $(RESPIN_BASE_CHAINS) $(ECO_PATCHES) flow/eco.tcl flow/eco_spares.tcl \
+	@for file in $(RESPIN_BASE_FILES); do test -s $$file || { echo "MISS no base file $$file"; exit 1; }; done
+	$(call respin_stamp,$@,$(RESPIN_BASE_FILES) $(ECO_PATCHES) flow/eco.tcl flow/eco_spares.tcl \
 	  flow/settings.tcl,$(LAYOUT_CMD) $(ECO_PATCHES))
 
 $(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/eco_spares.txt &: \
-  $(RESPIN_STAMPS)/eco.sha256 $(RESPIN_VIEWS)
-	mkdir -p $(RESPIN_LOGS)
+  $(RESPIN_STAMPS)/eco.sha256
+	mkdir -p $(RESPIN_LOGS) $(RESPIN_DIR)/views
+	cp $(filter %/views/$(SRAM)_TT_1p8V_25C.lib %/views/$(SRAM).lef,$(RESPIN_BASE_FILES)) $(RESPIN_DIR)/views/
+	cp $(RESPIN_BASE_CHAINS) $(RESPIN_DIR)/scan_chains.txt
 	BUILD_DIR=$(RESPIN_DIR) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES="$(ECO_PATCHES)" ECO_SCAN_CHAINS=$(RESPIN_BASE_CHAINS) \
 	  $(LAYOUT_CMD) -log $(RESPIN_LOGS)/eco.log flow/eco.tcl > /dev/null \
 	  || { grep -h '^MISS' $(RESPIN_LOGS)/eco.log; tail -n 20 $(RESPIN_LOGS)/eco.log; exit 1; }
-	cp $(RESPIN_BASE_CHAINS) $(RESPIN_DIR)/scan_chains.txt
 	@grep -h '^eco' $(RESPIN_LOGS)/eco.log
 
 respin-eco: $(RESPIN_DIR)/6_final.odb
@@ -122,7 +132,7 @@ respin-picture: $(RESPIN_DIR)/layout.png
 respin-checks: respin-gate-count respin-gds-xor respin-spare-map
 
 # The base netlist is written from FINAL_DB by the same writer as the respin's.
-$(RESPIN_DIR)/base.v: $(FINAL_DB)
+$(RESPIN_DIR)/base.v: $(RESPIN_STAMPS)/eco.sha256
 	mkdir -p $(RESPIN_LOGS)
 	BUILD_DIR=$(RESPIN_DIR) NETLIST_DB=$(FINAL_DB) NETLIST_FILE=$@ $(LAYOUT_CMD) -log $(RESPIN_LOGS)/base_netlist.log \
 	  scripts/write_netlist.tcl > /dev/null || { tail -n 20 $(RESPIN_LOGS)/base_netlist.log; exit 1; }
