@@ -240,13 +240,23 @@ check-final: $(FINAL_DB) $(BUILD_DIR)/scan_chains.txt
 	DESIGN_DB=$(FINAL_DB) SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_floorplan.tcl
 	DESIGN_DB=$(FINAL_DB) STAGE=cts SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_spares.tcl
 
+# The base first, then the metal-only respin patched from its final database. SIGNOFF_FLAGS can
+# add --record, which writes the figures of the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+RESPIN_FINAL_DB := build/respin/6_final.odb
 signoff: gds picture
 	scripts/ci.sh \
-	  "$(SIGNOFF) run signoff/sdd.toml -j 8 --out $(CI_OUT)/sdd" \
+	  "$(SIGNOFF) run signoff/sdd.toml -j 8 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd" \
 	  "$(MAKE) check-constraints check-final check-clocks CLOCK_DB=$(FINAL_DB)" \
+	  "$(MAKE) run-report cell-breakdown congestion-map" \
 	  "$(MAKE) scan-sim SCAN_DB=$(FINAL_DB)" \
 	  "$(MAKE) reset-x-sim" \
-	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)"
+	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)" \
+	  "$(MAKE) views check-views test-views" \
+	  "$(MAKE) respin respin-test-checks" \
+	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 8 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
+	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
+	  "$(MAKE) views check-views FINAL_DB=$(RESPIN_FINAL_DB)"
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -254,3 +264,5 @@ clean:
 FORCE:
 include tools/sim.mk
 include tools/equiv.mk
+include views.mk
+include eco.mk
