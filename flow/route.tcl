@@ -42,10 +42,13 @@ proc report_scene_slack {file} {
 
 # GLOBAL ROUTE
 # The adjustments belong here and not in placement, because the placer reads them as congestion
-# and inflates cells. The lower layers are cut most, since pin access and the rails crowd them.
+# and inflates cells. met1 is cut most, since the rails and the access to the cells' li1 pins
+# crowd it; met2 loses tracks only to the vias up from met1 and to the pin band. At 0.45 and
+# 0.35 the datapath left one to three gcell edges one track over in each run, each time with
+# free tracks for the detailed router.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 file mkdir $report_dir
