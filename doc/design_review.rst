@@ -5,7 +5,7 @@ The plan was reviewed before any design work by readers who had no part in
 it and who saw only the requirements and the plan. Each worked concrete cases
 through it and reported faults with a failing case. The plan was fixed, and
 the fixes are part of the specification. A second reading of the plan later
-added two cases (S1 and S2). The table keeps each finding with the test or
+added six cases (S1 to S6). The table keeps each finding with the test or
 run that covers it. The section Status says which of them exist and pass in
 the current tree.
 
@@ -167,6 +167,54 @@ the current tree.
        ``WSHIFT``.
      - Bench case with a pen whose peak crosses 2,047 to 2,048 against a
        steady pen.
+   * - S3
+     - The host writes weights and timings and enables, but never writes
+       the sum and factor words, or changes the weights after a disable.
+       The core cancels with whatever factors SRAM 9 holds, so the first
+       reports can carry wrong symbols and slips.
+     - serious
+     - Kept as a duty of the host, stated as a rule in the interface
+       document: sums and factors are written with every set of weights, by
+       the specification's formulas. The core loads the factors as they
+       stand until its first weight run replaces them.
+     - Run ``config``: enable with SRAM 9's power-up contents, then with the
+       rule from the first symbol, then new weights after a disable without
+       and with their sums and factors, each compared with the model.
+   * - S4
+     - The host could not tell when a disable was taken: the core waited for
+       the symbol end, and a symbol that stopped in mid-course held the
+       disable for ever, also behind a waiting threshold update.
+     - serious
+     - A disable is taken as soon as no pass, decision, weight run or
+       enable load is under way. ``CONFIG_PENDING`` reads 0 once it is
+       taken, and until then a write to SRAM 9 words 0 to W + 19 gets
+       ERROR.
+     - Run ``config``: disables with a pass running, with the sample bus
+       stopped, after a symbol end, during a weight run and behind a waiting
+       threshold update, a timing byte refused and then written and kept.
+   * - S5
+     - A fabric reset while a configuration request is pending could change
+       the hold copy while the core can still take it.
+     - moderate
+     - Already safe: the hold copy cannot load during ``hresetn``, and the
+       core's synchronized request falls within three core cycles of it,
+       because each reset lasts at least three cycles of both clocks. No
+       change.
+     - Run ``config``: 20 fabric resets stepped through an enable's way to
+       the core, each followed by an enable in the first ``hclk`` cycle
+       after the reset; the core took the old or the new configuration
+       whole every time.
+   * - S6
+     - A core reset during a slip write to SRAM 9 can tear the timing word,
+       and the core then restarted by itself with ``ENABLE`` still set.
+     - serious
+     - A core reset clears ``CTRL.ENABLE`` on the host side and sets the
+       sticky ``STATUS.CORE_RESET``, so the host rewrites SRAM 9 before it
+       enables again.
+     - Run ``resets``: 18 core resets stepped back from the last timing
+       write of a symbol end with slips, an access in the first cycle after
+       each reset, ``CORE_RESET`` and ``irq`` checked, decoding after the
+       host's rewrite.
 
 Status
 ------
