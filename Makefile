@@ -2,7 +2,7 @@ include tools/tools.mk
 
 DESIGN := sdd
 BUILD_DIR := build/$(DESIGN)
-THREADS := 4
+THREADS := 6
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -189,6 +189,7 @@ run-report: $(RUN_DB)
 # Cells that each stage adds and removes, by cause.
 cell-breakdown: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/5_cts.def $(BUILD_DIR)/6_route.def $(BUILD_DIR)/6_final.def
 	$(PYTHON_EXE) scripts/cell_breakdown.py --synth $(BUILD_DIR)/1_synth.v --causes tools/cell_causes.txt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(BUILD_DIR)/views/$(SRAM).lef \
 	  --stage place=$(BUILD_DIR)/4_place.def --stage cts=$(BUILD_DIR)/5_cts.def \
 	  --stage route=$(BUILD_DIR)/6_route.def --stage final=$(BUILD_DIR)/6_final.def
 

@@ -549,14 +549,67 @@ sequencer and report unit. The ingress and sample store sit over the sample
 pins and the host interface over the AHB pins. Every SRAM keeps a channel of
 at least 50 um on each side, and the channels carry no rows.
 
-The outline follows from the placed area. The first placement with scan
-flops, spares and repair used 2,476,700 um2 of cells, taps and SRAMs, and the
-clock tree and hold repair were expected to add about 15,000 um2. At 46% the
-core needs 5.42 mm2, and a 2:1 die with a 10 um margin,
-(2H - 20)(H - 20) = 5.42 mm2, gives 3,322 x 1,661 um. Rows A and B of each
-wing are placed with their top edges 0.8 um above a multiple of 6.9 um, where
-SRAMs routed cleanly in earlier sky130 blocks, and every row-free channel is
-60 um wide.
+The outline was frozen with the RTL, from the measured area of the routed
+design of run r06: 770,141 um2 of standard cells with spares, 37,377 um2 of
+taps and 1,716,413 um2 of SRAMs, 2,523,931 um2 in all. At 46% the core needs
+5.487 mm2, and a 2:1 die with a 10 um margin, (2H - 20)(H - 20) =
+5.487 mm2, gives H = 1,671.3 um, so the die is 3,344 x 1,672 um
+(5.591 mm2) and the core 3,324 x 1,652 um. The RTL changes after r06 moved
+the synthesized area by less than 0.1%. Rows A and B of each wing are placed
+with their top edges 0.8 um above a multiple of 6.9 um, where SRAMs routed
+cleanly in earlier sky130 blocks, and every row-free channel is 60 um wide.
+
+The standard-cell area budget of the routed design at the frozen outline
+(run r07, the cell breakdown of its final layout) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (um2)
+     - cause
+   * - synthesized logic kept
+     - 43,230
+     - 549,227
+     - the netlist of 49,046 cells, less 890 buffers that placement dropped
+       and 3,926 cells that setup repair rebuilt or removed
+   * - timing buffers
+     - 19,000
+     - 109,521
+     - timing-driven placement (21,962), less those that setup repair took
+       out
+   * - setup repair, rebuilt logic
+     - 7,865
+     - 43,900
+     - cones rebuilt for setup after the clock tree
+   * - clock tree
+     - 1,510
+     - 27,854
+     - both trees, with the fabric root's delay cells
+   * - spares
+     - 2,250
+     - 19,706
+     - 375 groups for the respin, 2.5% of the cell area
+   * - slew and load buffers
+     - 1,721
+     - 17,325
+     - slew and capacitance limits, with a margin for sign-off's RC
+   * - hold buffers
+     - 2,559
+     - 11,479
+     - hold at the fast corner with a 0.1 ns margin
+   * - port buffers, ties, antenna cells
+     - 427
+     - 2,824
+     - a buffer at every port, tie cells beside their loads, diodes
+   * - total
+     - 78,562
+     - 781,836
+     -
+
+With 37,874 um2 of taps and 1,716,413 um2 of SRAMs this fills 46.2% of the
+core.
 
 Signals use met1 to met4. The power grid has met1 rails and straps on met4
 (vertical, 1.6 um every 54.28 um) and met5 (horizontal, 3.2 um every

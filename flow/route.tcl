@@ -80,7 +80,9 @@ puts "global route: [overflow_edges] gcell edges over the adjusted capacity befo
 
 # REPAIR AT GLOBAL ROUTE
 # Setup goes first and hold last, because setup repair takes out buffers that hold repair adds.
-set hold_margin 0.1
+# Sign-off read the worst hold 20 ps below this stage's figure on the same layout, so 50 ps is
+# kept in hand. At 100 ps the repair added 1,909 buffers to lift 140 ends that already met hold.
+set hold_margin 0.05
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Sign-off extracts the slow corner with maximum RC, above the rules used here: long nets into
