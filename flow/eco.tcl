@@ -81,8 +81,9 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
-# Spares, tie nets and clock gates carry dont_touch, which forbids new connections, so it is
-# lifted around each edit and set again on every spare that a patch used.
+# Spare gates, tie nets and clock gates carry dont_touch, which forbids new connections, so it
+# is lifted around each edit and set again on every spare gate that a patch used. Spare flops
+# stay without it, as the clock tree builder needs.
 proc eco_connect {iterm net} {
   set objects [list [$iterm getInst] $net]
   if {[$iterm getNet] ne "NULL"} {
@@ -138,7 +139,9 @@ foreach patch $eco_patches {
         eco_connect [$inst findITerm $pin] [dict get $signals $signal]
       }
     }
-    $inst setDoNotTouch 1
+    if {[dict get $gates $name kind] ne "flop"} {
+      $inst setDoNotTouch 1
+    }
   }
   foreach drive [dict get $patch drives] {
     lassign $drive reference signal
