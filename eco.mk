@@ -83,7 +83,7 @@ respin-tree: $(RESPIN_DIR)/design.json
 # REFERENCE SYNTHESIS
 # The flow's own synthesis on the patched RTL, in a folder of its own, so that its targets
 # never meet the respin's layout files.
-respin-synth: $(RESPIN_TREE)/design.json
+respin-synth: $(RESPIN_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD_DIR=$(RESPIN_SYNTH_DIR) \
 	  RTL_FILES="$$(echo $(RESPIN_TREE)/rtl/*.sv)" synth
 
