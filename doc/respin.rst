@@ -51,8 +51,9 @@ scan chain list and run-time views in the same folder, and they write only to
      - all of the above but the bad inputs
      -
 
-The base's DEF and GDS must belong to ``FINAL_DB``, since the XOR and the
-frozen check compare against them.
+The base's files are only read, never made, so a base whose inputs have
+changed must be built with ``make`` first. Its DEF and GDS must belong to
+``FINAL_DB``, since the XOR and the frozen check compare against them.
 
 Gate lists
 ~~~~~~~~~~
@@ -156,8 +157,8 @@ Development run
 
 The development run used the base that ``make`` built from the RTL of
 commit 94ff5a4, copied to ``build/respin-dev/base`` with a GDS streamed from
-its DEF, and the tree of commit a0427e0, which holds both RTL patches. Its
-figures:
+its DEF, and the tree of commit a0427e0, which holds both RTL patches.
+``make respin respin-test-checks`` took 16 minutes on 4 threads. Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +183,10 @@ figures:
        7 passed in 882 s. 693 of 33,685 points rest on 20,000 random cycles,
        nearly all of them registers of multipliers and adder trees, and none
        of the registers that the changes touch
+   * - ``signoff run --only design,bench`` on the tree of commit acb44ed,
+       with the RTL and bench patches of stepping B
+     - design 14 of 14 and bench 15 of 15 items passed; ``bench_set_cycles``
+       228, ``bench_decision_cycles`` 26
    * - bad inputs (``respin-test-checks``)
      - each check failed with the expected miss, and the flipped spare was
        proved different in 127 s and named as the suspect
