@@ -122,9 +122,10 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	grep '^MISS the outline is .* not the frozen 3344.0 x 1672.0 um' $(BUILD_DIR)/tests/outline_grown.log
 
 # AFTER PLACEMENT
-.PHONY: cts route finish gds picture check-clocks
+.PHONY: cts route repair finish gds picture check-clocks
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+repair: $(BUILD_DIR)/6_repair.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/layout.png
@@ -143,9 +144,16 @@ $(STAMPS)/6_route.sha256: FORCE $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route.sha256
 	$(call layout_stage,flow/route.tcl,6_route)
 
+# REPAIR ON THE ROUTED DESIGN
+$(STAMPS)/6_repair.sha256: FORCE $(BUILD_DIR)/6_route.odb
+	$(call stamp,$@,$(BUILD_DIR)/6_route.odb flow/repair.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+
+$(BUILD_DIR)/6_repair.odb: $(STAMPS)/6_repair.sha256
+	$(call layout_stage,flow/repair.tcl,6_repair)
+
 # FINISHING
-$(STAMPS)/6_final.sha256: FORCE $(BUILD_DIR)/6_route.odb
-	$(call stamp,$@,$(BUILD_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+$(STAMPS)/6_final.sha256: FORCE $(BUILD_DIR)/6_repair.odb
+	$(call stamp,$@,$(BUILD_DIR)/6_repair.odb flow/finish.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMPS)/6_final.sha256
 	$(call layout_stage,flow/finish.tcl,6_final)
@@ -247,7 +255,7 @@ SIGNOFF_FLAGS ?=
 RESPIN_FINAL_DB := build/respin/6_final.odb
 signoff: gds picture
 	scripts/ci.sh \
-	  "$(SIGNOFF) run signoff/sdd.toml -j 8 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd" \
+	  "$(SIGNOFF) run signoff/sdd.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd" \
 	  "$(MAKE) check-constraints check-final check-clocks CLOCK_DB=$(FINAL_DB)" \
 	  "$(MAKE) run-report cell-breakdown congestion-map" \
 	  "$(MAKE) scan-sim SCAN_DB=$(FINAL_DB)" \
@@ -255,7 +263,7 @@ signoff: gds picture
 	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)" \
 	  "$(MAKE) views check-views test-views" \
 	  "$(MAKE) respin respin-test-checks" \
-	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 8 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
+	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
 	  "$(MAKE) views check-views FINAL_DB=$(RESPIN_FINAL_DB)"
 
