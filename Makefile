@@ -257,7 +257,8 @@ signoff: gds picture
 	scripts/ci.sh \
 	  "$(SIGNOFF) run signoff/sdd.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd" \
 	  "$(MAKE) check-constraints check-final check-clocks CLOCK_DB=$(FINAL_DB)" \
-	  "$(MAKE) run-report cell-breakdown congestion-map" \
+	  "$(MAKE) run-report" \
+	  "$(MAKE) cell-breakdown congestion-map" \
 	  "$(MAKE) scan-sim SCAN_DB=$(FINAL_DB)" \
 	  "$(MAKE) reset-x-sim" \
 	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)" \

@@ -76,11 +76,12 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# The SRAM's typical view limits these pins to 0.04 ns, which no cell of the kit reaches; they
-# are held to the constraints' 0.5 ns instead, which is the view's default for its other pins.
+# The SRAM's typical view limits these pins to 0.04 ns, which no cell of the kit reaches. The
+# sign-off holds them to the SDC's 0.5 ns; the flow's run-time view and the run report hold
+# every SRAM input to 0.15 ns.
 [[timing.macro_pin]]
 name = ["*u_sram.u_macro/addr0[*]", "*u_sram.u_macro/addr1[*]", "*u_sram.u_macro/wmask0[*]"]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no kit cell; held to the SDC's 0.5 ns"
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no kit cell; held to the SDC's 0.5 ns here, and to 0.15 ns by the flow and the project's run report"
 
 # An AHB-Lite slave without bursts need not tell SEQ from NONSEQ, so htrans[0] drives nothing.
 [[allow]]
@@ -91,8 +92,8 @@ reason = "htrans[0] only separates SEQ from NONSEQ, which a slave without burst 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.acc_ack_error", "u_ahb.acc_ack_okay", "u_ahb.acc_req", "u_ahb.cfg_ack", "u_ahb.cfg_req", "u_ahb.event_toggle"]
-reason = "requests, acknowledges and event toggles between the host interface's two clock domains, each into a two-flop synchronizer"
+from = ["u_ahb.acc_ack_error", "u_ahb.acc_ack_okay", "u_ahb.acc_req", "u_ahb.cfg_ack", "u_ahb.cfg_req", "u_ahb.cfg_shadow_enable", "u_ahb.event_toggle"]
+reason = "requests, acknowledges, event toggles and the shadow ENABLE between the host interface's two clock domains, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
