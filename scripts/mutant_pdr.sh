@@ -12,6 +12,7 @@ mkdir -p "$folder"
 files=$(python3 scripts/mutant_miter.py --table "$table" --name "$name" --output "$folder") || exit 2
 unit=$(python3 scripts/mutant_copy.py --table "$table" --name "$name" --field unit) || exit 2
 here=$(pwd)
+tops=$(grep -o "^  [a-z_0-9]* u_\(golden\|mutated\) " "$folder/miter.v" | awk '{print "--top " $1}' | tr '\n' ' ')
 
 # DESIGN
 # Both units share the submodules of the RTL, and the clock gate cell gets a plain latch model.
@@ -23,7 +24,7 @@ module sky130_fd_sc_hd__sdlclkp_4 (input logic CLK, input logic GATE, input logi
 endmodule
 MODEL
 {
-  echo "read_slang --ignore-assertions ${rtl[*]/#/$here/} $files $folder/clock_gate_model.sv $here/tests/mutants/sdd_reset_rule.sv"
+  echo "read_slang --ignore-assertions $tops ${rtl[*]/#/$here/} $files $folder/clock_gate_model.sv $here/tests/mutants/sdd_reset_rule.sv"
   echo "read_verilog -formal $folder/miter.v"
   echo "hierarchy -top miter"
   echo "proc; flatten; opt_clean; memory -nomap; opt"
