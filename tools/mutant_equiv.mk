@@ -92,3 +92,24 @@ mutant-proof-cases: $(SRAM_VIEWS)
 # MUTANTS_CSV names the list that a run of the mutants check wrote.
 mutant-table-check:
 	$(MUTANT_COPY) --survivors $(MUTANTS_CSV)
+
+# ANSWER SLIP PROBE
+# The host interface alone, with both resets released in every order and phase at the specified
+# clock periods, must answer each access with its own answer. The bad input removes the host
+# side's wait for the previous handshake to return to zero.
+SLIP_DIR := $(SIM_DIR)/slip
+SLIP_RTL := rtl/sdd_ahb.sv rtl/sdd_sync.sv rtl/sdd_clock_gate.sv
+.PHONY: slip-probe slip-probe-case
+
+slip-probe:
+	@mkdir -p $(SLIP_DIR)
+	$(call simulate,ahb_slip_tb,$(SLIP_DIR)/probe.log,BENCH PASS,$(SLIP_RTL) tests/ahb_slip_tb.sv)
+	@grep '^slip probe:' $(SLIP_DIR)/probe.log
+
+slip-probe-case:
+	@mkdir -p $(SLIP_DIR)
+	sed "s/end else if (acc_ack_sync == 2'b00) begin/end else if (1'b1) begin/" rtl/sdd_ahb.sv > $(SLIP_DIR)/sdd_ahb_no_wait.sv
+	! cmp -s rtl/sdd_ahb.sv $(SLIP_DIR)/sdd_ahb_no_wait.sv
+	$(call simulate_bad,ahb_slip_tb,$(SLIP_DIR)/no_wait.log,^slip probe: core period .* [1-9][0-9]* slips,\
+	  $(SLIP_DIR)/sdd_ahb_no_wait.sv rtl/sdd_sync.sv rtl/sdd_clock_gate.sv tests/ahb_slip_tb.sv)
+	@grep '^slip probe:' $(SLIP_DIR)/no_wait.log
