@@ -122,10 +122,9 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	grep '^MISS the outline is .* not the frozen 3344.0 x 1672.0 um' $(BUILD_DIR)/tests/outline_grown.log
 
 # AFTER PLACEMENT
-.PHONY: cts route repair finish gds picture check-clocks
+.PHONY: cts route finish gds picture check-clocks
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
-repair: $(BUILD_DIR)/6_repair.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/layout.png
@@ -144,16 +143,9 @@ $(STAMPS)/6_route.sha256: FORCE $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route.sha256
 	$(call layout_stage,flow/route.tcl,6_route)
 
-# REPAIR ON THE ROUTED DESIGN
-$(STAMPS)/6_repair.sha256: FORCE $(BUILD_DIR)/6_route.odb
-	$(call stamp,$@,$(BUILD_DIR)/6_route.odb flow/repair.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
-
-$(BUILD_DIR)/6_repair.odb: $(STAMPS)/6_repair.sha256
-	$(call layout_stage,flow/repair.tcl,6_repair)
-
 # FINISHING
-$(STAMPS)/6_final.sha256: FORCE $(BUILD_DIR)/6_repair.odb
-	$(call stamp,$@,$(BUILD_DIR)/6_repair.odb flow/finish.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+$(STAMPS)/6_final.sha256: FORCE $(BUILD_DIR)/6_route.odb
+	$(call stamp,$@,$(BUILD_DIR)/6_route.odb flow/finish.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMPS)/6_final.sha256
 	$(call layout_stage,flow/finish.tcl,6_final)

@@ -7,7 +7,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_liberty $slow_cell_lib
 read_liberty $sram_lib
-read_db [file join $build_dir 6_repair.odb]
+read_db [file join $build_dir 6_route.odb]
 
 # CHECKS
 # Placement must be legal. Antenna, router and wiring faults are counted for the run record,

@@ -86,12 +86,12 @@ set hold_margin 0.05
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Sign-off extracts the slow corner with maximum RC, above the rules used here: long nets into
-# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent). The
-# SRAM inputs' 0.15 ns limit is tighter than any cell's limit less that margin, and is kept
-# whole, since a driver beside the macro meets it but none meets 60% of it.
+# the SRAMs read about 1.3 times the slew seen here. Slew and load keep a margin (percent) on
+# every limit. Kept whole on limits tighter than the cells' own, it left the design's 0.5 ns
+# unguarded, and sign-off read 0.68 ns on a branch of the scan_en tree.
 set slew_margin 40
 set cap_margin 10
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
@@ -102,7 +102,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 foreach mode {shift func} {
