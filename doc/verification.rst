@@ -250,18 +250,13 @@ Known misses and weaknesses
 - The reset check misses a flop without reset whose input settles while the
   clock runs during reset.
 - The testbench never runs ``LANES`` other than 8.
-- ``fifo`` fails: in 3 of the 14 symbols whose report drops step through the
-  phases of ``hclk`` against ``clk``, ``DROPS`` counts the 4 dropped reports
-  but ``REPORT_DROPPED`` is never set. The base RTL before the fixes loses it
-  at 4 of the 14, and at the single drop of the older part of the run. The
-  interface loses events only around a fabric reset, so this is a fault of
-  the RTL, not yet fixed.
-- ``config`` fails in its last case: with the sample bus stopped in
-  mid-symbol and a ``THRESHOLD`` update waiting, a write of
-  ``CTRL.ENABLE = 0`` is never taken and ``CONFIG_PENDING`` stays 1, so the
-  host can never rewrite SRAM 9. The specification says that a disable
-  releases such an update. The waiting request holds the hold copy, so the
-  disable never reaches the core.
+- The bench found two faults of the RTL, both fixed since. ``fifo`` lost
+  ``REPORT_DROPPED`` in 3 of its 14 phase steps, because four drops in a row
+  flipped the event toggle back before the host side sampled it (each toggle
+  level now lasts at least three core cycles). ``config`` saw a disable
+  written behind a waiting ``THRESHOLD`` update never taken while the sample
+  bus stood still (the shadow ``ENABLE`` now reaches the core through a
+  synchronizer of its own). Both runs pass on the fixed RTL.
 - The clears of ``PERF_DECISION`` across a symbol end show the slip winning
   only if ``SLIP_SEEN`` is set no later than the last timing write that ends
   the decision figure. That order follows from the specification's symbol-end
