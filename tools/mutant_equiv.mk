@@ -9,8 +9,8 @@
 #
 # Every run starts from a reset of all reset ports of the unit. Later resets are free, and each is
 # released in step with its clock (race: hold), as the fabric and the reset synchronizer release
-# them. The reset_rule wrapper also holds each of them for three cycles of both clocks, which the
-# specification requires of every reset. The ports in the row's held column (scan_en) stay low: the sign-off command's mutant check
+# them. A row's wrapper can add the reset rule, which holds each reset for three cycles of both
+# clocks as the specification requires, and the answer rule of the core (see the wrapper's writer). The ports in the row's held column (scan_en) stay low: the sign-off command's mutant check
 # also sets aside a mutant that shows only in scan mode.
 MUTANT_TABLE ?= tests/mutants/survivors.csv
 MUTANT_DIR := $(BUILD_DIR)/mutants
