@@ -9,7 +9,8 @@ import sys
 
 COLUMNS = ["name", "unit", "wrapper", "file", "line", "original", "mutated", "clocks", "resets", "held", "change"]
 OPTIONAL = ("wrapper", "held")
-WRAPPERS = ("reset_rule",)
+WRAPPERS = ("reset_rule", "answer_rule")
+ANSWER_PORTS = ("acc_request", "acc_write", "acc_done", "acc_error")
 
 
 def read_table(path):
@@ -55,22 +56,32 @@ def ports_of(path, module):
     return ports
 
 
-# The wrapper passes every port through and sends each reset of the row through the reset rule.
+# The wrapper passes every port through. Under reset_rule each reset of the row goes through the
+# reset rule. Under answer_rule the core's answer comes from the inputs answer and answer_error,
+# and is taken only as the sequencer and the weight and position unit give it: once for each
+# access, at a clock edge after the one that took the access, and with an error for writes alone.
 def write_wrapper(row, output):
-    if row["wrapper"] not in WRAPPERS:
+    rules = row["wrapper"].split()
+    unknown = [rule for rule in rules if rule not in WRAPPERS]
+    if unknown or not rules:
         raise ValueError(f"unknown wrapper '{row['wrapper']}'")
     clocks = row["clocks"].split()
-    resets = row["resets"].split()
+    resets = row["resets"].split() if "reset_rule" in rules else []
     if len(clocks) != 2:
-        raise ValueError("the reset rule wrapper needs the unit's two clocks")
+        raise ValueError("the wrapper needs the unit's two clocks, the core clock first")
     ports = ports_of(row["file"], row["unit"])
     names = [name for _, _, name in ports]
-    for name in clocks + resets:
+    needed = clocks + row["resets"].split() + (list(ANSWER_PORTS) if "answer_rule" in rules else [])
+    for name in needed:
         if name not in names:
             raise ValueError(f"{row['unit']} has no port {name}")
-    top = f"{row['unit']}_{row['wrapper']}"
-    lines = [f"// {row['unit']} with every reset held for three cycles of both clocks.", f"module {top} ("]
-    lines += [f"  {direction} logic {width + ' ' if width else ''}{name}," for direction, width, name in ports]
+    answered = ("acc_done", "acc_error") if "answer_rule" in rules else ()
+    top = f"{row['unit']}_wrapped"
+    outer = [(direction, width, name) for direction, width, name in ports if name not in answered]
+    if answered:
+        outer += [("input", "", "answer"), ("input", "", "answer_error")]
+    lines = [f"// {row['unit']} under the rules {', '.join(rules)}.", f"module {top} ("]
+    lines += [f"  {direction} logic {width + ' ' if width else ''}{name}," for direction, width, name in outer]
     lines[-1] = lines[-1].rstrip(",")
     lines += [");", ""]
     for reset in resets:
@@ -78,6 +89,15 @@ def write_wrapper(row, output):
                   f"  sdd_reset_rule u_{reset}_rule (",
                   f"    .clk       ({clocks[0]}),", f"    .hclk      ({clocks[1]}),",
                   f"    .request_n ({reset}),", f"    .rst_n     ({reset}_held)", "  );", ""]
+    if answered:
+        core_reset = row["resets"].split()[0]
+        core_reset = f"{core_reset}_held" if resets else core_reset
+        lines += ["  logic acc_done;", "  logic acc_error;", "  logic answer_pending;", "",
+                  f"  always_ff @(posedge {clocks[0]} or negedge {core_reset}) begin",
+                  f"    if (!{core_reset}) begin", "      answer_pending <= 1'b0;", "    end else begin",
+                  "      answer_pending <= (answer_pending & ~acc_done) | acc_request;", "    end", "  end", "",
+                  "  assign acc_done = answer & answer_pending;",
+                  "  assign acc_error = acc_done & answer_error & acc_write;", ""]
     connections = [f"    .{name} ({name}_held)" if name in resets else f"    .{name} ({name})" for name in names]
     lines += [f"  {row['unit']} u_unit ("] + [line + "," for line in connections[:-1]] + [connections[-1], "  );", "", "endmodule", ""]
     output.mkdir(parents=True, exist_ok=True)

@@ -40,13 +40,13 @@ def main():
         if row["wrapper"]:
             top, wrapper = mutant_copy.write_wrapper(row, args.output)
             mutated = args.output / f"{top}_mutated.sv"
-            mutated.write_text(wrapper.read_text().replace(f"module {top} (", f"module {top}_mutated (")
+            mutated.write_text(wrapper.read_text().replace(f"module {top} (", f"module {top}_mutated (", 1)
                                .replace(f"  {unit} u_unit (", f"  {unit}_mutated u_unit ("))
             files += [str(wrapper), str(mutated)]
             tops = {"golden": top, "mutated": f"{top}_mutated"}
 
         # MITER
-        ports = mutant_copy.ports_of(row["file"], unit)
+        ports = mutant_copy.ports_of(files[1], tops["golden"]) if row["wrapper"] else mutant_copy.ports_of(row["file"], unit)
         inputs = [(width, name) for direction, width, name in ports if direction == "input"]
         outputs = [(width, name) for direction, width, name in ports if direction == "output"]
         clocks, resets, held = row["clocks"].split(), row["resets"].split(), row["held"].split()
