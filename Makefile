@@ -260,11 +260,20 @@ signoff: gds picture
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
 	  "$(MAKE) views check-views FINAL_DB=$(RESPIN_FINAL_DB)"
 
+# MUTANT PROPERTY CHECK
+# The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.
+.PHONY: mutant-pdr
+mutant-pdr:
+	@status=0; for name in $(MUTANT_NAMES); do \
+	  scripts/mutant_pdr.sh $(MUTANT_TABLE) $$name $(BUILD_DIR)/mutant-pdr/$$name 1800 $(RTL_FILES) || status=1; \
+	done; exit $$status
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
 include tools/sim.mk
 include tools/equiv.mk
+include tools/mutant_equiv.mk
 include views.mk
 include eco.mk

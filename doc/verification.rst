@@ -192,6 +192,82 @@ applied, with or without ``eco/rtl_change1.patch`` and
        figures with the bit set and 6 zeroed figures with the bit clear
      - 9 runs pass, ``fifo`` and ``config`` fail as in stepping A
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants check at commit 3cf5dcb (``signoff run signoff/sdd.toml --only
+mutants -j 4``) caught 28 of 30 mutants (93.3%) and 19 of 20 in control logic
+(95%). It set mutant 11 aside by its own rule (a clock gate's test pin, which
+shows only in scan mode) and proved mutant 109 equivalent. The same three
+mutants as in run ``bm3`` survived.
+
+We checked each survivor against its own unit (``make mutant-proofs``). The
+unit is rebuilt from a copy of the RTL with exactly the change that the
+sign-off command planted, synthesized with the same command as the unmutated
+unit, and compared with the reference of the unmutated RTL by the equivalence
+checker. Every run starts from a reset of the unit's resets and holds
+``scan_en`` low, and the unmutated netlist passes the same job first. The
+host interface is checked through a wrapper that holds every reset for three
+cycles of both clocks, as the specification requires, and lets the core
+answer only as the sequencer and the weight and position unit do: once for
+each access, at a clock edge after the one that took it, and with an error
+for writes alone. Where the checker gives no answer, the open tools' property
+check of a miter of both units stands in (``make mutant-pdr``, ABC's pdr),
+with the same rules and one or two core clock edges in every ``hclk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit
+     - change
+     - equivalence check
+     - property check
+     - outcome
+   * - 95
+     - ``sdd_seq``
+     - ``~kept_any`` stuck at 1 in ``lost_unkept``
+     - equivalent, exit 0 in 9 s
+     - not run
+     - proved
+   * - 29
+     - ``sdd_ahb``
+     - read-hold register also loaded on a write answer
+     - no answer, exit 2 after 116 s
+     - proved in 193 s
+     - proved by the stand-in only
+   * - 30
+     - ``sdd_report``
+     - FIFO entry 15 written on every report while the write pointer is 15,
+       a dropped one included
+     - no answer, exit 2 after 1,501 s
+     - no answer after 1,500 s
+     - open
+
+Mutant 95 changes nothing because ``kept_any`` and ``symbol_armed`` are never
+high together. Mutant 29 shows only if a read takes its answer from a write.
+Without the answer rule the property check finds such a case after a fabric
+reset released while the core is still in reset, but only with a read
+answered by an error, which the core never gives. Mutant 30 overwrites the
+FIFO head, which the report port already holds in its own register, and entry
+15 is written again before it is next read; neither tool found the relation
+that shows this, so the mutant is neither proved nor killed.
+
+Both checks were seen to fail on a mutant that the testbench catches
+(``head_from_entry`` inverted in ``sdd_report``): the equivalence checker
+proved it different (exit 1) in 3 s, and the property check found a
+counterexample at frame 9. ``make mutant-table-check`` compares the table of
+survivors with a run's ``mutants.csv`` and failed on that of run ``bm3``,
+whose line numbers are older.
+
+The answer slip that the property check showed is probed at the specified
+periods by ``make slip-probe``: the host interface alone, with the core
+released 0 to 100 ns after the fabric in 1 ns steps at 17 clock phases, and a
+read, a write and a read back to back from the first cycle after the fabric
+reset. At commit 0471460 it found no slip in 1,717 cases. With the host
+side's wait for the previous handshake removed it found 829
+(``slip-probe-case``).
+
 Our own checks
 --------------
 
@@ -223,21 +299,35 @@ Our own checks
    * - spare reach and share
      - ``check-spares``
      - every other spare group removed (``test-checks``)
+   * - surviving mutants equal to their unit
+     - ``mutant-proofs``
+     - a mutant that the testbench catches (``mutant-proof-cases``)
+   * - table of survivors against a run of the mutants check
+     - ``mutant-table-check MUTANTS_CSV=...``
+     - the survivors of run ``bm3``, with older line numbers
+   * - no answer slip of the host interface after the resets
+     - ``slip-probe``
+     - the host side's handshake wait removed (``slip-probe-case``)
 
 Known misses and weaknesses
 ---------------------------
 
 - Two probe runs, ``+test=tracking +strict`` and ``+test=crosstalk +strict``
-  (``make bench-probes``), fail with 12 and 3 failed checks. They hold the
+  (``make bench-probes``), fail with 11 and 2 failed checks at commit
+  95ef3a2 (the target prints 12 and 3, since its count includes the bench's
+  closing ``BENCH FAIL`` line). They hold the
   decoder to what a user would expect where the specified method itself falls
   short, as the specification's section Limits of the method describes. The
   model shares the method, so the regular runs cannot see these cases.
-- Three mutants survive. By reading the RTL, none of them changes what the
-  ports show, but this is reasoning and not a proof: a write answer that also
-  loads the read-hold register (``sdd_ahb``), a dropped report that also
-  writes FIFO entry 15 while it is the head (``sdd_report``), and a term of
-  the lost-symbol logic that is never true together with its partner
-  (``sdd_seq``).
+- Mutant 30 (``sdd_report``) is neither proved nor killed: the equivalence
+  check of its unit and the property check both end with no answer.
+  ``make mutant-proofs`` fails on it and on mutant 29 (``sdd_ahb``), which
+  only the property check proves, under the reset and answer rules.
+- The property check found the host interface answering each access with the
+  answer of the access before, when the core answers a read with an error or
+  a cycle after taking the access, which the core never does. The slip probe
+  found no slip at the specified periods, but the unmutated interface is not
+  proved free of it.
 - The bench never calls the model's dropped-set entry, so a symbol lost
   through a dropped set 125 is counted only at the next ``smp_sym``; a counter
   check between the two would fail wrongly. No run checks there today.
