@@ -219,16 +219,18 @@ the current tree.
 Status
 ------
 
-Every bench case that the table names is in the testbench, and all nine runs
-pass on the RTL and, in the sign-off command's gate simulation, on the
-synthesized and final netlists (whole sign-off run ``r06``). The workload
+Every bench case that the table names is in the testbench, and all eleven
+runs pass on the RTL and, in the sign-off command's gate simulation, on the
+synthesized and final netlists (whole sign-off of run ``r08``). The workload
 run prints ``decision_cycles`` 26 and ``set_cycles`` 228 (R1, R20). The
 assertions of R1 and R19 are in the RTL and did not fire. The runs that need
-a layout passed in run ``r06``: placed and routed timing of the ``dout1``
+a layout passed in run ``r08``: placed and routed timing of the ``dout1``
 capture paths and the electrical check (R8), hold in mode shift at the fast
 corner (R12), utilization (R9), and the spare check after the clock tree
 (R7, R10). The four-state reset simulation passes on the RTL and the
-synthesized netlist (R15).
+synthesized netlist (R15). S3 to S6 were answered by the runs ``config`` and
+``resets``: S4 and S6 failed on the RTL before their fixes, S3 and S5 passed
+on it.
 
 The specified method still fails in three cases that comparison with the
 model cannot show, listed in the specification's section Limits of the

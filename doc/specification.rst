@@ -560,7 +560,7 @@ with their top edges 0.8 um above a multiple of 6.9 um, where SRAMs routed
 cleanly in earlier sky130 blocks, and every row-free channel is 60 um wide.
 
 The standard-cell area budget of the routed design at the frozen outline
-(run r07, the cell breakdown of its final layout) is:
+(run r08, the cell breakdown of its final layout) is:
 
 .. list-table::
    :header-rows: 1
@@ -570,19 +570,23 @@ The standard-cell area budget of the routed design at the frozen outline
      - area (um2)
      - cause
    * - synthesized logic kept
-     - 43,230
-     - 549,227
-     - the netlist of 49,046 cells, less 890 buffers that placement dropped
-       and 3,926 cells that setup repair rebuilt or removed
+     - 42,832
+     - 544,047
+     - the netlist of 49,037 cells, less 890 buffers that placement dropped
+       and 5,315 cells that setup repair rebuilt or removed
    * - timing buffers
-     - 19,000
-     - 109,521
+     - 17,366
+     - 100,335
      - timing-driven placement (21,962), less those that setup repair took
        out
    * - setup repair, rebuilt logic
-     - 7,865
-     - 43,900
+     - 8,514
+     - 47,205
      - cones rebuilt for setup after the clock tree
+   * - slew and load buffers
+     - 4,668
+     - 32,695
+     - slew and capacitance limits, with a margin for sign-off's RC
    * - clock tree
      - 1,510
      - 27,854
@@ -590,25 +594,22 @@ The standard-cell area budget of the routed design at the frozen outline
    * - spares
      - 2,250
      - 19,706
-     - 375 groups for the respin, 2.5% of the cell area
-   * - slew and load buffers
-     - 1,721
-     - 17,325
-     - slew and capacitance limits, with a margin for sign-off's RC
+     - 375 groups for the respin, 2.5% of the cell area with their ties
    * - hold buffers
-     - 2,559
-     - 11,479
-     - hold at the fast corner with a 0.1 ns margin
+     - 2,476
+     - 11,019
+     - hold at the fast corner; 1,844 come from the repair at global
+       route, which pads ends that already meet hold for coupling
    * - port buffers, ties, antenna cells
-     - 427
-     - 2,824
+     - 436
+     - 2,491
      - a buffer at every port, tie cells beside their loads, diodes
    * - total
-     - 78,562
-     - 781,836
+     - 80,052
+     - 785,352
      -
 
-With 37,874 um2 of taps and 1,716,413 um2 of SRAMs this fills 46.2% of the
+With 37,874 um2 of taps and 1,716,413 um2 of SRAMs this fills 46.3% of the
 core.
 
 Signals use met1 to met4. The power grid has met1 rails and straps on met4
