@@ -79,3 +79,23 @@ standard-cell area without taps, spares included.
      - 0
      - 46.68% (sign-off figure 68.4%)
      - 770,141
+   * - r07
+     - 3cf5dcb to c718085
+     - development builds at the frozen outline, to global route or GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 edges over the adjusted capacity in the last build, before and after repair
+     - 0 router markers where routed
+     - not recorded
+     - not recorded
+   * - r08
+     - c718085
+     - whole sign-off of the base, SIGNOFF PASS; cut off before the respin
+     - +0.922
+     - 0.000
+     - +0.085
+     - 0 edges over the adjusted capacity, before and after repair
+     - 0
+     - 46.28% (sign-off figure 67.5%)
+     - 785,353
