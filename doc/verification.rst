@@ -112,8 +112,9 @@ address, and for the decision unit's cycle budget.
 Results
 -------
 
-From ``signoff run signoff/sdd.toml --only bench,mutants,coverage`` on the
-testbench with its cases for surviving mutants (run ``bm3``):
+From the whole sign-off of the base in run r09 (``make signoff`` at commit
+3ba633c), on the testbench with its cases for surviving mutants and the runs
+``config`` and ``stepping``:
 
 .. list-table::
    :header-rows: 1
@@ -121,15 +122,19 @@ testbench with its cases for surviving mutants (run ``bm3``):
    * - check
      - result
    * - bench
-     - 9 runs pass; ``set_cycles`` 228, ``decision_cycles`` 26
+     - 11 runs pass; ``set_cycles`` 228, ``decision_cycles`` 26
    * - coverage
-     - lines 98.8%, branches 98.3%
+     - lines 99.0%, branches 98.6%
    * - mutants
-     - 28 of 30 caught (93.3%), 19 of 20 in control logic (95%)
+     - 28 of 30 caught (93.3%), 1 set aside; in control logic 20 of 20
+       caught (100%), 3 others proved equivalent by the command; 11 mutants
+       set aside by the command's rule without proof and drawn again (idle
+       RAM pins, unused reads, word order, scan mode)
+   * - gate simulation
+     - 22 of 22 items pass on the synthesized netlist
 
-Gate simulation of the synthesized netlist passed every run from three random
-starts and from all ones (``--only gatesim``, before the final netlist
-existed). These figures predate the runs ``config`` and ``stepping``.
+The two surviving mutants, 29 and 30, are listed in the open items with what
+was done about each (section Surviving mutants below).
 
 Review findings S3 to S6
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,7 +206,12 @@ mutants -j 4``) caught 28 of 30 mutants (93.3%) and 19 of 20 in control logic
 shows only in scan mode) and proved mutant 109 equivalent. The same three
 mutants as in run ``bm3`` survived.
 
-We checked each survivor against its own unit (``make mutant-proofs``). The
+In run r09 (commit 3ba633c) the command caught 28 of 30 mutants (93.3%) and
+20 of 20 in control logic (100%). It set mutant 11 aside as before, and this
+time proved mutants 95, 109 and 111 equivalent itself; mutants 29 and 30
+survived, as listed below.
+
+Each survivor is checked against its own unit (``make mutant-proofs``). The
 unit is rebuilt from a copy of the RTL with exactly the change that the
 sign-off command planted, synthesized with the same command as the unmutated
 unit, and compared with the reference of the unmutated RTL by the equivalence

@@ -32,7 +32,7 @@ x = 2,100 and 2,170 um, where the AHB and report pins enter. The detailed
 router finished with no violation (``DRT-0199 Number of violations = 0``), no
 antenna violation and no wiring fault. The overflow against the adjusted
 capacity was not removed before detailed routing; spreading those pins is
-the fix we would try next.
+the next fix to try.
 
 The tree builder balances each clock on its own, which left the fabric tree
 4.3 ns ahead of the core tree in shift mode. Seven delay cells at the

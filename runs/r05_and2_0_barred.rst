@@ -3,7 +3,7 @@ r05: and2_0 barred, crossings listed
 
 The flow was rebuilt from synthesis with ``and2_0`` barred (commit 6498b0d
 and the crossing entries before it), and a whole sign-off was started with
-``--record``. We stopped it after 14 minutes, before DRC, because the
+``--record``. It was stopped after 14 minutes, before DRC, because the
 electrical check had failed on the fabric clock root and a new layout was
 needed anyway::
 
