@@ -258,7 +258,7 @@ signoff: gds picture
 	  "$(MAKE) respin respin-test-checks" \
 	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
-	  "$(MAKE) views check-views FINAL_DB=$(RESPIN_FINAL_DB)"
+	  "$(MAKE) views check-views VIEWS_DB=$(RESPIN_FINAL_DB)"
 
 # MUTANT PROPERTY CHECK
 # The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.

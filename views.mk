@@ -1,9 +1,12 @@
 # HAND-OFF VIEWS
-# The views of a final database for the integrator. FINAL_DB names the database, and its DEF,
-# GDS and netlist stand beside it. The views go to a folder beside it unless VIEWS_DIR is given.
+# The views of a final database for the integrator. VIEWS_DB names the database, the base's
+# FINAL_DB unless given, and its DEF, GDS and netlist stand beside it. It has a name of its own,
+# so that the respin's views leave the respin's base as it is. The views go to a folder beside
+# it unless VIEWS_DIR is given.
 FINAL_DB ?= $(BUILD_DIR)/6_final.odb
-FINAL_STEM = $(basename $(FINAL_DB))
-VIEWS_DIR ?= $(dir $(FINAL_DB))views_handoff
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_STEM = $(basename $(VIEWS_DB))
+VIEWS_DIR ?= $(dir $(VIEWS_DB))views_handoff
 VIEWS_SDC_DIR ?= constraints
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 EXTRACT_CMD = openroad -exit -no_init -no_splash -threads $(THREADS)
@@ -27,31 +30,31 @@ view_step = @mkdir -p $(VIEWS_LOGS); $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 \
 views: $(VIEW_FILES)
 
 # LAYOUT VIEWS
-$(VIEWS_DIR)/sdd.gds: $(FINAL_STEM).gds
+$(VIEWS_DIR)/sdd.gds: $(VIEWS_STEM).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/sdd.lef: $(FINAL_DB) flow/views_lef.tcl $(SRAM_VIEWS)
-	$(call view_step,lef,FINAL_DB=$(FINAL_DB) LEF_FILE=$@ $(LAYOUT_CMD) flow/views_lef.tcl)
+$(VIEWS_DIR)/sdd.lef: $(VIEWS_DB) flow/views_lef.tcl $(SRAM_VIEWS)
+	$(call view_step,lef,FINAL_DB=$(VIEWS_DB) LEF_FILE=$@ $(LAYOUT_CMD) flow/views_lef.tcl)
 
 # The netlist has no supply pins, as it serves simulation and timing.
-$(VIEWS_DIR)/sdd.v: $(FINAL_DB) scripts/write_netlist.tcl
-	$(call view_step,netlist,NETLIST_DB=$(FINAL_DB) NETLIST_FILE=$@ $(LAYOUT_CMD) scripts/write_netlist.tcl)
+$(VIEWS_DIR)/sdd.v: $(VIEWS_DB) scripts/write_netlist.tcl
+	$(call view_step,netlist,NETLIST_DB=$(VIEWS_DB) NETLIST_FILE=$@ $(LAYOUT_CMD) scripts/write_netlist.tcl)
 
 # PARASITICS
 # Extracted from the DEF by the open extractor with the kit's RC rules, as sign-off extracts.
-$(VIEWS_DIR)/sdd_rcmax.spef: $(FINAL_STEM).def flow/views_spef.tcl $(SRAM_VIEWS)
+$(VIEWS_DIR)/sdd_rcmax.spef: $(VIEWS_STEM).def flow/views_spef.tcl $(SRAM_VIEWS)
 	$(call view_step,spef_rcmax,CORNER=slow FINAL_DEF=$< SPEF_FILE=$@ $(EXTRACT_CMD) flow/views_spef.tcl)
 
-$(VIEWS_DIR)/sdd_rcmin.spef: $(FINAL_STEM).def flow/views_spef.tcl $(SRAM_VIEWS)
+$(VIEWS_DIR)/sdd_rcmin.spef: $(VIEWS_STEM).def flow/views_spef.tcl $(SRAM_VIEWS)
 	$(call view_step,spef_rcmin,CORNER=fast FINAL_DEF=$< SPEF_FILE=$@ $(EXTRACT_CMD) flow/views_spef.tcl)
 
 # CONSTRAINTS
 # Each mode's constraints at each corner, with the helper's port budgets written out.
 # $(call view_sdc,corner) is the recipe of one corner.
-view_sdc = $(call view_step,sdc_$*_$(1),MODE=$* MODE_SDC=$< CORNER=$(1) FINAL_DB=$(FINAL_DB) \
+view_sdc = $(call view_step,sdc_$*_$(1),MODE=$* MODE_SDC=$< CORNER=$(1) FINAL_DB=$(VIEWS_DB) \
   SPEF_FILE=$(VIEWS_SPEF_$(1)) SDC_FILE=$@ $(LAYOUT_CMD) flow/views_sdc.tcl)
-VIEWS_SDC_INPUTS = $(wildcard $(VIEWS_SDC_DIR)/*.sdc) $(FINAL_DB) flow/views_sdc.tcl $(SRAM_VIEWS)
+VIEWS_SDC_INPUTS = $(wildcard $(VIEWS_SDC_DIR)/*.sdc) $(VIEWS_DB) flow/views_sdc.tcl $(SRAM_VIEWS)
 
 $(VIEWS_DIR)/sdd_%_ss_100C_1v60.sdc: $(VIEWS_SDC_DIR)/sdd_%.sdc $(VIEWS_SPEF_slow) $(VIEWS_SDC_INPUTS)
 	$(call view_sdc,slow)
@@ -62,9 +65,9 @@ $(VIEWS_DIR)/sdd_%_ff_n40C_1v95.sdc: $(VIEWS_SDC_DIR)/sdd_%.sdc $(VIEWS_SPEF_fas
 # TIMING MODELS
 # One session a corner, in functional mode.
 # $(call view_liberty,corner) is the recipe of one corner.
-view_liberty = $(call view_step,liberty_$(1),CORNER=$(1) FINAL_DB=$(FINAL_DB) SPEF_FILE=$(VIEWS_SPEF_$(1)) \
+view_liberty = $(call view_step,liberty_$(1),CORNER=$(1) FINAL_DB=$(VIEWS_DB) SPEF_FILE=$(VIEWS_SPEF_$(1)) \
   SDC_FILE=$(VIEWS_DIR)/sdd_func_$(VIEWS_CORNER_$(1)).sdc MODEL_FILE=$@ $(LAYOUT_CMD) flow/views_liberty.tcl)
-VIEWS_LIBERTY_INPUTS = $(FINAL_DB) flow/views_liberty.tcl $(SRAM_VIEWS)
+VIEWS_LIBERTY_INPUTS = $(VIEWS_DB) flow/views_liberty.tcl $(SRAM_VIEWS)
 
 $(VIEWS_LIB_slow): $(VIEWS_SPEF_slow) $(VIEWS_DIR)/sdd_func_ss_100C_1v60.sdc $(VIEWS_LIBERTY_INPUTS)
 	$(call view_liberty,slow)
@@ -91,18 +94,18 @@ views_session = @mkdir -p $(3); VIEW=$(1) CORNER=$(2) WORK_DIR=$(3) $(4) $(LAYOU
   scripts/check_views_timing.tcl > /dev/null || { tail -n 20 $(3)/$(1).log; exit 1; }
 
 # $(call model_compare,model,folder) compares a model with the full timing in the folder.
-model_compare = $(CHECK_VIEWS) liberty --lib $(1) --def $(FINAL_STEM).def --port-clocks $(2)/port_clocks.tsv \
+model_compare = $(CHECK_VIEWS) liberty --lib $(1) --def $(VIEWS_STEM).def --port-clocks $(2)/port_clocks.tsv \
   --written $(2)/written.sdc --full $(2)/full_slacks.tsv --model $(2)/model_slacks.tsv \
   --optimism $(VIEWS_MODEL_OPTIMISM) --pessimism $(VIEWS_MODEL_PESSIMISM)
 
 .PHONY: check-views-gds check-views-lef check-views-spef check-views-liberty check-views-sdc
 check-views: check-views-gds check-views-lef check-views-spef check-views-liberty check-views-sdc
 
-check-views-gds: $(VIEWS_DIR)/sdd.gds $(FINAL_STEM).def
-	$(CHECK_VIEWS) gds --gds $< --def $(FINAL_STEM).def
+check-views-gds: $(VIEWS_DIR)/sdd.gds $(VIEWS_STEM).def
+	$(CHECK_VIEWS) gds --gds $< --def $(VIEWS_STEM).def
 
-check-views-lef: $(VIEWS_DIR)/sdd.lef $(FINAL_STEM).def
-	$(CHECK_VIEWS) lef --lef $< --def $(FINAL_STEM).def
+check-views-lef: $(VIEWS_DIR)/sdd.lef $(VIEWS_STEM).def
+	$(CHECK_VIEWS) lef --lef $< --def $(VIEWS_STEM).def
 
 check-views-spef: $(VIEWS_DIR)/sdd.v $(VIEW_SPEFS)
 	$(CHECK_VIEWS) spef --netlist $(VIEWS_DIR)/sdd.v --spef $(VIEWS_DIR)/sdd_rcmax.spef
@@ -149,10 +152,10 @@ views_sdc_check = $(CHECK_VIEWS) sdc --sdc $(1) --netlist $(VIEWS_DIR)/sdd.v --l
 
 # $(call lef_case,name,break,miss) and the like break a copy, check it and look for the miss.
 gds_case = $(PYTHON_EXE) tests/cases/views_gds_broken.py $(VIEWS_DIR)/sdd.gds $(VIEWS_TESTS)/$(1).gds $(2) \
-  && ! $(CHECK_VIEWS) gds --gds $(VIEWS_TESTS)/$(1).gds --def $(FINAL_STEM).def > $(VIEWS_TESTS)/$(1).log \
+  && ! $(CHECK_VIEWS) gds --gds $(VIEWS_TESTS)/$(1).gds --def $(VIEWS_STEM).def > $(VIEWS_TESTS)/$(1).log \
   && grep '$(3)' $(VIEWS_TESTS)/$(1).log
 lef_case = $(PYTHON_EXE) tests/cases/views_lef_broken.py $(VIEWS_DIR)/sdd.lef $(VIEWS_TESTS)/$(1).lef $(2) \
-  && ! $(CHECK_VIEWS) lef --lef $(VIEWS_TESTS)/$(1).lef --def $(FINAL_STEM).def > $(VIEWS_TESTS)/$(1).log \
+  && ! $(CHECK_VIEWS) lef --lef $(VIEWS_TESTS)/$(1).lef --def $(VIEWS_STEM).def > $(VIEWS_TESTS)/$(1).log \
   && grep '$(3)' $(VIEWS_TESTS)/$(1).log
 spef_case = $(PYTHON_EXE) tests/cases/views_spef_broken.py $(VIEWS_SPEF_slow) $(VIEWS_TESTS)/$(1).spef $(2) \
   && ! $(CHECK_VIEWS) spef --netlist $(VIEWS_DIR)/sdd.v --spef $(VIEWS_TESTS)/$(1).spef > $(VIEWS_TESTS)/$(1).log \

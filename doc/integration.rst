@@ -116,7 +116,7 @@ Hand-off views
 
 ``make views`` writes the views of a final database into a folder beside it,
 ``build/sdd/views_handoff`` for the base. A respin passes its own database,
-as in ``make views FINAL_DB=build/respin/6_final.odb``, and gets
+as in ``make views VIEWS_DB=build/respin/6_final.odb``, and gets
 ``build/respin/views_handoff``. ``make check-views`` checks the views, and
 ``make test-views`` runs each check on a copy of a view broken on purpose,
 where the check must fail.
