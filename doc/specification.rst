@@ -703,12 +703,26 @@ RTL names. The read data of the core registers is an AND-OR of one select a
 register, so that the select of ``PERF_DECISION`` is one net shared by its
 bits. A cut pin is moved off its net onto the patch's output.
 
+Each spare is a single-strength cell, so a new net must stay short. At the
+slow corner a spare NAND2, inverter or mux2 drives about 130 um of wire within
+the 0.5 ns slew limit, and a spare NOR2 only about 40 um, so a NOR2 drives a
+gate of its own spare group only. The patches therefore keep long wires on
+the base's buffers, repeat a signal that must cross the decision unit with a
+spare inverter or a mux2 used as a buffer, and use a mux2 as an AND (one data
+input on the tie net) or an OR (select and one data input on the same net).
+
 Change 1 lets a decided pen cancel only when it is present. The working
 registers of pen ``b`` are clocked through their own clock gate, whose enable
-is ``work_enable = begin_decision | (cancel_stage & ~decided[b])``. The patch
-gives that gate ``work_enable & (begin_decision | present)``, where
+is ``work_enable = begin_decision | (cancel_stage & ~decided[b])``. Synthesis
+builds the four enables next to the decision registers as
+``~((decided[b] | ~cancel_stage) & ~begin_decision)``, with ``~cancel_stage``
+on one net that the four enable gates share, and layout buffers each enable
+over the long way to its clock gate. The patch moves the four enable gates'
+``~cancel_stage`` pins onto ``~(cancel_stage & present)``, where
 ``present = |(dec_present & current_pen)`` says that the pen decided in this
-step is present.
+step is present. That gives
+``begin_decision | (cancel_stage & ~decided[b] & present)`` and leaves the
+clock gates and their enable wires as they are.
 
 .. list-table::
    :header-rows: 1
@@ -717,26 +731,24 @@ step is present.
      - RTL signal
      - netlist net or pin
    * - tap
-     - ``begin_decision``
-     - ``u_decide.begin_decision``
-   * - tap
-     - ``work_enable`` of pen ``b``, 0 to 3
-     - ``u_decide.g_pen[b].work_enable``
+     - ``cancel_stage``
+     - ``u_decide.stage[4]``
    * - tap
      - ``dec_present[a]``, 0 to 3
      - ``u_decide.dec_present[a]``
    * - tap
      - ``current_pen[a]``, 0 to 3
-     - ``u_decide.current_pen[a]``
+     - ``u_decide.current_pen[a]``, or the buffer that layout put on it
    * - drive
-     - enable of the working clock gate of pen ``b``
-     - pin ``GATE`` of ``u_decide.g_pen[b].u_work_gate.u_gate``, cut from
-       ``u_decide.g_pen[b].work_enable``
+     - the ``~cancel_stage`` input of the enable gate of pen ``b``
+     - the gate that drives the enable of
+       ``u_decide.g_pen[b].u_work_gate.u_gate``, cut from ``~cancel_stage``
 
-The patch takes 13 gates: four NAND2 for ``dec_present[a] & current_pen[a]``,
-two NAND2 and a NOR2 that give ``~present``, an inverter on
-``begin_decision``, a NAND2 for ``begin_decision | present``, and four mux2
-as the AND gates of the enables.
+The patch takes 12 spares: three inverters that repeat ``current_pen[1]`` to
+``current_pen[3]`` towards the present bits, four mux2 for
+``dec_present[a] & current_pen[a]``, a NOR2, a mux2, an inverter and a NAND2
+that give ``present``, and a NAND2 for ``~(cancel_stage & present)``. With
+the four enable gates whose pins move, change 1 rewires 16 cells.
 
 Change 2 adds ``SLIP_SEEN`` at bit 31 of ``PERF_DECISION`` in a spare flop,
 ``u_seq.slip_seen``. The flop has no reset pin, so the core reset clears it
@@ -747,7 +759,10 @@ through its data input while the clock runs::
     acc_rdata[31].D = register_value[31] | (read_perf_decision & slip_seen)
 
 ``dec_slip`` is 0 for an absent pen, and in the cycle of ``decide_done`` it
-holds the slips of all four pens of the symbol.
+holds the slips of all four pens of the symbol. ``clear_perf_decision`` is
+built as ``~(a | ~(b0 & b1 & b2 & b3))`` by a NOR2 and a NAND4 that cannot
+take another load, so the patch reads their inputs and builds
+``~clear_perf_decision = a | ~(b0 & b1) | ~(b2 & b3)`` itself.
 
 .. list-table::
    :header-rows: 1
@@ -757,16 +772,18 @@ holds the slips of all four pens of the symbol.
      - netlist net or pin
    * - tap
      - ``decide_done``
-     - ``u_decide.done``
+     - the enable of ``u_report.u_record_gate.u_gate``, which is
+       ``u_decide.done`` behind its buffers
    * - tap
      - ``dec_slip[i]``, 0 to 7
      - ``u_decide.dec_slip[i]``
    * - tap
-     - ``clear_perf_decision`` (write to ``PERF_DECISION``, any byte lane)
-     - ``u_seq.clear_perf_decision``
+     - the terms of ``clear_perf_decision`` (write to ``PERF_DECISION``, any
+       byte lane)
+     - the inputs of the cells that drive ``u_seq.clear_perf_decision``
    * - tap
      - ``core_rst_n`` (synchronized core reset, low active)
-     - ``core_rst_n``
+     - the reset pin of ``u_seq.acc_rdata[31]``
    * - tap
      - ``read_perf_decision`` (read of ``PERF_DECISION``)
      - ``u_seq.read_perf_decision``
@@ -781,12 +798,13 @@ holds the slips of all four pens of the symbol.
      - pin ``D`` of the flop of ``u_seq.acc_rdata[31]``, cut from
        ``u_seq.register_value[31]``
 
-The patch takes 17 cells: four NOR2, two NAND2 and a NOR2 that give no slip
-in any pen, an inverter on ``decide_done`` and a NOR2 for the set term, a
-mux2 that holds the flop unless ``clear_perf_decision``, a NOR2, an inverter
-on ``core_rst_n`` and a NOR2 for the data input, the flop, and a NAND2, an
-inverter and a NAND2 for the read data. The flop's scan input and enable stay
-in its chain.
+The patch takes 23 spares: two groups of a NOR2, a mux2, an inverter and a
+NAND2 for the slips of pens 0 and 1 and of pens 2 and 3, a NOR2 and a mux2
+for the set term, two mux2 that repeat it towards the flag, two NAND2 and two
+mux2 for ``~clear_perf_decision``, a mux2 that holds the flag, a NOR2 and a
+mux2 for the data input, the flop, and two NAND2 and an inverter for the read
+data. The flop's scan input and enable stay in its chain. With the read data
+flop whose input moves, change 2 rewires 24 cells.
 
 .. list-table::
    :header-rows: 1
@@ -797,19 +815,21 @@ in its chain.
      - inverter
      - mux2
      - flop
-     - total
+     - spares
+     - cells rewired
    * - 1
-     - 7
-     - 1
+     - 2
      - 1
      - 4
+     - 5
      - 0
-     - 13
+     - 12
+     - 16
    * - 2
+     - 6
      - 4
-     - 8
      - 3
+     - 9
      - 1
-     - 1
-     - 17
-
+     - 23
+     - 24

@@ -1,49 +1,54 @@
 # Change 1: a decided pen that is not present cancels nothing
 #
 # The working registers of pen b are clocked through their own clock gate, whose enable is
-# begin_decision | (cancel_stage & ~decided[b]). The patch gives that gate
+# begin_decision | (cancel_stage & ~decided[b]). Layout builds each of the four enables as
 #
-#   work_enable[b] & (begin_decision | present),   present = |(dec_present & current_pen)
+#   ~((decided[b] | cancel_stage_n) & ~begin_decision)
 #
-# which is begin_decision | (cancel_stage & ~decided[b] & present). A mux2 whose A0 stays on
-# its tie net is the AND. Each enable is cut where it enters its clock gate.
+# next to the decision registers, with cancel_stage_n (the inverted stage[4]) on a buffered
+# net that the four enable gates share with one other gate. The patch moves the four enable
+# gates' pins off that net onto
+#
+#   ~(cancel_stage & present),   present = |(dec_present & current_pen)
+#
+# which gives begin_decision | (cancel_stage & ~decided[b] & present), and leaves the clock
+# gates and their long enable wires as they are. A mux2 with S on a pen and A0 on its tie net
+# is the AND of that pen and its present bit, and a mux2 whose S and A1 share a net is an OR.
 
 # TAPS
-# Layout renames the begin_decision net, so it is tapped at the enable of the timing registers'
-# clock gate, which it alone drives.
-tap begin_decision pin u_decide.u_timing_gate.u_gate/GATE
+# The current pen registers sit 200 um from the present bits. Pen 0 is tapped behind the buffer
+# that layout put on it, which drives that far, and the other three each get a spare inverter on
+# the way. The reach of a tap is the wire that its driver was seen to drive within the slew
+# limit.
+tap cancel_stage net u_decide.stage[4]
 tap present0 net u_decide.dec_present[0]
 tap present1 net u_decide.dec_present[1]
 tap present2 net u_decide.dec_present[2]
 tap present3 net u_decide.dec_present[3]
-tap pen0 net u_decide.current_pen[0]
-tap pen1 net u_decide.current_pen[1]
+tap pen0 pin load_slew32832/X reach=200
+tap pen1 pin rebuffer28863/X
 tap pen2 net u_decide.current_pen[2]
-tap pen3 net u_decide.current_pen[3]
-tap work_enable0 pin u_decide.g_pen[0].u_work_gate.u_gate/GATE
-tap work_enable1 pin u_decide.g_pen[1].u_work_gate.u_gate/GATE
-tap work_enable2 pin u_decide.g_pen[2].u_work_gate.u_gate/GATE
-tap work_enable3 pin u_decide.g_pen[3].u_work_gate.u_gate/GATE
+tap pen3 pin rebuffer36681/Y
 
 # PRESENT PEN
-gate present0_n nand2 A=present0 B=pen0
-gate present1_n nand2 A=present1 B=pen1
-gate present2_n nand2 A=present2 B=pen2
-gate present3_n nand2 A=present3 B=pen3
-gate present01 nand2 A=present0_n B=present1_n
-gate present23 nand2 A=present2_n B=present3_n
-gate absent nor2 A=present01 B=present23
+gate kept0 mux2 A0=low A1=present0 S=pen0
+gate pen1_n inv A=pen1
+gate kept1 mux2 A0=present1 A1=low S=pen1_n
+gate pen2_n inv A=pen2
+gate kept2 mux2 A0=present2 A1=low S=pen2_n
+gate pen3_n inv A=pen3
+gate kept3 mux2 A0=present3 A1=low S=pen3_n
+gate kept01_n nor2 A=kept0 B=kept1
+gate kept23 mux2 A0=kept3 A1=kept2 S=kept2
+gate kept23_n inv A=kept23
+gate present nand2 A=kept01_n B=kept23_n
 
 # ENABLES
-gate begin_decision_n inv A=begin_decision
-gate work_allowed nand2 A=begin_decision_n B=absent
-gate gated_enable0 mux2 A0=low A1=work_enable0 S=work_allowed
-gate gated_enable1 mux2 A0=low A1=work_enable1 S=work_allowed
-gate gated_enable2 mux2 A0=low A1=work_enable2 S=work_allowed
-gate gated_enable3 mux2 A0=low A1=work_enable3 S=work_allowed
+gate cancel_allowed_n nand2 A=cancel_stage B=present
 
 # SINKS
-drive u_decide.g_pen[0].u_work_gate.u_gate/GATE gated_enable0
-drive u_decide.g_pen[1].u_work_gate.u_gate/GATE gated_enable1
-drive u_decide.g_pen[2].u_work_gate.u_gate/GATE gated_enable2
-drive u_decide.g_pen[3].u_work_gate.u_gate/GATE gated_enable3
+# The four enable gates, found by tracing each clock gate's enable back through its buffers.
+drive remap45078/A2 cancel_allowed_n
+drive _057758_/A2 cancel_allowed_n
+drive _057759_/A2 cancel_allowed_n
+drive _057760_/A2 cancel_allowed_n

@@ -381,3 +381,35 @@ close $file
 set stage_name eco
 set stage_parasitics extracted
 source flow/report_timing.tcl
+
+# ELECTRICAL
+# A spare is a single-strength cell, and a new net that runs too far breaks the slew or load
+# limit. Each violator on a touched net fails the stage.
+set eco_electrical 0
+set section {}
+set file [open $timing_report]
+while {[gets $file line] >= 0} {
+  if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+    continue
+  }
+  if {$section eq {} || ![regexp {^(\S+)/(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> inst_name pin_name limit value slack]} {
+    continue
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    eco_fail "the $section report names $inst_name, which is not in the design"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+    puts "MISS $section at $inst_name/$pin_name on touched net [$net getName]: $value against a limit of $limit"
+    incr eco_electrical
+  }
+}
+close $file
+puts "eco electrical: $eco_electrical slew or load violations on touched nets"
+if {$eco_electrical > 0} {
+  eco_fail "$eco_electrical slew or load violations on touched nets"
+}

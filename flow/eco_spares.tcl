@@ -130,13 +130,16 @@ proc eco_clock_root {net} {
 }
 
 # PATCHES
-# Lines: 'tap NAME net NET', 'tap NAME pin INST/PIN', 'gate NAME KIND PIN=SIGNAL...' (a flop adds
-# clock=PORT) and 'drive INST/PIN SIGNAL'. A signal is a tap, a gate of the same patch, or low,
+# Lines: 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN' (the net on an
+# input of the cell that drives NET), each with an optional reach=UM for a net whose driver
+# reaches further than a register, 'gate NAME KIND PIN=SIGNAL...' (a flop adds clock=PORT) and
+# 'drive INST/PIN SIGNAL'. A signal is a tap, a gate of the same patch, or low,
 # which leaves the input on its spare's tie net.
 set eco_patches {}
 foreach patch_file $eco_patch_files {
   set change [file rootname [file tail $patch_file]]
   set taps [dict create]
+  set tap_reach [dict create]
   set gates [dict create]
   set order {}
   set drives {}
@@ -152,9 +155,13 @@ foreach patch_file $eco_patch_files {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
       tap {
-        lassign $words - name form reference
-        if {[llength $words] != 4 || $form ni {net pin}} {
-          eco_fail "$where: a tap is 'tap NAME net NET' or 'tap NAME pin INST/PIN'"
+        lassign $words - name form reference reach
+        if {$reach ne {} && [regexp {^reach=([0-9]+)$} $reach -> reach]} {
+          dict set tap_reach $name $reach
+          set words [lrange $words 0 3]
+        }
+        if {[llength $words] != 4 || $form ni {net pin input}} {
+          eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN' or 'tap NAME input NET/PIN'"
         }
         if {[dict exists $taps $name]} {
           eco_fail "$where: tap $name is named twice"
@@ -233,7 +240,8 @@ foreach patch_file $eco_patch_files {
       eco_fail "$patch_file: the output of gate $name goes nowhere"
     }
   }
-  lappend eco_patches [list change $change file $patch_file taps $taps gates $gates order $order drives $drives]
+  lappend eco_patches [list change $change file $patch_file taps $taps gates $gates order $order drives $drives \
+    reach $tap_reach]
 }
 
 # TAPS
@@ -250,6 +258,19 @@ foreach patch $eco_patches {
         eco_fail "$change: no net $reference for tap $name"
       }
       set place [eco_net_place $net]
+    } elseif {$form eq "input"} {
+      # The net on an input pin of the cell that drives a named net.
+      set cut [string last / $reference]
+      set driven [eco_find Net [string range $reference 0 [expr {$cut - 1}]]]
+      if {$cut < 1 || $driven eq {} || [eco_driver $driven] eq {}} {
+        eco_fail "$change: no driven net [string range $reference 0 [expr {$cut - 1}]] for tap $name"
+      }
+      set iterm [[[eco_driver $driven] getInst] findITerm [string range $reference [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        eco_fail "$change: the driver of the net in $reference has no such connected pin, for tap $name"
+      }
+      set net [$iterm getNet]
+      set place [eco_centre [$iterm getInst]]
     } else {
       set iterm [eco_pin $reference]
       set net [$iterm getNet]
@@ -416,8 +437,273 @@ foreach patch $eco_patches {
   }
 }
 
+# WIRE LENGTHS
+# A spare is a single-strength cell, so a new net may run only as far as its driver can drive
+# it within the slew limit at the slow corner. The greedy choice is improved gate by gate: each
+# gate moves to the free spare of its kind, or swaps with the gate of its kind, that lowers the
+# sum of the estimated lengths, where a net longer than its driver's reach counts a hundred
+# times over. A gate net is estimated by the rectilinear spanning tree of its pins, and each new
+# pin on a tapped net by its distance to the nearest pin that the net already has.
+set eco_reach {nand2 120 nor2 40 inv 130 mux2 130 flop 110 tap 85}
+if {[info exists ::env(ECO_REACH)] && $::env(ECO_REACH) ne {}} {
+  set eco_reach [dict merge $eco_reach $::env(ECO_REACH)]
+}
+
+proc eco_tree_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set inside [list [lindex $points 0]]
+  set outside [lrange $points 1 end]
+  set length 0.0
+  while {[llength $outside] > 0} {
+    set best {}
+    set best_index 0
+    set index 0
+    foreach point $outside {
+      lassign $point x y
+      foreach joined $inside {
+        lassign $joined joined_x joined_y
+        set distance [expr {abs($x - $joined_x) + abs($y - $joined_y)}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+          set best_index $index
+        }
+      }
+      incr index
+    }
+    set length [expr {$length + $best}]
+    lappend inside [lindex $outside $best_index]
+    set outside [lreplace $outside $best_index $best_index]
+  }
+  return $length
+}
+
+# Every gate of both patches, keyed by change and name, with its place and kind.
+set eco_place [dict create]
+set eco_kind_of [dict create]
+set eco_gate_clock [dict create]
+set eco_spare_of [dict create]
+set eco_owner [dict create]
+foreach entry $eco_map {
+  lassign $entry change name kind inst x y
+  dict set eco_place "$change $name" [list $x $y]
+  dict set eco_kind_of "$change $name" $kind
+  dict set eco_spare_of "$change $name" [$inst getName]
+  dict set eco_owner [$inst getName] "$change $name"
+  set patch [lindex $eco_patches [lsearch -index 1 $eco_patches $change]]
+  dict set eco_gate_clock "$change $name" [dict get $patch gates $name clock]
+}
+
+# Nets: a gate's output with its readers and sinks, and a tap with its readers.
+set eco_nets [dict create]
+set eco_nets_of [dict create]
+foreach patch $eco_patches {
+  set change [dict get $patch change]
+  set gates [dict get $patch gates]
+  foreach name [dict get $patch order] {
+    set kind [dict get $gates $name kind]
+    dict set eco_nets "$change $name" [dict create kind $kind readers {} fixed {} reach [dict get $eco_reach $kind]]
+    dict lappend eco_nets_of "$change $name" "$change $name"
+  }
+  dict for {name net} [dict get $eco_tap_nets $change] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [eco_centre [$iterm getInst]]
+    }
+    set reach [dict get $eco_reach tap]
+    if {[dict exists $patch reach $name]} {
+      set reach [dict get $patch reach $name]
+    }
+    dict set eco_nets "$change tap:$name" [dict create kind tap readers {} fixed $pins reach $reach]
+  }
+  foreach name [dict get $patch order] {
+    foreach signal [dict values [dict get $gates $name inputs]] {
+      if {$signal eq "low"} {
+        continue
+      }
+      set key [expr {[dict exists $gates $signal] ? "$change $signal" : "$change tap:$signal"}]
+      dict with eco_nets $key {
+        lappend readers "$change $name"
+      }
+      dict lappend eco_nets_of "$change $name" $key
+    }
+  }
+  foreach drive [dict get $patch drives] {
+    lassign $drive reference signal
+    dict with eco_nets "$change $signal" {
+      lappend fixed [eco_centre [[eco_pin $reference] getInst]]
+    }
+  }
+}
+
+proc eco_net_length {key} {
+  global eco_nets eco_place
+  set net [dict get $eco_nets $key]
+  if {[dict get $net kind] eq "tap"} {
+    set length 0.0
+    foreach reader [dict get $net readers] {
+      lassign [dict get $eco_place $reader] x y
+      set best {}
+      foreach pin [dict get $net fixed] {
+        lassign $pin pin_x pin_y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+        }
+      }
+      set length [expr {$length + $best}]
+    }
+    return $length
+  }
+  set points [list [dict get $eco_place [lindex $key 0]\ [lindex $key 1]]]
+  foreach reader [dict get $net readers] {
+    lappend points [dict get $eco_place $reader]
+  }
+  lappend points {*}[dict get $net fixed]
+  return [eco_tree_length $points]
+}
+
+proc eco_net_cost {key} {
+  global eco_nets
+  set length [eco_net_length $key]
+  set reach [dict get $eco_nets $key reach]
+  return [expr {$length + 100.0 * max(0.0, $length - $reach)}]
+}
+
+proc eco_cost_of {gates} {
+  global eco_nets_of
+  set keys {}
+  foreach gate $gates {
+    lappend keys {*}[dict get $eco_nets_of $gate]
+  }
+  set cost 0.0
+  foreach key [lsort -unique $keys] {
+    set cost [expr {$cost + [eco_net_cost $key]}]
+  }
+  return $cost
+}
+
+# Candidate spares of each kind, free or taken by a gate, by name.
+proc eco_group {name} {
+  regexp {^spare_([0-9]+)_} $name -> group
+  return $group
+}
+set eco_spare_sites [dict create]
+set eco_candidates [dict create]
+foreach kind [dict keys $eco_kinds] {
+  set list {}
+  foreach spare [dict get $eco_free $kind] {
+    lassign $spare inst x y port
+    dict set eco_spare_sites [$inst getName] [list $inst $x $y $port]
+    lappend list [$inst getName]
+  }
+  foreach entry $eco_map {
+    lassign $entry change name entry_kind inst x y
+    if {$entry_kind eq $kind} {
+      dict set eco_spare_sites [$inst getName] [list $inst $x $y [dict get $eco_gate_clock "$change $name"]]
+      lappend list [$inst getName]
+    }
+  }
+  dict set eco_candidates $kind $list
+}
+
+# Annealing from the greedy choice: a gate moves to a free spare of its kind or swaps with the
+# gate on it. The seed is fixed, so that a run repeats.
+expr {srand(1)}
+proc eco_total_cost {} {
+  global eco_nets
+  set cost 0.0
+  foreach key [dict keys $eco_nets] {
+    set cost [expr {$cost + [eco_net_cost $key]}]
+  }
+  return $cost
+}
+proc eco_apply {gate site} {
+  global eco_place eco_spare_of eco_owner eco_spare_sites
+  set old_site [dict get $eco_spare_of $gate]
+  set other [expr {[dict exists $eco_owner $site] ? [dict get $eco_owner $site] : {}}]
+  dict set eco_place $gate [lrange [dict get $eco_spare_sites $site] 1 2]
+  dict set eco_spare_of $gate $site
+  dict set eco_owner $site $gate
+  if {$other ne {}} {
+    dict set eco_place $other [lrange [dict get $eco_spare_sites $old_site] 1 2]
+    dict set eco_spare_of $other $old_site
+    dict set eco_owner $old_site $other
+  } else {
+    dict unset eco_owner $old_site
+  }
+  return $other
+}
+set eco_gates [dict keys $eco_place]
+set eco_cost [eco_total_cost]
+set eco_best_cost $eco_cost
+set eco_best [dict create place $eco_place spare_of $eco_spare_of owner $eco_owner]
+set steps 150000
+set temperature 400.0
+set cooling [expr {pow(0.5 / $temperature, 1.0 / $steps)}]
+for {set step 0} {$step < $steps} {incr step} {
+  set temperature [expr {$temperature * $cooling}]
+  set gate [lindex $eco_gates [expr {int(rand() * [llength $eco_gates])}]]
+  set kind [dict get $eco_kind_of $gate]
+  set sites [dict get $eco_candidates $kind]
+  set site [lindex $sites [expr {int(rand() * [llength $sites])}]]
+  lassign [dict get $eco_place $gate] gate_x gate_y
+  lassign [lrange [dict get $eco_spare_sites $site] 1 3] x y port
+  if {abs($x - $gate_x) + abs($y - $gate_y) > 300.0 || $site eq [dict get $eco_spare_of $gate]} {
+    continue
+  }
+  if {$kind eq "flop" && $port ne [dict get $eco_gate_clock $gate]} {
+    continue
+  }
+  set other [expr {[dict exists $eco_owner $site] ? [dict get $eco_owner $site] : {}}]
+  set affected [list $gate]
+  if {$other ne {}} {
+    lappend affected $other
+  }
+  set before [eco_cost_of $affected]
+  set old_site [dict get $eco_spare_of $gate]
+  eco_apply $gate $site
+  set delta [expr {[eco_cost_of $affected] - $before}]
+  if {$delta <= 0 || rand() < exp(-$delta / $temperature)} {
+    set eco_cost [expr {$eco_cost + $delta}]
+    if {$eco_cost < $eco_best_cost - 0.001} {
+      set eco_best_cost $eco_cost
+      set eco_best [dict create place $eco_place spare_of $eco_spare_of owner $eco_owner]
+    }
+  } else {
+    eco_apply $gate $old_site
+  }
+}
+set eco_place [dict get $eco_best place]
+set eco_spare_of [dict get $eco_best spare_of]
+set eco_owner [dict get $eco_best owner]
+set pass $steps
+
+set eco_long_nets 0
+set eco_net_lengths {}
+foreach key [lsort [dict keys $eco_nets]] {
+  set length [eco_net_length $key]
+  set reach [dict get $eco_nets $key reach]
+  lappend eco_net_lengths [list $key [dict get $eco_nets $key kind] $length $reach]
+  if {$length > $reach} {
+    incr eco_long_nets
+    puts [format "eco: net %s (%s) is estimated at %.0f um, beyond the reach of %.0f um" $key [dict get $eco_nets $key kind] $length $reach]
+  }
+}
+puts [format "eco: spare choice annealed in %d steps to a cost of %.0f, %d nets beyond their driver's reach" $steps $eco_best_cost $eco_long_nets]
+
+# The map follows the improved choice.
+set eco_map [lmap entry $eco_map {
+  lassign $entry change name kind
+  set inst [lindex [dict get $eco_spare_sites [dict get $eco_spare_of "$change $name"]] 0]
+  lassign [eco_centre $inst] x y
+  list $change $name $kind $inst $x $y [eco_net_length "$change $name"]
+}]
+
 set file [open $eco_map_file w]
-puts $file "# Generated by flow/eco_spares.tcl: change, gate, kind, spare instance, its centre in um, and its distance from the gate's wanted place."
+puts $file "# Generated by flow/eco_spares.tcl: change, gate, kind, spare instance, its centre in um, and the estimated length of its output net in um."
 foreach entry $eco_map {
   lassign $entry change name kind inst x y distance
   puts $file [format "%s %s %s %s %.2f %.2f %.2f" $change $name $kind [$inst getName] $x $y $distance]
