@@ -221,10 +221,11 @@ Status
 
 Every bench case that the table names is in the testbench, and all eleven
 runs pass on the RTL and, in the sign-off command's gate simulation, on the
-synthesized and final netlists (whole sign-off of run ``r08``). The workload
+synthesized and final netlists (whole sign-offs of runs ``r08`` and
+``r09``). The workload
 run prints ``decision_cycles`` 26 and ``set_cycles`` 228 (R1, R20). The
 assertions of R1 and R19 are in the RTL and did not fire. The runs that need
-a layout passed in run ``r08``: placed and routed timing of the ``dout1``
+a layout passed in runs ``r08`` and ``r09``: placed and routed timing of the ``dout1``
 capture paths and the electrical check (R8), hold in mode shift at the fast
 corner (R12), utilization (R9), and the spare check after the clock tree
 (R7, R10). The four-state reset simulation passes on the RTL and the

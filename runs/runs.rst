@@ -99,3 +99,13 @@ standard-cell area without taps, spares included.
      - 0
      - 46.28% (sign-off figure 67.5%)
      - 785,353
+   * - r09
+     - 3ba633c
+     - whole sign-off of the base (SIGNOFF PASS, as r08) and of the respin (SIGNOFF FAIL, electrical)
+     - +0.922 base, +0.118 respin
+     - 0.000
+     - +0.085
+     - 0 edges over the adjusted capacity
+     - 0 in both
+     - 46.28% (sign-off figure 67.5%)
+     - 785,353
