@@ -181,79 +181,86 @@ these points when the models are used:
 Checks
 ~~~~~~
 
-Each check below was run on the views of the r06 database (``make views
-check-views test-views`` with the base database), and each failed on its
-broken copies in ``test-views``. The comparison of cell instances in the GDS
-came later and has not run on r06. It passed on the database of the base
-rebuild that followed r06, as did every other check.
+Each check below was run on the views of both steppings in run r10 (``make
+views check-views test-views`` with the base's database, and ``make views
+check-views VIEWS_DB=build/respin/6_final.odb``), and each failed on its
+broken copies of the base's views in ``test-views``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - what is checked
-     - result on r06
+     - result on r10, base and respin
    * - GDS
      - one top cell ``sdd`` inside the die, the DEF's cell instances master
        by master, and every pin shape of the DEF covered on its metal's
        drawing and pin datatypes
-     - 564 shapes of 324 pins
+     - 268,107 instances, 565 pin shapes of 324 ports, in both
    * - LEF
      - pins equal the DEF's ports in name, direction, use and shape; signal
        pins on met2 at the south edge; met1 to met5 blocked over the die; a
        gate area on every input that reaches a gate, a diffusion area on every
        output
-     - 324 pins, 564 shapes
+     - 324 pins, 565 shapes, in both
    * - SPEF, each corner
      - every net with two or more connections annotated, with exactly the
        netlist's connections, and no net that the netlist lacks
-     - 78,068 nets; 295 nets with one connection (unused SRAM outputs and
-       ``htrans[0]``) have none
+     - 80,887 nets (base) and 80,921 (respin); 291 nets with one connection
+       (unused SRAM outputs and ``htrans[0]``) have none
    * - timing models
      - pins and directions against the DEF, supply pins, a setup and hold arc
        on every timed input and a clock-to-output arc on every timed output;
        port slacks through the model against full timing of ``sdd.v`` and
        the SPEF at the same corner, with zero port delays and no uncertainty
-     - 200 inputs and 116 outputs; at ``ss_100C_1v60`` from 0.3 ps
-       optimistic to 15.1 ps pessimistic, at ``ff_n40C_1v95`` from 0.0 to
-       3.0 ps pessimistic
+     - 322 pins and 516 arcs; 632 port slacks, at ``ss_100C_1v60`` from 0.3
+       ps optimistic to 8.9 ps pessimistic, at ``ff_n40C_1v95`` from 0.0 to
+       3.9 ps pessimistic, in both
    * - constraints, each file
      - reads alone in a new session with no error, and no warning but those
        of a netlist read without LEF, constrains every port, and gives the
        same worst slack in each path group as the source constraints with the
        helper at that corner
-     - 322 of 322 ports; slacks differ by less than 0.05 ps
+     - 322 of 322 ports; slacks differ by less than 0.05 ps, in both
 
 The model may show at most 5 ps more slack than full timing and at most 25 ps
 less, a tenth and a half of the 50 ps hold uncertainty. The constraints may
 differ from the source's by 1 ps.
 
-Timed with the standalone constraints on ``sdd.v`` and the SPEF, the r06
-layout gives the following worst slacks, against the whole sign-off of r06.
+Timed with the standalone constraints on ``sdd.v`` and the SPEF, the layouts
+of r10 give the following worst slacks of the clock groups, in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - mode and corner
-     - setup (ns)
-     - hold (ns)
-     - sign-off r06
+     - base setup
+     - base hold
+     - respin setup
+     - respin hold
    * - ``func``, ``ss_100C_1v60``
-     - 0.849
-     - 0.406
-     - setup 0.851
+     - 0.921
+     - 0.427
+     - 0.921
+     - 0.427
    * - ``func``, ``ff_n40C_1v95``
-     - 4.396
-     - 0.088
-     - hold 0.088
+     - 4.339
+     - 0.086
+     - 4.338
+     - 0.086
    * - ``shift``, ``ss_100C_1v60``
-     - 17.737
-     - 0.473
-     - setup 17.7
+     - 22.863
+     - 0.427
+     - 22.217
+     - 0.427
    * - ``shift``, ``ff_n40C_1v95``
-     - 23.586
-     - 0.092
-     - hold 0.090
+     - 23.547
+     - 0.086
+     - 23.547
+     - 0.086
+
+The whole sign-off of r10 read setup 0.922 ns at ss and hold 0.085 ns at ff
+on both steppings.
 
 Left unchecked:
 
@@ -261,8 +268,9 @@ Left unchecked:
   ``rst_n`` no port delay, so full timing has no figure to compare.
 - The models were read only by the layout flow's timer, in the checks'
   wrapper, and by no other timer.
-- The GDS and netlist views are byte copies of the signed-off ``6_final.gds``
-  and ``6_final.v`` of r06 (compared with ``cmp``). No DRC or LVS was run on
-  them here.
-- No respin database existed yet, so the views were made only from r06.
+- The GDS and netlist views are copies of the signed-off ``6_final.gds``
+  and a netlist written from the same database. No DRC or LVS was run on
+  the view files themselves.
+- ``test-views`` broke only the base's views; the respin's were checked but
+  not broken.
 

@@ -197,6 +197,13 @@ applied, with or without ``eco/rtl_change1.patch`` and
        figures with the bit set and 6 zeroed figures with the bit clear
      - 9 runs pass, ``fifo`` and ``config`` fail as in stepping A
 
+Those two misses were later fixed in the bench. In the whole sign-off of the
+respin in run r10 (commit fb20cdc) the patched bench passed all 11 runs on
+the patched RTL and, in gate simulation, on the respin's netlists, with
+``set_cycles`` 228 and ``decision_cycles`` 26. Coverage was 99.0% of lines
+and 98.6% of branches, and the mutants check caught 28 of 30 (93.3%) and 19
+of 20 in control logic (95%), with mutant 94 surviving (see the open items).
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 

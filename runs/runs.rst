@@ -109,3 +109,13 @@ standard-cell area without taps, spares included.
      - 0 in both
      - 46.28% (sign-off figure 67.5%)
      - 785,353
+   * - r10
+     - fb20cdc
+     - release 1.0: whole sign-off of the base and of the respin, SIGNOFF PASS on both
+     - +0.922 base, +0.922 respin
+     - 0.000
+     - +0.085
+     - 0 edges over the adjusted capacity
+     - 0 in both
+     - 46.28% (sign-off figure 67.5%)
+     - 785,353
