@@ -56,13 +56,39 @@ Change 1 uses 12 spares and moves one pin on each of the four enable gates.
 Change 2 uses 23 spares, among them ``spare_232_flop`` for ``SLIP_SEEN``, and
 moves the data input of ``u_seq.acc_rdata[31]``.
 
-Front-end XOR of the base and respin GDS (``respin-gds-xor``), three of its
-29 lines::
+Front-end XOR of the base and respin GDS (``respin-gds-xor``), the script's
+summary of every layer that it compares (its run times left out)::
 
   layer                base shapes  respin shapes  xor polygons     xor um2
+  22/21                    1074060        1074060             0       0.000
+  22/22                     308880         308880             0       0.000
+  33/42                    3732300        3732300             0       0.000
+  33/43                    4591080        4591080             0       0.000
+  64/5 nwell.label          246699         246699             0       0.000
+  64/16 nwell.pin           252817         252817             0       0.000
+  64/18 dnwell                   9              9             0       0.000
+  64/20 nwell               409578         409578             0       0.000
+  64/59                     247386         247386             0       0.000
+  65/5 diff.label              288            288             0       0.000
   65/20 diff               1206681        1206681             0       0.000
+  65/44 tap                 330810         330810             0       0.000
+  66/5 poly.label            20268          20268             0       0.000
+  66/15                        822            822             0       0.000
   66/20 poly               2098125        2098125             0       0.000
   66/44 licon1             6844090        6844090             0       0.000
+  66/83                    1385280        1385280             0       0.000
+  78/44 hvtp                345929         345929             0       0.000
+  81/2                       79560          79560             0       0.000
+  81/4 areaid.sc            554424         554424             0       0.000
+  81/23                         31             31             0       0.000
+  83/44 text               2210498        2210498             0       0.000
+  93/44 nsdm                755028         755028             0       0.000
+  94/20 psdm                596808         596808             0       0.000
+  95/20 npc                 636720         636720             0       0.000
+  122/16 pwell.pin          252821         252821             0       0.000
+  235/0                     463320         463320             0       0.000
+  235/4 prBoundary          371377         371377             0       0.000
+  236/0                     203864         203864             0       0.000
   FIGURE gds_xor_layers 29
   gds_xor: PASS
 
@@ -106,6 +132,14 @@ mutants ran on it.
    * - DRC, LVS, antennas, router
      - clean
      - clean
+
+The respin's run report (``make run-report RUN_DB=build/respin/6_final.odb``)
+gives the same five worst setup paths at ss as the base's, from
+``u_wpos.combine_weights`` into ``u_combine`` at +0.834 to +0.880 ns, and
+the worst hold paths at ff from +0.108 ns (``spare_088_flop`` to
+``u_combine.accumulator[4][1][12]``, a scan path) to +0.115 ns. The clock
+trees are the base's, held by the frozen check, so their skews are those of
+r08.
 
 The shift setup fell by 0.65 ns on the new path from the ``rst_n`` pin,
 which drives the core reset directly in test mode, to the ``SLIP_SEEN``
