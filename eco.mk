@@ -165,6 +165,15 @@ respin-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR
 	$(SPARE_MAP_CMD) --map $(RESPIN_DIR)/eco_spares.txt --run "$(RESPIN_RUN)" \
 	  --table $(SPARE_MAP_TABLE) --image $(RESPIN_DIR)/spare_layout.png --picture $(SPARE_MAP_PICTURE)
 
+# MUTANT PROOFS
+# The survivors of the respin's mutants check are proved in the patched tree, against its RTL.
+RESPIN_MUTANT_TABLE := tests/mutants/respin_survivors.csv
+
+.PHONY: respin-mutant-proofs
+respin-mutant-proofs: $(RESPIN_DIR)/design.json
+	$(MAKE) -C $(RESPIN_TREE) --no-print-directory mutant-proofs MUTANT_TABLE=$(abspath $(RESPIN_MUTANT_TABLE)) \
+	  BUILD_DIR=$(abspath $(RESPIN_DIR))/mutant-proofs
+
 # EQUIVALENCE
 respin-equiv: respin-synth $(RESPIN_DIR)/6_final.odb
 	$(MAKE) --no-print-directory equiv-respin RESPIN_DIR=$(RESPIN_DIR)

@@ -202,7 +202,10 @@ respin in run r10 (commit fb20cdc) the patched bench passed all 11 runs on
 the patched RTL and, in gate simulation, on the respin's netlists, with
 ``set_cycles`` 228 and ``decision_cycles`` 26. Coverage was 99.0% of lines
 and 98.6% of branches, and the mutants check caught 28 of 30 (93.3%) and 19
-of 20 in control logic (95%), with mutant 94 surviving (see the open items).
+of 20 in control logic (95%). The survivor in control logic, mutant 94, is
+the change that the base's check proves equivalent as mutant 95 (``kept_any``
+stuck at 0 in ``lost_unkept``), and ``make respin-mutant-proofs`` proves it
+equivalent on the patched RTL, as ``make mutant-proofs`` does on the base's.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -145,7 +145,10 @@ The shift setup fell by 0.65 ns on the new path from the ``rst_n`` pin,
 which drives the core reset directly in test mode, to the ``SLIP_SEEN``
 flop's data input. In the respin's mutants, mutant 94 (``kept_any`` stuck at
 0 in ``lost_unkept``) survived where the base's run proved the same change
-equivalent, as mutant 95. It is listed (``respin-mutant-kept-any``).
+equivalent, as mutant 95. After the run, ``make respin-mutant-proofs``
+proved it equivalent on the patched RTL with our equivalence check (146
+compare points, 3 s), as ``make mutant-proofs`` had done for mutant 95 on
+the base's.
 
 The spare map (``doc/respin_spares.rst``) marks the used spares, and the
 respin's views passed the same checks as the base's, with 80,921 nets in its

@@ -101,8 +101,6 @@ sign-off command prints those that fail. The main ones:
 - Two mutants survive (`mutant-report-entry15`, `mutant-ahb-read-hold`):
   one is proved equivalent only by the open tools' property check, the other
   by no tool, so `make mutant-proofs` fails.
-- In the respin's mutants check, mutant 94 survives, a change that the
-  base's check proves equivalent (`respin-mutant-kept-any`).
 - Two testbench probe runs fail on the method's known limits
   (`probe-tracking-strict`, `probe-crosstalk-strict`).
 - The sign-off command proves the final netlist against the RTL with 670 of
