@@ -81,7 +81,7 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/3_pdn.sha256
 	$(call layout_stage,flow/pdn.tcl,3_pdn)
 
 # PLACEMENT
-PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/sram_drivers.tcl flow/spares.tcl
 
 $(STAMPS)/4_place.sha256: FORCE $(BUILD_DIR)/3_pdn.odb
 	$(call stamp,$@,$(BUILD_DIR)/3_pdn.odb $(PLACE_SCRIPTS) $(LAYOUT_INPUTS),$(LAYOUT_CMD))

@@ -136,6 +136,62 @@ foreach region [list $south_band $centre_column $west_band $east_band] {
 }
 puts [format "rows: %d, %.3f mm2" $row_count [expr {$row_area / 1e6}]]
 
+# SRAM DRIVER STRIPS
+# The port 0 face of row A looks north into the strip at the core edge, and that of row B south
+# into the channel above the south band, so their inputs lie 200 to 800 um of wire from any row.
+# Each SRAM row gets a strip of rows along that face, just beyond the SRAM grid's halo so that
+# the met4 straps reach the rails, and reaching past each SRAM into the channels for the pins on
+# its west and east edges. Strips of neighbouring SRAMs merge. Placement closes them to all but
+# the SRAM input drivers and the spares.
+set strip_height [expr {$driver_strip_rows * [ord::dbu_to_microns $row_height]}]
+set strips {}
+foreach box [lsort -real -index 1 [lsort -real -index 0 [lmap inst $srams {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$inst getOrient]
+}]]] {
+  lassign $box lx ly ux uy orient
+  if {$orient eq "MX"} {
+    set strip_ly [expr {$uy + $sram_grid_halo + $driver_strip_gap}]
+    set strip_uy [expr {$strip_ly + $strip_height}]
+  } else {
+    set strip_uy [expr {$ly - $sram_grid_halo - $driver_strip_gap}]
+    set strip_ly [expr {$strip_uy - $strip_height}]
+  }
+  set strip [list [expr {max($core_lx, $lx - $driver_strip_overhang)}] $strip_ly \
+    [expr {min($core_ux, $ux + $driver_strip_overhang)}] $strip_uy]
+  set last [lindex $strips end]
+  if {$last ne {} && [lindex $last 1] == $strip_ly && [lindex $last 2] >= [lindex $strip 0]} {
+    lset strips end 2 [lindex $strip 2]
+  } else {
+    lappend strips $strip
+  }
+}
+set strip_rows 0
+foreach strip $strips {
+  lassign [lmap value $strip { ord::microns_to_dbu $value }] lx ly ux uy
+  if {$uy > [$core yMax] || $ly < [$core yMin]} {
+    error "driver strip $strip leaves the core"
+  }
+  set first_site [expr {($lx - $core_lx_dbu + $site_width - 1) / $site_width}]
+  set last_site [expr {($ux - $core_lx_dbu) / $site_width}]
+  set first_row [expr {($ly - $core_ly_dbu + $row_height - 1) / $row_height}]
+  set last_row [expr {($uy - $core_ly_dbu) / $row_height}]
+  set sites [expr {$last_site - $first_site}]
+  for {set index $first_row} {$index < $last_row} {incr index} {
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block SRAM_DRIVER_ROW_$strip_rows $site_object \
+      [expr {$core_lx_dbu + $first_site * $site_width}] [expr {$core_ly_dbu + $index * $row_height}] \
+      $orient HORIZONTAL $sites $site_width
+    incr strip_rows
+    incr row_count
+    set row_area [expr {$row_area + [ord::dbu_to_microns [expr {$sites * $site_width}]] * [ord::dbu_to_microns $row_height]}]
+  }
+  lassign $strip strip_lx strip_ly strip_ux strip_uy
+  puts [format "driver strip: x %.2f .. %.2f  y %.2f .. %.2f" $strip_lx $strip_ux $strip_ly $strip_uy]
+}
+puts [format "rows with the driver strips: %d, %.3f mm2" $row_count [expr {$row_area / 1e6}]]
+
 # CHANNEL MOUTHS
 # The placer would fill the ends of the channels between neighbouring SRAMs and overflow them,
 # so each such gap gets a soft blockage that reaches across the channel ahead and into the

@@ -16,6 +16,8 @@ set_dont_use $dont_use_cells
 source flow/scan.tcl
 swap_scan_flops
 
+source flow/sram_drivers.tcl
+
 # GLOBAL PLACEMENT
 # Global-route layer adjustments belong to the routing stage alone, because the placer reads
 # them as congestion and inflates cells. The placer therefore judges routes against every
@@ -30,7 +32,9 @@ global_placement -timing_driven -routability_driven -density $place_density -rou
 # SPARES
 # Spares go in after global placement, so that each spare flop can join the clock domain of
 # the logic around it.
+open_driver_strips
 source flow/spares.tcl
+puts "sram drivers: [close_driver_strips] blockages over the strips with the spares"
 
 # SCAN CHAINS
 set scan_chain_file [file join $build_dir scan_chains.txt]

@@ -65,6 +65,11 @@ set mouth_depth 25.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
 set min_row_width 14.0
+# SRAM driver strips: rows along the port 0 face of each SRAM row, beyond the grid halo, closed
+# to all but the buffers that drive SRAM inputs.
+set driver_strip_rows 6
+set driver_strip_gap 2.0
+set driver_strip_overhang 40.0
 set floorplan_db [file join $build_dir 2_floorplan.odb]
 
 # POWER GRID

@@ -324,12 +324,12 @@ foreach row $spare_layout {
 set share [expr {$spare_share_aim / 100.0}]
 set groups_wanted [expr {int(ceil($share / (1.0 - $share) * $cell_area / $group_area))}]
 set regions [lsort -real -index 1 [lsort -real -index 0 $spare_regions]]
-for {set reach $spare_lattice_reach} {$reach >= 20.0} {set reach [expr {$reach - 0.5}]} {
+for {set lattice_reach $spare_lattice_reach} {$lattice_reach >= 20.0} {set lattice_reach [expr {$lattice_reach - 0.5}]} {
   set lattices {}
   set total 0
   foreach region $regions {
     lassign $region x_min y_min x_max y_max
-    set lattice [spare_lattice [expr {$x_max - $x_min}] [expr {$y_max - $y_min}] $reach]
+    set lattice [spare_lattice [expr {$x_max - $x_min}] [expr {$y_max - $y_min}] $lattice_reach]
     if {$lattice eq {}} {
       error "no lattice covers the row region $region"
     }
@@ -341,7 +341,7 @@ for {set reach $spare_lattice_reach} {$reach >= 20.0} {set reach [expr {$reach -
   }
 }
 puts [format "spares: %.0f um2 of cells and %.1f um2 a group ask for %d groups, a lattice reach of %.1f um gives %d" \
-  $cell_area $group_area $groups_wanted $reach $total]
+  $cell_area $group_area $groups_wanted $lattice_reach $total]
 
 set lattice_points 0
 foreach region $regions lattice $lattices {
