@@ -129,6 +129,50 @@ if {[overflow_edges] > 0} {
   }
 }
 
+# HOT SPOTS
+# An edge that stays over after the anew route lies in a knot of cells that the rounds cannot
+# route round. The movable cells within a gcell of it get a free site on each side and are
+# legalized again, and all nets are routed anew once more.
+if {[overflow_edges] > 0} {
+  puts "global route: [overflow_edges] gcell edges over the adjusted capacity after the anew route"
+  set hot_boxes {}
+  set report [open $congestion_report]
+  foreach line [split [read $report] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> lx ly ux uy]} {
+      lappend hot_boxes [lmap value [list [expr {$lx - 6.9}] [expr {$ly - 6.9}] [expr {$ux + 6.9}] [expr {$uy + 6.9}]] {
+        ord::microns_to_dbu $value
+      }]
+    }
+  }
+  close $report
+  if {[llength $hot_boxes] == 0} {
+    error "no gcell box read from $congestion_report"
+  }
+  set hot_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach hot $hot_boxes {
+      lassign $hot lx ly ux uy
+      if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+        lappend hot_cells [$inst getName]
+        break
+      }
+    }
+  }
+  puts "global route: [llength $hot_cells] cells spread round [llength $hot_boxes] hot spots"
+  set_placement_padding -instances [get_cells $hot_cells] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells $hot_cells] -left 0 -right 0
+  clear_overflow_markers
+  file delete $congestion_report
+  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report} message]} {
+    error "global routing after the hot spots stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
+  }
+}
+
 # ANTENNAS
 # Diodes go in after timing repair, whose new cells and moves route anew. The margin keeps the
 # ratios clear of the rule once detailed routing has moved the wires.
@@ -142,11 +186,34 @@ puts $file "stage 6_route before detailed routing, parasitics: global routes"
 report_scene_slack $file
 close $file
 
+# DRIVER STRIPS
+# The blockages over the free spans of the SRAM driver strips come off once the last
+# legalization is done, so that the fillers close the wells there too.
+set block [ord::get_db_block]
+set strip_rows {}
+foreach row [$block getRows] {
+  if {[string match SRAM_DRIVER_ROW_* [$row getName]]} {
+    lappend strip_rows [$row getBBox]
+  }
+}
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row $strip_rows {
+    if {![$blockage isSoft] && [$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] \
+      && [$box yMin] == [$row yMin] && [$box yMax] == [$row yMax]} {
+      odb::dbBlockage_destroy $blockage
+      incr lifted
+      break
+    }
+  }
+}
+puts "driver strips: $lifted blockages lifted"
+
 # TIE CELL NEIGHBOURS
 # Decap cells carry nitride poly cut across their width, so beside conb_1 they break npc.2 as
 # logic cells do. The site that the padding kept free on each side of a tie cell gets a fill_1,
 # which has none, before the decaps go in.
-set block [ord::get_db_block]
 set spacer_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
 set spacer_width [$spacer_master getWidth]
 set row_spans [dict create]
