@@ -120,6 +120,11 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN_DB=$(BUILD_DIR)/tests/outline_grown.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/outline_grown.log
 	grep '^MISS the outline is .* not the frozen 3344.0 x 1672.0 um' $(BUILD_DIR)/tests/outline_grown.log
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/logic_in_driver_strip.odb \
+	  $(LAYOUT_CMD) tests/cases/logic_in_driver_strip.tcl
+	! DESIGN_DB=$(BUILD_DIR)/tests/logic_in_driver_strip.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/logic_in_driver_strip.log
+	grep '^MISS .* lies in a driver strip but drives no single SRAM input' $(BUILD_DIR)/tests/logic_in_driver_strip.log
 
 # AFTER PLACEMENT
 .PHONY: cts route finish gds picture check-clocks

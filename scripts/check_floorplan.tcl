@@ -176,9 +176,119 @@ foreach inst $srams {
 }
 figure keep_out_areas [llength $keep_outs]
 
+# DRIVER STRIPS
+# The rows along the port 0 faces of the SRAMs lie in the keep-outs and are open only to the SRAM
+# input drivers, the spares and the taps. Each driver feeds exactly one SRAM input and nothing
+# else. A strip is a stack of driver rows of one extent.
+set strips {}
+foreach row [lsort -real -index 0 [lsort -real -index 1 [lmap row [$block getRows] {
+  if {![string match SRAM_DRIVER_ROW_* [$row getName]]} continue
+  box_um [$row getBBox]
+}]]] {
+  lassign $row x0 y0 x1 y1
+  lassign [lindex $strips end] last_x0 last_y0 last_x1 last_y1
+  if {$strips ne {} && abs($last_x0 - $x0) < 1e-3 && abs($last_x1 - $x1) < 1e-3 && abs($last_y1 - $y0) < 1e-3} {
+    lset strips end 3 $y1
+  } else {
+    lappend strips [list $x0 $y0 $x1 $y1]
+  }
+}
+figure driver_strips [llength $strips]
+if {[llength $strips] == 0} {
+  miss "no SRAM driver rows"
+}
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach strip $strips {
+  lassign $strip x0 y0 x1 y1
+  if {$y1 - $y0 > $driver_strip_rows * $row_height + 1e-3} {
+    miss [format "the driver strip at %.1f %.1f is %.1f um deep, above %d rows" $x0 $y0 [expr {$y1 - $y0}] $driver_strip_rows]
+  }
+}
+proc in_strip {box} {
+  lassign $box x0 y0 x1 y1
+  foreach strip $::strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    if {$x0 >= $sx0 - 1e-3 && $y0 >= $sy0 - 1e-3 && $x1 <= $sx1 + 1e-3 && $y1 <= $sy1 + 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+proc sram_input_driven {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    return {}
+  }
+  return [lindex $loads 0]
+}
+set strip_cells 0
+set drivers 0
+set longest_drive 0.0
+foreach inst $cells {
+  set box [box_um [$inst getBBox]]
+  if {![in_strip $box]} {
+    continue
+  }
+  incr strip_cells
+  set name [[$inst getMaster] getName]
+  if {$name eq $tap_cell || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  # An antenna diode may sit beside the driver whose input it guards.
+  if {[string match *__diode_* $name]} {
+    set guarded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[[[$other getInst] getMaster] getType] eq "BLOCK" || [sram_input_driven [$other getInst]] ne {}} {
+          set guarded 1
+        }
+      }
+    }
+    if {!$guarded} {
+      miss "[$inst getName] ($name) lies in a driver strip but guards no SRAM input or driver"
+    }
+    continue
+  }
+  set load [sram_input_driven $inst]
+  if {$load eq {}} {
+    miss "[$inst getName] ($name) lies in a driver strip but drives no single SRAM input"
+    continue
+  }
+  incr drivers
+  lassign [box_um [$load getBBox]] px0 py0 px1 py1
+  set drive [expr {abs(($px0 + $px1) / 2.0 - ([lindex $box 0] + [lindex $box 2]) / 2.0) + abs(($py0 + $py1) / 2.0 - ([lindex $box 1] + [lindex $box 3]) / 2.0)}]
+  set longest_drive [expr {max($longest_drive, $drive)}]
+}
+figure driver_strip_cells $strip_cells
+figure sram_drivers $drivers
+figure sram_driver_longest_um [format %.1f $longest_drive]
+if {[llength $strips] > 0 && $drivers == 0} {
+  miss "the driver strips hold no SRAM input driver"
+}
+
 set cells_in_keep_outs 0
 foreach inst $cells {
   set box [box_um [$inst getBBox]]
+  if {[in_strip $box]} {
+    continue
+  }
   foreach keep_out $keep_outs {
     if {[overlap $box [lindex $keep_out 1]]} {
       incr cells_in_keep_outs
@@ -191,6 +301,9 @@ foreach inst $cells {
 set rows_in_keep_outs 0
 foreach row [$block getRows] {
   set box [box_um [$row getBBox]]
+  if {[string match SRAM_DRIVER_ROW_* [$row getName]]} {
+    continue
+  }
   foreach keep_out $keep_outs {
     if {[overlap $box [lindex $keep_out 1]]} {
       incr rows_in_keep_outs

@@ -277,10 +277,10 @@ proc trace_back {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
+    if {[regexp {__(clk)?buf_|__bufbuf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
       set net [[$inst findITerm A] getNet]
       incr buffers
-    } elseif {[regexp {__(clk)?inv_} $master]} {
+    } elseif {[regexp {__(clk)?inv_|__bufinv_|__clkinvlp_} $master]} {
       set net [[$inst findITerm A] getNet]
       set inverted [expr {!$inverted}]
       incr buffers

@@ -90,29 +90,54 @@ proc tied {pin} {
   return 0
 }
 
-# Worst slew at each kind of SRAM input pin, at the slow corner, against the flow's limit.
+# Worst slew of each SRAM and pin group at the slow corner, and of each group over all SRAMs,
+# against the flow's limit.
 set slew_limit $::env(SRAM_INPUT_SLEW)
 set_scene func_slow
 set sram_cells [get_cells -hierarchical -filter "ref_name == $sram_master"]
-foreach {kind patterns} {address {addr0* addr1*} mask {wmask0*} data {din0*} enable {csb0 csb1 web0}} {
-  set worst 0.0
-  set worst_pin none
-  foreach pattern $patterns {
-    foreach pin [get_pins -of_objects $sram_cells -filter "name =~ $pattern"] {
-      if {[tied $pin]} continue
-      set slew [get_property $pin slew_max]
-      if {$slew ne {} && $slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+set groups {address {addr0* addr1*} mask {wmask0*} data {din0*} chip_select {csb0 csb1} write_enable {web0}}
+foreach {group patterns} $groups {
+  set worst($group) 0.0
+  set worst_pin($group) none
+}
+puts [format "SLEW %-34s %s" "SRAM, worst slew at ss (ns)" [join [lmap {group patterns} $groups {format %7s [lindex [split $group _] 0]}]]]
+foreach sram $sram_cells {
+  set row [format "%-34s" [get_full_name $sram]]
+  foreach {group patterns} $groups {
+    set sram_worst {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -of_objects $sram -filter "name =~ $pattern"] {
+        if {[tied $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq {}} {
+          puts "MISS no slew at [get_full_name $pin]"
+          incr misses
+          continue
+        }
+        if {$sram_worst eq {} || $slew > $sram_worst} {
+          set sram_worst $slew
+        }
+        if {$slew > $worst($group)} {
+          set worst($group) $slew
+          set worst_pin($group) [get_full_name $pin]
+        }
       }
     }
+    if {$sram_worst eq {}} {
+      append row [format " %7s" tied]
+    } else {
+      append row [format " %7.3f" $sram_worst]
+    }
   }
-  puts [format "FIGURE sram_%s_slew_ns %.3f %s" $kind $worst $worst_pin]
-  if {$worst_pin eq "none"} {
-    puts "MISS no slew found at the SRAM $kind pins"
+  puts "SLEW $row"
+}
+foreach {group patterns} $groups {
+  puts [format "FIGURE sram_%s_slew_ns %.3f %s" $group $worst($group) $worst_pin($group)]
+  if {$worst_pin($group) eq "none"} {
+    puts "MISS no slew found at the SRAM $group pins"
     incr misses
-  } elseif {$worst > $slew_limit} {
-    puts [format "MISS %s reaches %.3f ns, above %.2f ns" $worst_pin $worst $slew_limit]
+  } elseif {$worst($group) > $slew_limit} {
+    puts [format "MISS %s reaches %.3f ns, above %.2f ns" $worst_pin($group) $worst($group) $slew_limit]
     incr misses
   }
 }
