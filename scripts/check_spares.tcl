@@ -203,7 +203,8 @@ proc line_worst {points y x_low x_high} {
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  lappend rows [concat [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] \
+    [string match SRAM_DRIVER_ROW_* [$row getName]]]
 }
 if {[llength $rows] == 0} {
   miss "the design has no rows"
@@ -214,8 +215,9 @@ foreach kind $spare_kinds {
   set ys [lmap point $points {lindex $point 1}]
   set worst 0.0
   set worst_at {}
+  set strip_worst 0.0
   foreach row $rows {
-    lassign $row x_low y_low x_high y_high
+    lassign $row x_low y_low x_high y_high strip
     for {set level 0} {$level < $line_levels} {incr level} {
       set y [expr {$y_low + ($y_high - $y_low) * $level / ($line_levels - 1)}]
       set first [lsearch -real -sorted -bisect $ys [expr {$y - $band}]]
@@ -225,10 +227,14 @@ foreach kind $spare_kinds {
         set worst $reach
         set worst_at [format "%.1f %.1f" $x $y]
       }
+      if {$strip && $reach > $strip_worst} {
+        set strip_worst $reach
+      }
     }
   }
   set bound [expr {$worst + ($rows eq {} ? 0.0 : ([lindex $rows 0 3] - [lindex $rows 0 1]) / ($line_levels - 1) / 2.0)}]
   figure spare_reach_${kind}_um [format %.2f $bound]
+  figure spare_reach_${kind}_driver_strips_um [format %.2f [expr {$strip_worst + $bound - $worst}]]
   if {$bound > $spare_reach} {
     miss [format "a point of the rows lies %.2f um from the nearest spare %s (at %s)" $bound $kind $worst_at]
   }
