@@ -202,6 +202,13 @@ cell-breakdown: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/5_c
 # Cell density of the routed placement, with the gcell edges that the first global route left
 # over the adjusted capacity.
 MAP_DEF ?= $(BUILD_DIR)/6_route.def
+# The west wing, with the SRAM input drivers in red, the spares in green and the driver strips in
+# yellow.
+.PHONY: driver-picture
+driver-picture: $(MAP_DEF)
+	$(PYTHON_EXE) scripts/driver_picture.py --def $(MAP_DEF) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(BUILD_DIR)/views/$(SRAM).lef --area 0 470 1160 1672 --width 800 --out $(BUILD_DIR)/driver_wing.png
+
 MAP_REPORT ?= $(BUILD_DIR)/reports/6_congestion_first.rpt
 .PHONY: congestion-map
 congestion-map: $(MAP_DEF)
@@ -255,7 +262,7 @@ signoff: gds picture
 	  "$(SIGNOFF) run signoff/sdd.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd" \
 	  "$(MAKE) check-constraints check-final check-clocks CLOCK_DB=$(FINAL_DB)" \
 	  "$(MAKE) run-report" \
-	  "$(MAKE) cell-breakdown congestion-map" \
+	  "$(MAKE) cell-breakdown congestion-map driver-picture" \
 	  "$(MAKE) scan-sim SCAN_DB=$(FINAL_DB)" \
 	  "$(MAKE) reset-x-sim" \
 	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)" \
