@@ -151,9 +151,10 @@ foreach sram [$driver_block getInsts] {
     set master [$db findMaster $master_name]
 
     set name [format sram_driver_%03d $driver_count]
+    set output_name [format sram_input_%03d $driver_count]
     incr driver_count
     set driver [odb::dbInst_create $driver_block $master $name]
-    set output [odb::dbNet_create $driver_block $name]
+    set output [odb::dbNet_create $driver_block $output_name]
     $iterm disconnect
     $iterm connect $output
     [$driver findITerm A] connect $net
