@@ -144,8 +144,8 @@ foreach patch $eco_patches {
     }
   }
   foreach drive [dict get $patch drives] {
-    lassign $drive reference signal
-    eco_connect [eco_pin $reference] [dict get $signals $signal]
+    lassign $drive label signal spec iterm
+    eco_connect $iterm [dict get $signals $signal]
   }
 }
 
@@ -216,7 +216,7 @@ foreach entry $eco_map {
 }
 foreach patch $eco_patches {
   foreach drive [dict get $patch drives] {
-    lappend connected_pins [eco_pin [lindex $drive 0]]
+    lappend connected_pins [lindex $drive 3]
   }
 }
 set access_boxes {}

@@ -113,13 +113,13 @@ proc eco_clock_root {net} {
       break
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__s?dlclkp_} $master]} {
+    set repeater [eco_repeater $inst]
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
       set gated 1
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
+    } elseif {$repeater eq "buffer"} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {__(clk)?inv_} $master]} {
+    } elseif {$repeater eq "inverter"} {
       set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]
     } else {
@@ -129,12 +129,182 @@ proc eco_clock_root {net} {
   return [list {} $gated $inverted]
 }
 
+# QUERIES
+# Layout adds buffers and inverters and renames what it rebuilds, so taps and sinks may be found
+# from nets that synthesis names. Every repeater of the library passes its input A on.
+proc eco_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal} $master]} {
+    return buffer
+  }
+  if {[regexp {__(clk)?inv(lp)?_} $master]} {
+    return inverter
+  }
+  return {}
+}
+
+# The nets that carry a net's value on through buffers and an even number of inverters, the
+# net itself first.
+proc eco_copies {net} {
+  set copies [list $net]
+  set seen [dict create [$net getName] 1]
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item current inverted
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set repeater [eco_repeater $inst]
+      if {![$iterm isInputSignal] || $repeater eq {} || [[$iterm getMTerm] getName] ne "A"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set next [$output getNet]
+        if {[dict exists $seen [$next getName]]} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        set parity [expr {$inverted ^ ($repeater eq "inverter")}]
+        if {!$parity} {
+          lappend copies $next
+        }
+        lappend queue [list $next $parity]
+      }
+    }
+  }
+  return $copies
+}
+
+# The nets from a net back through the buffers and inverters that drive it, the net first. The
+# last one is driven by a logic cell, a register or a port.
+proc eco_trace_back {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq {} || [eco_repeater [$driver getInst]] eq {}} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Drive resistance of a net's driver at the slowest corner read, in the library's units.
+proc eco_drive_resistance {net} {
+  set driver [eco_driver $net]
+  if {$driver eq {}} {
+    return {}
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set resistance {}
+  foreach lib_pin [get_lib_pins -quiet */$master/[[$driver getMTerm] getName]] {
+    set value [get_property $lib_pin drive_resistance]
+    if {$resistance eq {} || $value > $resistance} {
+      set resistance $value
+    }
+  }
+  return $resistance
+}
+
+proc eco_pin_centre {iterm} {
+  global eco_dbu
+  set box [$iterm getBBox]
+  return [list [expr {double([$box xCenter]) / $eco_dbu}] [expr {double([$box yCenter]) / $eco_dbu}]]
+}
+
+# A copy tap takes the copy with the strongest driver, and among equally strong ones the copy
+# with a pin nearest the place of its near tap. A tie that is left stops the stage.
+proc eco_copy_net {where source near_place} {
+  set net [eco_find Net $source]
+  if {$net eq {}} {
+    eco_fail "$where: no net $source"
+  }
+  set ranked {}
+  foreach copy [eco_copies $net] {
+    set resistance [eco_drive_resistance $copy]
+    if {$resistance eq {}} {
+      eco_fail "$where: no drive resistance for the driver of [$copy getName]"
+    }
+    set distance 0.0
+    if {$near_place ne {}} {
+      lassign $near_place near_x near_y
+      set distance {}
+      foreach iterm [$copy getITerms] {
+        lassign [eco_pin_centre $iterm] x y
+        set length [expr {abs($x - $near_x) + abs($y - $near_y)}]
+        if {$distance eq {} || $length < $distance} {
+          set distance $length
+        }
+      }
+    }
+    lappend ranked [list [format %.3f $resistance] [format %.2f $distance] $copy]
+  }
+  set ranked [lsort -real -index 0 [lsort -real -index 1 $ranked]]
+  set best [lindex $ranked 0]
+  set tied [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $ranked [lindex $best 0]] \
+    [lindex $best 1]]
+  if {[llength $tied] > 1} {
+    eco_fail "$where: [llength $tied] copies of $source tie at [lindex $best 0] drive resistance and\
+      [lindex $best 1] um, [join [lmap copy $tied {[lindex $copy 2] getName}] {, }]"
+  }
+  return [list [lindex $best 2] [lindex $best 0] [lindex $best 1] [llength $ranked]]
+}
+
+# A behind sink is the input of the first logic cell behind a pin, through buffers and
+# inverters, whose net comes through buffers and inverters from a named net.
+proc eco_behind_pin {where reference source} {
+  set start [eco_pin $reference]
+  if {[$start getNet] eq "NULL"} {
+    eco_fail "$where: pin $reference is not connected"
+  }
+  set driver [eco_driver [lindex [eco_trace_back [$start getNet]] end]]
+  if {$driver eq {}} {
+    eco_fail "$where: no logic cell behind $reference"
+  }
+  set gate [$driver getInst]
+  set target [eco_find Net $source]
+  if {$target eq {}} {
+    eco_fail "$where: no net $source"
+  }
+  set found {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[lsearch -exact [lmap net [eco_trace_back [$iterm getNet]] {$net getName}] [$target getName]] >= 0} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] == 0} {
+    eco_fail "$where: behind $reference, no input of [$gate getName] comes from $source"
+  }
+  if {[llength $found] > 1} {
+    eco_fail "$where: behind $reference, [llength $found] inputs of [$gate getName] come from $source\
+      ([join [lmap iterm $found {[$iterm getMTerm] getName}] {, }]), where one is wanted"
+  }
+  return [lindex $found 0]
+}
+
 # PATCHES
-# Lines: 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN' (the net on an
-# input of the cell that drives NET), each with an optional reach=UM for a net whose driver
-# reaches further than a register, 'gate NAME KIND PIN=SIGNAL...' (a flop adds clock=PORT) and
-# 'drive INST/PIN SIGNAL'. A signal is a tap, a gate of the same patch, or low,
-# which leaves the input on its spare's tie net.
+# Tap lines, each with an optional reach=UM at the end for a net whose driver reaches further
+# than a register:
+#   tap NAME net NET
+#   tap NAME pin INST/PIN
+#   tap NAME input NET/PIN[/PIN...]   the net on an input of the cell that drives NET, and so on
+#   tap NAME copy NET [near TAP]      NET or a copy of it behind buffers and an even number of
+#                                     inverters, by eco_copy_net, near a tap of another form
+# Gate lines 'gate NAME KIND PIN=SIGNAL...' (a flop adds clock=PORT), and sink lines:
+#   drive INST/PIN SIGNAL
+#   drive behind INST/PIN from NET SIGNAL   by eco_behind_pin
+# A signal is a tap, a gate of the same patch, or low, which leaves the input on its spare's tie
+# net. A query that finds nothing, or more than one where one is wanted, stops the stage.
 set eco_patches {}
 foreach patch_file $eco_patch_files {
   set change [file rootname [file tail $patch_file]]
@@ -155,18 +325,20 @@ foreach patch_file $eco_patch_files {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
       tap {
-        lassign $words - name form reference reach
-        if {$reach ne {} && [regexp {^reach=([0-9]+)$} $reach -> reach]} {
-          dict set tap_reach $name $reach
-          set words [lrange $words 0 3]
+        if {[regexp {^reach=([0-9]+)$} [lindex $words end] -> reach]} {
+          dict set tap_reach [lindex $words 1] $reach
+          set words [lrange $words 0 end-1]
         }
-        if {[llength $words] != 4 || $form ni {net pin input}} {
-          eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN' or 'tap NAME input NET/PIN'"
+        lassign $words - name form reference near_word near
+        set count [llength $words]
+        if {!(($count == 4 && $form in {net pin input copy}) || ($count == 6 && $form eq "copy" && $near_word eq "near"))} {
+          eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN'\
+            or 'tap NAME copy NET \[near TAP\]'"
         }
         if {[dict exists $taps $name]} {
           eco_fail "$where: tap $name is named twice"
         }
-        dict set taps $name [list $form $reference]
+        dict set taps $name [list $form $reference $near]
       }
       gate {
         lassign $words - name kind
@@ -198,11 +370,15 @@ foreach patch_file $eco_patch_files {
         lappend order $name
       }
       drive {
-        lassign $words - reference signal
-        if {[llength $words] != 3} {
-          eco_fail "$where: a sink is 'drive INST/PIN SIGNAL'"
+        if {[llength $words] == 3} {
+          lassign $words - reference signal
+          lappend drives [list $reference $signal [list pin $reference]]
+        } elseif {[llength $words] == 6 && [lindex $words 1] eq "behind" && [lindex $words 3] eq "from"} {
+          lassign $words - - reference - source signal
+          lappend drives [list "behind $reference from $source" $signal [list behind $reference $source]]
+        } else {
+          eco_fail "$where: a sink is 'drive INST/PIN SIGNAL' or 'drive behind INST/PIN from NET SIGNAL'"
         }
-        lappend drives [list $reference $signal]
       }
       default {
         eco_fail "$where: unread line '$line'"
@@ -230,6 +406,12 @@ foreach patch_file $eco_patch_files {
       eco_fail "$patch_file: sink [lindex $drive 0] takes [lindex $drive 1], which is no gate"
     }
   }
+  dict for {name tap} $taps {
+    set near [lindex $tap 2]
+    if {$near ne {} && (![dict exists $taps $near] || [lindex [dict get $taps $near] 0] eq "copy")} {
+      eco_fail "$patch_file: tap $name is near $near, which is no tap of another form than copy"
+    }
+  }
   set read {}
   foreach name $order {
     lappend read {*}[dict values [dict get $gates $name inputs]]
@@ -244,14 +426,27 @@ foreach patch_file $eco_patch_files {
     reach $tap_reach]
 }
 
-# TAPS
-# Resolved on the base before any edit, so that a pin tap names the net the pin had there.
+# TAPS AND SINKS
+# Resolved on the base before any edit, so that a pin tap names the net the pin had there. Copy
+# taps come last, since they look for the place of another tap.
 set eco_tap_nets [dict create]
 set eco_tap_places [dict create]
+set resolved_patches {}
 foreach patch $eco_patches {
   set change [dict get $patch change]
-  dict for {name tap} [dict get $patch taps] {
-    lassign $tap form reference
+  set taps [dict get $patch taps]
+  set plain {}
+  set copies {}
+  dict for {name tap} $taps {
+    if {[lindex $tap 0] eq "copy"} {
+      lappend copies $name
+    } else {
+      lappend plain $name
+    }
+  }
+  foreach name [concat $plain $copies] {
+    lassign [dict get $taps $name] form reference near
+    set how $form
     if {$form eq "net"} {
       set net [eco_find Net $reference]
       if {$net eq {}} {
@@ -259,18 +454,30 @@ foreach patch $eco_patches {
       }
       set place [eco_net_place $net]
     } elseif {$form eq "input"} {
-      # The net on an input pin of the cell that drives a named net.
-      set cut [string last / $reference]
-      set driven [eco_find Net [string range $reference 0 [expr {$cut - 1}]]]
-      if {$cut < 1 || $driven eq {} || [eco_driver $driven] eq {}} {
-        eco_fail "$change: no driven net [string range $reference 0 [expr {$cut - 1}]] for tap $name"
+      set steps [split $reference /]
+      set net [eco_find Net [lindex $steps 0]]
+      if {[llength $steps] < 2 || $net eq {}} {
+        eco_fail "$change: no net [lindex $steps 0] for tap $name"
       }
-      set iterm [[[eco_driver $driven] getInst] findITerm [string range $reference [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        eco_fail "$change: the driver of the net in $reference has no such connected pin, for tap $name"
+      foreach pin [lrange $steps 1 end] {
+        if {[eco_driver $net] eq {}} {
+          eco_fail "$change: net [$net getName] has no driving cell, for tap $name"
+        }
+        set iterm [[[eco_driver $net] getInst] findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          eco_fail "$change: the driver of net [$net getName] has no connected pin $pin, for tap $name"
+        }
+        set net [$iterm getNet]
       }
-      set net [$iterm getNet]
       set place [eco_centre [$iterm getInst]]
+    } elseif {$form eq "copy"} {
+      set near_place [expr {$near eq {} ? {} : [dict get $eco_tap_places $change $near]}]
+      lassign [eco_copy_net "$change tap $name" $reference $near_place] net resistance distance count
+      set place [eco_net_place $net]
+      set how "strongest of $count copies, drive resistance $resistance"
+      if {$near ne {}} {
+        append how ", $distance um from $near"
+      }
     } else {
       set iterm [eco_pin $reference]
       set net [$iterm getNet]
@@ -281,8 +488,33 @@ foreach patch $eco_patches {
     }
     dict set eco_tap_nets $change $name $net
     dict set eco_tap_places $change $name $place
+    set driver [eco_driver $net]
+    set driver_name [expr {$driver eq {} ? "a port" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    puts "eco: $change tap $name is net [$net getName], driven by $driver_name ($how)"
   }
+
+  # Each sink becomes its pin, and no pin may be driven twice.
+  set drives {}
+  set sink_pins [dict create]
+  foreach drive [dict get $patch drives] {
+    lassign $drive label signal spec
+    if {[lindex $spec 0] eq "behind"} {
+      set iterm [eco_behind_pin "$change sink" [lindex $spec 1] [lindex $spec 2]]
+    } else {
+      set iterm [eco_pin [lindex $spec 1]]
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $sink_pins $pin_name]} {
+      eco_fail "$change: sinks '[dict get $sink_pins $pin_name]' and '$label' are both pin $pin_name"
+    }
+    dict set sink_pins $pin_name $label
+    puts "eco: $change sink $label is pin $pin_name on net [[$iterm getNet] getName]"
+    lappend drives [list $label $signal $spec $iterm]
+  }
+  dict set patch drives $drives
+  lappend resolved_patches $patch
 }
+set eco_patches $resolved_patches
 
 # FREE SPARES
 # A gate is free while it is of its kind's master, every input sits on its group's tie net and
@@ -384,8 +616,8 @@ foreach patch $eco_patches {
     }
   }
   foreach drive [dict get $patch drives] {
-    lassign $drive reference signal
-    dict lappend neighbours $signal [list fixed {*}[eco_centre [[eco_pin $reference] getInst]]]
+    lassign $drive label signal spec iterm
+    dict lappend neighbours $signal [list fixed {*}[eco_centre [$iterm getInst]]]
   }
 
   set fixed_points {}
@@ -531,9 +763,9 @@ foreach patch $eco_patches {
     }
   }
   foreach drive [dict get $patch drives] {
-    lassign $drive reference signal
+    lassign $drive label signal spec iterm
     dict with eco_nets "$change $signal" {
-      lappend fixed [eco_centre [[eco_pin $reference] getInst]]
+      lappend fixed [eco_centre [$iterm getInst]]
     }
   }
 }
