@@ -16,19 +16,21 @@
 # is the AND of that pen and its present bit, and a mux2 whose S and A1 share a net is an OR.
 
 # TAPS
-# The current pen registers sit 200 um from the present bits. Pen 0 is tapped behind the buffer
-# that layout put on it, which drives that far, and the other three each get a spare inverter on
-# the way. The reach of a tap is the wire that its driver was seen to drive within the slew
-# limit.
+# The current pen registers sit 200 um from the present bits. Layout buffers them and renames
+# what it adds, so each pen is tapped as the copy of its register's net with the strongest
+# driver, and the copy nearest its present bit where two are equally strong. Pen 0 goes that far
+# on its copy's driver (a clkbuf_2 on the 1.0 base), and the other three each get a spare
+# inverter on the way. The reach of a tap is the wire that its driver was seen to drive within
+# the slew limit.
 tap cancel_stage net u_decide.stage[4]
 tap present0 net u_decide.dec_present[0]
 tap present1 net u_decide.dec_present[1]
 tap present2 net u_decide.dec_present[2]
 tap present3 net u_decide.dec_present[3]
-tap pen0 pin load_slew32832/X reach=200
-tap pen1 pin rebuffer28863/X
-tap pen2 net u_decide.current_pen[2]
-tap pen3 pin rebuffer36681/Y
+tap pen0 copy u_decide.current_pen[0] near present0 reach=200
+tap pen1 copy u_decide.current_pen[1] near present1
+tap pen2 copy u_decide.current_pen[2] near present2
+tap pen3 copy u_decide.current_pen[3] near present3
 
 # PRESENT PEN
 gate kept0 mux2 A0=low A1=present0 S=pen0
@@ -47,8 +49,9 @@ gate present nand2 A=kept01_n B=kept23_n
 gate cancel_allowed_n nand2 A=cancel_stage B=present
 
 # SINKS
-# The four enable gates, found by tracing each clock gate's enable back through its buffers.
-drive remap45078/A2 cancel_allowed_n
-drive _057758_/A2 cancel_allowed_n
-drive _057759_/A2 cancel_allowed_n
-drive _057760_/A2 cancel_allowed_n
+# The enable gate of each pen is the first logic cell behind its working clock gate's enable,
+# and the pin to move is its input that comes from stage[4].
+drive behind u_decide.g_pen[0].u_work_gate.u_gate/GATE from u_decide.stage[4] cancel_allowed_n
+drive behind u_decide.g_pen[1].u_work_gate.u_gate/GATE from u_decide.stage[4] cancel_allowed_n
+drive behind u_decide.g_pen[2].u_work_gate.u_gate/GATE from u_decide.stage[4] cancel_allowed_n
+drive behind u_decide.g_pen[3].u_work_gate.u_gate/GATE from u_decide.stage[4] cancel_allowed_n

@@ -17,7 +17,8 @@
 # read data flop. decide_done is tapped behind its buffers at the report unit's record clock
 # gate, whose enable it is, because that wire passes between the slip registers and the flag.
 # clear_perf_decision is a NOR2 of clear_a and a NAND4 of clear_b0 to clear_b3, and neither of
-# those two cells can take another load, so the flag reads the inputs of the NAND4 instead.
+# those two cells can take another load, so the flag reads the inputs of the NAND4 instead,
+# found from clear_perf_decision through the NOR2's input B.
 tap core_rst_n pin u_seq.acc_rdata[31]/RESET_B reach=150
 tap slip0 net u_decide.dec_slip[0]
 tap slip1 net u_decide.dec_slip[1]
@@ -29,10 +30,10 @@ tap slip6 net u_decide.dec_slip[6]
 tap slip7 net u_decide.dec_slip[7]
 tap decide_done pin u_report.u_record_gate.u_gate/GATE reach=200
 tap clear_a input u_seq.clear_perf_decision/A reach=150
-tap clear_b0 input _035554_/A reach=150
-tap clear_b1 input _035554_/B reach=150
-tap clear_b2 input _035554_/C reach=150
-tap clear_b3 input _035554_/D
+tap clear_b0 input u_seq.clear_perf_decision/B/A reach=150
+tap clear_b1 input u_seq.clear_perf_decision/B/B reach=150
+tap clear_b2 input u_seq.clear_perf_decision/B/C reach=150
+tap clear_b3 input u_seq.clear_perf_decision/B/D
 tap read_perf_decision net u_seq.read_perf_decision
 tap register_value31 pin u_seq.acc_rdata[31]/D
 
