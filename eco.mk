@@ -32,7 +32,7 @@ endef
 
 .PHONY: respin respin-tree respin-synth respin-eco respin-gds respin-picture respin-checks \
   respin-gate-count respin-gds-xor respin-spare-map respin-equiv respin-test-checks \
-  respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv
+  respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv respin-test-queries
 
 respin: respin-gds respin-picture respin-checks respin-equiv
 
@@ -185,7 +185,8 @@ respin-test-equiv: respin-synth $(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/eco_spar
 # Each check runs once on a copy that was broken on purpose, and must fail with the miss that
 # the copy was made to show.
 RESPIN_CASES = $(RESPIN_DIR)/cases
-respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv
+respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv \
+  respin-test-queries
 
 respin-test-gate-count: $(RESPIN_DIR)/base.v
 	mkdir -p $(RESPIN_CASES)
@@ -209,3 +210,25 @@ respin-test-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPI
 	! $(SPARE_MAP_CMD) --map $(RESPIN_CASES)/spare_map_short.txt --run test \
 	  --table $(RESPIN_CASES)/spare_map_short.rst > $(RESPIN_CASES)/spare_map_short.log
 	grep '^MISS spare .* is used by .* but missing from the spare map$$' $(RESPIN_CASES)/spare_map_short.log
+
+# Each case runs the ECO stage on change 1 with one query broken, in a folder of its own, and the
+# stage must stop on that query before any edit. The tie and the two inputs are those of the 1.0
+# base: read_en_q of lane 1 is split over two equal buffers, and write_en_q of lane 0 reaches
+# both csb0 and web0 of its SRAM.
+comma := ,
+define query_case
+	mkdir -p $(RESPIN_CASES)/$(1)/views
+	cp $(RESPIN_DIR)/views/* $(RESPIN_CASES)/$(1)/views/
+	sed -e '$(2)' eco/change1.eco > $(RESPIN_CASES)/$(1)/change1.eco
+	! cmp -s eco/change1.eco $(RESPIN_CASES)/$(1)/change1.eco
+	! BUILD_DIR=$(RESPIN_CASES)/$(1) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES=$(RESPIN_CASES)/$(1)/change1.eco \
+	  ECO_SCAN_CHAINS=$(RESPIN_BASE_CHAINS) $(LAYOUT_CMD) -log $(RESPIN_CASES)/$(1).log flow/eco.tcl > /dev/null
+	grep '^MISS $(3)' $(RESPIN_CASES)/$(1).log
+	! test -e $(RESPIN_CASES)/$(1)/eco_spares.txt
+endef
+
+respin-test-queries: $(RESPIN_DIR)/6_final.odb
+	$(call query_case,query_no_net,s/^tap pen3 copy u_decide.current_pen\[3\]/tap pen3 copy u_decide.current_pen[4]/,change1 tap pen3: no net u_decide.current_pen\[4\]$$)
+	$(call query_case,query_no_input,/g_pen\[0\]/s/from u_decide.stage\[4\]/from u_decide.stage[3]/,change1 sink: behind u_decide.g_pen\[0\].u_work_gate.u_gate/GATE$(comma) no input of .* comes from u_decide.stage\[3\]$$)
+	$(call query_case,query_copies_tie,s/^tap pen0 copy .*/tap pen0 copy g_lane[1].u_lane.read_en_q/,change1 tap pen0: 2 copies of g_lane\[1\].u_lane.read_en_q tie at )
+	$(call query_case,query_two_inputs,/g_pen\[0\]/s/behind .* cancel_allowed_n/behind g_lane[0].u_lane.capture_q[0]\/D from g_lane[0].u_lane.write_en_q cancel_allowed_n/,change1 sink: behind g_lane\[0\].u_lane.capture_q\[0\]/D$(comma) 2 inputs of .* come from g_lane\[0\].u_lane.write_en_q (csb0$(comma) web0)$(comma) where one is wanted$$)

@@ -287,7 +287,7 @@ proc eco_behind_pin {where reference source} {
   }
   if {[llength $found] > 1} {
     eco_fail "$where: behind $reference, [llength $found] inputs of [$gate getName] come from $source\
-      ([join [lmap iterm $found {[$iterm getMTerm] getName}] {, }]), where one is wanted"
+      ([join [lsort [lmap iterm $found {[$iterm getMTerm] getName}]] {, }]), where one is wanted"
   }
   return [lindex $found 0]
 }
