@@ -32,7 +32,8 @@ endef
 
 .PHONY: respin respin-tree respin-synth respin-eco respin-gds respin-picture respin-checks \
   respin-gate-count respin-gds-xor respin-spare-map respin-equiv respin-test-checks \
-  respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv respin-test-queries
+  respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv respin-test-queries \
+  respin-clock-spacing respin-test-clock-spacing
 
 respin: respin-gds respin-picture respin-checks respin-equiv
 
@@ -129,7 +130,7 @@ $(RESPIN_DIR)/layout.png: $(RESPIN_DIR)/6_final.def flow/picture.tcl
 respin-picture: $(RESPIN_DIR)/layout.png
 
 # OWN CHECKS
-respin-checks: respin-gate-count respin-gds-xor respin-spare-map
+respin-checks: respin-gate-count respin-gds-xor respin-spare-map respin-clock-spacing
 
 # The base netlist is written from FINAL_DB by the same writer as the respin's.
 $(RESPIN_DIR)/base.v: $(RESPIN_STAMPS)/eco.sha256
@@ -165,6 +166,21 @@ respin-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR
 	$(SPARE_MAP_CMD) --map $(RESPIN_DIR)/eco_spares.txt --run "$(RESPIN_RUN)" \
 	  --table $(SPARE_MAP_TABLE) --image $(RESPIN_DIR)/spare_layout.png --picture $(SPARE_MAP_PICTURE)
 
+# CLOCK SPACING
+# New wires may run inside a clock net's non-default spacing, because the clock nets are held
+# while the touched nets are routed. The router's database holds one design at a time, so the
+# base's wires are recorded in a first run and the respin is counted against them in a second.
+clock_spacing = ( SPACING_DB=$(1) SPACING_RECORD=$(2) SPACING_BASE=$(3) $(LAYOUT_CMD) -log $(4) \
+  scripts/eco_clock_spacing.tcl > /dev/null; status=$$?; grep -h '^MISS\|^eco_clock_spacing\|^place\|^FIGURE' $(4); \
+  exit $$status )
+
+$(RESPIN_DIR)/base_wires.txt: $(RESPIN_STAMPS)/eco.sha256 scripts/eco_clock_spacing.tcl
+	mkdir -p $(RESPIN_LOGS)
+	$(call clock_spacing,$(FINAL_DB),$@,,$(RESPIN_LOGS)/base_wires.log)
+
+respin-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.odb
+	$(call clock_spacing,$(RESPIN_DIR)/6_final.odb,$(RESPIN_DIR)/respin_wires.txt,$<,$(RESPIN_LOGS)/clock_spacing.log)
+
 # MUTANT PROOFS
 # The survivors of the respin's mutants check are proved in the patched tree, against its RTL.
 RESPIN_MUTANT_TABLE := tests/mutants/respin_survivors.csv
@@ -186,7 +202,7 @@ respin-test-equiv: respin-synth $(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/eco_spar
 # the copy was made to show.
 RESPIN_CASES = $(RESPIN_DIR)/cases
 respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv \
-  respin-test-queries
+  respin-test-queries respin-test-clock-spacing
 
 respin-test-gate-count: $(RESPIN_DIR)/base.v
 	mkdir -p $(RESPIN_CASES)
@@ -232,3 +248,16 @@ respin-test-queries: $(RESPIN_DIR)/6_final.odb
 	$(call query_case,query_no_input,/g_pen\[0\]/s/from u_decide.stage\[4\]/from u_decide.stage[3]/,change1 sink: behind u_decide.g_pen\[0\].u_work_gate.u_gate/GATE$(comma) no input of .* comes from u_decide.stage\[3\]$$)
 	$(call query_case,query_copies_tie,s/^tap pen0 copy .*/tap pen0 copy g_lane[1].u_lane.read_en_q/,change1 tap pen0: 2 copies of g_lane\[1\].u_lane.read_en_q tie at )
 	$(call query_case,query_two_inputs,/g_pen\[0\]/s/behind .* cancel_allowed_n/behind g_lane[0].u_lane.capture_q[0]\/D from g_lane[0].u_lane.write_en_q cancel_allowed_n/,change1 sink: behind g_lane\[0\].u_lane.capture_q\[0\]/D$(comma) 2 inputs of .* come from g_lane\[0\].u_lane.write_en_q (csb0$(comma) web0)$(comma) where one is wanted$$)
+
+# The base against itself has no rerouted net and must stop. A copy of the respin whose
+# change1_present runs as one met2 segment beside a clock wire, at half the rule's spacing, must
+# show that place.
+respin-test-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.odb
+	mkdir -p $(RESPIN_CASES)
+	! $(call clock_spacing,$(FINAL_DB),$(RESPIN_CASES)/base_wires_again.txt,$<,$(RESPIN_CASES)/clock_spacing_base.log)
+	grep '^MISS no net of .* is routed otherwise than in the base, so there is nothing to count$$' \
+	  $(RESPIN_CASES)/clock_spacing_base.log
+	CASE_DB=$(RESPIN_DIR)/6_final.odb CASE_NET=change1_present CASE_LAYER=met2 CASE_OUTPUT=$(RESPIN_CASES)/clock_wire_beside.odb \
+	  $(LAYOUT_CMD) -log $(RESPIN_CASES)/clock_wire_beside.log tests/cases/clock_wire_beside.tcl > /dev/null
+	$(call clock_spacing,$(RESPIN_CASES)/clock_wire_beside.odb,$(RESPIN_CASES)/clock_wire_beside_wires.txt,$<,$(RESPIN_CASES)/clock_spacing_moved.log)
+	grep '^place change1_present met2 .* beside .*, 0.320 um against 0.640 um$$' $(RESPIN_CASES)/clock_spacing_moved.log
