@@ -81,7 +81,7 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/3_pdn.sha256
 	$(call layout_stage,flow/pdn.tcl,3_pdn)
 
 # PLACEMENT
-PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/sram_drivers.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/driver_strips.tcl flow/sram_drivers.tcl flow/spares.tcl
 
 $(STAMPS)/4_place.sha256: FORCE $(BUILD_DIR)/3_pdn.odb
 	$(call stamp,$@,$(BUILD_DIR)/3_pdn.odb $(PLACE_SCRIPTS) $(LAYOUT_INPUTS),$(LAYOUT_CMD))
@@ -136,14 +136,14 @@ picture: $(BUILD_DIR)/layout.png
 
 # CLOCK TREE
 $(STAMPS)/5_cts.sha256: FORCE $(BUILD_DIR)/4_place.odb
-	$(call stamp,$@,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+	$(call stamp,$@,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/driver_strips.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
 
 $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.def &: $(STAMPS)/5_cts.sha256
 	$(call layout_stage,flow/cts.tcl,5_cts)
 
 # ROUTING
 $(STAMPS)/6_route.sha256: FORCE $(BUILD_DIR)/5_cts.odb
-	$(call stamp,$@,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
+	$(call stamp,$@,$(BUILD_DIR)/5_cts.odb flow/route.tcl flow/driver_strips.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
 
 $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route.sha256
 	$(call layout_stage,flow/route.tcl,6_route)

@@ -47,9 +47,23 @@ set clock_max_skew 0.25
 # Sign-off bounds the clock pin slew at the typical corner, about 1.45 times faster than the
 # slow corner that the tree is built at. The builder's own aim left a few leaves over that bound.
 set clock_sink_slew 0.19
+# The spare flops in the driver strips need their leaf buffers beside them, so the strips are
+# open while the tree is built and legalized. Tree buffers that land in a strip are then fixed
+# there, and the strips closed again.
+source flow/driver_strips.tcl
+open_driver_strips
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew
+detailed_placement
+set strip_clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [strip_row_at [$inst getBBox]] ne {}} {
+    $inst setPlacementStatus FIRM
+    incr strip_clock_buffers
+  }
+}
+puts "driver strips: $strip_clock_buffers tree buffers fixed in the strips, [close_driver_strips] blockages"
 file mkdir $report_dir
 report_cts -out_file [file join $report_dir 5_cts_tree.rpt]
 

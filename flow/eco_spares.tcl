@@ -300,6 +300,7 @@ proc eco_behind_pin {where reference source} {
 #   tap NAME input NET/PIN[/PIN...]   the net on an input of the cell that drives NET, and so on
 #   tap NAME copy NET [near TAP]      NET or a copy of it behind buffers and an even number of
 #                                     inverters, by eco_copy_net, near a tap of another form
+#   tap NAME behind INST/PIN from NET the net on the pin that eco_behind_pin finds, as the base has it
 # Gate lines 'gate NAME KIND PIN=SIGNAL...' (a flop adds clock=PORT), and sink lines:
 #   drive INST/PIN SIGNAL
 #   drive behind INST/PIN from NET SIGNAL   by eco_behind_pin
@@ -331,9 +332,10 @@ foreach patch_file $eco_patch_files {
         }
         lassign $words - name form reference near_word near
         set count [llength $words]
-        if {!(($count == 4 && $form in {net pin input copy}) || ($count == 6 && $form eq "copy" && $near_word eq "near"))} {
-          eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN'\
-            or 'tap NAME copy NET \[near TAP\]'"
+        if {!(($count == 4 && $form in {net pin input copy}) || ($count == 6 && $form eq "copy" && $near_word eq "near")
+            || ($count == 6 && $form eq "behind" && $near_word eq "from"))} {
+          eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN',\
+            'tap NAME copy NET \[near TAP\]' or 'tap NAME behind INST/PIN from NET'"
         }
         if {[dict exists $taps $name]} {
           eco_fail "$where: tap $name is named twice"
@@ -408,7 +410,7 @@ foreach patch_file $eco_patch_files {
   }
   dict for {name tap} $taps {
     set near [lindex $tap 2]
-    if {$near ne {} && (![dict exists $taps $near] || [lindex [dict get $taps $near] 0] eq "copy")} {
+    if {[lindex $tap 0] eq "copy" && $near ne {} && (![dict exists $taps $near] || [lindex [dict get $taps $near] 0] eq "copy")} {
       eco_fail "$patch_file: tap $name is near $near, which is no tap of another form than copy"
     }
   }
@@ -470,6 +472,11 @@ foreach patch $eco_patches {
         set net [$iterm getNet]
       }
       set place [eco_centre [$iterm getInst]]
+    } elseif {$form eq "behind"} {
+      set iterm [eco_behind_pin "$change tap $name" $reference $near]
+      set net [$iterm getNet]
+      set place [eco_centre [$iterm getInst]]
+      set how "behind $reference from $near, on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     } elseif {$form eq "copy"} {
       set near_place [expr {$near eq {} ? {} : [dict get $eco_tap_places $change $near]}]
       lassign [eco_copy_net "$change tap $name" $reference $near_place] net resistance distance count

@@ -16,7 +16,10 @@ set_dont_use $dont_use_cells
 source flow/scan.tcl
 swap_scan_flops
 
+# SRAM INPUT DRIVERS
+source flow/driver_strips.tcl
 source flow/sram_drivers.tcl
+puts "driver strips: [close_driver_strips] blockages"
 
 # GLOBAL PLACEMENT
 # Global-route layer adjustments belong to the routing stage alone, because the placer reads
@@ -34,11 +37,12 @@ global_placement -timing_driven -routability_driven -density $place_density -rou
 # the logic around it.
 open_driver_strips
 source flow/spares.tcl
-puts "sram drivers: [close_driver_strips] blockages over the strips with the spares"
 
 # SCAN CHAINS
 set scan_chain_file [file join $build_dir scan_chains.txt]
 stitch_scan_chains $scan_chain_file
+puts "driver strips: [repeat_strip_scan 60.0] scan repeaters"
+puts "driver strips: [close_driver_strips] blockages with the spares and scan repeaters"
 
 # REPAIR
 # scan_en is held at 0 by case analysis in the functional mode, and repair leaves a constant

@@ -187,33 +187,16 @@ report_scene_slack $file
 close $file
 
 # DRIVER STRIPS
-# The blockages over the free spans of the SRAM driver strips come off once the last
-# legalization is done, so that the fillers close the wells there too.
-set block [ord::get_db_block]
-set strip_rows {}
-foreach row [$block getRows] {
-  if {[string match SRAM_DRIVER_ROW_* [$row getName]]} {
-    lappend strip_rows [$row getBBox]
-  }
-}
-set lifted 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach row $strip_rows {
-    if {![$blockage isSoft] && [$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] \
-      && [$box yMin] == [$row yMin] && [$box yMax] == [$row yMax]} {
-      odb::dbBlockage_destroy $blockage
-      incr lifted
-      break
-    }
-  }
-}
-puts "driver strips: $lifted blockages lifted"
+# The blockages over the driver strips come off once the last legalization is done, so that the
+# fillers close the wells there too.
+source flow/driver_strips.tcl
+puts "driver strips: [open_driver_strips] blockages lifted"
 
 # TIE CELL NEIGHBOURS
 # Decap cells carry nitride poly cut across their width, so beside conb_1 they break npc.2 as
 # logic cells do. The site that the padding kept free on each side of a tie cell gets a fill_1,
 # which has none, before the decaps go in.
+set block [ord::get_db_block]
 set spacer_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
 set spacer_width [$spacer_master getWidth]
 set row_spans [dict create]

@@ -248,6 +248,26 @@ foreach inst $cells {
   if {$name eq $tap_cell || [string match spare_* [$inst getName]]} {
     continue
   }
+  # The tree builder's buffers, and the repeaters that carry a strip's spare flop scan outputs
+  # across the channels.
+  if {[string match clkbuf_* [$inst getName]] && [regexp {__clk(buf|inv)_} $name]} {
+    continue
+  }
+  if {[string match strip_scan_repeater_* [$inst getName]]} {
+    set source [[$inst findITerm A] getNet]
+    set spare_flop 0
+    if {$source ne "NULL"} {
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^spare_\d+_flop$} [[$iterm getInst] getName]]} {
+          set spare_flop 1
+        }
+      }
+    }
+    if {!$spare_flop} {
+      miss "[$inst getName] lies in a driver strip but repeats no spare flop's scan output"
+    }
+    continue
+  }
   # An antenna diode may sit beside the driver whose input it guards.
   if {[string match *__diode_* $name]} {
     set guarded 0
