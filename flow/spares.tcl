@@ -1,7 +1,7 @@
 # SPARE SETTINGS
 
 set spare_lattice_reach 56.5  ;# um, worst point of the ideal lattice, at most
-set spare_share_aim 2.5       ;# percent of standard-cell area, at least
+set spare_share_aim 2.8       ;# percent of standard-cell area, at least
 set spare_aim 58.5            ;# um, worst row sample once placed
 set spare_sample_x 2.0        ;# um between samples along a row
 set spare_search 20.0         ;# um a group may sit from its lattice point

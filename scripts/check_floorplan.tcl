@@ -268,8 +268,15 @@ foreach inst $cells {
     }
     continue
   }
-  # An antenna diode may sit beside the driver whose input it guards.
-  if {[string match *__diode_* $name]} {
+  # Antenna repair may put a diode, or a gate with its output left open, beside the SRAM pin or
+  # driver input that it guards.
+  set open_output 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set open_output 0
+    }
+  }
+  if {[string match *__diode_* $name] || $open_output} {
     set guarded 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
