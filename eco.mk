@@ -233,6 +233,7 @@ respin-test-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPI
 # both csb0 and web0 of its SRAM.
 comma := ,
 define query_case
+	rm -rf $(RESPIN_CASES)/$(1)
 	mkdir -p $(RESPIN_CASES)/$(1)/views
 	cp $(RESPIN_DIR)/views/* $(RESPIN_CASES)/$(1)/views/
 	sed -e '$(2)' eco/change1.eco > $(RESPIN_CASES)/$(1)/change1.eco
@@ -245,8 +246,8 @@ endef
 
 respin-test-queries: $(RESPIN_DIR)/6_final.odb
 	$(call query_case,query_no_net,s/^tap pen3 copy u_decide.current_pen\[3\]/tap pen3 copy u_decide.current_pen[4]/,change1 tap pen3: no net u_decide.current_pen\[4\]$$)
-	$(call query_case,query_no_input,/g_pen\[0\]/s/from u_decide.stage\[4\]/from u_decide.stage[3]/,change1 sink: behind u_decide.g_pen\[0\].u_work_gate.u_gate/GATE$(comma) no input of .* comes from u_decide.stage\[3\]$$)
-	$(call query_case,query_copies_tie,s/^tap pen0 copy .*/tap pen0 copy g_lane[1].u_lane.read_en_q/,change1 tap pen0: 2 copies of g_lane\[1\].u_lane.read_en_q tie at )
+	$(call query_case,query_no_input,/^drive behind u_decide.g_pen\[0\]/s/from u_decide.stage\[4\]/from u_decide.stage[3]/,change1 sink: behind u_decide.g_pen\[0\].u_work_gate.u_gate/GATE$(comma) no input of .* comes from u_decide.stage\[3\]$$)
+	$(call query_case,query_copies_tie,s/^tap pen0 copy .*/tap pen0 copy u_seq.read_perf_decision/,change1 tap pen0: 2 copies of u_seq.read_perf_decision tie at )
 	$(call query_case,query_two_inputs,/g_pen\[0\]/s/behind .* cancel_allowed_n/behind g_lane[0].u_lane.capture_q[0]\/D from g_lane[0].u_lane.write_en_q cancel_allowed_n/,change1 sink: behind g_lane\[0\].u_lane.capture_q\[0\]/D$(comma) 2 inputs of .* come from g_lane\[0\].u_lane.write_en_q (csb0$(comma) web0)$(comma) where one is wanted$$)
 
 # The base against itself has no rerouted net and must stop. A copy of the respin whose

@@ -22,30 +22,35 @@
 # on its copy's driver (a clkbuf_2 on the 1.0 base), and the other three each get a spare
 # inverter on the way. The reach of a tap is the wire that its driver was seen to drive within
 # the slew limit.
-tap cancel_stage net u_decide.stage[4]
-tap present0 net u_decide.dec_present[0]
-tap present1 net u_decide.dec_present[1]
-tap present2 net u_decide.dec_present[2]
-tap present3 net u_decide.dec_present[3]
-tap pen0 copy u_decide.current_pen[0] near present0 reach=200
-tap pen1 copy u_decide.current_pen[1] near present1
-tap pen2 copy u_decide.current_pen[2] near present2
-tap pen3 copy u_decide.current_pen[3] near present3
+tap cancel_stage_n behind u_decide.g_pen[0].u_work_gate.u_gate/GATE from u_decide.stage[4]
+tap present0 copy u_decide.dec_present[0]
+tap present1 copy u_decide.dec_present[1]
+tap present2 copy u_decide.dec_present[2]
+tap present3 copy u_decide.dec_present[3]
+tap pen0 copy u_decide.current_pen[0] near cancel_stage_n reach=120
+tap pen1 copy u_decide.current_pen[1] near cancel_stage_n reach=120
+tap pen2 copy u_decide.current_pen[2] near cancel_stage_n
+tap pen3 copy u_decide.current_pen[3] near cancel_stage_n
 
 # PRESENT PEN
-gate kept0 mux2 A0=low A1=present0 S=pen0
-gate pen1_n inv A=pen1
-gate kept1 mux2 A0=present1 A1=low S=pen1_n
+gate pen0_n inv A=pen0
+gate present0_copy mux2 A0=present0 A1=low S=low
+gate kept0 mux2 A0=present0_copy A1=low S=pen0_n
+gate pen1_n nand2 A=pen1 B=pen1
+gate present1_copy mux2 A0=present1 A1=low S=low
+gate kept1 mux2 A0=present1_copy A1=low S=pen1_n
 gate pen2_n inv A=pen2
 gate kept2 mux2 A0=present2 A1=low S=pen2_n
 gate pen3_n inv A=pen3
-gate kept3 mux2 A0=present3 A1=low S=pen3_n
+gate present3_copy mux2 A0=present3 A1=low S=low
+gate kept3 mux2 A0=present3_copy A1=low S=pen3_n
 gate kept01_n nor2 A=kept0 B=kept1
 gate kept23 mux2 A0=kept3 A1=kept2 S=kept2
 gate kept23_n inv A=kept23
 gate present nand2 A=kept01_n B=kept23_n
 
 # ENABLES
+gate cancel_stage inv A=cancel_stage_n
 gate cancel_allowed_n nand2 A=cancel_stage B=present
 
 # SINKS

@@ -20,45 +20,44 @@
 # those two cells can take another load, so the flag reads the inputs of the NAND4 instead,
 # found from clear_perf_decision through the NOR2's input B.
 tap core_rst_n pin u_seq.acc_rdata[31]/RESET_B reach=150
-tap slip0 net u_decide.dec_slip[0]
-tap slip1 net u_decide.dec_slip[1]
+tap slip0_n copy u_decide.dec_slip[0] inverted
+tap slip1_n copy u_decide.dec_slip[1] inverted
 tap slip2 net u_decide.dec_slip[2]
 tap slip3 net u_decide.dec_slip[3]
 tap slip4 net u_decide.dec_slip[4]
 tap slip5 net u_decide.dec_slip[5]
-tap slip6 net u_decide.dec_slip[6]
-tap slip7 net u_decide.dec_slip[7]
-tap decide_done pin u_report.u_record_gate.u_gate/GATE reach=200
+tap slip6_n copy u_decide.dec_slip[6] inverted
+tap slip7_n copy u_decide.dec_slip[7] inverted
+tap decide_done copy u_decide.done near slip2 nearest
 tap clear_a input u_seq.clear_perf_decision/A reach=150
 tap clear_b0 input u_seq.clear_perf_decision/B/A reach=150
-tap clear_b1 input u_seq.clear_perf_decision/B/B reach=150
+tap clear_b1 input u_seq.clear_perf_decision/B/B
 tap clear_b2 input u_seq.clear_perf_decision/B/C reach=150
 tap clear_b3 input u_seq.clear_perf_decision/B/D
-tap read_perf_decision net u_seq.read_perf_decision
+tap read_perf_decision copy u_seq.read_perf_decision near register_value31
 tap register_value31 pin u_seq.acc_rdata[31]/D
 
 # ANY SLIP
-gate slip01_n nor2 A=slip0 B=slip1
-gate slip23 mux2 A0=slip3 A1=slip2 S=slip2
-gate slip23_n inv A=slip23
-gate slip0123 nand2 A=slip01_n B=slip23_n
-gate slip45_n nor2 A=slip4 B=slip5
-gate slip67 mux2 A0=slip7 A1=slip6 S=slip6
+# Each half takes one spare group whole, so that its NOR2 drives only the mux2 beside it.
+gate slip01 nand2 A=slip0_n B=slip1_n
+gate slip01_n inv A=slip01
+gate slip23_n nor2 A=slip2 B=slip3
+gate quiet0123 mux2 A0=low A1=slip01_n S=slip23_n
+gate slip67 nand2 A=slip6_n B=slip7_n
 gate slip67_n inv A=slip67
-gate slip4567 nand2 A=slip45_n B=slip67_n
-gate no_slip nor2 A=slip0123 B=slip4567
-gate slip_set mux2 A0=decide_done A1=low S=no_slip
+gate slip45_n nor2 A=slip4 B=slip5
+gate quiet4567 mux2 A0=low A1=slip67_n S=slip45_n
+gate any_slip nand2 A=quiet0123 B=quiet4567
+gate slip_set mux2 A0=low A1=decide_done S=any_slip
 
 # FLAG
-gate slip_set_mid mux2 A0=slip_set A1=low S=low
-gate slip_set_far mux2 A0=slip_set_mid A1=low S=low
 gate clear_b01_n nand2 A=clear_b0 B=clear_b1
 gate clear_b23_n nand2 A=clear_b2 B=clear_b3
 gate clear_b_n mux2 A0=clear_b23_n A1=clear_b01_n S=clear_b01_n
 gate no_clear mux2 A0=clear_b_n A1=clear_a S=clear_a
 gate slip_kept mux2 A0=low A1=slip_seen S=no_clear
-gate slip_next_n nor2 A=slip_set_far B=slip_kept
-gate slip_next mux2 A0=core_rst_n A1=low S=slip_next_n
+gate set_or_kept mux2 A0=slip_kept A1=slip_set S=slip_set
+gate slip_next mux2 A0=low A1=core_rst_n S=set_or_kept
 gate slip_seen flop D=slip_next clock=clk
 
 # READ DATA

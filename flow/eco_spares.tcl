@@ -145,8 +145,8 @@ proc eco_repeater {inst} {
 
 # The nets that carry a net's value on through buffers and an even number of inverters, the
 # net itself first.
-proc eco_copies {net} {
-  set copies [list $net]
+proc eco_copies {net {wanted 0}} {
+  set copies [expr {$wanted ? {} : [list $net]}]
   set seen [dict create [$net getName] 1]
   set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
@@ -168,7 +168,7 @@ proc eco_copies {net} {
         }
         dict set seen [$next getName] 1
         set parity [expr {$inverted ^ ($repeater eq "inverter")}]
-        if {!$parity} {
+        if {$parity == $wanted} {
           lappend copies $next
         }
         lappend queue [list $next $parity]
@@ -221,13 +221,13 @@ proc eco_pin_centre {iterm} {
 
 # A copy tap takes the copy with the strongest driver, and among equally strong ones the copy
 # with a pin nearest the place of its near tap. A tie that is left stops the stage.
-proc eco_copy_net {where source near_place} {
+proc eco_copy_net {where source near_place {inverted 0} {nearest 0}} {
   set net [eco_find Net $source]
   if {$net eq {}} {
     eco_fail "$where: no net $source"
   }
   set ranked {}
-  foreach copy [eco_copies $net] {
+  foreach copy [eco_copies $net $inverted] {
     set resistance [eco_drive_resistance $copy]
     if {$resistance eq {}} {
       eco_fail "$where: no drive resistance for the driver of [$copy getName]"
@@ -246,7 +246,14 @@ proc eco_copy_net {where source near_place} {
     }
     lappend ranked [list [format %.3f $resistance] [format %.2f $distance] $copy]
   }
-  set ranked [lsort -real -index 0 [lsort -real -index 1 $ranked]]
+  if {[llength $ranked] == 0} {
+    eco_fail "$where: no [expr {$inverted ? "inverted " : ""}]copy of $source"
+  }
+  if {$nearest} {
+    set ranked [lsort -real -index 1 [lsort -real -index 0 $ranked]]
+  } else {
+    set ranked [lsort -real -index 0 [lsort -real -index 1 $ranked]]
+  }
   set best [lindex $ranked 0]
   set tied [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $ranked [lindex $best 0]] \
     [lindex $best 1]]
@@ -298,8 +305,11 @@ proc eco_behind_pin {where reference source} {
 #   tap NAME net NET
 #   tap NAME pin INST/PIN
 #   tap NAME input NET/PIN[/PIN...]   the net on an input of the cell that drives NET, and so on
-#   tap NAME copy NET [near TAP]      NET or a copy of it behind buffers and an even number of
-#                                     inverters, by eco_copy_net, near a tap of another form
+#   tap NAME copy NET [inverted] [near TAP [nearest]]
+#                                     NET or a copy of it behind buffers and an even number of
+#                                     inverters (an odd number if inverted), by eco_copy_net, near
+#                                     a tap of another form, the strongest first or the nearest
+#                                     first
 #   tap NAME behind INST/PIN from NET the net on the pin that eco_behind_pin finds, as the base has it
 # Gate lines 'gate NAME KIND PIN=SIGNAL...' (a flop adds clock=PORT), and sink lines:
 #   drive INST/PIN SIGNAL
@@ -330,17 +340,27 @@ foreach patch_file $eco_patch_files {
           dict set tap_reach [lindex $words 1] $reach
           set words [lrange $words 0 end-1]
         }
+        set inverted 0
+        set nearest 0
+        if {[lindex $words 2] eq "copy" && [lindex $words 4] eq "inverted"} {
+          set inverted 1
+          set words [lreplace $words 4 4]
+        }
+        if {[lindex $words 2] eq "copy" && [llength $words] == 7 && [lindex $words 6] eq "nearest"} {
+          set nearest 1
+          set words [lrange $words 0 5]
+        }
         lassign $words - name form reference near_word near
         set count [llength $words]
         if {!(($count == 4 && $form in {net pin input copy}) || ($count == 6 && $form eq "copy" && $near_word eq "near")
             || ($count == 6 && $form eq "behind" && $near_word eq "from"))} {
           eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN',\
-            'tap NAME copy NET \[near TAP\]' or 'tap NAME behind INST/PIN from NET'"
+            'tap NAME copy NET \[inverted\] \[near TAP\]' or 'tap NAME behind INST/PIN from NET'"
         }
         if {[dict exists $taps $name]} {
           eco_fail "$where: tap $name is named twice"
         }
-        dict set taps $name [list $form $reference $near]
+        dict set taps $name [list $form $reference $near $inverted $nearest]
       }
       gate {
         lassign $words - name kind
@@ -447,7 +467,7 @@ foreach patch $eco_patches {
     }
   }
   foreach name [concat $plain $copies] {
-    lassign [dict get $taps $name] form reference near
+    lassign [dict get $taps $name] form reference near inverted nearest
     set how $form
     if {$form eq "net"} {
       set net [eco_find Net $reference]
@@ -479,9 +499,9 @@ foreach patch $eco_patches {
       set how "behind $reference from $near, on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     } elseif {$form eq "copy"} {
       set near_place [expr {$near eq {} ? {} : [dict get $eco_tap_places $change $near]}]
-      lassign [eco_copy_net "$change tap $name" $reference $near_place] net resistance distance count
+      lassign [eco_copy_net "$change tap $name" $reference $near_place $inverted $nearest] net resistance distance count
       set place [eco_net_place $net]
-      set how "strongest of $count copies, drive resistance $resistance"
+      set how "[expr {$nearest ? "nearest" : "strongest"}] of $count [expr {$inverted ? "inverted " : ""}]copies, drive resistance $resistance"
       if {$near ne {}} {
         append how ", $distance um from $near"
       }
