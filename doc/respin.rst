@@ -66,16 +66,16 @@ A gate list names taps, gates and sinks. A tap is a net of the base that a
 gate reads. A gate is a spare kind (``nand2``, ``nor2``, ``inv``, ``mux2``,
 ``flop``) with its inputs, each a tap, another gate or ``low``, which leaves
 the input on its group's tie net, so that a mux2 serves as an AND gate or,
-with its select low, as a buffer. A sink is a pin of the base that is moved
-onto a gate's output. New nets are named after the change and the gate
-(``change1_present``), and the flop keeps its output net, which carries its
-scan chain on.
+with its select low, as a buffer. A mux2 whose select and A1 share a net is
+an OR. A sink is a pin of the base that is moved onto a gate's output. New
+nets are named after the change and the gate (``change1_present``), and the
+flop keeps its output net, which carries its scan chain on.
 
 Layout buffers nets, adds inverter pairs, remaps gates of synthesis and names
-what it makes itself (``rebuffer28863``, ``net36682``, ``remap45078``). These
-names change whenever the base is rebuilt, so the lists name only registers,
-nets and cells that synthesis names, and the ECO stage finds the rest by
-query on the base, before any edit:
+what it makes itself (``rebuffer2812``, ``load_slew31691``, ``hold49651``).
+These names change whenever the base is rebuilt, so the lists name only
+registers, nets and cells that synthesis names, and the ECO stage finds the
+rest by query on the base, before any edit:
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +89,18 @@ query on the base, before any edit:
    * - ``tap NAME input NET/PIN[/PIN...]``
      - the net on an input of the cell that drives NET, and for each further
        pin one cell further back
-   * - ``tap NAME copy NET [near TAP]``
-     - NET or a copy of it behind buffers and an even number of inverters:
-       the copy whose driver has the lowest drive resistance in the slow
-       library, and among equal drivers the copy with a pin nearest the
-       place of TAP
+   * - ``tap NAME copy NET [inverted] [near TAP [nearest]]``
+     - NET or a copy of it behind buffers and an even number of inverters
+       (with ``inverted``, an odd number). By default the copy whose driver
+       has the lowest drive resistance in the slow library wins, and among
+       equal drivers the copy with a pin nearest the place of TAP. With
+       ``nearest`` the distance comes first and the drive second. The drive
+       comes first by default because a register (sdfrtp_1, 12.8 kOhm)
+       drives about 85 um within the slew limit, where a clkbuf_2 copy
+       (8.2 kOhm) was seen to drive 200 um
+   * - ``tap NAME behind INST/PIN from NET``
+     - the net on the pin that the behind sink of the same words finds, as
+       the base has it before any sink moves
    * - ``drive INST/PIN GATE``
      - the pin by name
    * - ``drive behind INST/PIN from NET GATE``
@@ -102,54 +109,154 @@ query on the base, before any edit:
 
 A register may be named without the suffix of its flop
 (``u_seq.acc_rdata[31]``). A query that finds nothing stops the stage with a
-``MISS`` line, and so does a copy tap that is left with a tie, a behind sink
-whose gate has two inputs from NET, and two sinks on one pin. The stage log
-names the net or pin that each tap and sink resolved to.
+``MISS`` line, and so does a copy tap that is left with a tie, a behind tap
+or sink whose gate has two inputs from NET, and two sinks on one pin. The
+stage log names the net or pin that each tap and sink resolved to.
 
-The lists follow the gates of the specification. ``current_pen[0]`` to
-``current_pen[3]`` are copy taps near their present bits, and the sinks of
-change 1 are the inputs from ``stage[4]`` of the enable gates behind the four
-working clock gates. ``core_rst_n`` is the net at the reset pin of
-``u_seq.acc_rdata[31]``, ``decide_done`` the net at the enable of the report
-unit's record clock gate, and the inputs of the NAND4 behind
-``clear_perf_decision`` are reached from it through its NOR2.
+A tap may give ``reach=UM``, the wire that its driver was seen to drive
+within the slew limit. Without it a tap counts as a register's output, which
+reaches 85 um. On a copy tap the reach applies to the copy that is found.
 
-A copy tap takes the strongest driver before the nearest pin because the pen
-taps run about 200 um. On the 1.0 base the register's own net of
-``current_pen[0]`` has a pin 20 um nearer ``present0`` than its buffered
-copy, but the register (sdfrtp_1, 12.8 kOhm) is good for about 85 um within
-the slew limit, where the copy's clkbuf_2 (8.2 kOhm) was seen to drive
-200 um.
+Change 1
+^^^^^^^^
 
-On the 1.0 base, built with ``make gds`` at commit 4650bc8, every query
-found the net or pin that the earlier lists named, and the ECO stage wrote
-the same final DEF with the old and the new lists:
+Change 1 moves the ``~cancel_stage`` input of the four enable gates behind
+the working clock gates onto ``~(cancel_stage & present)``, as the
+specification describes (section Taps of the respin). It takes 17 spares,
+and with the four enable gates 21 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - kind
+     - why
+   * - ``pen0_n``, ``pen2_n``, ``pen3_n``
+     - inv
+     - the pen copies nearest the enable gates are still about 240 um from
+       them, and each pen is inverted once on the way
+   * - ``pen1_n``
+     - nand2, both inputs on ``pen1``
+     - the same inverter for pen 1, from a NAND2
+   * - ``present0_copy``, ``present1_copy``, ``present3_copy``
+     - mux2 as buffer
+     - the present bits are read from their hold buffers' copies, and each
+       copy is repeated once so that the copy's driver carries only a short
+       wire
+   * - ``kept0`` to ``kept3``
+     - mux2 as AND
+     - ``dec_present[a] & current_pen[a]``, with the inverted pen on the
+       select
+   * - ``kept01_n``, ``kept23``, ``kept23_n``, ``present``
+     - nor2, mux2 as OR, inv, nand2
+     - the OR of the four terms, with the NOR2 driving only its own group
+   * - ``cancel_stage``
+     - inv
+     - ``cancel_stage`` again from ``cancel_stage_n``, the net that already
+       reaches the enable gates
+   * - ``cancel_allowed_n``
+     - nand2
+     - ``~(cancel_stage & present)``, onto the four sinks
+
+Change 2
+^^^^^^^^
+
+Change 2 holds ``SLIP_SEEN`` in a spare flop on an ungated ``clk`` leaf and
+ORs it into bit 31 of the read data where that bit enters its flop. It takes
+21 spares, and with the ``acc_rdata[31]`` flop 22 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - kind
+     - why
+   * - ``slip01``, ``slip01_n``, ``slip67``, ``slip67_n``
+     - nand2, inv
+     - the OR of slips 0 and 1 and of slips 6 and 7, from the inverted
+       copies of these registers that synthesis already made
+   * - ``slip23_n``, ``slip45_n``
+     - nor2
+     - the NOR of slips 2 and 3 and of slips 4 and 5, read from the
+       registers
+   * - ``quiet0123``, ``quiet4567``
+     - mux2 as AND
+     - no slip in each half, with the NOR2 on the select of the mux2 in its
+       own group
+   * - ``any_slip``, ``slip_set``
+     - nand2, mux2 as AND
+     - ``decide_done & |dec_slip``
+   * - ``clear_b01_n``, ``clear_b23_n``, ``clear_b_n``, ``no_clear``
+     - nand2, nand2, mux2 as OR, mux2 as OR
+     - ``~clear_perf_decision`` from the inputs of its NOR2 and NAND4, which
+       take no further load
+   * - ``slip_kept``, ``set_or_kept``, ``slip_next``
+     - mux2 as AND, OR and AND
+     - the held flag, the set term, and the core reset through the data
+       input
+   * - ``slip_seen``
+     - flop on ``clk``
+     - the flag, without a reset pin
+   * - ``slip_read_n``, ``register_value31_n``, ``read_data31``
+     - nand2, inv, nand2
+     - ``register_value[31] | (read_perf_decision & slip_seen)`` onto the D
+       input of ``acc_rdata[31]``
+
+Taps and sinks on the present base
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the base with driver strips, in the development build below, the queries
+found these nets and pins (drive resistances in kOhm at the slow corner):
 
 .. list-table::
    :header-rows: 1
 
    * - tap or sink
      - found
-   * - ``pen0``
-     - ``net32833`` from ``load_slew32832`` (clkbuf_2), one of 2 copies
-   * - ``pen1``
-     - ``net28863`` from ``rebuffer28863`` (clkbuf_2), one of 2 copies
-   * - ``pen2``
-     - ``u_decide.current_pen[2]``, the register's own net (sdfrtp_2), one
-       of 2 copies
-   * - ``pen3``
-     - ``net36682`` from ``rebuffer36681`` (inv_2) behind ``rebuffer36680``
-       (clkinv_1), one of 2 copies
+   * - ``cancel_stage_n``
+     - ``net2812`` from ``rebuffer2812``, at A2 of ``_057757_``
+   * - ``present0``, ``present1``, ``present3``
+     - ``net44744``, ``net44634`` and ``net44754`` from ``hold49651``,
+       ``hold49541`` and ``hold49661`` (7.47), the strongest of 3, 5 and 4
+       copies
+   * - ``present2``
+     - ``u_decide.dec_present[2]``, the register's own net (12.81), the
+       strongest of 4 copies
+   * - ``pen0``, ``pen1``
+     - ``net31692`` from ``load_slew31691`` (7.47) and ``net31693`` from
+       ``load_slew31692`` (8.16), each the strongest of 2 copies, 241 and
+       240 um from ``cancel_stage_n``
+   * - ``pen2``, ``pen3``
+     - the registers' own nets (7.14), which have no copy, 243 and 246 um
+       from ``cancel_stage_n``
    * - sinks of change 1, pens 0 to 3
-     - A2 of ``remap45078``, ``_057758_``, ``_057759_`` and ``_057760_``, all
-       on ``net36244``
-   * - ``clear_b0`` to ``clear_b3``
-     - ``net6427``, ``_035146_``, ``_035383_`` and ``_035493_``, the inputs
-       of NAND4 ``_073539_``
+     - A2 of the o21ai cells ``_057757_`` to ``_057760_``, all on
+       ``net2812``
+   * - ``core_rst_n``
+     - ``net33527`` from ``load_slew33526``
+   * - ``slip0_n``, ``slip1_n``, ``slip6_n``, ``slip7_n``
+     - ``_037489_``, ``_020338_``, ``_037496_`` and ``_037498_`` from the
+       inverters ``_075452_``, ``_058976_``, ``_075459_`` and ``_075461_``
+       (12.07), each the only inverted copy
+   * - ``slip2`` to ``slip5``
+     - the registers' own nets
+   * - ``decide_done``
+     - ``net2778`` from ``rebuffer2778`` (7.04), the nearest of 11 copies,
+       55 um from ``slip2``
+   * - ``clear_a``, ``clear_b0`` to ``clear_b3``
+     - ``_035386_``, ``net5446``, ``net35039``, ``_035383_`` and
+       ``_035493_``
+   * - ``read_perf_decision``
+     - ``net15778`` from ``rebuffer15778`` (4.22), the strongest of 3
+       copies, 23 um from ``register_value31``. ``net36330`` has an equal
+       driver, so the distance decides
+   * - ``register_value31`` and the sink of change 2
+     - ``u_seq.register_value[31]`` from ``_073405_``, and D of
+       ``u_seq.acc_rdata[31]$_DFF_PN0_`` on it
 
-A tap may give ``reach=UM``, the wire that its driver was seen to drive
-within the slew limit. Without it a tap counts as a register's output, which
-reaches 85 um. On a copy tap the reach applies to the copy that is found.
+On the 1.0 base, built with ``make gds`` at commit 4650bc8, the queries of
+the 1.0 lists found the same nets and pins that the hand-written lists
+before them had named, and both gave the same final DEF.
 
 Spare choice
 ~~~~~~~~~~~~
@@ -170,6 +277,50 @@ an inverter at 0.71 ns over 260 um). A gate net is estimated by the
 rectilinear spanning tree of its pins, and a new pin on a tapped net by its
 distance to the nearest pin that the net has. The log names every net
 estimated beyond its reach, and the map goes to ``eco_spares.txt``.
+
+Recut for the driver strips
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The base now has driver strips along the SRAMs' port 0 faces, with a buffer
+beside every far SRAM input, and a spare share aim of 2.8% instead of 2.5%.
+The strips took 46 of the groups that 2.5% bought and thinned the lattice
+over the centre column from 135 groups to 115. At 2.8% the column has 135
+groups again (416 in all), and the spares are 2.60% of the cell area, 2.80%
+with their ties.
+
+On this base the first cut of the lists failed the stage's electrical check
+at 23 to 34 places. Spare NOR2s and NAND2s drove wires across spare groups,
+the present and slip registers were loaded beyond their slew limit, and the
+groups around the decision unit ran short of mux2 cells, because both
+changes drew on the same few groups beside the pen and slip registers. We
+recut the lists with these structures:
+
+- Slips 0, 1, 6 and 7 are read from the inverted copies that synthesis made
+  of them, so the registers take no new load. The OR of each pair is a NAND2
+  of the two copies.
+- Each half of the slip OR is meant to sit in one spare group, so that its
+  NOR2 drives only the mux2 beside it. The 1.0 list of change 2 joined the halves with a NOR2 across groups
+  and drove the flag through two repeater mux2 and another NOR2. These are
+  now a NAND2, a mux2 used as an OR and a mux2 used as an AND.
+- The present bits are read from their hold buffers' copies, and three of
+  them are repeated by a mux2 used as a buffer, so that each driver carries
+  a short wire.
+- ``cancel_stage_n`` is tapped where it enters the enable gates, with the
+  new behind tap, and a spare inverter makes ``cancel_stage`` from it. This
+  puts no new load on ``stage[4]`` and places the tap beside the four
+  sinks. The pen taps are found near that tap, and every pen gets an
+  inverter there.
+- ``decide_done`` is the copy of ``u_decide.done`` nearest the slip
+  registers, with the new ``nearest`` option, and no longer the record clock
+  gate's enable.
+- ``read_perf_decision`` is the copy nearest ``acc_rdata[31]`` among its
+  strongest copies.
+
+In the development build the annealed map kept the half of slips 4 to 7
+whole in group 224. The other half has its NOR2 and mux2 in group 210, and
+its NAND2 and inverter in groups 211 and 212, so ``change2_slip01_n`` is
+estimated at 171 um against the inverter's 130 um. The stage's extraction
+passed it with the five other nets that the log names beyond their reach.
 
 Routing
 ~~~~~~~
@@ -222,16 +373,18 @@ Own checks
      - a touched net breaks a slew or load limit in the stage's own
        extraction
      - not a make target: the gate lists of commit 3ba633c, which failed
-       with 65 violators (run r09), and a first version of the present
-       lists, which failed with 22
+       with 65 violators (run r09), a first version of the 1.0 lists, which
+       failed with 22, and the first cuts of the present lists on the base
+       with driver strips, which failed at 23 to 34 places
    * - taps and sinks (``flow/eco_spares.tcl``)
-     - a query finds nothing, a copy tap is left with a tie, a behind sink
-       finds two inputs, or two sinks are one pin
+     - a query finds nothing, a copy tap finds no copy or is left with a
+       tie, a behind tap or sink finds two inputs, or two sinks are one pin
      - change 1 with a copy of ``current_pen[4]``, a sink from ``stage[3]``,
-       a copy tap without a near tap on lane 1's ``read_en_q`` (two equal
-       buffers), and a sink behind lane 0's ``capture_q[0]`` from its
-       ``write_en_q``, which reaches both ``csb0`` and ``web0`` of the SRAM
-       (``respin-test-queries``)
+       a copy tap without a near tap on ``u_seq.read_perf_decision`` (two
+       equal buffers, ``net15778`` and ``net36330``), and a sink behind lane
+       0's ``capture_q[0]`` from its ``write_en_q``, which reaches both
+       ``csb0`` and ``web0`` of the SRAM (``respin-test-queries``). Each
+       case runs in an empty folder of its own
    * - ``scripts/eco_clock_spacing.tcl`` (``respin-clock-spacing``)
      - it cannot read a database or the base's wire record, or finds no net
        routed otherwise than in the base or no routed clock net. Where no
@@ -265,15 +418,12 @@ The frozen check starts from the base's final DEF and keeps placement, base
 layers, pins, pin order, outline, ports and clock tree, with no exception.
 Goals hold cells added, removed, moved and resized at 0.
 
-Development run
----------------
+Development build
+-----------------
 
-This run had the first gate lists, which gated the four working clock gates'
-enables at the clock gates and which run r09 then failed on slew (see the
-run records). The present lists replaced them. The development run used the
-base that ``make`` built from the RTL of commit 94ff5a4, copied to ``build/respin-dev/base`` with a GDS streamed from
-its DEF, and the tree of commit a0427e0, which holds both RTL patches.
-``make respin respin-test-checks`` took 16 minutes on 4 threads. Its figures:
+We built the respin of the base with driver strips with the gate lists of
+commit 4a7ec30, including the bad inputs and the clock-spacing count. The
+sign-off command was not run on it. Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -281,33 +431,32 @@ its DEF, and the tree of commit a0427e0, which holds both RTL patches.
    * - check
      - result
    * - gate count (``respin-gate-count``)
-     - change 1: 17 cells (13 spares and 4 clock gates), change 2: 18 cells
-       (17 spares and the ``acc_rdata[31]`` flop), limit 29
+     - change 1: 21 cells (17 spares and 4 enable gates), change 2: 22 cells
+       (21 spares and the ``acc_rdata[31]`` flop), limit 29. Base and
+       respin both have 274,272 cells
+   * - spare choice
+     - 38 gates on spares, annealed to a cost of 13,555 with 6 nets
+       estimated beyond their driver's reach
    * - ECO stage
-     - 74 nets touched, 12 other nets rerouted (each beside a new pin), 0
-       router markers, 0 antenna violations, 0 wiring faults, 1.5 minutes
+     - 83 nets touched, 1 other net rerouted (``net453``), 0 router
+       markers, 0 antenna violations (the router's antenna pass inserted one
+       jumper), 0 wiring faults, 0 slew or load violations on touched nets
    * - front-end XOR (``respin-gds-xor``)
-     - 29 layers compared, 0 differences, about 5 minutes
+     - 29 layers compared, 0 differences
    * - equivalence (``respin-equiv``)
-     - equivalent, 853 compare points, 100 outputs, 513 macro pins, 70 s
-   * - ``signoff run --only frozen,goals``
-     - frozen 7 of 7 passed; cells added, removed, moved and resized 0;
-       ``nets_rerouted`` 86
-   * - ``signoff run --only rtl,equiv``
-     - equiv: 6 of 6 items passed against the reference netlist. rtl: 7 of
-       7 passed in 882 s. 693 of 33,685 points rest on 20,000 random cycles,
-       nearly all of them registers of multipliers and adder trees, and none
-       of the registers that the changes touch
-   * - ``signoff run --only design,bench`` on the tree of commit acb44ed,
-       with the RTL and bench patches of stepping B
-     - design 14 of 14 and bench 15 of 15 items passed; ``bench_set_cycles``
-       228, ``bench_decision_cycles`` 26
+     - equivalent, 853 compare points, 100 outputs, 513 macro pins, 27 s
+   * - clock spacing (``respin-clock-spacing``)
+     - 3 places, see the open points
    * - bad inputs (``respin-test-checks``)
-     - each check failed with the expected miss, and the flipped spare was
-       proved different in 127 s and named as the suspect
+     - each check failed with the expected miss, and the flipped spare
+       (``spare_237_nand2``) was proved different in 47 s and named as the
+       suspect
 
-Under ``--only frozen,goals`` the three goals of the locked limits end in
-error, because their figures come from the bench and the layout groups.
+The build's stamps record ``flow/eco.tcl``, ``flow/eco_spares.tcl`` and
+``eco.mk`` in versions that match no commit, and the patched tree of commit
+d397ac4, whose RTL and patches are those of commit 4a7ec30. These figures
+therefore belong to the gate lists of commit 4a7ec30 but not to its
+scripts, and the release run must tie both to one commit.
 
 Slack from the same extraction and scenes, in ns, the base from its routing
 stage and the respin from the ECO stage:
@@ -319,42 +468,48 @@ stage and the respin from the ECO stage:
      - base
      - respin
    * - func, slow, setup, core_clk
-     - 0.841
-     - 0.569
+     - 0.856
+     - 0.857
    * - func, slow, setup, fabric_clk
-     - 5.420
-     - 5.410
+     - 5.519
+     - 5.524
    * - func, fast, hold, core_clk
-     - 0.108
-     - 0.108
+     - 0.080
+     - 0.096
    * - func, fast, hold, fabric_clk
-     - 0.176
-     - 0.176
+     - 0.106
+     - 0.125
    * - shift, slow, setup, scan_clk
-     - 22.595
-     - 20.043
+     - 22.786
+     - 22.787
    * - shift, fast, hold, scan_clk
-     - 0.108
-     - 0.108
+     - 0.081
+     - 0.096
 
-The core clock lost 0.27 ns on a path from ``current_pen[1]``, whose flop
-now also drives a spare NAND2 of change 1 on a longer wire. The scan clock
-lost 2.55 ns on a new path from the ``rst_n`` pin, which drives the core
-reset directly in test mode, through the reset tree into the data input of
-the ``SLIP_SEEN`` flop.
+Setup slack is unchanged within 5 ps. The hold slack of the respin at the
+fast corner is 15 to 19 ps above the base's, which the new wires do not
+explain and which has not been traced.
 
 Release run
 -----------
 
-Run r10 (commit fb20cdc) built both steppings from a clean checkout with the
-present gate lists and ran the whole sign-off of each. The respin ended in
-SIGNOFF PASS with 30 checks, among them frozen and the goals of no cell
-added, removed, moved or resized.
+The release run of 1.1, which builds both steppings from a clean checkout
+and runs the whole sign-off of each, is recorded in its own run record.
+
+Release 1.0
+~~~~~~~~~~~
+
+Run r10 (commit fb20cdc) built both steppings of release 1.0 from a clean
+checkout with the 1.0 gate lists, on the base without driver strips, and
+ran the whole sign-off of each. The respin ended in SIGNOFF PASS with 30
+checks, among them frozen and the goals of no cell added, removed, moved or
+resized. The table of spare groups at the end of these notes is still that
+of run r10.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
+   * - check (release 1.0, run r10)
      - result
    * - gate count (``respin-gate-count``)
      - change 1: 16 cells (12 spares and 4 enable gates), change 2: 24 cells
@@ -379,39 +534,52 @@ added, removed, moved or resized.
        ``kept_any`` stuck at 0 in ``lost_unkept``, is proved equivalent on
        the patched RTL by ``make respin-mutant-proofs``, after the run
 
-The respin keeps the base's core-clock slack because change 1's long wires
-are the base's buffered enables, and every new net stays within its
-driver's reach.
+In release 1.0 the respin kept the base's core-clock slack because change
+1's long wires are the base's buffered enables, and every new net stayed
+within its driver's reach.
+
+Before run r10, a development run with the first gate lists, which gated the
+four working clock gates' enables at the clock gates, lost 0.27 ns of
+core-clock slack, and run r09 then failed those lists on slew (see the run
+records).
 
 Open points
-~~~~~~~~~~~
+-----------
 
+- The lists were cut for this base by hand, in several trials read from the
+  stage's electrical check. A rebuilt base can move the copies and spares
+  that they rely on and need another recut.
 - The reaches are estimates from one layout's slews. The spare choice still
-  leaves some nets beyond their estimated reach (ten in run r10), which the
-  stage's extraction then passes, since a tap's real driver is often stronger
-  than a register.
-- New wires lay inside the double spacing of a clock net's non-default rule
-  at 36 places in the development run, because the clock nets are held and
-  cannot move away. ``make respin-clock-spacing`` now counts the wire
-  segments of every net that the ECO routed anew within the rule's spacing
-  of a clock net's wire on the same layer, once for each segment and clock
-  net. The 47 clock nets of the tree's upper levels carry the rule
-  (``CTS_NDR_0``, 0.40 um on met1 to 3.38 um on met5). The other clock nets
-  and all vias are not counted. On the respin of the 1.0 base built at
-  commit 4650bc8, with the gate lists of commit afcec76, it found 2 places, both segments of ``change2_slip4567`` on
-  met3 at 0.38 um from ``clknet_4_4__f_clk`` against 0.705 um. How the 36
-  of the development run were counted is not recorded, so the two figures
-  may not compare. The rule is the flow's own and no sign-off check reads
-  it.
+  leaves some nets beyond their estimated reach (six in the development
+  build, ten in run r10), which the stage's extraction then passes, since a
+  tap's real driver is often stronger than a register.
+- New wires can lie inside the double spacing of a clock net's non-default
+  rule, because the clock nets are held and cannot move away. ``make
+  respin-clock-spacing`` counts the wire segments of every net that the ECO
+  routed anew within the rule's spacing of a clock net's wire on the same
+  layer, once for each segment and clock net. The rule (``CTS_NDR_0``) is
+  carried by 54 clock nets of the tree's upper levels on this base. The other clock nets and all vias are
+  not counted. The development build has 3 places, all on met3 at 0.380 um
+  from ``clknet_6_8__f_clk`` against 0.705 um: two segments of
+  ``net2778``, the ``decide_done`` copy's new branch, and one of
+  ``change2_quiet4567``. The router's own warning in the same stage names 5
+  places inside a rule's spacing, the first on ``clknet_6_8__f_clk``, and
+  the two counts have not been reconciled. The respin of the 1.0 base
+  (commit 4650bc8, gate lists of commit afcec76) had 2 places, both of
+  ``change2_slip4567``. The rule is the flow's own and no
+  sign-off check reads it.
 - The base's own netlist against the patched RTL ended with no answer
-  (exit 2) after 819 s, so no run shows that the checker sees change 1.
-  The target ``equiv-respin-case-base`` is kept as a known miss.
-- The queries have run on the 1.0 base only. A rebuilt base may give a pen
-  another copy, which only the stage's slew check then judges. The input
-  taps of change 2 still rely on synthesis keeping its NOR2 and NAND4 with
-  ``clear_a`` on pin A and the NAND4 on pin B, so a remap or a pin swap by
-  layout would make them read another net without a miss. The tie and the
-  two inputs of ``respin-test-queries`` are those of the 1.0 base, and a
-  rebuilt base may lose them, which fails the case rather than passing it.
+  (exit 2) after 819 s, so no run shows that the checker sees change 1. It
+  was not run in the development build. The target
+  ``equiv-respin-case-base`` is kept as a known miss.
+- The input taps of change 2 still rely on synthesis keeping its NOR2 and
+  NAND4 with ``clear_a`` on pin A and the NAND4 on pin B, so a remap or a pin
+  swap by layout would make them read another net without a miss. The
+  inverted slip taps rely on the inverters that synthesis made, and stop the
+  stage if a base lacks them.
+- The bad-input cases of ``respin-test-queries`` for a copy tie
+  (``u_seq.read_perf_decision``) and for two inputs (lane 0's
+  ``write_en_q``) name nets of this base. On a base that lacks them the
+  cases fail rather than pass.
 
 .. include:: respin_spares.rst

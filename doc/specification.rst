@@ -704,12 +704,14 @@ register, so that the select of ``PERF_DECISION`` is one net shared by its
 bits. A cut pin is moved off its net onto the patch's output.
 
 Each spare is a single-strength cell, so a new net must stay short. At the
-slow corner a spare NAND2, inverter or mux2 drives about 130 um of wire within
-the 0.5 ns slew limit, and a spare NOR2 only about 40 um, so a NOR2 drives a
-gate of its own spare group only. The patches therefore keep long wires on
-the base's buffers, repeat a signal that must cross the decision unit with a
-spare inverter or a mux2 used as a buffer, and use a mux2 as an AND (one data
-input on the tie net) or an OR (select and one data input on the same net).
+slow corner a spare inverter or mux2 drives about 130 um of wire within the
+0.5 ns slew limit, a NAND2 about 120 um and a NOR2 only about 40 um, so a
+NOR2 drives a gate of its own spare group only. The patches therefore read a
+copy that the base already has (a buffered or inverted copy) rather than
+load a register, keep long wires on the base's buffers, repeat a signal
+that must cross the decision unit with a spare inverter or a mux2 used as a
+buffer, and use a mux2 as an AND (one data input on the tie net) or an OR
+(select and one data input on the same net).
 
 Change 1 lets a decided pen cancel only when it is present. The working
 registers of pen ``b`` are clocked through their own clock gate, whose enable
@@ -731,24 +733,31 @@ clock gates and their enable wires as they are.
      - RTL signal
      - netlist net or pin
    * - tap
-     - ``cancel_stage``
-     - ``u_decide.stage[4]``
+     - ``~cancel_stage``
+     - the net on the ``~cancel_stage`` input of the enable gate of pen 0,
+       which is ``u_decide.stage[4]`` inverted and buffered, as the base has
+       it
    * - tap
      - ``dec_present[a]``, 0 to 3
-     - ``u_decide.dec_present[a]``
+     - ``u_decide.dec_present[a]`` or the copy of it with the strongest
+       driver
    * - tap
      - ``current_pen[a]``, 0 to 3
-     - ``u_decide.current_pen[a]``, or the buffer that layout put on it
+     - ``u_decide.current_pen[a]`` or the copy of it with the strongest
+       driver, the one nearest the enable gates among equals
    * - drive
      - the ``~cancel_stage`` input of the enable gate of pen ``b``
      - the gate that drives the enable of
        ``u_decide.g_pen[b].u_work_gate.u_gate``, cut from ``~cancel_stage``
 
-The patch takes 12 spares: three inverters that repeat ``current_pen[1]`` to
-``current_pen[3]`` towards the present bits, four mux2 for
-``dec_present[a] & current_pen[a]``, a NOR2, a mux2, an inverter and a NAND2
-that give ``present``, and a NAND2 for ``~(cancel_stage & present)``. With
-the four enable gates whose pins move, change 1 rewires 16 cells.
+The patch takes 17 spares: three inverters and a NAND2 with both inputs on
+one net that invert ``current_pen[0]`` to ``current_pen[3]`` on the way
+to the enable gates, three mux2 that repeat ``dec_present[0]``,
+``dec_present[1]`` and ``dec_present[3]``, four mux2 for ``dec_present[a] & current_pen[a]``, a
+NOR2, a mux2, an inverter and a NAND2 that give ``present``, an inverter
+that gives ``cancel_stage`` from ``~cancel_stage``, and a NAND2 for
+``~(cancel_stage & present)``. With the four enable gates whose pins move,
+change 1 rewires 21 cells.
 
 Change 2 adds ``SLIP_SEEN`` at bit 31 of ``PERF_DECISION`` in a spare flop,
 ``u_seq.slip_seen``. The flop has no reset pin, so the core reset clears it
@@ -772,11 +781,14 @@ take another load, so the patch reads their inputs and builds
      - netlist net or pin
    * - tap
      - ``decide_done``
-     - the enable of ``u_report.u_record_gate.u_gate``, which is
-       ``u_decide.done`` behind its buffers
+     - ``u_decide.done`` or the copy of it behind buffers that is nearest
+       the slip registers
    * - tap
-     - ``dec_slip[i]``, 0 to 7
+     - ``dec_slip[i]``, 2 to 5
      - ``u_decide.dec_slip[i]``
+   * - tap
+     - ``~dec_slip[i]``, 0, 1, 6 and 7
+     - the inverted copy of ``u_decide.dec_slip[i]`` that synthesis made
    * - tap
      - the terms of ``clear_perf_decision`` (write to ``PERF_DECISION``, any
        byte lane)
@@ -786,7 +798,8 @@ take another load, so the patch reads their inputs and builds
      - the reset pin of ``u_seq.acc_rdata[31]``
    * - tap
      - ``read_perf_decision`` (read of ``PERF_DECISION``)
-     - ``u_seq.read_perf_decision``
+     - ``u_seq.read_perf_decision`` or the copy of it with the strongest
+       driver, the one nearest ``acc_rdata[31]`` among equals
    * - tap
      - ``register_value[31]``
      - ``u_seq.register_value[31]``
@@ -798,13 +811,14 @@ take another load, so the patch reads their inputs and builds
      - pin ``D`` of the flop of ``u_seq.acc_rdata[31]``, cut from
        ``u_seq.register_value[31]``
 
-The patch takes 23 spares: two groups of a NOR2, a mux2, an inverter and a
-NAND2 for the slips of pens 0 and 1 and of pens 2 and 3, a NOR2 and a mux2
-for the set term, two mux2 that repeat it towards the flag, two NAND2 and two
-mux2 for ``~clear_perf_decision``, a mux2 that holds the flag, a NOR2 and a
-mux2 for the data input, the flop, and two NAND2 and an inverter for the read
-data. The flop's scan input and enable stay in its chain. With the read data
-flop whose input moves, change 2 rewires 24 cells.
+The patch takes 21 spares. Each half of the slips takes a NAND2 and an
+inverter for the OR of its two inverted copies, a NOR2 for its other two
+slips and a mux2 that joins them, with the NOR2 and the mux2 in one spare
+group. A NAND2 and a mux2 give the set term, two NAND2 and two mux2 give
+``~clear_perf_decision``, three mux2 hold the flag, add the set term and
+apply the core reset, and two NAND2 and an inverter give the read data,
+besides the flop. The flop's scan input and enable stay in its chain. With
+the read data flop whose input moves, change 2 rewires 22 cells.
 
 .. list-table::
    :header-rows: 1
@@ -818,18 +832,18 @@ flop whose input moves, change 2 rewires 24 cells.
      - spares
      - cells rewired
    * - 1
-     - 2
-     - 1
-     - 4
-     - 5
-     - 0
-     - 12
-     - 16
-   * - 2
-     - 6
-     - 4
      - 3
-     - 9
      - 1
-     - 23
-     - 24
+     - 5
+     - 8
+     - 0
+     - 17
+     - 21
+   * - 2
+     - 7
+     - 2
+     - 3
+     - 8
+     - 1
+     - 21
+     - 22
