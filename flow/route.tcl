@@ -40,6 +40,41 @@ proc report_scene_slack {file} {
   }
 }
 
+# SRAM OUTPUTS AND STRIP SCAN REPEATERS
+# Sign-off's extraction read an SRAM output net 5% above the flow's and beyond the view's
+# 27.6 fF, so repair holds the outputs to 85% of that. The scan repeaters in the driver strips
+# were dont_touch through placement, which kept repair off the long wires that they drive.
+set sram_output_load [expr {0.85 * 0.02756}]
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_capacitance $sram_output_load [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == output"]
+}
+# A buf_4 repeater reached 0.62 ns at the slow corner on a wire of 770 um to the band, so each
+# becomes a buf_16, moved within its strip where the larger cell does not fit in place.
+source flow/driver_strips.tcl
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set scan_repeaters 0
+foreach inst [$strip_block getInsts] {
+  if {![string match strip_scan_repeater_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  $inst setPlacementStatus PLACED
+  $inst setLocation 0 0
+  strip_load_taken
+  set place [strip_place_near [$box xCenter] [$box yCenter] [$repeater_master getWidth]]
+  if {$place eq {}} {
+    error "no room in the strips for a buf_16 at [$inst getName]"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $repeater_master
+  strip_place $inst {*}[lrange $place 1 2]
+  $inst setDoNotTouch 1
+  incr scan_repeaters
+}
+puts "sram outputs held to [format %.1f [expr {$sram_output_load * 1000}]] fF, $scan_repeaters strip scan repeaters made buf_16,\
+  [close_driver_strips] strip blockages"
+
 # GLOBAL ROUTE
 # The adjustments belong here and not in placement, because the placer reads them as congestion
 # and inflates cells. met1 is cut most, since the rails and the access to the cells' li1 pins
