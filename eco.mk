@@ -15,6 +15,10 @@ RESPIN_PATCHES ?=
 ECO_PATCHES ?= eco/change1.eco eco/change2.eco
 ECO_CHANGES = $(basename $(notdir $(ECO_PATCHES)))
 ECO_GATE_LIMIT := 29
+# The spare choice is annealed from each seed in turn, and the first whose result passes the
+# electrical check on touched nets is kept. The annealer's reach is a length, which does not
+# see a driver's other loads, so a choice at its lowest cost can still miss the slew limit.
+ECO_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
 
 RESPIN_BASE_DIR = $(dir $(FINAL_DB))
 RESPIN_BASE_DEF = $(basename $(FINAL_DB)).def
@@ -105,9 +109,15 @@ $(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RE
 	mkdir -p $(RESPIN_LOGS) $(RESPIN_DIR)/views
 	cp $(filter %/views/$(SRAM)_TT_1p8V_25C.lib %/views/$(SRAM).lef,$(RESPIN_BASE_FILES)) $(RESPIN_DIR)/views/
 	cp $(RESPIN_BASE_CHAINS) $(RESPIN_DIR)/scan_chains.txt
-	BUILD_DIR=$(RESPIN_DIR) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES="$(ECO_PATCHES)" ECO_SCAN_CHAINS=$(RESPIN_BASE_CHAINS) \
-	  $(LAYOUT_CMD) -log $(RESPIN_LOGS)/eco.log flow/eco.tcl > /dev/null \
-	  || { grep -h '^MISS' $(RESPIN_LOGS)/eco.log; tail -n 20 $(RESPIN_LOGS)/eco.log; exit 1; }
+	for seed in $(ECO_SEEDS); do \
+	  BUILD_DIR=$(RESPIN_DIR) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES="$(ECO_PATCHES)" ECO_SCAN_CHAINS=$(RESPIN_BASE_CHAINS) \
+	    ECO_SEED=$$seed $(LAYOUT_CMD) -log $(RESPIN_LOGS)/eco.log flow/eco.tcl > /dev/null && break; \
+	  cp $(RESPIN_LOGS)/eco.log $(RESPIN_LOGS)/eco_seed$$seed.log; \
+	  grep -h '^MISS' $(RESPIN_LOGS)/eco.log | tail -n 3; \
+	  if [ $$seed = $(lastword $(ECO_SEEDS)) ] || ! grep -q '^eco electrical' $(RESPIN_LOGS)/eco.log; then \
+	    tail -n 20 $(RESPIN_LOGS)/eco.log; exit 1; fi; \
+	  echo "eco: seed $$seed failed the electrical check, trying the next"; \
+	done
 	@grep -h '^eco' $(RESPIN_LOGS)/eco.log
 
 respin-eco: $(RESPIN_DIR)/6_final.odb
@@ -228,9 +238,9 @@ respin-test-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPI
 	grep '^MISS spare .* is used by .* but missing from the spare map$$' $(RESPIN_CASES)/spare_map_short.log
 
 # Each case runs the ECO stage on change 1 with one query broken, in a folder of its own, and the
-# stage must stop on that query before any edit. The tie and the two inputs are those of the 1.0
-# base: read_en_q of lane 1 is split over two equal buffers, and write_en_q of lane 0 reaches
-# both csb0 and web0 of its SRAM.
+# stage must stop on that query before any edit. The tie and the two inputs are those of the base
+# that the lists were cut on: read_perf_decision is split over two equal buffers, and write_en_q
+# of lane 0 reaches both csb0 and web0 of its SRAM. A base without them fails these cases.
 comma := ,
 define query_case
 	rm -rf $(RESPIN_CASES)/$(1)

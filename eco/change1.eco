@@ -6,22 +6,25 @@
 #   ~((decided[b] | cancel_stage_n) & ~begin_decision)
 #
 # next to the decision registers, with cancel_stage_n (the inverted stage[4]) on a buffered
-# net that the four enable gates share with one other gate. The patch moves the four enable
-# gates' pins off that net onto
+# net that the four enable gates share. The patch moves the four enable gates' pins off that net
+# onto
 #
 #   ~(cancel_stage & present),   present = |(dec_present & current_pen)
 #
 # which gives begin_decision | (cancel_stage & ~decided[b] & present), and leaves the clock
-# gates and their long enable wires as they are. A mux2 with S on a pen and A0 on its tie net
-# is the AND of that pen and its present bit, and a mux2 whose S and A1 share a net is an OR.
+# gates and their long enable wires as they are. A mux2 with A1 on its tie net and S on an
+# inverted pen is the AND of that pen and its present bit, one whose S and A1 share a net is an
+# OR, and one with S and A1 on its tie net is a buffer.
 
 # TAPS
-# The current pen registers sit 200 um from the present bits. Layout buffers them and renames
-# what it adds, so each pen is tapped as the copy of its register's net with the strongest
-# driver, and the copy nearest its present bit where two are equally strong. Pen 0 goes that far
-# on its copy's driver (a clkbuf_2 on the 1.0 base), and the other three each get a spare
-# inverter on the way. The reach of a tap is the wire that its driver was seen to drive within
-# the slew limit.
+# The current pen registers sit 120 to 400 um from the present bits. Layout buffers both and
+# renames what it adds, so each is tapped as the copy of its register's net with the strongest
+# driver: the pens' buffered copies, reach 120 um where that is a buf_2 or clkbuf_2, and the
+# hold buffers behind three present bits. Each pen gets an inverting spare beside its copy
+# (for pen 1 a NAND2 with both inputs on it), and the present bits 0, 1 and 3 a mux2 as a
+# buffer, so that no register's own wire grows far. cancel_stage_n is tapped where it enters
+# the enable gates, on the net that they leave. The reach of a tap is the wire that its driver
+# was seen to drive within the slew limit.
 tap cancel_stage_n behind u_decide.g_pen[0].u_work_gate.u_gate/GATE from u_decide.stage[4]
 tap present0 copy u_decide.dec_present[0]
 tap present1 copy u_decide.dec_present[1]

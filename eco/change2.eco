@@ -14,8 +14,9 @@
 
 # TAPS
 # Layout buffers and renames the synchronized core reset, so it is tapped at the reset pin of the
-# read data flop. decide_done is tapped behind its buffers at the report unit's record clock
-# gate, whose enable it is, because that wire passes between the slip registers and the flag.
+# read data flop. decide_done is tapped at its copy nearest the slip registers, on the way from
+# the decision unit to the report unit, and read_perf_decision at its copy nearest the read data
+# flop. The OR of the slips reads the inverted copies that synthesis made of slips 0, 1, 6 and 7.
 # clear_perf_decision is a NOR2 of clear_a and a NAND4 of clear_b0 to clear_b3, and neither of
 # those two cells can take another load, so the flag reads the inputs of the NAND4 instead,
 # found from clear_perf_decision through the NOR2's input B.
@@ -38,7 +39,7 @@ tap read_perf_decision copy u_seq.read_perf_decision near register_value31
 tap register_value31 pin u_seq.acc_rdata[31]/D
 
 # ANY SLIP
-# Each half takes one spare group whole, so that its NOR2 drives only the mux2 beside it.
+# Each half fits one spare group, so that its NOR2 can drive the mux2 beside it.
 gate slip01 nand2 A=slip0_n B=slip1_n
 gate slip01_n inv A=slip01
 gate slip23_n nor2 A=slip2 B=slip3

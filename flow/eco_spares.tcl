@@ -869,8 +869,10 @@ foreach kind [dict keys $eco_kinds] {
 }
 
 # Annealing from the greedy choice: a gate moves to a free spare of its kind or swaps with the
-# gate on it. The seed is fixed, so that a run repeats.
-expr {srand(1)}
+# gate on it. The seed is ECO_SEED, 1 unless set, so that a run repeats.
+set eco_seed [expr {[info exists ::env(ECO_SEED)] ? $::env(ECO_SEED) : 1}]
+expr {srand($eco_seed)}
+puts "eco: annealing seed $eco_seed"
 proc eco_total_cost {} {
   global eco_nets
   set cost 0.0
