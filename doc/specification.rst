@@ -547,7 +547,8 @@ capture flops sit within 150 um of ``dout1``. SRAM 9 heads the central
 column, above the combining array, decision unit, weight and position unit,
 sequencer and report unit. The ingress and sample store sit over the sample
 pins and the host interface over the AHB pins. Every SRAM keeps a channel of
-at least 50 um on each side, and the channels carry no rows.
+at least 50 um on each side, and the channels carry no rows but the driver
+strips below.
 
 The outline was frozen with the RTL, from the measured area of the routed
 design of run r06: 770,141 um2 of standard cells with spares, 37,377 um2 of
@@ -558,6 +559,35 @@ taps and 1,716,413 um2 of SRAMs, 2,523,931 um2 in all. At 46% the core needs
 the synthesized area by less than 0.1%. Rows A and B of each wing are placed
 with their top edges 0.8 um above a multiple of 6.9 um, where SRAMs routed
 cleanly in earlier sky130 blocks, and every row-free channel is 60 um wide.
+
+Port 0 of each SRAM has its data, mask and first address pins on the bottom
+edge and the other address pins, ``csb0`` and ``web0`` on the west edge. In
+row A the bottom edge faces north, into the strip between the SRAMs and the
+core edge, and in row B it faces the channel above the south band. Neither
+holds rows, so without more the drivers of these inputs sit 200 to 800 um of
+wire away, and the inputs reach 0.24 to 0.30 ns of slew at the slow corner,
+five to seven times beyond the SRAM view's tables, which end at 0.04 ns.
+Every switching SRAM input is therefore held to 0.15 ns at the slow corner,
+and each SRAM row gets a driver strip:
+
+- five rows along the port 0 face, in a band of 16.3 um that starts 2 um
+  beyond the 10 um halo of the SRAM grid, so that the met4 straps reach their
+  rails, and 40 um into the channel at each end for the pins on the west and
+  east edges (the band is six row heights deep, and the row grid fits five);
+- strips of neighbouring SRAMs merge, which gives five strips, 25 rows and
+  0.067 mm2 of rows in all;
+- a buffer beside every switching SRAM input that lies more than 100 um from
+  the ordinary rows, placed by query before global placement: a buf_4 where
+  the path to the pin is at most 25 um, a buf_8 up to 100 um and a buf_16
+  beyond, dont_touch with its output net;
+- hard blockages over the strips' free spans, which close them to the placer
+  and to every legalization. The spares cover the strips as any other rows.
+  A spare flop in a strip gets a buffer beside it for its scan output, and
+  the tree buffers that land in a strip are fixed there, among them the
+  leaves of the SRAM clock pins on the port 0 faces.
+
+Inputs within 100 um of the ordinary rows (``csb1`` and ``addr1[0]`` on the
+faces towards the bands) keep the flow's own drivers.
 
 The standard-cell area budget of the routed design at the frozen outline
 (run r08, the cell breakdown of its final layout) is:
