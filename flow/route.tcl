@@ -59,10 +59,12 @@ foreach inst [$strip_block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
   $inst setPlacementStatus PLACED
   $inst setLocation 0 0
   strip_load_taken
-  set place [strip_place_near [$box xCenter] [$box yCenter] [$repeater_master getWidth]]
+  set place [strip_place_near $x $y [$repeater_master getWidth]]
   if {$place eq {}} {
     error "no room in the strips for a buf_16 at [$inst getName]"
   }
