@@ -119,3 +119,13 @@ standard-cell area without taps, spares included.
      - 0 in both
      - 46.28% (sign-off figure 67.5%)
      - 785,353
+   * - r11
+     - 7762aab
+     - release 1.1 (SRAM driver strips, respin recut): whole sign-off of the base and of the respin, SIGNOFF PASS on both, every own check passing
+     - +0.839 base, +0.839 respin
+     - 0.000
+     - +0.055
+     - 0 edges over the adjusted capacity
+     - 0 in both
+     - 46.21% (sign-off figure 47.1%)
+     - 779,606
