@@ -590,7 +590,7 @@ Inputs within 100 um of the ordinary rows (``csb1`` and ``addr1[0]`` on the
 faces towards the bands) keep the flow's own drivers.
 
 The standard-cell area budget of the routed design at the frozen outline
-(run r08, the cell breakdown of its final layout) is:
+(run r11, the cell breakdown of its final layout) is:
 
 .. list-table::
    :header-rows: 1
@@ -600,46 +600,51 @@ The standard-cell area budget of the routed design at the frozen outline
      - area (um2)
      - cause
    * - synthesized logic kept
-     - 42,832
-     - 544,047
-     - the netlist of 49,037 cells, less 890 buffers that placement dropped
-       and 5,315 cells that setup repair rebuilt or removed
+     - 43,107
+     - 547,005
+     - the netlist of 49,037 cells, less 888 buffers that placement dropped
+       and 5,042 cells that setup repair rebuilt or removed
    * - timing buffers
-     - 17,366
-     - 100,335
-     - timing-driven placement (21,962), less those that setup repair took
+     - 16,458
+     - 91,740
+     - timing-driven placement (20,846), less those that setup repair took
        out
    * - setup repair, rebuilt logic
-     - 8,514
-     - 47,205
+     - 8,227
+     - 44,964
      - cones rebuilt for setup after the clock tree
    * - slew and load buffers
-     - 4,668
-     - 32,695
+     - 4,706
+     - 30,652
      - slew and capacitance limits, with a margin for sign-off's RC
    * - clock tree
-     - 1,510
-     - 27,854
+     - 1,495
+     - 26,547
      - both trees, with the fabric root's delay cells
    * - spares
-     - 2,250
-     - 19,706
-     - 375 groups for the respin, 2.5% of the cell area with their ties
+     - 2,496
+     - 21,861
+     - 416 groups for the respin, 2.8% of the cell area with their ties
    * - hold buffers
-     - 2,476
-     - 11,019
-     - hold at the fast corner; 1,844 come from the repair at global
+     - 1,807
+     - 8,138
+     - hold at the fast corner; 1,272 come from the repair at global
        route, which pads ends that already meet hold for coupling
+   * - SRAM drivers and strip scan repeaters
+     - 479
+     - 5,938
+     - a buffer beside every far SRAM input, and one on the scan output of
+       every spare flop in a driver strip
    * - port buffers, ties, antenna cells
-     - 436
-     - 2,491
+     - 425
+     - 2,762
      - a buffer at every port, tie cells beside their loads, diodes
    * - total
-     - 80,052
-     - 785,352
+     - 79,200
+     - 779,607
      -
 
-With 37,874 um2 of taps and 1,716,413 um2 of SRAMs this fills 46.3% of the
+With 39,433 um2 of taps and 1,716,413 um2 of SRAMs this fills 46.2% of the
 core.
 
 Signals use met1 to met4. The power grid has met1 rails and straps on met4

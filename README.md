@@ -24,17 +24,15 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Both steppings pass the sign-off command: run r10 (commit fb20cdc) rebuilt
-the base and the respin from a clean checkout with an empty build folder and
-gave SIGNOFF PASS on each. Our own checks passed on both layouts but one: the
-run report holds every switching SRAM input to 0.15 ns at ss, and both
-layouts reach 0.18 to 0.30 ns there (`sram-input-slew`). That miss stands in
-`signoff/pending` with its figure and cause, so the design is not signed off
-in full. The other listed items fail none of the checks that `make signoff`
-runs: they are weaknesses of the tests and of the design, limits of the
-method, and figures that differ from the plan, such as the cell count, each
-with its figure. Two probe runs and `make mutant-proofs` fail on them, as
-listed below.
+Release 1.1 (commit 7762aab) passes the sign-off command on both steppings
+and every step of our own checks: run r11 rebuilt the base and the respin
+from a clean checkout with an empty build folder, gave SIGNOFF PASS on each,
+and its run report holds every switching SRAM input within 0.15 ns at ss.
+The listed items in `signoff/pending` fail none of the checks that
+`make signoff` runs: they are weaknesses of the tests and of the design,
+limits of the method, and figures that differ from the plan, such as the cell
+count, each with its figure. Two probe runs and `make mutant-proofs` fail on
+them, as listed below.
 
 The RTL of stepping A is frozen at commit 021c43c. Stepping B is that RTL
 with the two patches in `eco/`, and its layout is the base's final database
@@ -43,33 +41,33 @@ with the ECO stage applied; the base's RTL and scripts stay as they are, so
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r10 (commit fb20cdc), which
-rebuilt both steppings from a clean checkout, unless the row names another
-run. `runs/` has each record. Every SRAM figure (path delays, power, drop)
-rests on the SRAM's typical view and is an estimate.
+Figures come from the whole sign-off of run r11 (commit 7762aab, release
+1.1), which rebuilt both steppings from a clean checkout, unless the row
+names another run. `runs/` has each record. Every SRAM figure (path delays,
+power, drop) rests on the SRAM's typical view and is an estimate.
 
 | target (specification) | stepping A (base) | stepping B (respin) |
 | --- | --- | --- |
-| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.922 ns | +0.922 ns |
-| fabric clock 48 MHz (0.6 ns uncertainty), scan clock 20 MHz | met; func setup +3.335 ns at tt, +4.336 ns at ff; shift setup +22.858 ns at ss | met; shift setup +22.211 ns at ss |
-| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.085 ns | +0.085 ns |
-| port budgets: sample bus 5.1 ns, AHB 9.4 ns in and out, reports 6.4 ns | constrained; port skew 0.107 ns (core) and 0.038 ns (fabric) at ss | 0.105 ns and 0.038 ns |
+| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.839 ns | +0.839 ns |
+| fabric clock 48 MHz (0.6 ns uncertainty), scan clock 20 MHz | met; func setup +3.551 ns at tt, +4.419 ns at ff; shift setup +22.635 ns at ss | met; shift setup +22.636 ns at ss |
+| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.055 ns | +0.055 ns |
+| port budgets: sample bus 5.1 ns, AHB 9.4 ns in and out, reports 6.4 ns | constrained; port skew 0.191 ns (core) and 0.024 ns (fabric) at ss | 0.189 ns and 0.024 ns |
 | 2:1 rectangle, long side south, all pins south; outline frozen at 5,555,000 to 5,620,000 um2 | 3,344 x 1,672 um, 5,591,168 um2; 322 signal pins on the south edge in order | outline, pins, pin order and ports kept (frozen check) |
-| 46% utilization | 46.28% over the core (own check); the sign-off command reads 67.5%, see below | the same cells |
+| 46% utilization | 46.21% over the core (own check); the sign-off command reads 47.1%, see below | the same cells |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 | the same |
-| static IR drop at most 3% per rail, 5 mW a SRAM | 0.84% VDD, 0.78% VSS (estimate) | 0.84%, 0.78% (estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.33% (2.51% with ties), worst reach 56.7 um | 35 of 1,875 spare cells used |
-| spare flops on clock leaves and in chains | 375 of 375 | the used flop on a `clk` leaf in its chain |
+| static IR drop at most 3% per rail, 5 mW a SRAM | 0.84% VDD, 0.79% VSS (estimate) | 0.84%, 0.79% (estimate) |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 38 of 2,080 spare cells used |
+| spare flops on clock leaves and in chains | 416 of 416 | the used flop on a `clk` leaf in its chain |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) | 26 |
 | set cycles at most 260 (300 kS/s) | 228 (`set_cycles`) | 228 |
-| about 38,000 cells | 49,037 synthesized, 80,052 placed with repair, clock and spare cells | 48,844 synthesized from the patched RTL (reference); 80,052 placed |
+| about 38,000 cells | 49,037 synthesized, 79,200 placed with repair, clock, spare and SRAM driver cells | 48,844 synthesized from the patched RTL (reference); 79,200 placed |
 | DRC and LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | antennas, router | 0 and 0 | 0 and 0 |
 | coverage 90% lines and branches | 99.0% lines, 98.6% branches | 99.0%, 98.6% |
 | mutants 85% and 70% | 93.3% and 100% | 93.3% and 95% |
-| power (workload) | 97.2 mW, of which about 72 mW in the SRAMs (estimate) | 97.2 mW (estimate) |
-| SRAM inputs at most 0.15 ns at ss (own run report) | missed: 0.239 (address), 0.208 (mask), 0.299 (data), 0.182 ns (enable) | missed: the same |
-| respin: each change under 30 gates, from spares only | | change 1: 16 cells (12 spares), change 2: 24 cells (23 spares) |
+| power (workload) | 96.95 mW, of which about 72 mW in the SRAMs (estimate) | 96.95 mW (estimate) |
+| SRAM inputs at most 0.15 ns at ss (own run report) | 0.130 (address), 0.092 (mask), 0.095 (data), 0.088 (chip select), 0.094 ns (write enable) | the same |
+| respin: each change under 30 gates, from spares only | | change 1: 21 cells (17 spares), change 2: 22 cells (21 spares) |
 | respin: no cell added, moved or resized | | 0 added, 0 removed, 0 moved, 0 resized |
 | respin: layers through licon equal by XOR | | 0 differences on 29 layers |
 | respin: equal to the patched RTL | | proved (equivalence check and sign-off) |
@@ -83,43 +81,64 @@ the 28-cycle budget. Fewer lanes would not fit the set budget (at `LANES` =
 command's size check (48,546 cells without buffers and ties) would pass
 against either.
 
-The sign-off command takes the core as the bounding box of the rows
-(3,302 x 1,118 um). The plan keeps rows out of the SRAM channels and of the
-strip above the north SRAM row, so that box leaves out the top of the core
-while counting the SRAMs there, and the command reads 67.5%. Over the whole
-core the design fills 46.28%.
+The sign-off command takes the core as the bounding box of the rows. Since
+release 1.1 the driver strip above the north SRAM row reaches almost to the
+core's north edge, so that box is 3,324 x 1,618 um (5,378,752 um2), and the
+command reads 47.1% over it. Over the whole core the design fills 46.21%.
 
 ## Open items
 
 Every miss and weakness stands in `signoff/pending` with its figure, and the
 sign-off command prints those that fail. The main ones:
 
-- The SRAM inputs reach 0.18 to 0.30 ns at ss against the 0.15 ns that our
-  run report holds them to (`sram-input-slew`), because their drivers sit
-  beyond the 60 um row-free channels. Three attempts left it. Sign-off holds
-  those pins to the design's 0.5 ns and passes.
 - Two mutants survive (`mutant-report-entry15`, `mutant-ahb-read-hold`):
   one is proved equivalent only by the open tools' property check, the other
   by no tool, so `make mutant-proofs` fails.
 - Two testbench probe runs fail on the method's known limits
   (`probe-tracking-strict`, `probe-crosstalk-strict`).
-- The sign-off command proves the final netlist against the RTL with 670 of
+- The sign-off command proves the final netlist against the RTL with 672 of
   33,712 compare points on random simulation, and checks no density.
+- The respin's gate lists were cut by hand for the base of release 1.1, and
+  its spare choice is the first of twelve annealing seeds that passes the
+  electrical check (seed 2 in r11). A rebuilt base may need another cut
+  (`respin-recut-by-hand`).
+
+## Release 1.1
+
+Release 1.1 is commit 7762aab, whose whole sign-off is run r11
+(`runs/r11_release.rst`, figures in `runs/signoff.csv`). It gives every
+switching SRAM input a driver beside its pin, so that the run report reads at
+most 0.130 ns at ss where release 1.0 read up to 0.299 ns, and it recuts the
+respin on that base. What changed from 1.0:
+
+- The floorplan has a driver strip of five rows along the port 0 face of each
+  SRAM row, 25 rows in five strips, closed to all cells but the SRAM input
+  drivers (433 buffers placed by query beside their pins), the spares, the
+  spare flops' scan repeaters and the clock tree's buffers.
+- The spare aim is 2.8% (2.60% of the cell area placed), so that the strips
+  do not thin the lattice over the logic.
+- Routing repair holds the SRAM outputs to 85% of their load limit.
+- The respin's taps and sinks are found by query from names that synthesis
+  gives, through the buffers that layout adds, so that the lists survive a
+  rebuild of the base or stop the ECO stage. Change 1 takes 21 cells and
+  change 2 takes 22, and the GDS equals the base's through licon.
+- The run report gives the slew of each SRAM in five pin groups, and the
+  floorplan check covers the strips.
+
+The RTL is the same as in release 1.0. The hand-off views of both steppings
+come from `make views` and are described in `doc/integration.rst`.
 
 ## Release 1.0
 
 Release 1.0 is commit fb20cdc, whose whole sign-off is run r10
-(`runs/r10_release.rst`, figures in `runs/signoff.csv`). `make signoff` from
-a clean checkout gave SIGNOFF PASS on the base (29 checks) and on the respin
-(30 checks, among them the frozen check and the goals of no cell added,
-removed, moved or resized). The respin's changes take 16 and 24 cells, its
-GDS equals the base's on all 29 layers up through licon, and its spare map is
-in `doc/respin_spares.rst`. Our own checks passed on both steppings except
-the SRAM input slew of the run report, which stands in `signoff/pending`, so
-the release is not signed off in full. The hand-off views of both steppings
-(GDS, LEF, Liberty at ss and ff, netlist, SPEF at each corner, standalone SDC
-of each mode) come from `make views`, and `doc/integration.rst` says how each
-was made and checked.
+(`runs/r10_release.rst`; `runs/signoff.csv` at that commit holds its
+figures). `make signoff` from a clean checkout of that commit gave SIGNOFF
+PASS on the base (29 checks) and on the respin (30 checks). The respin's
+changes took 16 and 24 cells, and its GDS equalled the base's on all 29
+layers up through licon. Our own checks passed on both steppings except the
+run report's SRAM input slew (0.18 to 0.30 ns at ss), so release 1.0 was not
+signed off in full; release 1.1 mends that. Release 1.0 is rebuilt by
+checking out commit fb20cdc and running `make signoff` there.
 
 ## Building and testing
 
