@@ -181,22 +181,26 @@ these points when the models are used:
 Checks
 ~~~~~~
 
-Each check below was run on the views of both steppings in run r10 (``make
-views check-views test-views`` with the base's database, and ``make views
-check-views VIEWS_DB=build/respin/6_final.odb``), and each failed on its
-broken copies of the base's views in ``test-views``.
+Each check below was run on the views of both steppings in run r11 (release
+1.1, commit 7762aab), by ``make views check-views test-views`` with the base's
+database and ``make views check-views VIEWS_DB=build/respin/6_final.odb``.
+Each check failed on its broken copies of the base's views in ``test-views``.
+Release 1.1 adds driver strips (rows along the SRAMs' port 0 faces that hold a
+buffer beside every far SRAM input, 433 buffers) and 46 scan repeaters, and
+aims at 2.8% spares, so the instance, net and cell counts and the slacks
+differ from those of r10.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - what is checked
-     - result on r10, base and respin
+     - result on r11, base and respin
    * - GDS
      - one top cell ``sdd`` inside the die, the DEF's cell instances master
        by master, and every pin shape of the DEF covered on its metal's
        drawing and pin datatypes
-     - 268,107 instances, 565 pin shapes of 324 ports, in both
+     - 274,270 instances, 565 pin shapes of 324 ports, in both
    * - LEF
      - pins equal the DEF's ports in name, direction, use and shape; signal
        pins on met2 at the south edge; met1 to met5 blocked over the die; a
@@ -206,29 +210,31 @@ broken copies of the base's views in ``test-views``.
    * - SPEF, each corner
      - every net with two or more connections annotated, with exactly the
        netlist's connections, and no net that the netlist lacks
-     - 80,887 nets (base) and 80,921 (respin); 291 nets with one connection
-       (unused SRAM outputs and ``htrans[0]``) have none
+     - 79,875 nets (base) and 79,912 (respin). The 291 nets with one
+       connection (288 unused SRAM outputs, the carry outputs of two full
+       adders and ``htrans[0]``) have none, in both
    * - timing models
      - pins and directions against the DEF, supply pins, a setup and hold arc
        on every timed input and a clock-to-output arc on every timed output;
        port slacks through the model against full timing of ``sdd.v`` and
        the SPEF at the same corner, with zero port delays and no uncertainty
      - 322 pins and 516 arcs; 632 port slacks, at ``ss_100C_1v60`` from 0.3
-       ps optimistic to 8.9 ps pessimistic, at ``ff_n40C_1v95`` from 0.0 to
-       3.9 ps pessimistic, in both
+       ps optimistic to 9.5 ps pessimistic, at ``ff_n40C_1v95`` from 0.0 to
+       4.3 ps pessimistic, in both
    * - constraints, each file
      - reads alone in a new session with no error, and no warning but those
        of a netlist read without LEF, constrains every port, and gives the
        same worst slack in each path group as the source constraints with the
        helper at that corner
-     - 322 of 322 ports; slacks differ by less than 0.05 ps, in both
+     - 322 of 322 ports; every path group's slacks equal the source's to the
+       last digit printed (1 fs), in both
 
 The model may show at most 5 ps more slack than full timing and at most 25 ps
 less, a tenth and a half of the 50 ps hold uncertainty. The constraints may
 differ from the source's by 1 ps.
 
 Timed with the standalone constraints on ``sdd.v`` and the SPEF, the layouts
-of r10 give the following worst slacks of the clock groups, in ns.
+of r11 give the following worst slacks of the clock groups, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -239,27 +245,27 @@ of r10 give the following worst slacks of the clock groups, in ns.
      - respin setup
      - respin hold
    * - ``func``, ``ss_100C_1v60``
-     - 0.921
-     - 0.427
-     - 0.921
-     - 0.427
+     - 0.840
+     - 0.329
+     - 0.840
+     - 0.331
    * - ``func``, ``ff_n40C_1v95``
-     - 4.339
-     - 0.086
-     - 4.338
-     - 0.086
+     - 4.354
+     - 0.056
+     - 4.366
+     - 0.057
    * - ``shift``, ``ss_100C_1v60``
-     - 22.863
-     - 0.427
-     - 22.217
-     - 0.427
+     - 22.644
+     - 0.329
+     - 22.645
+     - 0.330
    * - ``shift``, ``ff_n40C_1v95``
-     - 23.547
-     - 0.086
-     - 23.547
-     - 0.086
+     - 23.524
+     - 0.056
+     - 23.524
+     - 0.057
 
-The whole sign-off of r10 read setup 0.922 ns at ss and hold 0.085 ns at ff
+The whole sign-off of r11 read setup 0.839 ns at ss and hold 0.055 ns at ff
 on both steppings.
 
 Left unchecked:

@@ -112,9 +112,9 @@ address, and for the decision unit's cycle budget.
 Results
 -------
 
-From the whole sign-off of the base in run r09 (``make signoff`` at commit
-3ba633c), on the testbench with its cases for surviving mutants and the runs
-``config`` and ``stepping``:
+From the whole sign-off of the base in run r11 (``make signoff`` at commit
+7762aab, release 1.1), on the testbench with its cases for surviving mutants
+and the runs ``config`` and ``stepping``:
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +124,30 @@ From the whole sign-off of the base in run r09 (``make signoff`` at commit
    * - bench
      - 11 runs pass; ``set_cycles`` 228, ``decision_cycles`` 26
    * - coverage
-     - lines 99.0%, branches 98.6%
+     - lines 99.0% (1,198 of 1,210), branches 98.6% (408 of 414)
    * - mutants
      - 28 of 30 caught (93.3%), 1 set aside; in control logic 20 of 20
        caught (100%), 3 others proved equivalent by the command; 11 mutants
        set aside by the command's rule without proof and drawn again (idle
        RAM pins, unused reads, word order, scan mode)
    * - gate simulation
-     - 22 of 22 items pass on the synthesized netlist
+     - 22 of 22 items pass, every run on the synthesized and on the final
+       netlist, each from registers started at all ones and from three random
+       seeds
+   * - final netlist against the synthesized netlist
+     - 100 of 100 outputs, 11,035 of 11,035 registers and 513 of 513 SRAM
+       inputs proved equal, with ``scan_en`` at 0
+   * - final netlist against the RTL
+     - 100 of 100 outputs and 513 of 513 SRAM inputs proved equal, and the
+       next states of 10,361 of 11,033 registers. The other 672 of 33,712
+       compare points are not proved and rest on 64 random runs of 20,000
+       cycles, which found no difference.
+   * - placed netlist against the RTL (``equiv-place``)
+     - equivalent, 853 compare points, with ``scan_en`` at 0
+   * - scan shift (``scan-sim``)
+     - 16 of 16 chains pass, 11,451 flops in chains of 116 to 802
+   * - unknowns after reset (``reset-x-sim``)
+     - 5 of 5 signals pass on the RTL and on the synthesized netlist
 
 The two surviving mutants, 29 and 30, are listed in the open items with what
 was done about each (section Surviving mutants below).
@@ -198,14 +214,26 @@ applied, with or without ``eco/rtl_change1.patch`` and
      - 9 runs pass, ``fifo`` and ``config`` fail as in stepping A
 
 Those two misses were later fixed in the bench. In the whole sign-off of the
-respin in run r10 (commit fb20cdc) the patched bench passed all 11 runs on
+respin in run r11 (commit 7762aab) the patched bench passed all 11 runs on
 the patched RTL and, in gate simulation, on the respin's netlists, with
 ``set_cycles`` 228 and ``decision_cycles`` 26. Coverage was 99.0% of lines
-and 98.6% of branches, and the mutants check caught 28 of 30 (93.3%) and 19
-of 20 in control logic (95%). The survivor in control logic, mutant 94, is
-the change that the base's check proves equivalent as mutant 95 (``kept_any``
-stuck at 0 in ``lost_unkept``), and ``make respin-mutant-proofs`` proves it
-equivalent on the patched RTL, as ``make mutant-proofs`` does on the base's.
+(1,205 of 1,217) and 98.6% of branches (412 of 418), and the mutants check
+caught 28 of 30 (93.3%) and 19 of 20 in control logic (95%). The survivor in
+control logic, mutant 94, is the change that the base's check proves
+equivalent as mutant 95 (``kept_any`` stuck at 0 in ``lost_unkept``), and
+``make respin-mutant-proofs`` proves it equivalent on the patched RTL, as
+``make mutant-proofs`` does on the base's. That proof was run after r10 and
+not in r11. The RTL and its patches are the same at both commits.
+
+The respin's final netlist was proved equal to its synthesized netlist in
+100 of 100 outputs, 11,036 of 11,036 registers and 513 of 513 SRAM inputs.
+Against the patched RTL the next states of 10,358 of 11,034 registers were
+proved, and 676 of 33,715 compare points rest on 64 random runs of 20,000
+cycles, which found no difference. The respin's own equivalence check
+(``make respin``) found the placed netlist equivalent to the patched RTL over
+853 compare points. In ``respin-test-checks`` it proved a copy with the spare
+``spare_237_nand2`` flipped to a NOR different, and named that gate as the
+suspect.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -219,7 +247,9 @@ mutants as in run ``bm3`` survived.
 In run r09 (commit 3ba633c) the command caught 28 of 30 mutants (93.3%) and
 20 of 20 in control logic (100%). It set mutant 11 aside as before, and this
 time proved mutants 95, 109 and 111 equivalent itself; mutants 29 and 30
-survived, as listed below.
+survived, as listed below. Run r11 (commit 7762aab) gave the same counts, set
+mutant 11 aside, proved the same three equivalent and left the same two
+survivors.
 
 Each survivor is checked against its own unit (``make mutant-proofs``). The
 unit is rebuilt from a copy of the RTL with exactly the change that the
