@@ -205,8 +205,8 @@ ORs it into bit 31 of the read data where that bit enters its flop. It takes
 Taps and sinks on the present base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On the base with driver strips, in the development build below, the queries
-found these nets and pins (drive resistances in kOhm at the slow corner):
+On the base with driver strips (run r11, and the same in every build of that
+base), the queries found these nets and pins (drive resistances in kOhm at the slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +266,10 @@ output drives nothing, and a spare flop while its data input is tied. A flop
 also needs an ungated, uninverted leaf of the named clock port and a place in
 a chain of that port. Each gate first takes the nearest free spare of its
 kind to the mean place of the pins and gates that it joins. The choice is
-then annealed with a fixed seed, 150,000 steps in which a gate moves to
-another spare of its kind within 300 um or swaps with the gate on it. The
+then annealed for 150,000 steps in which a gate moves to another spare of
+its kind within 300 um or swaps with the gate on it. The stage anneals from
+seed 1 and, while the result fails the electrical check on touched nets,
+from seeds 2 to 12 in turn, and keeps the first that passes. The
 cost is the estimated wire of every new net and of every tapped net's new
 branches, and a net longer than its driver's reach counts a hundred times
 over. The reaches are 130 um for a mux2 or an inverter, 120 um for a NAND2,
@@ -316,11 +318,10 @@ recut the lists with these structures:
 - ``read_perf_decision`` is the copy nearest ``acc_rdata[31]`` among its
   strongest copies.
 
-In the development build the annealed map kept the half of slips 4 to 7
-whole in group 224. The other half has its NOR2 and mux2 in group 210, and
-its NAND2 and inverter in groups 211 and 212, so ``change2_slip01_n`` is
-estimated at 171 um against the inverter's 130 um. The stage's extraction
-passed it with the five other nets that the log names beyond their reach.
+The annealed map need not keep each half of the slip OR in one group, and
+the estimate is no verdict: in run r11 the map of seed 2 had a cost of
+11,498 with 8 nets estimated beyond their reach, and the stage's extraction
+passed them all, where the map of seed 1 had failed the electrical check.
 
 Routing
 ~~~~~~~
@@ -418,83 +419,38 @@ The frozen check starts from the base's final DEF and keeps placement, base
 layers, pins, pin order, outline, ports and clock tree, with no exception.
 Goals hold cells added, removed, moved and resized at 0.
 
-Development build
------------------
+Release run
+-----------
 
-We built the respin of the base with driver strips with the gate lists of
-commit 4a7ec30, including the bad inputs and the clock-spacing count. The
-sign-off command was not run on it. Its figures:
+Run r11 (commit 7762aab) built both steppings of release 1.1 from a clean
+checkout and gave SIGNOFF PASS on the respin (30 checks, the frozen check
+and the goals of no cell added, removed, moved or resized among them). The
+record is ``runs/r11_release.rst``. Seed 1 failed the electrical check and
+seed 2 passed. Its figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
+   * - check (release 1.1, run r11)
      - result
    * - gate count (``respin-gate-count``)
      - change 1: 21 cells (17 spares and 4 enable gates), change 2: 22 cells
        (21 spares and the ``acc_rdata[31]`` flop), limit 29. Base and
-       respin both have 274,272 cells
-   * - spare choice
-     - 38 gates on spares, annealed to a cost of 13,555 with 6 nets
-       estimated beyond their driver's reach
+       respin both have 274,270 cells
    * - ECO stage
-     - 83 nets touched, 1 other net rerouted (``net453``), 0 router
-       markers, 0 antenna violations (the router's antenna pass inserted one
-       jumper), 0 wiring faults, 0 slew or load violations on touched nets
+     - 81 nets touched, 2 other nets rerouted beside new pins, 0 router
+       markers, 0 antenna violations, 0 wiring faults, 0 slew or load
+       violations on touched nets
    * - front-end XOR (``respin-gds-xor``)
      - 29 layers compared, 0 differences
    * - equivalence (``respin-equiv``)
-     - equivalent, 853 compare points, 100 outputs, 513 macro pins, 27 s
+     - equivalent, 853 compare points
    * - clock spacing (``respin-clock-spacing``)
-     - 3 places, see the open points
+     - 6 places, see the open points
    * - bad inputs (``respin-test-checks``)
-     - each check failed with the expected miss, and the flipped spare
-       (``spare_237_nand2``) was proved different in 47 s and named as the
-       suspect
-
-The build's stamps record ``flow/eco.tcl``, ``flow/eco_spares.tcl`` and
-``eco.mk`` in versions that match no commit, and the patched tree of commit
-d397ac4, whose RTL and patches are those of commit 4a7ec30. These figures
-therefore belong to the gate lists of commit 4a7ec30 but not to its
-scripts, and the release run must tie both to one commit.
-
-Slack from the same extraction and scenes, in ns, the base from its routing
-stage and the respin from the ECO stage:
-
-.. list-table::
-   :header-rows: 1
-
-   * - scene and check
-     - base
-     - respin
-   * - func, slow, setup, core_clk
-     - 0.856
-     - 0.857
-   * - func, slow, setup, fabric_clk
-     - 5.519
-     - 5.524
-   * - func, fast, hold, core_clk
-     - 0.080
-     - 0.096
-   * - func, fast, hold, fabric_clk
-     - 0.106
-     - 0.125
-   * - shift, slow, setup, scan_clk
-     - 22.786
-     - 22.787
-   * - shift, fast, hold, scan_clk
-     - 0.081
-     - 0.096
-
-Setup slack is unchanged within 5 ps. The hold slack of the respin at the
-fast corner is 15 to 19 ps above the base's, which the new wires do not
-explain and which has not been traced.
-
-Release run
------------
-
-The release run of 1.1, which builds both steppings from a clean checkout
-and runs the whole sign-off of each, is recorded in its own run record.
+     - each check failed with the expected miss
+   * - sign-off, respin
+     - setup +0.839 ns at ss, hold +0.055 ns at ff, the base's figures
 
 Release 1.0
 ~~~~~~~~~~~
@@ -546,31 +502,33 @@ records).
 Open points
 -----------
 
-- The lists were cut for this base by hand, in several trials read from the
-  stage's electrical check. A rebuilt base can move the copies and spares
-  that they rely on and need another recut.
+- The lists were cut for this base by hand, in some twenty trials read from
+  the stage's electrical check, and the stage takes the first of twelve
+  seeds that passes that check. A rebuilt base can move the copies and
+  spares that they rely on and need another recut, and a base on which no
+  seed passes stops the stage.
 - The reaches are estimates from one layout's slews. The spare choice still
-  leaves some nets beyond their estimated reach (six in the development
-  build, ten in run r10), which the stage's extraction then passes, since a
+  leaves some nets beyond their estimated reach (ten in run r10), which the stage's extraction then passes, since a
   tap's real driver is often stronger than a register.
 - New wires can lie inside the double spacing of a clock net's non-default
   rule, because the clock nets are held and cannot move away. ``make
   respin-clock-spacing`` counts the wire segments of every net that the ECO
   routed anew within the rule's spacing of a clock net's wire on the same
   layer, once for each segment and clock net. The rule (``CTS_NDR_0``) is
-  carried by 54 clock nets of the tree's upper levels on this base. The other clock nets and all vias are
-  not counted. The development build has 3 places, all on met3 at 0.380 um
-  from ``clknet_6_8__f_clk`` against 0.705 um: two segments of
-  ``net2778``, the ``decide_done`` copy's new branch, and one of
-  ``change2_quiet4567``. The router's own warning in the same stage names 5
-  places inside a rule's spacing, the first on ``clknet_6_8__f_clk``, and
-  the two counts have not been reconciled. The respin of the 1.0 base
+  carried by 54 clock nets of the tree's upper levels on this base. The
+  other clock nets and all vias are not counted. Run r11 has 6 places: one
+  segment of ``net2778``, the ``decide_done`` copy's new branch, on met3 at
+  0.380 um from ``clknet_6_8__f_clk`` against 0.705 um, and five of
+  ``change2_quiet4567`` on met1 to met3, 0.200 to 0.628 um from
+  ``clknet_3_3_0_clk`` and ``clknet_2_1_0_clk`` against 0.400 to 0.705 um.
+  In a development build the router's own warning named more places than
+  the count, and the two have not been reconciled. The respin of the 1.0 base
   (commit 4650bc8, gate lists of commit afcec76) had 2 places, both of
   ``change2_slip4567``. The rule is the flow's own and no
   sign-off check reads it.
 - The base's own netlist against the patched RTL ended with no answer
   (exit 2) after 819 s, so no run shows that the checker sees change 1. It
-  was not run in the development build. The target
+  was not run in release 1.1. The target
   ``equiv-respin-case-base`` is kept as a known miss.
 - The input taps of change 2 still rely on synthesis keeping its NOR2 and
   NAND4 with ``clear_a`` on pin A and the NAND4 on pin B, so a remap or a pin
