@@ -54,6 +54,21 @@ development build also read one SRAM output net at 28.1 fF in the sign-off
 against the view's 27.6 fF, so routing repair now holds SRAM outputs to 85%
 of that.
 
+Trials
+------
+
+The flow reaches GDS in about two minutes, so each idea was judged on the
+routed layout's run report, and detailed routing started only with no gcell
+edge over the adjusted capacity. The first build, with buf_4 and buf_8
+drivers, read 0.165 ns on the west-edge addresses, which a buf_8 drives over
+140 to 200 um of wire from the end of the strip; buf_16 there brought them to
+0.125 ns. An exclusive placement region over the strips kept nothing out: the
+placer and the legalizer put flops, slew buffers and rebuffers into it, which
+the floorplan check caught, so the strips are closed by blockages instead.
+One build left a single gcell edge over capacity by one track, present from
+the first route; the routing stage now pads the cells within a gcell of such
+an edge and routes anew, which cleared it.
+
 SRAM inputs before and after
 ----------------------------
 
