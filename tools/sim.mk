@@ -93,6 +93,20 @@ bench-probes:
 	  echo "bench-probes: $$run +strict, $$(grep -c 'BENCH FAIL' $(PROBE_DIR)/$$run.log) failed checks, log $(PROBE_DIR)/$$run.log"; \
 	done; exit $$status
 
+# STEPPING B ON THE RTL OF STEPPING A
+# The bench's stepping run as stepping B reads ID and wants version 2, so on the RTL of stepping A
+# it must fail on that check.
+STEPPING_CASE_LOG := $(SIM_DIR)/stepping_b_on_a.log
+.PHONY: stepping-id-case
+stepping-id-case:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(RESET_RTL_FILES) tb/sdd_model_pkg.sv tb/sdd_tb.sv \
+	  +test=stepping +stepping=B +period_ns=12.82 > $(STEPPING_CASE_LOG) 2>&1; \
+	if grep -qx 'BENCH PASS' $(STEPPING_CASE_LOG); then echo "failed: the stepping B run passed on stepping A"; exit 1; fi; \
+	grep -q '^BENCH FAIL .*: ID reads 5dd001[0-9a-f][0-9a-f], where stepping B wants 5dd0 in bits 31:16 and version 2$$' \
+	  $(STEPPING_CASE_LOG) || { echo "failed: the stepping B run on stepping A did not fail on ID, log $(STEPPING_CASE_LOG)"; exit 1; }
+	@echo "stepping-id-case: the stepping B run fails on the RTL of stepping A: $$(grep -m 1 'ID reads' $(STEPPING_CASE_LOG))"
+
 # MODEL SELF-CHECK
 .PHONY: model-check
 model-check:

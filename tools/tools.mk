@@ -23,3 +23,7 @@ layout_stage = $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/$(2).log $(1) > /dev/null \
 # $(call synth_stage,stage name) runs synthesis and keeps its log.
 synth_stage = $(SYNTH_CMD) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
   || { tail -n 20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+
+# $(call router_ndr_places,log) compares the router's count of metal inside a non-default rule's
+# spacing, from its rule check in the log of scripts/eco_clock_spacing.tcl, with the count's own.
+router_ndr_places = python3 tools/router_ndr_places.py $(1)
