@@ -12,7 +12,7 @@ RESPIN_SYNTH_DIR = $(RESPIN_DIR)/synth
 # RTL and bench patches of the tree, its own eco/*.patch unless named here.
 RESPIN_PATCHES ?=
 # Gate lists, one a change. Each change names its new nets after its file.
-ECO_PATCHES ?= eco/change1.eco eco/change2.eco
+ECO_PATCHES ?= eco/change1.eco eco/change2.eco eco/change3.eco
 ECO_CHANGES = $(basename $(notdir $(ECO_PATCHES)))
 ECO_GATE_LIMIT := 29
 # The spare choice is annealed from each seed in turn, and the first whose result passes the
@@ -39,7 +39,7 @@ endef
   respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv respin-test-queries \
   respin-clock-spacing respin-test-clock-spacing
 
-respin: respin-gds respin-picture respin-checks respin-equiv
+respin: respin-gds respin-picture respin-checks respin-equiv $(RESPIN_DIR)/design.json
 
 # PATCHED TREE
 # The tracked files of the revision, so that edits in the work tree stay out. Patches must
@@ -61,10 +61,14 @@ $(RESPIN_TREE)/design.json: $(RESPIN_STAMPS)/tree.sha256
 	touch $@
 
 # The paths of a design file count from the project's root, so the sign-off configuration of the
-# respin reads a copy of the tree's design file with every path moved under the tree.
+# respin reads a copy of the tree's design file with every path moved under the tree. The gate
+# count of each change, which the gate count check measured on the final netlist, goes to the
+# bench as a define, and the bench's stepping run prints it as a figure, so that the sign-off
+# holds each change to its goal. A change without its count stops the copy.
 define respin_design_py
-import json, sys
-tree, source, target = sys.argv[1:]
+import json, re, sys
+tree, source, gate_log, target = sys.argv[1:5]
+changes = sys.argv[5:]
 design = json.load(open(source))
 moved = lambda path: f"{tree}/{path}"
 design["files"] = [moved(path) for path in design["files"]]
@@ -76,19 +80,24 @@ for key in ("spec", "model"):
         design[key] = moved(design[key])
 design["flow"]["config"] = moved(design["flow"]["config"])
 design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+counts = dict(re.findall(r"^FIGURE (change[0-9]+)_gates ([0-9]+)$$", open(gate_log).read(), re.M))
+missing = [change for change in changes if change not in counts]
+if missing or not changes:
+    sys.exit(f"MISS no gate count of {' '.join(missing) or 'any change'} in {gate_log}")
+design["bench"]["defines"] = [f"RESPIN_{change.upper()}_GATES={counts[change]}" for change in changes]
 json.dump(design, open(target, "w"), indent=2)
 endef
 export respin_design_py
 
-$(RESPIN_DIR)/design.json: $(RESPIN_TREE)/design.json
-	python3 -c "$$respin_design_py" $(RESPIN_TREE) $< $@
+$(RESPIN_DIR)/design.json: $(RESPIN_TREE)/design.json $(RESPIN_LOGS)/gate_count.log
+	python3 -c "$$respin_design_py" $(RESPIN_TREE) $< $(RESPIN_LOGS)/gate_count.log $@ $(ECO_CHANGES)
 
-respin-tree: $(RESPIN_DIR)/design.json
+respin-tree: $(RESPIN_TREE)/design.json
 
 # REFERENCE SYNTHESIS
 # The flow's own synthesis on the patched RTL, in a folder of its own, so that its targets
 # never meet the respin's layout files.
-respin-synth: $(RESPIN_DIR)/design.json
+respin-synth: $(RESPIN_TREE)/design.json
 	$(MAKE) --no-print-directory BUILD_DIR=$(RESPIN_SYNTH_DIR) \
 	  RTL_FILES="$$(echo $(RESPIN_TREE)/rtl/*.sv)" synth
 
@@ -151,10 +160,15 @@ $(RESPIN_DIR)/base.v: $(RESPIN_STAMPS)/eco.sha256
 gate_count = python3 scripts/eco_gate_count.py --base $(RESPIN_DIR)/base.v --respin $(1) \
   $(addprefix --change ,$(2)) --limit $(ECO_GATE_LIMIT)
 
-# Each check keeps its log, and its own status decides.
-respin-gate-count: $(RESPIN_DIR)/base.v $(RESPIN_DIR)/6_final.v
+# Each check keeps its log, and its own status decides. The gate count's log is kept only when
+# it passes, since the sign-off's design file takes the counts from it.
+$(RESPIN_LOGS)/gate_count.log: $(RESPIN_DIR)/base.v $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/eco_spares.txt \
+  scripts/eco_gate_count.py
+	rm -f $@
 	$(call gate_count,$(RESPIN_DIR)/6_final.v,$(ECO_CHANGES)) --map $(RESPIN_DIR)/eco_spares.txt \
-	  > $(RESPIN_LOGS)/gate_count.log; status=$$?; cat $(RESPIN_LOGS)/gate_count.log; exit $$status
+	  > $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
+
+respin-gate-count: $(RESPIN_LOGS)/gate_count.log
 
 gds_xor = $(PYTHON_EXE) scripts/gds_xor.py --base $(RESPIN_BASE_GDS) --top $(DESIGN) --threads $(THREADS)
 
@@ -177,11 +191,15 @@ respin-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPIN_DIR
 	  --table $(SPARE_MAP_TABLE) --image $(RESPIN_DIR)/spare_layout.png --picture $(SPARE_MAP_PICTURE)
 
 # CLOCK SPACING
-# New wires may run inside a clock net's non-default spacing, because the clock nets are held
-# while the touched nets are routed. The router's database holds one design at a time, so the
-# base's wires are recorded in a first run and the respin is counted against them in a second.
-clock_spacing = ( SPACING_DB=$(1) SPACING_RECORD=$(2) SPACING_BASE=$(3) $(LAYOUT_CMD) -log $(4) \
-  scripts/eco_clock_spacing.tcl > /dev/null; status=$$?; grep -h '^MISS\|^eco_clock_spacing\|^place\|^FIGURE' $(4); \
+# The ECO stage keeps new wires out of a clock net's non-default spacing with obstructions while
+# it routes, and the count checks the result: a place fails it. The router's database holds one
+# design at a time, so the base's wires are recorded in a first run and the respin is counted
+# against them in a second, which also runs the router's rule check and reconciles its count.
+clock_spacing = ( SPACING_DB=$(1) SPACING_RECORD=$(2) SPACING_BASE=$(3) SPACING_DRC_REPORT=$(basename $(4))_drc.rpt \
+  $(LAYOUT_CMD) -log $(4) scripts/eco_clock_spacing.tcl > /dev/null; status=$$?; \
+  grep -h '^MISS\|^eco_clock_spacing\|^place\|^FIGURE' $(4); \
+  if [ -n "$(3)" ] && grep -q '^FIGURE respin_clock_spacing ' $(4); then \
+    $(call router_ndr_places,$(4)) || status=1; fi; \
   exit $$status )
 
 $(RESPIN_DIR)/base_wires.txt: $(RESPIN_STAMPS)/eco.sha256 scripts/eco_clock_spacing.tcl
@@ -196,7 +214,7 @@ respin-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.odb
 RESPIN_MUTANT_TABLE := tests/mutants/respin_survivors.csv
 
 .PHONY: respin-mutant-proofs
-respin-mutant-proofs: $(RESPIN_DIR)/design.json
+respin-mutant-proofs: $(RESPIN_TREE)/design.json
 	$(MAKE) -C $(RESPIN_TREE) --no-print-directory mutant-proofs MUTANT_TABLE=$(abspath $(RESPIN_MUTANT_TABLE)) \
 	  BUILD_DIR=$(abspath $(RESPIN_DIR))/mutant-proofs
 
@@ -262,7 +280,7 @@ respin-test-queries: $(RESPIN_DIR)/6_final.odb
 
 # The base against itself has no rerouted net and must stop. A copy of the respin whose
 # change1_present runs as one met2 segment beside a clock wire, at half the rule's spacing, must
-# show that place.
+# show that place and fail, and the router's rule check must name the same place.
 respin-test-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.odb
 	mkdir -p $(RESPIN_CASES)
 	! $(call clock_spacing,$(FINAL_DB),$(RESPIN_CASES)/base_wires_again.txt,$<,$(RESPIN_CASES)/clock_spacing_base.log)
@@ -270,5 +288,8 @@ respin-test-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.od
 	  $(RESPIN_CASES)/clock_spacing_base.log
 	CASE_DB=$(RESPIN_DIR)/6_final.odb CASE_NET=change1_present CASE_LAYER=met2 CASE_OUTPUT=$(RESPIN_CASES)/clock_wire_beside.odb \
 	  $(LAYOUT_CMD) -log $(RESPIN_CASES)/clock_wire_beside.log tests/cases/clock_wire_beside.tcl > /dev/null
-	$(call clock_spacing,$(RESPIN_CASES)/clock_wire_beside.odb,$(RESPIN_CASES)/clock_wire_beside_wires.txt,$<,$(RESPIN_CASES)/clock_spacing_moved.log)
-	grep '^place change1_present met2 .* beside .*, 0.320 um against 0.640 um$$' $(RESPIN_CASES)/clock_spacing_moved.log
+	! $(call clock_spacing,$(RESPIN_CASES)/clock_wire_beside.odb,$(RESPIN_CASES)/clock_wire_beside_wires.txt,$<,$(RESPIN_CASES)/clock_spacing_moved.log)
+	grep '^place change1_present met2 wire .* beside .*, 0.320 um against 0.640 um$$' $(RESPIN_CASES)/clock_spacing_moved.log
+	grep '^MISS new or rerouted metal lies inside a clock net.s non-default spacing at 1 place$$' \
+	  $(RESPIN_CASES)/clock_spacing_moved.log
+	grep '^eco_clock_spacing: the router.s rule check names [1-9][0-9]* places' $(RESPIN_CASES)/clock_spacing_moved.log

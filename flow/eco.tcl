@@ -281,11 +281,64 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held_nets] nets held with $held_shapes shapes, [llength $freed_nets] left free beside new pins"
 
+# CLOCK SPACING BANDS
+# The router keeps only a layer's own spacing from the held copies, and so lets new wires and
+# vias into the wider spacing of a clock net's non-default rule. Each held net with a rule
+# therefore gets an obstruction, on the same layer, over the band between the layer's spacing
+# and the rule's around every wire segment and via pad of its wiring. A new shape that keeps the
+# layer's spacing from the band keeps the rule's from the clock wire. The bands go again before
+# the database is written, so no base shape changes.
+set bands {}
+set banded_nets 0
+foreach net $held_nets {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  set widen [dict create]
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra > 0} {
+      dict set widen $layer $extra
+    }
+  }
+  incr banded_nets
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} {
+    set pads {}
+    if {[$shape getType] == 2} {
+      set box [$shape getBox]
+      lappend pads [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      set via [expr {[$shape getType] == 0 ? [$shape getVia] : [$shape getTechVia]}]
+      lassign [$shape getViaXY] x y
+      foreach via_box [$via getBoxes] {
+        lappend pads [list [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+          [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+      }
+    }
+    foreach pad $pads {
+      lassign $pad layer x_min y_min x_max y_max
+      if {$layer eq "NULL" || ![dict exists $widen $layer]} {
+        continue
+      }
+      set extra [dict get $widen $layer]
+      lappend bands [odb::dbObstruction_create $block $layer [expr {$x_min - $extra}] [expr {$y_min - $extra}] \
+        [expr {$x_max + $extra}] [expr {$y_max + $extra}]]
+    }
+  }
+}
+puts "eco: [llength $bands] clock spacing bands over the wiring of $banded_nets held nets with a non-default rule"
+
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc [file join $report_dir eco_route_drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+foreach band $bands {
+  odb::dbObstruction_destroy $band
+}
 foreach net $held_nets {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
