@@ -299,6 +299,56 @@ proc eco_behind_pin {where reference source} {
   return [lindex $found 0]
 }
 
+# The pin that 'input NET/PIN[/PIN...]' names: input PIN of the cell that drives NET, and for each
+# further pin that input of the cell one further back. A port's net counts as well, where a cell
+# drives the port.
+proc eco_input_pin {where reference} {
+  set steps [split $reference /]
+  set net [eco_find Net [lindex $steps 0]]
+  if {[llength $steps] < 2 || $net eq {}} {
+    eco_fail "$where: no net [lindex $steps 0]"
+  }
+  foreach pin [lrange $steps 1 end] {
+    if {[eco_driver $net] eq {}} {
+      eco_fail "$where: net [$net getName] has no driving cell"
+    }
+    set iterm [[[eco_driver $net] getInst] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      eco_fail "$where: the driver of net [$net getName] has no connected pin $pin"
+    }
+    set net [$iterm getNet]
+  }
+  return $iterm
+}
+
+# The head of the chain of buffers and inverters that drives a net, such as layout's repeaters
+# between a read multiplexer and its port: the net that a logic cell, a register or a port drives
+# at the chain's start, and the input of the chain's first cell, which reads it. The inverters on
+# the way must be even in number, or odd where inverted is asked, and a net that no buffer or
+# inverter drives has no chain.
+proc eco_chain_head {where reference inverted} {
+  set net [eco_find Net $reference]
+  if {$net eq {}} {
+    eco_fail "$where: no net $reference"
+  }
+  set nets [eco_trace_back $net]
+  if {[llength $nets] < 2} {
+    eco_fail "$where: no buffer or inverter drives $reference"
+  }
+  set inverters 0
+  foreach chain_net [lrange $nets 0 end-1] {
+    if {[eco_repeater [[eco_driver $chain_net] getInst]] eq "inverter"} {
+      incr inverters
+    }
+  }
+  if {$inverters % 2 != $inverted} {
+    eco_fail "$where: $inverters inverters lie between [[lindex $nets end] getName] and $reference, where\
+      [expr {$inverted ? "an odd" : "an even"}] number is wanted"
+  }
+  set iterm [[[eco_driver [lindex $nets end-1]] getInst] findITerm A]
+  return [list [lindex $nets end] $iterm $inverters]
+}
+
 # PATCHES
 # Tap lines, each with an optional reach=UM at the end for a net whose driver reaches further
 # than a register:
@@ -311,8 +361,13 @@ proc eco_behind_pin {where reference source} {
 #                                     a tap of another form, the strongest first or the nearest
 #                                     first
 #   tap NAME behind INST/PIN from NET the net on the pin that eco_behind_pin finds, as the base has it
+#   tap NAME head NET [inverted]      the head of the chain of buffers and inverters that drives NET,
+#                                     by eco_chain_head, with an even number of inverters on the way
+#                                     (an odd number if inverted)
 # Gate lines 'gate NAME KIND PIN=SIGNAL...' (a flop adds clock=PORT), and sink lines:
 #   drive INST/PIN SIGNAL
+#   drive head NET SIGNAL                   the input of the first cell of the chain that eco_chain_head
+#                                           finds, which reads the head net
 #   drive behind INST/PIN from NET SIGNAL   by eco_behind_pin
 # A signal is a tap, a gate of the same patch, or low, which leaves the input on its spare's tie
 # net. A query that finds nothing, or more than one where one is wanted, stops the stage.
@@ -342,7 +397,7 @@ foreach patch_file $eco_patch_files {
         }
         set inverted 0
         set nearest 0
-        if {[lindex $words 2] eq "copy" && [lindex $words 4] eq "inverted"} {
+        if {[lindex $words 2] in {copy head} && [lindex $words 4] eq "inverted"} {
           set inverted 1
           set words [lreplace $words 4 4]
         }
@@ -352,10 +407,11 @@ foreach patch_file $eco_patch_files {
         }
         lassign $words - name form reference near_word near
         set count [llength $words]
-        if {!(($count == 4 && $form in {net pin input copy}) || ($count == 6 && $form eq "copy" && $near_word eq "near")
+        if {!(($count == 4 && $form in {net pin input copy head}) || ($count == 6 && $form eq "copy" && $near_word eq "near")
             || ($count == 6 && $form eq "behind" && $near_word eq "from"))} {
           eco_fail "$where: a tap is 'tap NAME net NET', 'tap NAME pin INST/PIN', 'tap NAME input NET/PIN',\
-            'tap NAME copy NET \[inverted\] \[near TAP\]' or 'tap NAME behind INST/PIN from NET'"
+            'tap NAME copy NET \[inverted\] \[near TAP\]', 'tap NAME behind INST/PIN from NET' or\
+            'tap NAME head NET \[inverted\]'"
         }
         if {[dict exists $taps $name]} {
           eco_fail "$where: tap $name is named twice"
@@ -395,11 +451,15 @@ foreach patch_file $eco_patch_files {
         if {[llength $words] == 3} {
           lassign $words - reference signal
           lappend drives [list $reference $signal [list pin $reference]]
+        } elseif {[llength $words] == 4 && [lindex $words 1] eq "head"} {
+          lassign $words - - reference signal
+          lappend drives [list "head $reference" $signal [list head $reference]]
         } elseif {[llength $words] == 6 && [lindex $words 1] eq "behind" && [lindex $words 3] eq "from"} {
           lassign $words - - reference - source signal
           lappend drives [list "behind $reference from $source" $signal [list behind $reference $source]]
         } else {
-          eco_fail "$where: a sink is 'drive INST/PIN SIGNAL' or 'drive behind INST/PIN from NET SIGNAL'"
+          eco_fail "$where: a sink is 'drive INST/PIN SIGNAL', 'drive head NET SIGNAL' or\
+            'drive behind INST/PIN from NET SIGNAL'"
         }
       }
       default {
@@ -476,22 +536,14 @@ foreach patch $eco_patches {
       }
       set place [eco_net_place $net]
     } elseif {$form eq "input"} {
-      set steps [split $reference /]
-      set net [eco_find Net [lindex $steps 0]]
-      if {[llength $steps] < 2 || $net eq {}} {
-        eco_fail "$change: no net [lindex $steps 0] for tap $name"
-      }
-      foreach pin [lrange $steps 1 end] {
-        if {[eco_driver $net] eq {}} {
-          eco_fail "$change: net [$net getName] has no driving cell, for tap $name"
-        }
-        set iterm [[[eco_driver $net] getInst] findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          eco_fail "$change: the driver of net [$net getName] has no connected pin $pin, for tap $name"
-        }
-        set net [$iterm getNet]
-      }
+      set iterm [eco_input_pin "$change tap $name" $reference]
+      set net [$iterm getNet]
       set place [eco_centre [$iterm getInst]]
+    } elseif {$form eq "head"} {
+      lassign [eco_chain_head "$change tap $name" $reference $inverted] net iterm inverters
+      set place [eco_net_place $net]
+      set how "head of the chain to $reference, read by [[$iterm getInst] getName]/[[$iterm getMTerm] getName],\
+        $inverters inverters on the way"
     } elseif {$form eq "behind"} {
       set iterm [eco_behind_pin "$change tap $name" $reference $near]
       set net [$iterm getNet]
@@ -527,6 +579,8 @@ foreach patch $eco_patches {
     lassign $drive label signal spec
     if {[lindex $spec 0] eq "behind"} {
       set iterm [eco_behind_pin "$change sink" [lindex $spec 1] [lindex $spec 2]]
+    } elseif {[lindex $spec 0] eq "head"} {
+      set iterm [lindex [eco_chain_head "$change sink head [lindex $spec 1]" [lindex $spec 1] 0] 1]
     } else {
       set iterm [eco_pin [lindex $spec 1]]
     }

@@ -36,6 +36,21 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Each change takes under 30 cells (specification, section Spares and the respin). The respin's
+# gate count check counts the cells of each change on the final netlist, and the bench's stepping
+# run prints the counts, which the respin's build hands to it as defines.
+[[goal]]
+figure = "bench_change1_gates"
+max = 29
+
+[[goal]]
+figure = "bench_change2_gates"
+max = 29
+
+[[goal]]
+figure = "bench_change3_gates"
+max = 29
+
 # The respin's layout uses the base's run-time copy of the SRAM's LEF, with a gate area on each
 # input pin, so that the antenna check sees the nets into the SRAMs.
 [[macro]]

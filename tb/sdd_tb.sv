@@ -1063,9 +1063,12 @@ module sdd_tb;
 
     task automatic read_id();
       logic [31:0] id;
+      // The version is 1 in stepping A and 2 in stepping B.
+      logic [7:0] version = stepping_b ? 8'h02 : 8'h01;
       read_reg(ADDR_ID, id);
-      if (id[31:16] !== 16'h5DD0 || id[15:8] !== 8'h01 || !(id[7:0] inside {8'd6, 8'd7, 8'd8}))
-        fail($sformatf("ID reads %h", id));
+      if (id[31:16] !== 16'h5DD0 || id[15:8] !== version || !(id[7:0] inside {8'd6, 8'd7, 8'd8}))
+        fail($sformatf("ID reads %h, where stepping %s wants 5dd0 in bits 31:16 and version %0d",
+                       id, stepping_b ? "B" : "A", version));
       lanes = id[7:0];
       if (lanes < 6 || lanes > 8) lanes = 8;
       epl = (96 + lanes - 1) / lanes;
@@ -2429,6 +2432,18 @@ module sdd_tb;
 
     task automatic test_stepping();
       reports_wanted = 90;
+      // The respin's build measures the gate count of each of its changes on the final netlist
+      // and hands it to the bench as a define, which the sign-off reads here as a figure of
+      // stepping B and holds to its goal. The base's build defines none.
+`ifdef RESPIN_CHANGE1_GATES
+      $display("FIGURE change1_gates %0d", `RESPIN_CHANGE1_GATES);
+`endif
+`ifdef RESPIN_CHANGE2_GATES
+      $display("FIGURE change2_gates %0d", `RESPIN_CHANGE2_GATES);
+`endif
+`ifdef RESPIN_CHANGE3_GATES
+      $display("FIGURE change3_gates %0d", `RESPIN_CHANGE3_GATES);
+`endif
       absent_pen_ahead();
       slips_seen();
       clear_meets_slip();
