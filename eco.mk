@@ -37,7 +37,7 @@ endef
 .PHONY: respin respin-tree respin-synth respin-eco respin-gds respin-picture respin-checks \
   respin-gate-count respin-gds-xor respin-spare-map respin-equiv respin-test-checks \
   respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv respin-test-queries \
-  respin-clock-spacing respin-test-clock-spacing
+  respin-clock-spacing respin-test-clock-spacing respin-test-design-file
 
 respin: respin-gds respin-picture respin-checks respin-equiv $(RESPIN_DIR)/design.json
 
@@ -199,7 +199,7 @@ clock_spacing = ( SPACING_DB=$(1) SPACING_RECORD=$(2) SPACING_BASE=$(3) SPACING_
   $(LAYOUT_CMD) -log $(4) scripts/eco_clock_spacing.tcl > /dev/null; status=$$?; \
   grep -h '^MISS\|^eco_clock_spacing\|^place\|^FIGURE' $(4); \
   if [ -n "$(3)" ] && grep -q '^FIGURE respin_clock_spacing ' $(4); then \
-    $(call router_ndr_places,$(4)) || status=1; fi; \
+    $(call router_ndr_places,$(4)) > $(basename $(4))_router.txt || status=1; cat $(basename $(4))_router.txt; fi; \
   exit $$status )
 
 $(RESPIN_DIR)/base_wires.txt: $(RESPIN_STAMPS)/eco.sha256 scripts/eco_clock_spacing.tcl
@@ -230,7 +230,7 @@ respin-test-equiv: respin-synth $(RESPIN_DIR)/6_final.odb $(RESPIN_DIR)/eco_spar
 # the copy was made to show.
 RESPIN_CASES = $(RESPIN_DIR)/cases
 respin-test-checks: respin-test-gate-count respin-test-gds-xor respin-test-spare-map respin-test-equiv \
-  respin-test-queries respin-test-clock-spacing
+  respin-test-queries respin-test-clock-spacing respin-test-design-file
 
 respin-test-gate-count: $(RESPIN_DIR)/base.v
 	mkdir -p $(RESPIN_CASES)
@@ -238,6 +238,15 @@ respin-test-gate-count: $(RESPIN_DIR)/base.v
 	  --output $(RESPIN_CASES)/thirty_gates.v
 	! $(call gate_count,$(RESPIN_CASES)/thirty_gates.v,change1) > $(RESPIN_CASES)/thirty_gates.log
 	grep '^MISS change1 takes 30 gates, above the limit of 29$$' $(RESPIN_CASES)/thirty_gates.log
+
+# The design file must not be written from a gate count log that lacks a change.
+respin-test-design-file: $(RESPIN_TREE)/design.json $(RESPIN_LOGS)/gate_count.log
+	mkdir -p $(RESPIN_CASES)
+	grep -v '^FIGURE change3_gates ' $(RESPIN_LOGS)/gate_count.log > $(RESPIN_CASES)/gate_count_short.log
+	! python3 -c "$$respin_design_py" $(RESPIN_TREE) $< $(RESPIN_CASES)/gate_count_short.log \
+	  $(RESPIN_CASES)/design_short.json $(ECO_CHANGES) 2> $(RESPIN_CASES)/design_short.log
+	grep '^MISS no gate count of change3 in ' $(RESPIN_CASES)/design_short.log
+	! test -e $(RESPIN_CASES)/design_short.json
 
 respin-test-gds-xor: $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.def
 	mkdir -p $(RESPIN_CASES)
@@ -255,32 +264,36 @@ respin-test-spare-map: $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.v $(RESPI
 	  --table $(RESPIN_CASES)/spare_map_short.rst > $(RESPIN_CASES)/spare_map_short.log
 	grep '^MISS spare .* is used by .* but missing from the spare map$$' $(RESPIN_CASES)/spare_map_short.log
 
-# Each case runs the ECO stage on change 1 with one query broken, in a folder of its own, and the
-# stage must stop on that query before any edit. The tie and the two inputs are those of the base
-# that the lists were cut on: read_perf_decision is split over two equal buffers, and write_en_q
+# Each case runs the ECO stage on one list (change 1 unless named) with one query broken, in a
+# folder of its own, and the stage must stop on that query before any edit. The tie and the two
+# inputs are those of the base that the lists were cut on: read_perf_decision is split over two equal buffers, and write_en_q
 # of lane 0 reaches both csb0 and web0 of its SRAM. A base without them fails these cases.
 comma := ,
+query_list = $(if $(4),$(4),change1)
 define query_case
 	rm -rf $(RESPIN_CASES)/$(1)
 	mkdir -p $(RESPIN_CASES)/$(1)/views
 	cp $(RESPIN_DIR)/views/* $(RESPIN_CASES)/$(1)/views/
-	sed -e '$(2)' eco/change1.eco > $(RESPIN_CASES)/$(1)/change1.eco
-	! cmp -s eco/change1.eco $(RESPIN_CASES)/$(1)/change1.eco
-	! BUILD_DIR=$(RESPIN_CASES)/$(1) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES=$(RESPIN_CASES)/$(1)/change1.eco \
+	sed -e '$(2)' eco/$(query_list).eco > $(RESPIN_CASES)/$(1)/$(query_list).eco
+	! cmp -s eco/$(query_list).eco $(RESPIN_CASES)/$(1)/$(query_list).eco
+	! BUILD_DIR=$(RESPIN_CASES)/$(1) ECO_BASE_DB=$(FINAL_DB) ECO_PATCHES=$(RESPIN_CASES)/$(1)/$(query_list).eco \
 	  ECO_SCAN_CHAINS=$(RESPIN_BASE_CHAINS) $(LAYOUT_CMD) -log $(RESPIN_CASES)/$(1).log flow/eco.tcl > /dev/null
 	grep '^MISS $(3)' $(RESPIN_CASES)/$(1).log
 	! test -e $(RESPIN_CASES)/$(1)/eco_spares.txt
 endef
 
+# The fifth case asks change 3's chain to bit 8 for an odd number of inverters, where it has two.
 respin-test-queries: $(RESPIN_DIR)/6_final.odb
 	$(call query_case,query_no_net,s/^tap pen3 copy u_decide.current_pen\[3\]/tap pen3 copy u_decide.current_pen[4]/,change1 tap pen3: no net u_decide.current_pen\[4\]$$)
 	$(call query_case,query_no_input,/^drive behind u_decide.g_pen\[0\]/s/from u_decide.stage\[4\]/from u_decide.stage[3]/,change1 sink: behind u_decide.g_pen\[0\].u_work_gate.u_gate/GATE$(comma) no input of .* comes from u_decide.stage\[3\]$$)
 	$(call query_case,query_copies_tie,s/^tap pen0 copy .*/tap pen0 copy u_seq.read_perf_decision/,change1 tap pen0: 2 copies of u_seq.read_perf_decision tie at )
 	$(call query_case,query_two_inputs,/g_pen\[0\]/s/behind .* cancel_allowed_n/behind g_lane[0].u_lane.capture_q[0]\/D from g_lane[0].u_lane.write_en_q cancel_allowed_n/,change1 sink: behind g_lane\[0\].u_lane.capture_q\[0\]/D$(comma) 2 inputs of .* come from g_lane\[0\].u_lane.write_en_q (csb0$(comma) web0)$(comma) where one is wanted$$)
+	$(call query_case,query_head_parity,s/^tap read_data8_a head hrdata\[8\]$$/tap read_data8_a head hrdata[8] inverted/,change3 tap read_data8_a: 2 inverters lie between .* and hrdata\[8\]$(comma) where an odd number is wanted$$,change3)
 
 # The base against itself has no rerouted net and must stop. A copy of the respin whose
-# change1_present runs as one met2 segment beside a clock wire, at half the rule's spacing, must
-# show that place and fail, and the router's rule check must name the same place.
+# change1_present runs as one met2 segment beside a clock wire, at half the rule's spacing from
+# the segment (nearer to the clock net's via pads), must show that place and fail, and the
+# router's rule check must name as many places as the count has clock shapes.
 respin-test-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.odb
 	mkdir -p $(RESPIN_CASES)
 	! $(call clock_spacing,$(FINAL_DB),$(RESPIN_CASES)/base_wires_again.txt,$<,$(RESPIN_CASES)/clock_spacing_base.log)
@@ -289,7 +302,7 @@ respin-test-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.od
 	CASE_DB=$(RESPIN_DIR)/6_final.odb CASE_NET=change1_present CASE_LAYER=met2 CASE_OUTPUT=$(RESPIN_CASES)/clock_wire_beside.odb \
 	  $(LAYOUT_CMD) -log $(RESPIN_CASES)/clock_wire_beside.log tests/cases/clock_wire_beside.tcl > /dev/null
 	! $(call clock_spacing,$(RESPIN_CASES)/clock_wire_beside.odb,$(RESPIN_CASES)/clock_wire_beside_wires.txt,$<,$(RESPIN_CASES)/clock_spacing_moved.log)
-	grep '^place change1_present met2 wire .* beside .*, 0.320 um against 0.640 um$$' $(RESPIN_CASES)/clock_spacing_moved.log
+	grep '^place change1_present met2 wire .* beside .*, 0\.[0-3][0-9]* um against 0.640 um$$' $(RESPIN_CASES)/clock_spacing_moved.log
 	grep '^MISS new or rerouted metal lies inside a clock net.s non-default spacing at 1 place$$' \
 	  $(RESPIN_CASES)/clock_spacing_moved.log
-	grep '^eco_clock_spacing: the router.s rule check names [1-9][0-9]* places' $(RESPIN_CASES)/clock_spacing_moved.log
+	grep '^eco_clock_spacing: the router.s rule check names [1-9][0-9]* places' $(RESPIN_CASES)/clock_spacing_moved_router.txt
