@@ -156,7 +156,8 @@ Address map
      - ``ID``
      - RO
      - fabric
-     - 0x5DD0 in bits 31:16, version 1 in 15:8, ``LANES`` in 7:0
+     - 0x5DD0 in bits 31:16, the version in 15:8 (1 in stepping A, 2 in
+       stepping B), ``LANES`` in 7:0
    * - 0x004
      - ``CTRL``
      - RW

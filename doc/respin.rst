@@ -2,8 +2,8 @@ Eirene-SDD respin
 =================
 
 Stepping B is made from the final layout of stepping A by a metal-only ECO.
-The two changes of the specification (section Spares and the respin) are
-wired from spare cells that stepping A already carries, so every cell keeps
+The three changes of the specification (sections Stepping B and Spares and
+the respin) are wired from spare cells that stepping A already carries, so every cell keeps
 its master and its place and the front-end layers stay as they are. These
 notes say how the respin is built and checked, and what its runs showed.
 
@@ -23,23 +23,27 @@ scan chain list and run-time views in the same folder, and they write only to
      - result in ``build/respin``
    * - ``respin-tree``
      - copies the tracked files of ``RESPIN_REVISION`` (``HEAD``) and applies
-       its ``eco/*.patch`` exactly, RTL and bench, and writes the design
-       file that the sign-off configuration reads
-     - ``tree/``, ``design.json``
+       its ``eco/*.patch`` exactly, RTL and bench
+     - ``tree/``
    * - ``respin-synth``
      - synthesizes the patched RTL with the flow's own synthesis, as the
        reference netlist
      - ``synth/1_synth.v``
    * - ``respin-eco``
      - runs ``flow/eco.tcl`` on ``FINAL_DB`` with the gate lists of
-       ``ECO_PATCHES`` (``eco/change1.eco`` and ``eco/change2.eco``)
+       ``ECO_PATCHES`` (``eco/change1.eco``, ``eco/change2.eco`` and
+       ``eco/change3.eco``)
      - ``6_final.odb``, ``.def``, ``.v``, ``eco_spares.txt``
    * - ``respin-gds``, ``respin-picture``
      - streams the GDS with ``flow/gds.py`` and draws the layout
      - ``6_final.gds``, ``layout.png``
    * - ``respin-checks``
-     - gate count, front-end XOR and spare map
+     - gate count, front-end XOR, spare map and clock spacing
      - ``logs/``
+   * - ``build/respin/design.json``
+     - the tree's design file with its paths moved under the tree, and the
+       gate count of each change as a define of the bench
+     - ``design.json``
    * - ``respin-equiv``
      - proves the final netlist equal to the patched RTL
      - ``synth/equiv/respin``
@@ -101,11 +105,19 @@ rest by query on the base, before any edit:
    * - ``tap NAME behind INST/PIN from NET``
      - the net on the pin that the behind sink of the same words finds, as
        the base has it before any sink moves
+   * - ``tap NAME head NET [inverted]``
+     - the net at the head of the chain of buffers and inverters that drives
+       NET, where a logic cell, a register or a port drives it. The chain
+       must hold an even number of inverters (with ``inverted``, an odd
+       number), and a NET that no buffer or inverter drives stops the stage
    * - ``drive INST/PIN GATE``
      - the pin by name
    * - ``drive behind INST/PIN from NET GATE``
      - the input of the first logic cell behind INST/PIN, through buffers and
        inverters, whose net comes from NET through buffers and inverters
+   * - ``drive head NET GATE``
+     - the input of the first cell of the chain that ``tap NAME head NET``
+       finds, the one that reads the head net
 
 A register may be named without the suffix of its flop
 (``u_seq.acc_rdata[31]``). A query that finds nothing stops the stage with a
@@ -202,6 +214,48 @@ ORs it into bit 31 of the read data where that bit enters its flop. It takes
      - ``register_value[31] | (read_perf_decision & slip_seen)`` onto the D
        input of ``acc_rdata[31]``
 
+Change 3
+^^^^^^^^
+
+Change 3 makes stepping B read version 2 in ``ID`` bits 15:8, where stepping
+A reads 1 (specification, section Stepping B). Bit 8 of the read data must
+fall and bit 9 rise while the data phase selects ``ID``, whose select code
+is 1. The read multiplexer sits beside the data phase registers
+(``u_ahb.data_select``), and layout carries each bit about 500 um from there
+to its port through a chain of buffers and inverters (two inverters for bit
+8, four for bit 9). Each bit is cut at the head of its chain with the new
+``head`` forms, so the new gates sit beside the registers and the chain
+still drives the port. It takes 5 spares, and with the first cell of each
+chain 7 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - kind
+     - why
+   * - ``select_low``
+     - nor2
+     - ``~data_select[1] & ~data_select[2]``, driving only its own group
+   * - ``is_id_n``
+     - nand2
+     - ``~(select_low & data_select[0])``, the inverse of the ``ID`` select
+   * - ``is_id``
+     - inv
+     - the ``ID`` select, carried to the mux2 of bit 9 in the next group
+   * - ``read_data8``
+     - mux2 as AND
+     - bit 8 of stepping A while ``ID`` is not selected, and 0 while it is
+   * - ``read_data9``
+     - mux2 as OR
+     - bit 9 of stepping A, or 1 while ``ID`` is selected
+
+The RTL change is ``eco/rtl_change3.patch``, which sets the version of the
+patched tree's ``ID`` value to 2. The bench reads ``ID`` at the start of
+every run and wants version 1 in stepping A and 2 in stepping B; ``make
+stepping-id-case`` runs the stepping run as stepping B on the RTL of
+stepping A and passes only when it fails on that check.
+
 Taps and sinks on the present base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -253,6 +307,15 @@ base), the queries found these nets and pins (drive resistances in kOhm at the s
    * - ``register_value31`` and the sink of change 2
      - ``u_seq.register_value[31]`` from ``_073405_``, and D of
        ``u_seq.acc_rdata[31]$_DFF_PN0_`` on it
+   * - ``select0`` to ``select2`` of change 3
+     - the registers' own nets ``u_ahb.data_select[0]`` to ``[2]``
+   * - ``read_data8_a`` and the sink of bit 8
+     - ``net14868`` from the a211o ``_051151_``, read by ``load_slew31667``
+       (buf_6), two inverters before the port's output cell
+   * - ``read_data9_a`` and the sink of bit 9
+     - ``net13615`` from the nand2 ``remap38320``, read by
+       ``rebuffer13615`` (inv_4), four inverters before the port's output
+       cell
 
 On the 1.0 base, built with ``make gds`` at commit 4650bc8, the queries of
 the 1.0 lists found the same nets and pins that the hand-written lists
@@ -341,6 +404,23 @@ After the route the stage extracts the wiring and writes its timing report
 with the slew and load violators. A violator on any touched net fails the
 stage, so a patch whose wires run too far stops before the sign-off.
 
+Clock spacing
+~~~~~~~~~~~~~
+
+The tree's upper levels carry the non-default rule ``CTS_NDR_0`` (54 clock
+nets on this base), whose spacing is 0.40 um on met1, 0.64 on met2, 0.705 on
+met3 and 1.24 on met4, against the layers' own 0.14 to 0.30 um. The router
+keeps only a layer's own spacing from the held copies, so without more a new
+wire could run beside a clock trunk at that spacing: the respin of run r11
+had 9 such shapes. The stage therefore puts an obstruction, on the same
+layer, over the band between the layer's spacing and the rule's around every
+wire segment and via pad of each held net with a rule (1,675 bands over 53
+nets; the 54th lies within 0.5 um of a new pin and is left free, so it gets
+no band, and the count and the router's rule check below cover it as any
+other). A new shape that keeps the layer's
+spacing from a band keeps the rule's from the clock wire. The bands are
+removed before the database is written, so no base shape changes.
+
 The route also reports hundreds of thousands of cut shorts between the copied
 special wires and the wiring under them. They vanish with the copies: the
 router's rule check of the final database, the antenna check and the wiring
@@ -379,22 +459,40 @@ Own checks
        with driver strips, which failed at 23 to 34 places
    * - taps and sinks (``flow/eco_spares.tcl``)
      - a query finds nothing, a copy tap finds no copy or is left with a
-       tie, a behind tap or sink finds two inputs, or two sinks are one pin
-     - change 1 with a copy of ``current_pen[4]``, a sink from ``stage[3]``,
+       tie, a behind tap or sink finds two inputs, a head tap or sink finds
+       no chain or a chain with the other parity of inverters, or two sinks
+       are one pin
+     - change 3 with the chain to ``hrdata[8]`` asked for an odd number of
+       inverters, where it has two; change 1 with a copy of
+       ``current_pen[4]``, a sink from ``stage[3]``,
        a copy tap without a near tap on ``u_seq.read_perf_decision`` (two
        equal buffers, ``net15778`` and ``net36330``), and a sink behind lane
        0's ``capture_q[0]`` from its ``write_en_q``, which reaches both
        ``csb0`` and ``web0`` of the SRAM (``respin-test-queries``). Each
        case runs in an empty folder of its own
    * - ``scripts/eco_clock_spacing.tcl`` (``respin-clock-spacing``)
-     - it cannot read a database or the base's wire record, or finds no net
-       routed otherwise than in the base or no routed clock net. Where no
-       clock net carries a rule it counts against double each layer's
-       minimum spacing and says so. The count itself has no limit
+     - a wire segment or via pad of a net routed otherwise than in the base
+       lies inside a clock net's rule spacing on the same layer (any place
+       fails); it cannot read a database or the base's wire record, or finds
+       no net routed otherwise than in the base or no routed clock net; or
+       the router's rule check of the same database names another number of
+       places than the count's clock shapes (``tools/router_ndr_places.py``).
+       Where no clock net carries a rule it counts against double each
+       layer's minimum spacing and says so
      - the base against itself, which must stop, and the respin with
        ``change1_present`` moved to one met2 segment at half the rule's
-       spacing from a clock wire, which must be counted
-       (``respin-test-clock-spacing``)
+       spacing from a clock wire, which must be counted, fail, and be named
+       by the router too (``respin-test-clock-spacing``)
+   * - the respin's design file (``eco.mk``)
+     - the gate count's log lacks the count of a change
+     - the log without the count of change 3
+       (``respin-test-design-file``), from which no design file may be
+       written
+   * - the bench's ``ID`` check (``tb/sdd_tb.sv``, every run)
+     - ``ID`` does not read 0x5DD0, the stepping's version (1 in stepping A,
+       2 in stepping B) and 6 to 8 lanes
+     - the stepping run as stepping B on the RTL of stepping A
+       (``make stepping-id-case``), which must fail on the version
    * - equivalence (``respin-equiv``)
      - the respin's netlist is not proved equal to the patched RTL
      - the respin's netlist with the spare NAND2 of change 2 that reads
@@ -403,6 +501,8 @@ Own checks
 
 The gate count takes every cell whose connections differ from the base. A
 cut cell counts too, such as a working clock gate whose enable pin moved.
+It prints a figure for each change (``FIGURE change1_gates 21``), and keeps
+its log only when it passes.
 
 Sign-off
 --------
@@ -417,7 +517,16 @@ respin's folder and the base (``-D respin=... -D base=...``).
 
 The frozen check starts from the base's final DEF and keeps placement, base
 layers, pins, pin order, outline, ports and clock tree, with no exception.
-Goals hold cells added, removed, moved and resized at 0.
+Goals hold cells added, removed, moved and resized at 0, and the gate count
+of each change at 29 at most.
+
+The sign-off takes a figure of the project only from a line that the bench
+prints. The respin's build therefore writes the gate count of each change,
+from the gate count's log, into ``build/respin/design.json`` as a define of
+the bench (``RESPIN_CHANGE1_GATES=21``), and the bench's stepping run prints
+it (``FIGURE change1_gates 21``), which the sign-off reads as
+``bench_change1_gates``. A change without a count in the log stops the
+design file's build, and the base's design file defines none.
 
 Release run
 -----------
@@ -510,22 +619,10 @@ Open points
 - The reaches are estimates from one layout's slews. The spare choice still
   leaves some nets beyond their estimated reach (ten in run r10), which the stage's extraction then passes, since a
   tap's real driver is often stronger than a register.
-- New wires can lie inside the double spacing of a clock net's non-default
-  rule, because the clock nets are held and cannot move away. ``make
-  respin-clock-spacing`` counts the wire segments of every net that the ECO
-  routed anew within the rule's spacing of a clock net's wire on the same
-  layer, once for each segment and clock net. The rule (``CTS_NDR_0``) is
-  carried by 54 clock nets of the tree's upper levels on this base. The
-  other clock nets and all vias are not counted. Run r11 has 6 places: one
-  segment of ``net2778``, the ``decide_done`` copy's new branch, on met3 at
-  0.380 um from ``clknet_6_8__f_clk`` against 0.705 um, and five of
-  ``change2_quiet4567`` on met1 to met3, 0.200 to 0.628 um from
-  ``clknet_3_3_0_clk`` and ``clknet_2_1_0_clk`` against 0.400 to 0.705 um.
-  In a development build the router's own warning named more places than
-  the count, and the two have not been reconciled. The respin of the 1.0 base
-  (commit 4650bc8, gate lists of commit afcec76) had 2 places, both of
-  ``change2_slip4567``. The rule is the flow's own and no
-  sign-off check reads it.
+- The clock spacing bands are obstructions only while the stage routes. A
+  later change of the flow that routes the respin otherwise, or a clock net
+  with a rule that is left free beside a new pin and then moves, is seen by
+  the count and the router's rule check, not kept out beforehand.
 - The base's own netlist against the patched RTL ended with no answer
   (exit 2) after 819 s, so no run shows that the checker sees change 1. It
   was not run in release 1.1. The target

@@ -686,8 +686,8 @@ Stepping B
 ----------
 
 Stepping B is the respin, made from stepping A by metal changes alone
-(section Spares and the respin). It differs in two points, and everything
-else stays as in stepping A, the ``ID`` register included.
+(section Spares and the respin). It differs in three points, and everything
+else stays as in stepping A.
 
 - A decided pen that is not present (``M_a <= 0``, or ``M_a x 2^ws_a`` below
   ``THRESHOLD``) is not cancelled from the weaker pens, whose metrics go to
@@ -699,6 +699,8 @@ else stays as in stepping A, the ``ID`` register included.
   it together with the decision cycles, but a slip in the same cycle as the
   clear leaves it set. A core reset clears it and a fabric reset leaves it as
   it is. In stepping A bit 31 reads 0.
+- ``ID`` reads version 2 in bits 15:8 (0x5DD002 followed by ``LANES``), so
+  that firmware can tell stepping B from stepping A, which reads version 1.
 
 ``SLIP_SEEN`` is held in a spare flop without a reset pin. It is cleared by
 its data input at every ``clk`` edge while the synchronized core reset is
@@ -706,9 +708,10 @@ asserted, which happens at least once in every core reset because a reset
 lasts three cycles of both clocks. In test mode the synchronized core reset
 is the ``rst_n`` pin itself, so the same holds.
 
-The RTL of stepping B is the base RTL with two patches applied, one for each
-change (``rtl_change1`` and ``rtl_change2`` in the ECO folder). The second
-adds the register ``u_seq.slip_seen``.
+The RTL of stepping B is the base RTL with three patches applied, one for
+each change (``rtl_change1``, ``rtl_change2`` and ``rtl_change3`` in the ECO
+folder). The second adds the register ``u_seq.slip_seen``, and the third
+sets the version of ``ID`` to 2.
 
 Spares and the respin
 ---------------------
@@ -719,11 +722,12 @@ staggered lattice so that every point of the standard-cell rows lies within
 and are never removed. Spare flops hang on an ungated clock leaf of their
 domain and are stitched into its chains.
 
-The respin carries two changes, each under 30 gates from spares only, with
-no cell added, moved or resized:
+The respin carries three changes, each under 30 gates from spares only,
+with no cell added, moved or resized:
 
 1. A pen that is not present gives the weaker pens no cancellation.
 2. A sticky status bit is set when any present pen slips.
+3. ``ID`` reads the version of stepping B.
 
 Each spare group has a tie cell whose low output holds the group's inputs, so
 a mux2 with one data input left on that net serves as an AND gate.
@@ -855,6 +859,39 @@ apply the core reset, and two NAND2 and an inverter give the read data,
 besides the flop. The flop's scan input and enable stay in its chain. With
 the read data flop whose input moves, change 2 rewires 22 cells.
 
+Change 3 sets the version in ``ID`` bits 15:8 from 1 to 2. The read data of
+the host interface is a multiplexer of its data phase select,
+``u_ahb.data_select``, in which ``ID`` has the code 1, and the read data
+goes to ``hrdata`` combinationally. So bit 8 must read 0 and bit 9 must read
+1 while ``data_select`` is 1::
+
+    is_id = ~data_select[2] & ~data_select[1] & data_select[0]
+
+    hrdata[8] = hrdata[8] of stepping A & ~is_id
+    hrdata[9] = hrdata[9] of stepping A | is_id
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - RTL signal
+     - netlist net or pin
+   * - tap
+     - ``data_select[i]``, 0 to 2
+     - ``u_ahb.data_select[i]``
+   * - tap
+     - ``hrdata[8]`` and ``hrdata[9]`` of stepping A
+     - the net at the head of the chain of buffers and inverters that
+       layout runs from the read multiplexer to each port
+   * - drive
+     - ``hrdata[8]`` and ``hrdata[9]``
+     - the input of the first cell of each chain, cut from that net
+
+The patch takes 5 spares beside the data phase registers: a NOR2 and a NAND2
+for ``~is_id``, an inverter for ``is_id``, a mux2 as an AND for bit 8 and a
+mux2 as an OR for bit 9. With the first cell of each chain, change 3
+rewires 7 cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -882,3 +919,11 @@ the read data flop whose input moves, change 2 rewires 22 cells.
      - 1
      - 21
      - 22
+   * - 3
+     - 1
+     - 1
+     - 1
+     - 2
+     - 0
+     - 5
+     - 7
