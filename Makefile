@@ -241,7 +241,7 @@ ci:
 	  "$(MAKE) place check-constraints check-place" \
 	  "$(MAKE) test-checks test-constraints" \
 	  "$(MAKE) equiv-place equiv-cases" \
-	  "$(MAKE) scan-sim scan-sim-cases reset-x-sim reset-x-sim-cases" \
+	  "$(MAKE) scan-sim scan-sim-cases reset-x-sim reset-x-sim-cases stepping-id-case" \
 	  "$(SIGNOFF) run signoff/sdd.toml --early $(BUILD_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-early"
 
 # SIGN-OFF
@@ -264,13 +264,13 @@ signoff: gds picture
 	  "$(MAKE) run-report" \
 	  "$(MAKE) cell-breakdown congestion-map driver-picture" \
 	  "$(MAKE) scan-sim SCAN_DB=$(FINAL_DB)" \
-	  "$(MAKE) reset-x-sim" \
+	  "$(MAKE) reset-x-sim stepping-id-case" \
 	  "$(MAKE) equiv-place EQUIV_PLACE_DB=$(FINAL_DB)" \
 	  "$(MAKE) views check-views test-views" \
 	  "$(MAKE) respin respin-test-checks" \
 	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
-	  "$(MAKE) views check-views VIEWS_DB=$(RESPIN_FINAL_DB)"
+	  "$(MAKE) views check-views test-views VIEWS_DB=$(RESPIN_FINAL_DB)"
 
 # MUTANT PROPERTY CHECK
 # The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.
