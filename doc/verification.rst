@@ -225,6 +225,16 @@ equivalent as mutant 95 (``kept_any`` stuck at 0 in ``lost_unkept``), and
 ``make mutant-proofs`` does on the base's. That proof was run after r10 and
 not in r11. The RTL and its patches are the same at both commits.
 
+Since release 1.2 the bench reads ``ID`` at the start of every run and wants
+version 1 in stepping A and version 2 in stepping B, which ``rtl_change3``
+sets in the patched tree. ``make stepping-id-case`` runs the ``stepping``
+run as stepping B on the RTL of stepping A and passes only when that run
+fails on the version; in a development build it failed with ``ID reads
+5dd00108, where stepping B wants 5dd0 in bits 31:16 and version 2``. The
+bench's ``stepping`` run also prints the respin's gate counts, which the
+respin's build hands it as defines, so that the respin's sign-off holds each
+change to its goal; the base's bench prints none.
+
 The respin's final netlist was proved equal to its synthesized netlist in
 100 of 100 outputs, 11,036 of 11,036 registers and 513 of 513 SRAM inputs.
 Against the patched RTL the next states of 10,358 of 11,034 registers were
