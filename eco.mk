@@ -209,6 +209,17 @@ $(RESPIN_DIR)/base_wires.txt: $(RESPIN_STAMPS)/eco.sha256 scripts/eco_clock_spac
 respin-clock-spacing: $(RESPIN_DIR)/base_wires.txt $(RESPIN_DIR)/6_final.odb
 	$(call clock_spacing,$(RESPIN_DIR)/6_final.odb,$(RESPIN_DIR)/respin_wires.txt,$<,$(RESPIN_LOGS)/clock_spacing.log)
 
+# A picture of the routing in a window (um) of the respin's DEF: the ruled clock wires with the
+# band of their rule's spacing, and the nets named in SPACING_PICTURE_NETS in colour.
+SPACING_PICTURE_DEF ?= $(RESPIN_DIR)/6_final.def
+SPACING_PICTURE_AREA ?= 1626 612 1684 626
+SPACING_PICTURE_NETS ?=
+SPACING_PICTURE ?= $(RESPIN_DIR)/clock_spacing.png
+.PHONY: respin-spacing-picture
+respin-spacing-picture:
+	$(PYTHON_EXE) scripts/spacing_picture.py --def $(SPACING_PICTURE_DEF) --area $(SPACING_PICTURE_AREA) \
+	  $(addprefix --net ,$(SPACING_PICTURE_NETS)) --out $(SPACING_PICTURE)
+
 # MUTANT PROOFS
 # The survivors of the respin's mutants check are proved in the patched tree, against its RTL.
 RESPIN_MUTANT_TABLE := tests/mutants/respin_survivors.csv

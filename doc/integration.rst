@@ -181,10 +181,11 @@ these points when the models are used:
 Checks
 ~~~~~~
 
-Each check below was run on the views of both steppings in run r11 (release
-1.1, commit 7762aab), by ``make views check-views test-views`` with the base's
-database and ``make views check-views VIEWS_DB=build/respin/6_final.odb``.
-Each check failed on its broken copies of the base's views in ``test-views``.
+Each check below was run on the views of both steppings in run r12 (release
+1.2, commit 5c189b8), by ``make views check-views test-views`` with the base's
+database and with ``VIEWS_DB=build/respin/6_final.odb``. Each check failed on
+its broken copies of each stepping's views in ``test-views``. The base of
+r12 is the layout of run r11 (release 1.1).
 Release 1.1 adds driver strips (rows along the SRAMs' port 0 faces that hold a
 buffer beside every far SRAM input, 433 buffers) and 46 scan repeaters, and
 aims at 2.8% spares, so the instance, net and cell counts and the slacks
@@ -195,7 +196,7 @@ differ from those of r10.
 
    * - view
      - what is checked
-     - result on r11, base and respin
+     - result on r12, base and respin
    * - GDS
      - one top cell ``sdd`` inside the die, the DEF's cell instances master
        by master, and every pin shape of the DEF covered on its metal's
@@ -210,7 +211,7 @@ differ from those of r10.
    * - SPEF, each corner
      - every net with two or more connections annotated, with exactly the
        netlist's connections, and no net that the netlist lacks
-     - 79,875 nets (base) and 79,912 (respin). The 291 nets with one
+     - 79,875 nets (base) and 79,917 (respin). The 291 nets with one
        connection (288 unused SRAM outputs, the carry outputs of two full
        adders and ``htrans[0]``) have none, in both
    * - timing models
@@ -234,7 +235,10 @@ less, a tenth and a half of the 50 ps hold uncertainty. The constraints may
 differ from the source's by 1 ps.
 
 Timed with the standalone constraints on ``sdd.v`` and the SPEF, the layouts
-of r11 give the following worst slacks of the clock groups, in ns.
+of r12 give the following worst slacks of the clock groups, in ns. The
+fabric clock's worst setup at ``ss_100C_1v60`` is 5.473 ns on the base and
+5.217 ns on the respin, whose change 3 puts a mux2 into the path from
+``data_select`` to ``hrdata[8]`` and ``hrdata[9]``.
 
 .. list-table::
    :header-rows: 1
@@ -247,17 +251,17 @@ of r11 give the following worst slacks of the clock groups, in ns.
    * - ``func``, ``ss_100C_1v60``
      - 0.840
      - 0.329
-     - 0.840
-     - 0.331
+     - 0.841
+     - 0.330
    * - ``func``, ``ff_n40C_1v95``
      - 4.354
      - 0.056
-     - 4.366
+     - 4.365
      - 0.057
    * - ``shift``, ``ss_100C_1v60``
      - 22.644
      - 0.329
-     - 22.645
+     - 22.644
      - 0.330
    * - ``shift``, ``ff_n40C_1v95``
      - 23.524
@@ -265,8 +269,8 @@ of r11 give the following worst slacks of the clock groups, in ns.
      - 23.524
      - 0.057
 
-The whole sign-off of r11 read setup 0.839 ns at ss and hold 0.055 ns at ff
-on both steppings.
+The whole sign-off of r12 read setup 0.839 ns (base) and 0.840 ns (respin)
+at ss and hold 0.055 ns at ff on both steppings.
 
 Left unchecked:
 

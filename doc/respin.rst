@@ -259,8 +259,9 @@ stepping A and passes only when it fails on that check.
 Taps and sinks on the present base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On the base with driver strips (run r11, and the same in every build of that
-base), the queries found these nets and pins (drive resistances in kOhm at the slow corner):
+On the base with driver strips (the ECO stage's log of run r11 and of the
+development builds of release 1.2, all on the same base), the queries found
+these nets and pins (drive resistances in kOhm at the slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -269,13 +270,12 @@ base), the queries found these nets and pins (drive resistances in kOhm at the s
      - found
    * - ``cancel_stage_n``
      - ``net2812`` from ``rebuffer2812``, at A2 of ``_057757_``
-   * - ``present0``, ``present1``, ``present3``
-     - ``net44744``, ``net44634`` and ``net44754`` from ``hold49651``,
-       ``hold49541`` and ``hold49661`` (7.47), the strongest of 3, 5 and 4
-       copies
-   * - ``present2``
-     - ``u_decide.dec_present[2]``, the register's own net (12.81), the
-       strongest of 4 copies
+   * - ``present1``, ``present3``
+     - ``net44634`` and ``net44754`` from ``hold49541`` and ``hold49661``
+       (7.47), each the strongest of 4 copies
+   * - ``present0``, ``present2``
+     - ``u_decide.dec_present[0]`` and ``[2]``, the registers' own nets
+       (12.81), the strongest of 3 and of 4 copies
    * - ``pen0``, ``pen1``
      - ``net31692`` from ``load_slew31691`` (7.47) and ``net31693`` from
        ``load_slew31692`` (8.16), each the strongest of 2 copies, 241 and
@@ -531,6 +531,40 @@ design file's build, and the base's design file defines none.
 Release run
 -----------
 
+Run r12 (commit 5c189b8) built both steppings of release 1.2 from a clean
+checkout. The base is the layout of release 1.1 (its final DEF equals r11's
+byte for byte), and the respin adds change 3 and the clock spacing bands.
+The record is ``runs/r12_release.rst``. Seed 1 passed the electrical check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (release 1.2, run r12)
+     - result
+   * - gate count (``respin-gate-count``, and the goals of the sign-off)
+     - change 1: 21 cells (17 spares and 4 enable gates), change 2: 22 cells
+       (21 spares and the ``acc_rdata[31]`` flop), change 3: 7 cells (5
+       spares and the first cells of the chains to ``hrdata[8]`` and
+       ``hrdata[9]``), limit 29
+   * - ECO stage
+     - 93 nets touched, 5 other nets rerouted beside new pins, 0 router
+       markers, 0 antenna violations, 0 wiring faults, 0 slew or load
+       violations on touched nets
+   * - front-end XOR (``respin-gds-xor``)
+     - 29 layers compared, 0 differences
+   * - equivalence (``respin-equiv``)
+     - equivalent to the RTL with all three patches, 853 compare points
+   * - clock spacing (``respin-clock-spacing``)
+     - 0 places and 0 clock shapes, and the router's rule check names 0
+       (run r11: 9 places, 12 clock shapes, 12 router places)
+   * - bad inputs (``respin-test-checks``, ``stepping-id-case``)
+     - each check failed with the expected miss
+   * - sign-off, respin
+     - SIGNOFF PASS (30 checks; the goals include the three gate counts); setup +0.840 ns at ss, hold +0.055 ns at ff
+
+Release 1.1
+~~~~~~~~~~~
+
 Run r11 (commit 7762aab) built both steppings of release 1.1 from a clean
 checkout and gave SIGNOFF PASS on the respin (30 checks, the frozen check
 and the goals of no cell added, removed, moved or resized among them). The
@@ -555,7 +589,8 @@ seed 2 passed. Its figures:
    * - equivalence (``respin-equiv``)
      - equivalent, 853 compare points
    * - clock spacing (``respin-clock-spacing``)
-     - 6 places, see the open points
+     - 6 places by the count of that release, which left out via pads (9
+       with them); the router's check named 12
    * - bad inputs (``respin-test-checks``)
      - each check failed with the expected miss
    * - sign-off, respin

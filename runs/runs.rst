@@ -129,3 +129,13 @@ standard-cell area without taps, spares included.
      - 0 in both
      - 46.21% (sign-off figure 47.1%)
      - 779,606
+   * - r12
+     - 5c189b8
+     - release 1.2 (stepping B: ID version 2, clock spacing bands in the ECO route): whole sign-off of the base and of the respin, SIGNOFF PASS on both, every own check passing
+     - +0.839 base, +0.840 respin
+     - 0.000
+     - +0.055
+     - 0 edges over the adjusted capacity
+     - 0 in both
+     - 46.21% (sign-off figure 47.1%)
+     - 779,606

@@ -14,6 +14,9 @@ sdd,setup_slack_ns,0.838828
 sdd,synth_cells,49037
 sdd,timed_endpoints,54127
 sdd,wire_length_um,4.03328e+06
+sdd_respin,bench_change1_gates,21
+sdd_respin,bench_change2_gates,22
+sdd_respin,bench_change3_gates,7
 sdd_respin,bench_decision_cycles,26
 sdd_respin,bench_set_cycles,228
 sdd_respin,cell_area_um2,779606
@@ -21,11 +24,11 @@ sdd_respin,core_area_um2,5.37875e+06
 sdd_respin,die_area_um2,5.59117e+06
 sdd_respin,excepted_endpoints,418
 sdd_respin,exceptions,8
-sdd_respin,hold_slack_ns,0.05545
+sdd_respin,hold_slack_ns,0.055338
 sdd_respin,max_delays_ns,19.23
 sdd_respin,period_ns,12.82
-sdd_respin,power_mw,96.9504
-sdd_respin,setup_slack_ns,0.839291
-sdd_respin,synth_cells,48844
+sdd_respin,power_mw,96.9503
+sdd_respin,setup_slack_ns,0.839975
+sdd_respin,synth_cells,49589
 sdd_respin,timed_endpoints,54129
-sdd_respin,wire_length_um,4.03785e+06
+sdd_respin,wire_length_um,4.03842e+06

@@ -10,9 +10,10 @@ block, `sdd`, with nine 256x32 SRAMs, closed at 78 MHz, with a 48 MHz AHB-Lite
 host port.
 
 Two steppings are built. Stepping A is the base layout. Stepping B is a
-metal-only respin of it with two changes: a pen that is not present no longer
-cancels the weaker pens, and a sticky `SLIP_SEEN` bit in `PERF_DECISION`
-reports a code-timing slip of a present pen.
+metal-only respin of it with three changes: a pen that is not present no
+longer cancels the weaker pens, a sticky `SLIP_SEEN` bit in `PERF_DECISION`
+reports a code-timing slip of a present pen, and `ID` reads version 2 where
+stepping A reads 1.
 
 ![layout](doc/layout.png)
 
@@ -24,10 +25,11 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Release 1.1 (commit 7762aab) passes the sign-off command on both steppings
-and every step of our own checks: run r11 rebuilt the base and the respin
-from a clean checkout with an empty build folder, gave SIGNOFF PASS on each,
-and its run report holds every switching SRAM input within 0.15 ns at ss.
+Release 1.2 (commit 5c189b8) passes the sign-off command on both steppings
+and every step of our own checks: run r12 rebuilt the base and the respin
+from a clean checkout with an empty build folder and gave SIGNOFF PASS on
+each. Stepping B reads its own version in `ID`, and no wire or via that the
+respin adds or reroutes lies inside a clock net's non-default spacing.
 The listed items in `signoff/pending` fail none of the checks that
 `make signoff` runs: they are weaknesses of the tests and of the design,
 limits of the method, and figures that differ from the plan, such as the cell
@@ -35,39 +37,43 @@ count, each with its figure. Two probe runs and `make mutant-proofs` fail on
 them, as listed below.
 
 The RTL of stepping A is frozen at commit 021c43c. Stepping B is that RTL
-with the two patches in `eco/`, and its layout is the base's final database
+with the three patches in `eco/`, and its layout is the base's final database
 with the ECO stage applied; the base's RTL and scripts stay as they are, so
 `make` still rebuilds the base.
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r11 (commit 7762aab, release
-1.1), which rebuilt both steppings from a clean checkout, unless the row
-names another run. `runs/` has each record. Every SRAM figure (path delays,
-power, drop) rests on the SRAM's typical view and is an estimate.
+Figures come from the whole sign-off of run r12 (commit 5c189b8, release
+1.2), which rebuilt both steppings from a clean checkout, unless the row
+names another run. The base of r12 is the same layout as that of run r11
+(release 1.1): its final DEF and synthesized netlist are equal byte for
+byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
+rests on the SRAM's typical view and is an estimate.
 
 | target (specification) | stepping A (base) | stepping B (respin) |
 | --- | --- | --- |
-| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.839 ns | +0.839 ns |
-| fabric clock 48 MHz (0.6 ns uncertainty), scan clock 20 MHz | met; func setup +3.551 ns at tt, +4.419 ns at ff; shift setup +22.635 ns at ss | met; shift setup +22.636 ns at ss |
+| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.839 ns | +0.840 ns |
+| fabric clock 48 MHz (0.6 ns uncertainty), scan clock 20 MHz | met; func setup +3.551 ns at tt, +4.419 ns at ff; shift setup +22.635 ns at ss | met; func setup +3.550 ns at tt, +4.418 ns at ff; shift setup +22.635 ns at ss |
 | hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.055 ns | +0.055 ns |
-| port budgets: sample bus 5.1 ns, AHB 9.4 ns in and out, reports 6.4 ns | constrained; port skew 0.191 ns (core) and 0.024 ns (fabric) at ss | 0.189 ns and 0.024 ns |
+| port budgets: sample bus 5.1 ns, AHB 9.4 ns in and out, reports 6.4 ns | constrained; port skew 0.191 ns (core) and 0.024 ns (fabric) at ss | 0.189 ns and 0.024 ns; the fabric clock's worst setup at ss falls from 5.473 to 5.217 ns (hand-off views), now at `hrdata[8]` through the mux2 of change 3 |
 | 2:1 rectangle, long side south, all pins south; outline frozen at 5,555,000 to 5,620,000 um2 | 3,344 x 1,672 um, 5,591,168 um2; 322 signal pins on the south edge in order | outline, pins, pin order and ports kept (frozen check) |
 | 46% utilization | 46.21% over the core (own check); the sign-off command reads 47.1%, see below | the same cells |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 | the same |
 | static IR drop at most 3% per rail, 5 mW a SRAM | 0.84% VDD, 0.79% VSS (estimate) | 0.84%, 0.79% (estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 38 of 2,080 spare cells used |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 43 of 2,080 spare cells used |
 | spare flops on clock leaves and in chains | 416 of 416 | the used flop on a `clk` leaf in its chain |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) | 26 |
 | set cycles at most 260 (300 kS/s) | 228 (`set_cycles`) | 228 |
-| about 38,000 cells | 49,037 synthesized, 79,200 placed with repair, clock, spare and SRAM driver cells | 48,844 synthesized from the patched RTL (reference); 79,200 placed |
+| about 38,000 cells | 49,037 synthesized, 79,200 placed with repair, clock, spare and SRAM driver cells | 49,589 synthesized from the patched RTL (reference); 79,200 placed |
 | DRC and LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | antennas, router | 0 and 0 | 0 and 0 |
 | coverage 90% lines and branches | 99.0% lines, 98.6% branches | 99.0%, 98.6% |
 | mutants 85% and 70% | 93.3% and 100% | 93.3% and 95% |
 | power (workload) | 96.95 mW, of which about 72 mW in the SRAMs (estimate) | 96.95 mW (estimate) |
 | SRAM inputs at most 0.15 ns at ss (own run report) | 0.130 (address), 0.092 (mask), 0.095 (data), 0.088 (chip select), 0.094 ns (write enable) | the same |
-| respin: each change under 30 gates, from spares only | | change 1: 21 cells (17 spares), change 2: 22 cells (21 spares) |
+| respin: each change under 30 gates, from spares only | | change 1: 21 cells (17 spares), change 2: 22 cells (21 spares), change 3: 7 cells (5 spares); goals of the respin's sign-off |
+| `ID` register (version in bits 15:8) | 0x5DD00108 (version 1, 8 lanes), checked by the bench in every run | 0x5DD00208 (version 2), checked likewise; the stepping B run fails on stepping A's RTL |
+| respin: no new wire or via inside a clock net's non-default spacing | | 0 places (run r11: 9), and the router's rule check names 0 (r11: 12) |
 | respin: no cell added, moved or resized | | 0 added, 0 removed, 0 moved, 0 resized |
 | respin: layers through licon equal by XOR | | 0 differences on 29 layers |
 | respin: equal to the patched RTL | | proved (equivalence check and sign-off) |
@@ -100,8 +106,33 @@ sign-off command prints those that fail. The main ones:
   33,712 compare points on random simulation, and checks no density.
 - The respin's gate lists were cut by hand for the base of release 1.1, and
   its spare choice is the first of twelve annealing seeds that passes the
-  electrical check (seed 2 in r11). A rebuilt base may need another cut
-  (`respin-recut-by-hand`).
+  electrical check (seed 1 in r12, seed 2 in r11). A rebuilt base may need
+  another cut (`respin-recut-by-hand`).
+
+## Release 1.2
+
+Release 1.2 is commit 5c189b8, whose whole sign-off is run r12
+(`runs/r12_release.rst`, figures in `runs/signoff.csv`). It is a metal-only
+release of stepping B; stepping A keeps the RTL, scripts, layout and figures
+of release 1.1. What changed from 1.1:
+
+- Change 3: stepping B reads version 2 in `ID` bits 15:8, so that firmware
+  can tell it from stepping A. Its RTL change is `eco/rtl_change3.patch`, and
+  its gate list `eco/change3.eco` takes 5 spares beside the host interface's
+  data phase registers and cuts bits 8 and 9 at the head of the buffer chains
+  that run to their ports (7 cells). The bench checks the version of each
+  stepping, and its stepping B run fails on the RTL of stepping A
+  (`make stepping-id-case`).
+- The gate count of each change is a figure of the respin's sign-off with a
+  goal of 29 cells: the respin's build hands the counts to the bench, whose
+  stepping run prints them.
+- While the ECO routes, obstructions cover the band between each layer's
+  spacing and the non-default rule's around every wire and via of the ruled
+  clock nets, and come off before the database is written. The clock
+  spacing count now covers via pads, fails at any place, and is reconciled
+  with the router's own rule check (9 places and 12 router places in r11,
+  0 and 0 now).
+- The respin's hand-off views run their bad-input checks too.
 
 ## Release 1.1
 
@@ -158,8 +189,9 @@ and our own checks:
     make signoff
 
 The respin alone, from a built base: `make respin respin-test-checks`. The
-hand-off views: `make views check-views` for the base and
-`make views check-views VIEWS_DB=build/respin/6_final.odb` for the respin.
+hand-off views: `make views check-views test-views` for the base and
+`make views check-views test-views VIEWS_DB=build/respin/6_final.odb` for the
+respin.
 Results land in `build/`, which may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
 
