@@ -137,7 +137,8 @@ of release 1.1. What changed from 1.1:
 ## Release 1.1
 
 Release 1.1 is commit 7762aab, whose whole sign-off is run r11
-(`runs/r11_release.rst`, figures in `runs/signoff.csv`). It gives every
+(`runs/r11_release.rst`; `runs/signoff.csv` at that commit holds its
+figures). It gives every
 switching SRAM input a driver beside its pin, so that the run report reads at
 most 0.130 ns at ss where release 1.0 read up to 0.299 ns, and it recuts the
 respin on that base. What changed from 1.0:
