@@ -16,7 +16,8 @@ base's sign-off and 25 in the respin's.
   ci: 12 passed, 0 failed
 
 The base is the layout of release 1.1: its synthesized netlist and final DEF
-are equal byte for byte to those of run r11, and its figures are r11's. This
+are equal byte for byte to those of run r11, and its figures in
+runs/signoff.csv are unchanged from r11. This
 release changes stepping B only.
 
 Change 3: the ID version
