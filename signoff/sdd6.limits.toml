@@ -1,0 +1,85 @@
+kind = "block"
+kit = "sky130hd"
+# Twice an estimate of about 36,000 cells at six lanes: the specification's 38,000 less two
+# lanes.
+cells = 72000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power]
+macro_mw = { sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0 }
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 12.82
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["func"]
+period_ns = 20.833
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = ["clk", "hclk"]
+driver = "sky130_fd_sc_hd__clkbuf_4"
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hready", "hwdata*"]
+modes = ["func"]
+input_ns = [0.0, 9.4]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp", "irq"]
+modes = ["func"]
+output_ns = [0.0, 9.4]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+# Throughput at six lanes: 280 kS/s, a set every 278 cycles at most. Every set's own pass ends
+# within that spacing, so no backlog builds, and a run of at least three symbols drops no set.
+[[goal]]
+figure = "bench_set_spacing"
+max = 278
+
+[[goal]]
+figure = "bench_pass_cycles"
+max = 278
+
+[[goal]]
+figure = "bench_sustained_sets"
+min = 378
+
+[[goal]]
+figure = "bench_dropped_sets"
+max = 0
+
+[[goal]]
+figure = "bench_decision_cycles"
+max = 28
