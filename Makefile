@@ -7,7 +7,9 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-export BUILD_DIR THREADS PDK_ROOT FLOW_HOME SIGNOFF_SDC_DIR RTL_FILES
+# A derivative level names a settings file of its own, which flow/settings.tcl reads last.
+FLOW_LEVEL_SETTINGS ?=
+export BUILD_DIR THREADS PDK_ROOT FLOW_HOME SIGNOFF_SDC_DIR RTL_FILES FLOW_LEVEL_SETTINGS
 
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -55,7 +57,7 @@ $(SRAM_VIEWS) &: $(STAMPS)/0_views.sha256
 	  $(SRAM_DIR)/lef/$(SRAM).lef > $(BUILD_DIR)/views/$(SRAM).lef
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS)
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(FLOW_LEVEL_SETTINGS) $(SDC_FILES) $(SRAM_VIEWS)
 
 $(STAMPS)/1_synth.sha256: FORCE $(SRAM_VIEWS)
 	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_CMD))
@@ -65,7 +67,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth.sha256
 	$(call synth_stage,1_synth)
 
 # FLOORPLAN
-LAYOUT_INPUTS := flow/settings.tcl flow/report_timing.tcl $(SDC_FILES) $(SRAM_VIEWS)
+LAYOUT_INPUTS := flow/settings.tcl $(FLOW_LEVEL_SETTINGS) flow/report_timing.tcl $(SDC_FILES) $(SRAM_VIEWS)
 
 $(STAMPS)/2_floorplan.sha256: FORCE $(BUILD_DIR)/1_synth.v
 	$(call stamp,$@,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_INPUTS),$(LAYOUT_CMD))
@@ -289,3 +291,4 @@ include tools/equiv.mk
 include tools/mutant_equiv.mk
 include views.mk
 include eco.mk
+include sdd6.mk

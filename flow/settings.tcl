@@ -91,3 +91,10 @@ set sram_grid_halo 10.0
 set ir_sram_power 0.005
 set ir_logic_power 0.060
 set pdn_db [file join $build_dir 3_pdn.odb]
+
+# LEVEL
+# A derivative level, such as sdd6, sets its own figures after these in the file that
+# FLOW_LEVEL_SETTINGS names.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}

@@ -1,0 +1,2 @@
+# SIX-LANE DERIVATIVE
+# Figures of the sdd6 layout that differ from those of sdd, read after flow/settings.tcl.
