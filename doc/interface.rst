@@ -157,7 +157,8 @@ Address map
      - RO
      - fabric
      - 0x5DD0 in bits 31:16, the version in 15:8 (1 in stepping A, 2 in
-       stepping B), ``LANES`` in 7:0
+       stepping B and in the derivative ``sdd6``), ``LANES`` in 7:0 (table
+       below)
    * - 0x004
      - ``CTRL``
      - RW
@@ -212,6 +213,82 @@ Address map
 
 Every other address reads 0 and ignores writes, with OKAY. Reset values are
 0, except that ``CORE_RESET`` and ``CORE_READY`` reset to 1.
+
+``ID`` tells firmware which part it runs on and so which SRAM 9 map holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``ID``
+     - ``LANES``
+   * - stepping A
+     - 0x5DD00108
+     - 8
+   * - stepping B
+     - 0x5DD00208
+     - 8
+   * - ``sdd6``
+     - 0x5DD00206
+     - 6
+
+SRAM 9 map
+----------
+
+The words of SRAM 9 depend on ``LANES`` through ``W = 8 x EPL``, with
+``EPL = ceil(96 / LANES)`` electrodes a lane. Firmware reads ``LANES`` from
+bits 7:0 of ``ID`` and uses the map of that count. Host code written for the
+eight-lane map would write live weights, the timing word and the sums of a
+six-lane part while it decodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - contents
+     - words
+     - ``LANES`` = 8 (``W`` = 96)
+     - ``LANES`` = 7 (``W`` = 112)
+     - ``LANES`` = 6 (``W`` = 128)
+   * - weights
+     - 0 to W - 1
+     - 0 to 95
+     - 0 to 111
+     - 0 to 127
+   * - timing word
+     - W
+     - 96
+     - 112
+     - 128
+   * - free
+     - W + 1 to W + 3
+     - 97 to 99
+     - 113 to 115
+     - 129 to 131
+   * - sums ``X_aa``
+     - W + 4 to W + 7
+     - 100 to 103
+     - 116 to 119
+     - 132 to 135
+   * - sums ``X_ab``
+     - W + 8 to W + 13
+     - 104 to 109
+     - 120 to 125
+     - 136 to 141
+   * - factors
+     - W + 14 to W + 19
+     - 110 to 115
+     - 126 to 131
+     - 142 to 147
+   * - free
+     - W + 20 to 255
+     - 116 to 255 (140)
+     - 132 to 255 (124)
+     - 148 to 255 (108)
+
+Weight word ``2 (a x EPL + e) + half`` holds the weights of pen ``a`` at
+electrode ``e`` of lanes ``4 half`` to ``4 half + 3``, one a byte in bits
+5:0. Bytes of lanes at or beyond ``LANES`` are unused, and the weight run
+writes them as 0. The protected range, words 0 to W + 19, moves with ``W``.
 
 ``STATUS`` bits:
 

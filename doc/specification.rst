@@ -55,9 +55,10 @@ Main figures
      - 96 x 63 x 16,128 < 2^27
 
 ``LANES`` may be 6, 7 or 8. With 7 lanes the last lane has two electrodes
-beyond 95, and with 6 lanes a pass takes 256 cycles and sets must come at
-least 280 cycles apart (280 kS/s). Everything below is written for any
-``LANES``. Figures are for 8.
+beyond 95. With 6 lanes a pass takes 256 cycles and the sample rate is
+280 kS/s, so a set comes every 278 cycles (78 MHz / 280 kS/s = 278.6), and
+the block must keep up at that spacing (section Six-lane derivative).
+Everything below is written for any ``LANES``. Figures are for 8.
 
 Signal and hypotheses
 ---------------------
@@ -374,7 +375,7 @@ SRAM 9 has one write port (port 0) and one read port (port 1). With
      - factors, two a word (bits 11:0 and 27:16), in the order
        ``K_01, K_02, K_03, K_10, K_12, K_13, K_20, K_21, K_23, K_30, K_31, K_32``
    * - W + 20 to 255
-     - free (140 words)
+     - free (236 - W words, 140 at eight lanes)
 
 The host writes the weights, the timing word, the sums and the factor words
 before it enables the decoder. Each timing byte must be 125 or less, and bit 7
@@ -927,3 +928,121 @@ rewires 7 cells.
      - 0
      - 5
      - 7
+
+Six-lane derivative
+-------------------
+
+``sdd6`` is the block at ``LANES`` = 6, with seven SRAMs on an outline of its
+own. It is a full-mask part, so it carries the function of stepping B: its RTL
+is a copy of the base RTL with the three patches of stepping B applied, then
+the derivative's own patches (the first sets ``LANES`` to 6). ``ID`` reads
+0x5DD00206. Ports, pin order, clocks, modes, constraints and port budgets are
+those of ``sdd``, and steppings A and B are not changed by it. A fault found
+only at six lanes is fixed by a further patch of the derivative, and a fault
+that stepping A shares is listed as an erratum of stepping A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``sdd``
+     - ``sdd6``
+   * - lanes, electrodes a lane (``EPL``)
+     - 8, 12
+     - 6, 16
+   * - correlations a lane, lane SRAM words used
+     - 384, 192
+     - 512, all 256
+   * - lane pass (16 x ``EPL``)
+     - 192 cycles
+     - 256 cycles
+   * - lone set, first beat to end of its pass (13 + 16 x ``EPL``)
+     - 205 cycles
+     - 269 cycles
+   * - readout in the last pass
+     - 16 correlations a cycle
+     - 12 correlations a cycle
+   * - sample rate, set spacing
+     - 300 kS/s, 260 cycles
+     - 280 kS/s, 278 cycles
+   * - SRAMs
+     - 9
+     - 7
+   * - SRAM 9 weight words ``W = 8 x EPL``, free words
+     - 96, 140
+     - 128, 108
+   * - ``ID``
+     - 0x5DD00108 (A), 0x5DD00208 (B)
+     - 0x5DD00206
+
+Throughput
+~~~~~~~~~~
+
+At 278-cycle spacing a set alone ends its pass 269 cycles after its first
+beat, so the lanes are free 9 cycles before the next set's pass could start.
+A symbol's last set is different, because its pass is followed by the symbol
+end, and the pass of the next symbol's first set must use the timings written
+there. A queued pass therefore never starts while the decision unit is busy:
+it is held until the cycle after the last timing write. With cycle 0 the
+first beat of set 125:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - first beat of set 125; its pass starts at 10
+   * - 266
+     - last read of set 125's pass; its store half is free again
+   * - about 292
+     - last timing write (``PERF_SET`` of a last set counts to here)
+   * - 278
+     - first beat of set 0 of the next symbol, stored in a free half; its
+       pass, due at 288, is held
+   * - about 293
+     - the held pass starts, about 5 cycles late
+   * - about 552
+     - the held pass ends, 274 cycles after its first beat
+   * - 556
+     - first beat of set 1; its pass starts on time at 566
+
+A set that arrives meanwhile always finds a free half, because the last
+set's half was freed when its pass read it. The delay of the held pass is
+gone before the next set arrives, so no backlog builds. The rate is therefore
+held per set: every set's own pass must end within 278 cycles of its first
+beat, a symbol's last set excluded, since its figure runs to the last timing
+write. A set that meets this frees its store half before the set after next
+arrives, whatever the length of the run. The symbol end keeps its 28 cycles
+(section Symbol-end budget), because the decision unit and the 32 metrics do
+not change with ``LANES``. ``sdd`` at 260-cycle spacing never holds a pass,
+since its symbol end is over about 229 cycles after the last set's first
+beat.
+
+Resets while a pass is held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A held pass is an ordinary queued set, so the resets of section Clocks and
+resets act on it as on any other:
+
+- A core reset empties the sample store and drops the held set with the
+  symbol end in progress. Its timing word may be torn, so the host rewrites
+  SRAM 9 before it enables again, and sets are discarded until the first
+  ``smp_sym`` after that enable.
+- A fabric reset leaves the core decoding. The symbol end completes, the held
+  pass runs, and the reports of the symbol are written. Events during the
+  reset are lost, as at any other time.
+- A host access to SRAM 9 in the window is handled as in the interface
+  document (Eirene-SDD interface, section Where requests meet). Words 0 to
+  W + 19 (W = 128) are protected while the decoder is enabled, and a host
+  write to a free word waits for port 0 until the last timing write.
+
+SRAM 9 at six lanes
+~~~~~~~~~~~~~~~~~~~
+
+With ``W`` = 128 the weights take words 0 to 127, the timing word is word
+128, the sums ``X_aa`` and ``X_ab`` are words 132 to 141, the factors words
+142 to 147, and words 129 to 131 and 148 to 255 (108) are free. In the odd
+weight words, bytes 2 and 3 would belong to lanes 6 and 7, so they are unused,
+and a weight run writes them as zero. Firmware takes the map from the lane count in ``ID``.
+
