@@ -1,7 +1,11 @@
 package sdd_model_pkg;
 
   // SIZES
+`ifdef SDD_LANES
+  localparam int LANES = `SDD_LANES;
+`else
   localparam int LANES = 8;
+`endif
   localparam int EPL = (96 + LANES - 1) / LANES;
   localparam int ELECTRODES = 96;
   localparam int PENS = 4;
@@ -34,6 +38,13 @@ package sdd_model_pkg;
     logic [9:0]  col;
     logic [27:0] metric;
   } report_t;
+
+  // The derivative's build names stepping B with a define, and a +stepping plusarg still wins.
+`ifdef SDD_STEPPING_B
+  localparam string DEFAULT_STEPPING = "B";
+`else
+  localparam string DEFAULT_STEPPING = STEPPING;
+`endif
 
   // CODE
   function automatic int modulo126(int value);
@@ -186,7 +197,7 @@ package sdd_model_pkg;
       end
       foreach (correlations[e, i]) correlations[e][i] = 0;
       foreach (factors[a, b]) factors[a][b] = 0;
-      stepping_b = (STEPPING == "B");
+      stepping_b = (DEFAULT_STEPPING == "B");
       weight_runs = 0;
       for (int a = 0; a < PENS; a++) begin
         timings[a] = 0;

@@ -114,6 +114,11 @@ module sdd_tb;
   int  lanes = 8;
   int  epl = 12;
   int  weight_words = 96;
+  int  pass_slots = 192;                  // 16 x EPL
+  int  slot_surplus = 0;                  // slots a pass has beyond the eight-lane pass
+  int  spacing_rate = 260;                // the sample rate's set spacing
+  int  spacing_relaxed = 230;             // the cases' spacing, a fixed margin over the pass
+  int  last_set_limit = 260;              // set cycles of a symbol's last set
   bit  core_in_reset = 1'b1;
   bit  core_enabled = 1'b0;
   bit  symbol_open = 1'b0;
@@ -1073,6 +1078,15 @@ module sdd_tb;
       if (lanes < 6 || lanes > 8) lanes = 8;
       epl = (96 + lanes - 1) / lanes;
       weight_words = 8 * epl;
+      pass_slots = 16 * epl;
+      slot_surplus = pass_slots - 192;
+      spacing_rate = 78_000_000 / (lanes == 6 ? 280_000 : 300_000);
+      spacing_relaxed = 230 + slot_surplus;
+
+      // A last set's figure runs from its first beat through its pass, whose last read the lanes
+      // latch 10 + 16 x EPL cycles in, and the symbol-end budget of 28 cycles after that. At eight
+      // lanes the rate's 260 is the looser bound.
+      last_set_limit = (pass_slots + 38 > 260) ? pass_slots + 38 : 260;
       if (lanes != LANES) fail($sformatf("the design has %0d lanes, the model %0d", lanes, LANES));
     endtask
 
@@ -1239,8 +1253,9 @@ module sdd_tb;
           fail($sformatf("PERF_SET %0d for a lone set started %0d cycles later than one that gave %0d",
                          figure, 512 * i + offset, alone));
       end
-      // six beats, the commit cycle and 192 slots, with a few register stages around them
-      if (alone < 198 || alone > 210) fail($sformatf("PERF_SET %0d for a lone set, outside 198 to 210", alone));
+      // six beats, the commit cycle and the pass's slots, with a few register stages around them
+      if (alone < pass_slots + 6 || alone > pass_slots + 18)
+        fail($sformatf("PERF_SET %0d for a lone set, outside %0d to %0d", alone, pass_slots + 6, pass_slots + 18));
 
       // second store half
       base = last_start + 1024;
@@ -1253,9 +1268,9 @@ module sdd_tb;
         start_set_at(base + 1024 * i + offset);
         wait_cycle(last_start + 450);
         read_reg(ADDR_PERF_SET, figure);
-        if (figure !== alone + 192 - (last_start - first_start))
+        if (figure !== alone + pass_slots - (last_start - first_start))
           fail($sformatf("PERF_SET %0d for a set %0d cycles after another, expected %0d",
-                         figure, last_start - first_start, alone + 192 - (last_start - first_start)));
+                         figure, last_start - first_start, alone + pass_slots - (last_start - first_start)));
       end
       send_drops_until(123);
       wait_cycle(last_start + 100);
@@ -1330,9 +1345,9 @@ module sdd_tb;
         new_symbols();
         stimulus.symbol[1] = stimulus.symbol[0];
         stimulus.symbol[3] = stimulus.symbol[2];
-        send_symbol(230);
+        send_symbol(spacing_relaxed);
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       for (int a = 0; a < 4; a++) check_physics(0, -1, a, 1, -1, (a % 2 == 0 || strict) ? 0 : -1);
       check_counters("crosstalk end");
     endtask
@@ -1368,7 +1383,7 @@ module sdd_tb;
         for (int e = 0; e < 96; e++) stimulus.amplitude[2][e] = (s == 1) ? 0 : saved[e];
         if (s == 2) begin
           fork
-            send_symbol(230);
+            send_symbol(spacing_relaxed);
             begin
               wait_set(20);
               sram_read(weight_words, word);
@@ -1377,10 +1392,10 @@ module sdd_tb;
             end
           join
         end else begin
-          send_symbol(230);
+          send_symbol(spacing_relaxed);
         end
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       check_physics(0, 0, 0, 1, 0, 0);
       check_physics(1, -1, 0, 1, 1, 1);
       check_physics(0, 0, 1, 1, 0, 0);
@@ -1416,9 +1431,9 @@ module sdd_tb;
       enable_decoder(32'd50000, host_wshift);
       for (int s = 0; s < 4; s++) begin
         new_symbols();
-        send_symbol(230);
+        send_symbol(spacing_relaxed);
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       for (int a = 0; a < 3; a++) check_physics(0, -1, a, 1, 0, 0);
       check_physics(2, -1, 3, 1, 0, 0);
       check_counters("acquisition end");
@@ -1454,17 +1469,17 @@ module sdd_tb;
         boost_amount = (s % 2 == 0) ? 31 : 32;
         if (s == 2) begin
           fork
-            send_symbol(230);
+            send_symbol(spacing_relaxed);
             begin
               wait_set(30);
               check_sram9("edges, after a weight run");
             end
           join
         end else begin
-          send_symbol(230);
+          send_symbol(spacing_relaxed);
         end
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       check_physics(0, -1, 0, 1, 0, 0);
       check_physics(0, -1, 1, 1, 0, 0);
       check_physics(0, -1, 2, 0, -1, 0);
@@ -1493,7 +1508,7 @@ module sdd_tb;
       // one pen alone, disabled after the third symbol's end, whose reports are then discarded
       for (int s = 0; s < 3; s++) begin
         new_symbols();
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
       end
       wait_reports_taken();
       disable_decoder();
@@ -1516,10 +1531,10 @@ module sdd_tb;
         if (s == 1) begin
           wait_reports_taken();
           ready_mode = READY_LOW;
-          send_symbol(230, KEEP_FIVE);
+          send_symbol(spacing_relaxed, KEEP_FIVE);
         end else if (s == 5) begin
           // The fifth symbol's reports find the FIFO full.
-          send_symbol(230, KEEP_FIVE);
+          send_symbol(spacing_relaxed, KEEP_FIVE);
           repeat (300) @(posedge clk);
           if (rpt_valid !== 1'b1) fail("rpt_valid low with a full FIFO");
           foreach (outcomes[i]) begin
@@ -1534,7 +1549,7 @@ module sdd_tb;
           ready_mode = READY_RANDOM;
           wait_reports_taken();
         end else begin
-          send_symbol(230, KEEP_FIVE);
+          send_symbol(spacing_relaxed, KEEP_FIVE);
         end
       end
 
@@ -1549,7 +1564,7 @@ module sdd_tb;
         stimulus.symbol[1] = stimulus.symbol[0];
         stimulus.symbol[3] = stimulus.symbol[2];
         if (outcomes[0].model.reports.size() >= 16) clear_status(5'b00100);
-        send_symbol(230, KEEP_FIVE, 231);
+        send_symbol(spacing_relaxed, KEEP_FIVE, spacing_relaxed + 1);
         repeat (300) @(posedge clk);
         foreach (outcomes[i]) begin
           dropped = outcomes[i].model.reports.size() - 16;
@@ -1565,7 +1580,7 @@ module sdd_tb;
       ready_mode = READY_RANDOM;
       wait_reports_taken();
 
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       clear_status(4'b0100);
       expect_irq(1, 2);
       repeat (10) @(posedge hclk);
@@ -1586,17 +1601,17 @@ module sdd_tb;
       enable_decoder(32'd100000, host_wshift);
 
       // before the first smp_sym: sets, a stray beat and smp_sym without smp_first, none counted
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
       stray_beat(1'b1);
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
       check_counters("before the first symbol");
       check_status("before the first symbol");
 
       // symbol A: short, long, early and overrun sets among kept ones
       new_symbols();
-      send_kept(1'b1, 230);
-      for (int n = 1; n <= 3; n++) send_kept(1'b0, 230);
-      wait_cycle(last_kept_start + 230);
+      send_kept(1'b1, spacing_relaxed);
+      for (int n = 1; n <= 3; n++) send_kept(1'b0, spacing_relaxed);
+      wait_cycle(last_kept_start + spacing_relaxed);
       send_set(1'b0, 5);
       wait_cycle(last_start + 20);
       send_set(1'b0, 7);
@@ -1604,7 +1619,7 @@ module sdd_tb;
       send_set(1'b0, 3, 1'b0);
       send_set(1'b0);
       if (set_index != 7) fail("set count after the early first beat");
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
       wait_cycle(last_start + 8);
       send_set(1'b0);
       wait_cycle(last_start + 8);
@@ -1618,53 +1633,53 @@ module sdd_tb;
 
       // symbol B: its first set is dropped
       new_symbols();
-      wait_cycle(last_kept_start + 230);
+      wait_cycle(last_kept_start + spacing_relaxed);
       send_set(1'b1, 5);
-      for (int n = 1; n <= 3; n++) send_kept(1'b0, 230);
+      for (int n = 1; n <= 3; n++) send_kept(1'b0, spacing_relaxed);
       check_counters("symbol B");
       check_status("symbol B");
-      finish_symbol(230);
+      finish_symbol(spacing_relaxed);
 
       // symbol C: its last set is dropped
       new_symbols();
-      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, spacing_relaxed);
       send_drops_until(124);
-      wait_cycle(last_start + 230);
+      wait_cycle(last_start + spacing_relaxed);
       send_set(1'b0, 4);
 
       // symbol D: set 125 is its first kept set
       new_symbols();
-      wait_cycle(last_start + 230);
+      wait_cycle(last_start + spacing_relaxed);
       send_set(1'b1, 2);
       send_drops_until(124);
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
 
       // symbol E: a new smp_sym before set 125
       new_symbols();
-      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, spacing_relaxed);
       send_drops_until(59);
 
       // symbol G: starts there, and a set after its set 125 is dropped
       new_symbols();
-      send_kept(1'b1, 230);
+      send_kept(1'b1, spacing_relaxed);
       check_counters("symbol G");
       check_status("symbol G");
-      for (int n = 1; n <= 3; n++) send_kept(1'b0, 230);
-      finish_symbol(230);
-      send_kept(1'b0, 230);
+      for (int n = 1; n <= 3; n++) send_kept(1'b0, spacing_relaxed);
+      finish_symbol(spacing_relaxed);
+      send_kept(1'b0, spacing_relaxed);
 
       // symbol H: only its first and last sets are kept
       new_symbols();
-      send_symbol(230, KEEP_ENDS);
+      send_symbol(spacing_relaxed, KEEP_ENDS);
 
       // symbol I: only sets 124 and 125 are kept, so its decision waits for the factors of the
       // weight run that its set 124 carries for symbol H
       new_symbols();
-      wait_cycle(last_kept_start + 230);
+      wait_cycle(last_kept_start + spacing_relaxed);
       send_set(1'b1, 2);
       send_drops_until(123);
-      send_kept(1'b0, 230);
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
+      send_kept(1'b0, spacing_relaxed);
       if (set_index != 125) fail($sformatf("the bench lost its set count (%0d)", set_index));
 
       // symbol J: starts during the decision of symbol I with a dropped set and is lost at the
@@ -1675,8 +1690,8 @@ module sdd_tb;
 
       // symbol K: its first set waits for the decision of symbol I, and it has no weight run
       new_symbols();
-      send_symbol(230, KEEP_ENDS, 40);
-      flush_reports(230);
+      send_symbol(spacing_relaxed, KEEP_ENDS, 40);
+      flush_reports(spacing_relaxed);
       if (decided_now() != 6 || lost_now() != 4)
         fail($sformatf("the model decided %0d and lost %0d symbols, the run expects 6 and 4", decided_now(), lost_now()));
       check_counters("framing end");
@@ -1820,7 +1835,7 @@ module sdd_tb;
       // symbol 1: timing word reads through the symbol end
       new_symbols();
       fork
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
         begin
           @(symbol_end_event);
           read_timing_through_end();
@@ -1831,7 +1846,7 @@ module sdd_tb;
       // must wait out the symbol end
       new_symbols();
       fork
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
         begin
           wait_set(2);
           write_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
@@ -1852,7 +1867,7 @@ module sdd_tb;
       // symbol 3: counters cleared, the interrupt cleared, timing reads again
       new_symbols();
       fork
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
         begin
           wait_set(1);
           access(ADDR_DROPS + 12'd2, 1'b1, 3'd1, 32'h0, data, error, 0);
@@ -1875,7 +1890,8 @@ module sdd_tb;
           read_timing_through_end();
           wait_cycle(end_cycle + 400);
           read_perf(last_figure, decision_figure);
-          if (last_figure > 260 || last_figure < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", last_figure));
+          if (last_figure > last_set_limit || last_figure < 198 + slot_surplus)
+            fail($sformatf("PERF_SET %0d outside %0d to %0d", last_figure, 198 + slot_surplus, last_set_limit));
           if (decision_figure > 28 || decision_figure < 8)
             fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_figure));
         end
@@ -1891,19 +1907,19 @@ module sdd_tb;
 
           // symbol 5: its first set comes during the decision of symbol 4
           new_symbols();
-          send_symbol(230, KEEP_FIVE, 150);
+          send_symbol(spacing_relaxed, KEEP_FIVE, 150);
         end
         begin
           @(symbol_end_event);
           end_cycle = last_start;
-          wait_cycle(end_cycle + 290);
+          wait_cycle(end_cycle + 290 + 2 * slot_surplus);
           read_perf(set_cycles, decision_cycles);
           if (decision_cycles !== decision_figure)
             fail($sformatf("PERF_DECISION %0d for a last set in the second store half, %0d in the first",
                            decision_cycles, decision_figure));
-          if (set_cycles !== last_figure + 192 - (end_cycle - start_124))
+          if (set_cycles !== last_figure + pass_slots - (end_cycle - start_124))
             fail($sformatf("PERF_SET %0d for a last set %0d cycles after set 124, expected %0d",
-                           set_cycles, end_cycle - start_124, last_figure + 192 - (end_cycle - start_124)));
+                           set_cycles, end_cycle - start_124, last_figure + pass_slots - (end_cycle - start_124)));
         end
       join
 
@@ -1917,12 +1933,13 @@ module sdd_tb;
 
       // symbol 6
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
-      flush_reports(230);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
+      flush_reports(spacing_relaxed);
       check_counters("host end");
       check_status("host end");
       read_perf(set_cycles, decision_cycles);
-      if (set_cycles > 260 || set_cycles < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", set_cycles));
+      if (set_cycles > last_set_limit || set_cycles < 198 + slot_surplus)
+        fail($sformatf("PERF_SET %0d outside %0d to %0d", set_cycles, 198 + slot_surplus, last_set_limit));
       if (decision_cycles > 28 || decision_cycles < 8)
         fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_cycles));
     endtask
@@ -1937,7 +1954,7 @@ module sdd_tb;
     // decoder is disabled after its end, so its own reports are discarded.
     task automatic finish_part();
       new_symbols();
-      send_symbol(230, KEEP_ENDS);
+      send_symbol(spacing_relaxed, KEEP_ENDS);
       wait_reports_taken();
       wait_cycle(last_start + 300);
       disable_decoder();
@@ -2018,10 +2035,10 @@ module sdd_tb;
       follow_rule_beside();
       start_part();
       new_symbols();
-      send_symbol(230);
+      send_symbol(spacing_relaxed);
       new_symbols();
       fork
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
         begin
           wait_set(30);
           check_sram9("sums and factors of the first weight run");
@@ -2036,7 +2053,7 @@ module sdd_tb;
       enable_decoder(32'd100000, host_wshift);
       start_part();
       new_symbols();
-      send_symbol(230);
+      send_symbol(spacing_relaxed);
       finish_part();
       for (int a = 0; a < 4; a++) check_physics(0, 0, a, 1, 0, 0);
 
@@ -2047,7 +2064,7 @@ module sdd_tb;
       follow_rule_beside();
       start_part();
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
       finish_part();
       show_first_symbol("factor words of the earlier weights");
       shadow_model = null;
@@ -2058,7 +2075,7 @@ module sdd_tb;
       enable_decoder(32'd100000, host_wshift);
       start_part();
       new_symbols();
-      send_symbol(230);
+      send_symbol(spacing_relaxed);
       finish_part();
       for (int a = 0; a < 4; a++) check_physics(0, 0, a, 1, 0, 0);
     endtask
@@ -2116,9 +2133,9 @@ module sdd_tb;
         check_fabric_state(32'd60000, 32'hAAAA);
 
         new_symbols();
-        send_symbol(230, KEEP_ENDS);
+        send_symbol(spacing_relaxed, KEEP_ENDS);
         new_symbols();
-        send_symbol(230, KEEP_ENDS);
+        send_symbol(spacing_relaxed, KEEP_ENDS);
         wait_reports_taken();
         if (outcomes.size() != 1) fail("the reports did not tell which enable loaded the core");
         else if (outcomes[0].label.len() >= 6 && outcomes[0].label.substr(outcomes[0].label.len() - 6, outcomes[0].label.len() - 1) == "+taken") old_taken++;
@@ -2154,7 +2171,7 @@ module sdd_tb;
 
       // a new timing byte for pen 1 is refused until CONFIG_PENDING reads 0
       new_symbols();
-      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, spacing_relaxed);
       write_reg(ADDR_CTRL, 32'h0);
       access(ADDR_SRAM + 12'(weight_words * 4 + 1), 1'b1, 3'd0, 32'(new_timing) << 8, data, error, 1);
       take_all_now();
@@ -2168,7 +2185,7 @@ module sdd_tb;
 
       // The core writes SRAM 9 no more: a symbol on the bus changes nothing.
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
       wait_cycle(last_start + 400);
       check_sram9("a symbol after the disable");
       check_counters("a symbol after the disable");
@@ -2178,14 +2195,14 @@ module sdd_tb;
       write_config_idle(ADDR_CTRL, 32'h1);
       start_part();
       new_symbols();
-      send_symbol(230);
-      flush_reports(230);
+      send_symbol(spacing_relaxed);
+      flush_reports(spacing_relaxed);
       check_physics(0, 0, 1, 1, 0, 0);
       sram_read(weight_words, data);
       if (data[15:8] !== 8'(new_timing)) fail($sformatf("pen 1 left its new timing %0d for %0d", new_timing, data[15:8]));
 
       // the bus stops in mid-symbol, and a disable is taken
-      for (int n = 1; n <= 2; n++) send_kept(1'b0, 230);
+      for (int n = 1; n <= 2; n++) send_kept(1'b0, spacing_relaxed);
       wait_cycle(last_start + 1500);
       disable_decoder();
       check_counters("disabled while the bus had stopped");
@@ -2194,7 +2211,7 @@ module sdd_tb;
       // right after a symbol end, before the weight run: the symbol's reports are discarded
       write_config_idle(ADDR_CTRL, 32'h1);
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
       wait_cycle(last_start + 300);
       disable_decoder();
       repeat (1500) @(posedge clk);
@@ -2204,9 +2221,9 @@ module sdd_tb;
       // during the weight run: the run ends and its reports come
       write_config_idle(ADDR_CTRL, 32'h1);
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
       new_symbols();
-      send_kept(1'b1, 230);
+      send_kept(1'b1, spacing_relaxed);
       wait_cycle(last_start + 100);
       disable_decoder();
       drain_reports();
@@ -2218,7 +2235,7 @@ module sdd_tb;
       // release.
       write_config_idle(ADDR_CTRL, 32'h1);
       new_symbols();
-      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, spacing_relaxed);
       wait_cycle(last_start + 1500);
       write_reg(ADDR_THRESHOLD, 32'd90000);
       repeat (200) @(posedge hclk);
@@ -2244,11 +2261,12 @@ module sdd_tb;
       send_drops_until(124);
       wait_cycle(last_kept_start + 400);
       write_reg(ADDR_PERF_SET, 32'h0);
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
       wait_cycle(last_start + 400);
       read_reg(ADDR_PERF_SET, data);
       figure = int'(data[15:0]);
-      if (figure < 200 || figure > 260) fail($sformatf("PERF_SET %0d for a lone last set, outside 200 to 260", figure));
+      if (figure < 200 + slot_surplus || figure > last_set_limit)
+        fail($sformatf("PERF_SET %0d for a lone last set, outside %0d to %0d", figure, 200 + slot_surplus, last_set_limit));
     endtask
 
     // Change 1: pen 0 is decided first and is absent, and pen 1's metric then depends on
@@ -2279,12 +2297,12 @@ module sdd_tb;
       shadow_model.reports.delete();
       start_part();
       new_symbols();
-      send_symbol(230);
+      send_symbol(spacing_relaxed);
       if (outcomes[0].model.decided_order[0] != 0 || outcomes[0].model.decided_present[0])
         fail("pen 0 was not decided first as an absent pen; the scene misses its aim");
       if (outcomes[0].model.decided_present[1] != !stepping_b || shadow_model.decided_present[1] != stepping_b)
         fail("pen 1 is not present in stepping A alone; the scene misses its aim");
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       if (received.size() < 4 || shadow_model.reports.size() < 4) begin
         fail("the reports of the symbol with an absent pen ahead are missing");
       end else begin
@@ -2318,7 +2336,7 @@ module sdd_tb;
         new_symbols();
         if (s == 1) stimulus.true_timing[0] = 31;
         if (s == 2) stimulus.true_timing[1] = 11;
-        send_symbol(230);
+        send_symbol(spacing_relaxed);
         if (outcomes[0].model.decided_present[3] || outcomes[0].model.decided_late[3] != 1)
           fail("pen 3 is not an absent pen whose late hypothesis won; the scene misses its aim");
         for (int a = 0; a < 3; a++) begin
@@ -2355,7 +2373,7 @@ module sdd_tb;
       host_setup();
       enable_decoder(32'd20000, host_wshift);
       new_symbols();
-      for (int n = 0; n <= 8; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 8; n++) send_kept(n == 0, spacing_relaxed);
       last_set_figure(figure);
       for (int step = 0; step < 21; step++) begin
         int delta = (step < 13) ? -40 + 4 * step : coarse_zero - 19 + step;
@@ -2372,9 +2390,9 @@ module sdd_tb;
         write_reg(ADDR_PERF_DECISION, 32'h0);
         new_symbols();
         stimulus.true_timing[0] = (stimulus.true_timing[0] + 1) % 126;
-        for (int n = 0; n <= 8; n++) send_kept(n == 0, 230);
+        for (int n = 0; n <= 8; n++) send_kept(n == 0, spacing_relaxed);
         send_drops_until(124);
-        send_kept(1'b0, 230);
+        send_kept(1'b0, spacing_relaxed);
         slipped = outcomes[0].model.decided_present[0] && outcomes[0].model.decided_slip[0] != 0;
         wait_cycle(last_start + figure + delta);
         ahb(ADDR_PERF_DECISION, 1'b1, 3'd2, 32'h0, rdata, error, waits, aborted);
@@ -2402,7 +2420,7 @@ module sdd_tb;
         if (kept_set == 0 || zero_clear == 0) fail("the clears did not straddle the slip");
         if (zero_set == 0) fail("no clear met the slip in its own cycle and left SLIP_SEEN set");
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
     endtask
 
     // SLIP_SEEN stays through a fabric reset and is cleared by a core reset.
@@ -2410,9 +2428,9 @@ module sdd_tb;
       logic [31:0] data;
       write_reg(ADDR_PERF_DECISION, 32'h0);
       stimulus.true_timing[0] = (stimulus.true_timing[0] + 1) % 126;
-      for (int n = 1; n <= 8; n++) send_kept(1'b0, 230);
+      for (int n = 1; n <= 8; n++) send_kept(1'b0, spacing_relaxed);
       send_drops_until(124);
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
       if (!outcomes[0].model.decided_slip[0]) fail("pen 0 did not slip before the resets");
       wait_cycle(last_start + 400);
       read_decision(data, "before the resets");
@@ -2493,7 +2511,7 @@ module sdd_tb;
       if (status_expected[CORE_RESET] !== 1'b1) fail($sformatf("bench: no core reset to check %s", where));
       if (irq_enable_value[CORE_RESET] && irq !== 1'b1) fail($sformatf("irq low with CORE_RESET set and enabled %s", where));
       new_symbols();
-      send_symbol(230, KEEP_ENDS);
+      send_symbol(spacing_relaxed, KEEP_ENDS);
       repeat (300) @(posedge clk);
       if (core_enabled) fail($sformatf("the bench expects the core enabled %s", where));
       check_counters(where);
@@ -2603,17 +2621,18 @@ module sdd_tb;
       host_setup();
       enable_decoder(32'd20000, host_wshift);
       new_symbols();
-      for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, spacing_relaxed);
       send_drops_until(124);
       wait_cycle(last_kept_start + 400);
       write_reg(ADDR_PERF_SET, 32'h0);
-      send_kept(1'b0, 230);
+      send_kept(1'b0, spacing_relaxed);
       wait_cycle(last_start + 400);
       read_reg(ADDR_PERF_SET, figure);
       last_set_figure = int'(figure[15:0]);
-      if (last_set_figure < 200 || last_set_figure > 260)
-        fail($sformatf("PERF_SET %0d for a lone last set, outside 200 to 260", last_set_figure));
-      flush_reports(230);
+      if (last_set_figure < 200 + slot_surplus || last_set_figure > last_set_limit)
+        fail($sformatf("PERF_SET %0d for a lone last set, outside %0d to %0d", last_set_figure, 200 + slot_surplus,
+                       last_set_limit));
+      flush_reports(spacing_relaxed);
       disable_decoder();
 
       for (int step = 0; step < 18; step++) begin
@@ -2626,12 +2645,12 @@ module sdd_tb;
           stimulus.true_timing[0] = (stimulus.true_timing[0] + ((step % 2 == 0) ? 1 : 125)) % 126;
           stimulus.true_timing[1] = (stimulus.true_timing[1] + ((step % 2 == 0) ? 125 : 1)) % 126;
           if (s == 0) begin
-            send_symbol(230, KEEP_FIVE);
+            send_symbol(spacing_relaxed, KEEP_FIVE);
             continue;
           end
-          for (int n = 0; n <= 3; n++) send_kept(n == 0, 230);
+          for (int n = 0; n <= 3; n++) send_kept(n == 0, spacing_relaxed);
           send_drops_until(124);
-          send_kept(1'b0, 230);
+          send_kept(1'b0, spacing_relaxed);
           if (outcomes[0].model.decided_slip[0] == 0 && outcomes[0].model.decided_slip[1] == 0) slipless++;
           reset_time_ns = last_start_time - 1.0 + real'(1 + last_set_figure - back) * clk_period + offset;
           fork
@@ -2639,7 +2658,7 @@ module sdd_tb;
               reset_pins(RESET_CORE_AT);
               core_reset_begins();
             end
-            for (int n = 0; n < 3; n++) send_kept(n == 0, 260);
+            for (int n = 0; n < 3; n++) send_kept(n == 0, 260 + slot_surplus);
           join
           repeat (30) @(posedge clk);
           core_reset_release();
@@ -2668,9 +2687,9 @@ module sdd_tb;
       enable_decoder(32'd20000, host_wshift);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       check_sram9("after the resets at symbol ends");
       check_counters("after the resets at symbol ends");
     endtask
@@ -2698,16 +2717,16 @@ module sdd_tb;
       write_reg(ADDR_IRQ_ENABLE, 32'h18);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
       end
 
       // core reset alone in mid-traffic, during a host write to SRAM 9
       new_symbols();
-      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, spacing_relaxed);
       wait_run_done();
       traffic_run = 1'b1;
       fork
-        traffic_background(230);
+        traffic_background(spacing_relaxed);
         begin
           earlier_word = outcomes[0].model.sram9(weight_words + 30);
           fork
@@ -2764,15 +2783,15 @@ module sdd_tb;
       host_setup();
       enable_decoder(32'd200000, host_wshift);
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
 
       // core reset during a host read and a configuration transfer
       new_symbols();
-      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, spacing_relaxed);
       wait_run_done();
       traffic_run = 1'b1;
       fork
-        traffic_background(230);
+        traffic_background(spacing_relaxed);
         begin
           write_reg(ADDR_THRESHOLD, 32'd1);
           read_status(data);
@@ -2802,17 +2821,17 @@ module sdd_tb;
       write_config_idle(ADDR_CTRL, 32'h1);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
       end
 
       // fabric reset alone in mid-traffic, during a configuration transfer
       new_symbols();
-      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, spacing_relaxed);
       wait_run_done();
       read_status(data);
       traffic_run = 1'b1;
       fork
-        traffic_background(230);
+        traffic_background(spacing_relaxed);
         begin
           write_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
           fabric_reset_assert();
@@ -2824,19 +2843,19 @@ module sdd_tb;
           traffic_run = 1'b0;
         end
       join
-      finish_symbol(230);
+      finish_symbol(spacing_relaxed);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
       end
 
       // fabric resets during a host write and a host read of SRAM 9
       new_symbols();
-      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, spacing_relaxed);
       wait_run_done();
       traffic_run = 1'b1;
       fork
-        traffic_background(230);
+        traffic_background(spacing_relaxed);
         begin
           earlier_word = outcomes[0].model.sram9(weight_words + 31);
           fork
@@ -2866,13 +2885,13 @@ module sdd_tb;
           traffic_run = 1'b0;
         end
       join
-      finish_symbol(230);
+      finish_symbol(spacing_relaxed);
 
       // fabric reset during a host write that waits out a symbol end; 20 fabric cycles after its
       // address phase the core has taken it, so it is made, and a read after the reset sees it
       new_symbols();
       fork
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
         begin
           @(symbol_end_event);
           fork
@@ -2899,11 +2918,11 @@ module sdd_tb;
 
       // core reset with the registers at their reset values: the core comes back disabled
       new_symbols();
-      for (int n = 0; n <= 2; n++) send_kept(n == 0, 230);
+      for (int n = 0; n <= 2; n++) send_kept(n == 0, spacing_relaxed);
       wait_run_done();
       traffic_run = 1'b1;
       fork
-        traffic_background(230);
+        traffic_background(spacing_relaxed);
         begin
           core_reset_assert();
           since = clk_cycle;
@@ -2919,9 +2938,9 @@ module sdd_tb;
       enable_decoder(32'd200000, host_wshift);
       for (int s = 0; s < 2; s++) begin
         new_symbols();
-        send_symbol(230, KEEP_FIVE);
+        send_symbol(spacing_relaxed, KEEP_FIVE);
       end
-      flush_reports(230);
+      flush_reports(spacing_relaxed);
       check_counters("resets end");
 
       // test mode: rst_n drives the core reset without the synchronizer
@@ -2941,8 +2960,8 @@ module sdd_tb;
       host_setup();
       enable_decoder(32'd200000, host_wshift);
       new_symbols();
-      send_symbol(230, KEEP_FIVE);
-      flush_reports(230);
+      send_symbol(spacing_relaxed, KEEP_FIVE);
+      flush_reports(spacing_relaxed);
       check_counters("after test mode");
 
       access_after_core_reset();
@@ -3288,7 +3307,7 @@ module sdd_tb;
     void'($value$plusargs("seed=%d", seed));
     strict = $test$plusargs("strict");
     begin
-      string stepping_name = STEPPING;
+      string stepping_name = DEFAULT_STEPPING;
       void'($value$plusargs("stepping=%s", stepping_name));
       if (stepping_name != "A" && stepping_name != "B") bench.fail($sformatf("unknown stepping %s", stepping_name));
       stepping_b = (stepping_name == "B");
