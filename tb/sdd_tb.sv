@@ -235,6 +235,14 @@ module sdd_tb;
   // TESTS
   bit traffic_run = 1'b0;
 
+  // SUSTAINED STREAM
+  int     spacing_wanted = 0;               // +spacing=N for the sustained workload
+  bit     stream_watch = 1'b0;
+  int     stream_sets = 0;
+  longint stream_previous = 0;
+  longint stream_widest = 0;
+  longint stream_narrowest = 0;
+
   // PROCEDURES
   // Methods of a class are compiled once, where a module task would be copied into every caller.
   class bench_procedures;
@@ -780,6 +788,13 @@ module sdd_tb;
     // The set's fate once its beats are on the bus. A set of six beats with an idle cycle after
     // it is kept unless the bench expects no free store half or its index is past 125.
     function automatic void account_set();
+      if (stream_watch && set_job == SET_FULL) begin
+        longint spacing = last_start - stream_previous;
+        if (stream_sets > 0 && (stream_sets == 1 || spacing > stream_widest)) stream_widest = spacing;
+        if (stream_sets > 0 && (stream_sets == 1 || spacing < stream_narrowest)) stream_narrowest = spacing;
+        stream_previous = last_start;
+        stream_sets++;
+      end
       if (!(set_counted && symbol_open)) return;
       if (set_job == SET_SHORT) begin
         set_dropped();
@@ -1324,6 +1339,117 @@ module sdd_tb;
       if (set_cycles > 260 || set_cycles < 198) fail($sformatf("PERF_SET %0d outside 198 to 260", set_cycles));
       if (decision_cycles > 28 || decision_cycles < 8)
         fail($sformatf("PERF_DECISION %0d outside 8 to 28", decision_cycles));
+    endtask
+
+    // SUSTAINED WORKLOAD
+    // The workload's scene at the sample rate's spacing over four symbols and the first set of a
+    // fifth, with every symbol's first set that spacing after the last set of the one before, so
+    // that its pass is held for the symbol end. PERF_SET is read and cleared twice at every symbol
+    // end: after the figure of set 124, and after that of the last set, which runs to the last
+    // timing write. The largest of the first reads and of a read after the stream is the figure of
+    // every set but the last ones.
+    task automatic test_sustained();
+      logic [31:0] data;
+      logic [31:0] decision_cycles;
+      int spacing = (spacing_wanted > 0) ? spacing_wanted : spacing_rate;
+      int symbols = 4;
+      int begun = symbols_started;
+      int pass_figure = 0;
+      int dropped;
+      longint weakest;
+      reports_wanted = 4 * symbols;
+      stimulus.noise = 3;
+      place_pen(0, 8, 12, 60);
+      place_pen(1, 20, 30, 45);
+      place_pen(2, 33, 5, 30);
+      place_pen(3, 36, 8, 22);
+      stimulus.true_timing = '{17, 60, 95, 4};
+      weakest = expected_scaled(0);
+      for (int a = 0; a < 4; a++) begin
+        derive_weights(a);
+        if (expected_scaled(a) < weakest) weakest = expected_scaled(a);
+      end
+      host_setup();
+      enable_decoder(32'(weakest / 4), host_wshift);
+      write_reg(ADDR_PERF_SET, 32'h0);
+      write_reg(ADDR_PERF_DECISION, 32'h0);
+      write_reg(ADDR_DROPS, 32'h0);
+      note($sformatf("sustained workload at %0d-cycle spacing", spacing));
+
+      stream_sets = 0;
+      stream_watch = 1'b1;
+      fork
+        begin
+          longint next = clk_cycle + 20;
+          for (int s = 0; s < symbols; s++) begin
+            new_symbols();
+            for (int n = 0; n < 126; n++) begin
+              start_set_at(next, n == 0);
+              next = last_start + spacing;
+            end
+          end
+          new_symbols();
+          start_set_at(next, 1'b1);
+          stream_watch = 1'b0;
+        end
+        for (int s = 0; s < symbols; s++) begin
+          longint end_start;
+          @(symbol_end_event);
+          end_start = last_start;
+
+          // sets up to 124
+          wait_cycle(end_start + 40);
+          read_reg(ADDR_PERF_SET, data);
+          if (data[15:0] == 0) fail($sformatf("PERF_SET holds no figure at the end of symbol %0d", s));
+          if (int'(data[15:0]) > pass_figure) pass_figure = int'(data[15:0]);
+          write_reg(ADDR_PERF_SET, 32'h0);
+
+          // the last set
+          wait_cycle(end_start + last_set_limit + 6);
+          read_reg(ADDR_PERF_SET, data);
+          note($sformatf("symbol %0d: PERF_SET %0d for its last set", s, data));
+          if (data < 200 + slot_surplus || data > last_set_limit)
+            fail($sformatf("PERF_SET %0d for the last set of symbol %0d, outside %0d to %0d", data, s,
+                           200 + slot_surplus, last_set_limit));
+          write_reg(ADDR_PERF_SET, 32'h0);
+          if (clk_cycle >= end_start + spacing + 13 + pass_slots)
+            fail("bench: PERF_SET cleared after the next symbol's first set could have ended its pass");
+
+          if (s == 0) begin
+            while (symbols_started < begun + 2) @(posedge clk);
+            wait_set(30);
+            check_sram9("sustained workload, after the first weight run");
+          end
+        end
+      join
+      drain_reports();
+
+      read_reg(ADDR_PERF_SET, data);
+      if (int'(data[15:0]) > pass_figure) pass_figure = int'(data[15:0]);
+      read_reg(ADDR_DROPS, data);
+      dropped = int'(data[15:0]);
+      read_decision(decision_cycles, "after the sustained workload");
+      decision_cycles[31:16] = '0;
+      for (int a = 0; a < 4; a++) check_physics(0, -1, a, 1, 0, 0);
+      check_counters("sustained workload end");
+      check_status("sustained workload end");
+
+      $display("FIGURE set_spacing %0d", stream_widest);
+      $display("FIGURE sustained_sets %0d", stream_sets);
+      $display("FIGURE dropped_sets %0d", dropped);
+      $display("FIGURE pass_cycles %0d", pass_figure);
+      $display("FIGURE decision_cycles %0d", decision_cycles);
+      if (stream_narrowest != spacing || stream_widest != spacing)
+        fail($sformatf("bench: first beats came %0d to %0d cycles apart, where the run wants %0d",
+                       stream_narrowest, stream_widest, spacing));
+      if (stream_widest > spacing_rate)
+        fail($sformatf("set_spacing %0d, where the goal is at most %0d", stream_widest, spacing_rate));
+      if (stream_sets < 3 * 126) fail($sformatf("sustained_sets %0d, where the goal is at least 378", stream_sets));
+      if (dropped != 0) fail($sformatf("dropped_sets %0d, where the goal is 0", dropped));
+      if (pass_figure > spacing_rate)
+        fail($sformatf("pass_cycles %0d, where the goal is at most %0d", pass_figure, spacing_rate));
+      if (decision_cycles > 28 || decision_cycles < 8)
+        fail($sformatf("decision_cycles %0d, where the goal is 8 to 28", decision_cycles));
     endtask
 
     // CROSSTALK
@@ -3305,6 +3431,7 @@ module sdd_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("spacing=%d", spacing_wanted));
     strict = $test$plusargs("strict");
     begin
       string stepping_name = DEFAULT_STEPPING;
@@ -3315,7 +3442,7 @@ module sdd_tb;
     end
     bench.start_bench();
     case (test_name)
-      "workload":  bench.test_workload();
+      "workload":  if (lanes == 8) bench.test_workload(); else bench.test_sustained();
       "crosstalk": bench.test_crosstalk();
       "tracking":  bench.test_tracking();
       "acquisition": bench.test_acquisition();
