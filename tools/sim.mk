@@ -114,3 +114,25 @@ model-check:
 	$(SIM_TOOL) sim tb/sdd_model_pkg.sv tests/model_check.sv --top model_check --seed 1 --threads 1 \
 	  > $(SIM_DIR)/model_check.log 2>&1 || { tail -n 20 $(SIM_DIR)/model_check.log; exit 1; }
 	@grep -E '^model check: [0-9]+ passed, 0 failed$$' $(SIM_DIR)/model_check.log
+
+# SIX-LANE WORKLOAD BELOW THE RATE
+# The derivative's sustained workload at a spacing shorter than its 256-cycle pass builds a
+# backlog, so it must drop sets and fail on both dropped_sets and pass_cycles. At 260 the lanes
+# still keep up and only pass_cycles fails, so the case runs at 250 unless SDD6_SPACING says
+# otherwise.
+SDD6_SPACING ?= 250
+SDD6_SPACING_LOG = build/sdd6/sim/workload_spacing_$(SDD6_SPACING).log
+SDD6_BENCH_INPUTS = $(shell python3 -c 'import json; d = json.load(open("build/sdd6/design.json")); \
+  print(" ".join(["-D" + x for x in d["bench"]["defines"]] + d["files"] + d["bench"]["files"]))')
+.PHONY: sdd6-spacing-case
+sdd6-spacing-case: sdd6-design
+	@mkdir -p build/sdd6/sim
+	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(SDD6_BENCH_INPUTS) \
+	  +test=workload +spacing=$(SDD6_SPACING) +period_ns=12.82 > $(SDD6_SPACING_LOG) 2>&1; \
+	if grep -qx 'BENCH PASS' $(SDD6_SPACING_LOG); then \
+	  echo "failed: the workload at $(SDD6_SPACING)-cycle spacing passed, log $(SDD6_SPACING_LOG)"; exit 1; fi; \
+	for goal in 'dropped_sets [1-9][0-9]*, where the goal is 0' 'pass_cycles [0-9]*, where the goal is at most 278'; do \
+	  grep -q "^BENCH FAIL .*: $$goal\$$" $(SDD6_SPACING_LOG) || { \
+	    echo "failed: the workload at $(SDD6_SPACING)-cycle spacing did not fail on $${goal%% *}, log $(SDD6_SPACING_LOG)"; exit 1; }; \
+	done
+	@echo "sdd6-spacing-case: the workload at $(SDD6_SPACING)-cycle spacing fails on $$(grep -o 'dropped_sets [0-9]*,' $(SDD6_SPACING_LOG) | tr -d ,) and $$(grep -o 'pass_cycles [0-9]*,' $(SDD6_SPACING_LOG) | tr -d ,)"
