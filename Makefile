@@ -105,6 +105,10 @@ check-spares: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	DESIGN_DB=$(BUILD_DIR)/4_place.odb STAGE=place SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	  $(LAYOUT_CMD) scripts/check_spares.tcl
 
+# The level's frozen outline, as the floorplan check prints it.
+FROZEN_OUTLINE = $(shell awk '/^set frozen_outline / { gsub(/[{}]/, ""); outline = sprintf("%.1f x %.1f", $$3, $$4) } \
+  END { print outline }' flow/settings.tcl $(FLOW_LEVEL_SETTINGS))
+
 test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	@mkdir -p $(BUILD_DIR)/tests
 	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/spares_thinned.odb \
@@ -121,7 +125,7 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	  $(LAYOUT_CMD) tests/cases/outline_grown.tcl
 	! DESIGN_DB=$(BUILD_DIR)/tests/outline_grown.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/outline_grown.log
-	grep '^MISS the outline is .* not the frozen 3344.0 x 1672.0 um' $(BUILD_DIR)/tests/outline_grown.log
+	grep '^MISS the outline is .* not the frozen $(FROZEN_OUTLINE) um' $(BUILD_DIR)/tests/outline_grown.log
 	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/logic_in_driver_strip.odb \
 	  $(LAYOUT_CMD) tests/cases/logic_in_driver_strip.tcl
 	! DESIGN_DB=$(BUILD_DIR)/tests/logic_in_driver_strip.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
@@ -209,7 +213,7 @@ MAP_DEF ?= $(BUILD_DIR)/6_route.def
 .PHONY: driver-picture
 driver-picture: $(MAP_DEF)
 	$(PYTHON_EXE) scripts/driver_picture.py --def $(MAP_DEF) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  --lef $(BUILD_DIR)/views/$(SRAM).lef --area 0 470 1160 1672 --width 800 --out $(BUILD_DIR)/driver_wing.png
+	  --lef $(BUILD_DIR)/views/$(SRAM).lef --west-wing --width 800 --out $(BUILD_DIR)/driver_wing.png
 
 MAP_REPORT ?= $(BUILD_DIR)/reports/6_congestion_first.rpt
 .PHONY: congestion-map
@@ -244,7 +248,10 @@ ci:
 	  "$(MAKE) test-checks test-constraints" \
 	  "$(MAKE) equiv-place equiv-cases" \
 	  "$(MAKE) scan-sim scan-sim-cases reset-x-sim reset-x-sim-cases stepping-id-case" \
-	  "$(SIGNOFF) run signoff/sdd.toml --early $(BUILD_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-early"
+	  "$(SIGNOFF) run signoff/sdd.toml --early $(BUILD_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-early" \
+	  "$(MAKE) sdd6-design && $(SIGNOFF) run signoff/sdd6.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci-sdd6-function" \
+	  "$(MAKE) sdd6-spacing-case" \
+	  "$(MAKE) sdd6-place && $(SIGNOFF) run signoff/sdd6.toml --early $(SDD6_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6-early"
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command over every check, and our own checks on the final

@@ -7,10 +7,14 @@ SDD6_DIR := build/sdd6
 SDD6_TREE := $(SDD6_DIR)/tree
 SDD6_STAMPS := $(SDD6_DIR)/stamps
 SDD6_PATCHES := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch sdd6/rtl_lanes6.patch
-SDD6_SETTINGS := flow/sdd6.tcl
 SDD6_RTL := $(addprefix $(SDD6_TREE)/,$(RTL_FILES))
-SDD6_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_DIR) RTL_FILES="$(SDD6_RTL)" \
-  FLOW_LEVEL_SETTINGS=$(SDD6_SETTINGS)
+# A trial floorplan builds in a folder of its own from settings of its own, such as
+# 'make sdd6-place SDD6_LAYOUT_DIR=build/sdd6_trial SDD6_SETTINGS=runs/TRIAL.tcl'.
+SDD6_LAYOUT_DIR ?= $(SDD6_DIR)
+SDD6_SETTINGS ?= flow/sdd6.tcl
+# The simulations read the RTL list of the design file, which is the base's.
+SDD6_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_LAYOUT_DIR) RTL_FILES="$(SDD6_RTL)" \
+  RESET_RTL_FILES="$(SDD6_RTL)" FLOW_LEVEL_SETTINGS=$(SDD6_SETTINGS)
 
 .PHONY: sdd6 sdd6-tree sdd6-design
 

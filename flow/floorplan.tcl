@@ -24,9 +24,10 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
   core_lx core_ly core_ux core_uy
 
 # SRAM SLOTS
-# Lane SRAMs sit in two wings of two columns and two rows, SRAM 9 heads the centre column.
-# Row A (north) is mirrored so that dout1 of every lane SRAM faces the logic band between the
-# rows. Every SRAM keeps a channel on each side, towards the band too.
+# Lane SRAMs sit in two wings of up to two columns and two rows, SRAM 9 heads the centre column,
+# and sram_slots gives each instance its column and row. Row A (north) is mirrored so that dout1
+# of every lane SRAM faces the logic band between the rows. Every SRAM keeps a channel on each
+# side, towards the band too.
 set sram_width 0.0
 set sram_height 0.0
 set srams {}
@@ -40,12 +41,23 @@ foreach inst [$block getInsts] {
 if {[llength $srams] == 0} {
   error "no instance of $sram_master in the netlist"
 }
+if {[llength $srams] != [dict size $sram_slots]} {
+  error "the netlist has [llength $srams] SRAMs, the settings give [dict size $sram_slots] slots"
+}
 
 set west_outer_x [expr {$core_lx + $sram_channel}]
 set west_inner_x [expr {$west_outer_x + $sram_width + $sram_channel}]
 set east_outer_x [expr {$core_ux - $sram_channel - $sram_width}]
 set east_inner_x [expr {$east_outer_x - $sram_channel - $sram_width}]
 set centre_x [expr {($die_width - $sram_width) / 2.0}]
+set column_x [dict create \
+  west_outer $west_outer_x \
+  west_inner $west_inner_x \
+  centre_west [expr {$centre_x - $sram_channel - $sram_width}] \
+  centre $centre_x \
+  centre_east [expr {$centre_x + $sram_width + $sram_channel}] \
+  east_inner $east_inner_x \
+  east_outer $east_outer_x]
 
 # Top edges sit 0.8 um above a multiple of 6.9 um. At offsets of 2.5 and 3.6 um, columns of
 # these SRAMs have overflowed in global routing.
@@ -56,33 +68,22 @@ set row_b_y [expr {$row_b_top - $sram_height}]
 if {$row_b_y - $sram_channel < $south_band_top} {
   error "the south band reaches into the channel under SRAM row B"
 }
-
-set lane_slots [dict create \
-  0 [list $west_outer_x $row_a_y MX] \
-  1 [list $west_inner_x $row_a_y MX] \
-  2 [list $west_outer_x $row_b_y R0] \
-  3 [list $west_inner_x $row_b_y R0] \
-  4 [list $east_inner_x $row_b_y R0] \
-  5 [list $east_outer_x $row_b_y R0] \
-  6 [list $east_inner_x $row_a_y MX] \
-  7 [list $east_outer_x $row_a_y MX]]
+set row_y [dict create a [list $row_a_y MX] b [list $row_b_y R0]]
 
 # SRAM PLACEMENT
 foreach inst $srams {
   set name [$inst getName]
   # The netlist escapes the brackets of generate blocks in flat names.
-  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_sram\.u_macro$} $name -> lane]} {
-    if {![dict exists $lane_slots $lane]} {
-      error "no slot for lane $lane ($name)"
-    }
-    lassign [dict get $lane_slots $lane] x y orient
-  } elseif {$name eq "u_wpos.u_sram.u_macro"} {
-    set x $centre_x
-    set y $row_a_y
-    set orient MX
-  } else {
-    error "SRAM $name belongs to no known unit"
+  set slot_name [string map {\\ {}} $name]
+  if {![dict exists $sram_slots $slot_name]} {
+    error "no slot for SRAM $name"
   }
+  lassign [dict get $sram_slots $slot_name] column row
+  if {![dict exists $column_x $column] || ![dict exists $row_y $row]} {
+    error "SRAM $name has no such slot: column $column, row $row"
+  }
+  set x [dict get $column_x $column]
+  lassign [dict get $row_y $row] y orient
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -92,16 +93,28 @@ foreach inst $srams {
 }
 
 # ROW REGIONS
-# Rows are laid only where logic goes: the south band over the pins, the centre column under
-# SRAM 9 and the band inside each wing. The SRAM channels and the strips along the north, west
+# Rows are laid only where logic goes, in the regions that the settings give by the edges of
+# the core, the slots and the south band. The SRAM channels and the strips along the north, west
 # and east edges get none.
-set west_band [list $west_outer_x [expr {$row_b_top + $sram_channel}] \
-  [expr {$west_inner_x + $sram_width}] [expr {$row_a_y - $sram_channel}]]
-set east_band [list $east_inner_x [expr {$row_b_top + $sram_channel}] \
-  [expr {$east_outer_x + $sram_width}] [expr {$row_a_y - $sram_channel}]]
-set south_band [list $core_lx $core_ly $core_ux $south_band_top]
-set centre_column [list [expr {$west_inner_x + $sram_width + $sram_channel}] $south_band_top \
-  [expr {$east_inner_x - $sram_channel}] [expr {$row_a_y - $sram_channel}]]
+set edges [dict create core.lx $core_lx core.ly $core_ly core.ux $core_ux core.uy $core_uy \
+  south_band.uy $south_band_top row_a.ly $row_a_y row_a.uy $row_a_top row_b.ly $row_b_y row_b.uy $row_b_top]
+dict for {column x} $column_x {
+  dict set edges $column.lx $x
+  dict set edges $column.ux [expr {$x + $sram_width}]
+}
+proc region_edge {edge} {
+  if {![regexp {^([a-z_]+\.[lu][xy])([+-]channel)?$} $edge -> name offset] || ![dict exists $::edges $name]} {
+    error "row region edge $edge names no edge of the floorplan"
+  }
+  set value [dict get $::edges $name]
+  if {$offset eq "+channel"} {
+    set value [expr {$value + $::sram_channel}]
+  } elseif {$offset eq "-channel"} {
+    set value [expr {$value - $::sram_channel}]
+  }
+  return $value
+}
+set regions [lmap region $row_regions { lmap edge $region { region_edge $edge } }]
 
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
@@ -114,7 +127,7 @@ set core_lx_dbu [ord::microns_to_dbu $core_lx]
 set core_ly_dbu [ord::microns_to_dbu $core_ly]
 set row_count 0
 set row_area 0.0
-foreach region [list $south_band $centre_column $west_band $east_band] {
+foreach region $regions {
   lassign [lmap value $region { ord::microns_to_dbu $value }] lx ly ux uy
   # Snap to the site grid of the core, so that rails and wells line up across regions.
   set first_site [expr {($lx - $core_lx_dbu + $site_width - 1) / $site_width}]
@@ -266,25 +279,26 @@ puts $area_report [format "utilization  %.1f %%" [expr {100.0 * $used_area / $co
 close $area_report
 
 # PINS
-# Every pin is on the south edge. The sample bus lies under the ingress in the west, and the
-# host, report and test pins under the east wing.
-proc bus_bits {name} {
-  set width [llength [get_ports "$name\[*\]"]]
-  if {$width == 0} {
-    error "no port $name"
+# Every pin is on the south edge, in the two groups that the settings give. A bus stands for its
+# bits from 0 up.
+proc group_pins {names} {
+  set pins {}
+  foreach name $names {
+    set width [llength [get_ports -quiet "$name\[*\]"]]
+    if {$width > 0} {
+      for {set index 0} {$index < $width} {incr index} {
+        lappend pins "$name\[$index\]"
+      }
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      lappend pins $name
+    } else {
+      error "no port $name"
+    }
   }
-  set bits {}
-  for {set index 0} {$index < $width} {incr index} {
-    lappend bits "$name\[$index\]"
-  }
-  return $bits
+  return $pins
 }
-
-set sample_pins [concat clk rst_n smp_valid smp_first smp_sym [bus_bits smp_data]]
-set host_pins [concat hclk hresetn hsel [bus_bits haddr] [bus_bits htrans] hwrite [bus_bits hsize] \
-  hready [bus_bits hwdata] [bus_bits hrdata] hreadyout hresp \
-  rpt_valid rpt_ready [bus_bits rpt_data] irq \
-  test_mode scan_en [bus_bits scan_in] [bus_bits scan_out]]
+set sample_pins [group_pins [dict get $pin_groups west]]
+set host_pins [group_pins [dict get $pin_groups east]]
 
 set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPitchX]]
 set track_offset [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getOffsetX]]

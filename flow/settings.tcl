@@ -48,6 +48,7 @@ set reset_ports {rst_n hresetn}
 set site unithd
 set die_width 3344.0
 set die_height 1672.0
+set frozen_outline {3344.0 1672.0}   ;# um, held by the floorplan check
 set core_margin 10.0
 set signal_layers met1-met4
 set clock_layers met3-met4
@@ -55,11 +56,40 @@ set pin_layer met2
 set pin_pitch 5.52
 set pin_size {0.28 2.0}
 set pin_group_margin 120.0
+# Ports in the order of the interface, a bus by its name. The west group starts pin_group_margin
+# from the west corner, under the ingress, and the east group ends as far from the east corner.
+set pin_groups {
+  west {clk rst_n smp_valid smp_first smp_sym smp_data}
+  east {hclk hresetn hsel haddr htrans hwrite hsize hready hwdata hrdata hreadyout hresp
+    rpt_valid rpt_ready rpt_data irq test_mode scan_en scan_in scan_out}
+}
 set sram_channel 60.0
 set sram_band 150.0
 set sram_row_grid 6.9
 set sram_row_grid_offset 0.8
 set south_band_top 350.0
+# SRAM slots: column and row of each instance. Row A (north) is mirrored, row B is not.
+set sram_slots {
+  g_lane[0].u_lane.u_sram.u_macro {west_outer a}
+  g_lane[1].u_lane.u_sram.u_macro {west_inner a}
+  g_lane[2].u_lane.u_sram.u_macro {west_outer b}
+  g_lane[3].u_lane.u_sram.u_macro {west_inner b}
+  g_lane[4].u_lane.u_sram.u_macro {east_inner b}
+  g_lane[5].u_lane.u_sram.u_macro {east_outer b}
+  g_lane[6].u_lane.u_sram.u_macro {east_inner a}
+  g_lane[7].u_lane.u_sram.u_macro {east_outer a}
+  u_wpos.u_sram.u_macro {centre a}
+}
+# Row regions in the order they are laid, each by its west, south, east and north edges. An edge
+# is core, south_band, row_a or row_b, or a column, with .lx, .ly, .ux or .uy, and may add or
+# take a channel: the south band over the pins, the centre column under SRAM 9 and the band
+# inside each wing.
+set row_regions {
+  {core.lx core.ly core.ux south_band.uy}
+  {west_inner.ux+channel south_band.uy east_inner.lx-channel row_a.ly-channel}
+  {west_outer.lx row_b.uy+channel west_inner.ux row_a.ly-channel}
+  {east_inner.lx row_b.uy+channel east_outer.ux row_a.ly-channel}
+}
 set channel_max_gap 300.0
 set mouth_depth 25.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -91,6 +121,9 @@ set sram_grid_halo 10.0
 set ir_sram_power 0.005
 set ir_logic_power 0.060
 set pdn_db [file join $build_dir 3_pdn.odb]
+
+# CHECKS
+set limits_file signoff/sdd.limits.toml
 
 # LEVEL
 # A derivative level, such as sdd6, sets its own figures after these in the file that

@@ -2,12 +2,11 @@ source flow/settings.tcl
 
 set utilization_target 46.0   ;# percent, cells, taps and macros over the core
 set utilization_tolerance 1.0
-set outline {3344.0 1672.0}   ;# um, frozen with the RTL
+set outline $frozen_outline   ;# um, the level's
 set sram_clearance 50.0       ;# um, to other SRAMs and to the core edge
 set core_chains 14
 set fabric_chains 2
 set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$}
-set limits_file signoff/sdd.limits.toml
 
 # Ports from west to east along the south edge, buses from bit 0 up.
 set port_order {

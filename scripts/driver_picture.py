@@ -9,7 +9,10 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
-parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+area = parser.add_mutually_exclusive_group(required=True)
+area.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+area.add_argument("--west-wing", action="store_true",
+                  help="the SRAMs west of the die's centre line, their channels and the strip above them")
 parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -42,13 +45,33 @@ if section is None or not rows:
 components = re.findall(r"^\s*- (\S+) (\S+)(?:.*?)\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
                         section.group(1), re.M)
 
+# AREA
+# The west wing reaches from the die's west edge to 70 um east of its SRAMs and from 65 um
+# below them to the die's north edge, so that the channels and driver strips show.
+if args.west_wing:
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if die is None:
+        sys.exit("driver_picture: no DIEAREA in the DEF")
+    die_x0, die_y0, die_x1, die_y1 = (float(value) / dbu for value in die.groups())
+    middle = (die_x0 + die_x1) / 2.0
+    west = []
+    for name, master, x, y, orient in components:
+        if master.startswith("sky130_sram_") and master in sizes:
+            left, bottom = float(x) / dbu, float(y) / dbu
+            if left + sizes[master][0] <= middle:
+                west.append((left, bottom, left + sizes[master][0]))
+    if not west:
+        sys.exit("driver_picture: no SRAM west of the die's centre line")
+    x0, y0, x1, y1 = die_x0, min(sram[1] for sram in west) - 65.0, max(sram[2] for sram in west) + 70.0, die_y1
+else:
+    x0, y0, x1, y1 = args.area
+
 # SHAPES
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
 kinds = {"sram": 1, "strip": 2, "logic": 3, "spare": 4, "driver": 5}
 layers = {kind: layout.layer(number, 0) for kind, number in kinds.items()}
-x0, y0, x1, y1 = args.area
 
 
 def add(kind, left, bottom, width, height):
