@@ -3093,6 +3093,287 @@ module sdd_tb;
       access_after_core_reset();
       core_reset_at_timing_writes();
     endtask
+
+    // SIX-LANE DERIVATIVE
+    // Free words of SRAM 9 lie between the timing word and the sums, and above the factors.
+    function automatic bit free_word(int word);
+      return (word > weight_words && word < weight_words + 4) || (word >= weight_words + 20 && word < 256);
+    endfunction
+
+    task automatic fill_free_words();
+      for (int word = 0; word < 256; word++)
+        if (free_word(word)) sram_write(word, {8'hF5, 8'(lanes), 16'(word)});
+    endtask
+
+    task automatic check_free_words(input string where);
+      for (int word = 0; word < 256; word++)
+        if (free_word(word)) sram_check(word, where);
+    endtask
+
+    // While the decoder is enabled, words 0 to W + 19 are refused, the free words W + 1 to W + 3
+    // among them. Word 96, the timing word of the eight-lane map, is a weight word at six lanes.
+    task automatic check_protection();
+      int refused[7] = '{0, 96, weight_words - 1, weight_words, weight_words + 2, weight_words + 14,
+                         weight_words + 19};
+      foreach (refused[i]) begin
+        sram_write(refused[i], 32'hBAD0_0000 | 32'(refused[i]), 1);
+        sram_check(refused[i], "after a refused write");
+      end
+      sram_write(weight_words + 20, 32'h600D_0000 | 32'(weight_words + 20));
+      sram_write(255, 32'h600D_00FF);
+      sram_check(weight_words + 20, "first free word above the factors, written while enabled");
+      sram_check(255, "last word, written while enabled");
+    endtask
+
+    // The next symbol's first set comes gap cycles after the last set of the symbol just sent,
+    // before that symbol's last timing write. Its pass is held until the cycle after that write and
+    // then ends as a lone set's pass does, 3 + 16 x EPL cycles after its start. PERF_SET, cleared
+    // in between, gives the last set's figure and then the held set's. The specification places
+    // the held start to about a cycle, so the held set may take one cycle more.
+    task automatic held_pass(input int gap, output int last_figure);
+      logic [31:0] data;
+      longint end_start = last_kept_start;
+      write_reg(ADDR_PERF_SET, 32'h0);
+      fork
+        send_symbol(spacing_relaxed, KEEP_FIVE, gap);
+        begin
+          int held_gap;
+          int want;
+          wait_cycle(end_start + last_set_limit + 6);
+          read_reg(ADDR_PERF_SET, data);
+          last_figure = int'(data[15:0]);
+          write_reg(ADDR_PERF_SET, 32'h0);
+          if (last_figure < 200 + slot_surplus || last_figure > last_set_limit)
+            fail($sformatf("PERF_SET %0d for a last set, outside %0d to %0d", last_figure, 200 + slot_surplus,
+                           last_set_limit));
+          if (first_kept_start <= end_start) fail("bench: the next symbol's first set was not sent in the symbol end");
+          held_gap = int'(first_kept_start - end_start);
+          want = last_figure + 4 + pass_slots - held_gap;
+          if (want < 13 + pass_slots) want = 13 + pass_slots;
+          wait_cycle(end_start + last_figure + pass_slots + 30);
+          read_reg(ADDR_PERF_SET, data);
+          note($sformatf("first set %0d cycles after a last set of figure %0d: PERF_SET %0d", held_gap, last_figure, data));
+          if (data < want || data > want + 1)
+            fail($sformatf("PERF_SET %0d for a first set %0d cycles after a last set of figure %0d, where a pass held to the cycle after the last timing write gives %0d",
+                           data, held_gap, last_figure, want));
+        end
+      join
+    endtask
+
+    // A fabric reset while the next symbol's first pass is held, just after a host write of a free
+    // word that waits for SRAM 9 port 0, then a read of the timing word in the first fabric cycle
+    // after the reset. The core keeps decoding, so the held pass runs and both symbols report.
+    task automatic fabric_reset_held(input int gap);
+      longint end_start = last_kept_start;
+      int word = weight_words + 33;
+      logic [31:0] earlier_word = outcomes[0].model.sram9(word);
+      logic [31:0] data;
+      bit error;
+      int waits;
+      bit aborted;
+      fork
+        send_symbol(spacing_relaxed, KEEP_FIVE, gap);
+        begin
+          while (first_kept_start <= end_start) @(posedge clk);
+          fork
+            ahb(ADDR_SRAM + 12'(word * 4), 1'b1, 3'd2, 32'hFAB0_0001, data, error, waits, aborted);
+            begin
+              repeat (2) @(posedge hclk);
+              fabric_reset_assert();
+              note($sformatf("fabric reset %0d cycles after a last set, its first set %0d cycles after it",
+                             clk_cycle - end_start, first_kept_start - end_start));
+            end
+          join
+          repeat (30) @(posedge hclk);
+          transfer(ADDR_SRAM + 12'(weight_words * 4), 1'b0, 3'd2, 32'h0, 0, 1'b1, data, error, waits, aborted);
+          if (data !== outcomes[0].model.sram9(weight_words))
+            fail($sformatf("timing word read in the first fabric cycle after the reset gives %h, expected %h", data,
+                           outcomes[0].model.sram9(weight_words)));
+          sram_read(word, data);
+          if (data !== earlier_word && data !== 32'hFAB0_0001)
+            fail($sformatf("free word written across a fabric reset reads %h", data));
+          else models_host_write(word, data, 4'hF);
+          note($sformatf("host write cut by the fabric reset: %s", data === earlier_word ? "not made" : "made"));
+          check_fabric_cleared("after a fabric reset while a pass was held");
+        end
+      join
+    endtask
+
+    // STATUS reads back to back across the release of rst_n, then a write of a free word. It must
+    // be made when the read before it saw CORE_READY, and refused while the core is in reset. It
+    // met the first ready cycle when the read two before it saw CORE_READY low and the write was
+    // made or the read just before saw CORE_READY high.
+    task automatic release_with_access(input int offset, input int word, output bit edge_hit);
+      logic [11:0] addrs[$];
+      bit writes[$];
+      logic [31:0] datas[$];
+      logic [31:0] rdatas[$];
+      bit errors[$];
+      int stream = 16;
+      logic [31:0] value = 32'hF1C0_0000 | 32'(offset);
+      string seen = "";
+      edge_hit = 1'b0;
+      for (int k = 0; k < stream; k++) begin
+        addrs.push_back(ADDR_STATUS);
+        writes.push_back(1'b0);
+        datas.push_back(32'h0);
+      end
+      addrs.push_back(ADDR_SRAM + 12'(word * 4));
+      writes.push_back(1'b1);
+      datas.push_back(value);
+      fork
+        ahb_pipelined(addrs, writes, datas, rdatas, errors);
+        begin
+          repeat (offset) @(posedge hclk);
+          core_reset_release();
+        end
+      join
+      if (rdatas.size() != stream + 1) begin
+        fail($sformatf("pipelined stream across the core release gave %0d answers", rdatas.size()));
+        core_reset_ends();
+        return;
+      end
+      for (int k = 0; k < stream; k++) begin
+        if (errors[k] || rdatas[k][CORE_RESET] !== 1'b1)
+          fail($sformatf("STATUS read %0d across the core release gives %h (error %0d)", k, rdatas[k], errors[k]));
+        seen = {seen, rdatas[k][CORE_READY] ? "1" : "0"};
+      end
+      if (rdatas[stream - 1][CORE_READY] && errors[stream]) fail("SRAM 9 write after STATUS showed CORE_READY got ERROR");
+      if (!errors[stream]) after_write(addrs[stream], value, 4'hF);
+      edge_hit = !rdatas[stream - 2][CORE_READY] && (rdatas[stream - 1][CORE_READY] || !errors[stream]);
+      note($sformatf("release %0d fabric cycles into the stream: CORE_READY %s before the SRAM 9 write, %s", offset,
+                     seen, errors[stream] ? "ERROR" : "OKAY"));
+      core_reset_ends();
+      sram_check(word, errors[stream] ? "refused as the core left reset" : "written as the core left reset");
+    endtask
+
+    // A core reset while the next symbol's first pass is held, back cycles before the last timing
+    // write of the symbol just sent. The held set is lost with the symbol end. SRAM 9 keeps its
+    // words, except that the timing word holds old or new bytes if port 0 was writing it. The
+    // host rewrites SRAM 9 and enables again, and sets are discarded until the next smp_sym.
+    task automatic core_reset_held(input int gap, input int back, input int last_figure, input int offset,
+                                   output bit edge_hit);
+      logic [31:0] kept[256];
+      logic [31:0] data;
+      longint end_start = last_kept_start;
+      int word = weight_words + 34;
+      foreach (kept[w]) kept[w] = outcomes[0].model.sram9(w);
+      reset_time_ns = last_start_time - 1.0 + real'(1 + last_figure - back) * clk_period + 0.4;
+      new_symbols();
+      fork
+        begin
+          wait_cycle(end_start + gap);
+          send_set(1'b1);
+        end
+        begin
+          reset_pins(RESET_CORE_AT);
+          core_reset_begins();
+        end
+      join
+      note($sformatf("core reset %0d cycles before the last timing write, first set %0d cycles after the last set",
+                     back, last_start - end_start));
+
+      // The caller cleared STATUS after the symbol before, and this symbol's decision never ends.
+      status_expected[SYMBOL_DONE] = 1'b0;
+      if (last_start - end_start > last_figure - back)
+        fail("bench: the first set came after the core reset, so no pass was held");
+      repeat (30) @(posedge clk);
+      release_with_access(offset, word, edge_hit);
+
+      // SRAM 9 as it was, but for the timing word
+      sram_read(weight_words, data);
+      for (int j = 0; j < 4; j++)
+        if (data[8*j +: 8] !== timing_before_end[8*j +: 8] && data[8*j +: 8] !== timing_after_end[8*j +: 8])
+          fail($sformatf("timing word %h after a core reset in the symbol end, old %h new %h", data, timing_before_end,
+                         timing_after_end));
+      // The symbol-end plan puts the pens' decisions, and so their timing writes, in its last 18
+      // cycles, so a reset 20 or more cycles before the last write finds the old word.
+      if (back >= 20 && data !== timing_before_end)
+        fail($sformatf("timing word %h after a core reset ahead of the decisions, expected the old %h", data,
+                       timing_before_end));
+      note($sformatf("timing word after a core reset %0d cycles before the last timing write: %h (old %h, new %h)",
+                     back, data, timing_before_end, timing_after_end));
+      models_host_write(weight_words, data, 4'hF);
+      for (int w = 0; w < weight_words + 20; w++)
+        if (w != weight_words && !free_word(w)) models_host_write(w, kept[w], 4'hF);
+      check_sram9("after a core reset while a pass was held");
+      check_free_words("after a core reset while a pass was held");
+
+      check_core_reset_seen("after a core reset while a pass was held");
+      host_setup();
+      enable_decoder(32'd200000, host_wshift);
+      for (int n = 0; n < 2; n++) send_kept(1'b0, spacing_relaxed);
+      wait_cycle(last_start + 300 + slot_surplus);
+      check_counters("sets without smp_sym after the enable");
+    endtask
+
+    task automatic test_derivative();
+      int last_figure;
+      bit edge_hit;
+      bit any_edge = 1'b0;
+      reports_wanted = 20;
+      stimulus.noise = 2;
+      place_pen(0, 12, 3, 70);
+      place_pen(1, 27, 27, 55);
+      place_pen(2, 38, 14, 45);
+      place_pen(3, 2, 44, 40);
+      stimulus.true_timing = '{11, 57, 88, 100};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+
+      // every area of the map, written and read back
+      fill_free_words();
+      check_free_words("after the host filled them");
+      host_setup(1'b1);
+      enable_decoder(32'd200000, host_wshift);
+      check_protection();
+
+      // held first passes: behind the last pass, and within the decisions
+      new_symbols();
+      send_symbol(spacing_relaxed, KEEP_FIVE);
+      new_symbols();
+      held_pass(150, last_figure);
+      check_sram9("after a weight run carried by a held pass");
+      check_free_words("after a weight run carried by a held pass");
+      new_symbols();
+      send_symbol(spacing_relaxed, KEEP_FIVE);
+      new_symbols();
+      held_pass(last_figure - 15, last_figure);
+
+      // a fabric reset and a host access while a pass is held
+      new_symbols();
+      fabric_reset_held(last_figure - 40);
+      wait_cycle(last_kept_start + last_set_limit + 30);
+      check_status("after a symbol decided since a fabric reset while a pass was held");
+
+      // core resets while a pass is held: behind the last pass, then within the timing writes
+      for (int cut = 0; cut < 2; cut++) begin
+        wait_cycle(last_kept_start + last_set_limit + 30);
+        clear_status(5'b01111);
+        new_symbols();
+        send_symbol(spacing_relaxed, KEEP_FIVE);
+        if (cut == 0) core_reset_held(150, last_figure - 190, last_figure, 14, edge_hit);
+        else core_reset_held(last_figure - 30, 3, last_figure, 13, edge_hit);
+        any_edge |= edge_hit;
+      end
+      for (int offset = 12; offset <= 16 && !any_edge; offset++) begin
+        core_reset_assert();
+        repeat (4) @(posedge hclk);
+        release_with_access(offset, weight_words + 35, edge_hit);
+        any_edge |= edge_hit;
+      end
+      if (!any_edge) fail("no SRAM 9 access met the first cycle after a core reset");
+
+      // decoding after the host's rewrite
+      for (int s = 0; s < 2; s++) begin
+        new_symbols();
+        send_symbol(spacing_relaxed, KEEP_FIVE);
+      end
+      flush_reports(spacing_relaxed);
+      check_sram9("derivative end");
+      check_free_words("derivative end");
+      check_counters("derivative end");
+      check_status("derivative end");
+    endtask
   endclass
 
   bench_procedures bench = new;
@@ -3453,6 +3734,7 @@ module sdd_tb;
       "resets":    bench.test_resets();
       "config":    bench.test_config();
       "stepping":  bench.test_stepping();
+      "derivative": bench.test_derivative();
       default:     bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
