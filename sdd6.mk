@@ -46,6 +46,7 @@ tree, source, target = sys.argv[1:4]
 design = json.load(open(source))
 design["files"] = [f"{tree}/{path}" if path.startswith("rtl/") else path for path in design["files"]]
 design["bench"]["defines"] = design["bench"].get("defines", []) + ["SDD_LANES=6", "SDD_STEPPING_B"]
+design["bench"]["plusargs"] = design["bench"]["plusargs"] + ["+test=derivative"]
 design["goal"] = {"figure": "bench_pass_cycles", "claimed": None}
 json.dump(design, open(target, "w"), indent=2)
 endef
