@@ -204,6 +204,13 @@ cell-breakdown: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/5_c
 	  --stage place=$(BUILD_DIR)/4_place.def --stage cts=$(BUILD_DIR)/5_cts.def \
 	  --stage route=$(BUILD_DIR)/6_route.def --stage final=$(BUILD_DIR)/6_final.def
 
+# READOUT REPORT
+# Distance and setup slack from each lane's output flops to the readout registers.
+READOUT_DB ?= $(BUILD_DIR)/4_place.odb
+.PHONY: readout-report
+readout-report: $(READOUT_DB)
+	DESIGN_DB=$(READOUT_DB) $(LAYOUT_CMD) scripts/readout_report.tcl
+
 # CONGESTION MAP
 # Cell density of the routed placement, with the gcell edges that the first global route left
 # over the adjusted capacity.

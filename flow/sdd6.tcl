@@ -1,2 +1,35 @@
 # SIX-LANE DERIVATIVE
 # Figures of the sdd6 layout that differ from those of sdd, read after flow/settings.tcl.
+
+# FLOORPLAN
+# First outline, from the area estimate of the specification's section Six-lane derivative:
+# 2.09 mm2 at 46% is a core of 4.54 mm2, and a 2:1 die of about 3,046 x 1,523 um. It stands
+# until the first routed layout is measured.
+set die_width 3046.0
+set die_height 1523.0
+# The lower die brings SRAM row B down to y = 383 um, so the south band ends 3 um short of its
+# channel.
+set south_band_top 320.0
+
+# One column per wing at the core edges holds rows A and B, and the third lane of each wing
+# stands beside SRAM 9 in row A, so lanes 0 to 2 lie west and 3 to 5 east in electrode order.
+# The logic below row A is one field from channel to channel. Run r13 chose this over two
+# columns a wing, which read out over longer paths and missed setup further at placement.
+set sram_slots {
+  g_lane[0].u_lane.u_sram.u_macro {west_outer a}
+  g_lane[1].u_lane.u_sram.u_macro {west_outer b}
+  g_lane[2].u_lane.u_sram.u_macro {centre_west a}
+  g_lane[3].u_lane.u_sram.u_macro {centre_east a}
+  g_lane[4].u_lane.u_sram.u_macro {east_outer b}
+  g_lane[5].u_lane.u_sram.u_macro {east_outer a}
+  u_wpos.u_sram.u_macro {centre a}
+}
+set row_regions {
+  {core.lx core.ly core.ux south_band.uy}
+  {west_outer.ux+channel south_band.uy east_outer.lx-channel row_a.ly-channel}
+  {west_outer.lx row_b.uy+channel west_outer.ux row_a.ly-channel}
+  {east_outer.lx row_b.uy+channel east_outer.ux row_a.ly-channel}
+}
+
+# CHECKS
+set limits_file signoff/sdd6.limits.toml
