@@ -89,7 +89,9 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 file mkdir $report_dir
+# A route without overflow writes no report, so the reports of an earlier run are deleted first.
 set congestion_report [file join $report_dir 6_congestion.rpt]
+file delete $congestion_report [file join $report_dir 6_congestion_first.rpt]
 if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
   error "global routing stopped, so detailed routing was not started: $message (congestion in $congestion_report)"
 }

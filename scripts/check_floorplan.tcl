@@ -71,6 +71,7 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 set srams {}
 set cells {}
 set used_area 0.0
+set part_area [dict create cells 0.0 taps 0.0 macros 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -78,13 +79,20 @@ foreach inst [$block getInsts] {
   if {$type eq "BLOCK"} {
     lappend srams $inst
     set used_area [expr {$used_area + $area}]
+    dict set part_area macros [expr {[dict get $part_area macros] + $area}]
   } elseif {[string match CORE* $type] && $type ne "CORE_SPACER" && ![regexp {__(fill|decap)_} [$master getName]]} {
     lappend cells $inst
     set used_area [expr {$used_area + $area}]
+    set part [expr {[$master getName] eq $tap_cell ? "taps" : "cells"}]
+    dict set part_area $part [expr {[dict get $part_area $part] + $area}]
   }
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * $used_area / $core_area}]
+dict for {part area} $part_area {
+  figure ${part}_area_um2 [format %.0f $area]
+}
+figure used_area_um2 [format %.0f $used_area]
 figure core_area_um2 [format %.0f $core_area]
 figure utilization_pct [format %.2f $utilization]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
