@@ -2,11 +2,13 @@
 # Figures of the sdd6 layout that differ from those of sdd, read after flow/settings.tcl.
 
 # FLOORPLAN
-# First outline, from the area estimate of the specification's section Six-lane derivative:
-# 2.09 mm2 at 46% is a core of 4.54 mm2, and a 2:1 die of about 3,046 x 1,523 um. It stands
-# until the first routed layout is measured.
-set die_width 3046.0
-set die_height 1523.0
+# The outline is a 2:1 rectangle at 46% utilization (cells with spares, taps and macros over the
+# core) of the first routed layout, of run r13 at the estimated 3,046 x 1,523 um: 725,279 +
+# 39,834 + 1,334,988 = 2,100,101 um2 needs a core of 4.565 mm2, and (2H - 20)(H - 20) =
+# 4.565 mm2 gives H = 1525.9 um, taken up to 1526 um (run r14).
+set die_width 3052.0
+set die_height 1526.0
+set frozen_outline {3052.0 1526.0}
 # The lower die brings SRAM row B down to y = 383 um, so the south band ends 3 um short of its
 # channel.
 set south_band_top 320.0
