@@ -40,7 +40,8 @@ from ``eco/tb_stepping_b.patch``, which sets that constant.
    * - run
      - what it covers
    * - ``workload``
-     - four pens at exactly 260-cycle set spacing over several symbols, no set
+     - four pens at 260-cycle set spacing over several symbols (262 cycles
+       between first beats, section Known misses and weaknesses), no set
        dropped; prints ``set_cycles`` and ``decision_cycles`` from the
        performance registers; the activity for power
    * - ``crosstalk``
@@ -328,6 +329,185 @@ reset. At commit 0471460 it found no slip in 1,717 cases. With the host
 side's wait for the previous handshake removed it found 829
 (``slip-probe-case``).
 
+Six-lane bench
+--------------
+
+The derivative ``sdd6`` runs the same testbench and model at ``LANES`` = 6
+(Eirene-SDD specification, section Six-lane derivative). Its design file
+gives the bench the defines ``SDD_LANES=6`` and ``SDD_STEPPING_B``. The first
+sets the model's lane count, and the second makes stepping B the default,
+which ``+stepping=`` still overrides. The model's ``STEPPING`` line is left
+as it is, so ``eco/tb_stepping_b.patch`` still applies with ``--fuzz=0``. The
+bench takes ``LANES`` from ``ID``, fails when it differs from the model's, and
+derives from ``EPL`` every figure that depends on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - 8 lanes
+     - 6 lanes
+   * - pass
+     - 16 x ``EPL``
+     - 192
+     - 256
+   * - set spacing of the cases
+     - 230 + 16 x ``EPL`` - 192
+     - 230
+     - 294
+   * - set spacing of the sample rate
+     - 78 MHz / 300 kS/s, or / 280 kS/s at six lanes
+     - 260
+     - 278
+   * - ``PERF_SET`` of a lone set
+     - 16 x ``EPL`` + 6 to 16 x ``EPL`` + 18
+     - 198 to 210
+     - 262 to 274
+   * - ``PERF_SET`` of a last set, at most
+     - 10 + 16 x ``EPL`` + 28, or 260 where that is larger
+     - 260
+     - 294
+   * - SRAM 9 weight words ``W``
+     - 8 x ``EPL``
+     - 96
+     - 128
+
+At eight lanes every value is the one the bench used before, and the eleven
+runs print what they printed before. At six lanes the eleven runs of ``sdd``
+run unchanged but for these values, and the design file's generator in
+``sdd6.mk`` appends a twelfth, ``derivative``. The review findings of the
+derivative are covered by these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - review finding
+   * - ``workload``
+     - at ``LANES`` other than 8, the workload's four pens at exactly 278
+       cycles between first beats over four symbols and the first set of a
+       fifth (505 sets), every symbol's first set coming 278 cycles after the
+       last set before it, so that its pass is held for the symbol end;
+       ``PERF_SET`` read and cleared 40 cycles after each last set and again
+       after that set's own figure, so that ``pass_cycles`` covers every other
+       set; ``DROPS`` cleared before and read after; every symbol's reports
+       and SRAM 9 after the first weight run against the model; the run fails
+       itself on any goal missed; ``+spacing=N`` sets another spacing
+     - D1
+   * - ``derivative``
+     - a symbol's first set 152 and 279 cycles after the last set of the
+       symbol before, with ``PERF_SET`` read for the last set and then for
+       the held set, which must end its pass as a pass started in the cycle
+       after the last timing write does; a fabric reset while a pass is held,
+       2 fabric cycles after a host write of a free SRAM 9 word that waits for
+       port 0, and a read of the timing word in the first fabric cycle after
+       it; core resets 102 and 3 cycles before the last timing write while a
+       pass is held, after which SRAM 9 must hold its words but for the
+       timing word, an SRAM 9 write follows a stream of ``STATUS`` reads
+       across the release into the first ready cycle, and sets without
+       ``smp_sym`` after the next enable are discarded without a count
+     - D2
+   * - ``derivative``
+     - every free word (W + 1 to W + 3 and W + 20 to 255) written and read
+       back before the setup and after a weight run, core resets and the
+       end of the run; the host's weights, timing word, sums and factors
+       written and read back at ``W`` = 128; refused writes to words 0, 96,
+       W - 1, W, W + 2, W + 14 and W + 19 while enabled, and writes made to
+       W + 20 and 255; every report decoded with the moved map against the
+       model
+     - D3
+   * - ``resets``
+     - each reset alone in mid-traffic, as at eight lanes, with sets at
+       294-cycle spacing
+     - D2
+
+Results at six lanes
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sdd6.toml --only design,bench -j 6`` at commit 2962409
+(run ``h-bench6``, the bench of commit 7d74ad2) passed all 12 runs in 10.6 s
+of simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+   * - ``set_spacing``
+     - 278
+     - 278 at most
+   * - ``sustained_sets``
+     - 505
+     - 378 at least
+   * - ``dropped_sets``
+     - 0
+     - 0
+   * - ``pass_cycles``
+     - 275
+     - 278 at most
+   * - ``decision_cycles``
+     - 26
+     - 28 at most
+
+Every last set of the sustained run gave ``PERF_SET`` 292. In the
+``derivative`` run the first sets 152 and 279 cycles after a last set gave
+401 and 274. No run found a fault of the derivative's RTL. The same command
+on ``signoff/sdd.toml`` (run ``h-bench8``) passed the 11 runs of the base with
+``set_cycles`` 228 and ``decision_cycles`` 26, as before.
+
+``signoff run signoff/sdd6.toml --only coverage,mutants -j 6`` at commit
+7d74ad2 (run ``h-mut6``) reached 99.0% of lines (1,205 of 1,217) and 98.8%
+of branches (413 of 418). The weight unit's branch for electrodes beyond 95
+can only be reached at seven lanes, which no run uses. The mutants check caught 28 of 30
+(93.3%) and 20 of 20 in control logic, proved mutants 94, 108 and 110
+equivalent and set 11 and 23 aside by its own rule. Mutants 27 and 28 survive.
+They are the base's mutants 29 and 30 on the same lines (the read-hold
+register loaded on a write answer, and FIFO entry 15 written on every report
+while the write pointer is 15), and no test was found that kills either. On
+the base the property check proved mutant 29 equal under the reset and
+answer rules, and mutant 30 is neither proved nor killed (section Surviving
+mutants). Neither proof was run on the derivative's RTL. By our reading of
+the FIFO, entry 15 takes the extra writes only while it is free or while it
+is the head, whose data the report port already holds in its own register.
+
+Bad inputs
+~~~~~~~~~~
+
+``make sdd6-spacing-case`` runs the derivative's workload on the RTL of
+``build/sdd6`` at ``SDD6_SPACING`` (250 by default) and passes only when the
+run fails on both ``dropped_sets`` and ``pass_cycles``. At commit 0dd622f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing
+     - run
+     - target
+   * - 250
+     - fails on ``dropped_sets`` 12 and ``pass_cycles`` 543
+     - passes
+   * - 260
+     - fails on ``pass_cycles`` 293 alone
+     - fails
+   * - 278
+     - passes
+     - fails
+
+At 260 cycles no set is dropped, because a 256-cycle pass keeps up with the
+sets and only the held first passes run late. The workload at
+``+spacing=290`` (bench of commit 7d74ad2) fails on ``set_spacing`` 290.
+
+A copy of the derivative's tree in which the sequencer discards a pass held
+for the symbol end, freeing its store half, was run at the bench of commit
+7d74ad2 and is not kept. The workload's figures then all met their goals
+(278, 505, 0, 269 and 26), and the run failed on SRAM 9 after the first
+weight run and on every report, which never came (53 failed checks). The
+``derivative`` run failed on ``PERF_SET`` 0 for both held sets. This is the
+case of review finding D1 that the figures alone cannot see.
+
 Our own checks
 --------------
 
@@ -368,6 +548,9 @@ Our own checks
    * - no answer slip of the host interface after the resets
      - ``slip-probe``
      - the host side's handshake wait removed (``slip-probe-case``)
+   * - the six-lane workload's ``dropped_sets`` and ``pass_cycles`` goals
+     - ``workload`` run of ``sdd6``
+     - 250-cycle spacing (``sdd6-spacing-case``)
 
 Known misses and weaknesses
 ---------------------------
@@ -399,7 +582,22 @@ Known misses and weaknesses
   simulation alone, which has no capture cycle.
 - The reset check misses a flop without reset whose input settles while the
   clock runs during reset.
-- The testbench never runs ``LANES`` other than 8.
+- The testbench never runs ``LANES`` = 7.
+- The base's ``workload`` run starts its sets 262 cycles apart, not 260,
+  because each set waits 260 cycles from the first beat before it and the
+  pin driver starts it two cycles later. It is kept so that the base's runs
+  stay as they were. The six-lane workload's code, run at eight lanes at
+  exactly 260 cycles in a scratch copy of commit 7d74ad2, gave the same
+  last-set figure (228) and decision figure (26), with no pass held.
+- A held first pass ends one cycle later than one started in the cycle after
+  the last timing write (401 where that rule gives 400, 274 where it gives
+  273, and 275 in the sustained run where the specification's table has
+  about 274). The specification places the held start to about a cycle, so
+  the ``derivative`` run accepts that cycle.
+- After the first core reset of the ``derivative`` run the SRAM 9 write met
+  the first ready cycle (release 14 fabric cycles into the stream), and
+  after the second it came later. The sweep of the ``resets`` run
+  covers the release at every step.
 - The bench found two faults of the RTL, both fixed since. ``fifo`` lost
   ``REPORT_DROPPED`` in 3 of its 14 phase steps, because four drops in a row
   flipped the event toggle back before the host side sampled it (each toggle
