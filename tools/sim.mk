@@ -116,23 +116,30 @@ model-check:
 	@grep -E '^model check: [0-9]+ passed, 0 failed$$' $(SIM_DIR)/model_check.log
 
 # SIX-LANE WORKLOAD BELOW THE RATE
-# The derivative's sustained workload at a spacing shorter than its 256-cycle pass builds a
-# backlog, so it must drop sets and fail on both dropped_sets and pass_cycles. At 260 the lanes
-# still keep up and only pass_cycles fails, so the case runs at 250 unless SDD6_SPACING says
-# otherwise.
-SDD6_SPACING ?= 250
-SDD6_SPACING_LOG = build/sdd6/sim/workload_spacing_$(SDD6_SPACING).log
+# The derivative's sustained workload at 260-cycle spacing, the rate of the eight-lane block, must
+# fail on pass_cycles, because every held first pass then ends late. Its 256-cycle pass still
+# keeps up with 260-cycle sets, so no set is dropped there, and the workload at 250 must also
+# fail on dropped_sets, since a pass longer than the spacing builds a backlog.
 SDD6_BENCH_INPUTS = $(shell python3 -c 'import json; d = json.load(open("build/sdd6/design.json")); \
   print(" ".join(["-D" + x for x in d["bench"]["defines"]] + d["files"] + d["bench"]["files"]))')
-.PHONY: sdd6-spacing-case
-sdd6-spacing-case: sdd6-design
+sdd6_goal_dropped := dropped_sets [1-9][0-9]*, where the goal is 0
+sdd6_goal_pass := pass_cycles [0-9]*, where the goal is at most 278
+
+# $(call sdd6_spacing_case,spacing,goals) passes only when the workload fails on each goal.
+define sdd6_spacing_case
 	@mkdir -p build/sdd6/sim
 	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(SDD6_BENCH_INPUTS) \
-	  +test=workload +spacing=$(SDD6_SPACING) +period_ns=12.82 > $(SDD6_SPACING_LOG) 2>&1; \
-	if grep -qx 'BENCH PASS' $(SDD6_SPACING_LOG); then \
-	  echo "failed: the workload at $(SDD6_SPACING)-cycle spacing passed, log $(SDD6_SPACING_LOG)"; exit 1; fi; \
-	for goal in 'dropped_sets [1-9][0-9]*, where the goal is 0' 'pass_cycles [0-9]*, where the goal is at most 278'; do \
-	  grep -q "^BENCH FAIL .*: $$goal\$$" $(SDD6_SPACING_LOG) || { \
-	    echo "failed: the workload at $(SDD6_SPACING)-cycle spacing did not fail on $${goal%% *}, log $(SDD6_SPACING_LOG)"; exit 1; }; \
-	done
-	@echo "sdd6-spacing-case: the workload at $(SDD6_SPACING)-cycle spacing fails on $$(grep -o 'dropped_sets [0-9]*,' $(SDD6_SPACING_LOG) | tr -d ,) and $$(grep -o 'pass_cycles [0-9]*,' $(SDD6_SPACING_LOG) | tr -d ,)"
+	  +test=workload +spacing=$(1) +period_ns=12.82 > build/sdd6/sim/workload_spacing_$(1).log 2>&1; \
+	log=build/sdd6/sim/workload_spacing_$(1).log; \
+	if grep -qx 'BENCH PASS' $$log; then echo "failed: the workload at $(1)-cycle spacing passed, log $$log"; exit 1; fi; \
+	for goal in $(2); do \
+	  grep -q "^BENCH FAIL .*: $$goal\$$" $$log || { \
+	    echo "failed: the workload at $(1)-cycle spacing did not fail on $${goal%% *}, log $$log"; exit 1; }; \
+	done; \
+	echo "sdd6-spacing-case: the workload at $(1)-cycle spacing fails with $$(grep -o '[a-z_]*sets [0-9]*,\|pass_cycles [0-9]*,' $$log | tr -d , | paste -sd ' ')"
+endef
+
+.PHONY: sdd6-spacing-case
+sdd6-spacing-case: sdd6-design
+	$(call sdd6_spacing_case,260,'$(sdd6_goal_pass)')
+	$(call sdd6_spacing_case,250,'$(sdd6_goal_dropped)' '$(sdd6_goal_pass)')
