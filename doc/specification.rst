@@ -982,9 +982,9 @@ At 278-cycle spacing a set alone ends its pass 269 cycles after its first
 beat, so the lanes are free 9 cycles before the next set's pass could start.
 A symbol's last set is different, because its pass is followed by the symbol
 end, and the pass of the next symbol's first set must use the timings written
-there. A queued pass therefore never starts while the decision unit is busy:
-it is held until the cycle after the last timing write. With cycle 0 the
-first beat of set 125:
+there. A queued pass therefore never starts while the decision unit is busy,
+and a held pass starts two cycles after the last timing write. With cycle 0
+the first beat of set 125, as the testbench's six-lane workload measures it:
 
 .. list-table::
    :header-rows: 1
@@ -995,15 +995,15 @@ first beat of set 125:
      - first beat of set 125; its pass starts at 10
    * - 266
      - last read of set 125's pass; its store half is free again
-   * - about 292
-     - last timing write (``PERF_SET`` of a last set counts to here)
    * - 278
      - first beat of set 0 of the next symbol, stored in a free half; its
        pass, due at 288, is held
-   * - about 293
-     - the held pass starts, about 5 cycles late
-   * - about 552
-     - the held pass ends, 274 cycles after its first beat
+   * - 292
+     - last timing write (``PERF_SET`` of a last set counts to here)
+   * - 294
+     - the held pass starts, 6 cycles late
+   * - 553
+     - the held pass ends, 275 cycles after its first beat
    * - 556
      - first beat of set 1; its pass starts on time at 566
 
@@ -1016,7 +1016,7 @@ write. A set that meets this frees its store half before the set after next
 arrives, whatever the length of the run. The symbol end keeps its 28 cycles
 (section Symbol-end budget), because the decision unit and the 32 metrics do
 not change with ``LANES``. ``sdd`` at 260-cycle spacing never holds a pass,
-since its symbol end is over about 229 cycles after the last set's first
+since its symbol end is over about 228 cycles after the last set's first
 beat.
 
 Resets while a pass is held

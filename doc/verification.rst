@@ -477,28 +477,29 @@ Bad inputs
 ~~~~~~~~~~
 
 ``make sdd6-spacing-case`` runs the derivative's workload on the RTL of
-``build/sdd6`` at ``SDD6_SPACING`` (250 by default) and passes only when the
-run fails on both ``dropped_sets`` and ``pass_cycles``. At commit 0dd622f:
+``build/sdd6`` twice. At 260-cycle spacing, the rate of the eight-lane block,
+it passes only when the run fails on ``pass_cycles``, and at 250 only when it
+fails on both ``dropped_sets`` and ``pass_cycles``. Runs of the workload at
+each spacing, at commit 0dd622f:
 
 .. list-table::
    :header-rows: 1
 
    * - spacing
      - run
-     - target
    * - 250
      - fails on ``dropped_sets`` 12 and ``pass_cycles`` 543
-     - passes
    * - 260
-     - fails on ``pass_cycles`` 293 alone
-     - fails
+     - fails on ``pass_cycles`` 293, with no set dropped
    * - 278
-     - passes
-     - fails
+     - passes, so either half of the target fails on it
+   * - 290
+     - fails on ``set_spacing`` 290
 
 At 260 cycles no set is dropped, because a 256-cycle pass keeps up with the
-sets and only the held first passes run late. The workload at
-``+spacing=290`` (bench of commit 7d74ad2) fails on ``set_spacing`` 290.
+sets and only the held first passes run late, so 260 shows the
+``pass_cycles`` goal failing and 250 the ``dropped_sets`` goal. The run at
+290 used the bench of commit 7d74ad2.
 
 A copy of the derivative's tree in which the sequencer discards a pass held
 for the symbol end, freeing its store half, was run at the bench of commit
@@ -550,7 +551,8 @@ Our own checks
      - the host side's handshake wait removed (``slip-probe-case``)
    * - the six-lane workload's ``dropped_sets`` and ``pass_cycles`` goals
      - ``workload`` run of ``sdd6``
-     - 250-cycle spacing (``sdd6-spacing-case``)
+     - 260-cycle spacing for ``pass_cycles``, 250 for both
+       (``sdd6-spacing-case``)
 
 Known misses and weaknesses
 ---------------------------
