@@ -399,8 +399,8 @@ derivative are covered by these runs:
    * - ``derivative``
      - a symbol's first set 152 and 279 cycles after the last set of the
        symbol before, with ``PERF_SET`` read for the last set and then for
-       the held set, which must end its pass as a pass started in the cycle
-       after the last timing write does; a fabric reset while a pass is held,
+       the held set, which must end its pass exactly as a pass started two
+       cycles after the last timing write does; a fabric reset while a pass is held,
        2 fabric cycles after a host write of a free SRAM 9 word that waits for
        port 0, and a read of the timing word in the first fabric cycle after
        it; core resets 102 and 3 cycles before the last timing write while a
@@ -591,11 +591,6 @@ Known misses and weaknesses
   stay as they were. The six-lane workload's code, run at eight lanes at
   exactly 260 cycles in a scratch copy of commit 7d74ad2, gave the same
   last-set figure (228) and decision figure (26), with no pass held.
-- A held first pass ends one cycle later than one started in the cycle after
-  the last timing write (401 where that rule gives 400, 274 where it gives
-  273, and 275 in the sustained run where the specification's table has
-  about 274). The specification places the held start to about a cycle, so
-  the ``derivative`` run accepts that cycle.
 - After the first core reset of the ``derivative`` run the SRAM 9 write met
   the first ready cycle (release 14 fabric cycles into the stream), and
   after the second it came later. The sweep of the ``resets`` run

@@ -3126,10 +3126,9 @@ module sdd_tb;
     endtask
 
     // The next symbol's first set comes gap cycles after the last set of the symbol just sent,
-    // before that symbol's last timing write. Its pass is held until the cycle after that write and
-    // then ends as a lone set's pass does, 3 + 16 x EPL cycles after its start. PERF_SET, cleared
-    // in between, gives the last set's figure and then the held set's. The specification places
-    // the held start to about a cycle, so the held set may take one cycle more.
+    // before that symbol's last timing write. Its pass is held, starts two cycles after that write
+    // and then ends as a lone set's pass does, 3 + 16 x EPL cycles after its start. PERF_SET,
+    // cleared in between, gives the last set's figure and then the held set's.
     task automatic held_pass(input int gap, output int last_figure);
       logic [31:0] data;
       longint end_start = last_kept_start;
@@ -3148,13 +3147,13 @@ module sdd_tb;
                            last_set_limit));
           if (first_kept_start <= end_start) fail("bench: the next symbol's first set was not sent in the symbol end");
           held_gap = int'(first_kept_start - end_start);
-          want = last_figure + 4 + pass_slots - held_gap;
+          want = last_figure + 5 + pass_slots - held_gap;
           if (want < 13 + pass_slots) want = 13 + pass_slots;
           wait_cycle(end_start + last_figure + pass_slots + 30);
           read_reg(ADDR_PERF_SET, data);
           note($sformatf("first set %0d cycles after a last set of figure %0d: PERF_SET %0d", held_gap, last_figure, data));
-          if (data < want || data > want + 1)
-            fail($sformatf("PERF_SET %0d for a first set %0d cycles after a last set of figure %0d, where a pass held to the cycle after the last timing write gives %0d",
+          if (data != want)
+            fail($sformatf("PERF_SET %0d for a first set %0d cycles after a last set of figure %0d, where a pass held to two cycles after the last timing write gives %0d",
                            data, held_gap, last_figure, want));
         end
       join
