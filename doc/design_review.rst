@@ -5,8 +5,9 @@ The plan was reviewed before any design work by readers who had no part in
 it and who saw only the requirements and the plan. Each worked concrete cases
 through it and reported faults with a failing case. The plan was fixed, and
 the fixes are part of the specification. A second reading of the plan later
-added six cases (S1 to S6). The table keeps each finding with the test or
-run that covers it. The section Status says which of them exist and pass in
+added six cases (S1 to S6), and the plan of the six-lane derivative ``sdd6``
+four more (D1 to D4). The table keeps each finding with the test or run that
+covers it. The section Status says which of them exist and pass in
 the current tree.
 
 .. list-table::
@@ -215,6 +216,61 @@ the current tree.
        write of a symbol end with slips, an access in the first cycle after
        each reset, ``CORE_RESET`` and ``irq`` checked, decoding after the
        host's rewrite.
+   * - D1
+     - At six lanes the rate figures could pass while 280 kS/s fails. A store
+       half is needed again only by the set after next, so a pass 6 cycles
+       slow each set builds a backlog that first drops a set after about 48
+       symbols, and a three-symbol run without a drop passes. A held first
+       pass that never runs drops nothing either.
+     - serious
+     - Every set's own pass ends within 278 cycles of its first beat, a
+       symbol's last set excluded (``pass_cycles`` from ``PERF_SET``), which
+       keeps the backlog at zero for any length of run, and every symbol's
+       reports of the sustained run are compared with the model.
+     - Run ``workload`` of ``sdd6``: 505 sets at 278-cycle spacing against
+       the goals of ``set_spacing``, ``sustained_sets``, ``dropped_sets`` and
+       ``pass_cycles``, reports and SRAM 9 against the model. Bad inputs
+       (``sdd6-spacing-case``): at 260 cycles the run fails on
+       ``pass_cycles``, at 250 on ``dropped_sets`` as well.
+   * - D2
+     - The held first pass is new at six lanes. ``sdd`` ends its symbol end
+       before the next set's pass is due, but in ``sdd6`` the next
+       symbol's first pass waits for the last timing write in every symbol,
+       and a reset that meets the hold had no defined outcome.
+     - serious
+     - The specification defines the hold (the pass starts two cycles after
+       the last timing write) and what a core reset and a fabric reset do
+       while a pass is held. A fault found there is fixed by a patch of the
+       derivative alone.
+     - Run ``derivative`` of ``sdd6``: first sets 152 and 279 cycles after a
+       last set, a fabric reset with a waiting SRAM 9 write while a pass is
+       held and an access in the first cycle after it, two core resets while
+       a pass is held with an SRAM 9 write in the first ready cycle. Run
+       ``resets`` at six lanes: each reset alone in mid-traffic.
+   * - D3
+     - The SRAM 9 map grows at six lanes. With ``W = 8 x EPL`` the weights
+       take 128 words, the timing word, sums and factors move up by 32, and
+       host code written for eight lanes would overwrite live words.
+     - moderate
+     - The interface gives the map for each ``LANES``, which firmware
+       selects by the lane count in ``ID``.
+     - Run ``derivative`` of ``sdd6``: every area of SRAM 9 written and read
+       at ``W`` = 128, refused writes to the protected words while enabled,
+       and every report decoded with the moved map against the model.
+   * - D4
+     - The derivative's RTL recipe named three patches where the respin had
+       two, and gave no place for a fix needed only at six lanes that keeps
+       steppings A and B byte for byte.
+     - moderate
+     - The three patches of stepping B are named (the third is the version
+       in ``ID``), and a fix of the derivative alone is a patch of its own,
+       applied after them to the same copy of the RTL, with its own
+       equivalence run.
+     - The equivalence of ``sdd6``'s final netlist with its patched RTL at
+       ``LANES`` = 6 (``make sdd6-equiv-place`` and the sign-off command's
+       comparison with the RTL), the bench's ``ID`` check of 0x5DD00206 in
+       every run of ``sdd6``, and the release run's byte comparison of
+       steppings A and B with release 1.2.
 
 Status
 ------
