@@ -174,12 +174,19 @@ proc close_driver_strips {} {
 # SCAN REPEATERS
 # A spare flop in a strip drives its scan output across a channel to the next flop of its
 # chain, which a flop of drive 1 cannot do within the slew limit, and repair could only buffer
-# that wire outside the strip. Each such flop gets a buffer beside it, fixed in the strip.
+# that wire outside the strip. Each such flop gets a buffer beside it, fixed in the strip. A
+# later call numbers its repeaters after those already placed and returns only its own count.
 proc repeat_strip_scan {reach} {
   global strip_block strip_dbu
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
   strip_load_taken
-  set count 0
+  set placed 0
+  foreach inst [$strip_block getInsts] {
+    if {[string match strip_scan_repeater_* [$inst getName]]} {
+      incr placed
+    }
+  }
+  set count $placed
   foreach inst [$strip_block getInsts] {
     if {![regexp {^spare_\d+_flop$} [$inst getName]] || [strip_row_at [$inst getBBox]] eq {}} {
       continue
@@ -227,5 +234,5 @@ proc repeat_strip_scan {reach} {
     $repeater setDoNotTouch 1
   }
   global_connect
-  return $count
+  return [expr {$count - $placed}]
 }

@@ -62,6 +62,19 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement
 
+# A flop that global placement left in a channel beside a strip can be legalized hundreds of
+# microns away from the spare flop that feeds its scan data, so the level may look for the
+# repeaters again on the legal placement.
+if {$strip_scan_recheck} {
+  set late_repeaters [repeat_strip_scan 60.0]
+  puts "driver strips: $late_repeaters scan repeaters after legalization"
+  if {$late_repeaters > 0} {
+    puts "driver strips: [close_driver_strips] blockages with the late scan repeaters"
+    detailed_placement
+    check_placement
+  }
+}
+
 # SAVE
 set place_db [file join $build_dir 4_place.odb]
 write_db $place_db

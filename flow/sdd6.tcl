@@ -33,5 +33,10 @@ set row_regions {
   {east_outer.lx row_b.uy+channel east_outer.ux row_a.ly-channel}
 }
 
+# PLACEMENT
+# Legalization moved a scan successor of a strip spare flop 480 um south, and the flop then drove
+# it at 1.33 ns of slew at ss (run r15), so the strip scan repeaters are looked for again.
+set strip_scan_recheck 1
+
 # CHECKS
 set limits_file signoff/sdd6.limits.toml

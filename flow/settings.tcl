@@ -122,6 +122,11 @@ set ir_sram_power 0.005
 set ir_logic_power 0.060
 set pdn_db [file join $build_dir 3_pdn.odb]
 
+# PLACEMENT
+# The released layout of sdd placed its strip scan repeaters before legalization alone. Looking
+# again on the legal placement would add four, none of them over a limit in its sign-off.
+set strip_scan_recheck 0
+
 # CHECKS
 set limits_file signoff/sdd.limits.toml
 
