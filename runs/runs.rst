@@ -139,3 +139,33 @@ standard-cell area without taps, spares included.
      - 0 in both
      - 46.21% (sign-off figure 47.1%)
      - 779,606
+   * - r13
+     - 824646c
+     - sdd6: two floorplans at the estimated outline, each routed; one SRAM column a wing chosen (figures of the chosen one)
+     - +1.230
+     - 0.000
+     - +0.076
+     - 0 edges over the adjusted capacity (the first sketch: 1 before repair)
+     - 0 router markers
+     - 46.23%
+     - 725,279
+   * - r14
+     - 3690c83
+     - sdd6 at the frozen outline of 3,052 x 1,526 um, routed, GDS
+     - +0.946
+     - 0.000
+     - +0.095
+     - 0 edges over the adjusted capacity
+     - 0 router markers
+     - 45.96%
+     - 721,283
+   * - r15
+     - 8b7a3c6
+     - sdd6: sign-off of the timing and layout groups, electrical failed on one strip spare flop, passed with its late scan repeater
+     - +1.229
+     - 0.000
+     - +0.083
+     - 0 edges over the adjusted capacity
+     - 0 router markers
+     - 46.18% (sign-off figure 47.4%)
+     - 731,040
