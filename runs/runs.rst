@@ -169,3 +169,13 @@ standard-cell area without taps, spares included.
      - 0 router markers
      - 46.18% (sign-off figure 47.4%)
      - 731,040
+   * - r16
+     - 8b7a3c6
+     - sdd6: whole sign-off, SIGNOFF FAIL on the record check alone (no sdd6 row in runs/signoff.csv); own checks pass but the four-state reset run, whose bench writes the base's SRAM 9 map
+     - +1.229
+     - 0.000
+     - +0.083
+     - 0 edges over the adjusted capacity
+     - 0
+     - 46.18% (sign-off figure 47.4%)
+     - 731,040
