@@ -205,7 +205,8 @@ cell-breakdown: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/5_c
 	  --stage route=$(BUILD_DIR)/6_route.def --stage final=$(BUILD_DIR)/6_final.def
 
 # READOUT REPORT
-# Distance and setup slack from each lane's output flops to the readout registers.
+# Distance from each lane's output flops to their readout registers and to the adder tree, and
+# the setup slack of the paths that leave them.
 READOUT_DB ?= $(BUILD_DIR)/4_place.odb
 .PHONY: readout-report
 readout-report: $(READOUT_DB)
