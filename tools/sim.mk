@@ -58,14 +58,16 @@ scan-sim-cases: scan-netlist
 RESET_SIM_DIR := $(SIM_DIR)/reset_x
 RESET_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_NETLIST ?= $(BUILD_DIR)/1_synth.v
+# A level at another LANES names it, such as -DSDD_LANES=6, so that the bench uses its SRAM 9 map.
+RESET_DEFINES ?=
 
 reset-x-sim:
 	$(call require,$(RESET_RTL_FILES) $(RESET_NETLIST))
 	@mkdir -p $(RESET_SIM_DIR)
 	$(call simulate,reset_x_tb,$(RESET_SIM_DIR)/rtl.log,signals: 5 passed$(sim_comma) 0 failed,\
-	  $(RESET_RTL_FILES) tests/reset_x_tb.sv)
+	  $(RESET_DEFINES) $(RESET_RTL_FILES) tests/reset_x_tb.sv)
 	$(call simulate,reset_x_tb,$(RESET_SIM_DIR)/synth.log,signals: 5 passed$(sim_comma) 0 failed,\
-	  $(RESET_NETLIST) tests/reset_x_tb.sv)
+	  $(RESET_DEFINES) $(RESET_NETLIST) tests/reset_x_tb.sv)
 	@echo "reset-x-sim: RTL and $(RESET_NETLIST) clean, logs in $(RESET_SIM_DIR)"
 
 reset-x-sim-cases:
@@ -74,7 +76,7 @@ reset-x-sim-cases:
 	python3 tests/cases/reset_removed.py --netlist $(RESET_NETLIST) --flop 'u_ahb.status_events[0]' \
 	  --output $(RESET_SIM_DIR)/reset_removed.v
 	$(call simulate_bad,reset_x_tb,$(RESET_SIM_DIR)/reset_removed.log,^reset x: .*: irq is ,\
-	  $(RESET_SIM_DIR)/reset_removed.v tests/reset_x_tb.sv)
+	  $(RESET_DEFINES) $(RESET_SIM_DIR)/reset_removed.v tests/reset_x_tb.sv)
 	@echo "reset-x-sim-cases: the flop without reset was caught, log $(RESET_SIM_DIR)/reset_removed.log"
 
 # Included ahead of the first target, this file must not take over the default goal.
