@@ -12,9 +12,10 @@ SDD6_RTL := $(addprefix $(SDD6_TREE)/,$(RTL_FILES))
 # 'make sdd6-place SDD6_LAYOUT_DIR=build/sdd6_trial SDD6_SETTINGS=runs/TRIAL.tcl'.
 SDD6_LAYOUT_DIR ?= $(SDD6_DIR)
 SDD6_SETTINGS ?= flow/sdd6.tcl
-# The simulations read the RTL list of the design file, which is the base's.
+# The simulations read the RTL list of the design file, which is the base's, and the reset
+# bench needs the lane count for its SRAM 9 map.
 SDD6_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_LAYOUT_DIR) RTL_FILES="$(SDD6_RTL)" \
-  RESET_RTL_FILES="$(SDD6_RTL)" FLOW_LEVEL_SETTINGS=$(SDD6_SETTINGS)
+  RESET_RTL_FILES="$(SDD6_RTL)" RESET_DEFINES=-DSDD_LANES=6 FLOW_LEVEL_SETTINGS=$(SDD6_SETTINGS)
 
 .PHONY: sdd6 sdd6-tree sdd6-design
 

@@ -17,9 +17,15 @@ module reset_x_tb;
   localparam int CORE_READY     = 8;
   localparam int CONFIG_PENDING = 9;
 
-  localparam int SRAM9_WORDS    = 96 + 20;  // weights, timing word, sums and factors
+`ifdef SDD_LANES
+  localparam int LANES          = `SDD_LANES;
+`else
+  localparam int LANES          = 8;
+`endif
+  localparam int WEIGHT_WORDS   = 8 * ((96 + LANES - 1) / LANES);
+  localparam int SRAM9_WORDS    = WEIGHT_WORDS + 20;  // weights, timing word, sums and factors
   localparam int SETS           = 126;
-  localparam int SET_SPACING    = 260;
+  localparam int SET_SPACING    = (LANES == 6) ? 278 : 260;
   localparam int AHB_WAIT_LIMIT = 4000;
   localparam int REPORT_LIMIT   = 5;        // unknown values printed a signal
 
@@ -180,8 +186,8 @@ module reset_x_tb;
   task automatic load_sram9();
     logic [31:0] data;
     for (int word = 0; word < SRAM9_WORDS; word++) begin
-      if (word < 96) data = $urandom & 32'h3F3F3F3F;
-      else if (word == 96) data = {8'd90, 8'd61, 8'd33, 8'd4};
+      if (word < WEIGHT_WORDS) data = $urandom & 32'h3F3F3F3F;
+      else if (word == WEIGHT_WORDS) data = {8'd90, 8'd61, 8'd33, 8'd4};
       else data = $urandom & 32'h0FFF0FFF;
       write_reg(ADDR_SRAM + 12'(4 * word), data);
     end
