@@ -270,8 +270,9 @@ check-final: $(FINAL_DB) $(BUILD_DIR)/scan_chains.txt
 	DESIGN_DB=$(FINAL_DB) SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_floorplan.tcl
 	DESIGN_DB=$(FINAL_DB) STAGE=cts SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_spares.tcl
 
-# The base first, then the metal-only respin patched from its final database. SIGNOFF_FLAGS can
-# add --record, which writes the figures of the run to runs/signoff.csv.
+# The base first, then the metal-only respin patched from its final database, then the six-lane
+# derivative. SIGNOFF_FLAGS can add --record, which writes the figures of each run to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RESPIN_FINAL_DB := build/respin/6_final.odb
 signoff: gds picture
@@ -287,7 +288,25 @@ signoff: gds picture
 	  "$(MAKE) respin respin-test-checks" \
 	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
-	  "$(MAKE) views check-views test-views VIEWS_DB=$(RESPIN_FINAL_DB)"
+	  "$(MAKE) views check-views test-views VIEWS_DB=$(RESPIN_FINAL_DB)" \
+	  "$(MAKE) release-compare" \
+	  "$(MAKE) sdd6" \
+	  "$(SIGNOFF) run signoff/sdd6.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd6" \
+	  "$(MAKE) sdd6-check-constraints sdd6-test-constraints sdd6-check-place sdd6-test-checks" \
+	  "$(MAKE) sdd6-check-final sdd6-check-clocks CLOCK_DB=$(SDD6_DIR)/6_final.odb" \
+	  "$(MAKE) sdd6-run-report" \
+	  "$(MAKE) sdd6-cell-breakdown sdd6-congestion-map sdd6-driver-picture" \
+	  "$(MAKE) sdd6-scan-sim sdd6-scan-sim-cases SCAN_DB=$(SDD6_DIR)/6_final.odb" \
+	  "$(MAKE) sdd6-reset-x-sim sdd6-reset-x-sim-cases sdd6-spacing-case" \
+	  "$(MAKE) sdd6-equiv-place sdd6-equiv-cases EQUIV_PLACE_DB=$(SDD6_DIR)/6_final.odb" \
+	  "$(MAKE) sdd6-views sdd6-check-views sdd6-test-views"
+
+# RELEASED STEPPINGS
+# Steppings A and B must rebuild as released: their synthesized netlists and final DEFs equal
+# those of release 1.2 (run r12), whose sums runs/r12_release.sha256 holds.
+.PHONY: release-compare
+release-compare:
+	sha256sum --check --strict runs/r12_release.sha256
 
 # MUTANT PROPERTY CHECK
 # The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.
