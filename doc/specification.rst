@@ -1046,3 +1046,48 @@ With ``W`` = 128 the weights take words 0 to 127, the timing word is word
 weight words, bytes 2 and 3 would belong to lanes 6 and 7, so they are unused,
 and a weight run writes them as zero. Firmware takes the map from the lane count in ``ID``.
 
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's structure stays: lanes 0 to 2 west and 3 to 5 east in electrode
+order, SRAM 9 in the middle of the north row above the combining array and
+decision unit, read ports facing the logic, channels of 60 um and driver
+strips along the port 0 faces. Each wing has one column at the core edge,
+with row A (north, mirrored) and row B, and the wing's third lane stands
+beside SRAM 9 in row A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west edge
+     - centre, west to east
+     - east edge
+   * - A
+     - lane 0
+     - lane 2, SRAM 9, lane 3
+     - lane 5
+   * - B
+     - lane 1
+     -
+     - lane 4
+
+The logic below row A is then one field from channel to channel, about
+1,800 um wide. The plan's first sketch kept two columns a wing with the
+third lane in the inner slot of row B, which left the decision unit a
+centre column of 747 um. Both were placed and routed at the estimated outline
+(run r13). The layout above read out over 728 um on average and 1,199 um at
+most against 910 and 1,504 um, missed setup at placement by 0.29 ns against
+1.17 ns, and its first global routes overflowed 14,221 tracks against
+20,986, so it was chosen.
+
+The outline was sized from the measured area of the first routed layout
+(run r14): 725,279 um2 of standard cells with spares, 39,834 um2 of taps and
+1,334,988 um2 of SRAMs, 2,100,101 um2 in all. At 46% the core needs
+4.565 mm2, and a 2:1 die with a 10 um margin, (2H - 20)(H - 20) =
+4.565 mm2, gives H = 1,525.9 um, so the die is 3,052 x 1,526 um
+(4.657 mm2), 17% smaller than the base's 5.591 mm2. The outline is frozen
+there. Row B's top edge falls at y = 383 um, so the south band ends at
+320 um. Pins, pin order, the power grid's layers and pitches, and the 3%
+drop limit with 5 mW for each SRAM are those of ``sdd``.
