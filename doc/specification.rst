@@ -1088,6 +1088,6 @@ The outline was sized from the measured area of the first routed layout
 4.565 mm2, and a 2:1 die with a 10 um margin, (2H - 20)(H - 20) =
 4.565 mm2, gives H = 1,525.9 um, so the die is 3,052 x 1,526 um
 (4.657 mm2), 17% smaller than the base's 5.591 mm2. The outline is frozen
-there. Row B's top edge falls at y = 383 um, so the south band ends at
+there. Row B's lower edge lies at y = 383 um, so the south band ends at
 320 um. Pins, pin order, the power grid's layers and pitches, and the 3%
 drop limit with 5 mW for each SRAM are those of ``sdd``.
