@@ -172,10 +172,14 @@ sdc_case = $(PYTHON_EXE) tests/cases/views_sdc_broken.py $(VIEWS_TEST_SDC) $(VIE
   ! $(call views_sdc_check,$(VIEWS_TESTS)/$(1).sdc,$(VIEWS_TESTS)/$(1)) > $(VIEWS_TESTS)/$(1).log \
   && grep '$(3)' $(VIEWS_TESTS)/$(1).log
 
+# The SRAM count of the layout, which a GDS with one SRAM dropped must fall short of.
+VIEWS_SRAMS = $(shell grep -c ' $(SRAM) ' $(VIEWS_STEM).def)
+VIEWS_SRAMS_LESS_ONE = $(shell echo $$(( $(VIEWS_SRAMS) - 1 )))
+
 test-views: views
 	@mkdir -p $(VIEWS_TESTS)
 	$(call gds_case,pin_undrawn,undraw $(VIEWS_DIR)/sdd.lef hsel,^MISS pin hsel: met2 69/20 does not cover)
-	$(call gds_case,cell_dropped,drop-cell sky130_sram_1kbyte_1rw1r_32x256_8,^MISS sky130_sram_1kbyte_1rw1r_32x256_8: 8 instances in the GDS)
+	$(call gds_case,cell_dropped,drop-cell $(SRAM),^MISS $(SRAM): $(VIEWS_SRAMS_LESS_ONE) instances in the GDS$(comma) $(VIEWS_SRAMS) in the DEF$$)
 	$(call lef_case,pin_east,shift hsel 0.46 0,^MISS pin hsel: shapes differ)
 	$(call lef_case,pin_north,shift hsel 0 0.46,^MISS signal pin hsel .* not on met2 at the south edge)
 	$(call lef_case,met3_open,unblock met3,^MISS met3 is not blocked over the whole die)

@@ -119,7 +119,10 @@ Hand-off views
 as in ``make views VIEWS_DB=build/respin/6_final.odb``, and gets
 ``build/respin/views_handoff``. ``make check-views`` checks the views, and
 ``make test-views`` runs each check on a copy of a view broken on purpose,
-where the check must fail.
+where the check must fail. The six-lane derivative has views of the same
+names in ``build/sdd6/views_handoff``, made and checked by
+``make sdd6-views sdd6-check-views sdd6-test-views``. Its cell is also named
+``sdd``, with the same ports and pin order, on a die of 3,052 x 1,526 um.
 
 .. list-table::
    :header-rows: 1
