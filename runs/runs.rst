@@ -179,3 +179,13 @@ standard-cell area without taps, spares included.
      - 0
      - 46.18% (sign-off figure 47.4%)
      - 731,040
+   * - r17
+     - 22cf75b
+     - release 2.0 (six-lane derivative sdd6): whole sign-off of stepping A, stepping B and sdd6, SIGNOFF PASS on all three, every own check passing; A and B equal to r12 byte for byte
+     - +0.839 A, +0.840 B, +1.229 sdd6
+     - 0.000
+     - +0.055 A and B, +0.083 sdd6
+     - 0 edges over the adjusted capacity
+     - 0 in all three
+     - 46.21% A, 46.18% sdd6 (sign-off figures 47.1% and 47.4%)
+     - 779,606 A, 731,040 sdd6

@@ -13,7 +13,9 @@ Two steppings are built. Stepping A is the base layout. Stepping B is a
 metal-only respin of it with three changes: a pen that is not present no
 longer cancels the weaker pens, a sticky `SLIP_SEEN` bit in `PERF_DECISION`
 reports a code-timing slip of a present pen, and `ID` reads version 2 where
-stepping A reads 1.
+stepping A reads 1. A six-lane derivative, `sdd6`, carries stepping B's
+function with seven SRAMs at 280 kS/s on a die 17% smaller; it has a section
+of its own below.
 
 ![layout](doc/layout.png)
 
@@ -25,11 +27,12 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Release 1.2 (commit 5c189b8) passes the sign-off command on both steppings
-and every step of our own checks: run r12 rebuilt the base and the respin
-from a clean checkout with an empty build folder and gave SIGNOFF PASS on
-each. Stepping B reads its own version in `ID`, and no wire or via that the
-respin adds or reroutes lies inside a clock net's non-default spacing.
+Release 2.0 (commit 22cf75b) passes the sign-off command on both steppings
+and on the six-lane derivative `sdd6`, and every step of our own checks:
+run r17 rebuilt all three from a clean checkout with an empty build folder
+and gave SIGNOFF PASS on each. Steppings A and B rebuilt as released: their
+synthesized netlists and final DEFs equal those of release 1.2 (run r12)
+byte for byte (`make release-compare`), and their figures are unchanged.
 The listed items in `signoff/pending` fail none of the checks that
 `make signoff` runs: they are weaknesses of the tests and of the design,
 limits of the method, and figures that differ from the plan, such as the cell
@@ -38,16 +41,17 @@ them, as listed below.
 
 The RTL of stepping A is frozen at commit 021c43c. Stepping B is that RTL
 with the three patches in `eco/`, and its layout is the base's final database
-with the ECO stage applied; the base's RTL and scripts stay as they are, so
-`make` still rebuilds the base.
+with the ECO stage applied. `sdd6` is the same patched RTL at `LANES` = 6
+with a patch of its own in `sdd6/`. The base's RTL and scripts stay as they
+are, so `make` still rebuilds the base.
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r12 (commit 5c189b8, release
-1.2), which rebuilt both steppings from a clean checkout, unless the row
-names another run. The base of r12 is the same layout as that of run r11
-(release 1.1): its final DEF and synthesized netlist are equal byte for
-byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
+Figures come from the whole sign-off of run r17 (commit 22cf75b, release
+2.0), which rebuilt both steppings from a clean checkout, unless the row
+names another run. Both steppings of r17 are the layouts of run r12
+(release 1.2), and the base is that of run r11 (release 1.1): their final
+DEFs and synthesized netlists are equal byte for byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
 rests on the SRAM's typical view and is an estimate.
 
 | target (specification) | stepping A (base) | stepping B (respin) |
@@ -81,8 +85,9 @@ rests on the SRAM's typical view and is an estimate.
 The cell count is far above the plan's estimate. The decision unit alone is
 about 23,000 cells, because its four decide-and-cancel steps run their
 comparators, multipliers and 32 saturating cancel adders in parallel to fit
-the 28-cycle budget. Fewer lanes would not fit the set budget (at `LANES` =
-6 a last set takes 292 cycles), so `LANES` stays at 8. The locked limits plan
+the 28-cycle budget. Fewer lanes would not fit the 260-cycle set budget of
+300 kS/s (at `LANES` = 6 a last set takes 292 cycles), so `LANES` stays at 8
+here; the six-lane derivative runs at 280 kS/s instead. The locked limits plan
 76,000 cells where the specification estimates about 38,000; the sign-off
 command's size check (48,546 cells without buffers and ties) would pass
 against either.
@@ -91,6 +96,57 @@ The sign-off command takes the core as the bounding box of the rows. Since
 release 1.1 the driver strip above the north SRAM row reaches almost to the
 core's north edge, so that box is 3,324 x 1,618 um (5,378,752 um2), and the
 command reads 47.1% over it. Over the whole core the design fills 46.21%.
+
+## Six-lane derivative `sdd6`
+
+`sdd6` is the same decoder at `LANES` = 6 (specification, section Six-lane
+derivative): six lanes of 16 electrodes, read out 12 correlations a cycle,
+seven SRAMs and 280 kS/s, on a die 17% smaller than the base's. It is a
+full-mask part with the function of stepping B. Its RTL is the base RTL with
+the three patches in `eco/` and the derivative's own patch in `sdd6/`,
+which sets `LANES` to 6, so `ID` reads 0x5DD00206. Ports, pin order, clocks,
+constraints and port budgets are those of `sdd`. Each wing has one SRAM
+column at the core edge, and the wing's third lane stands beside SRAM 9 in
+the north row (chosen at placement in run r13). `make sdd6` builds it in
+`build/sdd6`, and `make sdd6-TARGET` runs any flow target there.
+
+![sdd6 layout](runs/r15_layout.png)
+
+Figures come from the whole sign-off of run r17 (commit 22cf75b, release
+2.0), unless the row names another run.
+
+| target (specification) | `sdd6` |
+| --- | --- |
+| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +1.229 ns |
+| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.472 ns at tt, +4.361 ns at ff; shift setup +20.651 ns at ss |
+| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.083 ns (func and shift) |
+| port budgets as `sdd` | constrained; port skew 0.254 ns |
+| 2:1 rectangle, long side south, 46% from the first routed layout, frozen | 3,052 x 1,526 um (4,657,352 um2), from 2,100,101 um2 of cells, taps and SRAMs in run r14; 322 signal pins on the south edge in order |
+| 46% utilization | 46.18% over the core (own check); the sign-off command reads 47.4% |
+| signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 |
+| static IR drop at most 3% per rail, 5 mW a SRAM | 0.70% (12.5 mV, estimate) |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.59% (2.79% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
+| spare flops on clock leaves and in chains | 388 of 388 |
+| set spacing at most 278 cycles (280 kS/s) | 278 (`set_spacing`) |
+| at least 378 sustained sets, none dropped | 505 (`sustained_sets`), 0 (`dropped_sets`) |
+| every set's own pass within 278 cycles | 275 (`pass_cycles`; a symbol's last set reads 292 and is excluded) |
+| symbol-end decision at most 28 cycles | 26 (`decision_cycles`) |
+| about 36,000 cells at six lanes | 45,956 synthesized, 68,706 placed, 74,079 final |
+| DRC and LVS clean, antennas, router | 0 markers, LVS clean, 0, 0 |
+| coverage 90% lines and branches | 99.0% lines, 98.8% branches |
+| mutants 85% and 70% | 93.3% and 100% |
+| power (workload) | 80.1 mW, 56.1 mW of it in the SRAMs (estimate) |
+| SRAM inputs at most 0.15 ns at ss (own run report) | 0.131 (address), 0.093 (mask), 0.095 (data), 0.091 (chip select), 0.102 ns (write enable) |
+| `ID` register | 0x5DD00206 (version 2, 6 lanes), checked by the bench in every run |
+| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 565 of 31,315 points on random cycles |
+| scan shift, four-state reset | 16 chains shifted on the final netlist; no unknown control output after reset, RTL and netlist |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs |
+
+At 260-cycle spacing, the base's rate, the derivative drops no set: its
+256-cycle pass keeps up, and only the pass held for each symbol end runs
+late, so that bad input fails on `pass_cycles` (293) alone, and the bad input
+of `dropped_sets` runs at 250 cycles (`make sdd6-spacing-case`). Its two
+surviving mutants are the base's two on the same lines.
 
 ## Open items
 
@@ -106,13 +162,52 @@ sign-off command prints those that fail. The main ones:
   33,712 compare points on random simulation, and checks no density.
 - The respin's gate lists were cut by hand for the base of release 1.1, and
   its spare choice is the first of twelve annealing seeds that passes the
-  electrical check (seed 1 in r12, seed 2 in r11). A rebuilt base may need
-  another cut (`respin-recut-by-hand`).
+  electrical check (seed 1 in r12 and r17, seed 2 in r11). A rebuilt base
+  may need another cut (`respin-recut-by-hand`).
+- `sdd6` has the same two surviving mutants (`sdd6-mutant-survivors`), for
+  which no proof was run on its RTL, and 565 of its 31,315 compare points
+  rest on random simulation in the sign-off command's comparison.
+- At 260-cycle spacing `sdd6` drops no set, so that bad input fails on
+  `pass_cycles` alone (`sdd6-spacing-260-no-drop`).
+- The base looks for driver strip scan repeaters only before legalization,
+  so that it rebuilds as released; four of its strip spare flops drive their
+  scan successors unrepeated, within the slew limit
+  (`base-strip-scan-repeaters`).
+
+## Release 2.0
+
+Release 2.0 is commit 22cf75b, whose whole sign-off is run r17
+(`runs/r17_release.rst`, figures in `runs/signoff.csv`). It adds the
+six-lane derivative and leaves both steppings as released in 1.2. What
+changed from 1.2:
+
+- `sdd6`: its RTL tree from the base RTL, the respin's three RTL patches and
+  `sdd6/rtl_lanes6.patch`, its design file and sign-off configuration, and
+  `make sdd6` with `make sdd6-TARGET` for every flow and check target.
+- The flow takes a level's figures from a settings file of its own
+  (`flow/sdd6.tcl`): outline, SRAM slots, row regions, pin groups, the
+  frozen outline of the floorplan check, and a second look for driver strip
+  scan repeaters after legalization.
+- The testbench and model run at any `LANES` (the `SDD_LANES` define), in
+  stepping B's form by default under `SDD_STEPPING_B`. At six lanes the
+  workload runs 505 sets at 278-cycle spacing and prints the rate figures,
+  and a twelfth run, `derivative`, covers the held first pass, the resets
+  while it is held and the moved SRAM 9 map. At eight lanes every run prints
+  what it printed before.
+- The specification has a section on the derivative, and its sample-rate
+  sentence is corrected (a set every 278 cycles at 280 kS/s). The interface
+  gives `ID` for each part and the SRAM 9 map for each `LANES`, and the
+  design review adds findings D1 to D4.
+- `make release-compare` holds steppings A and B to release 1.2's
+  synthesized netlists and final DEFs, and `make signoff` runs it.
+- CI adds sdd6's lock, design and bench checks, its spacing case and its
+  early sign-off on the placed design.
 
 ## Release 1.2
 
 Release 1.2 is commit 5c189b8, whose whole sign-off is run r12
-(`runs/r12_release.rst`, figures in `runs/signoff.csv`). It is a metal-only
+(`runs/r12_release.rst`; `runs/signoff.csv` at that commit holds its
+figures). It is a metal-only
 release of stepping B; stepping A keeps the RTL, scripts, layout and figures
 of release 1.1. What changed from 1.1:
 
@@ -182,17 +277,22 @@ It runs the sign-off command's function checks (lock, design, testbench,
 mutants), the flow through placement with the constraint, floorplan, scan and
 spare checks, equivalence of the placed netlist to the RTL, the scan shift and
 reset simulations, the model self-check, and the sign-off command's early
-check on the placed design.
+check on the placed design. For `sdd6` it runs the lock, design and testbench
+checks, the spacing case and the early check on its placed design. It took
+11 minutes on a fresh clone (674 s, 15 cores).
 
-The whole flow of both steppings, from RTL to GDS, with the sign-off of each
-and our own checks:
+The whole flow of both steppings and of `sdd6`, from RTL to GDS, with the
+sign-off of each, our own checks and the comparison of both steppings with
+release 1.2 (about two hours at six threads):
 
     make signoff
 
 The respin alone, from a built base: `make respin respin-test-checks`. The
 hand-off views: `make views check-views test-views` for the base and
 `make views check-views test-views VIEWS_DB=build/respin/6_final.odb` for the
-respin.
+respin, and `make sdd6-views sdd6-check-views sdd6-test-views` for `sdd6`.
+`make sdd6` builds the derivative to GDS, and `make sdd6-TARGET` runs any
+target of the flow on it.
 Results land in `build/`, which may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
 
