@@ -458,6 +458,11 @@ Every last set of the sustained run gave ``PERF_SET`` 292. In the
 on ``signoff/sdd.toml`` (run ``h-bench8``) passed the 11 runs of the base with
 ``set_cycles`` 228 and ``decision_cycles`` 26, as before.
 
+The whole sign-off of release 2.0 (run r17, commit 22cf75b) gave the same
+figures on the bench, and every run of the bench passed in the gate-level
+simulation of the synthesized and final netlists of ``sdd6``. The same run
+repeated the coverage and mutants figures below.
+
 ``signoff run signoff/sdd6.toml --only coverage,mutants -j 6`` at commit
 7d74ad2 (run ``h-mut6``) reached 99.0% of lines (1,205 of 1,217) and 98.8%
 of branches (413 of 418). The weight unit's branch for electrodes beyond 95
