@@ -278,8 +278,9 @@ mutants), the flow through placement with the constraint, floorplan, scan and
 spare checks, equivalence of the placed netlist to the RTL, the scan shift and
 reset simulations, the model self-check, and the sign-off command's early
 check on the placed design. For `sdd6` it runs the lock, design and testbench
-checks, the spacing case and the early check on its placed design. It took
-11 minutes on a fresh clone (674 s, 15 cores).
+checks, the spacing case and the early check on its placed design. On a
+fresh clone with an empty build folder it took 522 s at commit cd645b5 and
+674 s at commit a0e922e (15 cores).
 
 The whole flow of both steppings and of `sdd6`, from RTL to GDS, with the
 sign-off of each, our own checks and the comparison of both steppings with
