@@ -83,3 +83,11 @@ max = 0
 [[goal]]
 figure = "bench_decision_cycles"
 max = 28
+
+# Outline fixed at the derivative's first routed layout: 46% utilization (cells with spares, taps
+# and SRAMs over the core) of its measured 2,100,101 um2, as a 2:1 die of about 3,052 x 1,526 um,
+# with a window of about 0.25% utilization on either side.
+[[goal]]
+figure = "die_area_um2"
+min = 4632000
+max = 4682000
