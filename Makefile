@@ -326,3 +326,8 @@ include tools/mutant_equiv.mk
 include views.mk
 include eco.mk
 include sdd6.mk
+-include tools/race.mk
+-include tools/sweep.mk
+-include tools/lanes7.mk
+-include proofs.mk
+-include sram.mk
