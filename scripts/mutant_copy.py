@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import pathlib
 import re
 import sys
@@ -106,13 +107,20 @@ def write_wrapper(row, output):
     return top, target
 
 
+# A run names a file of a patched tree by the real path of the build folder, so changes are
+# compared with their file paths resolved from the project's root.
+def change_key(change):
+    path, separator, rest = change.partition(":")
+    return (os.path.realpath(path), rest) if separator else (change, "")
+
+
 # Survivors of a sign-off run that the table does not cover, and rows that are no survivor there.
 def compare_survivors(rows, mutants_csv):
     with open(mutants_csv, newline="") as source:
-        survived = {row["change"] for row in csv.DictReader(source) if row["verdict"] == "survived"}
-    listed = {row["change"] for row in rows}
-    misses = [f"survivor not in the table: {change}" for change in sorted(survived - listed)]
-    misses += [f"row {row['name']} is no survivor of that run: {row['change']}" for row in rows if row["change"] not in survived]
+        survived = {change_key(row["change"]): row["change"] for row in csv.DictReader(source) if row["verdict"] == "survived"}
+    listed = {change_key(row["change"]) for row in rows}
+    misses = [f"survivor not in the table: {survived[key]}" for key in sorted(survived.keys() - listed)]
+    misses += [f"row {row['name']} is no survivor of that run: {row['change']}" for row in rows if change_key(row["change"]) not in survived]
     return misses
 
 
