@@ -113,3 +113,19 @@ slip-probe-case:
 	$(call simulate_bad,ahb_slip_tb,$(SLIP_DIR)/no_wait.log,^slip probe: core period .* [1-9][0-9]* slips,\
 	  $(SLIP_DIR)/sdd_ahb_no_wait.sv rtl/sdd_sync.sv rtl/sdd_clock_gate.sv tests/ahb_slip_tb.sv)
 	@grep '^slip probe:' $(SLIP_DIR)/no_wait.log
+
+# SIX-LANE SURVIVORS
+# The survivors of the derivative's mutants check get the same proofs as the base's, on the
+# derivative's patched RTL. The rows name the files of that tree, and SDD6_MUTANT_BUILD takes the
+# runs.
+SDD6_MUTANT_TABLE := tests/mutants/sdd6_survivors.csv
+SDD6_MUTANT_BUILD ?= build/sdd6
+sdd6_mutant_make = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_MUTANT_BUILD) RTL_FILES="$(SDD6_RTL)" \
+  MUTANT_TABLE=$(SDD6_MUTANT_TABLE)
+.PHONY: sdd6-mutant-proofs sdd6-mutant-pdr
+
+sdd6-mutant-proofs: sdd6-tree
+	$(sdd6_mutant_make) -k mutant-proofs
+
+sdd6-mutant-pdr: sdd6-tree
+	$(sdd6_mutant_make) mutant-pdr
