@@ -150,15 +150,20 @@ sdd6-spacing-case: sdd6-design
 # In stepping B a slip at the symbol end in the cycle of a clear of PERF_DECISION leaves SLIP_SEEN
 # set. The bad input is stepping B's RTL with the clear gating the slip term, so the clear wins.
 # The bench's stepping run passes on stepping B and must fail on the bad input exactly where a
-# clear meets the slip in its own cycle. The bench ends with $finish after its verdict, so the
-# simulator exits with 0 either way and the verdict is read from the log.
+# clear meets the slip in its own cycle. A monitor beside the bench prints each cycle in which the
+# sequencer takes a clear together with a symbol end that slipped, and what the cycle left: on
+# stepping B the bit set and the figure cleared, on the bad input both cleared. The bench ends
+# with $finish after its verdict, so the simulator exits with 0 either way and the verdict is read
+# from the log.
 PERF_CLEAR_DIR ?= $(SIM_DIR)/perf_clear
 PERF_CLEAR_TREE = $(PERF_CLEAR_DIR)/tree
 PERF_CLEAR_PATCHES := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch
 PERF_CLEAR_RTL = $(patsubst rtl/%,$(PERF_CLEAR_TREE)/rtl/%,$(RESET_RTL_FILES))
 PERF_CLEAR_BAD_RTL = $(subst $(PERF_CLEAR_TREE)/rtl/sdd_seq.sv,$(PERF_CLEAR_DIR)/sdd_seq_clear_wins.sv,$(PERF_CLEAR_RTL))
-PERF_CLEAR_RUN := tb/sdd_model_pkg.sv tb/sdd_tb.sv +test=stepping +stepping=B +period_ns=12.82
+PERF_CLEAR_RUN := tb/sdd_model_pkg.sv tb/sdd_tb.sv --top perf_clear_monitor tests/cases/perf_clear_monitor.sv \
+  +test=stepping +stepping=B +period_ns=12.82
 perf_clear_miss := ^BENCH FAIL .*: no clear met the slip in its own cycle and left SLIP_SEEN set$$
+perf_clear_met := ^perf clear monitor: clear met a slip at the symbol end
 .PHONY: perf-clear-order-case
 
 perf-clear-order-case:
@@ -168,7 +173,10 @@ perf-clear-order-case:
 	for patch in $(PERF_CLEAR_PATCHES); do \
 	  patch -d $(PERF_CLEAR_TREE) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	$(call simulate,sdd_tb,$(PERF_CLEAR_DIR)/stepping_b.log,BENCH PASS,$(PERF_CLEAR_RTL) $(PERF_CLEAR_RUN))
-	@grep 'clears across the symbol end' $(PERF_CLEAR_DIR)/stepping_b.log
+	grep -q '$(perf_clear_met) .*SLIP_SEEN 1, figure 0$$' $(PERF_CLEAR_DIR)/stepping_b.log \
+	  || { echo "failed: no clear met a slip with SLIP_SEEN left set on stepping B, log $(PERF_CLEAR_DIR)/stepping_b.log"; exit 1; }
+	! grep '$(perf_clear_met)' $(PERF_CLEAR_DIR)/stepping_b.log | grep -v 'SLIP_SEEN 1, figure 0$$'
+	@grep -E '$(perf_clear_met)|clears across the symbol end' $(PERF_CLEAR_DIR)/stepping_b.log
 	sed 's/end else if (decide_done && dec_slip != 8.d0) begin/end else if (decide_done \&\& dec_slip != 8'"'"'d0 \&\& !clear_perf_decision) begin/' \
 	  $(PERF_CLEAR_TREE)/rtl/sdd_seq.sv > $(PERF_CLEAR_DIR)/sdd_seq_clear_wins.sv
 	! cmp -s $(PERF_CLEAR_TREE)/rtl/sdd_seq.sv $(PERF_CLEAR_DIR)/sdd_seq_clear_wins.sv
@@ -177,6 +185,7 @@ perf-clear-order-case:
 	  echo "failed: the stepping run passed with the clear winning, log $(PERF_CLEAR_DIR)/clear_wins.log"; exit 1; fi; \
 	grep -q '$(perf_clear_miss)' $(PERF_CLEAR_DIR)/clear_wins.log || { grep -v ' warning: ' $(PERF_CLEAR_DIR)/clear_wins.log | tail -n 30; \
 	  echo "failed: the stepping run did not fail on the clear that meets the slip, log $(PERF_CLEAR_DIR)/clear_wins.log"; exit 1; }
-	@grep 'clears across the symbol end' $(PERF_CLEAR_DIR)/clear_wins.log
-	@grep '^BENCH FAIL' $(PERF_CLEAR_DIR)/clear_wins.log
+	grep -q '$(perf_clear_met) .*SLIP_SEEN 0, figure 0$$' $(PERF_CLEAR_DIR)/clear_wins.log \
+	  || { echo "failed: the monitor saw no clear winning over a slip, log $(PERF_CLEAR_DIR)/clear_wins.log"; exit 1; }
+	@grep -E '$(perf_clear_met)|clears across the symbol end|^BENCH FAIL' $(PERF_CLEAR_DIR)/clear_wins.log
 	@echo "perf-clear-order-case: stepping B with the clear winning fails the stepping run, log $(PERF_CLEAR_DIR)/clear_wins.log"
