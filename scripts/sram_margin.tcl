@@ -75,7 +75,8 @@ if {!$routed} {
 }
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 
-say "sram_margin: level $::env(SRAM_MARGIN_LEVEL), database $::env(DESIGN_DB)"
+set written [clock format [file mtime $::env(DESIGN_DB)] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
+say "sram_margin: level $::env(SRAM_MARGIN_LEVEL), database $::env(DESIGN_DB) of $written"
 say "parasitics: extracted from the routed database with [file tail $extraction_rules], as in the run report"
 say "mode func, corners $slow_corner (scene func_slow) and $fast_corner (scene func_fast), SRAM view [file tail $sram_lib]"
 say "every figure is an estimate: the SRAM has a typical view only, derated by the constraints"
