@@ -241,6 +241,16 @@ package sdd_model_pkg;
       return memory[word];
     endfunction
 
+    // A core reset may cut a write of port 0: the word then holds its earlier value or the
+    // model's, and the timing word, written a pen's byte at a time, any mix of their bytes.
+    function bit reset_word_ok(int word, logic [31:0] got, logic [31:0] earlier);
+      if (got === memory[word] || got === earlier) return 1;
+      if (word != TIMING_WORD) return 0;
+      for (int j = 0; j < 4; j++)
+        if (got[8*j +: 8] !== memory[word][8*j +: 8] && got[8*j +: 8] !== earlier[8*j +: 8]) return 0;
+      return 1;
+    endfunction
+
     function bit sram9_known(int word);
       return &memory_known[word];
     endfunction

@@ -194,6 +194,7 @@ module sdd_tb;
   localparam int BUS_SINGLE   = 0;
   localparam int BUS_SEQUENCE = 1;
   localparam int BUS_UNTAKEN  = 2;
+  localparam int BUS_WATCH    = 3;
 
   // Every set is driven by one process as well.
   bit set_request = 1'b0;
@@ -227,9 +228,12 @@ module sdd_tb;
   localparam int TEST_MODE_OFF  = 6;
   localparam int RESET_CORE_AT  = 7;        // rst_n falls at reset_time_ns
   localparam int RESET_FABRIC_AFTER = 8;    // hresetn falls reset_delay_ns after the request
+  localparam int RESET_CORE_PULSE = 9;      // rst_n low from reset_time_ns for reset_width_ns
+  localparam int RESET_FABRIC_AT  = 10;     // hresetn falls at reset_time_ns
 
   real    reset_time_ns = 0.0;
   real    reset_delay_ns = 0.0;
+  real    reset_width_ns = 0.0;
   real    last_start_time = 0.0;            // when the last set's first beat was driven
 
   // TESTS
@@ -242,6 +246,49 @@ module sdd_tb;
   longint stream_previous = 0;
   longint stream_widest = 0;
   longint stream_narrowest = 0;
+
+  // RESET SWEEPS
+  // Each event the sweep's traffic causes, with the core cycles it may fall between, and each
+  // change of SRAM 9 that the model made at once while port 0 writes it over the following cycles.
+  typedef struct {
+    int     kind;
+    longint first;
+    longint last;
+  } sweep_event_t;
+
+  class sweep_change;
+    logic [31:0] image[256];
+    longint      written_by;
+  endclass
+
+  sweep_event_t sweep_events[$];
+  sweep_change  sweep_changes[$];
+  bit     sweep_stop = 1'b0;
+  int     sweep_step = 1;                   // +sweep_step=N runs every Nth point
+  int     sweep_figure = 0;                 // a lone last set's cycles to its last timing write
+  longint hresetn_rise_cycle = 0;
+  int     status_first_clear = 0;           // STATUS reads with CORE_READY low and CORE_RESET still clear
+  real    anchor_time[string];
+  longint anchor_cycle[string];
+
+  // A STATUS stream across a core reset: an optional lead access, STATUS reads back to back, an
+  // access after the first read that shows CORE_READY low and one after the first read that shows
+  // it high again. Each of the two goes on the bus in the cycle whose CORE_READY the read showed.
+  localparam int WATCH_LEAD = 0;
+  localparam int WATCH_LOW  = 1;
+  localparam int WATCH_HIGH = 2;
+
+  logic [11:0] watch_addr[3];
+  bit          watch_write[3];
+  logic [31:0] watch_wdata[3];
+  bit          watch_use[3];
+  bit          watch_done[3];
+  bit          watch_error[3];
+  logic [31:0] watch_rdata[3];
+  int          watch_waits[3];
+  real         watch_lead_ns = 0.0;
+  string       watch_seen = "";
+  logic [31:0] watch_status[$];
 
   // PROCEDURES
   // Methods of a class are compiled once, where a module task would be copied into every caller.
@@ -705,9 +752,13 @@ module sdd_tb;
       note_events();
     endfunction
 
+    // A dropped set 125 ends its symbol lost there, not at the next smp_sym.
     function automatic void set_dropped();
+      int n = (set_job == SET_SHORT) ? set_index : set_n;
       expected_set_drops++;
       status_expected[SET_DROPPED] = 1'b1;
+      foreach (outcomes[i]) outcomes[i].model.dropped_set(n);
+      if (shadow_model != null) shadow_model.dropped_set(n);
     endfunction
 
     // Requests to the pin drivers.
@@ -1772,6 +1823,8 @@ module sdd_tb;
       send_drops_until(124);
       wait_cycle(last_start + spacing_relaxed);
       send_set(1'b0, 4);
+      check_counters("symbol C, lost at its dropped set 125");
+      check_status("symbol C, lost at its dropped set 125");
 
       // symbol D: set 125 is its first kept set
       new_symbols();
@@ -3373,6 +3426,634 @@ module sdd_tb;
       check_counters("derivative end");
       check_status("derivative end");
     endtask
+
+    // RESET SWEEPS
+    // A point is one reset of one kind at one time of the traffic: in the pass of a set, at the
+    // symbol end and its decisions, in the overwrite pass and its weight run, while reports drain
+    // after rpt_ready was held low, around a THRESHOLD update and an enable, while a first pass is
+    // held (six lanes), and during a host read or write of SRAM 9.
+    localparam int PHASE_PASS      = 0;
+    localparam int PHASE_END       = 1;
+    localparam int PHASE_OVERWRITE = 2;
+    localparam int PHASE_DRAIN     = 3;
+    localparam int PHASE_UPDATE    = 4;
+    localparam int PHASE_ENABLE    = 5;
+    localparam int PHASE_HELD      = 6;
+    localparam int PHASE_READ      = 7;
+    localparam int PHASE_WRITE     = 8;
+    localparam logic [31:0] SWEEP_THRESHOLD = 32'd200000;
+
+    function automatic string phase_name(int phase);
+      case (phase)
+        PHASE_PASS:      return "pass";
+        PHASE_END:       return "symbol end";
+        PHASE_OVERWRITE: return "overwrite pass";
+        PHASE_DRAIN:     return "report drain";
+        PHASE_UPDATE:    return "threshold update";
+        PHASE_ENABLE:    return "enable";
+        PHASE_HELD:      return "held pass";
+        PHASE_READ:      return "SRAM 9 read";
+        default:         return "SRAM 9 write";
+      endcase
+    endfunction
+
+    function automatic void log_event(int kind, longint first, longint last);
+      sweep_event_t e;
+      e.kind = kind;
+      e.first = first;
+      e.last = last;
+      sweep_events.push_back(e);
+    endfunction
+
+    // Sets of a symbol as send_symbol sends them with KEEP_FIVE, each kept set named as an anchor
+    // (symbol letter and index). Every dropped set, decision and change of SRAM 9 is logged.
+    task automatic sweep_symbol(input string name, input int first_gap);
+      for (int n = 0; n < 126 && !sweep_stop; n++) begin
+        if (keep_in_symbol(KEEP_FIVE, n)) begin
+          sweep_change change = new;
+          int decided = outcomes[0].model.symbols_decided;
+          bit differs = 1'b0;
+          change.image = outcomes[0].model.memory;
+          wait_cycle(last_kept_start + ((n == 0 && first_gap > 0) ? first_gap : spacing_relaxed));
+          if (sweep_stop) break;
+          send_set(n == 0);
+          anchor_time[$sformatf("%s%0d", name, n)] = last_start_time;
+          anchor_cycle[$sformatf("%s%0d", name, n)] = last_start;
+          foreach (change.image[w]) if (change.image[w] !== outcomes[0].model.memory[w]) differs = 1'b1;
+          if (differs) begin
+            change.written_by = last_start + ((n == 0) ? 700 + 2 * slot_surplus : last_set_limit + 4);
+            sweep_changes.push_back(change);
+          end
+          if (outcomes[0].model.symbols_decided != decided)
+            log_event(SYMBOL_DONE, last_start + sweep_figure - 3, last_start + sweep_figure + 3);
+        end else begin
+          int drops = expected_set_drops;
+          wait_cycle(last_start + 2);
+          if (sweep_stop) break;
+          send_short();
+          if (expected_set_drops != drops) log_event(SET_DROPPED, last_start, last_start + 8);
+        end
+      end
+    endtask
+
+    // Three symbols: a is decided, b carries a's weight run and is decided, c carries b's.
+    task automatic sweep_traffic(input int phase);
+      int gap = 0;
+      new_symbols();
+      sweep_symbol("a", 0);
+      new_symbols();
+      sweep_symbol("b", 0);
+      if (phase == PHASE_DRAIN) ready_mode = READY_LOW;
+      if (phase == PHASE_HELD) gap = sweep_figure - 40;
+      new_symbols();
+      sweep_symbol("c", gap);
+    endtask
+
+    task automatic wait_anchor(input string name);
+      while (!anchor_time.exists(name)) @(posedge clk);
+    endtask
+
+    // The reset time of a point: core cycles after an anchor set's first beat, 0.4 ns off a clock
+    // edge, before it at even offsets and after it at odd ones.
+    function automatic real anchor_plus(string name, int cycles);
+      return anchor_time[name] - 1.0 + real'(cycles) * clk_period + ((cycles % 2 == 0) ? -0.4 : 0.4);
+    endfunction
+
+    // Status bits that the logged events must have set, and those they may have set, when the
+    // host reads STATUS after a core reset that fell in cycle fall, or after a fabric reset from
+    // fall to rise. An event needs a few cycles to cross, and one in the window of a reset may be
+    // lost. A core reset cancels the events that would have come after it.
+    function automatic void sweep_status_expect(bit core, longint fall, longint rise, output logic [4:0] must,
+                                                output logic [4:0] may);
+      int margin = 12;
+      int after = int'(4.0 * hclk_period / clk_period) + 4;
+      must = '0;
+      may = '0;
+      foreach (sweep_events[i]) begin
+        sweep_event_t e = sweep_events[i];
+        if (core) begin
+          if (e.last + margin < fall) must[e.kind] = 1'b1;
+          else if (e.first < fall) may[e.kind] = 1'b1;
+        end else begin
+          if (e.last + margin < fall) continue;
+          if (e.first > rise + after) must[e.kind] = 1'b1;
+          else may[e.kind] = 1'b1;
+        end
+      end
+      may &= ~must;
+    endfunction
+
+    task automatic sweep_check_status(input bit core, input longint fall, input longint rise, input string where);
+      logic [31:0] status;
+      logic [4:0] must;
+      logic [4:0] may;
+      sweep_status_expect(core, fall, rise, must, may);
+      must[CORE_RESET] = 1'b1;
+      read_reg(ADDR_STATUS, status);
+      if (status[CORE_READY] !== 1'b1 || status[CONFIG_PENDING] !== 1'b0 || (status[4:0] & ~may) !== must)
+        fail($sformatf("STATUS reads %h %s, expected CORE_READY, no CONFIG_PENDING and events %b, or %b besides",
+                       status, where, must, may));
+    endtask
+
+    // After a core reset each word of SRAM 9 holds its value in the model, or the value before a
+    // change that port 0 was still writing when the reset came.
+    task automatic sweep_check_sram(input longint fall, input string where);
+      for (int word = 0; word < weight_words + 20; word++) begin
+        logic [31:0] data;
+        logic [31:0] now = outcomes[0].model.sram9(word);
+        bit ok;
+        if (word > weight_words && word < weight_words + 4) continue;
+        sram_read(word, data);
+        ok = (data === now);
+        foreach (sweep_changes[i])
+          if (fall <= sweep_changes[i].written_by && outcomes[0].model.reset_word_ok(word, data, sweep_changes[i].image[word]))
+            ok = 1'b1;
+        if (!ok) fail($sformatf("SRAM 9 word %0d reads %h %s, the model has %h", word, data, where, now));
+        models_host_write(word, data, 4'hF);
+      end
+    endtask
+
+    // The host's access across the reset: OKAY means done, ERROR not done, except for a write
+    // that the core made just before the reset cleared its acknowledge (interface document,
+    // section Where requests meet), which is counted.
+    task automatic sweep_host_word(input bit write, input int word, input logic [31:0] earlier, input logic [31:0] value,
+                                   input bit error, input bit aborted, input logic [31:0] rdata, input string where,
+                                   inout int performed_error);
+      logic [31:0] data;
+      sram_read(word, data);
+      if (write) begin
+        if (!error && !aborted && data !== value)
+          fail($sformatf("host write answered OKAY %s, word %0d reads %h, expected %h", where, word, data, value));
+        else if (data !== earlier && data !== value)
+          fail($sformatf("host write %s left word %0d at %h, neither %h nor %h", where, word, data, earlier, value));
+        else if (error && data === value) performed_error++;
+        models_host_write(word, data, 4'hF);
+      end else if (!error && !aborted && rdata !== earlier) begin
+        fail($sformatf("host read answered OKAY %s gives %h, expected %h", where, rdata, earlier));
+      end
+    endtask
+
+    // A core reset at the point's time, with the STATUS stream across it and the accesses in the
+    // cycle after CORE_READY fell and in the first cycle it is high again.
+    task automatic sweep_core_cut(input int phase, input int offset, input bit long_reset, input int index,
+                                  output longint fall, output string outcome_text, inout int performed_error);
+      int word = weight_words + 40;
+      int high_word = weight_words + 41;
+      logic [31:0] earlier = outcomes[0].model.sram9(phase == PHASE_READ ? weight_words : word);
+      logic [31:0] value = 32'hC0DE_0000 | 32'(index);
+      logic [31:0] high_value = 32'hF1C0_0000 | 32'(index);
+      logic [31:0] high_earlier = outcomes[0].model.sram9(high_word);
+      bit sram_phase = (phase == PHASE_READ || phase == PHASE_WRITE);
+      int high_kind = index % 3;              // 0 SYMBOLS read, 1 SRAM 9 read, 2 SRAM 9 write
+      real when = 0.0;
+      reset_width_ns = long_reset ? 400.0 * clk_period : 3.0 * hclk_period + 0.2;
+
+      case (phase)
+        PHASE_PASS: begin
+          wait_anchor("b3");
+          when = anchor_plus("b3", offset);
+        end
+        PHASE_END, PHASE_HELD: begin
+          wait_anchor("b125");
+          when = anchor_plus("b125", offset);
+        end
+        PHASE_OVERWRITE: begin
+          wait_anchor("c0");
+          when = anchor_plus("c0", offset);
+        end
+        PHASE_DRAIN: begin
+          wait_anchor("c0");
+          wait_cycle(anchor_cycle["c0"] + 700 + 2 * slot_surplus);
+          if (offset >= 0) ready_mode = READY_HIGH;
+          when = $realtime + real'(offset < 0 ? 1 : offset) * clk_period + 0.4;
+        end
+        PHASE_UPDATE: begin
+          wait_anchor("b2");
+          wait_cycle(anchor_cycle["b2"] + 20);
+          write_reg(ADDR_THRESHOLD, SWEEP_THRESHOLD + 32'd1000);
+          if (offset < 0) when = $realtime + real'(-offset) * hclk_period + 0.3;
+          else begin
+            wait_anchor("b125");
+            when = anchor_plus("b125", offset);
+          end
+        end
+        PHASE_ENABLE: begin
+          write_reg(ADDR_CTRL, 32'h1);
+          when = $realtime + real'(offset) * hclk_period + 0.3;
+        end
+        default: begin
+          wait_anchor("b2");
+          wait_cycle(anchor_cycle["b2"] + 20);
+        end
+      endcase
+      earlier = outcomes[0].model.sram9(phase == PHASE_READ ? weight_words : word);
+      high_earlier = outcomes[0].model.sram9(high_word);
+
+      watch_use = '{sram_phase, 1'b1, 1'b1};
+      watch_addr[WATCH_LEAD] = ADDR_SRAM + 12'((phase == PHASE_READ ? weight_words : word) * 4);
+      watch_write[WATCH_LEAD] = (phase == PHASE_WRITE);
+      watch_wdata[WATCH_LEAD] = value;
+      watch_addr[WATCH_LOW] = (index % 2 == 0) ? ADDR_SYMBOLS : ADDR_SRAM + 12'(high_word * 4);
+      watch_write[WATCH_LOW] = (index % 2 != 0);
+      watch_wdata[WATCH_LOW] = 32'hDEAD_0000 | 32'(index);
+      watch_addr[WATCH_HIGH] = (high_kind == 0) ? ADDR_SYMBOLS :
+                               ADDR_SRAM + 12'(((high_kind == 1) ? weight_words : high_word) * 4);
+      watch_write[WATCH_HIGH] = (high_kind == 2);
+      watch_wdata[WATCH_HIGH] = high_value;
+
+      fork
+        begin
+          if (!sram_phase && when - 4.0 * hclk_period > $realtime) #(when - 4.0 * hclk_period - $realtime);
+          transfer_job = BUS_WATCH;
+          transfer_request = 1'b1;
+          wait (!transfer_request);
+        end
+        begin
+          if (sram_phase) begin
+            wait (watch_lead_ns > 0.0);
+            when = watch_lead_ns + real'(offset) * hclk_period + 0.3;
+          end
+          reset_time_ns = when;
+          reset_pins(RESET_CORE_PULSE);
+        end
+        begin
+          wait (rst_n === 1'b0);
+          fall = clk_cycle;
+          core_reset_begins();
+        end
+      join
+      sweep_stop = 1'b1;
+      if (phase == PHASE_DRAIN) ready_mode = READY_RANDOM;
+
+      // the stream and its two accesses
+      // CORE_RESET is set at the end of each cycle with CORE_READY low, so a read in the first
+      // such cycle may still show it clear; every later read shows it set.
+      begin
+        bit low_seen = 1'b0;
+        foreach (watch_status[k]) begin
+          if (watch_status[k][CORE_READY] === 1'b0 && watch_status[k][CONFIG_PENDING] !== 1'b1)
+            fail($sformatf("STATUS reads %h with CORE_READY low, expected CONFIG_PENDING", watch_status[k]));
+          if (low_seen && watch_status[k][CORE_RESET] !== 1'b1)
+            fail($sformatf("STATUS reads %h after a read with CORE_READY low, expected CORE_RESET", watch_status[k]));
+          if (watch_status[k][CORE_READY] === 1'b0) begin
+            if (!low_seen && watch_status[k][CORE_RESET] !== 1'b1) status_first_clear++;
+            low_seen = 1'b1;
+          end
+        end
+      end
+      if (!watch_done[WATCH_LOW] && !(sram_phase && watch_error[WATCH_LEAD]))
+        fail($sformatf("no STATUS read saw CORE_READY low (%s)", watch_seen));
+      else if (watch_done[WATCH_LOW] && !watch_error[WATCH_LOW])
+        fail($sformatf("%s while CORE_READY read 0 answered OKAY", watch_write[WATCH_LOW] ? "SRAM 9 write" : "SYMBOLS read"));
+      if (!watch_done[WATCH_HIGH]) begin
+        fail("no access in the first cycle with CORE_READY high");
+      end else if (watch_error[WATCH_HIGH]) begin
+        fail($sformatf("access in the first cycle with CORE_READY high after a core reset answered ERROR (%s)", watch_seen));
+      end else if (high_kind == 0 && watch_rdata[WATCH_HIGH] !== 32'h0) begin
+        fail($sformatf("SYMBOLS read in the first cycle after a core reset gives %h", watch_rdata[WATCH_HIGH]));
+      end
+      outcome_text = $sformatf("%s %s after %0d wait states, %s",
+                               high_kind == 0 ? "SYMBOLS read" : high_kind == 1 ? "SRAM 9 read" : "SRAM 9 write",
+                               watch_error[WATCH_HIGH] ? "ERROR" : "OKAY", watch_waits[WATCH_HIGH], sram_phase ?
+                               $sformatf("host %s %s", phase == PHASE_WRITE ? "write" : "read", watch_error[WATCH_LEAD] ? "ERROR" : "OKAY") :
+                               "no host access");
+      if (!watch_done[WATCH_LOW]) outcome_text = {outcome_text, ", CORE_READY low only within the host access"};
+
+      core_reset_ends();
+      if (watch_done[WATCH_HIGH] && !watch_error[WATCH_HIGH] && high_kind == 1
+          && watch_rdata[WATCH_HIGH] !== outcomes[0].model.sram9(weight_words)) begin
+        logic [31:0] data;
+        sram_read(weight_words, data);
+        if (watch_rdata[WATCH_HIGH] !== data)
+          fail($sformatf("timing word read in the first cycle after a core reset gives %h, later %h", watch_rdata[WATCH_HIGH], data));
+      end
+      if (high_kind == 2 && watch_done[WATCH_HIGH])
+        sweep_host_word(1'b1, high_word, high_earlier, high_value, watch_error[WATCH_HIGH], 1'b0, '0,
+                        "in the first cycle after a core reset", performed_error);
+      if (watch_write[WATCH_LOW] && watch_done[WATCH_LOW]) begin
+        logic [31:0] data;
+        sram_read(high_word, data);
+        if (data === watch_wdata[WATCH_LOW]) fail("SRAM 9 write refused while CORE_READY read 0 was made");
+      end
+      if (sram_phase)
+        sweep_host_word(phase == PHASE_WRITE, phase == PHASE_READ ? weight_words : word, earlier, value,
+                        watch_error[WATCH_LEAD], 1'b0, watch_rdata[WATCH_LEAD], "cut by a core reset", performed_error);
+    endtask
+
+    // A fabric reset at the point's time, then an access in the first fabric cycle after it and
+    // one after that. The core keeps decoding through it.
+    task automatic sweep_fabric_cut(input int phase, input int offset, input bit long_reset, input int index,
+                                    output longint fall, output longint rise, output string outcome_text);
+      int word = weight_words + 40;
+      logic [31:0] earlier = outcomes[0].model.sram9(phase == PHASE_READ ? weight_words : word);
+      logic [31:0] value = 32'hFAB0_0000 | 32'(index);
+      logic [31:0] rdata;
+      bit error = 1'b0;
+      bit aborted = 1'b0;
+      int waits;
+      bit sram_phase = (phase == PHASE_READ || phase == PHASE_WRITE);
+      bit first_is_register = (index % 2 == 0) || phase == PHASE_ENABLE;
+      real when = 0.0;
+      case (phase)
+        PHASE_PASS: begin
+          wait_anchor("b3");
+          when = anchor_plus("b3", offset);
+        end
+        PHASE_END, PHASE_HELD: begin
+          wait_anchor("b125");
+          when = anchor_plus("b125", offset);
+        end
+        PHASE_OVERWRITE: begin
+          wait_anchor("c0");
+          when = anchor_plus("c0", offset);
+        end
+        PHASE_DRAIN: begin
+          wait_anchor("c0");
+          wait_cycle(anchor_cycle["c0"] + 700 + 2 * slot_surplus);
+          if (offset >= 0) ready_mode = READY_HIGH;
+          when = $realtime + real'(offset < 0 ? 1 : offset) * clk_period + 0.4;
+        end
+        PHASE_UPDATE: begin
+          wait_anchor("b2");
+          wait_cycle(anchor_cycle["b2"] + 20);
+          write_reg(ADDR_THRESHOLD, SWEEP_THRESHOLD + 32'd1000);
+          if (offset < 0) when = $realtime + real'(-offset) * hclk_period + 0.3;
+          else begin
+            wait_anchor("b125");
+            when = anchor_plus("b125", offset);
+          end
+        end
+        PHASE_ENABLE: begin
+          write_reg(ADDR_CTRL, 32'h1);
+          when = $realtime + real'(offset) * hclk_period + 0.3;
+        end
+        default: begin
+          wait_anchor("b2");
+          wait_cycle(anchor_cycle["b2"] + 20);
+        end
+      endcase
+      earlier = outcomes[0].model.sram9(phase == PHASE_READ ? weight_words : word);
+
+      if (sram_phase) begin
+        fork
+          ahb(ADDR_SRAM + 12'((phase == PHASE_READ ? weight_words : word) * 4), phase == PHASE_WRITE, 3'd2, value,
+              rdata, error, waits, aborted);
+          begin
+            repeat (offset + 2) @(posedge hclk);
+            reset_time_ns = $realtime + 0.3;
+            reset_pins(RESET_FABRIC_AT);
+            fall = clk_cycle;
+            fabric_reset_begins();
+          end
+        join
+      end else begin
+        reset_time_ns = when;
+        reset_pins(RESET_FABRIC_AT);
+        fall = clk_cycle;
+        fabric_reset_begins();
+      end
+      #((long_reset ? 100.0 : 3.0) * hclk_period);
+
+      // first cycle after the release, then the other kind of access
+      if (phase == PHASE_ENABLE) begin
+        fabric_release(ADDR_CTRL, 1'b1, 32'h1);
+        take_all_now();
+      end else if (first_is_register) begin
+        fabric_release(ADDR_SYMBOLS, 1'b0, 32'h0);
+      end else begin
+        logic [31:0] data;
+        bit first_error;
+        int first_waits;
+        bit first_aborted;
+        transfer(ADDR_SRAM + 12'(weight_words * 4), 1'b0, 3'd2, 32'h0, 0, 1'b1, data, first_error, first_waits,
+                 first_aborted);
+        if (data !== outcomes[0].model.sram9(weight_words) && outcomes_at_end == 1 && !symbol_open)
+          fail($sformatf("timing word read in the first cycle after a fabric reset gives %h, the model %h", data,
+                         outcomes[0].model.sram9(weight_words)));
+      end
+      rise = hresetn_rise_cycle;
+      if (first_is_register) begin
+        sram_check(weight_words + 41, "after a fabric reset");
+      end else begin
+        logic [31:0] data;
+        read_reg(ADDR_SYMBOLS, data);
+      end
+      outcome_text = $sformatf("%s first after the release", first_is_register ? "register access" : "SRAM 9 read");
+
+      if (sram_phase) begin
+        logic [31:0] data;
+        sram_read(phase == PHASE_READ ? weight_words : word, data);
+        if (!aborted && error) fail($sformatf("host access at %s %0d answered ERROR", phase_name(phase), offset));
+        if (phase == PHASE_WRITE) begin
+          if (!aborted && data !== value)
+            fail($sformatf("host write answered OKAY before a fabric reset, word %0d reads %h", word, data));
+          else if (data !== earlier && data !== value)
+            fail($sformatf("host write cut by a fabric reset left word %0d at %h, neither %h nor %h", word, data, earlier, value));
+          else models_host_write(word, data, 4'hF);
+          outcome_text = {outcome_text, !aborted ? ", host write done before the reset" :
+                          data === value ? ", cut host write made" : ", cut host write not made"};
+        end else begin
+          if (!aborted && rdata !== earlier) fail($sformatf("host read before a fabric reset gives %h, expected %h", rdata, earlier));
+          outcome_text = {outcome_text, !aborted ? ", host read done before the reset" : ", host read cut"};
+        end
+      end
+    endtask
+
+    // Host setup and enable before a point, or the host's rewrite after a core reset.
+    task automatic sweep_setup();
+      host_setup();
+      sram_write(weight_words + 40, 32'h0000_0040);
+      sram_write(weight_words + 41, 32'h0000_0041);
+    endtask
+
+    task automatic sweep_point(input bit core, input int phase, input int offset, input bit long_reset, input int index,
+                               inout int performed_error, output bit point_failed);
+      int failures_before = failures;
+      int compared_before;
+      int waiting;
+      longint fall = 0;
+      longint rise = 0;
+      string outcome_text = "";
+      string where;
+      logic [31:0] data;
+      logic [31:0] decision;
+      // A first pass held behind the symbol end ends later after its first beat.
+      int set_limit = (phase == PHASE_HELD) ? pass_slots + 45 : last_set_limit;
+
+      // a clean start: counters and figures cleared, STATUS clear, the decoder enabled
+      write_reg(ADDR_PERF_SET, 32'h0);
+      write_reg(ADDR_PERF_DECISION, 32'h0);
+      write_reg(ADDR_DROPS, 32'h0);
+      clear_status(5'b11111);
+      status_decided_seen = decided_now();
+      status_lost_seen = lost_now();
+      sweep_events.delete();
+      sweep_changes.delete();
+      anchor_time.delete();
+      anchor_cycle.delete();
+      sweep_stop = 1'b0;
+      if (phase != PHASE_ENABLE) enable_decoder(SWEEP_THRESHOLD, host_wshift);
+      compared_before = compared;
+
+      fork
+        if (phase != PHASE_ENABLE) sweep_traffic(phase);
+        begin
+          if (core) sweep_core_cut(phase, offset, long_reset, index, fall, outcome_text, performed_error);
+          else sweep_fabric_cut(phase, offset, long_reset, index, fall, rise, outcome_text);
+        end
+      join
+      ready_mode = READY_RANDOM;
+      where = $sformatf("after a %s reset at %s %0d", core ? "core" : "fabric", phase_name(phase), offset);
+
+      if (core) begin
+        waiting = outcomes[0].model.reports.size();
+        check_reg(ADDR_CTRL, 32'h0, '1, where);
+        check_reg(ADDR_THRESHOLD, shadow_threshold, '1, where);
+        check_reg(ADDR_WSHIFT, shadow_wshift, '1, where);
+        sweep_check_status(1'b1, fall, 0, where);
+        check_counters(where);
+        check_reg(ADDR_PERF_SET, 32'h0, '1, where);
+        read_decision(data, where);
+        if (data !== 32'h0) fail($sformatf("PERF_DECISION reads %h %s", data, where));
+        sweep_check_sram(fall, where);
+        sram_check(weight_words + 40, where);
+        sram_check(weight_words + 41, where);
+        outcome_text = $sformatf("%0d reports out before the reset, %s", compared - compared_before, outcome_text);
+        clear_status(5'b11111);
+        sweep_setup();
+        enable_decoder(SWEEP_THRESHOLD, host_wshift);
+      end else begin
+        wait_cycle(last_start + sweep_figure + 40);
+        if (phase == PHASE_ENABLE) wait_config_taken();
+        check_reg(ADDR_CTRL, shadow_ctrl, '1, where);
+        check_reg(ADDR_THRESHOLD, 32'h0, '1, where);
+        check_reg(ADDR_WSHIFT, 32'h0, '1, where);
+        sweep_check_status(1'b0, fall, rise, where);
+        check_counters(where);
+        read_reg(ADDR_PERF_SET, data);
+        if (phase != PHASE_ENABLE && (data < 200 + slot_surplus || data > set_limit))
+          fail($sformatf("PERF_SET %0d %s, outside %0d to %0d", data, where, 200 + slot_surplus, set_limit));
+        read_decision(data, where);
+        if (phase != PHASE_ENABLE && (data[15:0] < 8 || data[15:0] > 28))
+          fail($sformatf("PERF_DECISION %0d %s, outside 8 to 28", data[15:0], where));
+        check_sram9(where);
+        clear_status(5'b11111);
+
+        // The weights that the sweep's sparse symbols leave are too weak to decode with, so the
+        // host disables, rewrites SRAM 9 and enables again, as after a core reset.
+        write_config_idle(ADDR_THRESHOLD, SWEEP_THRESHOLD);
+        write_config_idle(ADDR_WSHIFT, {16'h0, host_wshift});
+        wait_run_done();
+        disable_decoder();
+        sweep_setup();
+        enable_decoder(SWEEP_THRESHOLD, host_wshift);
+      end
+      status_decided_seen = decided_now();
+      status_lost_seen = lost_now();
+
+      // The next symbol decodes, and its reports come with the first set of the one after. A
+      // whole symbol is sent at every eighth point, and its shifts are held to the sent ones;
+      // elsewhere five kept sets are too few to decode the scene, and the reports are held to the
+      // model alone.
+      new_symbols();
+      send_symbol(spacing_relaxed, (index % 8 == 1) ? KEEP_ALL : KEEP_FIVE);
+      flush_reports(spacing_relaxed);
+      if (index % 8 != 1) begin
+      end else if (truth.size() == 0 || received.size() < 4) begin
+        fail($sformatf("no decided symbol %s", where));
+      end else begin
+        for (int a = 0; a < 4; a++) begin
+          report_t r = received[received.size() - 4 + a];
+          if (r.pen != a || !r.present || r.shift != truth[truth.size() - 1].symbol[a])
+            fail($sformatf("pen %0d of the symbol %s: %s, sent shift %0d", a, where, report_text(r),
+                           truth[truth.size() - 1].symbol[a]));
+        end
+      end
+      check_counters({where, ", next symbol"});
+      check_status({where, ", next symbol"});
+      read_perf(data, decision);
+      wait_run_done();
+      disable_decoder();
+      if (outcomes.size() > 1) begin
+        note($sformatf("%0d configuration outcomes left open %s; the first is kept", outcomes.size(), where));
+        while (outcomes.size() > 1) void'(outcomes.pop_back());
+      end
+      outcomes[0].label = "written";
+      point_failed = (failures != failures_before);
+      $display("sweep point %0d: %s reset %s at %s %0d: %s, %s", index, core ? "core" : "fabric",
+               long_reset ? "long" : "minimum", phase_name(phase), offset, outcome_text, point_failed ? "FAIL" : "pass");
+    endtask
+
+    task automatic test_reset_sweep(input bit core);
+      int phases[$];
+      int offsets[$];
+      int points = 0;
+      int failed_points = 0;
+      int performed_error = 0;
+      int index = 0;
+      int figure;
+      reports_wanted = 8;
+      stimulus.noise = 2;
+      place_pen(0, 12, 3, 70);
+      place_pen(1, 27, 27, 55);
+      place_pen(2, 38, 14, 45);
+      place_pen(3, 2, 44, 40);
+      stimulus.true_timing = '{11, 57, 88, 100};
+      for (int a = 0; a < 4; a++) derive_weights(a);
+      sweep_setup();
+
+      // the cycles from a lone last set's first beat to its last timing write
+      enable_decoder(SWEEP_THRESHOLD, host_wshift);
+      new_symbols();
+      for (int n = 0; n <= 3; n++) send_kept(n == 0, spacing_relaxed);
+      last_set_figure(figure);
+      sweep_figure = figure;
+      flush_reports(spacing_relaxed);
+      wait_run_done();
+      disable_decoder();
+      note($sformatf("a lone last set ends its last timing write %0d cycles after its first beat", sweep_figure));
+
+      // points: phase and offset (core cycles from an anchor, or fabric cycles where negative
+      // or for an enable and an SRAM 9 access)
+      begin
+        int pass_offsets[4] = '{5, 60, 150, 200};
+        int end_backs[8] = '{40, 24, 14, 8, 4, 2, 0, -3};
+        int overwrite_offsets[6] = '{5, 100, 200, 300, 450, 580};
+        int drain_offsets[5] = '{-40, 1, 2, 3, 5};
+        int update_offsets[5] = '{-2, sweep_figure - 2, sweep_figure + 1, sweep_figure + 3, sweep_figure + 6};
+        int enable_offsets[8] = '{0, 1, 2, 3, 5, 8, 12, 20};
+        int held_offsets[5] = '{sweep_figure - 30, sweep_figure - 10, sweep_figure - 1, sweep_figure + 2, sweep_figure + 5};
+        int access_offsets[8] = '{0, 1, 2, 3, 4, 5, 6, 8};
+        foreach (pass_offsets[i]) begin phases.push_back(PHASE_PASS); offsets.push_back(pass_offsets[i]); end
+        foreach (end_backs[i]) begin phases.push_back(PHASE_END); offsets.push_back(sweep_figure - end_backs[i]); end
+        foreach (overwrite_offsets[i]) begin phases.push_back(PHASE_OVERWRITE); offsets.push_back(overwrite_offsets[i] + slot_surplus); end
+        foreach (drain_offsets[i]) begin phases.push_back(PHASE_DRAIN); offsets.push_back(drain_offsets[i]); end
+        foreach (update_offsets[i]) begin phases.push_back(PHASE_UPDATE); offsets.push_back(update_offsets[i]); end
+        foreach (enable_offsets[i]) begin phases.push_back(PHASE_ENABLE); offsets.push_back(enable_offsets[i]); end
+        if (lanes == 6)
+          foreach (held_offsets[i]) begin phases.push_back(PHASE_HELD); offsets.push_back(held_offsets[i]); end
+        foreach (access_offsets[i]) begin phases.push_back(PHASE_READ); offsets.push_back(access_offsets[i]); end
+        foreach (access_offsets[i]) begin phases.push_back(PHASE_WRITE); offsets.push_back(access_offsets[i]); end
+      end
+
+      for (int length = 0; length < 2; length++) begin
+        foreach (phases[i]) begin
+          bit point_failed;
+          index++;
+          if ((index - 1) % sweep_step != 0) continue;
+          sweep_point(core, phases[i], offsets[i], length == 1, index, performed_error, point_failed);
+          points++;
+          if (point_failed) failed_points++;
+        end
+      end
+      if (core) begin
+        note($sformatf("%0d host writes answered ERROR were made before the reset cleared their acknowledge",
+                       performed_error));
+        note($sformatf("%0d STATUS streams read CORE_READY low first with CORE_RESET still clear", status_first_clear));
+      end
+      $display("sweep: %s reset, %0d points, %0d failed", core ? "core" : "fabric", points, failed_points);
+      if (points == 0) fail("the sweep ran no point");
+    endtask
   endclass
 
   bench_procedures bench = new;
@@ -3396,6 +4077,7 @@ module sdd_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge hresetn) hresetn_rise_cycle = clk_cycle;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   always @(posedge clk) begin
@@ -3582,11 +4264,90 @@ module sdd_tb;
     repeat (2) hclk_step();
   endtask
 
+  task automatic watch_put(int which);
+    if (which == 3) bus_address(ADDR_STATUS, 1'b0, 3'd2);
+    else bus_address(watch_addr[which], watch_write[which], 3'd2);
+  endtask
+
+  // The next address goes on the bus at the falling edge, once the STATUS read in its data phase
+  // has shown CORE_READY, so that the access samples the same CORE_READY as that read.
+  task automatic drive_watch();
+    int state;                  // 0 lead, 1 waiting for CORE_READY low, 2 waiting for it high, 3 done
+    int current = -1;           // in the data phase: an access, 3 a STATUS read, -1 none
+    int next;
+    int cycles = 0;
+    bit ready;
+    watch_status = {};
+    watch_seen = "";
+    watch_lead_ns = 0.0;
+    foreach (watch_done[i]) begin
+      watch_done[i] = 1'b0;
+      watch_error[i] = 1'b0;
+      watch_rdata[i] = '0;
+      watch_waits[i] = 0;
+    end
+    hclk_step();
+    while (hresetn !== 1'b1) hclk_step();
+    state = watch_use[WATCH_LEAD] ? 0 : 1;
+    next = watch_use[WATCH_LEAD] ? WATCH_LEAD : 3;
+    watch_put(next);
+    forever begin
+      @(negedge hclk);
+      ready = (hready === 1'b1);
+      if (!ready && current >= 0 && current < 3) watch_waits[current]++;
+      if (ready && current == 3) begin
+        watch_status.push_back(hrdata);
+        watch_seen = {watch_seen, hrdata[CORE_READY] ? "1" : "0"};
+        if (state == 1 && hrdata[CORE_READY] === 1'b0) begin
+          state = 2;
+          if (watch_use[WATCH_LOW]) begin
+            next = WATCH_LOW;
+            watch_put(next);
+          end
+        end else if ((state == 2 || (state == 1 && watch_error[WATCH_LEAD])) && hrdata[CORE_READY] === 1'b1) begin
+          state = 3;
+          next = WATCH_HIGH;
+          watch_put(next);
+        end
+      end else if (ready && current >= 0) begin
+        watch_rdata[current] = hrdata;
+        watch_error[current] = hresp;
+        watch_done[current] = 1'b1;
+        if (current == WATCH_LEAD) state = 1;
+      end
+      hclk_step();
+      if (hresetn !== 1'b1) begin
+        bus_idle();
+        bench.fail("fabric reset during a STATUS stream");
+        return;
+      end
+      if (ready) begin
+        current = next;
+        if (current == WATCH_LEAD) watch_lead_ns = $realtime - 1.0;
+        hwdata = (current >= 0 && current < 3 && watch_write[current]) ? watch_wdata[current] : $urandom;
+        if (current == -1) break;
+        if (watch_done[WATCH_HIGH] || current == WATCH_HIGH) begin
+          next = -1;
+          bus_idle();
+        end else begin
+          next = 3;
+          watch_put(next);
+        end
+      end
+      if (++cycles > 3000) begin
+        bench.fail($sformatf("STATUS stream across a core reset never ended (CORE_READY %s)", watch_seen));
+        bus_idle();
+        return;
+      end
+    end
+  endtask
+
   initial forever begin
     wait (transfer_request);
     case (transfer_job)
       BUS_SEQUENCE: drive_sequence();
       BUS_UNTAKEN:  drive_untaken();
+      BUS_WATCH:    drive_watch();
       default: begin
         drive_single();
         if (transfer_expect != 3) bench.judge_transfer();
@@ -3675,6 +4436,15 @@ module sdd_tb;
       RESET_FABRIC_AFTER: begin
         #(reset_delay_ns) hresetn = 1'b0;
       end
+      RESET_CORE_PULSE: begin
+        if (reset_time_ns > $realtime) #(reset_time_ns - $realtime);
+        rst_n = 1'b0;
+        #(reset_width_ns) rst_n = 1'b1;
+      end
+      RESET_FABRIC_AT: begin
+        if (reset_time_ns > $realtime) #(reset_time_ns - $realtime);
+        hresetn = 1'b0;
+      end
       RELEASE_FABRIC: begin
         hclk_step();
         hresetn = 1'b1;
@@ -3701,6 +4471,7 @@ module sdd_tb;
 
   initial begin
     static longint limit_ns = 20_000_000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
     #(limit_ns);
     bench.fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
     $display("BENCH FAIL watchdog");
@@ -3712,6 +4483,7 @@ module sdd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("spacing=%d", spacing_wanted));
+    void'($value$plusargs("sweep_step=%d", sweep_step));
     strict = $test$plusargs("strict");
     begin
       string stepping_name = DEFAULT_STEPPING;
@@ -3734,6 +4506,8 @@ module sdd_tb;
       "config":    bench.test_config();
       "stepping":  bench.test_stepping();
       "derivative": bench.test_derivative();
+      "core-reset-sweep":   bench.test_reset_sweep(1'b1);
+      "fabric-reset-sweep": bench.test_reset_sweep(1'b0);
       default:     bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

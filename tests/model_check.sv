@@ -584,6 +584,20 @@ module model_check;
                  {2'd1, 1'b0, 2'd0, 1'b0, 2'd0, 4'd0, 4'd0, 10'd744, 10'd752, 28'd0});
   endtask
 
+  // SRAM 9 AFTER A CORE RESET
+  // A word cut by the reset is old or new whole; the timing word may mix the pens' bytes.
+  task automatic check_reset_words();
+    sdd_model model = new();
+    model.host_write(3, 32'h1111_2222, 4'b1111);
+    model.host_write(TIMING_WORD, 32'h0A0B_0C0D, 4'b1111);
+    expect_value("word new", model.reset_word_ok(3, 32'h1111_2222, 32'h3333_4444), 1);
+    expect_value("word old", model.reset_word_ok(3, 32'h3333_4444, 32'h3333_4444), 1);
+    expect_value("word mixed", model.reset_word_ok(3, 32'h1111_4444, 32'h3333_4444), 0);
+    expect_value("word other", model.reset_word_ok(3, 32'h0000_0000, 32'h3333_4444), 0);
+    expect_value("timing mixed", model.reset_word_ok(TIMING_WORD, 32'h0A0B_7C7D, 32'h7A7B_7C7D), 1);
+    expect_value("timing byte other", model.reset_word_ok(TIMING_WORD, 32'h0A0B_7C00, 32'h7A7B_7C7D), 0);
+  endtask
+
   initial begin
     check_code();
     check_chips();
@@ -592,6 +606,7 @@ module model_check;
     check_stimulus();
     check_symbols();
     check_edges();
+    check_reset_words();
     $display("model check: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "model check failed");
     $finish;
