@@ -1,0 +1,93 @@
+# RESET SWEEPS
+# Core and fabric resets at points across a symbol of traffic, each alone, at the minimum length
+# and a longer one, run as the bench's sweep tests outside the sign-off's bench. Stepping A runs
+# the design file's RTL, stepping B the RTL and bench of the respin's patches, and sdd6 the
+# derivative's design file. Each run keeps its log, and the target fails when any run fails.
+SWEEP_DIR := build/sweep
+SWEEP_KINDS := core fabric
+SWEEP_LEVELS := sdd sdd_respin sdd6
+SWEEP_LIMIT_NS := 200000000
+SWEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SWEEP_RESPIN_TREE := $(SWEEP_DIR)/respin
+SWEEP_RESPIN_PATCHES := $(sort $(wildcard eco/*.patch))
+
+sweep_inputs_sdd = $(SWEEP_RTL) tb/sdd_model_pkg.sv tb/sdd_tb.sv
+sweep_inputs_sdd_respin = $(addprefix $(SWEEP_RESPIN_TREE)/,$(SWEEP_RTL) tb/sdd_model_pkg.sv tb/sdd_tb.sv)
+sweep_inputs_sdd6 = $(SDD6_BENCH_INPUTS)
+
+.PHONY: reset-sweeps reset-sweep-case sweep-respin-tree
+
+# The respin's tree as its sign-off builds it, from the work tree's RTL and bench. Patches must
+# apply exactly.
+sweep-respin-tree:
+	rm -rf $(SWEEP_RESPIN_TREE)
+	mkdir -p $(SWEEP_RESPIN_TREE)/rtl $(SWEEP_RESPIN_TREE)/tb
+	cp $(SWEEP_RTL) $(SWEEP_RESPIN_TREE)/rtl/
+	cp tb/sdd_model_pkg.sv tb/sdd_tb.sv $(SWEEP_RESPIN_TREE)/tb/
+	for patch in $(SWEEP_RESPIN_PATCHES); do \
+	  patch -d $(SWEEP_RESPIN_TREE) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > /dev/null \
+	    || { echo "MISS $$patch does not apply to the work tree"; exit 1; }; \
+	done
+
+# $(call sweep_run,level,kind) runs one sweep and writes its status beside its log, so that
+# every run goes ahead and the summary sees them all.
+define sweep_run
+	@mkdir -p $(SWEEP_DIR)
+	@start=$$(date +%s); \
+	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(sweep_inputs_$(1)) +test=$(2)-reset-sweep +period_ns=12.82 \
+	  +limit_ns=$(SWEEP_LIMIT_NS) > $(SWEEP_DIR)/$(1)_$(2).log 2>&1; status=$$?; \
+	grep -qx 'BENCH PASS' $(SWEEP_DIR)/$(1)_$(2).log || status=1; \
+	grep -q '^sweep: $(2) reset, [0-9]* points, 0 failed$$' $(SWEEP_DIR)/$(1)_$(2).log || status=1; \
+	echo "$$status $$(( $$(date +%s) - start ))" > $(SWEEP_DIR)/$(1)_$(2).status
+endef
+
+sweep-sdd-%:
+	$(call sweep_run,sdd,$*)
+
+sweep-sdd_respin-%: sweep-respin-tree
+	$(call sweep_run,sdd_respin,$*)
+
+sweep-sdd6-%: sdd6-design
+	$(call sweep_run,sdd6,$*)
+
+reset-sweeps: $(foreach level,$(SWEEP_LEVELS),$(addprefix sweep-$(level)-,$(SWEEP_KINDS)))
+	@status=0; for level in $(SWEEP_LEVELS); do for kind in $(SWEEP_KINDS); do \
+	  log=$(SWEEP_DIR)/$${level}_$${kind}.log; \
+	  read run seconds < $(SWEEP_DIR)/$${level}_$${kind}.status || { run=1; seconds=0; }; \
+	  line=$$(grep -m 1 '^sweep: ' $$log || echo "sweep: $$kind reset, no summary"); \
+	  fails=$$(grep -c '^BENCH FAIL\|concurrent assertion failed' $$log); \
+	  if [ "$$run" = 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "reset-sweeps: $$level: $$line, $$fails failed checks, $$seconds s, $$verdict, log $$log"; \
+	  awk -v level=$$level '/concurrent assertion failed/ { failed = 1 } /Scope:/ && failed { name = $$NF } \
+	    /^sweep point / && failed { sub(/:.*/, "", $$0); print "reset-sweeps: " level ": " name " failed in " $$0; failed = 0 }' $$log; \
+	done; done; exit $$status
+
+# Bad inputs. A copy of the RTL in which a core reset no longer sets CORE_RESET: the core sweep
+# must fail on the STATUS reads that follow CORE_READY low. A copy of the bench whose model is
+# never told of a dropped set: the framing run must fail on the lost-symbol count between its
+# dropped set 125 and the next smp_sym. The bench's failures leave the simulator's status at 0,
+# so the log decides.
+SWEEP_CASE_DIR := $(SWEEP_DIR)/case
+reset-sweep-case:
+	rm -rf $(SWEEP_CASE_DIR)
+	mkdir -p $(SWEEP_CASE_DIR)/rtl
+	cp $(SWEEP_RTL) $(SWEEP_CASE_DIR)/rtl/
+	sed -i 's/| {~core_ready, event_arrive};/| {1'"'"'b0, event_arrive};/' $(SWEEP_CASE_DIR)/rtl/sdd_ahb.sv
+	grep -q "| {1'b0, event_arrive};" $(SWEEP_CASE_DIR)/rtl/sdd_ahb.sv || { echo "MISS the case's edit did not apply"; exit 1; }
+	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(addprefix $(SWEEP_CASE_DIR)/,$(SWEEP_RTL)) tb/sdd_model_pkg.sv tb/sdd_tb.sv \
+	  +test=core-reset-sweep +sweep_step=13 +period_ns=12.82 +limit_ns=$(SWEEP_LIMIT_NS) > $(SWEEP_CASE_DIR)/core_reset_clear.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(SWEEP_CASE_DIR)/core_reset_clear.log; then \
+	  echo "failed: the core sweep passed on a bad input, log $(SWEEP_CASE_DIR)/core_reset_clear.log"; exit 1; fi; \
+	grep -q '^BENCH FAIL .*after a read with CORE_READY low, expected CORE_RESET$$' $(SWEEP_CASE_DIR)/core_reset_clear.log \
+	  || { echo "failed: the core sweep did not fail on CORE_RESET, log $(SWEEP_CASE_DIR)/core_reset_clear.log"; exit 1; }
+	@echo "reset-sweep-case: a core reset that leaves CORE_RESET clear was caught: $$(grep -m 1 'expected CORE_RESET' $(SWEEP_CASE_DIR)/core_reset_clear.log | cut -c1-120)"
+	mkdir -p $(SWEEP_CASE_DIR)/tb
+	sed '/model.dropped_set(n);$$/d' tb/sdd_tb.sv > $(SWEEP_CASE_DIR)/tb/sdd_tb.sv
+	! grep -q 'dropped_set(n)' $(SWEEP_CASE_DIR)/tb/sdd_tb.sv || { echo "MISS the bench copy still calls the model"; exit 1; }
+	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(SWEEP_RTL) tb/sdd_model_pkg.sv $(SWEEP_CASE_DIR)/tb/sdd_tb.sv \
+	  +test=framing +period_ns=12.82 > $(SWEEP_CASE_DIR)/dropped_set_unseen.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(SWEEP_CASE_DIR)/dropped_set_unseen.log; then \
+	  echo "failed: the framing run passed on a bad input, log $(SWEEP_CASE_DIR)/dropped_set_unseen.log"; exit 1; fi; \
+	grep -q '^BENCH FAIL .*: register 028 reads .*symbol C, lost at its dropped set 125$$' $(SWEEP_CASE_DIR)/dropped_set_unseen.log \
+	  || { echo "failed: the framing run did not fail on SYMBOLS, log $(SWEEP_CASE_DIR)/dropped_set_unseen.log"; exit 1; }
+	@echo "reset-sweep-case: a model never told of a dropped set was caught: $$(grep -m 1 'symbol C, lost' $(SWEEP_CASE_DIR)/dropped_set_unseen.log | cut -c1-120)"
