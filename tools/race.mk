@@ -1,0 +1,99 @@
+# CROSSING RACES
+# The host interface's crossings with a synchronizer model whose first stage may resolve late:
+# an SRAM 9 access across a core reset of the minimum length (reset_race_tb on the top sdd), and
+# bursts of one event kind at slow fabric clocks (event_rate_tb on sdd_ahb). A run is named
+# BENCH-LEVEL-RATE, with the level A (rtl/), B (rtl/ with the respin's patches) or sdd6, and the
+# rate of hclk in MHz.
+RACE_DIR := build/race
+RACE_MODEL := tests/models/sdd_sync_late.sv
+RACE_RTL_NAMES = $(filter-out sdd_sync.sv,$(notdir $(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+RACE_TREE_B := $(RACE_DIR)/treeB
+RACE_PATCHES_B := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch
+
+race_rtl_A := rtl
+race_rtl_B := $(RACE_TREE_B)/rtl
+race_rtl_sdd6 := $(SDD6_TREE)/rtl
+race_hclk_48 := 20.833
+race_hclk_24 := 41.667
+race_hclk_19 := 51.28
+
+# A reset of two hclk periods at 24 MHz, 41.7 ns short of the minimum.
+race_reset_short := +reset_length_ns=83.334
+
+# RUNS
+RACE_PASS_RUNS := e1-A-48 e1-B-48 e1-sdd6-48 e1-A-24 e1-B-24 e1-sdd6-24 e1-sdd6-24-short \
+  events-A-48 events-B-48 events-sdd6-48 events-sdd6-24 events-sdd6-19
+RACE_BAD_RUNS := e1-A-24-short e1-B-24-short events-A-24 events-B-24 events-A-19 events-B-19
+RACE_MISS_RUNS := events-A-24 events-B-24 events-A-19 events-B-19
+
+race_words = $(subst -, ,$*)
+race_bench = $(word 1,$(race_words))
+race_rtl = $(race_rtl_$(word 2,$(race_words)))
+race_args = +hclk_period_ns=$(race_hclk_$(word 3,$(race_words))) $(if $(word 4,$(race_words)),$(race_reset_short))
+race_inputs_e1 = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_args)
+race_inputs_events = $(RACE_MODEL) $(race_rtl)/sdd_clock_gate.sv $(race_rtl)/sdd_ahb.sv tests/event_rate_tb.sv \
+  $(race_args)
+race_top_e1 := reset_race_tb
+race_top_events := event_rate_tb
+race_pass_e1 := race: reset access cases passed
+race_pass_events := events: every burst set REPORT_DROPPED
+race_bad_e1 := ^BENCH FAIL write .*: write answered ERROR and performed after the reset, 
+race_bad_events := ^BENCH FAIL .*: REPORT_DROPPED not set after the burst$$
+race_summary = grep -E '^(race|events): hclk' $@ | sed 's/^/$*: /'
+
+.PHONY: race-trees race-cases race-errata race-misses
+
+# STEPPING B TREE
+# Patches must apply exactly, in the order listed.
+$(RACE_TREE_B)/patched: $(RTL_FILES) $(RACE_PATCHES_B) tools/race.mk
+	rm -rf $(RACE_TREE_B)
+	mkdir -p $(RACE_TREE_B)/rtl
+	cp $(RTL_FILES) $(RACE_TREE_B)/rtl/
+	for patch in $(RACE_PATCHES_B); do \
+	  patch -d $(RACE_TREE_B) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > /dev/null \
+	    || { echo "race: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+race-trees: $(RACE_TREE_B)/patched sdd6-design
+
+# PASSING RUNS
+$(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS))): $(RACE_DIR)/%.log: FORCE race-trees
+	@mkdir -p $(RACE_DIR)
+	$(call simulate,$(race_top_$(race_bench)),$@,$(race_pass_$(race_bench)),$(race_inputs_$(race_bench)))
+	@$(race_summary)
+
+race-cases: $(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS)))
+	@echo "race-cases: $(words $(RACE_PASS_RUNS)) runs passed, logs in $(RACE_DIR)"
+
+# ERRATA OF STEPPINGS A AND B
+# Each run passes only when the bench fails on the expected check and on no other. The access
+# case fails only with a reset shorter than the minimum, because at the minimum length the core
+# first samples the request two clk periods, less the window, after the host has dropped it.
+$(addprefix $(RACE_DIR)/bad-,$(addsuffix .log,$(RACE_BAD_RUNS))): $(RACE_DIR)/bad-%.log: FORCE race-trees
+	@mkdir -p $(RACE_DIR)
+	$(call simulate_bad,$(race_top_$(race_bench)),$@,$(race_bad_$(race_bench)),$(race_inputs_$(race_bench)))
+	@if grep '^BENCH FAIL' $@ | grep -qv '$(race_bad_$(race_bench))'; then \
+	  grep '^BENCH FAIL' $@ | grep -v '$(race_bad_$(race_bench))' | head -n 5; \
+	  echo "failed: $* failed on another check too, log $@"; exit 1; fi
+	@$(race_summary)
+
+race-errata: $(addprefix $(RACE_DIR)/bad-,$(addsuffix .log,$(RACE_BAD_RUNS)))
+	@echo "race-errata: $(words $(RACE_BAD_RUNS)) runs failed on their expected checks, logs in $(RACE_DIR)"
+
+# LISTED MISSES
+# The event runs that steppings A and B fail, run plainly. The target fails while any of them does.
+race-misses: race-trees
+	@mkdir -p $(RACE_DIR)
+	@status=0; for run in $(RACE_MISS_RUNS); do \
+	  $(MAKE) --no-print-directory -s RACE_RUN=$$run race-miss-run || status=1; \
+	done; exit $$status
+
+.PHONY: race-miss-run
+race-miss-run:
+	@$(SIM_CMD) --top event_rate_tb $(SIM_MODELS) $(RACE_MODEL) $(race_rtl_$(word 2,$(subst -, ,$(RACE_RUN))))/sdd_clock_gate.sv \
+	  $(race_rtl_$(word 2,$(subst -, ,$(RACE_RUN))))/sdd_ahb.sv tests/event_rate_tb.sv \
+	  +hclk_period_ns=$(race_hclk_$(word 3,$(subst -, ,$(RACE_RUN)))) > $(RACE_DIR)/miss-$(RACE_RUN).log 2>&1; \
+	status=$$?; echo "race-misses: $(RACE_RUN): $$(grep '^events: hclk' $(RACE_DIR)/miss-$(RACE_RUN).log), log $(RACE_DIR)/miss-$(RACE_RUN).log"; \
+	exit $$status
