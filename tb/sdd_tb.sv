@@ -3520,9 +3520,9 @@ module sdd_tb;
     endfunction
 
     // Status bits that the logged events must have set, and those they may have set, when the
-    // host reads STATUS after a core reset that fell in cycle fall, or after a fabric reset from
-    // fall to rise. An event needs a few cycles to cross, and one in the window of a reset may be
-    // lost. A core reset cancels the events that would have come after it.
+    // host reads STATUS now, after a core reset that fell in cycle fall, or after a fabric reset
+    // from fall to rise. An event needs a few cycles to cross, and one in the window of a reset
+    // may be lost. A core reset cancels the events that would have come after it.
     function automatic void sweep_status_expect(bit core, longint fall, longint rise, output logic [4:0] must,
                                                 output logic [4:0] may);
       int margin = 12;
@@ -3535,15 +3535,16 @@ module sdd_tb;
           if (e.last + margin < fall) must[e.kind] = 1'b1;
           else if (e.first < fall) may[e.kind] = 1'b1;
         end else begin
-          if (e.last + margin < fall) continue;
-          if (e.first > rise + after) must[e.kind] = 1'b1;
+          if (e.last + margin < fall || e.first > clk_cycle) continue;
+          if (e.first > rise + after && e.last + margin < clk_cycle) must[e.kind] = 1'b1;
           else may[e.kind] = 1'b1;
         end
       end
       may &= ~must;
     endfunction
 
-    task automatic sweep_check_status(input bit core, input longint fall, input longint rise, input string where);
+    task automatic sweep_check_status(input bit core, input longint fall, input longint rise, input string where,
+                                      output string text);
       logic [31:0] status;
       logic [4:0] must;
       logic [4:0] may;
@@ -3553,6 +3554,7 @@ module sdd_tb;
       if (status[CORE_READY] !== 1'b1 || status[CONFIG_PENDING] !== 1'b0 || (status[4:0] & ~may) !== must)
         fail($sformatf("STATUS reads %h %s, expected CORE_READY, no CONFIG_PENDING and events %b, or %b besides",
                        status, where, must, may));
+      text = $sformatf("STATUS %h (events %b, may %b)", status, must, may);
     endtask
 
     // After a core reset each word of SRAM 9 holds its value in the model, or the value before a
@@ -3593,6 +3595,15 @@ module sdd_tb;
       end
     endtask
 
+    // SYMBOL_DONE is cleared once the first symbol's decision has arrived, so that the bit shows
+    // whether the decisions around the reset came.
+    task automatic sweep_clear_done();
+      wait_anchor("b1");
+      clear_status(5'b01000);
+      for (int i = sweep_events.size() - 1; i >= 0; i--)
+        if (sweep_events[i].kind == SYMBOL_DONE && sweep_events[i].last + 12 < clk_cycle) sweep_events.delete(i);
+    endtask
+
     // A core reset at the point's time, with the STATUS stream across it and the accesses in the
     // cycle after CORE_READY fell and in the first cycle it is high again.
     task automatic sweep_core_cut(input int phase, input int offset, input bit long_reset, input int index,
@@ -3605,8 +3616,10 @@ module sdd_tb;
       logic [31:0] high_earlier = outcomes[0].model.sram9(high_word);
       bit sram_phase = (phase == PHASE_READ || phase == PHASE_WRITE);
       int high_kind = index % 3;              // 0 SYMBOLS read, 1 SRAM 9 read, 2 SRAM 9 write
+      int lost_reports = 0;
       real when = 0.0;
       reset_width_ns = long_reset ? 400.0 * clk_period : 3.0 * hclk_period + 0.2;
+      if (phase != PHASE_ENABLE) sweep_clear_done();
 
       case (phase)
         PHASE_PASS: begin
@@ -3679,6 +3692,7 @@ module sdd_tb;
         begin
           wait (rst_n === 1'b0);
           fall = clk_cycle;
+          lost_reports = outcomes[0].model.reports.size();
           core_reset_begins();
         end
       join
@@ -3712,7 +3726,7 @@ module sdd_tb;
       end else if (high_kind == 0 && watch_rdata[WATCH_HIGH] !== 32'h0) begin
         fail($sformatf("SYMBOLS read in the first cycle after a core reset gives %h", watch_rdata[WATCH_HIGH]));
       end
-      outcome_text = $sformatf("%s %s after %0d wait states, %s",
+      outcome_text = $sformatf("%0d reports lost, %s %s after %0d wait states, %s", lost_reports,
                                high_kind == 0 ? "SYMBOLS read" : high_kind == 1 ? "SRAM 9 read" : "SRAM 9 write",
                                watch_error[WATCH_HIGH] ? "ERROR" : "OKAY", watch_waits[WATCH_HIGH], sram_phase ?
                                $sformatf("host %s %s", phase == PHASE_WRITE ? "write" : "read", watch_error[WATCH_LEAD] ? "ERROR" : "OKAY") :
@@ -3754,6 +3768,7 @@ module sdd_tb;
       bit sram_phase = (phase == PHASE_READ || phase == PHASE_WRITE);
       bit first_is_register = (index % 2 == 0) || phase == PHASE_ENABLE;
       real when = 0.0;
+      if (phase != PHASE_ENABLE) sweep_clear_done();
       case (phase)
         PHASE_PASS: begin
           wait_anchor("b3");
@@ -3839,6 +3854,11 @@ module sdd_tb;
         read_reg(ADDR_SYMBOLS, data);
       end
       outcome_text = $sformatf("%s first after the release", first_is_register ? "register access" : "SRAM 9 read");
+      if (phase != PHASE_ENABLE) begin
+        string status_text;
+        sweep_check_status(1'b0, fall, rise, "soon after a fabric reset", status_text);
+        outcome_text = {outcome_text, ", soon after: ", status_text};
+      end
 
       if (sram_phase) begin
         logic [31:0] data;
@@ -3870,10 +3890,10 @@ module sdd_tb;
                                inout int performed_error, output bit point_failed);
       int failures_before = failures;
       int compared_before;
-      int waiting;
       longint fall = 0;
       longint rise = 0;
       string outcome_text = "";
+      string status_text = "";
       string where;
       logic [31:0] data;
       logic [31:0] decision;
@@ -3906,11 +3926,10 @@ module sdd_tb;
       where = $sformatf("after a %s reset at %s %0d", core ? "core" : "fabric", phase_name(phase), offset);
 
       if (core) begin
-        waiting = outcomes[0].model.reports.size();
         check_reg(ADDR_CTRL, 32'h0, '1, where);
         check_reg(ADDR_THRESHOLD, shadow_threshold, '1, where);
         check_reg(ADDR_WSHIFT, shadow_wshift, '1, where);
-        sweep_check_status(1'b1, fall, 0, where);
+        sweep_check_status(1'b1, fall, 0, where, status_text);
         check_counters(where);
         check_reg(ADDR_PERF_SET, 32'h0, '1, where);
         read_decision(data, where);
@@ -3918,7 +3937,7 @@ module sdd_tb;
         sweep_check_sram(fall, where);
         sram_check(weight_words + 40, where);
         sram_check(weight_words + 41, where);
-        outcome_text = $sformatf("%0d reports out before the reset, %s", compared - compared_before, outcome_text);
+        outcome_text = $sformatf("%0d reports out, %s", compared - compared_before, outcome_text);
         clear_status(5'b11111);
         sweep_setup();
         enable_decoder(SWEEP_THRESHOLD, host_wshift);
@@ -3928,7 +3947,7 @@ module sdd_tb;
         check_reg(ADDR_CTRL, shadow_ctrl, '1, where);
         check_reg(ADDR_THRESHOLD, 32'h0, '1, where);
         check_reg(ADDR_WSHIFT, 32'h0, '1, where);
-        sweep_check_status(1'b0, fall, rise, where);
+        sweep_check_status(1'b0, fall, rise, where, status_text);
         check_counters(where);
         read_reg(ADDR_PERF_SET, data);
         if (phase != PHASE_ENABLE && (data < 200 + slot_surplus || data > set_limit))
@@ -3951,15 +3970,11 @@ module sdd_tb;
       status_decided_seen = decided_now();
       status_lost_seen = lost_now();
 
-      // The next symbol decodes, and its reports come with the first set of the one after. A
-      // whole symbol is sent at every eighth point, and its shifts are held to the sent ones;
-      // elsewhere five kept sets are too few to decode the scene, and the reports are held to the
-      // model alone.
+      // The next symbol decodes, and its reports come with the first set of the one after.
       new_symbols();
-      send_symbol(spacing_relaxed, (index % 8 == 1) ? KEEP_ALL : KEEP_FIVE);
+      send_symbol(spacing_relaxed);
       flush_reports(spacing_relaxed);
-      if (index % 8 != 1) begin
-      end else if (truth.size() == 0 || received.size() < 4) begin
+      if (truth.size() == 0 || received.size() < 4) begin
         fail($sformatf("no decided symbol %s", where));
       end else begin
         for (int a = 0; a < 4; a++) begin
@@ -3980,8 +3995,9 @@ module sdd_tb;
       end
       outcomes[0].label = "written";
       point_failed = (failures != failures_before);
-      $display("sweep point %0d: %s reset %s at %s %0d: %s, %s", index, core ? "core" : "fabric",
-               long_reset ? "long" : "minimum", phase_name(phase), offset, outcome_text, point_failed ? "FAIL" : "pass");
+      $display("sweep point %0d: %s reset %s at %s %0d: %s, %s, %s", index, core ? "core" : "fabric",
+               long_reset ? "long" : "minimum", phase_name(phase), offset, outcome_text, status_text,
+               point_failed ? "FAIL" : "pass");
     endtask
 
     task automatic test_reset_sweep(input bit core);
