@@ -236,3 +236,62 @@ proc repeat_strip_scan {reach} {
   global_connect
   return [expr {$count - $placed}]
 }
+
+# SCAN ENABLE BUFFERS
+# The spare flops of a strip take scan_en on thin wires along the strip, and repair can buffer
+# that net only outside the strip, across the SRAM channel. The flops of one strip row and net
+# within span microns of each other therefore get a buffer of their own, fixed in the strip
+# beside their centre. Returns the count of buffers placed.
+proc buffer_strip_scan_enable {span} {
+  global strip_block strip_dbu
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  strip_load_taken
+  set groups [dict create]
+  foreach inst [$strip_block getInsts] {
+    if {![regexp {^spare_\d+_flop$} [$inst getName]]} {
+      continue
+    }
+    set row [strip_row_at [$inst getBBox]]
+    set enable [$inst findITerm SCE]
+    if {$row eq {} || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend groups [list [lrange $row 0 1] [[$enable getNet] getName]] [list [[$inst getBBox] xCenter] $inst]
+  }
+  set count 0
+  dict for {key members} $groups {
+    set clusters {}
+    foreach member [lsort -integer -index 0 $members] {
+      if {$clusters eq {} || [lindex $member 0] - [lindex $clusters end 0 0] > $span * $strip_dbu} {
+        lappend clusters [list $member]
+      } else {
+        lset clusters end [concat [lindex $clusters end] [list $member]]
+      }
+    }
+    foreach cluster $clusters {
+      set low [lindex $cluster 0 0]
+      set high [lindex $cluster end 0]
+      set y [[[lindex $cluster 0 1] getBBox] yCenter]
+      set place [strip_place_near [expr {($low + $high) / 2}] $y [$master getWidth]]
+      if {$place eq {}} {
+        error "no room in the strip for the scan enable buffer of [[lindex $cluster 0 1] getName]"
+      }
+      set source [[[lindex $cluster 0 1] findITerm SCE] getNet]
+      set name [format strip_scan_enable_%03d $count]
+      set buffer [odb::dbInst_create $strip_block $master $name]
+      set buffered [odb::dbNet_create $strip_block [format strip_scan_enable_net_%03d $count]]
+      incr count
+      foreach member $cluster {
+        set enable [[lindex $member 1] findITerm SCE]
+        $enable disconnect
+        $enable connect $buffered
+      }
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $buffered
+      strip_place $buffer {*}[lrange $place 1 2]
+      $buffer setDoNotTouch 1
+    }
+  }
+  global_connect
+  return $count
+}

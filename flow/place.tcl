@@ -42,6 +42,9 @@ source flow/spares.tcl
 set scan_chain_file [file join $build_dir scan_chains.txt]
 stitch_scan_chains $scan_chain_file
 puts "driver strips: [repeat_strip_scan 60.0] scan repeaters"
+if {$strip_scan_enable_span > 0} {
+  puts "driver strips: [buffer_strip_scan_enable $strip_scan_enable_span] scan enable buffers"
+}
 puts "driver strips: [close_driver_strips] blockages with the spares and scan repeaters"
 
 # REPAIR

@@ -38,5 +38,11 @@ set row_regions {
 # it at 1.33 ns of slew at ss (run r15), so the strip scan repeaters are looked for again.
 set strip_scan_recheck 1
 
+# Eight spare flops along the strip above the centre SRAMs took scan enable from one buffer
+# across the channel, over about 1.5 mm of wire, and sign-off read 0.586 ns of slew at ss at
+# the farthest (run r18). Repair cannot buffer inside a strip, so the strip's flops get their
+# own buffers, one for each 200 um of strip.
+set strip_scan_enable_span 200.0
+
 # CHECKS
 set limits_file signoff/sdd6.limits.toml

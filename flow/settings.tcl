@@ -126,6 +126,9 @@ set pdn_db [file join $build_dir 3_pdn.odb]
 # The released layout of sdd placed its strip scan repeaters before legalization alone. Looking
 # again on the legal placement would add four, none of them over a limit in its sign-off.
 set strip_scan_recheck 0
+# The released layout of sdd drives its strip spare flops' scan enable through the repaired
+# tree alone (span 0).
+set strip_scan_enable_span 0
 
 # CHECKS
 set limits_file signoff/sdd.limits.toml

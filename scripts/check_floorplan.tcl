@@ -275,6 +275,27 @@ foreach inst $cells {
     }
     continue
   }
+  if {[string match strip_scan_enable_* [$inst getName]]} {
+    set output [$inst findITerm X]
+    set spare_enables 0
+    set others 0
+    if {[$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} {
+          continue
+        }
+        if {[regexp {^spare_\d+_flop$} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "SCE"} {
+          incr spare_enables
+        } else {
+          incr others
+        }
+      }
+    }
+    if {$spare_enables == 0 || $others > 0} {
+      miss "[$inst getName] lies in a driver strip but drives other pins than spare flops' scan enable"
+    }
+    continue
+  }
   # Antenna repair may put a diode, or a gate with its output left open, beside the SRAM pin or
   # driver input that it guards.
   set open_output 1
