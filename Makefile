@@ -94,7 +94,7 @@ $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt &: $(STAMPS)/4_place.sha25
 # PLACEMENT CHECKS
 # Each check is also run on a broken copy of the placed design, where it must report the miss
 # that the copy was made to show.
-.PHONY: check-place check-floorplan check-spares test-checks
+.PHONY: check-place check-floorplan check-spares test-checks test-strip-enable
 check-place: check-floorplan check-spares
 
 check-floorplan: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
@@ -131,6 +131,17 @@ test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN_DB=$(BUILD_DIR)/tests/logic_in_driver_strip.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/logic_in_driver_strip.log
 	grep '^MISS .* lies in a driver strip but drives no single SRAM input' $(BUILD_DIR)/tests/logic_in_driver_strip.log
+
+# A level whose strip spare flops take scan enable from buffers in the strip (sdd6) also runs
+# this case: a logic flop hung on such a buffer must fail the floorplan check.
+test-strip-enable: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(BUILD_DIR)/tests
+	DESIGN_DB=$(BUILD_DIR)/4_place.odb OUTPUT_DB=$(BUILD_DIR)/tests/strip_enable_misused.odb \
+	  $(LAYOUT_CMD) tests/cases/strip_enable_misused.tcl
+	! DESIGN_DB=$(BUILD_DIR)/tests/strip_enable_misused.odb SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/strip_enable_misused.log
+	grep "^MISS strip_scan_enable_[0-9]* lies in a driver strip but drives other pins than spare flops' scan enable" \
+	  $(BUILD_DIR)/tests/strip_enable_misused.log
 
 # AFTER PLACEMENT
 .PHONY: cts route finish gds picture check-clocks
@@ -292,7 +303,7 @@ signoff: gds picture
 	  "$(MAKE) release-compare" \
 	  "$(MAKE) sdd6" \
 	  "$(SIGNOFF) run signoff/sdd6.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd6" \
-	  "$(MAKE) sdd6-check-constraints sdd6-test-constraints sdd6-check-place sdd6-test-checks" \
+	  "$(MAKE) sdd6-check-constraints sdd6-test-constraints sdd6-check-place sdd6-test-checks sdd6-test-strip-enable" \
 	  "$(MAKE) sdd6-check-final sdd6-check-clocks CLOCK_DB=$(SDD6_DIR)/6_final.odb" \
 	  "$(MAKE) sdd6-run-report" \
 	  "$(MAKE) sdd6-cell-breakdown sdd6-congestion-map sdd6-driver-picture" \
