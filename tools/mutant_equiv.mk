@@ -117,15 +117,24 @@ slip-probe-case:
 # SIX-LANE SURVIVORS
 # The survivors of the derivative's mutants check get the same proofs as the base's, on the
 # derivative's patched RTL. The rows name the files of that tree, and SDD6_MUTANT_BUILD takes the
-# runs.
+# runs. The bad input is a mutant of the derivative's host interface that the testbench catches,
+# through the same wrapper: the equivalence check must prove it different and the property check
+# must find a counterexample.
 SDD6_MUTANT_TABLE := tests/mutants/sdd6_survivors.csv
+SDD6_MUTANT_CASE_TABLE := tests/cases/sdd6_mutant_observable.csv
 SDD6_MUTANT_BUILD ?= build/sdd6
-sdd6_mutant_make = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_MUTANT_BUILD) RTL_FILES="$(SDD6_RTL)" \
-  MUTANT_TABLE=$(SDD6_MUTANT_TABLE)
-.PHONY: sdd6-mutant-proofs sdd6-mutant-pdr
+sdd6_mutant_make = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_MUTANT_BUILD) RTL_FILES="$(SDD6_RTL)"
+.PHONY: sdd6-mutant-proofs sdd6-mutant-pdr sdd6-mutant-proof-cases
 
 sdd6-mutant-proofs: sdd6-tree
-	$(sdd6_mutant_make) -k mutant-proofs
+	$(sdd6_mutant_make) MUTANT_TABLE=$(SDD6_MUTANT_TABLE) -k mutant-proofs
 
 sdd6-mutant-pdr: sdd6-tree
-	$(sdd6_mutant_make) mutant-pdr
+	$(sdd6_mutant_make) MUTANT_TABLE=$(SDD6_MUTANT_TABLE) mutant-pdr
+
+sdd6-mutant-proof-cases: sdd6-tree
+	$(sdd6_mutant_make) MUTANT_CASE_TABLE=$(SDD6_MUTANT_CASE_TABLE) mutant-proof-cases
+	mkdir -p $(SDD6_MUTANT_BUILD)/mutant-pdr
+	! $(sdd6_mutant_make) MUTANT_TABLE=$(SDD6_MUTANT_CASE_TABLE) mutant-pdr > $(SDD6_MUTANT_BUILD)/mutant-pdr/cases.log 2>&1
+	grep ': FAIL an output of sdd_ahb differs' $(SDD6_MUTANT_BUILD)/mutant-pdr/cases.log \
+	  || { tail -n 20 $(SDD6_MUTANT_BUILD)/mutant-pdr/cases.log; echo "sdd6-mutant-proof-cases: no counterexample"; exit 1; }
