@@ -965,6 +965,9 @@ module sdd_tb;
               int lane = 4 * half + j;
               int electrode = lane * epl + e;
               if (lane < lanes && electrode < 96) data[8*j +: 6] = 6'(host_weight[pen][electrode]);
+              // At seven lanes the last lane's electrodes 96 and 97 have the sample 0, so a weight
+              // there must change no metric, and a weight run must write it back as zero.
+              if (lane < lanes && electrode >= 96) data[8*j +: 6] = 6'd63;
             end
             sram_write(2 * (pen * epl + e) + half, data);
           end
@@ -1095,7 +1098,7 @@ module sdd_tb;
       weight_words = 8 * epl;
       pass_slots = 16 * epl;
       slot_surplus = pass_slots - 192;
-      spacing_rate = 78_000_000 / (lanes == 6 ? 280_000 : 300_000);
+      spacing_rate = 78_000_000 / (lanes == 6 ? 280_000 : lanes == 7 ? 310_000 : 300_000);
       spacing_relaxed = 230 + slot_surplus;
 
       // A last set's figure runs from its first beat through its pass, whose last read the lanes
@@ -1271,6 +1274,7 @@ module sdd_tb;
       // six beats, the commit cycle and the pass's slots, with a few register stages around them
       if (alone < pass_slots + 6 || alone > pass_slots + 18)
         fail($sformatf("PERF_SET %0d for a lone set, outside %0d to %0d", alone, pass_slots + 6, pass_slots + 18));
+      note($sformatf("lone set: PERF_SET %0d", alone));
 
       // second store half
       base = last_start + 1024;
@@ -1448,6 +1452,8 @@ module sdd_tb;
       if (dropped != 0) fail($sformatf("dropped_sets %0d, where the goal is 0", dropped));
       if (pass_figure > spacing_rate)
         fail($sformatf("pass_cycles %0d, where the goal is at most %0d", pass_figure, spacing_rate));
+      if (spacing < spacing_rate && pass_figure > spacing)
+        fail($sformatf("pass_cycles %0d at %0d-cycle spacing, where the goal is at most the spacing", pass_figure, spacing));
       if (decision_cycles > 28 || decision_cycles < 8)
         fail($sformatf("decision_cycles %0d, where the goal is 8 to 28", decision_cycles));
     endtask
