@@ -4036,7 +4036,8 @@ module sdd_tb;
         foreach (drain_offsets[i]) begin phases.push_back(PHASE_DRAIN); offsets.push_back(drain_offsets[i]); end
         foreach (update_offsets[i]) begin phases.push_back(PHASE_UPDATE); offsets.push_back(update_offsets[i]); end
         foreach (enable_offsets[i]) begin phases.push_back(PHASE_ENABLE); offsets.push_back(enable_offsets[i]); end
-        if (lanes == 6)
+        // Below eight lanes the sample rate holds each symbol's first pass for the symbol end.
+        if (lanes < 8)
           foreach (held_offsets[i]) begin phases.push_back(PHASE_HELD); offsets.push_back(held_offsets[i]); end
         foreach (access_offsets[i]) begin phases.push_back(PHASE_READ); offsets.push_back(access_offsets[i]); end
         foreach (access_offsets[i]) begin phases.push_back(PHASE_WRITE); offsets.push_back(access_offsets[i]); end
