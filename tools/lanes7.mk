@@ -9,7 +9,7 @@ LANES7_RTL := $(addprefix $(LANES7_TREE)/,$(RTL_FILES))
 LANES7_TESTS := workload crosstalk tracking acquisition edges fifo framing host resets config stepping \
   derivative
 
-.PHONY: lanes7-tree lanes7-design lanes7-bench lanes7-rate lanes7-beyond-case
+.PHONY: lanes7-tree lanes7-design lanes7-bench lanes7-rate lanes7-beyond-case lanes7-reset-sweeps
 
 # RTL TREE
 # The patches are the derivative's and must apply exactly. The lane count is then edited in the
@@ -132,3 +132,21 @@ lanes7-beyond-case: lanes7-design
 	grep -q '^BENCH FAIL .*: report 0 differs (got/expected): metric ' $$log \
 	  || { grep '^BENCH FAIL' $$log | head; echo "failed: the edges run did not fail on the first report, log $$log"; exit 1; }; \
 	echo "lanes7-beyond-case: samples at electrodes 96 and 97 were caught: $$(grep -m 1 '^BENCH FAIL' $$log | sed 's/^BENCH FAIL [0-9.]* ns: //;s/; expected.*//'), log $$log"
+
+# RESET SWEEPS
+# The core and fabric sweeps at seven lanes, judged as the reset sweeps of the other levels: a run
+# passes only when the simulator exits with 0, the bench closes clean and no sweep point failed.
+# Each failed assertion is printed with the sweep point it fell in.
+lanes7-reset-sweeps: lanes7-design
+	@mkdir -p $(LANES7_DIR)/sweep
+	@status=0; for kind in core fabric; do \
+	  log=$(LANES7_DIR)/sweep/$$kind.log; start=$$(date +%s); \
+	  $(LANES7_SIM) +test=$$kind-reset-sweep +period_ns=12.82 +limit_ns=200000000 > $$log 2>&1; run=$$?; \
+	  grep -qx 'BENCH PASS' $$log || run=1; \
+	  grep -q "^sweep: $$kind reset, [0-9]* points, 0 failed\$$" $$log || run=1; \
+	  if [ $$run = 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "lanes7-reset-sweeps: $$(grep -m 1 '^sweep: ' $$log || echo "sweep: $$kind reset, no summary"),"\
+	    "$$(grep -c '^BENCH FAIL\|concurrent assertion failed' $$log) failed checks, $$(( $$(date +%s) - start )) s, $$verdict, log $$log"; \
+	  awk '/concurrent assertion failed/ { failed = 1 } /Scope:/ && failed { name = $$NF } \
+	    /^sweep point / && failed { sub(/:.*/, "", $$0); print "lanes7-reset-sweeps: " name " failed in " $$0; failed = 0 }' $$log; \
+	done; exit $$status
