@@ -50,13 +50,29 @@ sweep-sdd_respin-%: sweep-respin-tree
 sweep-sdd6-%: sdd6-design
 	$(call sweep_run,sdd6,$*)
 
+# The decision unit's assertion a_done_in_budget of steppings A and B looks back 17 cycles across
+# a core reset that cut the decision, and fails on a legal reset (fixed in sdd6 by its patch
+# rtl_decide_assertion). Their core sweeps therefore count as errata here: they pass only when
+# every bench check passed and that assertion is the only one that failed. reset-sweep-misses
+# runs them plainly, as the listed misses.
+SWEEP_ERRATA := sdd_core sdd_respin_core
+SWEEP_ERRATUM_ASSERTION := a_done_in_budget
+
 reset-sweeps: $(foreach level,$(SWEEP_LEVELS),$(addprefix sweep-$(level)-,$(SWEEP_KINDS)))
 	@status=0; for level in $(SWEEP_LEVELS); do for kind in $(SWEEP_KINDS); do \
 	  log=$(SWEEP_DIR)/$${level}_$${kind}.log; \
 	  read run seconds < $(SWEEP_DIR)/$${level}_$${kind}.status || { run=1; seconds=0; }; \
 	  line=$$(grep -m 1 '^sweep: ' $$log || echo "sweep: $$kind reset, no summary"); \
 	  fails=$$(grep -c '^BENCH FAIL\|concurrent assertion failed' $$log); \
-	  if [ "$$run" = 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  if [ "$$run" = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	  case " $(SWEEP_ERRATA) " in *" $${level}_$${kind} "*) \
+	    scopes=$$(grep -A1 'concurrent assertion failed' $$log | grep -o 'Scope: [^ ]*' | sort -u); \
+	    verdict="FAIL, not the erratum alone"; \
+	    if [ "$$run" != 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
+	      && grep -q "^sweep: $$kind reset, [0-9]* points, 0 failed$$" $$log \
+	      && [ -n "$$scopes" ] && [ "$$(echo "$$scopes" | grep -cv '\.$(SWEEP_ERRATUM_ASSERTION)$$')" = 0 ]; then \
+	      verdict="erratum, only $(SWEEP_ERRATUM_ASSERTION) failed"; fi;; esac; \
+	  case "$$verdict" in pass|erratum*) ;; *) status=1;; esac; \
 	  echo "reset-sweeps: $$level: $$line, $$fails failed checks, $$seconds s, $$verdict, log $$log"; \
 	  awk -v level=$$level '/concurrent assertion failed/ { failed = 1 } /Scope:/ && failed { name = $$NF } \
 	    /^sweep point / && failed { sub(/:.*/, "", $$0); print "reset-sweeps: " level ": " name " failed in " $$0; failed = 0 }' $$log; \
@@ -91,3 +107,26 @@ reset-sweep-case:
 	grep -q '^BENCH FAIL .*: register 028 reads .*symbol C, lost at its dropped set 125$$' $(SWEEP_CASE_DIR)/dropped_set_unseen.log \
 	  || { echo "failed: the framing run did not fail on SYMBOLS, log $(SWEEP_CASE_DIR)/dropped_set_unseen.log"; exit 1; }
 	@echo "reset-sweep-case: a model never told of a dropped set was caught: $$(grep -m 1 'symbol C, lost' $(SWEEP_CASE_DIR)/dropped_set_unseen.log | cut -c1-120)"
+
+# The listed misses: the core sweeps of steppings A and B, judged plainly.
+.PHONY: reset-sweep-misses
+reset-sweep-misses: sweep-sdd-core sweep-sdd_respin-core
+	@status=0; for run in $(SWEEP_ERRATA); do \
+	  read code seconds < $(SWEEP_DIR)/$$run.status || code=1; \
+	  echo "reset-sweep-misses: $$run exit $$code, $$(grep -c 'concurrent assertion failed' $(SWEEP_DIR)/$$run.log) assertion failures, log $(SWEEP_DIR)/$$run.log"; \
+	  test "$$code" = 0 || status=1; \
+	done; exit $$status
+
+# The derivative's assertion a_done_in_budget must still fire when done never comes: a copy of
+# sdd6's tree whose decision unit holds done low fails the edges run on that assertion.
+DECIDE_CASE_DIR := $(SWEEP_DIR)/decide_case
+.PHONY: decide-assertion-case
+decide-assertion-case: sdd6-design
+	rm -rf $(DECIDE_CASE_DIR)
+	mkdir -p $(DECIDE_CASE_DIR)
+	cp -r $(SDD6_TREE)/rtl $(DECIDE_CASE_DIR)/
+	sed -i 's/      done <= decision_end;/      done <= decision_end \&\& 1'"'"'b0;/' $(DECIDE_CASE_DIR)/rtl/sdd_decide.sv
+	grep -q "done <= decision_end && 1'b0;" $(DECIDE_CASE_DIR)/rtl/sdd_decide.sv || { echo "MISS the case's edit did not apply"; exit 1; }
+	$(call simulate_bad,sdd_tb,$(DECIDE_CASE_DIR)/edges.log,Scope: sdd_tb.dut.u_decide.a_done_in_budget,\
+	  $(subst $(SDD6_TREE)/,$(DECIDE_CASE_DIR)/,$(SDD6_BENCH_INPUTS)) +test=edges +period_ns=12.82)
+	@echo "decide-assertion-case: a decision unit that never raises done fails a_done_in_budget, log $(DECIDE_CASE_DIR)/edges.log"
