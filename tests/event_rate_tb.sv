@@ -3,7 +3,6 @@
 module event_rate_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h010;
   localparam int          REPORT_DROPPED = 2;
-  localparam int          REPORT_LIMIT = 20;
 
   // CLOCKS
   // clk is stopped low and restarted before each burst, with its first rising edge at the
@@ -118,7 +117,7 @@ module event_rate_tb;
 
   task automatic fail(input string message);
     failed++;
-    if (failed <= REPORT_LIMIT) $display("BENCH FAIL %s", message);
+    $display("BENCH FAIL %s", message);
   endtask
 
   task automatic run_case(input real phase_ns, input int pattern);
@@ -152,7 +151,7 @@ module event_rate_tb;
   initial begin
     logic [31:0] status;
     real phase_ns;
-    real step_ns = 0.25;
+    automatic real step_ns = 0.25;
 
     void'($value$plusargs("step_ns=%f", step_ns));
     #0;
@@ -165,7 +164,7 @@ module event_rate_tb;
     repeat (20) @(posedge hclk);
     transfer(1'b1, ADDR_STATUS, 32'h1F, status);
     transfer(1'b0, ADDR_STATUS, '0, status);
-    if (status[4:0] !== 5'd0) $fatal(1, "events: STATUS reads %h after the start-up clear", status);
+    if (status[4:0] !== 5'd0) fail($sformatf("start-up: STATUS reads %h after its clear", status));
 
     for (int step = 0; step * step_ns < hclk_period_ns; step++) begin
       phase_ns = step * step_ns;
@@ -179,10 +178,10 @@ module event_rate_tb;
                cases / PATTERNS);
     end
     $display("events: hclk %0.3f ns, %0d cases, %0d failed, %0d bursts missed", hclk_period_ns, cases, failed, missed);
-    if (sdd_sync_late_pkg::in_window == 0) begin
+    if (failed != 0) begin
+      $error("events: %0d checks failed", failed);
+    end else if (sdd_sync_late_pkg::in_window == 0) begin
       $error("events: no first stage sampled inside its window, so the sweep did not reach the synchronizers' windows");
-    end else if (failed != 0) begin
-      $error("events: %0d cases failed", failed);
     end else begin
       $display("events: every burst set REPORT_DROPPED");
     end

@@ -13,7 +13,7 @@ module reset_race_tb;
   localparam logic [7:0] REFERENCE_WORD = 8'd200;
 
   localparam int AHB_WAIT_LIMIT = 400;
-  localparam int REPORT_LIMIT   = 20;
+  localparam int REPORT_LIMIT   = 20;        // cases printed in detail
 
   // CLOCKS
   // hclk runs free. clk is stopped low and restarted before each case, with its first rising
@@ -76,15 +76,23 @@ module reset_race_tb;
 
   sdd dut (.*);
 
-  // SRAM 9 WRITES
-  // Port 0 writes of the race word, with the time of the last one.
-  realtime race_word_written_at = -1.0;
-  int      race_word_writes = 0;
+  // SRAM 9 PORTS
+  // Port 0 writes and port 1 reads of the race word while a case watches, before or at the
+  // reset's fall and after it.
+  bit      watching = 1'b0;
+  realtime reset_fell_at;
+  int      word_writes [2];  // before or at the fall, after it
+  int      word_reads [2];
+  realtime after_at [2];      // last read, last write after the fall
 
   always @(posedge clk) begin
-    if (dut.u_wpos.u_sram.wr_en === 1'b1 && dut.u_wpos.u_sram.wr_addr === RACE_WORD) begin
-      race_word_writes++;
-      race_word_written_at = $realtime;
+    if (watching && dut.u_wpos.u_sram.wr_en === 1'b1 && dut.u_wpos.u_sram.wr_addr === RACE_WORD) begin
+      word_writes[$realtime > reset_fell_at]++;
+      if ($realtime > reset_fell_at) after_at[1] = $realtime;
+    end
+    if (watching && dut.u_wpos.u_sram.rd_en === 1'b1 && dut.u_wpos.u_sram.rd_addr === RACE_WORD) begin
+      word_reads[$realtime > reset_fell_at]++;
+      if ($realtime > reset_fell_at) after_at[0] = $realtime;
     end
   end
 
@@ -92,15 +100,25 @@ module reset_race_tb;
   event address_taken;
 
   task automatic transfer(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
-                          output logic [31:0] rdata, output bit error, output bit answered);
+                          output logic [31:0] rdata, output bit error, output bit answered,
+                          input bit at_once = 1'b0);
     int waits = 0;
     answered = 1'b1;
-    @(posedge hclk);
+    if (!at_once) @(posedge hclk);
     hsel <= 1'b1;
     htrans <= 2'b10;
     haddr <= addr;
     hwrite <= write;
-    do @(posedge hclk); while (hready !== 1'b1);
+    do begin
+      @(posedge hclk);
+      if (++waits > AHB_WAIT_LIMIT) begin
+        answered = 1'b0;
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+        return;
+      end
+    end while (hready !== 1'b1);
+    waits = 0;
     -> address_taken;
     hsel <= 1'b0;
     htrans <= 2'b00;
@@ -144,7 +162,6 @@ module reset_race_tb;
   // MARGIN
   // The time from the host dropping its request to the first edge at which the core's request
   // synchronizer samples after the reset. Negative when the core sampled the request still high.
-  realtime reset_fell_at;
   realtime request_dropped_at;
   realtime core_sampled_at;
   realtime request_fell_at = -1.0;
@@ -157,8 +174,14 @@ module reset_race_tb;
     @(posedge clk);
     core_sampled_at = $realtime;
     if (dut.u_ahb.acc_req === 1'b1) begin
-      @(negedge dut.u_ahb.acc_req);
-      request_dropped_at = $realtime;
+      fork : drop_wait
+        begin
+          @(negedge dut.u_ahb.acc_req);
+          request_dropped_at = $realtime;
+        end
+        repeat (AHB_WAIT_LIMIT) @(posedge hclk);
+      join_any
+      disable drop_wait;
     end else if (request_fell_at > reset_fell_at) begin
       request_dropped_at = request_fell_at;
     end
@@ -166,12 +189,14 @@ module reset_race_tb;
 
   // CASES
   int      cases = 0;
-  int      failed = 0;
+  int      failed = 0;         // checks
+  int      failed_cases [2];   // reads, writes
   int      performed_before_reset = 0;
   int      answered_error = 0;
   int      margins = 0;
   int      not_requested = 0;
   bit      request_seen;
+  bit      stuck = 1'b0;     // a hung host port ends the sweep
   real     smallest_margin_ns = 1.0e9;
   real     latest_drop_ns = -1.0e9;
   real     earliest_sample_ns = 1.0e9;
@@ -187,7 +212,7 @@ module reset_race_tb;
 
   task automatic fail(input string label, input string message);
     failed++;
-    if (failed <= REPORT_LIMIT) $display("BENCH FAIL %s: %s", label, message);
+    $display("BENCH FAIL %s: %s", label, message);
   endtask
 
   task automatic run_case(input real phase_ns, input real offset_ns, input bit write);
@@ -200,7 +225,8 @@ module reset_race_tb;
     bit          race_error;
     bit          answered;
     bit          ready;
-    int          writes_before;
+    int          performed_before;
+    int          performed_after;
     int          case_failures;
     string       label;
 
@@ -212,8 +238,11 @@ module reset_race_tb;
 
     restart_clk(phase_ns);
     repeat (2) @(posedge hclk);
-    writes_before = race_word_writes;
     request_seen = 1'b0;
+    reset_fell_at = 1.0e15;
+    word_writes = '{0, 0};
+    word_reads = '{0, 0};
+    watching = 1'b1;
 
     // ACCESS ACROSS THE RESET
     // The host raises its request at the second hclk edge after the address phase. rst_n falls
@@ -239,9 +268,13 @@ module reset_race_tb;
 
     race_error = error;
     if (!request_seen) not_requested++;
-    if (!answered) fail(label, "the access was never answered");
+    if (!answered) begin
+      fail(label, "the access was never answered");
+      failed_cases[write]++;
+      stuck = 1'b1;
+      return;
+    end
     if (race_error) answered_error++;
-    if (race_word_writes != writes_before && race_word_written_at <= reset_fell_at) performed_before_reset++;
 
     if (request_dropped_at >= 0.0) begin
       real margin_ns = core_sampled_at - request_dropped_at;
@@ -255,37 +288,52 @@ module reset_race_tb;
     end
 
     // AFTER THE RESET
-    wait_core_ready(ready);
-    if (!ready) begin
-      fail(label, "CORE_READY with the configuration taken never returned");
-    end
-    transfer(ADDR_SRAM + 12'(4 * REFERENCE_WORD), 1'b0, '0, reference, error, answered);
+    // The first access after the reset is taken in the first hclk cycle with CORE_READY at 1, so
+    // that an acknowledge still on its way would land on it. Any access that the core started
+    // after the reset has been answered before the host's next one is performed.
+    fork : core_ready_wait
+      wait (dut.u_ahb.core_ready === 1'b1);
+      repeat (AHB_WAIT_LIMIT) @(posedge hclk);
+    join_any
+    disable core_ready_wait;
+    if (dut.u_ahb.core_ready !== 1'b1) fail(label, "CORE_READY never returned");
+    transfer(ADDR_SRAM + 12'(4 * REFERENCE_WORD), 1'b0, '0, reference, error, answered, 1'b1);
     if (!answered || error || reference !== pattern(0, 1'b0)) begin
       fail(label, $sformatf("the first access after the reset read %h%s, not its own word %h",
                             reference, error ? " with ERROR" : "", pattern(0, 1'b0)));
     end
+    watching = 1'b0;
+    performed_before = write ? word_writes[0] : word_reads[0];
+    performed_after = write ? word_writes[1] : word_reads[1];
+    if (write && performed_before != 0) performed_before_reset++;
     transfer(ADDR_SRAM + 12'(4 * RACE_WORD), 1'b0, '0, rdata, error, answered);
     if (!answered || error) fail(label, "the read-back was not answered OKAY");
+    wait_core_ready(ready);
+    if (!ready) fail(label, "CONFIG_PENDING never returned to 0");
 
     // OUTCOME
-    // A write performed before the reset fell, or at the clk edge at which it fell, but answered
-    // ERROR is the specification's torn case, allowed. Any write of the word after the fall must
-    // have been answered OKAY.
+    // The word written or read before the reset fell, or at the clk edge at which it fell, is the
+    // access as the core performed it. An answer of ERROR then is the specification's torn case.
+    // After the fall the core must not perform the access at all.
+    if (performed_after != 0) begin
+      fail(label, $sformatf("%s answered %s and performed after the reset, %0.3f ns after the fall",
+                            write ? "write" : "read", race_error ? "ERROR" : "OKAY",
+                            after_at[write] - reset_fell_at));
+    end
+    if (!race_error && performed_before == 0) begin
+      fail(label, $sformatf("%s answered OKAY but not performed before the reset", write ? "write" : "read"));
+    end
     if (write) begin
-      if (race_word_written_at > reset_fell_at && race_word_writes != writes_before && race_error) begin
-        fail(label, $sformatf("write answered ERROR and performed after the reset, at %0.3f ns, %0.3f ns after the fall",
-                              race_word_written_at, race_word_written_at - reset_fell_at));
-      end
       if (!race_error && rdata !== new_value) begin
         fail(label, $sformatf("write answered OKAY but the word reads %h, not %h", rdata, new_value));
       end
-      if (race_error && race_word_writes == writes_before && rdata !== old_value) begin
+      if (race_error && performed_before == 0 && performed_after == 0 && rdata !== old_value) begin
         fail(label, $sformatf("write answered ERROR, not written, but the word reads %h, not %h",
                               rdata, old_value));
       end
       race_word_value = rdata;
     end else begin
-      if (race_word_writes != writes_before) fail(label, "the read wrote the word");
+      if (word_writes[0] + word_writes[1] != 0) fail(label, "the read wrote the word");
       if (!race_error && race_rdata !== old_value) begin
         fail(label, $sformatf("read answered OKAY with %h, not %h", race_rdata, old_value));
       end
@@ -297,6 +345,7 @@ module reset_race_tb;
     race_word_value = pattern(cases, 1'b0);
     setup_write(RACE_WORD, race_word_value);
     repeat (10) @(posedge hclk);
+    if (failed != case_failures) failed_cases[write]++;
     if (failed != case_failures && failed <= REPORT_LIMIT) begin
       $display("race: %s: %s, request dropped %0.3f ns, core sampled %0.3f ns after the fall", label,
                race_error ? "ERROR" : "OKAY", request_dropped_at - reset_fell_at, core_sampled_at - reset_fell_at);
@@ -307,11 +356,11 @@ module reset_race_tb;
   initial begin
     real phase_ns;
     real offset_ns;
-    real step_ns = 0.25;
-    real fall_last_ns = 150.0;
-    real phase_step_ns = 0.25;
     bit  ready;
-    string accesses = "both";
+    automatic real step_ns = 0.25;
+    automatic real fall_last_ns = 150.0;
+    automatic real phase_step_ns = 0.25;
+    automatic string accesses = "both";
 
     void'($value$plusargs("step_ns=%f", step_ns));
     void'($value$plusargs("phase_step_ns=%f", phase_step_ns));
@@ -339,8 +388,8 @@ module reset_race_tb;
       phase_ns = phase * phase_step_ns;
       for (int step = 0; step * step_ns - hclk_period_ns <= fall_last_ns; step++) begin
         offset_ns = step * step_ns - hclk_period_ns;
-        if (accesses != "read") run_case(phase_ns, offset_ns, 1'b1);
-        if (accesses != "write") run_case(phase_ns, offset_ns, 1'b0);
+        if (accesses != "read" && !stuck) run_case(phase_ns, offset_ns, 1'b1);
+        if (accesses != "write" && !stuck) run_case(phase_ns, offset_ns, 1'b0);
       end
     end
 
@@ -351,12 +400,13 @@ module reset_race_tb;
     $display("race: smallest margin in %s", smallest_margin_case);
     $display("race: request dropped at most %0.3f ns after the fall, core sampled at least %0.3f ns after it",
              latest_drop_ns, earliest_sample_ns);
+    $display("race: %0d checks failed, in %0d writes and %0d reads", failed, failed_cases[1], failed_cases[0]);
     $display("race: hclk %0.3f ns, %0d cases, %0d failed, smallest margin %0.3f ns",
-             hclk_period_ns, cases, failed, smallest_margin_ns);
-    if (margins == 0 || answered_error == 0 || sdd_sync_late_pkg::in_window == 0) begin
+             hclk_period_ns, cases, failed_cases[0] + failed_cases[1], smallest_margin_ns);
+    if (failed != 0 || setup_failures != 0) begin
+      $error("race: %0d checks failed", failed);
+    end else if (margins == 0 || answered_error == 0 || sdd_sync_late_pkg::in_window == 0) begin
       $error("race: the sweep never crossed a reset with the request high, answered ERROR or sampled inside a window");
-    end else if (failed != 0 || setup_failures != 0) begin
-      $error("race: %0d cases failed", failed);
     end else begin
       $display("race: reset access cases passed");
     end

@@ -83,7 +83,8 @@ module sdd_sync #(
   end
 
   // STAGES
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A plain always block, because every instance counts into the package.
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= {WIDTH{RESET_VALUE}};
       sync_out <= {WIDTH{RESET_VALUE}};
