@@ -38,7 +38,7 @@ race_top_e1 := reset_race_tb
 race_top_events := event_rate_tb
 race_pass_e1 := race: reset access cases passed
 race_pass_events := events: every burst set REPORT_DROPPED
-race_bad_e1 := ^BENCH FAIL write .*: write answered ERROR and performed after the reset, 
+race_bad_e1 := ^BENCH FAIL [a-z]* .*: [a-z]* answered ERROR and performed after the reset, 
 race_bad_events := ^BENCH FAIL .*: REPORT_DROPPED not set after the burst$$
 race_summary = grep -E '^(race|events): hclk' $@ | sed 's/^/$*: /'
 
@@ -97,3 +97,61 @@ race-miss-run:
 	  +hclk_period_ns=$(race_hclk_$(word 3,$(subst -, ,$(RACE_RUN)))) > $(RACE_DIR)/miss-$(RACE_RUN).log 2>&1; \
 	status=$$?; echo "race-misses: $(RACE_RUN): $$(grep '^events: hclk' $(RACE_DIR)/miss-$(RACE_RUN).log), log $(RACE_DIR)/miss-$(RACE_RUN).log"; \
 	exit $$status
+
+# BAD INPUTS OF THE BENCHES' OTHER CHECKS
+# One-line mutants of sdd_ahb, each failing a check that the levels above never fail. A short
+# sweep is enough for each.
+RACE_MUTANT_DIR := $(RACE_DIR)/mutants
+RACE_MUTANTS := wait_ignores_reset write_data_inverted every_access_writes wait_for_okay_only clear_ignored
+
+# Level, then the line's text before and after (sed patterns).
+race_level_wait_ignores_reset := A
+race_from_wait_ignores_reset := (acc_ack_error_sync || !core_ready)
+race_to_wait_ignores_reset := (acc_ack_error_sync)
+race_level_write_data_inverted := A
+race_from_write_data_inverted := acc_capture_wdata <= acc_hold_wdata;
+race_to_write_data_inverted := acc_capture_wdata <= ~acc_hold_wdata;
+race_level_every_access_writes := A
+race_from_every_access_writes := acc_capture_write <= acc_hold_write;
+race_to_every_access_writes := acc_capture_write <= 1;
+race_level_wait_for_okay_only := sdd6
+race_from_wait_for_okay_only := (acc_ack_error_sync || !core_ready)
+race_to_wait_for_okay_only := (0)
+race_level_clear_ignored := A
+race_from_clear_ignored := assign write_status = .*;
+race_to_clear_ignored := assign write_status = 0;
+
+race_expect_wait_ignores_reset := : write answered OKAY and performed after the reset, 
+race_expect_write_data_inverted := : write answered OKAY but the word reads 
+race_expect_every_access_writes := : the read wrote the word$$
+race_expect_wait_for_okay_only := : the access was never answered$$
+race_expect_clear_ignored := : REPORT_DROPPED still set after its clear$$
+
+race_short_sweep := +hclk_period_ns=$(race_hclk_48) +phase_step_ns=3.2 +step_ns=2
+
+.PHONY: race-bench-cases
+race-bench-cases: race-trees
+	@mkdir -p $(RACE_MUTANT_DIR)
+	@for name in $(RACE_MUTANTS); do \
+	  $(MAKE) --no-print-directory -s RACE_MUTANT=$$name race-mutant-run || exit 1; \
+	done
+	@echo "race-bench-cases: $(words $(RACE_MUTANTS)) mutants failed on their expected checks, logs in $(RACE_MUTANT_DIR)"
+
+race_mutant_tree = $(RACE_MUTANT_DIR)/$(RACE_MUTANT)
+race_mutant_log = $(RACE_MUTANT_DIR)/$(RACE_MUTANT).log
+race_mutant_inputs = $(if $(filter clear_ignored,$(RACE_MUTANT)),\
+  $(RACE_MODEL) $(race_mutant_tree)/sdd_clock_gate.sv $(race_mutant_tree)/sdd_ahb.sv tests/event_rate_tb.sv \
+    +hclk_period_ns=$(race_hclk_48) +step_ns=2,\
+  $(RACE_MODEL) $(addprefix $(race_mutant_tree)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_short_sweep))
+race_mutant_top = $(if $(filter clear_ignored,$(RACE_MUTANT)),event_rate_tb,reset_race_tb)
+
+.PHONY: race-mutant-run
+race-mutant-run:
+	rm -rf $(race_mutant_tree)
+	mkdir -p $(race_mutant_tree)
+	cp $(race_rtl_$(race_level_$(RACE_MUTANT)))/*.sv $(race_mutant_tree)/
+	sed -i 's/$(race_from_$(RACE_MUTANT))/$(race_to_$(RACE_MUTANT))/' $(race_mutant_tree)/sdd_ahb.sv
+	@cmp -s $(race_rtl_$(race_level_$(RACE_MUTANT)))/sdd_ahb.sv $(race_mutant_tree)/sdd_ahb.sv \
+	  && { echo "race-bench-cases: $(RACE_MUTANT) changed nothing"; exit 1; } || true
+	$(call simulate_bad,$(race_mutant_top),$(race_mutant_log),$(race_expect_$(RACE_MUTANT)),$(race_mutant_inputs))
+	@echo "race-bench-cases: $(RACE_MUTANT): $$(grep -c '^BENCH FAIL' $(race_mutant_log)) failed checks, $$(grep -c '$(race_expect_$(RACE_MUTANT))' $(race_mutant_log)) of them expected"
