@@ -6,7 +6,9 @@ it and who saw only the requirements and the plan. Each worked concrete cases
 through it and reported faults with a failing case. The plan was fixed, and
 the fixes are part of the specification. A second reading of the plan later
 added six cases (S1 to S6), and the plan of the six-lane derivative ``sdd6``
-four more (D1 to D4). The table keeps each finding with the test or run that
+four more (D1 to D4). A reading of release 2.0 added E1, and our check of the
+host interface's other crossings and the reset sweeps that E1 called for
+found X1 and X2. The table keeps each finding with the test or run that
 covers it. The section Status says which of them exist and pass in
 the current tree.
 
@@ -271,6 +273,55 @@ the current tree.
        comparison with the RTL), the bench's ``ID`` check of 0x5DD00206 in
        every run of ``sdd6``, and the release run's byte comparison of
        steppings A and B with release 1.2.
+   * - E1
+     - An SRAM 9 write that waits for the core when ``rst_n`` falls, with the
+       minimum reset, was argued to be refused by the host and performed by
+       the core below 39 MHz of ``hclk``: the host's ready synchronizer,
+       its first stage resolving late, was taken to drop the request up to
+       4 T(hclk) after the fall, and the core to sample it 3 T(hclk) +
+       2 T(clk) after it. The case measured otherwise. A first stage
+       resolves late only when the fall comes within its resolution window
+       of an edge, so the host drops the request at most 3 T(hclk) plus that
+       window after the fall, and the minimum reset leaves 2 T(clk) less
+       the window at any ratio (25.4 ns at 48 and at 24 MHz). Steppings A and
+       B fail only with a reset shorter than the minimum.
+     - serious as argued, met by A and B within the reset rule
+     - The core takes no request raised before its reset ended: in
+       ``sdd6`` a core reset leaves the access handshake answered with
+       ERROR until the request is seen low (patch ``rtl_access_reset``). A
+       and B keep their reliance on the reset's length, given with its
+       bound among the errata of the integration notes.
+     - ``make race-cases``: the access case at 48 and 24 MHz with the
+       minimum reset on A, B and ``sdd6`` (none failed), and ``sdd6`` with a
+       reset of two ``hclk`` cycles at 24 MHz (none failed);
+       ``make race-errata``: A and B with that short reset, which must
+       fail; ``make handshake-proofs`` and ``make handshake-proof-cases``,
+       the property check of the access handshake.
+   * - X1
+     - An event toggle that flips and flips back three core cycles later
+       (four reports in a row that find the FIFO full) can fall between two
+       ``hclk`` samples once T(hclk) is longer than 3 T(clk), below 26 MHz,
+       and its ``STATUS`` bit is then never set.
+     - moderate
+     - In ``sdd6`` a toggle flips again only after the host side's copy,
+       synchronized back, shows its last flip arrived (patch
+       ``rtl_event_ack``). Listed for A and B among the errata.
+     - ``make race-cases``: the event case on ``sdd6`` at 48, 24 and 19.5
+       MHz and on A and B at 48 MHz (none missed); ``make race-errata``:
+       A and B at 24 and 19.5 MHz, which must miss events; the property
+       check's event property.
+   * - X2
+     - The decision unit's assertion ``a_done_in_budget`` looks back 17
+       cycles for a start, and fired after a legal minimum core reset that
+       cut a decision, at two points of the core reset sweep at every lane
+       count. The decision unit itself behaves as specified there.
+     - minor (simulation only)
+     - In ``sdd6`` the assertion also wants the core out of reset at every
+       other edge of the window (patch ``rtl_decide_assertion``). A and B
+       keep the assertion. Their synthesized netlists do not contain it.
+     - ``make reset-sweeps`` (the core sweeps of A and B pass only as this
+       erratum, ``sdd6``'s pass), ``make decide-assertion-case`` (the
+       reworded assertion fires when ``done`` never comes).
 
 Status
 ------

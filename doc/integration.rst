@@ -44,6 +44,67 @@ each reset low for at least three cycles of both clocks. Either domain may be
 reset alone; the specification's section Clocks and resets gives what the
 other domain then sees.
 
+Errata of steppings A and B
+---------------------------
+
+Two weaknesses of the host interface's crossings are shared by steppings A
+and B and fixed in the six-lane derivative ``sdd6`` (specification, section
+Clocks and resets). Both bounds below are for ``clk`` at 78 MHz, so
+T(clk) = 12.82 ns. The figures of the cases come from the runs that the
+verification notes name in their section Crossing races.
+
+**SRAM 9 access across a short core reset.** A host access to SRAM 9 or a
+core register that is waiting for the core's answer when ``rst_n`` falls is
+answered with ERROR. Steppings A and B rely on the host side dropping its
+request before the core's request synchronizer first samples it after the
+reset, and that holds only for a reset of the specified length. The host side
+sees the reset through a two-flop synchronizer. It sees it two ``hclk``
+edges after the fall, or three when the fall comes within the first stage's
+resolution window w of an edge and that stage resolves late, and it drops the
+request at the next edge. The request is therefore gone at most
+3 T(hclk) + w after the fall. The core's request synchronizer is held in
+reset until the reset synchronizer releases it two ``clk`` edges after
+``rst_n`` rises, so it first samples the request at least L + 2 T(clk) after
+the fall, where L is the time that ``rst_n`` stays low. The request is gone
+in time while
+
+    L > 3 T(hclk) - 2 T(clk) + w.
+
+The specification's minimum, L = 3 T(hclk) or more, meets this at any clock
+ratio with a margin of 2 T(clk) - w, about 25.4 ns at 78 MHz. A shorter
+reset can break it when the fabric clock is slow: at 24 MHz a reset of
+83.3 ns (two ``hclk`` cycles) had the core perform a write that the host
+answered with ERROR, in 6,535 of 79,768 cases of the access case (below).
+The measured bound was 99 to 101 ns at 24 MHz and 37 to 38 ns at 48 MHz,
+against 99.9 and 37.4 ns from the formula with w = 0.5 ns. A refused write
+lands before the host can make a new access, so a host that rewrites SRAM 9
+after every core reset, as the specification asks, overwrites it, unless the
+word is one that it does not rewrite. The workarounds are:
+
+- ``rst_n`` held low for at least three cycles of both clocks, as the
+  specification requires, with no glitch shorter than that,
+- no access to SRAM 9 or a core register outstanding when ``rst_n`` falls,
+  for example a core reset that only the bus master itself asserts, after its
+  last access to the decoder has completed.
+
+**Event pairs at a slow fabric clock.** Each event kind crosses as a toggle
+whose level is held for at least three core cycles (38.46 ns). The host side
+samples it at every ``hclk`` edge, and a first stage that resolves late needs
+one edge more, so a level is sure to be seen only while T(hclk) is shorter
+than 3 T(clk) less that stage's resolution window, that is with ``hclk``
+above 26 MHz. Below that, two events of one kind three or more core cycles
+apart can flip the toggle and back between two samples, and their ``STATUS``
+bit and interrupt are not set. In practice only ``REPORT_DROPPED`` meets such
+pairs, when four or more reports in a row find the FIFO full; sets, lost
+symbols and decided symbols come hundreds of cycles apart. ``DROPS`` still
+counts every dropped report and set. Any one of these avoids the fault:
+
+- an ``hclk`` of 27 MHz or more,
+- firmware that reads ``DROPS`` instead of relying on ``REPORT_DROPPED`` and
+  its interrupt,
+- a report consumer that keeps ``rpt_ready`` high, so that no report is
+  dropped.
+
 Port budgets
 ------------
 
@@ -101,6 +162,78 @@ met4 straps on the north and east edges, where the pad ring feeds them. The
 block's own static drop is held to 3% of the supply on each rail, with 5 mW
 for each SRAM. A chip-level IR budget must add the drop from the pads to
 these pins on top of the block's share.
+
+SRAM timing margins
+-------------------
+
+The kit gives the SRAM macro a typical view only (TT, 1.8 V, 25 C). The
+constraints time it at the slow and fast corners with that view and derate
+its delays by 10% (1.10 late, 0.90 early), where the cells get 5%. Its setup
+(0.103 ns) and hold (-0.056 ns) stay at the view's values at every corner.
+Chip integration that has a slower view of the memory can judge it by the
+margins below, which ``make sram-margin`` (and ``respin-sram-margin``,
+``sdd6-sram-margin``) report from a level's final database with extracted
+parasitics, in the functional mode. Every figure is an estimate.
+
+Every SRAM output with a load is ``dout1`` (288 pins in ``sdd``, 224 in
+``sdd6``), and each ends at its capture register, so the half-cycle read is
+every path that starts at an SRAM. The largest clock-to-output delay at ss
+with which a level still closes is the modelled delay of the worst read path
+(typical view at its load and slew, times 1.10) plus that path's slack. The
+largest setup and hold times are the view's values plus the worst slack of
+the SRAM inputs at ss and ff.
+
+.. list-table:: Worst slack (ns) and largest SRAM figures that still close
+   :header-rows: 1
+
+   * - figure
+     - ``sdd`` and ``sdd_respin``
+     - ``sdd6``
+   * - half-cycle read, setup at ss
+     - 4.298 (lane 7 ``capture_q[24]``)
+     - 4.550 (lane 2 ``capture_q[16]``)
+   * - half-cycle read, hold at ff
+     - 6.568
+     - 6.606
+   * - SRAM inputs, setup at ss
+     - 6.252 (SRAM 9 ``csb0``)
+     - 5.572 (SRAM 9 ``web0``)
+   * - SRAM inputs, hold at ff
+     - 0.226 (lane 4 ``addr0[6]``)
+     - 0.264 (lane 4 ``addr0[6]``)
+   * - largest clock-to-output at ss
+     - 4.716 = 0.419 + 4.298, 12.4 times the typical view
+     - 4.969 = 0.418 + 4.550, 13.1 times
+   * - largest SRAM setup at ss
+     - 6.355
+     - 5.675
+   * - largest SRAM hold at ff
+     - 0.170
+     - 0.208
+
+The figures of ``sdd_respin`` differ from those of ``sdd`` by 0.006 ns at
+most. They come from the final databases of run r19 (``sdd`` and
+``sdd_respin`` equal those of release 1.2). The clock-to-output and setup
+margins are wide. The hold margin is not: an SRAM whose hold time at the fast
+corner is above about 0.17 ns would fail, and no view in the kit gives it.
+
+We found no basis for the 10% derate. In the kit's sky130hd Liberty the ratio
+of ss_100C_1v60 to tt_025C_1v80 delay is 1.48 to 2.00 for cells like those of
+an output path (flop clock-to-output, buffers, an inverter, at 0.04 and
+0.15 ns of input slew and 1.8 and 27.6 fF of load), and 0.61 to 0.75 from ff
+to tt, while a flop's setup grows 2.1 to 2.4 times at ss. Neither 1.10 nor
+0.90 lies within these ranges. Scaled by 2.00 the worst read of ``sdd`` would
+take 0.761 ns, well inside its 4.716 ns. The only SRAM of the kit with more
+views, ``sram_1rw1r_32_256_8_sky130`` of the same organization, has SS and FF
+views at 1.8 V and 25 C whose read delays are exactly 1.10 and 0.90 times its
+TT view, so they repeat the derate rather than support it. Its TT view at
+100 C reads 13.2 times slower than at 25 C. Scaled by that, the worst read
+(0.380 ns in the typical view at its load in both levels) would take 5.01 ns,
+beyond the largest clock-to-output of ``sdd`` (4.716 ns) and of ``sdd6``
+(4.969 ns). We do not know whether that view is a characterization fault, but
+it is the kit's only figure at a high temperature, and it says that the
+half-cycle read may not close there. No characterization of the macro at the
+slow corner was run.
 
 Test
 ----

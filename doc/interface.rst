@@ -231,6 +231,9 @@ Every other address reads 0 and ignores writes, with OKAY. Reset values are
    * - ``sdd6``
      - 0x5DD00206
      - 6
+   * - RTL at ``LANES`` = 7 (no part)
+     - 0x5DD00207
+     - 7
 
 SRAM 9 map
 ----------
@@ -333,7 +336,12 @@ word write every byte lane.
 
 Events of one kind that come less than three core cycles apart set their
 bit once, as when four reports in a row find the FIFO full. ``DROPS`` counts
-each of them.
+each of them. In ``sdd6`` an event sets its bit once with the events of its
+kind that come while the last flip of that kind is on its way to the host
+side, which takes up to about three ``hclk`` and three ``clk`` cycles. Below
+26 MHz of ``hclk``, steppings A and B can miss a pair of events three or
+more core cycles apart, so that the bit is not set (integration notes,
+section Errata of steppings A and B).
 
 ``CORE_RESET`` is set in every ``hclk`` cycle in which ``CORE_READY`` reads
 0, so a write that clears it during a core reset has no effect, and it is set

@@ -54,11 +54,13 @@ Main figures
      - 28-bit signed
      - 96 x 63 x 16,128 < 2^27
 
-``LANES`` may be 6, 7 or 8. With 7 lanes the last lane has two electrodes
-beyond 95. With 6 lanes a pass takes 256 cycles and the sample rate is
-280 kS/s, so a set comes every 278 cycles (78 MHz / 280 kS/s = 278.6), and
-the block must keep up at that spacing (section Six-lane derivative).
-Everything below is written for any ``LANES``. Figures are for 8.
+``LANES`` may be 6, 7 or 8. With 6 lanes a pass takes 256 cycles and the
+sample rate is 280 kS/s, so a set comes every 278 cycles (78 MHz / 280 kS/s
+= 278.6). With 7 lanes a pass takes 224 cycles and the sample rate is
+310 kS/s, so a set comes every 251 cycles (78 MHz / 310 kS/s = 251.6), and
+the last lane has two electrodes beyond 95. In both cases the block must keep
+up at that spacing (section Six-lane derivative). Everything below is written
+for any ``LANES``. Figures are for 8.
 
 Signal and hypotheses
 ---------------------
@@ -492,6 +494,37 @@ state (request synchronizer and acknowledge at 1), so the core takes no
 request until it has seen the request low. A request that was raised before a
 core reset, with a hold copy that may still carry ``ENABLE`` at 1, is
 therefore never taken after it.
+
+An SRAM 9 access whose request was raised before a core reset ended is
+answered with ERROR and never performed, at any ratio of the two clocks and
+for any reset of at least the minimum length. An access that the core had
+already performed when the reset came is answered OKAY, or ERROR when the
+reset clears the acknowledge before the host side has seen it (interface
+document, section Where requests meet). In ``sdd6`` the core side of the
+access handshake therefore resets to an answer of ERROR (request
+synchronizer and ERROR acknowledge at 1). The core takes no request until it
+has seen the request low after the reset, and the host side raises no new
+request until that acknowledge has fallen, so the outcome depends on neither
+the clock ratio nor the reset's length. Steppings A and B reset the handshake
+to idle instead and rely on the host side dropping a waiting request before
+the core's request synchronizer first samples it after the reset. The host
+side drops it at most three ``hclk`` periods and a synchronizer's resolution
+window after the reset falls, and the core samples no earlier than the
+reset's length and two ``clk`` periods after the fall. A reset of at least
+the minimum length therefore leaves two ``clk`` periods less that window at
+any ratio, but a shorter reset does not, so the integration notes give the
+bound among the errata of both steppings.
+
+Each event kind crosses to the host side as a toggle. In ``sdd6`` a toggle
+flips again only once the host side's copy of it (``event_seen``),
+synchronized back into the core, shows that its last flip has arrived, so no
+event is missed at any clock ratio. An event that comes while a flip of its
+kind is on its way counts with that flip. After a core reset the returned
+copy reads 1 until it has been sampled, so the first flip waits until the
+host side has followed the toggles' reset to 0. Steppings A and B hold each
+toggle level for three core cycles instead, which the host side is sure to
+sample only while one ``hclk`` period is shorter than three ``clk`` periods,
+and the integration notes list this as a second erratum.
 
 A fabric reset alone clears the host registers and the interrupt, and sets
 ``CORE_RESET``, because the host side cannot see a core reset while its own
@@ -939,7 +972,12 @@ the derivative's own patches (the first sets ``LANES`` to 6). ``ID`` reads
 0x5DD00206. Ports, pin order, clocks, modes, constraints and port budgets are
 those of ``sdd``, and steppings A and B are not changed by it. A fault found
 only at six lanes is fixed by a further patch of the derivative, and a fault
-that stepping A shares is listed as an erratum of stepping A.
+that stepping A shares is listed as an erratum of stepping A. Two faults of
+the host interface's crossings that steppings A and B share, a waiting SRAM 9
+access across a core reset and an event pair that a slow ``hclk`` misses, are
+fixed in ``sdd6`` by its patches ``rtl_access_reset`` and ``rtl_event_ack``
+(section Clocks and resets). Both are listed as errata of A and B in the
+integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -1045,6 +1083,55 @@ With ``W`` = 128 the weights take words 0 to 127, the timing word is word
 142 to 147, and words 129 to 131 and 148 to 255 (108) are free. In the odd
 weight words, bytes 2 and 3 would belong to lanes 6 and 7, so they are unused,
 and a weight run writes them as zero. Firmware takes the map from the lane count in ``ID``.
+
+Seven lanes
+~~~~~~~~~~~
+
+No part is built at ``LANES`` = 7, and it has no layout, but the RTL allows
+it: the derivative's RTL with the lane count set to 7, whose ``ID`` reads
+0x5DD00207. With ``EPL`` = 14, lane 6 serves electrodes 84 to 97. Electrodes
+96 and 97 have the sample 0 (section Signal and hypotheses), so their
+correlations stay 0 and their weights change no metric. Their weight bytes
+are byte 2 of words 28a + 25 and 28a + 27 for pen ``a``, and a weight run
+writes them as zero, as it writes byte 3 of every odd weight word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 7 lanes
+   * - electrodes a lane (``EPL``)
+     - 14
+   * - correlations a lane, lane SRAM words used
+     - 448, 224
+   * - lane pass (16 x ``EPL``)
+     - 224 cycles
+   * - lone set, first beat to end of its pass (13 + 16 x ``EPL``)
+     - 237 cycles
+   * - readout in the last pass
+     - 14 correlations a cycle
+   * - sample rate, set spacing
+     - 310 kS/s, 251 cycles
+   * - SRAMs
+     - 8
+   * - SRAM 9 weight words, timing word, sums, factors
+     - 0 to 111, 112, 116 to 125, 126 to 131
+   * - SRAM 9 free words
+     - 113 to 115 and 132 to 255 (124)
+
+The rule of the six-lane throughput holds: every set's own pass must end
+within the spacing of its first beat, a symbol's last set excluded. A
+symbol's first pass is held for the symbol end as at six lanes. Counted from
+the first beat of the last set (cycle 0), the last timing write comes at cycle
+260, the held pass starts two cycles later and ends at cycle 489, at any
+spacing below 252. Its figure is therefore 489 less the spacing, which meets
+the spacing from 245 cycles up (``pass_cycles`` 244). That is the closest
+spacing at which a seven-lane block keeps up, 318 kS/s. The sample rate is
+taken as 310 kS/s, which leaves the held pass 13 cycles and a lone set 14
+cycles inside the 251-cycle spacing, and the symbol end keeps its 28 cycles.
+The seven-lane block also keeps up at 300 kS/s, where no pass is held. These
+figures come from the bench at seven lanes (Eirene-SDD verification, section
+Seven-lane runs).
 
 
 Floorplan of the derivative

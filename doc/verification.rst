@@ -236,6 +236,20 @@ bench's ``stepping`` run also prints the respin's gate counts, which the
 respin's build hands it as defines, so that the respin's sign-off holds each
 change to its goal; the base's bench prints none.
 
+In stepping B the sequencer writes the decision figure and sets
+``SLIP_SEEN`` at the same clock edge, the one at which the decision is done,
+so a clear of ``PERF_DECISION`` in that cycle zeroes the figure and leaves
+the bit set. ``make perf-clear-order-case`` shows both outcomes. It builds
+stepping B from the RTL and the three respin patches and runs the
+``stepping`` run with a monitor beside the bench, then runs it again on a
+copy in which the clear gates the slip term, so that the clear wins. On
+stepping B the run passes, and the monitor sees two clears that met a
+slipping symbol end in their own cycle, each leaving ``SLIP_SEEN`` set and
+the figure at 0. With the clear winning, the same two clears leave both at 0,
+and the run fails on exactly one check, "no clear met the slip in its own
+cycle and left SLIP_SEEN set". That the figure write and the bit's set share
+an edge is read from the RTL, and the monitor shows it for those two cycles.
+
 The respin's final netlist was proved equal to its synthesized netlist in
 100 of 100 outputs, 11,036 of 11,036 registers and 513 of 513 SRAM inputs.
 Against the patched RTL the next states of 10,358 of 11,034 registers were
@@ -328,6 +342,40 @@ read, a write and a read back to back from the first cycle after the fabric
 reset. At commit 0471460 it found no slip in 1,717 cases. With the host
 side's wait for the previous handshake removed it found 829
 (``slip-probe-case``).
+
+``sdd6``'s mutants check, on its RTL with the access-reset and
+event-acknowledge fixes, caught 28 of 30 mutants (93.3%) and 20 of 20 in
+control logic, set mutants 11 and 23 aside by its own rule and proved 94, 108
+and 110 equivalent. Its two survivors, 27 and 28, are the base's 29 and 30, so
+the fixes added none; note that no mutant was drawn on the lines that they
+change. Both were put through the base's proofs on the derivative's RTL
+(``make sdd6-mutant-proofs`` and ``make sdd6-mutant-pdr``), with the same
+wrapper, rules and 1,800 s limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit
+     - change
+     - equivalence check
+     - property check
+   * - 27
+     - ``sdd_ahb``
+     - read-hold register also loaded on a write answer
+     - no answer, exit 2 after 80 s
+     - proved in 121 s
+   * - 28
+     - ``sdd_report``
+     - FIFO entry 15 written on every report while the write pointer is 15
+     - no answer, exit 2 after 1,128 s
+     - no answer after 1,800 s (frame 39)
+
+So mutant 27 is proved only by the stand-in, and mutant 28 stays open. Both
+checks failed on mutant 92 of the same run (the ERROR answer of the host's
+wait inverted, which the ``framing`` run catches), through the same wrapper
+(``make sdd6-mutant-proof-cases``): the equivalence check proved it different
+in 1 s and the property check found a counterexample at frame 26.
 
 Six-lane bench
 --------------
@@ -514,6 +562,159 @@ weight run and on every report, which never came (53 failed checks). The
 ``derivative`` run failed on ``PERF_SET`` 0 for both held sets. This is the
 case of review finding D1 that the figures alone cannot see.
 
+Reset sweeps
+------------
+
+Two runs of the testbench, ``+test=core-reset-sweep`` and
+``+test=fabric-reset-sweep``, reset one domain alone at a sequence of points
+across a symbol of traffic. They run outside the sign-off's bench, through
+``make reset-sweeps`` (steppings A and B and ``sdd6``) and
+``make lanes7-reset-sweeps`` (seven lanes), and ``+sweep_step=N`` runs every
+Nth point. Each point is run twice: once at the minimum length (3 T(hclk)
++ 0.2 ns for ``rst_n``, three to four ``hclk`` cycles for ``hresetn``,
+released in step with ``hclk``), and once long (400 ``clk`` or 100 ``hclk``
+cycles) with sets still arriving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - reset times
+     - points a length
+   * - pass
+     - 5, 60, 150 and 200 cycles after the first beat of set 3
+     - 4
+   * - symbol end
+     - 40, 24, 14, 8, 4, 2 and 0 cycles before the last timing write, and 3
+       after
+     - 8
+   * - overwrite pass
+     - 5 to 580 cycles after the next symbol's first beat, through its
+       weight run
+     - 6
+   * - report drain
+     - with ``rpt_ready`` held low, then 1, 2, 3 and 5 cycles after it rises
+     - 5
+   * - ``THRESHOLD`` update
+     - 2 ``hclk`` after the write in mid-symbol, and 2 before to 6 after the
+       last timing write of the symbol end that takes it
+     - 5
+   * - enable
+     - 0 to 20 ``hclk`` after the write of ``CTRL.ENABLE = 1``
+     - 8
+   * - held first pass (below eight lanes)
+     - 30, 10 and 1 cycles before the last timing write, and 2 and 5 after
+     - 5
+   * - SRAM 9 read, SRAM 9 write
+     - 0 to 6 and 8 ``hclk`` after the host's address phase
+     - 16
+
+After a core reset the bench reads ``STATUS`` back to back across the reset.
+One access goes on the bus in the cycle after the first read that shows
+``CORE_READY`` at 0 and must end in ERROR and do nothing. A second goes on
+the bus in the first cycle in which a read shows ``CORE_READY`` at 1 again (a
+``SYMBOLS`` read, an SRAM 9 read or an SRAM 9 write) and must be performed
+and answered OKAY. After a fabric reset the first transfer has its address
+phase in the first ``hclk`` cycle after ``hresetn`` rises. Each point is then
+checked against the specification and the model: the reports taken and lost,
+the ``STATUS`` bits, ``CONFIG_PENDING``, ``CTRL``, ``THRESHOLD`` and
+``WSHIFT``, the counters and performance registers, SRAM 9 word by word after
+a core reset (a word that port 0 was writing may hold its old or new value,
+the timing word byte by byte), and a whole symbol after the host has rewritten
+SRAM 9 and enabled again, whose reports must equal the model's.
+
+Where the specification leaves an outcome open, the sweep accepts either:
+a report on the port when a core reset falls may be taken or lost, and any
+leading part of the expected reports is accepted; an event a few cycles
+before a core reset may be lost; the first ``STATUS`` read that shows
+``CORE_READY`` at 0 can still show ``CORE_RESET`` at 0, because the bit is
+set at the end of that cycle (72 of 104 core points at eight lanes). The
+reports cannot tell an enable taken just before a fabric reset from one lost
+with it, nor a ``THRESHOLD`` update cut at the symbol end from one taken.
+``irq`` stays disabled in the sweeps, and the clocks stay at 78 and 48 MHz.
+
+Every bench check passed at every point of every level: 104 points of each
+reset at eight lanes, 114 at six and at seven. Every SRAM 9 access cut by a
+core reset (16 reads and 16 writes a level) was answered ERROR and not
+performed, and of the 16 writes cut by a fabric reset 10 were made and 6 not,
+none torn. The access in the first cycle with ``CORE_READY`` at 1 was
+performed with OKAY everywhere; in ``sdd6`` a read there took one wait state
+more at 55 of 76 points, because the host side waits for the reset's ERROR
+acknowledge to fall.
+
+The sweeps found one fault, of an assertion (finding X2 of the design
+review): ``a_done_in_budget`` in the decision unit looks back 17 cycles for a
+start, and a minimum core reset that cuts a decision inside that window is
+over before the window is, so the assertion fired at points 7 and 8 (resets
+14 and 8 cycles before the last timing write) at every lane count, and at
+the held pass 10 cycles before it below eight lanes. ``sdd6``'s patch
+``rtl_decide_assertion`` fixes it, and ``make decide-assertion-case`` shows
+the reworded assertion firing on a copy whose decision unit never raises
+``done``. ``make reset-sweeps`` passes the core sweeps of steppings A and B
+only as this erratum: every bench check passed and that assertion alone
+failed. ``make reset-sweep-misses`` runs them plainly and fails.
+
+``make reset-sweep-case`` is the bad input: a copy of the RTL in which a core
+reset no longer sets ``CORE_RESET`` fails the core sweep on the ``STATUS``
+read after ``CORE_READY`` low, and a copy of the bench whose model is never
+told of a dropped set fails the ``framing`` run.
+
+The bench now calls the model's dropped-set entry for every set that it
+drops, so a symbol whose set 125 is dropped ends lost at that set, and the
+``framing`` run checks ``SYMBOLS``, ``DROPS`` and ``STATUS`` between that
+set and the next ``smp_sym``. The sign-off bench keeps its runs and figures.
+
+Seven-lane runs
+---------------
+
+No part is built at ``LANES`` = 7, but the specification allows it, so the
+bench and the model run there. ``make lanes7-design`` copies the
+derivative's tree, sets ``LANES`` to 7 in the copy's top (failing when the
+derivative's line is not found) and writes a design file with the bench
+defines ``SDD_LANES=7`` and ``SDD_STEPPING_B``; ``ID`` reads 0x5DD00207. The
+runs are outside the sign-off and CI, and there is no synthesis, layout or
+gate-level simulation at seven lanes. The model needed no change. The bench
+takes the seven-lane spacing of 251 cycles (310 kS/s), writes a weight of
+63 into the bytes of electrodes 96 and 97, whose sample is 0, so that a
+sample reaching them would move the metrics, and fails a sustained workload
+at a spacing closer than the rate's when ``pass_cycles`` exceeds that
+spacing. At six and eight lanes no run changes.
+
+``make lanes7-bench`` runs all twelve runs, and all pass. The workload gives
+``set_spacing`` 251, ``sustained_sets`` 505, ``dropped_sets`` 0,
+``pass_cycles`` 238 and ``decision_cycles`` 26; every last set reads
+``PERF_SET`` 260 and a lone set 237 (13 + 16 x 14). At other spacings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing
+     - ``pass_cycles``
+     - run
+   * - 251
+     - 238
+     - passes
+   * - 245
+     - 244
+     - passes, the closest spacing
+   * - 244
+     - 245
+     - fails on ``pass_cycles`` against the spacing
+   * - 224
+     - 349
+     - fails, the held delay never made up, no set dropped
+
+``make lanes7-rate`` passes the workload at 245 cycles and requires it to
+fail at 244 on ``pass_cycles`` alone. ``make lanes7-beyond-case`` gives
+electrodes 96 and 97 the samples of electrodes 0 and 1 in a copy of the
+ingress, and requires the ``edges`` run to fail on the first report. A copy
+without the weight unit's branch for electrodes beyond 95 passed every run:
+that branch cannot change a result while those electrodes read 0, and no
+proof of it was run. ``make lanes7-reset-sweeps`` runs both sweeps at seven
+lanes, 114 points each, and both pass with the derivative's assertion fix.
+The model's self-check (``make model-check``) is written for the eight-lane
+map and is run at eight lanes only.
+
 Our own checks
 --------------
 
@@ -578,9 +779,6 @@ Known misses and weaknesses
   a cycle after taking the access, which the core never does. The slip probe
   found no slip at the specified periods, but the unmutated interface is not
   proved free of it.
-- The bench never calls the model's dropped-set entry, so a symbol lost
-  through a dropped set 125 is counted only at the next ``smp_sym``; a counter
-  check between the two would fail wrongly. No run checks there today.
 - A flipped gate in the decision unit ends the equivalence check with no
   answer instead of a counterexample. The target still fails on it, because
   only a proof passes, but the bad-input case uses the host interface.
@@ -589,7 +787,8 @@ Known misses and weaknesses
   simulation alone, which has no capture cycle.
 - The reset check misses a flop without reset whose input settles while the
   clock runs during reset.
-- The testbench never runs ``LANES`` = 7.
+- ``LANES`` = 7 runs only outside the sign-off and CI, on the RTL, with no
+  synthesis, layout or gate-level run.
 - The base's ``workload`` run starts its sets 262 cycles apart, not 260,
   because each set waits 260 cycles from the first beat before it and the
   pin driver starts it two cycles later. It is kept so that the base's runs
@@ -607,14 +806,15 @@ Known misses and weaknesses
   written behind a waiting ``THRESHOLD`` update never taken while the sample
   bus stood still (the shadow ``ENABLE`` now reaches the core through a
   synchronizer of its own). Both runs pass on the fixed RTL.
-- The clears of ``PERF_DECISION`` across a symbol end show the slip winning
-  only if ``SLIP_SEEN`` is set no later than the last timing write that ends
-  the decision figure. That order follows from the specification's symbol-end
-  plan but was not seen directly, and no RTL with the clear winning was built
-  to see the case fail on it.
-- The S5 sweep resets the fabric while the core is idle and can take the
-  enable at once. A fabric reset in mid-symbol is run once, with a
-  threshold update that the core cannot take before the reset.
+- The fabric reset sweep cannot tell an enable taken just before the reset
+  from one lost with it, nor a ``THRESHOLD`` update cut at the symbol end
+  from one that was taken, because the reports are the same either way.
+- The core sweeps of steppings A and B fail on the decision unit's assertion
+  ``a_done_in_budget`` (finding X2), which their RTL keeps; ``make
+  reset-sweep-misses`` runs them as listed misses.
+- The event case misses events on steppings A and B at 24 and 19.5 MHz of
+  ``hclk`` (finding X1), and ``make race-misses`` runs those runs as listed
+  misses.
 - A core reset that tears a word inside a byte lane cannot show in the RTL
   simulation, because the memory model writes whole byte lanes.
 
