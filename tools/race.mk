@@ -1,9 +1,10 @@
 # CROSSING RACES
 # The host interface's crossings with a synchronizer model whose first stage may resolve late:
-# an SRAM 9 access across a core reset of the minimum length (reset_race_tb on the top sdd), and
-# bursts of one event kind at slow fabric clocks (event_rate_tb on sdd_ahb). A run is named
-# BENCH-LEVEL-RATE, with the level A (rtl/), B (rtl/ with the respin's patches) or sdd6, and the
-# rate of hclk in MHz.
+# an SRAM 9 access across a core reset (reset_race_tb on the top sdd), and bursts of one event
+# kind at slow fabric clocks (event_rate_tb on sdd_ahb). A run is named BENCH-LEVEL-RATE, with
+# the level A (rtl/), B (rtl/ with the respin's patches) or sdd6 and the rate of hclk in MHz.
+# The access case holds rst_n low for max(3 T(hclk), 3 T(clk)), or for 2 T(hclk) in the runs
+# ending in -edges, the shortest reset that can span three rising edges of hclk.
 RACE_DIR := build/race
 RACE_MODEL := tests/models/sdd_sync_late.sv
 RACE_RTL_NAMES = $(filter-out sdd_sync.sv,$(notdir $(shell python3 -c \
@@ -18,19 +19,21 @@ race_hclk_48 := 20.833
 race_hclk_24 := 41.667
 race_hclk_19 := 51.28
 
-# A reset of two hclk periods at 24 MHz, 41.7 ns short of the minimum.
-race_reset_short := +reset_length_ns=83.334
+race_edges_48 := 41.666
+race_edges_24 := 83.334
 
 # RUNS
-RACE_PASS_RUNS := e1-A-48 e1-B-48 e1-sdd6-48 e1-A-24 e1-B-24 e1-sdd6-24 e1-sdd6-24-short \
+RACE_PASS_RUNS := e1-A-48 e1-B-48 e1-sdd6-48 e1-A-24 e1-B-24 e1-sdd6-24 \
+  e1-A-48-edges e1-B-48-edges e1-sdd6-48-edges e1-sdd6-24-edges \
   events-A-48 events-B-48 events-sdd6-48 events-sdd6-24 events-sdd6-19
-RACE_BAD_RUNS := e1-A-24-short e1-B-24-short events-A-24 events-B-24 events-A-19 events-B-19
-RACE_MISS_RUNS := events-A-24 events-B-24 events-A-19 events-B-19
+RACE_BAD_RUNS := e1-A-24-edges e1-B-24-edges events-A-24 events-B-24 events-A-19 events-B-19
+RACE_MISS_RUNS := $(RACE_BAD_RUNS)
 
 race_words = $(subst -, ,$*)
 race_bench = $(word 1,$(race_words))
 race_rtl = $(race_rtl_$(word 2,$(race_words)))
-race_args = +hclk_period_ns=$(race_hclk_$(word 3,$(race_words))) $(if $(word 4,$(race_words)),$(race_reset_short))
+race_args = +hclk_period_ns=$(race_hclk_$(word 3,$(race_words))) \
+  $(if $(word 4,$(race_words)),+reset_length_ns=$(race_edges_$(word 3,$(race_words))))
 race_inputs_e1 = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_args)
 race_inputs_events = $(RACE_MODEL) $(race_rtl)/sdd_clock_gate.sv $(race_rtl)/sdd_ahb.sv tests/event_rate_tb.sv \
   $(race_args)
@@ -69,8 +72,8 @@ race-cases: $(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS)))
 
 # ERRATA OF STEPPINGS A AND B
 # Each run passes only when the bench fails on the expected check and on no other. The access
-# case fails only with a reset shorter than the minimum, because at the minimum length the core
-# first samples the request two clk periods, less the window, after the host has dropped it.
+# case fails only with the shorter reset. At max(3 T(hclk), 3 T(clk)) the core first samples the
+# request two clk periods, less the window, after the host has dropped it, at any ratio.
 $(addprefix $(RACE_DIR)/bad-,$(addsuffix .log,$(RACE_BAD_RUNS))): $(RACE_DIR)/bad-%.log: FORCE race-trees
 	@mkdir -p $(RACE_DIR)
 	$(call simulate_bad,$(race_top_$(race_bench)),$@,$(race_bad_$(race_bench)),$(race_inputs_$(race_bench)))
@@ -83,20 +86,16 @@ race-errata: $(addprefix $(RACE_DIR)/bad-,$(addsuffix .log,$(RACE_BAD_RUNS)))
 	@echo "race-errata: $(words $(RACE_BAD_RUNS)) runs failed on their expected checks, logs in $(RACE_DIR)"
 
 # LISTED MISSES
-# The event runs that steppings A and B fail, run plainly. The target fails while any of them does.
+# The runs of race-errata, run plainly. The target fails while any of them does.
 race-misses: race-trees
-	@mkdir -p $(RACE_DIR)
 	@status=0; for run in $(RACE_MISS_RUNS); do \
-	  $(MAKE) --no-print-directory -s RACE_RUN=$$run race-miss-run || status=1; \
+	  $(MAKE) --no-print-directory -s $(RACE_DIR)/miss-$$run.log || status=1; \
 	done; exit $$status
 
-.PHONY: race-miss-run
-race-miss-run:
-	@$(SIM_CMD) --top event_rate_tb $(SIM_MODELS) $(RACE_MODEL) $(race_rtl_$(word 2,$(subst -, ,$(RACE_RUN))))/sdd_clock_gate.sv \
-	  $(race_rtl_$(word 2,$(subst -, ,$(RACE_RUN))))/sdd_ahb.sv tests/event_rate_tb.sv \
-	  +hclk_period_ns=$(race_hclk_$(word 3,$(subst -, ,$(RACE_RUN)))) > $(RACE_DIR)/miss-$(RACE_RUN).log 2>&1; \
-	status=$$?; echo "race-misses: $(RACE_RUN): $$(grep '^events: hclk' $(RACE_DIR)/miss-$(RACE_RUN).log), log $(RACE_DIR)/miss-$(RACE_RUN).log"; \
-	exit $$status
+$(addprefix $(RACE_DIR)/miss-,$(addsuffix .log,$(RACE_MISS_RUNS))): $(RACE_DIR)/miss-%.log: FORCE
+	@mkdir -p $(RACE_DIR)
+	@$(SIM_CMD) --top $(race_top_$(race_bench)) $(SIM_MODELS) $(race_inputs_$(race_bench)) > $@ 2>&1; \
+	status=$$?; echo "race-misses: $*: $$(grep -E '^(race|events): hclk' $@), log $@"; exit $$status
 
 # BAD INPUTS OF THE BENCHES' OTHER CHECKS
 # One-line mutants of sdd_ahb, each failing a check that the levels above never fail. A short
