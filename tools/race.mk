@@ -47,6 +47,10 @@ race_summary = grep -E '^(race|events): hclk' $@ | sed 's/^/$*: /'
 
 .PHONY: race-trees race-cases race-errata race-misses
 
+# A failed run keeps its log.
+.PRECIOUS: $(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS) $(addprefix bad-,$(RACE_BAD_RUNS)) \
+  $(addprefix miss-,$(RACE_MISS_RUNS))))
+
 # STEPPING B TREE
 # Patches must apply exactly, in the order listed.
 $(RACE_TREE_B)/patched: $(RTL_FILES) $(RACE_PATCHES_B) tools/race.mk
