@@ -4,8 +4,8 @@
 # and passes only when every property is proved and every reach check is reached.
 # handshake-proof-cases runs the bad input, the unfixed RTL of steppings A and B, which must fail
 # P1 and P3 with a counterexample, and the counterexample of P1-full through the exception on
-# the fixed RTL. handshake-proof-ratios places the access reset fault of steppings A and B between
-# two clock ratios.
+# the fixed RTL. handshake-proof-ratios places the access reset fault of steppings A and B, and
+# the configuration copy loaded during a core reset, between two clock ratios.
 PROOF_DIR := build/proof
 PROOF_SECONDS ?= 1800
 PROOF_FIXED_RTL := $(SDD6_TREE)/rtl/sdd_ahb.sv

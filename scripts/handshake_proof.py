@@ -95,6 +95,8 @@ SUITES = {
         ("P1-rule", "e1-periods-8-13", dict(E1, CLK_PERIOD="8", HCLK_PERIOD="13"), "proved"),
         ("P1-rule", "e1-periods-8-16", dict(E1, CLK_PERIOD="8", HCLK_PERIOD="16"), "proved"),
         ("P1-rule", "e1-periods-8-17", dict(E1, CLK_PERIOD="8", HCLK_PERIOD="17"), "counterexample"),
+        ("config-stale", "periods-8-16", {"CLK_PERIOD": "8", "HCLK_PERIOD": "16"}, "proved"),
+        ("config-stale", "periods-8-17", {"CLK_PERIOD": "8", "HCLK_PERIOD": "17"}, "counterexample"),
     ],
     "inherent": [
         ("P1-full", "core-resets-only", CORE_ONLY, "excepted"),
