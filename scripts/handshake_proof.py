@@ -99,7 +99,7 @@ SUITES = {
         ("config-stale", "periods-8-17", {"CLK_PERIOD": "8", "HCLK_PERIOD": "17"}, "counterexample"),
     ],
     "inherent": [
-        ("P1-full", "core-resets-only", CORE_ONLY, "excepted"),
+        ("P1-full", "", FREE, "excepted"),
     ],
 }
 
