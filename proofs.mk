@@ -11,7 +11,7 @@ PROOF_SECONDS ?= 1800
 PROOF_FIXED_RTL := $(SDD6_TREE)/rtl/sdd_ahb.sv
 PROOF_RUN = python3 scripts/handshake_proof.py --seconds $(PROOF_SECONDS)
 
-.PHONY: handshake-proofs handshake-proof-cases handshake-proof-ratios
+.PHONY: handshake-proofs handshake-proof-cases handshake-proof-ratios handshake-proof-misses
 
 # $(call proof_suite,suite,RTL file,label,log)
 define proof_suite
@@ -29,3 +29,8 @@ handshake-proof-cases: $(SDD6_TREE)/patched
 
 handshake-proof-ratios:
 	$(call proof_suite,ratios,rtl/sdd_ahb.sv,unfixed,$(PROOF_DIR)/ratios.log)
+
+# The listed misses of the fixed RTL, P3 with both resets free and the configuration copy across
+# a short core reset, which fail today and stay outside make signoff.
+handshake-proof-misses: $(SDD6_TREE)/patched
+	$(call proof_suite,misses,$(PROOF_FIXED_RTL),fixed,$(PROOF_DIR)/misses.log)

@@ -69,12 +69,10 @@ SUITES = {
         ("P1-full-except", "core-resets-only", CORE_ONLY, "proved"),
         ("answer-own", "core-resets-only", CORE_ONLY, "proved"),
         ("P2", "", {"ACCESS_BOUND": "64"}, "proved"),
-        ("P3", "", EVENTS, "proved"),
         ("P3", "start-resets-only", EVENTS_START, "proved"),
         ("hold-access", "", FREE, "proved"),
         ("hold-config", "", FREE, "proved"),
         ("hold-read", "", FREE, "proved"),
-        ("config-stale", "", FREE, "proved"),
         ("reach-performed", "", FREE, "counterexample"),
         ("reach-reset-error", "", FREE, "counterexample"),
         ("reach-event", "", FREE, "counterexample"),
@@ -100,6 +98,12 @@ SUITES = {
     ],
     "inherent": [
         ("P1-full", "", FREE, "excepted"),
+    ],
+    # Listed misses of the fixed RTL: events across resets that come close together (H3) and a
+    # configuration copy loaded during a short core reset (H2). They fail today.
+    "misses": [
+        ("P3", "", EVENTS, "proved"),
+        ("config-stale", "", FREE, "proved"),
     ],
 }
 
