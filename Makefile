@@ -270,7 +270,8 @@ ci:
 	  "$(SIGNOFF) run signoff/sdd.toml --early $(BUILD_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-early" \
 	  "$(MAKE) sdd6-design && $(SIGNOFF) run signoff/sdd6.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci-sdd6-function" \
 	  "$(MAKE) sdd6-spacing-case" \
-	  "$(MAKE) sdd6-place && $(SIGNOFF) run signoff/sdd6.toml --early $(SDD6_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6-early"
+	  "$(MAKE) sdd6-place sdd6-test-strip-enable && $(SIGNOFF) run signoff/sdd6.toml --early $(SDD6_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6-early" \
+	  "$(MAKE) reset-sweep-case decide-assertion-case perf-clear-order-case race-bench-cases handshake-proof-cases"
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command over every check, and our own checks on the final
@@ -310,7 +311,13 @@ signoff: gds picture
 	  "$(MAKE) sdd6-scan-sim sdd6-scan-sim-cases SCAN_DB=$(SDD6_DIR)/6_final.odb" \
 	  "$(MAKE) sdd6-reset-x-sim sdd6-reset-x-sim-cases sdd6-spacing-case" \
 	  "$(MAKE) sdd6-equiv-place sdd6-equiv-cases EQUIV_PLACE_DB=$(SDD6_DIR)/6_final.odb" \
-	  "$(MAKE) sdd6-views sdd6-check-views sdd6-test-views"
+	  "$(MAKE) sdd6-views sdd6-check-views sdd6-test-views" \
+	  "$(MAKE) sram-margin respin-sram-margin sdd6-sram-margin sram-margin-case" \
+	  "$(MAKE) race-cases race-errata race-bench-cases" \
+	  "$(MAKE) handshake-proofs handshake-proof-cases" \
+	  "$(MAKE) reset-sweeps reset-sweep-case decide-assertion-case" \
+	  "$(MAKE) lanes7-bench lanes7-rate lanes7-beyond-case lanes7-reset-sweeps" \
+	  "$(MAKE) model-check perf-clear-order-case sdd6-mutant-proof-cases"
 
 # RELEASED STEPPINGS
 # Steppings A and B must rebuild as released: their synthesized netlists and final DEFs equal
@@ -337,8 +344,8 @@ include tools/mutant_equiv.mk
 include views.mk
 include eco.mk
 include sdd6.mk
--include tools/race.mk
--include tools/sweep.mk
--include tools/lanes7.mk
--include proofs.mk
--include sram.mk
+include tools/race.mk
+include tools/sweep.mk
+include tools/lanes7.mk
+include proofs.mk
+include sram.mk
