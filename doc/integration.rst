@@ -47,42 +47,45 @@ other domain then sees.
 Errata of steppings A and B
 ---------------------------
 
-Two weaknesses of the host interface's crossings are shared by steppings A
+Three weaknesses of the host interface's crossings are shared by steppings A
 and B and fixed in the six-lane derivative ``sdd6`` (specification, section
-Clocks and resets). Both bounds below are for ``clk`` at 78 MHz, so
-T(clk) = 12.82 ns. The figures of the cases come from the runs that the
-verification notes name in their section Crossing races.
+Clocks and resets), and a fourth is shared by all three. The bounds below are
+for ``clk`` at 78 MHz, so T(clk) = 12.82 ns, and w is a synchronizer first
+stage's resolution window, taken as 0.5 ns. The figures of the cases come
+from the runs that the verification notes name in their sections Crossing
+races and Handshake property check.
 
 **SRAM 9 access across a short core reset.** A host access to SRAM 9 or a
 core register that is waiting for the core's answer when ``rst_n`` falls is
 answered with ERROR. Steppings A and B rely on the host side dropping its
 request before the core's request synchronizer first samples it after the
-reset, and that holds only for a reset of the specified length. The host side
-sees the reset through a two-flop synchronizer. It sees it two ``hclk``
-edges after the fall, or three when the fall comes within the first stage's
-resolution window w of an edge and that stage resolves late, and it drops the
-request at the next edge. The request is therefore gone at most
-3 T(hclk) + w after the fall. The core's request synchronizer is held in
-reset until the reset synchronizer releases it two ``clk`` edges after
-``rst_n`` rises, so it first samples the request at least L + 2 T(clk) after
-the fall, where L is the time that ``rst_n`` stays low. The request is gone
-in time while
+reset. The host side sees the reset through a two-flop synchronizer, two
+``hclk`` edges after the fall, or three when the fall comes within w of an
+edge and the first stage resolves late, and it drops the request at the next
+edge, at most 3 T(hclk) + w after the fall. The core's request synchronizer
+is held in reset until the reset synchronizer releases it two ``clk`` edges
+after ``rst_n`` rises, so it first samples the request at least
+L + 2 T(clk) after the fall, where L is the time that ``rst_n`` stays low.
+The request is gone in time while
 
     L > 3 T(hclk) - 2 T(clk) + w.
 
-The specification's minimum, L = 3 T(hclk) or more, meets this at any clock
-ratio with a margin of 2 T(clk) - w, about 25.4 ns at 78 MHz. A shorter
-reset can break it when the fabric clock is slow: at 24 MHz a reset of
-83.3 ns (two ``hclk`` cycles) had the core perform a write that the host
-answered with ERROR, in 6,535 of 79,768 cases of the access case (below).
-The measured bound was 99 to 101 ns at 24 MHz and 37 to 38 ns at 48 MHz,
-against 99.9 and 37.4 ns from the formula with w = 0.5 ns. A refused write
-lands before the host can make a new access, so a host that rewrites SRAM 9
-after every core reset, as the specification asks, overwrites it, unless the
-word is one that it does not rewrite. The workarounds are:
+A reset of three full ``hclk`` periods meets this at any ratio, with
+2 T(clk) - w to spare (25.4 ns measured at 48 and at 24 MHz). A reset that
+spans only three ``hclk`` edges can be as short as just over 2 T(hclk), and
+then the bound becomes T(hclk) < 2 T(clk) - w, that is ``hclk`` above
+39 MHz. At 48 MHz that leaves 4.5 ns. At 24 MHz, with ``rst_n`` low for
+2 T(hclk) = 83.3 ns, the core performed 13,070 of 79,768 accesses (6,535
+writes and 6,535 reads) that the host had answered with ERROR, on each
+stepping. The property check places the limit between 39 MHz (proved) and
+36.7 MHz (counterexample). A refused write lands before the host can make a
+new access, so a host that rewrites SRAM 9 after every core reset, as the
+specification asks, overwrites it unless the word is one that it does not
+rewrite. Any one of these avoids the fault:
 
-- ``rst_n`` held low for at least three cycles of both clocks, as the
-  specification requires, with no glitch shorter than that,
+- ``rst_n`` held low for at least three full periods of ``hclk`` (and of
+  ``clk``), counted in time and not in edges,
+- an ``hclk`` of 40 MHz or more,
 - no access to SRAM 9 or a core register outstanding when ``rst_n`` falls,
   for example a core reset that only the bus master itself asserts, after its
   last access to the decoder has completed.
@@ -91,19 +94,62 @@ word is one that it does not rewrite. The workarounds are:
 whose level is held for at least three core cycles (38.46 ns). The host side
 samples it at every ``hclk`` edge, and a first stage that resolves late needs
 one edge more, so a level is sure to be seen only while T(hclk) is shorter
-than 3 T(clk) less that stage's resolution window, that is with ``hclk``
-above 26 MHz. Below that, two events of one kind three or more core cycles
-apart can flip the toggle and back between two samples, and their ``STATUS``
-bit and interrupt are not set. In practice only ``REPORT_DROPPED`` meets such
-pairs, when four or more reports in a row find the FIFO full; sets, lost
-symbols and decided symbols come hundreds of cycles apart. ``DROPS`` still
-counts every dropped report and set. Any one of these avoids the fault:
+than 3 T(clk) - w, that is with ``hclk`` above 26 MHz. Below that, two
+events of one kind three core cycles apart can flip the toggle and back
+between two samples, and their ``STATUS`` bit and interrupt are not set. The
+event case missed 26 of 1,169 bursts at 24 MHz and 104 of 1,442 at 19.5 MHz
+on each stepping, all of them four reports in a row or a pair three cycles
+apart. In practice only ``REPORT_DROPPED`` meets such pairs, when four or
+more reports in a row find the FIFO full; sets, lost symbols and decided
+symbols come hundreds of cycles apart. ``DROPS`` still counts every dropped
+report and set. Any one of these avoids the fault:
 
 - an ``hclk`` of 27 MHz or more,
 - firmware that reads ``DROPS`` instead of relying on ``REPORT_DROPPED`` and
   its interrupt,
 - a report consumer that keeps ``rpt_ready`` high, so that no report is
   dropped.
+
+**Stale synchronizers after a fabric reset.** A fabric reset restarts the
+host side's acknowledge synchronizer at 00 and its ready synchronizer at
+"ready", whatever the core shows. In steppings A and B a read taken in the
+first cycle after ``hresetn`` rises raises its request at the second
+``hclk`` edge, on the synchronizer's reset value, before it has sampled the
+core. Two faults follow. The property check found both, and the bench, at
+48 MHz, neither:
+
+- The core's acknowledge of an access that the fabric reset cut falls only
+  after its request synchronizer has seen the request low, up to 4 T(clk)
+  after ``hresetn`` falls. If the host samples it still high after the
+  reset, the next access takes that old answer: a read returns the old read
+  data, and the core never performs the access. With a fabric reset of
+  L = max(3 T(hclk), 3 T(clk)) the host first samples L + T(hclk) after the
+  fall, which leaves L + T(hclk) - 4 T(clk) - w, 32 ns at 48 MHz and none
+  once ``hclk`` is as fast as ``clk``. A reset that spans three edges only
+  leaves less.
+- A fabric reset that ends while the core is still in reset, or within a few
+  ``clk`` cycles after it, as at power-up with both resets released
+  together, lets the host take an access on the stale "ready", raise the
+  request once the core is out of reset, and then answer ERROR when the ready
+  synchronizer catches up, while the core performs the access.
+
+Either of these avoids both: no access to SRAM 9 or a core register in the
+first eight ``hclk`` cycles after ``hresetn`` rises (a read of ``ID`` or
+``STATUS`` first is enough), or ``hresetn`` released a few ``clk`` cycles
+after ``rst_n`` and held for three full periods of both clocks, with ``hclk``
+below 78 MHz.
+
+**Configuration copy across a short core reset (also ``sdd6``).** The host
+side loads the configuration hold copy only while its ready synchronizer
+reads "ready". A core reset that falls just before a load and lasts only a
+little over two ``hclk`` periods (three edges) can end before the host side
+raises the request, so the core sees the request low and then takes the copy
+that was loaded during its reset, which may carry ``ENABLE`` at 1. This has
+the same bound as the access case, L > 3 T(hclk) - 2 T(clk) + w, so it cannot
+happen with a reset of three full ``hclk`` periods, nor with a reset of three
+edges above 39 MHz; the property check proves it at 39 MHz and finds it at
+36.7 MHz. The workarounds of the access case avoid it too. ``sdd6`` keeps it.
+
 
 Port budgets
 ------------
