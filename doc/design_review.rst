@@ -8,7 +8,7 @@ the fixes are part of the specification. A second reading of the plan later
 added six cases (S1 to S6), and the plan of the six-lane derivative ``sdd6``
 four more (D1 to D4). A reading of release 2.0 added E1, and our check of the
 host interface's other crossings and the reset sweeps that E1 called for
-found X1 and X2. The table keeps each finding with the test or run that
+found X1 to X5. The table keeps each finding with the test or run that
 covers it. The section Status says which of them exist and pass in
 the current tree.
 
@@ -274,29 +274,30 @@ the current tree.
        every run of ``sdd6``, and the release run's byte comparison of
        steppings A and B with release 1.2.
    * - E1
-     - An SRAM 9 write that waits for the core when ``rst_n`` falls, with the
-       minimum reset, was argued to be refused by the host and performed by
-       the core below 39 MHz of ``hclk``: the host's ready synchronizer,
-       its first stage resolving late, was taken to drop the request up to
-       4 T(hclk) after the fall, and the core to sample it 3 T(hclk) +
-       2 T(clk) after it. The case measured otherwise. A first stage
-       resolves late only when the fall comes within its resolution window
-       of an edge, so the host drops the request at most 3 T(hclk) plus that
-       window after the fall, and the minimum reset leaves 2 T(clk) less
-       the window at any ratio (25.4 ns at 48 and at 24 MHz). Steppings A and
-       B fail only with a reset shorter than the minimum.
-     - serious as argued, met by A and B within the reset rule
+     - An SRAM 9 write that waits for the core when ``rst_n`` falls is
+       refused by the host and performed by the core when the reset is short
+       and the fabric clock slow. The host drops the request at most
+       3 T(hclk) plus a first stage's resolution window w after the fall, and
+       the core first samples it L + 2 T(clk) after it. A reset of three full
+       ``hclk`` periods leaves 2 T(clk) - w at any ratio (25.4 ns measured at
+       48 and 24 MHz), but one that spans only three edges, just over
+       2 T(hclk), fails below 39 MHz: at 24 MHz with 2 T(hclk) A and B
+       performed 13,070 of 79,768 refused accesses. The finding's own
+       arithmetic, 4 T(hclk) for the host's drop, counts the late first stage
+       one period too late, and the plan's three cycles did not say whether
+       they are counted in time or in edges.
+     - serious
      - The core takes no request raised before its reset ended: in
        ``sdd6`` a core reset leaves the access handshake answered with
        ERROR until the request is seen low (patch ``rtl_access_reset``). A
-       and B keep their reliance on the reset's length, given with its
-       bound among the errata of the integration notes.
-     - ``make race-cases``: the access case at 48 and 24 MHz with the
-       minimum reset on A, B and ``sdd6`` (none failed), and ``sdd6`` with a
-       reset of two ``hclk`` cycles at 24 MHz (none failed);
-       ``make race-errata``: A and B with that short reset, which must
-       fail; ``make handshake-proofs`` and ``make handshake-proof-cases``,
-       the property check of the access handshake.
+       and B keep the reliance, listed with its bound and workarounds among
+       the errata of the integration notes.
+     - ``make race-cases``: the access case at 48 and 24 MHz, with resets of
+       3 T(hclk) and 2 T(hclk), on A, B and ``sdd6`` (``sdd6`` fails none);
+       ``make race-errata``: A and B at 24 MHz with 2 T(hclk), which must
+       fail; ``make handshake-proofs`` (P1 proved on ``sdd6`` with both
+       resets free), ``handshake-proof-cases`` (A and B fail it) and
+       ``handshake-proof-ratios`` (the limit between 39 and 36.7 MHz).
    * - X1
      - An event toggle that flips and flips back three core cycles later
        (four reports in a row that find the FIFO full) can fall between two
@@ -322,6 +323,41 @@ the current tree.
      - ``make reset-sweeps`` (the core sweeps of A and B pass only as this
        erratum, ``sdd6``'s pass), ``make decide-assertion-case`` (the
        reworded assertion fires when ``done`` never comes).
+   * - X3
+     - After a fabric reset the host side's acknowledge and ready
+       synchronizers restart at 00 and "ready" and are trusted before they
+       have sampled the core. The next access can take the acknowledge of
+       one that the reset cut, and the core never performs it; and with a
+       fabric reset that ends around the end of a core reset, an access can
+       be answered ERROR and performed.
+     - serious
+     - In ``sdd6`` the host raises no access or configuration request until
+       four ``hclk`` edges after a fabric reset (patch ``rtl_fabric_arm``).
+       Listed for A and B among the errata.
+     - ``make handshake-proofs``: P1, P1-full with its exception and the
+       own-answer property proved on ``sdd6`` with both resets free, which
+       failed before the patch.
+   * - X4
+     - A configuration hold copy loaded while the host side still reads
+       "ready" during a core reset that spans only three edges can be
+       requested after that reset ended, so the core takes it, possibly with
+       ``ENABLE`` at 1. It has the bound of E1, below 39 MHz.
+     - moderate
+     - Not fixed, in any level. The workarounds of E1 avoid it. Listed in
+       the integration notes and as open.
+     - ``make handshake-proof-ratios`` (proved at 39 MHz, counterexample at
+       36.7 MHz), ``make handshake-proof-misses`` (fails on ``sdd6``).
+   * - X5
+     - In ``sdd6``'s event acknowledge, an event in the first ``clk`` edges
+       after a core reset counts with the reset's own flip and is lost, and a
+       flip cut by a core reset can reach the host afterwards and be taken as
+       the acknowledge of the next flip.
+     - minor
+     - Not fixed. The core comes back from a reset disabled and produces no
+       event at once; the second case needs two resets close together.
+       Listed as open.
+     - ``make handshake-proof-misses`` (P3 with both resets free fails on
+       ``sdd6``; proved with no reset after the first).
 
 Status
 ------

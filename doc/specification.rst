@@ -476,7 +476,11 @@ reset, asserted asynchronously. ``rst_n`` is released through a two-flop
 synchronizer, bypassed in test mode. ``hresetn`` is released in step with
 ``hclk`` by the fabric and is used directly, so the slave takes a transfer in
 the first cycle after reset. Each reset must be held low for at least three
-cycles of both clocks.
+cycles of both clocks, counted in time: three full periods of each. A reset
+that spans three edges of a clock can be just over two of its periods long,
+and with such a reset a waiting SRAM 9 access of steppings A and B and the
+configuration copy of every level can go wrong below 39 MHz of ``hclk``
+(integration notes, section Errata of steppings A and B).
 
 A core reset alone clears the datapath, the report FIFO and the core side of
 every crossing. The sample bus is ignored and ``rpt_valid`` is low. The host
@@ -510,10 +514,17 @@ to idle instead and rely on the host side dropping a waiting request before
 the core's request synchronizer first samples it after the reset. The host
 side drops it at most three ``hclk`` periods and a synchronizer's resolution
 window after the reset falls, and the core samples no earlier than the
-reset's length and two ``clk`` periods after the fall. A reset of at least
-the minimum length therefore leaves two ``clk`` periods less that window at
-any ratio, but a shorter reset does not, so the integration notes give the
-bound among the errata of both steppings.
+reset's length and two ``clk`` periods after the fall. A reset of three full
+periods therefore leaves two ``clk`` periods less that window at any ratio,
+but a reset that spans only three ``hclk`` edges does not below 39 MHz, so
+the integration notes give the bound among the errata of both steppings.
+
+After a fabric reset the host side's acknowledge and ready synchronizers
+restart at their reset values, which need not be the core's. In ``sdd6`` the
+host side therefore raises no access or configuration request until four
+``hclk`` edges after ``hresetn`` rises, so that they have sampled the core.
+Steppings A and B raise a request on the reset values, and the integration
+notes list what can follow.
 
 Each event kind crosses to the host side as a toggle. In ``sdd6`` a toggle
 flips again only once the host side's copy of it (``event_seen``),
@@ -536,7 +547,8 @@ core's synchronized request falls within three core cycles of the reset, and
 the reset lasts at least three cycles of both clocks, so the hold copy never
 changes while the core can still take it. This holds for a configuration
 written in the first ``hclk`` cycle after ``hresetn`` rises too, which reaches
-the hold copy at the third ``hclk`` edge after the rise.
+the hold copy at the third ``hclk`` edge after the rise (in ``sdd6`` not
+before the fourth).
 
 Only the request, acknowledge and their synchronizers are reset. The held
 address, data, configuration and read-data registers of a crossing have no
@@ -976,8 +988,11 @@ that stepping A shares is listed as an erratum of stepping A. Two faults of
 the host interface's crossings that steppings A and B share, a waiting SRAM 9
 access across a core reset and an event pair that a slow ``hclk`` misses, are
 fixed in ``sdd6`` by its patches ``rtl_access_reset`` and ``rtl_event_ack``
-(section Clocks and resets). Both are listed as errata of A and B in the
-integration notes.
+(section Clocks and resets), and a third, synchronizers trusted before they
+have sampled the core after a fabric reset, by ``rtl_fabric_arm``. All three
+are listed as errata of A and B in the integration notes. The patch
+``rtl_decide_assertion`` corrects an assertion of the decision unit, which
+synthesis leaves out.
 
 .. list-table::
    :header-rows: 1

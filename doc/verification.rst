@@ -562,6 +562,232 @@ weight run and on every report, which never came (53 failed checks). The
 ``derivative`` run failed on ``PERF_SET`` 0 for both held sets. This is the
 case of review finding D1 that the figures alone cannot see.
 
+Crossing races
+--------------
+
+The host interface's crossings are simulated with a model of the two-flop
+synchronizer (``tests/models/sdd_sync_late.sv``) that the race benches
+compile in place of the RTL module. When the input of a first stage changed
+less than ``+meta_window_ns`` (0.5 ns) before the capturing edge, that stage
+takes the old or the new value by ``+meta_policy`` (``late``, ``early`` or
+``random`` with ``+seed``), so a change can take one edge longer to show.
+Outside the window the model behaves as the RTL module, which a comparison
+on random input kept clear of the window showed (9,967 edges, not kept as a
+target). The runs below use ``late``. Only ``sdd_sync`` instances resolve
+late; the reset synchronizer and the event toggles' later stages do not.
+
+``tests/reset_race_tb.sv`` drives the top ``sdd`` with ``clk`` at 12.82 ns
+and ``hclk`` at 48 or 24 MHz, with the core disabled. For each case ``clk``
+restarts at a phase 0 to 12.82 ns after an ``hclk`` edge, the host writes or
+reads SRAM 9 word 5, and ``rst_n`` falls at a time swept in 0.25 ns steps
+from one ``hclk`` period before the request to 150 ns after it. It stays low
+for max(3 T(hclk), 3 T(clk)), or in the runs named ``edges`` for 2 T(hclk),
+the shortest reset that can span three rising edges of ``hclk``. The bench
+watches both ports of SRAM 9 and checks that every access is answered, that
+none is performed after the fall, that an OKAY write is in the word and an
+OKAY read returns it, and that the first access after the reset, taken in
+the first ``hclk`` cycle with ``CORE_READY`` at 1, gets its own answer. The
+margin of a case is the time from the host dropping its request to the core
+request synchronizer's first sample after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``hclk``
+     - ``rst_n`` low
+     - cases
+     - failed
+     - smallest margin
+   * - A, B, ``sdd6``
+     - 48 MHz
+     - 62.5 ns
+     - 71,136 each
+     - 0
+     - 25.364 ns
+   * - A, B, ``sdd6``
+     - 24 MHz
+     - 125 ns
+     - 79,768 each
+     - 0
+     - 25.408 ns
+   * - A, B, ``sdd6``
+     - 48 MHz
+     - 41.7 ns (2 T(hclk))
+     - 71,136 each
+     - 0
+     - 4.474 ns
+   * - A, B
+     - 24 MHz
+     - 83.3 ns (2 T(hclk))
+     - 79,768 each
+     - 13,070 each
+     - -16.372 ns
+   * - ``sdd6``
+     - 24 MHz
+     - 83.3 ns (2 T(hclk))
+     - 79,768
+     - 0
+     - -16.372 ns
+
+With a reset of three full ``hclk`` periods neither stepping fails at
+24 MHz: the host's ready synchronizer takes a third edge only when the fall
+comes within its window, so the host drops the request at most 3 T(hclk) +
+w after the fall, and the margin is 2 T(clk) - w at any ratio. The failure
+of review finding E1 needs a reset that spans three edges but is shorter than
+3 T(hclk) - 2 T(clk) + w. Single runs on A placed that threshold between 99
+and 101 ns at 24 MHz and between 37 and 38 ns at 48 MHz. Every failure of A
+and B is an access answered ERROR and performed after the reset (the first
+163.4 ns after the fall). ``sdd6`` sees the same negative margin and fails
+none, because its core takes no request until it has seen the request low.
+
+``tests/event_rate_tb.sv`` drives ``sdd_ahb`` alone. A burst raises
+``ev_report_dropped`` for 2, 3 or 4 ``clk`` cycles in a row, or in two single
+cycles 3 to 6 cycles apart, at every phase of one ``hclk`` period in 0.25 ns
+steps. After each burst the host reads ``STATUS``, expects
+``REPORT_DROPPED``, clears it and reads it back as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 48 MHz
+     - 24 MHz
+     - 19.5 MHz
+   * - A, B
+     - 588 bursts, 0 missed
+     - 1,169 bursts, 26 missed
+     - 1,442 bursts, 104 missed
+   * - ``sdd6``
+     - 588 bursts, 0 missed
+     - 1,169 bursts, 0 missed
+     - 1,442 bursts, 0 missed
+
+On A and B only four reports in a row and a pair three cycles apart are
+missed; a pair four cycles apart never was, even at 19.5 MHz.
+
+``make race-cases`` runs the 15 passing runs (about 5 minutes at two jobs),
+and ``make race-errata`` the six runs of A and B that must fail (the access
+case at 24 MHz with the 2 T(hclk) reset, the event case at 24 and 19.5 MHz),
+each passing only when the run fails on its expected check and no other.
+``make race-misses`` runs those six plainly, as listed misses. ``make
+race-bench-cases`` runs five one-line mutants of the host interface, each of
+which must fail an expected check of the race benches: the host's wait
+ignoring ``CORE_READY``, inverted write data, every access captured as a
+write, the host's wait ending only on OKAY (on ``sdd6``) and ``STATUS``
+writes ignored. Not covered: the core enabled, the paths that make a host
+write wait longer, and any netlist. A mutant that lets the host raise a
+request before the acknowledge falls still passes the race benches.
+
+Handshake property check
+------------------------
+
+``make handshake-proofs`` checks the host interface (``sdd_ahb`` with the
+core reset synchronizer) with the open tools' property check: the model is
+made a single-clock netlist, reduced to an AIG and handed to ABC's pdr, and
+each counterexample is replayed and its trace written
+(``scripts/handshake_proof.py``, ``tests/proofs/``). The model:
+
+- Clocks. Each step may give a ``clk`` edge, an ``hclk`` edge, both or
+  neither. From one edge of a clock to its next, the other gives at most four
+  edges. This admits every fixed ratio of ``hclk`` to ``clk`` from 1/4 to 4
+  at any phase, and sequences whose ratio varies within that band. Ratio runs
+  narrow the band or fix both periods in steps (8 and 13 for 78 and 48 MHz).
+- Synchronizers. A first stage whose input changed in the step before its
+  capturing edge takes the old or the new value, freely and bit by bit.
+- Resets. ``rst_n`` and ``hresetn`` fall at any step and rise once they have
+  been low over three edges of both clocks. A reset counted in edges can be
+  as short as just over two periods, which is shorter than the bench's.
+- AHB master free, changing only at ``hclk`` edges, with ``hwdata`` narrowed
+  to bits 0 to 4. The core answers each ``acc_request`` within four ``clk``
+  edges, with ``acc_error`` free and ``acc_rdata`` narrowed to bits 0 and 1;
+  ``cfg_taken`` and the event inputs are free. Address bit 2 tags one access,
+  which ties the host's take, request and answer to the core's begin.
+- Registers without reset start at 0, and nine reach checks show that the
+  model gets to a performed write, an ERROR after a reset, an event in
+  ``STATUS``, a begun access cut by a core reset and a fabric reset during a
+  request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - ``sdd6``
+     - A and B
+   * - P1: an access whose request was raised before a core reset ended is
+       never begun after that reset began, and no access answered ERROR
+       after a core reset in its flight is begun after it
+     - proved, both resets free
+     - counterexample (``make handshake-proof-cases``)
+   * - P1-full: no access is both answered ERROR and begun, except one that
+       the core began before a core reset that came before the answer
+     - proved, both resets free; without the exception a counterexample
+       through it
+     - not run
+   * - every access gets its own answer
+     - proved, both resets free
+     - counterexample (run apart, not kept)
+   * - P2: an access is answered within 64 ``hclk`` edges of its request,
+       unless a fabric reset comes
+     - proved
+     - proved (run apart, not kept)
+   * - P3: an event taken with both resets high sets its ``STATUS`` bit
+       within 16 ``hclk`` edges
+     - proved with no reset after the first; counterexample with resets free
+       (listed miss)
+     - counterexample
+   * - the three hold assertions of ``sdd_ahb``
+     - proved
+     - proved (run apart, not kept)
+   * - no configuration copy loaded before a core reset ended is requested
+     - counterexample (listed miss)
+     - counterexample
+
+Each proof took under 40 s, and ``make handshake-proofs`` takes about 90 s.
+``make handshake-proof-ratios`` places the access fault of A and B between
+39 MHz (proved) and 36.7 MHz (counterexample of 133 steps) with one fabric
+reset at the start, the bound 2 T(clk) - T(hclk) of a reset of three edges,
+and the configuration copy between the same two ratios. The event fault of A
+and B is proved with up to two ``clk`` edges in each ``hclk`` period and
+fails from two to three on, which reaches a ratio of 1/3 (at 25 MHz a
+counterexample of 519 steps). ``make handshake-proof-misses`` runs the two
+properties that ``sdd6`` still fails.
+
+The check found more than the case. With both resets free, before
+``sdd6``'s patch ``rtl_fabric_arm``, P1 and the own-answer property failed on
+``sdd6`` too, through the host side's synchronizers that a fabric reset
+restarts at 00 and "ready" (finding X3): the next access could take the
+acknowledge of one that the reset cut, and an access taken on a stale
+"ready" could be answered ERROR and performed. The patch makes the host wait
+four ``hclk`` edges after a fabric reset before it raises a request, and
+both properties are now proved. Steppings A and B keep the fault (integration
+notes, section Errata of steppings A and B). Two findings stay open in
+``sdd6`` as well as in A and B:
+
+- The configuration copy (finding X4). A hold copy loaded while the host
+  side still reads "ready" during a core reset that spans only three edges
+  can be requested after the reset ended, so the core takes it, possibly with
+  ``ENABLE`` at 1. It needs the same short reset as E1 below 39 MHz.
+- Events across resets (finding X5). In ``sdd6`` the returned seen copy
+  resets to 1, so an event in the first ``clk`` edges after a core reset
+  counts with the reset's own flip, which the host does not report, and a
+  flip cut by a core reset within a step or two can reach the host after the
+  reset and be taken as the acknowledge of the next flip, so that a later
+  flip is lost at a slow ``hclk``. The core produces no event in the first
+  cycles after a reset, since it comes back disabled; the second case needs
+  two resets close together.
+
+An event that comes after the flip of its kind reached ``STATUS`` but
+before the core has seen that (two to three ``clk`` edges) counts with the
+flip, so a host clear in between loses it. P3 exempts these events, as the
+interface document states.
+
+The model's weaknesses: the core's answer within four ``clk`` edges is an
+assumption (``sdd_wpos`` can wait longer while its ports are busy); only
+event kind 0 is watched; a late first stage moves a sample by one step; the
+hold assertions are carried into the monitor by hand; P2's least bound lies
+between 57 and 60 edges and P3's was not searched.
+
 Reset sweeps
 ------------
 
