@@ -376,6 +376,13 @@ synthesized netlist (R15). S3 to S6 were answered by the runs ``config`` and
 ``resets``: S4 and S6 failed on the RTL before their fixes, S3 and S5 passed
 on it.
 
+E1 and X1 to X5 are covered by the runs that their rows name, which
+``make signoff`` runs, except the listed misses: the runs of steppings A and
+B that must fail (``make race-misses`` and ``make reset-sweep-misses``) and
+the two properties that ``sdd6`` still fails (``make
+handshake-proof-misses``, X4 and X5). X4 and X5 are open in ``sdd6``, and E1,
+X1, X2 and X3 stay in steppings A and B as errata.
+
 The specified method still fails in three cases that comparison with the
 model cannot show, listed in the specification's section Limits of the
 method. The two probe runs that show them fail today and are kept as listed
