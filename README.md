@@ -27,29 +27,32 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Release 2.0 (commit 22cf75b) passes the sign-off command on both steppings
+Release 2.1 (commit da819a0) passes the sign-off command on both steppings
 and on the six-lane derivative `sdd6`, and every step of our own checks:
-run r17 rebuilt all three from a clean checkout with an empty build folder
+run r19 rebuilt all three from a clean checkout with an empty build folder
 and gave SIGNOFF PASS on each. Steppings A and B rebuilt as released: their
 synthesized netlists and final DEFs equal those of release 1.2 (run r12)
 byte for byte (`make release-compare`), and their figures are unchanged.
+`sdd6` carries four new patches: three fixes of the host interface's
+crossings and one of an assertion. Steppings A and B keep those faults, which
+the integration notes list as errata with their bounds and workarounds.
 The listed items in `signoff/pending` fail none of the checks that
 `make signoff` runs: they are weaknesses of the tests and of the design,
-limits of the method, and figures that differ from the plan, such as the cell
-count, each with its figure. Two probe runs and `make mutant-proofs` fail on
-them, as listed below.
+limits of the method, errata, and figures that differ from the plan, such as
+the cell count, each with its figure. The probe runs, `make mutant-proofs`
+and the listed misses of the errata fail on them, as listed below.
 
 The RTL of stepping A is frozen at commit 021c43c. Stepping B is that RTL
 with the three patches in `eco/`, and its layout is the base's final database
 with the ECO stage applied. `sdd6` is the same patched RTL at `LANES` = 6
-with a patch of its own in `sdd6/`. The base's RTL and scripts stay as they
+with the patches of its own in `sdd6/`. The base's RTL and scripts stay as they
 are, so `make` still rebuilds the base.
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r17 (commit 22cf75b, release
-2.0), which rebuilt both steppings from a clean checkout, unless the row
-names another run. Both steppings of r17 are the layouts of run r12
+Figures come from the whole sign-off of run r19 (commit da819a0, release
+2.1), which rebuilt both steppings from a clean checkout, unless the row
+names another run. Both steppings of r19 are the layouts of run r12
 (release 1.2), and the base is that of run r11 (release 1.1): their final
 DEFs and synthesized netlists are equal byte for byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
 rests on the SRAM's typical view and is an estimate.
@@ -103,42 +106,52 @@ command reads 47.1% over it. Over the whole core the design fills 46.21%.
 derivative): six lanes of 16 electrodes, read out 12 correlations a cycle,
 seven SRAMs and 280 kS/s, on a die 17% smaller than the base's. It is a
 full-mask part with the function of stepping B. Its RTL is the base RTL with
-the three patches in `eco/` and the derivative's own patch in `sdd6/`,
-which sets `LANES` to 6, so `ID` reads 0x5DD00206. Ports, pin order, clocks,
-constraints and port budgets are those of `sdd`. Each wing has one SRAM
-column at the core edge, and the wing's third lane stands beside SRAM 9 in
-the north row (chosen at placement in run r13). `make sdd6` builds it in
+the three patches in `eco/` and the derivative's own patches in `sdd6/`:
+`rtl_lanes6` sets `LANES` to 6, so `ID` reads 0x5DD00206; `rtl_access_reset`
+leaves the access handshake answered with ERROR across a core reset until
+the request is seen low; `rtl_event_ack` lets an event toggle flip again only
+after the host side's seen copy has come back; `rtl_fabric_arm` raises no
+request until the host side's synchronizers have sampled the core after a
+fabric reset; and `rtl_decide_assertion` corrects an assertion of the
+decision unit. Ports, pin order, clocks, constraints and port budgets are
+those of `sdd`. Each wing has one SRAM column at the core edge, and the
+wing's third lane stands beside SRAM 9 in the north row (chosen at
+placement in run r13). The spare flops of each driver strip take scan enable
+from buffers of their own in the strip (run r18). `make sdd6` builds it in
 `build/sdd6`, and `make sdd6-TARGET` runs any flow target there.
 
-![sdd6 layout](runs/r15_layout.png)
+![sdd6 layout](runs/r19_sdd6_layout.png)
 
-Figures come from the whole sign-off of run r17 (commit 22cf75b, release
-2.0), unless the row names another run.
+Figures come from the whole sign-off of run r19 (commit da819a0, release
+2.1), unless the row names another run.
 
 | target (specification) | `sdd6` |
 | --- | --- |
-| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +1.229 ns |
-| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.472 ns at tt, +4.361 ns at ff; shift setup +20.651 ns at ss |
-| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.083 ns (func and shift) |
-| port budgets as `sdd` | constrained; port skew 0.254 ns |
-| 2:1 rectangle, long side south, 46% from the first routed layout, frozen | 3,052 x 1,526 um (4,657,352 um2), from 2,100,101 um2 of cells, taps and SRAMs in run r14; 322 signal pins on the south edge in order |
-| 46% utilization | 46.18% over the core (own check); the sign-off command reads 47.4% |
+| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.476 ns |
+| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.381 ns at tt, +4.349 ns at ff; shift setup +18.440 ns at ss |
+| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.086 ns (func and shift) |
+| port budgets as `sdd` | constrained; port skew 0.215 ns |
+| 2:1 rectangle, long side south, 46% from the first routed layout, frozen at 4,632,000 to 4,682,000 um2 | 3,052 x 1,526 um (4,657,352 um2), from 2,100,101 um2 of cells, taps and SRAMs in run r14; 322 signal pins on the south edge in order |
+| 46% utilization | 45.84% over the core (own check); the sign-off command reads 47.0% |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 |
-| static IR drop at most 3% per rail, 5 mW a SRAM | 0.70% (12.5 mV, estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.59% (2.79% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
+| static IR drop at most 3% per rail, 5 mW a SRAM | 0.69% (12.4 mV, estimate) |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.65% (2.85% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
 | spare flops on clock leaves and in chains | 388 of 388 |
 | set spacing at most 278 cycles (280 kS/s) | 278 (`set_spacing`) |
 | at least 378 sustained sets, none dropped | 505 (`sustained_sets`), 0 (`dropped_sets`) |
 | every set's own pass within 278 cycles | 275 (`pass_cycles`; a symbol's last set reads 292 and is excluded) |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) |
-| about 36,000 cells at six lanes | 45,956 synthesized, 68,706 placed, 74,079 final |
+| about 36,000 cells at six lanes | 45,915 synthesized, 68,323 placed, 72,093 final |
 | DRC and LVS clean, antennas, router | 0 markers, LVS clean, 0, 0 |
 | coverage 90% lines and branches | 99.0% lines, 98.8% branches |
 | mutants 85% and 70% | 93.3% and 100% |
-| power (workload) | 80.1 mW, 56.1 mW of it in the SRAMs (estimate) |
-| SRAM inputs at most 0.15 ns at ss (own run report) | 0.131 (address), 0.093 (mask), 0.095 (data), 0.091 (chip select), 0.102 ns (write enable) |
+| power (workload) | 79.0 mW, 56.1 mW of it in the SRAMs (estimate) |
+| SRAM inputs at most 0.15 ns at ss (own run report) | 0.124 (address), 0.090 (mask), 0.096 (data), 0.093 (chip select), 0.100 ns (write enable) |
+| SRAM read margin (own report, estimate) | half-cycle read +4.550 ns at ss, so an SRAM clock-to-output of up to 4.969 ns closes |
 | `ID` register | 0x5DD00206 (version 2, 6 lanes), checked by the bench in every run |
-| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 565 of 31,315 points on random cycles |
+| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 571 of 31,315 points on random cycles |
+| no SRAM 9 access both refused and performed across a core reset, at any clock ratio | proved by the property check with both resets free and ratios from 1/4 to 4; the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) |
+| no event missed at a slow fabric clock | the event case misses none at 48, 24 and 19.5 MHz |
 | scan shift, four-state reset | 16 chains shifted on the final netlist; no unknown control output after reset, RTL and netlist |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs |
 
@@ -146,7 +159,11 @@ At 260-cycle spacing, the base's rate, the derivative drops no set: its
 256-cycle pass keeps up, and only the pass held for each symbol end runs
 late, so that bad input fails on `pass_cycles` (293) alone, and the bad input
 of `dropped_sets` runs at 250 cycles (`make sdd6-spacing-case`). Its two
-surviving mutants are the base's two on the same lines.
+surviving mutants are the base's two on the same lines. Two findings of the
+crossing check stay open in `sdd6`: a configuration copy loaded during a core
+reset that spans only three `hclk` edges, below 39 MHz, and events across
+resets that come close together (`config-copy-short-reset`,
+`sdd6-events-across-resets`).
 
 ## Open items
 
@@ -164,15 +181,65 @@ sign-off command prints those that fail. The main ones:
   its spare choice is the first of twelve annealing seeds that passes the
   electrical check (seed 1 in r12 and r17, seed 2 in r11). A rebuilt base
   may need another cut (`respin-recut-by-hand`).
-- `sdd6` has the same two surviving mutants (`sdd6-mutant-survivors`), for
-  which no proof was run on its RTL, and 565 of its 31,315 compare points
-  rest on random simulation in the sign-off command's comparison.
+- `sdd6` has the same two surviving mutants (`sdd6-mutant-survivors`): on
+  its RTL mutant 27 is proved only by the property check and mutant 28 by
+  neither tool, and 571 of its 31,315 compare points rest on random
+  simulation in the sign-off command's comparison.
+- Errata of steppings A and B (integration notes, section Errata of steppings
+  A and B): an SRAM 9 access refused and performed across a core reset that
+  spans only three `hclk` edges, below 39 MHz (`access-reset-race`); event
+  pairs missed below 26 MHz (`erratum-event-pairs`); synchronizers trusted
+  too early after a fabric reset (`host-answer-slip`); and the decision
+  unit's assertion that fires after a legal core reset
+  (`erratum-done-assertion`). `make race-misses` and
+  `make reset-sweep-misses` run their failing runs.
+- In every level, a configuration copy loaded during a core reset that spans
+  only three `hclk` edges can be taken after it, below 39 MHz
+  (`config-copy-short-reset`), and in `sdd6` events across resets that come
+  close together can be lost (`sdd6-events-across-resets`);
+  `make handshake-proof-misses` fails on both.
+- The SRAM figures rest on a typical view with a 10% derate that the kit
+  does not support; the kit's only view at 100 C would read too slowly for
+  the half-cycle read (`sram-typical-view`, `sram-hot-view`), and the SRAM
+  inputs keep only about 0.2 ns of hold at the fast corner
+  (`sram-hold-margin-ff`).
 - At 260-cycle spacing `sdd6` drops no set, so that bad input fails on
   `pass_cycles` alone (`sdd6-spacing-260-no-drop`).
 - The base looks for driver strip scan repeaters only before legalization,
   so that it rebuilds as released; four of its strip spare flops drive their
   scan successors unrepeated, within the slew limit
   (`base-strip-scan-repeaters`).
+
+## Release 2.1
+
+Release 2.1 is commit da819a0, whose whole sign-off is run r19
+(`runs/r19_release.rst`, figures in `runs/signoff.csv`). It fixes faults of
+the host interface's crossings in `sdd6`, lists them as errata of steppings
+A and B, which are unchanged, and adds the runs that found them. What
+changed from 2.0:
+
+- `sdd6`: four patches of its own after `rtl_lanes6` (access handshake
+  across a core reset, event acknowledge, synchronizers after a fabric reset,
+  the decision unit's assertion), and buffers of its own for the scan enable
+  of each driver strip's spare flops (run r18). Its setup slack at ss is now
+  +0.476 ns (r17: +1.229 ns).
+- The specification states the rule for an SRAM 9 access across a core
+  reset, counts the minimum reset in time, gives the seven-lane sample rate
+  (310 kS/s, 251 cycles; a seven-lane block keeps up down to 245), and the
+  integration notes give the errata of A and B and the SRAM timing margins of
+  each level with the basis of the SRAM derate.
+- New runs, all in `make signoff`: the crossing race benches with a
+  synchronizer model whose first stage may resolve late (`race-cases`,
+  `race-errata`), the property check of the host interface's handshakes at
+  clock ratios from 1/4 to 4 (`handshake-proofs`, `handshake-proof-cases`),
+  reset sweeps across a symbol at eight and six lanes (`reset-sweeps`), the
+  bench at seven lanes (`lanes7-bench`, `lanes7-rate`,
+  `lanes7-reset-sweeps`), the SRAM margins (`sram-margin` and its level
+  variants), the `PERF_DECISION` clear order (`perf-clear-order-case`) and
+  the proof case of `sdd6`'s surviving mutants.
+- The bench calls the model's dropped-set entry and checks the lost-symbol
+  count between a dropped set 125 and the next `smp_sym`.
+- The design review adds E1 and X1 to X5.
 
 ## Release 2.0
 
