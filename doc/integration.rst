@@ -237,25 +237,25 @@ the SRAM inputs at ss and ff.
      - ``sdd6``
    * - half-cycle read, setup at ss
      - 4.298 (lane 7 ``capture_q[24]``)
-     - 4.550 (lane 2 ``capture_q[16]``)
+     - 4.378 (lane 4 ``capture_q[16]``)
    * - half-cycle read, hold at ff
      - 6.568
-     - 6.606
+     - 6.631
    * - SRAM inputs, setup at ss
      - 6.252 (SRAM 9 ``csb0``)
-     - 5.572 (SRAM 9 ``web0``)
+     - 5.617 (SRAM 9 ``csb1``)
    * - SRAM inputs, hold at ff
      - 0.226 (lane 4 ``addr0[6]``)
-     - 0.264 (lane 4 ``addr0[6]``)
+     - 0.234 (lane 4 ``addr0[6]``)
    * - largest clock-to-output at ss
      - 4.716 = 0.419 + 4.298, 12.4 times the typical view
-     - 4.969 = 0.418 + 4.550, 13.1 times
+     - 4.799 = 0.420 + 4.378, 12.6 times
    * - largest SRAM setup at ss
      - 6.355
-     - 5.675
+     - 5.720
    * - largest SRAM hold at ff
      - 0.170
-     - 0.208
+     - 0.178
 
 The figures of ``sdd_respin`` differ from those of ``sdd`` by 0.006 ns at
 most. They come from the final databases of run r19 (``sdd`` and
@@ -274,9 +274,9 @@ views, ``sram_1rw1r_32_256_8_sky130`` of the same organization, has SS and FF
 views at 1.8 V and 25 C whose read delays are exactly 1.10 and 0.90 times its
 TT view, so they repeat the derate rather than support it. Its TT view at
 100 C reads 13.2 times slower than at 25 C. Scaled by that, the worst read
-(0.380 ns in the typical view at its load in both levels) would take 5.01 ns,
-beyond the largest clock-to-output of ``sdd`` (4.716 ns) and of ``sdd6``
-(4.969 ns). We do not know whether that view is a characterization fault, but
+(0.380 and 0.382 ns in the typical view at its load) would take 5.01 ns in
+``sdd`` and 5.04 ns in ``sdd6``, beyond the largest clock-to-output of each
+(4.716 and 4.799 ns). We do not know whether that view is a characterization fault, but
 it is the kit's only figure at a high temperature, and it says that the
 half-cycle read may not close there. No characterization of the macro at the
 slow corner was run.

@@ -189,3 +189,34 @@ standard-cell area without taps, spares included.
      - 0 in all three
      - 46.21% A, 46.18% sdd6 (sign-off figures 47.1% and 47.4%)
      - 779,606 A, 731,040 sdd6
+   * - r18
+     - 4c5d7ef to 4898d1b
+     - sdd6 rebuilt with the crossing fixes: the first rebuild failed electrical (a strip spare flop's scan enable at 0.5865 ns); strip scan enable buffers cleared it; later rebuilds passed every check but the record
+     - +1.043 at fd6aeb6, +0.476 at 4898d1b
+     - 0.000
+     - +0.096, +0.086
+     - 0 edges over the adjusted capacity
+     - 0
+     - 45.84% (sign-off figure 47.0%)
+     - 715,874
+   * - r19
+     - da819a0
+     - release 2.1: whole sign-off of stepping A, stepping B and sdd6, SIGNOFF PASS on all three, A and B equal to r12 byte for byte; two steps of our own checks failed on two tables
+     - +0.839 A, +0.840 B, +0.476 sdd6
+     - 0.000
+     - +0.055 A and B, +0.086 sdd6
+     - 0 edges over the adjusted capacity
+     - 0 in all three
+     - 46.21% A, 45.84% sdd6 (sign-off figures 47.1% and 47.0%)
+     - 779,606 A, 715,874 sdd6
+   * - r20
+     - 52336f4
+     - the two failed steps of r19 rerun on its build after the tables were mended: both pass
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+

@@ -27,10 +27,12 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Release 2.1 (commit da819a0) passes the sign-off command on both steppings
+Release 2.1 (commit 52336f4) passes the sign-off command on both steppings
 and on the six-lane derivative `sdd6`, and every step of our own checks:
-run r19 rebuilt all three from a clean checkout with an empty build folder
-and gave SIGNOFF PASS on each. Steppings A and B rebuilt as released: their
+run r19 rebuilt all three from a clean checkout of commit da819a0 with an
+empty build folder and gave SIGNOFF PASS on each, and the two steps of our
+own checks that failed there on two tables passed after their fix on the
+same build (run r20). Steppings A and B rebuilt as released: their
 synthesized netlists and final DEFs equal those of release 1.2 (run r12)
 byte for byte (`make release-compare`), and their figures are unchanged.
 `sdd6` carries four new patches: three fixes of the host interface's
@@ -51,7 +53,7 @@ are, so `make` still rebuilds the base.
 ## Targets and results
 
 Figures come from the whole sign-off of run r19 (commit da819a0, release
-2.1), which rebuilt both steppings from a clean checkout, unless the row
+2.1 at 52336f4), which rebuilt both steppings from a clean checkout, unless the row
 names another run. Both steppings of r19 are the layouts of run r12
 (release 1.2), and the base is that of run r11 (release 1.1): their final
 DEFs and synthesized netlists are equal byte for byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
@@ -78,6 +80,8 @@ rests on the SRAM's typical view and is an estimate.
 | mutants 85% and 70% | 93.3% and 100% | 93.3% and 95% |
 | power (workload) | 96.95 mW, of which about 72 mW in the SRAMs (estimate) | 96.95 mW (estimate) |
 | SRAM inputs at most 0.15 ns at ss (own run report) | 0.130 (address), 0.092 (mask), 0.095 (data), 0.088 (chip select), 0.094 ns (write enable) | the same |
+| SRAM read margin (own report, estimate) | half-cycle read +4.298 ns at ss, so an SRAM clock-to-output of up to 4.716 ns closes | +4.298 ns, up to 4.717 ns |
+| SRAM 9 access across a core reset, event crossing (errata) | no fault with a reset of three full periods; fails below 39 MHz with a reset of three `hclk` edges, and misses event pairs below 26 MHz | the same |
 | respin: each change under 30 gates, from spares only | | change 1: 21 cells (17 spares), change 2: 22 cells (21 spares), change 3: 7 cells (5 spares); goals of the respin's sign-off |
 | `ID` register (version in bits 15:8) | 0x5DD00108 (version 1, 8 lanes), checked by the bench in every run | 0x5DD00208 (version 2), checked likewise; the stepping B run fails on stepping A's RTL |
 | respin: no new wire or via inside a clock net's non-default spacing | | 0 places (run r11: 9), and the router's rule check names 0 (r11: 12) |
@@ -123,7 +127,7 @@ from buffers of their own in the strip (run r18). `make sdd6` builds it in
 ![sdd6 layout](runs/r19_sdd6_layout.png)
 
 Figures come from the whole sign-off of run r19 (commit da819a0, release
-2.1), unless the row names another run.
+2.1 at 52336f4), unless the row names another run.
 
 | target (specification) | `sdd6` |
 | --- | --- |
@@ -147,7 +151,7 @@ Figures come from the whole sign-off of run r19 (commit da819a0, release
 | mutants 85% and 70% | 93.3% and 100% |
 | power (workload) | 79.0 mW, 56.1 mW of it in the SRAMs (estimate) |
 | SRAM inputs at most 0.15 ns at ss (own run report) | 0.124 (address), 0.090 (mask), 0.096 (data), 0.093 (chip select), 0.100 ns (write enable) |
-| SRAM read margin (own report, estimate) | half-cycle read +4.550 ns at ss, so an SRAM clock-to-output of up to 4.969 ns closes |
+| SRAM read margin (own report, estimate) | half-cycle read +4.378 ns at ss, so an SRAM clock-to-output of up to 4.799 ns closes |
 | `ID` register | 0x5DD00206 (version 2, 6 lanes), checked by the bench in every run |
 | equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 571 of 31,315 points on random cycles |
 | no SRAM 9 access both refused and performed across a core reset, at any clock ratio | proved by the property check with both resets free and ratios from 1/4 to 4; the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) |
@@ -212,8 +216,11 @@ sign-off command prints those that fail. The main ones:
 
 ## Release 2.1
 
-Release 2.1 is commit da819a0, whose whole sign-off is run r19
-(`runs/r19_release.rst`, figures in `runs/signoff.csv`). It fixes faults of
+Release 2.1 is commit 52336f4. Its whole sign-off is run r19 at commit
+da819a0 (`runs/r19_release.rst`, figures in `runs/signoff.csv`), which gave
+SIGNOFF PASS on all three levels and failed two steps of our own checks on
+two tables; both were mended in 4f2baa5 and 52336f4, which change no design,
+flow or constraint file, and the two steps passed on r19's build as run r20. It fixes faults of
 the host interface's crossings in `sdd6`, lists them as errata of steppings
 A and B, which are unchanged, and adds the runs that found them. What
 changed from 2.0:
