@@ -352,15 +352,21 @@ mutants), the flow through placement with the constraint, floorplan, scan and
 spare checks, equivalence of the placed netlist to the RTL, the scan shift and
 reset simulations, the model self-check, and the sign-off command's early
 check on the placed design. For `sdd6` it runs the lock, design and testbench
-checks, the spacing case and the early check on its placed design. On a
-fresh clone with an empty build folder it took 522 s at commit cd645b5 and
-674 s at commit a0e922e (15 cores).
+checks, the spacing case, the strip enable case and the early check on its
+placed design, and then the quick bad-input cases of the reset sweep, the
+decision unit's assertion, the clear order, the race benches' mutants and the
+handshake proofs. On a fresh clone with an empty build folder and an empty
+HOME it took 458 s at commit 00ff9bb (15 cores).
 
 The whole flow of both steppings and of `sdd6`, from RTL to GDS, with the
 sign-off of each, our own checks and the comparison of both steppings with
-release 1.2 (about two hours at six threads):
+release 1.2 (105 minutes at six threads in run r19):
 
     make signoff
+
+The listed misses, which fail today and stay outside it: `make race-misses`,
+`make reset-sweep-misses`, `make handshake-proof-misses`, `make bench-probes`
+and `make mutant-proofs`.
 
 The respin alone, from a built base: `make respin respin-test-checks`. The
 hand-off views: `make views check-views test-views` for the base and
