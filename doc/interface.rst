@@ -327,7 +327,9 @@ writes them as 0. The protected range, words 0 to W + 19, moves with ``W``.
 ``CORE_READY`` resets to 1 with ``hresetn`` and follows the core reset through
 a two-flop synchronizer, so after a fabric reset alone it can read 1 for two
 ``hclk`` cycles while the core is in reset, and a core access taken then ends
-in ERROR. ``CONFIG_PENDING`` is set by any write to ``CTRL``, ``THRESHOLD`` or
+in ERROR. In ``sdd6`` the host side raises no request to the core until four
+``hclk`` edges after ``hresetn`` rises, so that its synchronizers have
+sampled the core, and a core access taken earlier waits for that. ``CONFIG_PENDING`` is set by any write to ``CTRL``, ``THRESHOLD`` or
 ``WSHIFT`` (even of the same value) and while the core is not ready, and
 clears when the core has taken the configuration. A fabric reset alone raises
 no configuration request, so the core keeps its configuration while the
