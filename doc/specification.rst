@@ -535,7 +535,11 @@ copy reads 1 until it has been sampled, so the first flip waits until the
 host side has followed the toggles' reset to 0. Steppings A and B hold each
 toggle level for three core cycles instead, which the host side is sure to
 sample only while one ``hclk`` period is shorter than three ``clk`` periods,
-and the integration notes list this as a second erratum.
+and the integration notes list this as an erratum. In ``sdd6`` an event in
+the first ``clk`` cycles after a core reset counts with the reset's own flip,
+which the host side does not report, and a flip cut by a core reset can still
+reach the host side after it. The core produces no event then, since it
+comes back disabled, so this is left as it is.
 
 A fabric reset alone clears the host registers and the interrupt, and sets
 ``CORE_RESET``, because the host side cannot see a core reset while its own
