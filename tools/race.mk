@@ -1,10 +1,12 @@
 # CROSSING RACES
 # The host interface's crossings with a synchronizer model whose first stage may resolve late:
-# an SRAM 9 access across a core reset (reset_race_tb on the top sdd), and bursts of one event
-# kind at slow fabric clocks (event_rate_tb on sdd_ahb). A run is named BENCH-LEVEL-RATE, with
-# the level A (rtl/), B (rtl/ with the respin's patches) or sdd6 and the rate of hclk in MHz.
-# The access case holds rst_n low for max(3 T(hclk), 3 T(clk)), or for 2 T(hclk) in the runs
-# ending in -edges, the shortest reset that can span three rising edges of hclk.
+# an SRAM 9 access across a core reset (reset_race_tb on the top sdd), bursts of one event kind
+# at slow fabric clocks (event_rate_tb on sdd_ahb), and a CTRL.ENABLE write whose hold copy is
+# loaded around a core reset (config_race_tb on the top sdd). A run is named BENCH-LEVEL-RATE,
+# with the level A (rtl/), B (rtl/ with the respin's patches) or sdd6 and the rate of hclk in
+# MHz. The access and configuration cases hold rst_n low for max(3 T(hclk), 3 T(clk)), or for
+# 2 T(hclk) in the runs ending in -edges, the shortest reset that can span three rising edges of
+# hclk. RACE_EXTRA adds plusargs, such as coarser steps for a trial; make signoff leaves it empty.
 RACE_DIR := build/race
 RACE_MODEL := tests/models/sdd_sync_late.sv
 RACE_RTL_NAMES = $(filter-out sdd_sync.sv,$(notdir $(shell python3 -c \
@@ -25,25 +27,32 @@ race_edges_24 := 83.334
 # RUNS
 RACE_PASS_RUNS := e1-A-48 e1-B-48 e1-sdd6-48 e1-A-24 e1-B-24 e1-sdd6-24 \
   e1-A-48-edges e1-B-48-edges e1-sdd6-48-edges e1-sdd6-24-edges \
-  events-A-48 events-B-48 events-sdd6-48 events-sdd6-24 events-sdd6-19
-RACE_BAD_RUNS := e1-A-24-edges e1-B-24-edges events-A-24 events-B-24 events-A-19 events-B-19
+  events-A-48 events-B-48 events-sdd6-48 events-sdd6-24 events-sdd6-19 \
+  config-A-48 config-B-48 config-sdd6-48 config-A-24 config-B-24 config-sdd6-24 \
+  config-A-48-edges config-B-48-edges config-sdd6-48-edges config-sdd6-24-edges
+RACE_BAD_RUNS := e1-A-24-edges e1-B-24-edges events-A-24 events-B-24 events-A-19 events-B-19 \
+  config-A-24-edges config-B-24-edges
 RACE_MISS_RUNS := $(RACE_BAD_RUNS)
 
 race_words = $(subst -, ,$*)
 race_bench = $(word 1,$(race_words))
 race_rtl = $(race_rtl_$(word 2,$(race_words)))
 race_args = +hclk_period_ns=$(race_hclk_$(word 3,$(race_words))) \
-  $(if $(word 4,$(race_words)),+reset_length_ns=$(race_edges_$(word 3,$(race_words))))
+  $(if $(word 4,$(race_words)),+reset_length_ns=$(race_edges_$(word 3,$(race_words)))) $(RACE_EXTRA)
 race_inputs_e1 = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_args)
 race_inputs_events = $(RACE_MODEL) $(race_rtl)/sdd_clock_gate.sv $(race_rtl)/sdd_ahb.sv tests/event_rate_tb.sv \
   $(race_args)
+race_inputs_config = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests/config_race_tb.sv $(race_args)
 race_top_e1 := reset_race_tb
 race_top_events := event_rate_tb
+race_top_config := config_race_tb
 race_pass_e1 := race: reset access cases passed
 race_pass_events := events: every burst set REPORT_DROPPED
+race_pass_config := config race: configuration cases passed
 race_bad_e1 := ^BENCH FAIL [a-z]* .*: [a-z]* answered ERROR and performed after the reset, 
 race_bad_events := ^BENCH FAIL .*: REPORT_DROPPED not set after the burst$$
-race_summary = grep -E '^(race|events): hclk' $@ | sed 's/^/$*: /'
+race_bad_config := ^BENCH FAIL .*: the core took ENABLE 1 after the reset, 
+race_summary = grep -E '^(race|events|config race): hclk' $@ | sed 's/^/$*: /'
 
 .PHONY: race-trees race-cases race-errata race-misses
 
@@ -105,7 +114,8 @@ $(addprefix $(RACE_DIR)/miss-,$(addsuffix .log,$(RACE_MISS_RUNS))): $(RACE_DIR)/
 # One-line mutants of sdd_ahb, each failing a check that the levels above never fail. A short
 # sweep is enough for each.
 RACE_MUTANT_DIR := $(RACE_DIR)/mutants
-RACE_MUTANTS := wait_ignores_reset write_data_inverted every_access_writes wait_for_okay_only clear_ignored
+RACE_MUTANTS := wait_ignores_reset write_data_inverted every_access_writes wait_for_okay_only clear_ignored \
+  config_request_ungated
 
 # Level, then the line's text before and after (sed patterns).
 race_level_wait_ignores_reset := A
@@ -123,12 +133,17 @@ race_to_wait_for_okay_only := (0)
 race_level_clear_ignored := A
 race_from_clear_ignored := assign write_status = .*;
 race_to_clear_ignored := assign write_status = 0;
+# sdd6 without its configuration request fix, the bad input of that fix and of config_race_tb.
+race_level_config_request_ungated := sdd6
+race_from_config_request_ungated := cfg_req <= (cfg_loaded & core_ready)
+race_to_config_request_ungated := cfg_req <= (cfg_loaded)
 
 race_expect_wait_ignores_reset := : write answered OKAY and performed after the reset, 
 race_expect_write_data_inverted := : write answered OKAY but the word reads 
 race_expect_every_access_writes := : the read wrote the word$$
 race_expect_wait_for_okay_only := : the access was never answered$$
 race_expect_clear_ignored := : REPORT_DROPPED still set after its clear$$
+race_expect_config_request_ungated := : the core took ENABLE 1 after the reset, 
 
 race_short_sweep := +hclk_period_ns=$(race_hclk_48) +phase_step_ns=3.2 +step_ns=2
 
@@ -145,8 +160,12 @@ race_mutant_log = $(RACE_MUTANT_DIR)/$(RACE_MUTANT).log
 race_mutant_inputs = $(if $(filter clear_ignored,$(RACE_MUTANT)),\
   $(RACE_MODEL) $(race_mutant_tree)/sdd_clock_gate.sv $(race_mutant_tree)/sdd_ahb.sv tests/event_rate_tb.sv \
     +hclk_period_ns=$(race_hclk_48) +step_ns=2,\
-  $(RACE_MODEL) $(addprefix $(race_mutant_tree)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_short_sweep))
-race_mutant_top = $(if $(filter clear_ignored,$(RACE_MUTANT)),event_rate_tb,reset_race_tb)
+  $(if $(filter config_request_ungated,$(RACE_MUTANT)),\
+  $(RACE_MODEL) $(addprefix $(race_mutant_tree)/,$(RACE_RTL_NAMES)) tests/config_race_tb.sv \
+    +hclk_period_ns=$(race_hclk_24) +reset_length_ns=$(race_edges_24) +phase_step_ns=1 +step_ns=1,\
+  $(RACE_MODEL) $(addprefix $(race_mutant_tree)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_short_sweep)))
+race_mutant_top = $(if $(filter clear_ignored,$(RACE_MUTANT)),event_rate_tb,\
+  $(if $(filter config_request_ungated,$(RACE_MUTANT)),config_race_tb,reset_race_tb))
 
 .PHONY: race-mutant-run
 race-mutant-run:
