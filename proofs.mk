@@ -3,7 +3,7 @@
 # free clocks, resets, AHB master and core answers. handshake-proofs runs the fixed RTL of sdd6
 # and passes only when every property is proved and every reach check is reached.
 # handshake-proof-cases runs the bad input, the unfixed RTL of steppings A and B, which must fail
-# P1 and P3 with a counterexample, and the counterexample of P1-full through the exception on
+# P1, P3 and the configuration copy's property with a counterexample, and the counterexample of P1-full through the exception on
 # the fixed RTL. handshake-proof-ratios places the access reset fault of steppings A and B, and
 # the configuration copy loaded during a core reset, between two clock ratios.
 PROOF_DIR := build/proof
@@ -30,7 +30,7 @@ handshake-proof-cases: $(SDD6_TREE)/patched
 handshake-proof-ratios:
 	$(call proof_suite,ratios,rtl/sdd_ahb.sv,unfixed,$(PROOF_DIR)/ratios.log)
 
-# The listed misses of the fixed RTL, P3 with both resets free and the configuration copy across
-# a short core reset, which fail today and stay outside make signoff.
+# The listed miss of the fixed RTL, P3 with both resets free, which fails today and stays outside
+# make signoff.
 handshake-proof-misses: $(SDD6_TREE)/patched
 	$(call proof_suite,misses,$(PROOF_FIXED_RTL),fixed,$(PROOF_DIR)/misses.log)

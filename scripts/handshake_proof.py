@@ -73,6 +73,7 @@ SUITES = {
         ("hold-access", "", FREE, "proved"),
         ("hold-config", "", FREE, "proved"),
         ("hold-read", "", FREE, "proved"),
+        ("config-stale", "", FREE, "proved"),
         ("reach-performed", "", FREE, "counterexample"),
         ("reach-reset-error", "", FREE, "counterexample"),
         ("reach-event", "", FREE, "counterexample"),
@@ -88,6 +89,7 @@ SUITES = {
         ("P1", "", FREE, "counterexample"),
         ("P3", "", EVENTS, "counterexample"),
         ("P3", "start-resets-only", EVENTS_START, "counterexample"),
+        ("config-stale", "", FREE, "counterexample"),
     ],
     "ratios": [
         ("P1-rule", "e1-periods-8-13", dict(E1, CLK_PERIOD="8", HCLK_PERIOD="13"), "proved"),
@@ -99,11 +101,10 @@ SUITES = {
     "inherent": [
         ("P1-full", "", FREE, "excepted"),
     ],
-    # Listed misses of the fixed RTL: events across resets that come close together (H3) and a
-    # configuration copy loaded during a short core reset (H2). They fail today.
+    # Listed miss of the fixed RTL: events across resets that come close together. It fails
+    # today.
     "misses": [
         ("P3", "", EVENTS, "proved"),
-        ("config-stale", "", FREE, "proved"),
     ],
 }
 
