@@ -343,10 +343,19 @@ the current tree.
        requested after that reset ended, so the core takes it, possibly with
        ``ENABLE`` at 1. It has the bound of E1, below 39 MHz.
      - moderate
-     - Not fixed, in any level. The workarounds of E1 avoid it. Listed in
-       the integration notes and as open.
-     - ``make handshake-proof-ratios`` (proved at 39 MHz, counterexample at
-       36.7 MHz), ``make handshake-proof-misses`` (fails on ``sdd6``).
+     - In ``sdd6`` the request rises only from a cycle that still sees the
+       core ready, so a copy loaded during a core reset is dropped and loaded
+       again (patch ``rtl_config_reset``). Listed for A and B among the
+       errata; the workarounds of E1 avoid it.
+     - ``make race-cases`` (configuration case ``config_race_tb``: none of
+       43,368 cases fails on ``sdd6`` at 24 MHz with a reset of 2 T(hclk),
+       nor on any level at 48 MHz), ``make race-errata`` (2,210 of 43,368
+       fail on A and on B at 24 MHz with that reset), ``make
+       race-bench-cases`` (``sdd6`` without the patch's term fails),
+       ``make handshake-proofs`` (proved on ``sdd6`` with both resets free),
+       ``make handshake-proof-cases`` (counterexample on A and B), ``make
+       handshake-proof-ratios`` (proved at 39 MHz, counterexample at
+       36.7 MHz).
    * - X5
      - In ``sdd6``'s event acknowledge, an event in the first ``clk`` edges
        after a core reset counts with the reset's own flip and is lost, and a
@@ -355,7 +364,8 @@ the current tree.
      - minor
      - Not fixed. The core comes back from a reset disabled and produces no
        event at once; the second case needs two resets close together.
-       Listed as open.
+       Listed as open, with the fixes tried (verification notes, section
+       Handshake property check).
      - ``make handshake-proof-misses`` (P3 with both resets free fails on
        ``sdd6``; proved with no reset after the first).
 
@@ -379,9 +389,9 @@ on it.
 E1 and X1 to X5 are covered by the runs that their rows name, which
 ``make signoff`` runs, except the listed misses: the runs of steppings A and
 B that must fail (``make race-misses`` and ``make reset-sweep-misses``) and
-the two properties that ``sdd6`` still fails (``make
-handshake-proof-misses``, X4 and X5). X4 and X5 are open in ``sdd6``, and E1,
-X1, X2 and X3 stay in steppings A and B as errata.
+the property that ``sdd6`` still fails (``make handshake-proof-misses``, X5).
+X5 is open in ``sdd6``, and E1, X1, X2, X3 and X4 stay in steppings A and B
+as errata.
 
 The specified method still fails in three cases that comparison with the
 model cannot show, listed in the specification's section Limits of the

@@ -47,9 +47,9 @@ other domain then sees.
 Errata of steppings A and B
 ---------------------------
 
-Three weaknesses of the host interface's crossings are shared by steppings A
+Four weaknesses of the host interface's crossings are shared by steppings A
 and B and fixed in the six-lane derivative ``sdd6`` (specification, section
-Clocks and resets), and a fourth is shared by all three. The bounds below are
+Clocks and resets). The bounds below are
 for ``clk`` at 78 MHz, so T(clk) = 12.82 ns, and w is a synchronizer first
 stage's resolution window, taken as 0.5 ns. The figures of the cases come
 from the runs that the verification notes name in their sections Crossing
@@ -139,7 +139,7 @@ first eight ``hclk`` cycles after ``hresetn`` rises (a read of ``ID`` or
 after ``rst_n`` and held for three full periods of both clocks, with ``hclk``
 below 78 MHz.
 
-**Configuration copy across a short core reset (also ``sdd6``).** The host
+**Configuration copy across a short core reset.** The host
 side loads the configuration hold copy only while its ready synchronizer
 reads "ready". A core reset that falls just before a load and lasts only a
 little over two ``hclk`` periods (three edges) can end before the host side
@@ -148,7 +148,15 @@ that was loaded during its reset, which may carry ``ENABLE`` at 1. This has
 the same bound as the access case, L > 3 T(hclk) - 2 T(clk) + w, so it cannot
 happen with a reset of three full ``hclk`` periods, nor with a reset of three
 edges above 39 MHz; the property check proves it at 39 MHz and finds it at
-36.7 MHz. The workarounds of the access case avoid it too. ``sdd6`` keeps it.
+36.7 MHz. The configuration case (``config_race_tb``: a ``CTRL.ENABLE`` write
+with the reset's fall swept over five ``hclk`` periods around the load and
+over the phase of the clocks, with the synchronizers' late resolution
+modelled) finds the core enabled after the reset in 2,210 of 43,368 cases on
+A and on B at 24 MHz with a reset of 2 T(hclk), and in none at 48 MHz or with
+a reset of 3 T(hclk). The workarounds of the access case avoid it too.
+``sdd6`` is fixed (patch ``rtl_config_reset``): its host side raises the
+request only from a cycle that still sees the core ready, and the same case
+finds nothing on it at either rate and reset length.
 
 
 Port budgets

@@ -458,7 +458,10 @@ Where requests meet
      - taken whole, like any other
    * - core reset while a configuration is pending
      - the request is dropped; after the reset the core takes the shadow
-       values, with ``ENABLE`` at 0
+       values, with ``ENABLE`` at 0. Steppings A and B can instead take a
+       copy loaded during a reset that spans only three ``hclk`` edges,
+       below 39 MHz (integration notes, section Errata of steppings A and
+       B); ``sdd6`` cannot
    * - host write of ``CTRL.ENABLE = 1`` while ``CORE_READY`` reads 0
      - lost; ``ENABLE`` stays 0
    * - core reset while SRAM 9 port 0 writes (timing word, weight run or host)

@@ -478,9 +478,9 @@ synchronizer, bypassed in test mode. ``hresetn`` is released in step with
 the first cycle after reset. Each reset must be held low for at least three
 cycles of both clocks, counted in time: three full periods of each. A reset
 that spans three edges of a clock can be just over two of its periods long,
-and with such a reset a waiting SRAM 9 access of steppings A and B and the
-configuration copy of every level can go wrong below 39 MHz of ``hclk``
-(integration notes, section Errata of steppings A and B).
+and with such a reset a waiting SRAM 9 access and the configuration copy of
+steppings A and B can go wrong below 39 MHz of ``hclk`` (integration notes,
+section Errata of steppings A and B).
 
 A core reset alone clears the datapath, the report FIFO and the core side of
 every crossing. The sample bus is ignored and ``rpt_valid`` is low. The host
@@ -497,7 +497,16 @@ The core side of the configuration handshake resets to the acknowledged
 state (request synchronizer and acknowledge at 1), so the core takes no
 request until it has seen the request low. A request that was raised before a
 core reset, with a hold copy that may still carry ``ENABLE`` at 1, is
-therefore never taken after it.
+therefore never taken after it. The host side loads the hold copy in a cycle
+that sees the core ready and raises the request one cycle later. In ``sdd6``
+the request rises only if that cycle still sees the core ready; otherwise the
+load is dropped and the configuration stays pending, so a hold copy loaded
+during a core reset is never requested, at any ratio of the clocks and for
+any reset of at least the minimum length. Steppings A and B raise the request
+regardless, so with a reset that spans only three ``hclk`` edges the request
+can rise after the reset ended, and the core takes the copy loaded during it,
+below 39 MHz of ``hclk`` (integration notes, section Errata of steppings A and
+B).
 
 An SRAM 9 access whose request was raised before a core reset ended is
 answered with ERROR and never performed, at any ratio of the two clocks and
@@ -993,8 +1002,10 @@ the host interface's crossings that steppings A and B share, a waiting SRAM 9
 access across a core reset and an event pair that a slow ``hclk`` misses, are
 fixed in ``sdd6`` by its patches ``rtl_access_reset`` and ``rtl_event_ack``
 (section Clocks and resets), and a third, synchronizers trusted before they
-have sampled the core after a fabric reset, by ``rtl_fabric_arm``. All three
-are listed as errata of A and B in the integration notes. The patch
+have sampled the core after a fabric reset, by ``rtl_fabric_arm``. A fourth,
+a configuration hold copy loaded during a short core reset and requested
+after it, is fixed by ``rtl_config_reset``. All four are listed as errata of
+A and B in the integration notes. The patch
 ``rtl_decide_assertion`` corrects an assertion of the decision unit, which
 synthesis leaves out.
 

@@ -666,16 +666,68 @@ steps. After each burst the host reads ``STATUS``, expects
 On A and B only four reports in a row and a pair three cycles apart are
 missed; a pair four cycles apart never was, even at 19.5 MHz.
 
-``make race-cases`` runs the 15 passing runs (about 5 minutes at two jobs),
-and ``make race-errata`` the six runs of A and B that must fail (the access
-case at 24 MHz with the 2 T(hclk) reset, the event case at 24 and 19.5 MHz),
-each passing only when the run fails on its expected check and no other.
-``make race-misses`` runs those six plainly, as listed misses. ``make
-race-bench-cases`` runs five one-line mutants of the host interface, each of
+``tests/config_race_tb.sv`` drives the top ``sdd`` with the core idle and
+the same clocks and resets as the access case (finding X4). For each case
+``clk`` restarts at a phase 0 to 12.82 ns after an ``hclk`` edge in 0.25 ns
+steps, the host writes ``CTRL.ENABLE`` = 1, and ``rst_n`` falls at a time
+swept in 0.25 ns steps from two ``hclk`` periods before the end of the
+write's data phase to three after it, so that the edge at which the ready
+synchronizer first shows the reset passes the shadow write, the hold copy's
+load and the request. The bench fails a case when the core's own ``ENABLE``
+(``sdd_seq``) reads 1 at any ``clk`` edge after the reset until the host's
+next write, when ``CTRL`` does not read 0 after the reset, or when
+``STATUS`` never shows the core ready with no configuration pending. A run
+fails unless some case loaded the hold copy while ``rst_n`` was low and some
+sample fell inside a window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``hclk``
+     - ``rst_n`` low
+     - cases
+     - failed
+   * - A, B, ``sdd6``
+     - 48 MHz
+     - 62.5 ns and 41.7 ns (2 T(hclk))
+     - 21,684 each
+     - 0
+   * - A, B, ``sdd6``
+     - 24 MHz
+     - 125 ns
+     - 43,368 each
+     - 0
+   * - ``sdd6``
+     - 24 MHz
+     - 83.3 ns (2 T(hclk))
+     - 43,368
+     - 0
+   * - A, B
+     - 24 MHz
+     - 83.3 ns (2 T(hclk))
+     - 43,368 each
+     - 2,210 each
+
+Each failure of A and B is the core enabled after the reset, 76.982 to
+93.732 ns after ``rst_n`` rose (six to seven ``clk`` periods): the hold copy was loaded at the edge before the ready synchronizer
+showed the reset, and the request rose after the reset ended. ``sdd6``
+before its patch ``rtl_config_reset`` failed the same 2,210 of 43,368 cases
+(a run apart, not kept as a target); the race mutant
+``config_request_ungated`` removes the patch's term and must fail.
+
+``make race-cases`` runs the 25 passing runs (the ten configuration runs
+take under 30 s together at twelve jobs), and ``make race-errata`` the eight
+runs of A and B that must fail (the access and configuration cases at
+24 MHz with the 2 T(hclk) reset, the event case at 24 and 19.5 MHz), each
+passing only when the run fails on its expected check and no other.
+``make race-misses`` runs those eight plainly, as listed misses. ``make
+race-bench-cases`` runs six one-line mutants of the host interface, each of
 which must fail an expected check of the race benches: the host's wait
 ignoring ``CORE_READY``, inverted write data, every access captured as a
-write, the host's wait ending only on OKAY (on ``sdd6``) and ``STATUS``
-writes ignored. Not covered: the core enabled, the paths that make a host
+write, the host's wait ending only on OKAY (on ``sdd6``), ``STATUS`` writes
+ignored, and ``sdd6``'s configuration request raised without ``CORE_READY``
+(``config_request_ungated``, a coarse sweep at 24 MHz). Not covered: the core enabled, the paths that make a host
 write wait longer, and any netlist. A mutant that lets the host raise a
 request before the acknowledge falls still passes the race benches.
 
@@ -740,8 +792,8 @@ each counterexample is replayed and its trace written
      - proved
      - proved (run apart, not kept)
    * - no configuration copy loaded before a core reset ended is requested
-     - counterexample (listed miss)
-     - counterexample
+     - proved, both resets free
+     - counterexample (``make handshake-proof-cases``)
 
 Each proof took under 40 s, and ``make handshake-proofs`` takes about 90 s.
 ``make handshake-proof-ratios`` places the access fault of A and B between
@@ -750,8 +802,8 @@ reset at the start, the bound 2 T(clk) - T(hclk) of a reset of three edges,
 and the configuration copy between the same two ratios. The event fault of A
 and B is proved with up to two ``clk`` edges in each ``hclk`` period and
 fails from two to three on, which reaches a ratio of 1/3 (at 25 MHz a
-counterexample of 519 steps). ``make handshake-proof-misses`` runs the two
-properties that ``sdd6`` still fails.
+counterexample of 519 steps). ``make handshake-proof-misses`` runs P3 with
+both resets free, which ``sdd6`` still fails.
 
 The check found more than the case. With both resets free, before
 ``sdd6``'s patch ``rtl_fabric_arm``, P1 and the own-answer property failed on
@@ -761,13 +813,16 @@ acknowledge of one that the reset cut, and an access taken on a stale
 "ready" could be answered ERROR and performed. The patch makes the host wait
 four ``hclk`` edges after a fabric reset before it raises a request, and
 both properties are now proved. Steppings A and B keep the fault (integration
-notes, section Errata of steppings A and B). Two findings stay open in
-``sdd6`` as well as in A and B:
+notes, section Errata of steppings A and B).
 
-- The configuration copy (finding X4). A hold copy loaded while the host
-  side still reads "ready" during a core reset that spans only three edges
-  can be requested after the reset ended, so the core takes it, possibly with
-  ``ENABLE`` at 1. It needs the same short reset as E1 below 39 MHz.
+The configuration copy (finding X4) failed on ``sdd6`` too until its patch
+``rtl_config_reset``: a hold copy loaded while the host side still read
+"ready" during a core reset that spans only three edges could be requested
+after the reset ended, so the core took it, possibly with ``ENABLE`` at 1.
+The patch raises the request only from a cycle that still sees the core
+ready, and the property is now proved on ``sdd6`` with both resets free.
+Steppings A and B keep it below 39 MHz. One finding stays open in ``sdd6``:
+
 - Events across resets (finding X5). In ``sdd6`` the returned seen copy
   resets to 1, so an event in the first ``clk`` edges after a core reset
   counts with the reset's own flip, which the host does not report, and a
@@ -776,6 +831,19 @@ notes, section Errata of steppings A and B). Two findings stay open in
   flip is lost at a slow ``hclk``. The core produces no event in the first
   cycles after a reset, since it comes back disabled; the second case needs
   two resets close together.
+
+  Three scratch fixes on ``sdd6``'s RTL were checked with P3 (settle 2,
+  quiet 1) and not taken, since each fails it even with no reset after the
+  first: the host side returning a seen copy of all ones until it has seen
+  the core ready for three ``hclk`` edges drops an event that the core takes
+  during that wait; holding such events for a later flip still fails with
+  the bound raised to 40 edges, because when the fabric reset ends before
+  the host side shows the core's reset, the returned copy passes the
+  toggles' value and then all ones, and the toggle flips twice in a row so
+  the pair cancels (counterexample of 108 steps); and the same with the
+  returned copy at all ones from the fabric reset on fails too (not
+  analysed). A fix needs the host side's view of a core reset carried back
+  to the core as a handshake of its own, which was not built.
 
 An event that comes after the flip of its kind reached ``STATUS`` but
 before the core has seen that (two to three ``clk`` edges) counts with the

@@ -155,6 +155,7 @@ Figures come from the whole sign-off of run r19 (commit da819a0, release
 | `ID` register | 0x5DD00206 (version 2, 6 lanes), checked by the bench in every run |
 | equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 571 of 31,315 points on random cycles |
 | no SRAM 9 access both refused and performed across a core reset, at any clock ratio | proved by the property check with both resets free and ratios from 1/4 to 4; the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) |
+| no configuration copy loaded during a core reset taken after it, at any clock ratio | proved by the property check with both resets free; the configuration case fails none of 43,368 at 24 MHz with a reset of 2 T(hclk), where A and B fail 2,210 |
 | no event missed at a slow fabric clock | the event case misses none at 48, 24 and 19.5 MHz |
 | scan shift, four-state reset | 16 chains shifted on the final netlist; no unknown control output after reset, RTL and netlist |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs |
@@ -163,11 +164,9 @@ At 260-cycle spacing, the base's rate, the derivative drops no set: its
 256-cycle pass keeps up, and only the pass held for each symbol end runs
 late, so that bad input fails on `pass_cycles` (293) alone, and the bad input
 of `dropped_sets` runs at 250 cycles (`make sdd6-spacing-case`). Its two
-surviving mutants are the base's two on the same lines. Two findings of the
-crossing check stay open in `sdd6`: a configuration copy loaded during a core
-reset that spans only three `hclk` edges, below 39 MHz, and events across
-resets that come close together (`config-copy-short-reset`,
-`sdd6-events-across-resets`).
+surviving mutants are the base's two on the same lines. One finding of the
+crossing check stays open in `sdd6`: events across resets that come close
+together (`sdd6-events-across-resets`).
 
 ## Open items
 
@@ -195,13 +194,12 @@ sign-off command prints those that fail. The main ones:
   pairs missed below 26 MHz (`erratum-event-pairs`); synchronizers trusted
   too early after a fabric reset (`host-answer-slip`); and the decision
   unit's assertion that fires after a legal core reset
-  (`erratum-done-assertion`). `make race-misses` and
+  (`erratum-done-assertion`); and a configuration copy loaded during a core
+  reset that spans only three `hclk` edges and taken after it, below 39 MHz
+  (`erratum-config-copy`). `make race-misses` and
   `make reset-sweep-misses` run their failing runs.
-- In every level, a configuration copy loaded during a core reset that spans
-  only three `hclk` edges can be taken after it, below 39 MHz
-  (`config-copy-short-reset`), and in `sdd6` events across resets that come
-  close together can be lost (`sdd6-events-across-resets`);
-  `make handshake-proof-misses` fails on both.
+- In `sdd6` events across resets that come close together can be lost
+  (`sdd6-events-across-resets`); `make handshake-proof-misses` fails on it.
 - The SRAM figures rest on a typical view with a 10% derate that the kit
   does not support; the kit's only view at 100 C would read too slowly for
   the half-cycle read (`sram-typical-view`, `sram-hot-view`), and the SRAM
