@@ -219,4 +219,13 @@ standard-cell area without taps, spares included.
      - as r19
      - as r19
      - as r19
-
+   * - r21
+     - efdfbbb to 776869b
+     - sdd6 rebuilt with the configuration request fix (finding X4): every sign-off check passed but the record, whose figures moved; configuration race case and property check pass on sdd6 and fail on A and B; three fixes of X5 tried and not taken
+     - +0.801 sdd6
+     - 0.000
+     - +0.076 sdd6
+     - not read
+     - 0
+     - not read
+     - 720,120 sdd6
