@@ -35,7 +35,7 @@ own checks that failed there on two tables passed after their fix on the
 same build (run r20). Steppings A and B rebuilt as released: their
 synthesized netlists and final DEFs equal those of release 1.2 (run r12)
 byte for byte (`make release-compare`), and their figures are unchanged.
-`sdd6` carries four new patches: three fixes of the host interface's
+`sdd6` carries five new patches: four fixes of the host interface's
 crossings and one of an assertion. Steppings A and B keep those faults, which
 the integration notes list as errata with their bounds and workarounds.
 The listed items in `signoff/pending` fail none of the checks that
@@ -116,8 +116,10 @@ leaves the access handshake answered with ERROR across a core reset until
 the request is seen low; `rtl_event_ack` lets an event toggle flip again only
 after the host side's seen copy has come back; `rtl_fabric_arm` raises no
 request until the host side's synchronizers have sampled the core after a
-fabric reset; and `rtl_decide_assertion` corrects an assertion of the
-decision unit. Ports, pin order, clocks, constraints and port budgets are
+fabric reset; `rtl_decide_assertion` corrects an assertion of the
+decision unit; and `rtl_config_reset` raises the configuration request only
+from a cycle that still sees the core ready, so a hold copy loaded during a
+core reset is never requested after it (run r21). Ports, pin order, clocks, constraints and port budgets are
 those of `sdd`. Each wing has one SRAM column at the core edge, and the
 wing's third lane stands beside SRAM 9 in the north row (chosen at
 placement in run r13). The spare flops of each driver strip take scan enable
@@ -223,9 +225,10 @@ the host interface's crossings in `sdd6`, lists them as errata of steppings
 A and B, which are unchanged, and adds the runs that found them. What
 changed from 2.0:
 
-- `sdd6`: four patches of its own after `rtl_lanes6` (access handshake
+- `sdd6`: five patches of its own after `rtl_lanes6` (access handshake
   across a core reset, event acknowledge, synchronizers after a fabric reset,
-  the decision unit's assertion), and buffers of its own for the scan enable
+  the decision unit's assertion, configuration request across a core reset),
+  and buffers of its own for the scan enable
   of each driver strip's spare flops (run r18). Its setup slack at ss is now
   +0.476 ns (r17: +1.229 ns).
 - The specification states the rule for an SRAM 9 access across a core
@@ -244,7 +247,8 @@ changed from 2.0:
   the proof case of `sdd6`'s surviving mutants.
 - The bench calls the model's dropped-set entry and checks the lost-symbol
   count between a dropped set 125 and the next `smp_sym`.
-- The design review adds E1 and X1 to X5.
+- The design review adds E1 and X1 to X5. X1 to X4 are fixed in `sdd6`,
+  and X5 (events across resets that come close together) stays open there.
 
 ## Release 2.0
 
