@@ -229,3 +229,13 @@ standard-cell area without taps, spares included.
      - 0
      - not read
      - 720,120 sdd6
+   * - r22
+     - 9b37dc1
+     - release 2.1: whole sign-off of stepping A, stepping B and sdd6 with its fifth patch, SIGNOFF PASS on all three, A and B equal to r12 byte for byte; one step of our own checks failed on sdd6's timing model at ss (hrdata[8] 36.4 ps pessimistic, limit 25 ps)
+     - +0.839 A, +0.840 B, +0.801 sdd6
+     - 0.000
+     - +0.055 A and B, +0.076 sdd6
+     - not read
+     - 0 in all three
+     - 46.21% A, 45.94% sdd6 (sign-off figures 47.1% and 47.1%)
+     - 779,606 A, 720,116 sdd6
