@@ -27,19 +27,22 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Release 2.1 (commit 52336f4) passes the sign-off command on both steppings
-and on the six-lane derivative `sdd6`, and every step of our own checks:
-run r19 rebuilt all three from a clean checkout of commit da819a0 with an
-empty build folder and gave SIGNOFF PASS on each, and the two steps of our
-own checks that failed there on two tables passed after their fix on the
-same build (run r20). Steppings A and B rebuilt as released: their
+Release 2.1 (commit 2203453) passes the sign-off command on both
+steppings and on the six-lane derivative `sdd6`: run r22 rebuilt all three
+from a clean checkout of commit 9b37dc1 with an empty build folder and gave
+SIGNOFF PASS on each. 28 of the 29 steps of our own checks passed there. The
+one that failed checks `sdd6`'s hand-off timing model against full timing:
+at the slow corner the model shows 36.4 ps less slack than full timing on
+one port, `hrdata[8]`, where the check allows 25 ps, and the cause inside the
+model writer was not found (`sdd6-model-hrdata8`). Steppings A and B rebuilt
+as released: their
 synthesized netlists and final DEFs equal those of release 1.2 (run r12)
 byte for byte (`make release-compare`), and their figures are unchanged.
 `sdd6` carries five new patches: four fixes of the host interface's
 crossings and one of an assertion. Steppings A and B keep those faults, which
 the integration notes list as errata with their bounds and workarounds.
-The listed items in `signoff/pending` fail none of the checks that
-`make signoff` runs: they are weaknesses of the tests and of the design,
+Apart from `sdd6-model-hrdata8`, the listed items in `signoff/pending` fail
+none of the checks that `make signoff` runs: they are weaknesses of the tests and of the design,
 limits of the method, errata, and figures that differ from the plan, such as
 the cell count, each with its figure. The probe runs, `make mutant-proofs`
 and the listed misses of the errata fail on them, as listed below.
@@ -52,9 +55,10 @@ are, so `make` still rebuilds the base.
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r19 (commit da819a0, release
-2.1 at 52336f4), which rebuilt both steppings from a clean checkout, unless the row
-names another run. Both steppings of r19 are the layouts of run r12
+Figures come from the whole sign-off of run r22 (commit 9b37dc1, release
+2.1), which rebuilt both steppings from a clean checkout and gave the same
+figures for them as run r19, unless the row names another run. Both
+steppings of r22 are the layouts of run r12
 (release 1.2), and the base is that of run r11 (release 1.1): their final
 DEFs and synthesized netlists are equal byte for byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
 rests on the SRAM's typical view and is an estimate.
@@ -126,41 +130,41 @@ placement in run r13). The spare flops of each driver strip take scan enable
 from buffers of their own in the strip (run r18). `make sdd6` builds it in
 `build/sdd6`, and `make sdd6-TARGET` runs any flow target there.
 
-![sdd6 layout](runs/r19_sdd6_layout.png)
+![sdd6 layout](runs/r22_sdd6_layout.png)
 
-Figures come from the whole sign-off of run r19 (commit da819a0, release
-2.1 at 52336f4), unless the row names another run.
+Figures come from the whole sign-off of run r22 (commit 9b37dc1, release
+2.1), unless the row names another run.
 
 | target (specification) | `sdd6` |
 | --- | --- |
-| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.476 ns |
-| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.381 ns at tt, +4.349 ns at ff; shift setup +18.440 ns at ss |
-| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.086 ns (func and shift) |
-| port budgets as `sdd` | constrained; port skew 0.215 ns |
+| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.801 ns |
+| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.287 ns at tt, +4.252 ns at ff; shift setup +18.370 ns at ss |
+| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.076 ns (func and shift) |
+| port budgets as `sdd` | constrained; port skew 0.175 ns |
 | 2:1 rectangle, long side south, 46% from the first routed layout, frozen at 4,632,000 to 4,682,000 um2 | 3,052 x 1,526 um (4,657,352 um2), from 2,100,101 um2 of cells, taps and SRAMs in run r14; 322 signal pins on the south edge in order |
-| 46% utilization | 45.84% over the core (own check); the sign-off command reads 47.0% |
+| 46% utilization | 45.94% over the core (own check); the sign-off command reads 47.1% |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 |
-| static IR drop at most 3% per rail, 5 mW a SRAM | 0.69% (12.4 mV, estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.65% (2.85% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
-| spare flops on clock leaves and in chains | 388 of 388 |
+| static IR drop at most 3% per rail, 5 mW a SRAM | 0.70% (12.5 mV, estimate) |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
+| spare flops on clock leaves and in chains | 384 of 384 |
 | set spacing at most 278 cycles (280 kS/s) | 278 (`set_spacing`) |
 | at least 378 sustained sets, none dropped | 505 (`sustained_sets`), 0 (`dropped_sets`) |
 | every set's own pass within 278 cycles | 275 (`pass_cycles`; a symbol's last set reads 292 and is excluded) |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) |
-| about 36,000 cells at six lanes | 45,915 synthesized, 68,323 placed, 72,093 final |
+| about 36,000 cells at six lanes | 45,961 synthesized, 68,313 placed, 73,064 final |
 | DRC and LVS clean, antennas, router | 0 markers, LVS clean, 0, 0 |
 | coverage 90% lines and branches | 99.0% lines, 98.8% branches |
 | mutants 85% and 70% | 93.3% and 100% |
-| power (workload) | 79.0 mW, 56.1 mW of it in the SRAMs (estimate) |
-| SRAM inputs at most 0.15 ns at ss (own run report) | 0.124 (address), 0.090 (mask), 0.096 (data), 0.093 (chip select), 0.100 ns (write enable) |
-| SRAM read margin (own report, estimate) | half-cycle read +4.378 ns at ss, so an SRAM clock-to-output of up to 4.799 ns closes |
+| power (workload) | 79.9 mW, 56.1 mW of it in the SRAMs (estimate) |
+| SRAM inputs at most 0.15 ns at ss (own run report) | 0.122 (address), 0.092 (mask), 0.094 (data), 0.100 (chip select), 0.102 ns (write enable) |
+| SRAM read margin (own report, estimate) | half-cycle read +4.213 ns at ss, so an SRAM clock-to-output of up to 4.639 ns closes |
 | `ID` register | 0x5DD00206 (version 2, 6 lanes), checked by the bench in every run |
-| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 571 of 31,315 points on random cycles |
+| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 578 of 31,315 points on random cycles |
 | no SRAM 9 access both refused and performed across a core reset, at any clock ratio | proved by the property check with both resets free and ratios from 1/4 to 4; the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) |
 | no configuration copy loaded during a core reset taken after it, at any clock ratio | proved by the property check with both resets free; the configuration case fails none of 43,368 at 24 MHz with a reset of 2 T(hclk), where A and B fail 2,210 |
 | no event missed at a slow fabric clock | the event case misses none at 48, 24 and 19.5 MHz |
 | scan shift, four-state reset | 16 chains shifted on the final netlist; no unknown control output after reset, RTL and netlist |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs; the timing model at ss shows 36.4 ps less slack than full timing on `hrdata[8]`, beyond our check's 25 ps, and fails it (`sdd6-model-hrdata8`) |
 
 At 260-cycle spacing, the base's rate, the derivative drops no set: its
 256-cycle pass keeps up, and only the pass held for each symbol end runs
@@ -188,8 +192,11 @@ sign-off command prints those that fail. The main ones:
   may need another cut (`respin-recut-by-hand`).
 - `sdd6` has the same two surviving mutants (`sdd6-mutant-survivors`): on
   its RTL mutant 27 is proved only by the property check and mutant 28 by
-  neither tool, and 571 of its 31,315 compare points rest on random
+  neither tool, and 578 of its 31,315 compare points rest on random
   simulation in the sign-off command's comparison.
+- `sdd6`'s hand-off timing model at the slow corner is 36.4 ps pessimistic
+  on `hrdata[8]`, beyond our check's 25 ps, so `make sdd6-check-views` and
+  with it `make signoff` fail (`sdd6-model-hrdata8`).
 - Errata of steppings A and B (integration notes, section Errata of steppings
   A and B): an SRAM 9 access refused and performed across a core reset that
   spans only three `hclk` edges, below 39 MHz (`access-reset-race`); event
@@ -216,11 +223,15 @@ sign-off command prints those that fail. The main ones:
 
 ## Release 2.1
 
-Release 2.1 is commit 52336f4. Its whole sign-off is run r19 at commit
-da819a0 (`runs/r19_release.rst`, figures in `runs/signoff.csv`), which gave
-SIGNOFF PASS on all three levels and failed two steps of our own checks on
-two tables; both were mended in 4f2baa5 and 52336f4, which change no design,
-flow or constraint file, and the two steps passed on r19's build as run r20. It fixes faults of
+Release 2.1 is commit 2203453. Its whole sign-off is run r22 at
+commit 9b37dc1 (`runs/r22_release.rst`, figures in `runs/signoff.csv`), which
+gave SIGNOFF PASS on all three levels, steppings A and B equal to release
+1.2 byte for byte, and 28 of the 29 steps of our own checks; the check of
+`sdd6`'s timing model at the slow corner failed on one port and is listed
+(`sdd6-model-hrdata8`). The commits after 9b37dc1 change only records and
+documents. An earlier whole sign-off, run r19 at commit da819a0 before
+`sdd6`'s fifth patch, gave SIGNOFF PASS on all three and failed two steps on
+two tables, which passed after their fix on its build (run r20). It fixes faults of
 the host interface's crossings in `sdd6`, lists them as errata of steppings
 A and B, which are unchanged, and adds the runs that found them. What
 changed from 2.0:
@@ -230,15 +241,15 @@ changed from 2.0:
   the decision unit's assertion, configuration request across a core reset),
   and buffers of its own for the scan enable
   of each driver strip's spare flops (run r18). Its setup slack at ss is now
-  +0.476 ns (r17: +1.229 ns).
+  +0.801 ns (r17: +1.229 ns).
 - The specification states the rule for an SRAM 9 access across a core
   reset, counts the minimum reset in time, gives the seven-lane sample rate
   (310 kS/s, 251 cycles; a seven-lane block keeps up down to 245), and the
   integration notes give the errata of A and B and the SRAM timing margins of
   each level with the basis of the SRAM derate.
-- New runs, all in `make signoff`: the crossing race benches with a
-  synchronizer model whose first stage may resolve late (`race-cases`,
-  `race-errata`), the property check of the host interface's handshakes at
+- New runs, all in `make signoff`: the crossing race benches (access, event
+  and configuration cases) with a synchronizer model whose first stage may
+  resolve late (`race-cases`, `race-errata`), the property check of the host interface's handshakes at
   clock ratios from 1/4 to 4 (`handshake-proofs`, `handshake-proof-cases`),
   reset sweeps across a symbol at eight and six lanes (`reset-sweeps`), the
   bench at seven lanes (`lanes7-bench`, `lanes7-rate`,
