@@ -369,7 +369,7 @@ checks, the spacing case, the strip enable case and the early check on its
 placed design, and then the quick bad-input cases of the reset sweep, the
 decision unit's assertion, the clear order, the race benches' mutants and the
 handshake proofs. On a fresh clone with an empty build folder and an empty
-HOME it took 458 s at commit 00ff9bb (15 cores).
+HOME it took 707 s at commit d7395f9 (15 cores).
 
 The whole flow of both steppings and of `sdd6`, from RTL to GDS, with the
 sign-off of each, our own checks and the comparison of both steppings with
