@@ -535,25 +535,83 @@ host side therefore raises no access or configuration request until four
 Steppings A and B raise a request on the reset values, and the integration
 notes list what can follow.
 
-Each event kind crosses to the host side as a toggle. In ``sdd6`` a toggle
-flips again only once the host side's copy of it (``event_seen``),
-synchronized back into the core, shows that its last flip has arrived, so no
-event is missed at any clock ratio. An event that comes while a flip of its
-kind is on its way counts with that flip. After a core reset the returned
-copy reads 1 until it has been sampled, so the first flip waits until the
-host side has followed the toggles' reset to 0. Steppings A and B hold each
-toggle level for three core cycles instead, which the host side is sure to
-sample only while one ``hclk`` period is shorter than three ``clk`` periods,
-and the integration notes list this as an erratum. In ``sdd6`` an event in
-the first ``clk`` cycles after a core reset counts with the reset's own flip,
-which the host side does not report, and a flip cut by a core reset can still
-reach the host side after it. The core produces no event then, since it
-comes back disabled, so this is left as it is.
+Each event kind crosses to the host side as a toggle. The host side passes
+the toggle through a two-flop synchronizer and a third stage, sets the kind's
+``STATUS`` bit when the third stage differs from its own copy of the toggle
+(``event_seen``), and then loads the copy from it. An arrival and a host
+clear of the same bit in one cycle leave the bit set. Steppings A and B hold each toggle level for
+three core cycles, which the host side is sure to sample only while one
+``hclk`` period is shorter than three ``clk`` periods, and the integration
+notes list this as an erratum.
+
+In ``sdd6`` the host side's copy is synchronized back into the core, and a
+toggle flips only when that copy shows its last flip has arrived. An event
+that cannot flip its toggle at once is held in the core (``event_hold``) and
+flips it as soon as it may, so an event that comes while a flip of its kind is
+on its way sets the bit again after that flip, and a host clear between the
+two does not lose it. Events of one kind that come while one flip is on its
+way set the bit once more, not once each.
+
+In ``sdd6`` the toggles also flip only while the event link is up. The link
+is a handshake of its own, which tells the core that the host side has seen
+its latest reset and that the host side's copy matches the toggles:
+
+- The host side raises its link signal (``event_link``) when it sees the core
+  ready, four ``hclk`` edges have passed since ``hresetn`` rose, and the
+  core's link acknowledge reads 1 through a synchronizer. It drops it during
+  a fabric reset, and in every cycle in which ``CORE_READY`` or the
+  synchronized acknowledge reads 0.
+- The core's acknowledge (``event_link_ack``) resets to 0 with a core reset,
+  rises once the core has seen the link signal at 0, and falls only with the
+  next core reset. The core's synchronizer of the link signal resets to 1, so
+  that only a 0 sampled after the reset raises the acknowledge. Reset to 0, it
+  would raise the acknowledge while the link signal is still high from before
+  the reset.
+- The link is up in the core while the acknowledge and the synchronized link
+  signal both read 1.
+
+A core reset clears the toggles, the held events and the acknowledge. The
+toggles reach the host side through one synchronizer stage more than
+``CORE_READY``, so the host side takes their reset while ``CORE_READY``
+reads 0, does not report it, and its copy is at 0 before ``CORE_READY`` rises
+again. A reset of at least the minimum length is always seen as
+``CORE_READY`` at 0, so the host side drops the link signal for every core
+reset and keeps it low until an acknowledge raised after the reset comes
+back. The core therefore flips no toggle after a core reset until the host
+side has seen that reset end with its copy at 0. Neither a flip that the
+reset cut nor a link signal from before the reset can then be taken for an
+acknowledge after it, however close two core resets come.
+
+A fabric reset drops the link signal at once. The core sees it low within
+three ``clk`` cycles, while the reset still lasts, and flips no toggle until
+the host side raises the signal again. By then the host side's copy has
+refilled from the toggles, and no arrival is reported at the first four
+``hclk`` edges after ``hresetn`` rises, so the refill sets no bit. Events that
+the core takes while the link is down are held and reported once it is up,
+and so are events held when the fabric reset began. Events that the core
+takes in its first three ``clk`` cycles of a fabric reset, and flips on their
+way when it begins, may be reported after the reset or lost, depending on
+the phase.
+
+An event that the core takes while both resets are high therefore sets its
+``STATUS`` bit within 33 ``hclk`` edges, whatever core and fabric
+resets came before it, unless a reset of either side begins before the bit is
+set. A fabric reset loses it because it clears the host registers. A core
+reset loses it because it clears the core side of every crossing, the held
+event and the toggle among them, and the host side sets ``CORE_RESET``
+instead. A core reset is therefore the second exception besides the fabric
+reset, since it clears the core side of every crossing. The core takes no
+event while its synchronized reset is low. The bound holds with ``hclk`` anywhere from a quarter of ``clk`` to four
+times it, and is reached only while the link comes up after a reset.
+With the link up and no flip of its kind on its way, an event sets its bit
+three to five ``hclk`` cycles after the core's edge that takes it, as in
+steppings A and B.
 
 A fabric reset alone clears the host registers and the interrupt, and sets
 ``CORE_RESET``, because the host side cannot see a core reset while its own
 reset is asserted. The core keeps decoding with the configuration it last
-took, and events that arrive during the reset are lost. A configuration that
+took. Events that arrive during the reset are lost in steppings A and B, and
+in ``sdd6`` are reported after it as stated above. A configuration that
 was pending is either taken whole before the core sees its request fall, or
 not at all. The hold copy cannot be loaded while ``hresetn`` is low, the
 core's synchronized request falls within three core cycles of the reset, and
@@ -1099,7 +1157,9 @@ resets act on it as on any other:
   ``smp_sym`` after that enable.
 - A fabric reset leaves the core decoding. The symbol end completes, the held
   pass runs, and the reports of the symbol are written. Events during the
-  reset are lost, as at any other time.
+  reset are treated as at any other time: lost in steppings A and B, and in
+  ``sdd6`` reported after the reset unless they come in its first three
+  ``clk`` cycles.
 - A host access to SRAM 9 in the window is handled as in the interface
   document (Eirene-SDD interface, section Where requests meet). Words 0 to
   W + 19 (W = 128) are protected while the decoder is enabled, and a host
