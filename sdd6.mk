@@ -8,7 +8,7 @@ SDD6_TREE := $(SDD6_DIR)/tree
 SDD6_STAMPS := $(SDD6_DIR)/stamps
 SDD6_PATCHES := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch sdd6/rtl_lanes6.patch \
   sdd6/rtl_access_reset.patch sdd6/rtl_event_ack.patch sdd6/rtl_decide_assertion.patch \
-  sdd6/rtl_fabric_arm.patch sdd6/rtl_config_reset.patch
+  sdd6/rtl_fabric_arm.patch sdd6/rtl_config_reset.patch sdd6/rtl_event_link.patch
 SDD6_RTL := $(addprefix $(SDD6_TREE)/,$(RTL_FILES))
 # A trial floorplan builds in a folder of its own from settings of its own, such as
 # 'make sdd6-place SDD6_LAYOUT_DIR=build/sdd6_trial SDD6_SETTINGS=runs/TRIAL.tcl'.
@@ -19,7 +19,7 @@ SDD6_SETTINGS ?= flow/sdd6.tcl
 SDD6_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SDD6_LAYOUT_DIR) RTL_FILES="$(SDD6_RTL)" \
   RESET_RTL_FILES="$(SDD6_RTL)" RESET_DEFINES=-DSDD_LANES=6 FLOW_LEVEL_SETTINGS=$(SDD6_SETTINGS)
 
-.PHONY: sdd6 sdd6-tree sdd6-design
+.PHONY: sdd6 sdd6-tree sdd6-rel21-tree sdd6-design
 
 # RTL TREE
 # Patches must apply exactly, in the order listed.
@@ -39,6 +39,27 @@ $(SDD6_TREE)/patched: $(SDD6_STAMPS)/tree.sha256
 	touch $@
 
 sdd6-tree: $(SDD6_TREE)/patched
+
+# RELEASE 2.1 TREE
+# The derivative as released in 2.1, without its event link, is the bad input of the event
+# checks.
+SDD6_REL21_TREE := $(SDD6_DIR)/tree_rel21
+SDD6_REL21_PATCHES := $(filter-out sdd6/rtl_event_link.patch,$(SDD6_PATCHES))
+
+$(SDD6_STAMPS)/tree_rel21.sha256: FORCE
+	$(call respin_stamp,$@,$(RTL_FILES) $(SDD6_REL21_PATCHES) sdd6.mk,sdd6 release 2.1 tree)
+
+$(SDD6_REL21_TREE)/patched: $(SDD6_STAMPS)/tree_rel21.sha256
+	rm -rf $(SDD6_REL21_TREE)
+	mkdir -p $(SDD6_REL21_TREE)/rtl
+	cp $(RTL_FILES) $(SDD6_REL21_TREE)/rtl/
+	for patch in $(SDD6_REL21_PATCHES); do \
+	  patch -d $(SDD6_REL21_TREE) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > /dev/null \
+	    || { echo "MISS $$patch does not apply to the release 2.1 tree"; exit 1; }; \
+	done
+	touch $@
+
+sdd6-rel21-tree: $(SDD6_REL21_TREE)/patched
 
 # DESIGN FILE
 # The sign-off reads the derivative's RTL from the tree, and runs the project's bench and model

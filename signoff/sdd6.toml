@@ -66,8 +66,8 @@ reason = "htrans[0] only separates SEQ from NONSEQ, which a slave without burst 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.acc_ack_error", "u_ahb.acc_ack_okay", "u_ahb.acc_req", "u_ahb.cfg_ack", "u_ahb.cfg_req", "u_ahb.cfg_shadow_enable", "u_ahb.event_toggle", "u_ahb.event_seen"]
-reason = "requests, acknowledges, event toggles, their seen copies and the shadow ENABLE between the host interface's two clock domains, each into a two-flop synchronizer"
+from = ["u_ahb.acc_ack_error", "u_ahb.acc_ack_okay", "u_ahb.acc_req", "u_ahb.cfg_ack", "u_ahb.cfg_req", "u_ahb.cfg_shadow_enable", "u_ahb.event_toggle", "u_ahb.event_seen", "u_ahb.event_link", "u_ahb.event_link_ack"]
+reason = "requests, acknowledges, event toggles, their seen copies, the event link and its acknowledge, and the shadow ENABLE between the host interface's two clock domains, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
