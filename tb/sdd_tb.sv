@@ -29,6 +29,7 @@ module sdd_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_HIGH   = 2;
 
+  localparam longint CYCLE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int AHB_WAIT_LIMIT = 4000;   // fabric cycles; a host write may wait out a weight run
   localparam int KEEP_ALL    = 0;
   localparam int KEEP_FIVE   = 1;         // sets 0 to 3 and 125 kept, the others dropped short
@@ -131,6 +132,19 @@ module sdd_tb;
   logic [4:0] status_expected = '0;
   int  status_decided_seen = 0;
   int  status_lost_seen = 0;
+  int  decision_figure = 0;               // a last set's cycles to its last timing write, once measured
+
+  // EVENTS HELD THROUGH A FABRIC RESET
+  // The derivative's RTL (six and seven lanes) holds an event that the core takes in a fabric
+  // reset until the event link is up again, where steppings A and B lose it. An owed bit must
+  // read 1 from its due cycle on; an open bit may read 1 until a host clear after its due cycle.
+  bit         events_held = 1'b0;
+  longint     event_first[4] = '{default: -100000};   // core cycles of each kind's latest event
+  longint     event_last[4] = '{default: -100000};
+  logic [3:0] held_owed = '0;
+  logic [3:0] held_open = '0;
+  longint     held_last[4] = '{default: 0};
+  longint     fabric_fall_cycle = 0;
   logic [31:0] timing_before_end = '0;
   logic [31:0] timing_after_end = '0;
   longint last_start = -100000;
@@ -564,7 +578,10 @@ module sdd_tb;
         ADDR_THRESHOLD[11:2]: shadow_threshold = merge_lanes(shadow_threshold, data, lanes_on);
         ADDR_WSHIFT[11:2]: shadow_wshift = merge_lanes(shadow_wshift, data, lanes_on) & 32'hFFFF;
         ADDR_STATUS[11:2]: begin
-          if (lanes_on[0]) status_expected &= ~data[4:0];
+          if (lanes_on[0]) begin
+            clear_held(data[3:0]);
+            status_expected &= ~data[4:0];
+          end
           if (core_in_reset) status_expected[CORE_RESET] = 1'b1;
           if (irq_expect == 2) expect_irq(0, 0);
         end
@@ -701,22 +718,74 @@ module sdd_tb;
     task automatic check_status(input string where);
       logic [31:0] status;
       logic [4:0] want;
+      logic [4:0] either;
       note_events();
-      want = status_expected;
+      want = status_want();
+      either = status_either();
       read_status(status);
-      if (status[4:0] !== want || status[CORE_READY] !== 1'b1)
-        fail($sformatf("STATUS reads %h, expected events %b and CORE_READY (%s)", status, want, where));
+      if ((status[4:0] & ~either) !== want || status[CORE_READY] !== 1'b1)
+        fail($sformatf("STATUS reads %h, expected events %b%s and CORE_READY (%s)", status, want,
+                       either != 0 ? $sformatf(" with %b either way", either) : "", where));
     endtask
 
-    // Sticky bits follow the events the bench has caused since they were last cleared.
+    // Sticky bits follow the events the bench has caused since they were last cleared. A
+    // decision ends at its last timing write, a set is dropped within its beats and the cycle
+    // after them, and a symbol is lost at the set that ends it.
     function automatic void note_events();
       if (decided_now() > status_decided_seen) begin
         status_expected[SYMBOL_DONE] = 1'b1;
         status_decided_seen = decided_now();
+        if (decision_figure > 0)
+          note_event_window(SYMBOL_DONE, last_start + decision_figure - 3, last_start + decision_figure + 3);
+        else
+          note_event_window(SYMBOL_DONE, last_start + 200 + slot_surplus - 3, last_start + last_set_limit + 3);
       end
       if (lost_now() > status_lost_seen) begin
         status_expected[SYMBOL_LOST] = 1'b1;
         status_lost_seen = lost_now();
+        note_event_window(SYMBOL_LOST, clk_cycle - 8, clk_cycle + 8);
+      end
+    endfunction
+
+    function automatic void note_event_window(int kind, longint first, longint last);
+      event_first[kind] = first;
+      event_last[kind] = last;
+    endfunction
+
+    // The bound of 33 hclk edges from an event to its STATUS bit (specification, section Clocks
+    // and resets), in core cycles with two to spare.
+    function automatic int event_bound_cycles();
+      return int'($ceil(33.0 * hclk_period / clk_period)) + 2;
+    endfunction
+
+    // A held event is due once the bound has passed from its last cycle or from the release of
+    // hresetn, whichever is later, because the core flips its toggle as the link comes up.
+    function automatic longint held_due(int kind);
+      if (hresetn_rise_cycle <= fabric_fall_cycle) return CYCLE_NEVER;
+      return ((held_last[kind] > hresetn_rise_cycle) ? held_last[kind] : hresetn_rise_cycle) + event_bound_cycles();
+    endfunction
+
+    function automatic logic [4:0] status_want();
+      logic [4:0] bits = status_expected;
+      for (int k = 0; k < 4; k++) if (held_owed[k] && clk_cycle >= held_due(k)) bits[k] = 1'b1;
+      return bits;
+    endfunction
+
+    function automatic logic [4:0] status_either();
+      logic [4:0] bits = '0;
+      for (int k = 0; k < 4; k++) bits[k] = (held_owed[k] && clk_cycle < held_due(k)) || held_open[k];
+      return bits & ~status_want();
+    endfunction
+
+    // A clear before an owed event's due cycle may come before or after its report. The write
+    // took effect a cycle or two before the bench sees it done.
+    function automatic void clear_held(logic [3:0] bits);
+      longint cleared = clk_cycle - 2;
+      for (int k = 0; k < 4; k++) begin
+        if (!bits[k]) continue;
+        if (cleared < held_due(k)) held_open[k] |= held_owed[k];
+        else held_open[k] = 1'b0;
+        held_owed[k] = 1'b0;
       end
     endfunction
 
@@ -757,6 +826,7 @@ module sdd_tb;
       int n = (set_job == SET_SHORT) ? set_index : set_n;
       expected_set_drops++;
       status_expected[SET_DROPPED] = 1'b1;
+      note_event_window(SET_DROPPED, last_start, last_start + 8);
       foreach (outcomes[i]) outcomes[i].model.dropped_set(n);
       if (shadow_model != null) shadow_model.dropped_set(n);
     endfunction
@@ -1056,6 +1126,13 @@ module sdd_tb;
       shadow_ctrl = '0;
       status_expected[CORE_RESET] = 1'b1;
       if (irq_enable_value[CORE_RESET]) expect_irq(2, 8);
+
+      // A held event is lost with the core side of its crossing, but a flip on its way may arrive.
+      for (int k = 0; k < 4; k++) begin
+        if (held_owed[k] && clk_cycle >= held_due(k)) status_expected[k] = 1'b1;
+        else if (held_owed[k]) held_open[k] = 1'b1;
+        held_owed[k] = 1'b0;
+      end
       foreach (outcomes[i]) begin
         outcomes[i].model.configure(1'b0, '0, '0);
         outcomes[i].model.reports.delete();
@@ -1084,6 +1161,21 @@ module sdd_tb;
     // A fabric reset sets CORE_RESET, because the host side cannot see a core reset during its own.
     function automatic void fabric_reset_begins();
       bit could_take;
+
+      // Events not yet in STATUS as the reset falls. One that the core takes after its first
+      // three cycles of the reset is held and owed. One taken before that, or still owed from
+      // an earlier reset, may be reported after this reset or lost.
+      if (events_held) begin
+        for (int k = 0; k < 4; k++) begin
+          bit pending = (held_owed[k] || held_open[k]) && clk_cycle < held_due(k);
+          bit recent = event_last[k] + 12 >= clk_cycle;
+          held_owed[k] = recent && event_first[k] > clk_cycle + 3;
+          held_open[k] = (recent && !held_owed[k]) || pending;
+          if (recent && (!pending || event_last[k] > held_last[k])) held_last[k] = event_last[k];
+        end
+      end
+      fabric_fall_cycle = clk_cycle;
+
       shadow_ctrl = '0;
       shadow_threshold = '0;
       shadow_wshift = '0;
@@ -1145,6 +1237,7 @@ module sdd_tb;
                        id, stepping_b ? "B" : "A", version));
       lanes = id[7:0];
       if (lanes < 6 || lanes > 8) lanes = 8;
+      events_held = (lanes < 8);
       epl = (96 + lanes - 1) / lanes;
       weight_words = 8 * epl;
       pass_slots = 16 * epl;
@@ -2450,6 +2543,7 @@ module sdd_tb;
       wait_cycle(last_start + 400);
       read_reg(ADDR_PERF_SET, data);
       figure = int'(data[15:0]);
+      decision_figure = figure;
       if (figure < 200 + slot_surplus || figure > last_set_limit)
         fail($sformatf("PERF_SET %0d for a lone last set, outside %0d to %0d", figure, 200 + slot_surplus, last_set_limit));
     endtask
@@ -2685,7 +2779,7 @@ module sdd_tb;
       check_reg(ADDR_CTRL, 32'h0, '1, where);
       check_reg(ADDR_THRESHOLD, 32'h0, '1, where);
       check_reg(ADDR_WSHIFT, 32'h0, '1, where);
-      check_reg(ADDR_STATUS, 32'h110, 32'h11F, where);
+      check_reg(ADDR_STATUS, 32'h110 | 32'(status_want()), 32'h11F & ~32'(status_either()), where);
     endtask
 
     // After a core reset ENABLE reads 0, CORE_RESET is set and drives irq where enabled, and the
@@ -2929,13 +3023,14 @@ module sdd_tb;
           read_reg(ADDR_SYMBOLS, data, 1);
           write_reg(ADDR_DROPS, 32'h0, 1);
           check_reg(ADDR_THRESHOLD, shadow_threshold, '1, "in core reset");
-          check_reg(ADDR_STATUS, {27'h0, status_expected}, 32'h11F, "in core reset");
+          check_reg(ADDR_STATUS, {27'h0, status_want()}, 32'h11F & ~32'(status_either()), "in core reset");
 
           // ENABLE is held at 0 and CORE_RESET stays set while CORE_READY reads 0.
           write_reg(ADDR_CTRL, 32'h1);
           check_reg(ADDR_CTRL, 32'h0, '1, "after a write of ENABLE in core reset");
           clear_status(5'b10000);
-          check_reg(ADDR_STATUS, {27'h0, status_expected}, 32'h11F, "after a clear of CORE_RESET in core reset");
+          check_reg(ADDR_STATUS, {27'h0, status_want()}, 32'h11F & ~32'(status_either()),
+                    "after a clear of CORE_RESET in core reset");
           hold_core_reset(400, since);
           traffic_run = 1'b0;
         end
@@ -3097,7 +3192,8 @@ module sdd_tb;
           // The decision ends after the reset, so its event is seen.
           repeat (10) @(posedge hclk);
           status_expected[SYMBOL_DONE] = 1'b1;
-          check_reg(ADDR_STATUS, {27'h0, status_expected} | 32'h100, 32'h11F, "after a decision that followed a fabric reset");
+          check_reg(ADDR_STATUS, {27'h0, status_want()} | 32'h100, 32'h11F & ~32'(status_either()),
+                    "after a decision that followed a fabric reset");
         end
       join
 
@@ -3200,6 +3296,7 @@ module sdd_tb;
           wait_cycle(end_start + last_set_limit + 6);
           read_reg(ADDR_PERF_SET, data);
           last_figure = int'(data[15:0]);
+          decision_figure = last_figure;
           write_reg(ADDR_PERF_SET, 32'h0);
           if (last_figure < 200 + slot_surplus || last_figure > last_set_limit)
             fail($sformatf("PERF_SET %0d for a last set, outside %0d to %0d", last_figure, 200 + slot_surplus,
@@ -3252,6 +3349,13 @@ module sdd_tb;
             fail($sformatf("free word written across a fabric reset reads %h", data));
           else models_host_write(word, data, 4'hF);
           note($sformatf("host write cut by the fabric reset: %s", data === earlier_word ? "not made" : "made"));
+
+          // The decision ends after the core's first three cycles of the reset, so at six and
+          // seven lanes its event is held and must be in STATUS once due.
+          if (events_held) begin
+            if (!held_owed[SYMBOL_DONE]) fail("bench: the decision did not fall in the fabric reset");
+            wait_cycle(held_due(SYMBOL_DONE));
+          end
           check_fabric_cleared("after a fabric reset while a pass was held");
         end
       join
@@ -3528,7 +3632,10 @@ module sdd_tb;
     // Status bits that the logged events must have set, and those they may have set, when the
     // host reads STATUS now, after a core reset that fell in cycle fall, or after a fabric reset
     // from fall to rise. An event needs a few cycles to cross, and one in the window of a reset
-    // may be lost. A core reset cancels the events that would have come after it.
+    // may be lost. A core reset cancels the events that would have come after it. At six and
+    // seven lanes an event that the core takes after its first three cycles of a fabric reset is
+    // held, and it or any later one must be in once the bound has passed from its last cycle or
+    // from the release, whichever is later.
     function automatic void sweep_status_expect(bit core, longint fall, longint rise, output logic [4:0] must,
                                                 output logic [4:0] may);
       int margin = 12;
@@ -3541,8 +3648,10 @@ module sdd_tb;
           if (e.last + margin < fall) must[e.kind] = 1'b1;
           else if (e.first < fall) may[e.kind] = 1'b1;
         end else begin
+          longint due = ((e.last > rise) ? e.last : rise) + event_bound_cycles();
           if (e.last + margin < fall || e.first > clk_cycle) continue;
           if (e.first > rise + after && e.last + margin < clk_cycle) must[e.kind] = 1'b1;
+          else if (events_held && e.first > fall + 3 && due <= clk_cycle) must[e.kind] = 1'b1;
           else may[e.kind] = 1'b1;
         end
       end
