@@ -1,12 +1,15 @@
 # CROSSING RACES
 # The host interface's crossings with a synchronizer model whose first stage may resolve late:
 # an SRAM 9 access across a core reset (reset_race_tb on the top sdd), bursts of one event kind
-# at slow fabric clocks (event_rate_tb on sdd_ahb), and a CTRL.ENABLE write whose hold copy is
-# loaded around a core reset (config_race_tb on the top sdd). A run is named BENCH-LEVEL-RATE,
-# with the level A (rtl/), B (rtl/ with the respin's patches) or sdd6 and the rate of hclk in
-# MHz. The access and configuration cases hold rst_n low for max(3 T(hclk), 3 T(clk)), or for
-# 2 T(hclk) in the runs ending in -edges, the shortest reset that can span three rising edges of
-# hclk. RACE_EXTRA adds plusargs, such as coarser steps for a trial; make signoff leaves it empty.
+# at slow fabric clocks (event_rate_tb on sdd_ahb), a CTRL.ENABLE write whose hold copy is
+# loaded around a core reset (config_race_tb on the top sdd), and an event after each of two
+# core resets close together (event_reset_race_tb on sdd_ahb). A run is named BENCH-LEVEL-RATE,
+# with the level A (rtl/), B (rtl/ with the respin's patches), sdd6, or sdd6rel21 (the
+# derivative as released, without its event link patch) and the rate of hclk in MHz. The access,
+# configuration and event reset cases hold the core reset low for max(3 T(hclk), 3 T(clk)), or
+# for 2 T(hclk) in the runs ending in -edges, the shortest reset that can span three rising
+# edges of hclk. RACE_EXTRA adds plusargs, such as coarser steps for a trial; make signoff leaves
+# it empty.
 RACE_DIR := build/race
 RACE_MODEL := tests/models/sdd_sync_late.sv
 RACE_RTL_NAMES = $(filter-out sdd_sync.sv,$(notdir $(shell python3 -c \
@@ -17,6 +20,7 @@ RACE_PATCHES_B := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.pa
 race_rtl_A := rtl
 race_rtl_B := $(RACE_TREE_B)/rtl
 race_rtl_sdd6 := $(SDD6_TREE)/rtl
+race_rtl_sdd6rel21 := $(SDD6_REL21_TREE)/rtl
 race_hclk_48 := 20.833
 race_hclk_24 := 41.667
 race_hclk_19 := 51.28
@@ -29,10 +33,11 @@ RACE_PASS_RUNS := e1-A-48 e1-B-48 e1-sdd6-48 e1-A-24 e1-B-24 e1-sdd6-24 \
   e1-A-48-edges e1-B-48-edges e1-sdd6-48-edges e1-sdd6-24-edges \
   events-A-48 events-B-48 events-sdd6-48 events-sdd6-24 events-sdd6-19 \
   config-A-48 config-B-48 config-sdd6-48 config-A-24 config-B-24 config-sdd6-24 \
-  config-A-48-edges config-B-48-edges config-sdd6-48-edges config-sdd6-24-edges
-RACE_BAD_RUNS := e1-A-24-edges e1-B-24-edges events-A-24 events-B-24 events-A-19 events-B-19 \
+  config-A-48-edges config-B-48-edges config-sdd6-48-edges config-sdd6-24-edges \
+  eventreset-sdd6-48 eventreset-sdd6-24 eventreset-sdd6-19
+RACE_MISS_RUNS := e1-A-24-edges e1-B-24-edges events-A-24 events-B-24 events-A-19 events-B-19 \
   config-A-24-edges config-B-24-edges
-RACE_MISS_RUNS := $(RACE_BAD_RUNS)
+RACE_BAD_RUNS := $(RACE_MISS_RUNS) eventreset-sdd6rel21-48 eventreset-sdd6rel21-24 eventreset-sdd6rel21-19
 
 race_words = $(subst -, ,$*)
 race_bench = $(word 1,$(race_words))
@@ -43,16 +48,21 @@ race_inputs_e1 = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests
 race_inputs_events = $(RACE_MODEL) $(race_rtl)/sdd_clock_gate.sv $(race_rtl)/sdd_ahb.sv tests/event_rate_tb.sv \
   $(race_args)
 race_inputs_config = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests/config_race_tb.sv $(race_args)
+race_inputs_eventreset = $(RACE_MODEL) $(race_rtl)/sdd_clock_gate.sv $(race_rtl)/sdd_ahb.sv \
+  tests/event_reset_race_tb.sv $(race_args)
 race_top_e1 := reset_race_tb
 race_top_events := event_rate_tb
 race_top_config := config_race_tb
+race_top_eventreset := event_reset_race_tb
 race_pass_e1 := race: reset access cases passed
 race_pass_events := events: every burst set REPORT_DROPPED
 race_pass_config := config race: configuration cases passed
+race_pass_eventreset := event reset race: cases passed
 race_bad_e1 := ^BENCH FAIL [a-z]* .*: [a-z]* answered ERROR and performed after the reset, 
 race_bad_events := ^BENCH FAIL .*: REPORT_DROPPED not set after the burst$$
 race_bad_config := ^BENCH FAIL .*: the core took ENABLE 1 after the reset, 
-race_summary = grep -E '^(race|events|config race): hclk' $@ | sed 's/^/$*: /'
+race_bad_eventreset := ^BENCH FAIL .*: [a-z]* event [A-Z_]* not set within [0-9]* hclk cycles, 
+race_summary = grep -E '^(race|events|config race|event reset race): hclk' $@ | sed 's/^/$*: /'
 
 .PHONY: race-trees race-cases race-errata race-misses
 
@@ -72,7 +82,7 @@ $(RACE_TREE_B)/patched: $(RTL_FILES) $(RACE_PATCHES_B) tools/race.mk
 	done
 	touch $@
 
-race-trees: $(RACE_TREE_B)/patched sdd6-design
+race-trees: $(RACE_TREE_B)/patched sdd6-rel21-tree sdd6-design
 
 # PASSING RUNS
 $(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS))): $(RACE_DIR)/%.log: FORCE race-trees
@@ -83,10 +93,12 @@ $(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS))): $(RACE_DIR)/%.log
 race-cases: $(addprefix $(RACE_DIR)/,$(addsuffix .log,$(RACE_PASS_RUNS)))
 	@echo "race-cases: $(words $(RACE_PASS_RUNS)) runs passed, logs in $(RACE_DIR)"
 
-# ERRATA OF STEPPINGS A AND B
+# ERRATA OF STEPPINGS A AND B AND OF THE RELEASED DERIVATIVE
 # Each run passes only when the bench fails on the expected check and on no other. The access
 # case fails only with the shorter reset. At max(3 T(hclk), 3 T(clk)) the core first samples the
-# request two clk periods, less the window, after the host has dropped it, at any ratio.
+# request two clk periods, less the window, after the host has dropped it, at any ratio. The
+# released derivative loses an event that the core takes in the first clk edges after a core
+# reset, so its event reset runs fail on an event whose bit is never set.
 $(addprefix $(RACE_DIR)/bad-,$(addsuffix .log,$(RACE_BAD_RUNS))): $(RACE_DIR)/bad-%.log: FORCE race-trees
 	@mkdir -p $(RACE_DIR)
 	$(call simulate_bad,$(race_top_$(race_bench)),$@,$(race_bad_$(race_bench)),$(race_inputs_$(race_bench)))
@@ -99,7 +111,8 @@ race-errata: $(addprefix $(RACE_DIR)/bad-,$(addsuffix .log,$(RACE_BAD_RUNS)))
 	@echo "race-errata: $(words $(RACE_BAD_RUNS)) runs failed on their expected checks, logs in $(RACE_DIR)"
 
 # LISTED MISSES
-# The runs of race-errata, run plainly. The target fails while any of them does.
+# The runs of race-errata on steppings A and B, run plainly. The target fails while any of them
+# does.
 race-misses: race-trees
 	@status=0; for run in $(RACE_MISS_RUNS); do \
 	  $(MAKE) --no-print-directory -s $(RACE_DIR)/miss-$$run.log || status=1; \
@@ -108,7 +121,7 @@ race-misses: race-trees
 $(addprefix $(RACE_DIR)/miss-,$(addsuffix .log,$(RACE_MISS_RUNS))): $(RACE_DIR)/miss-%.log: FORCE
 	@mkdir -p $(RACE_DIR)
 	@$(SIM_CMD) --top $(race_top_$(race_bench)) $(SIM_MODELS) $(race_inputs_$(race_bench)) > $@ 2>&1; \
-	status=$$?; echo "race-misses: $*: $$(grep -E '^(race|events): hclk' $@), log $@"; exit $$status
+	status=$$?; echo "race-misses: $*: $$(grep -E '^(race|events|event reset race): hclk' $@), log $@"; exit $$status
 
 # BAD INPUTS OF THE BENCHES' OTHER CHECKS
 # One-line mutants of sdd_ahb, each failing a check that the levels above never fail. A short

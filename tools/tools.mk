@@ -20,6 +20,10 @@ LAYOUT_CMD = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 layout_stage = $(LAYOUT_CMD) -log $(BUILD_DIR)/logs/$(2).log $(1) > /dev/null \
   || { tail -n 20 $(BUILD_DIR)/logs/$(2).log; exit 1; }
 
+# Settings of the layout tool's own for the sessions that write and check the timing models,
+# sourced by flow/views_liberty.tcl and scripts/check_views_timing.tcl.
+VIEWS_TIMING_HOOK := tools/views_timing.tcl
+
 # $(call synth_stage,stage name) runs synthesis and keeps its log.
 synth_stage = $(SYNTH_CMD) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
   || { tail -n 20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
