@@ -66,8 +66,9 @@ $(VIEWS_DIR)/sdd_%_ff_n40C_1v95.sdc: $(VIEWS_SDC_DIR)/sdd_%.sdc $(VIEWS_SPEF_fas
 # One session a corner, in functional mode.
 # $(call view_liberty,corner) is the recipe of one corner.
 view_liberty = $(call view_step,liberty_$(1),CORNER=$(1) FINAL_DB=$(VIEWS_DB) SPEF_FILE=$(VIEWS_SPEF_$(1)) \
-  SDC_FILE=$(VIEWS_DIR)/sdd_func_$(VIEWS_CORNER_$(1)).sdc MODEL_FILE=$@ $(LAYOUT_CMD) flow/views_liberty.tcl)
-VIEWS_LIBERTY_INPUTS = $(VIEWS_DB) flow/views_liberty.tcl $(SRAM_VIEWS)
+  SDC_FILE=$(VIEWS_DIR)/sdd_func_$(VIEWS_CORNER_$(1)).sdc MODEL_FILE=$@ TIMING_HOOK=$(VIEWS_TIMING_HOOK) \
+  $(LAYOUT_CMD) flow/views_liberty.tcl)
+VIEWS_LIBERTY_INPUTS = $(VIEWS_DB) flow/views_liberty.tcl $(VIEWS_TIMING_HOOK) $(SRAM_VIEWS)
 
 $(VIEWS_LIB_slow): $(VIEWS_SPEF_slow) $(VIEWS_DIR)/sdd_func_ss_100C_1v60.sdc $(VIEWS_LIBERTY_INPUTS)
 	$(call view_liberty,slow)
@@ -90,7 +91,7 @@ VIEWS_SDC_TOLERANCE := 0.001
 VIEWS_SDC_ALLOW := LPN-0068|STA-0198.*sky130_fd_sc_hd__(fill|tapvpwrvgnd)_
 
 # $(call views_session,view,corner,folder,variables) runs one timing session of the checks.
-views_session = @mkdir -p $(3); VIEW=$(1) CORNER=$(2) WORK_DIR=$(3) $(4) $(LAYOUT_CMD) -log $(3)/$(1).log \
+views_session = @mkdir -p $(3); VIEW=$(1) CORNER=$(2) WORK_DIR=$(3) TIMING_HOOK=$(VIEWS_TIMING_HOOK) $(4) $(LAYOUT_CMD) -log $(3)/$(1).log \
   scripts/check_views_timing.tcl > /dev/null || { tail -n 20 $(3)/$(1).log; exit 1; }
 
 # $(call model_compare,model,folder) compares a model with the full timing in the folder.

@@ -37,5 +37,9 @@ puts "views_liberty: $dropped set_driving_cell lines left out of $model_sdc"
 read_sdc $model_sdc
 
 # MODEL
+# The layout tool's own settings for the model writer come from the hook.
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
+}
 write_timing_model -library_name [file rootname [file tail $::env(MODEL_FILE)]] -cell_name $design_name $::env(MODEL_FILE)
 puts "views_liberty: $::env(MODEL_FILE), corner $corner_name"

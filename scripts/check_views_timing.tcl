@@ -1,6 +1,11 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
+# The layout tool's own timing settings, the same as the model writer's, come from the hook.
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
+}
+
 # VIEW is full (the netlist and SPEF views with the mode's constraints) or model (the timing
 # model in a wrapper), which both write the worst slack of every port under the same port
 # constraints; sdc, which reads a constraints view alone; or sdc_slack, which writes the worst
