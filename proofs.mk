@@ -2,16 +2,21 @@
 # Property checks of the host interface's crossings, with the core reset synchronizer, under
 # free clocks, resets, AHB master and core answers. handshake-proofs runs the fixed RTL of sdd6
 # and passes only when every property is proved and every reach check is reached.
-# handshake-proof-cases runs the bad input, the unfixed RTL of steppings A and B, which must fail
-# P1, P3 and the configuration copy's property with a counterexample, and the counterexample of P1-full through the exception on
-# the fixed RTL. handshake-proof-ratios places the access reset fault of steppings A and B, and
+# handshake-proof-cases runs the bad inputs: the unfixed RTL of steppings A and B, which must fail
+# P1, P3 and the configuration copy's property with a counterexample, the derivative as released
+# in 2.1, which must fail P3, and the counterexample of P1-full through the exception on the
+# fixed RTL. The bad input of the spurious-event property is the fixed RTL without CORE_READY in
+# the mask of event arrivals. handshake-proof-ratios places the access reset fault of steppings A and B, and
 # the configuration copy loaded during a core reset, between two clock ratios.
 PROOF_DIR := build/proof
 PROOF_SECONDS ?= 1800
 PROOF_FIXED_RTL := $(SDD6_TREE)/rtl/sdd_ahb.sv
-PROOF_RUN = python3 scripts/handshake_proof.py --seconds $(PROOF_SECONDS)
+PROOF_REL21_RTL := $(SDD6_REL21_TREE)/rtl/sdd_ahb.sv
+PROOF_UNMASKED_RTL := $(PROOF_DIR)/unmasked/sdd_ahb.sv
+PROOF_JOBS ?= 6
+PROOF_RUN = python3 scripts/handshake_proof.py --seconds $(PROOF_SECONDS) --jobs $(PROOF_JOBS)
 
-.PHONY: handshake-proofs handshake-proof-cases handshake-proof-ratios handshake-proof-misses
+.PHONY: handshake-proofs handshake-proof-cases handshake-proof-ratios
 
 # $(call proof_suite,suite,RTL file,label,log)
 define proof_suite
@@ -23,14 +28,14 @@ endef
 handshake-proofs: $(SDD6_TREE)/patched
 	$(call proof_suite,fixed,$(PROOF_FIXED_RTL),fixed,$(PROOF_DIR)/fixed.log)
 
-handshake-proof-cases: $(SDD6_TREE)/patched
+handshake-proof-cases: $(SDD6_TREE)/patched $(SDD6_REL21_TREE)/patched
 	$(call proof_suite,cases,rtl/sdd_ahb.sv,unfixed,$(PROOF_DIR)/cases.log)
+	$(call proof_suite,release-2.1,$(PROOF_REL21_RTL),release-2.1,$(PROOF_DIR)/release-2.1.log)
+	@mkdir -p $(dir $(PROOF_UNMASKED_RTL))
+	sed 's/{4{core_ready & event_arm\[3\]}}/{4{event_arm[3]}}/' $(PROOF_FIXED_RTL) > $(PROOF_UNMASKED_RTL)
+	@! cmp -s $(PROOF_FIXED_RTL) $(PROOF_UNMASKED_RTL) || { echo "MISS the unmasked copy equals the fixed RTL"; exit 1; }
+	$(call proof_suite,unmasked,$(PROOF_UNMASKED_RTL),unmasked,$(PROOF_DIR)/unmasked.log)
 	$(call proof_suite,inherent,$(PROOF_FIXED_RTL),fixed,$(PROOF_DIR)/inherent.log)
 
 handshake-proof-ratios:
 	$(call proof_suite,ratios,rtl/sdd_ahb.sv,unfixed,$(PROOF_DIR)/ratios.log)
-
-# The listed miss of the fixed RTL, P3 with both resets free, which fails today and stays outside
-# make signoff.
-handshake-proof-misses: $(SDD6_TREE)/patched
-	$(call proof_suite,misses,$(PROOF_FIXED_RTL),fixed,$(PROOF_DIR)/misses.log)

@@ -4,6 +4,7 @@ and replays a counterexample. One property exits 0 when pdr proves it, 1 on a co
 2 when pdr gives no answer or a step fails; a suite exits 0 only when every entry ends as
 expected."""
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import subprocess
@@ -26,6 +27,7 @@ PROPERTIES = {
     "answer-own": 10,
     "P1-rule": 11,
     "P1-error": 12,
+    "no-spurious-event": 13,
     "reach-performed": 20,
     "reach-reset-error": 21,
     "reach-event": 22,
@@ -53,6 +55,12 @@ TRACE = ["clk", "hclk", "rst_n", "core_rst_n", "hresetn", "core_ready", "hsel", 
 FREE = {}
 QUIET = {"FABRIC_QUIET": "4"}
 CORE_ONLY = {"FABRIC_RESETS": "0", "FABRIC_QUIET": "4"}
+# P3 as the specification states it, with no event exempt, and at one edge less, where it must
+# fail, which shows the bound to be the least. The earlier form exempted events in the settling
+# after a reset and those merged with an arrived flip.
+EVENT_BOUND = 33
+EVENTS_RULE = {"EVENT_SETTLE": "0", "EVENT_QUIET": "0", "EVENT_BOUND": str(EVENT_BOUND)}
+EVENTS_BELOW = dict(EVENTS_RULE, EVENT_BOUND=str(EVENT_BOUND - 1))
 EVENTS = {"EVENT_SETTLE": "2", "EVENT_QUIET": "1"}
 EVENTS_START = dict(EVENTS, FABRIC_RESETS="0", CORE_RESETS="0")
 E1 = {"FABRIC_RESETS": "0", "FABRIC_AFTER_CORE": "1"}
@@ -69,11 +77,13 @@ SUITES = {
         ("P1-full-except", "core-resets-only", CORE_ONLY, "proved"),
         ("answer-own", "core-resets-only", CORE_ONLY, "proved"),
         ("P2", "", {"ACCESS_BOUND": "64"}, "proved"),
-        ("P3", "start-resets-only", EVENTS_START, "proved"),
+        ("P3", "", EVENTS_RULE, "proved"),
+        ("P3", f"bound-{EVENT_BOUND - 1}", EVENTS_BELOW, "counterexample"),
         ("hold-access", "", FREE, "proved"),
         ("hold-config", "", FREE, "proved"),
         ("hold-read", "", FREE, "proved"),
         ("config-stale", "", FREE, "proved"),
+        ("no-spurious-event", "", FREE, "proved"),
         ("reach-performed", "", FREE, "counterexample"),
         ("reach-reset-error", "", FREE, "counterexample"),
         ("reach-event", "", FREE, "counterexample"),
@@ -98,13 +108,19 @@ SUITES = {
         ("config-stale", "periods-8-16", {"CLK_PERIOD": "8", "HCLK_PERIOD": "16"}, "proved"),
         ("config-stale", "periods-8-17", {"CLK_PERIOD": "8", "HCLK_PERIOD": "17"}, "counterexample"),
     ],
+    # The fixed RTL with CORE_READY taken out of the arrivals' mask, which reports the toggles'
+    # reset after a core reset as events.
+    "unmasked": [
+        ("no-spurious-event", "", FREE, "counterexample"),
+    ],
     "inherent": [
         ("P1-full", "", FREE, "excepted"),
     ],
-    # Listed miss of the fixed RTL: events across resets that come close together. It fails
-    # today.
-    "misses": [
-        ("P3", "", EVENTS, "proved"),
+    # The derivative as released in 2.1, which lost events across core resets that come close
+    # together, under P3 as stated and in its earlier form.
+    "release-2.1": [
+        ("P3", "", EVENTS_RULE, "counterexample"),
+        ("P3", "earlier-form", EVENTS, "counterexample"),
     ],
 }
 
@@ -229,14 +245,15 @@ def describe(folder, rows):
     return len(table), len(clk_edges), len(hclk_edges), ratio, runs[1:]
 
 
-def run_one(args):
+def run_one(args, lines=None):
+    say = print if lines is None else lines.append
     folder = args.out
     folder.mkdir(parents=True, exist_ok=True)
     for stale in ("model.aig", "cex.txt", "pdr.log", "trace.txt"):
         (folder / stale).unlink(missing_ok=True)
     head = f"proof {args.property} {args.label}"
     if not build(args, folder):
-        print(f"{head}: FAIL the model was not built, log {folder}/yosys.log")
+        say(f"{head}: FAIL the model was not built, log {folder}/yosys.log")
         return 2
 
     # PROPERTY
@@ -253,7 +270,7 @@ def run_one(args):
     (folder / "pdr.log").write_text(log)
 
     if "Property proved" in log:
-        print(f"{head}: PASS proved in {seconds:.0f} s, log {folder}/pdr.log")
+        say(f"{head}: PASS proved in {seconds:.0f} s, log {folder}/pdr.log")
         return 0
     frame = re.search(r"was asserted in frame (\d+)", log)
     if frame and (folder / "cex.txt").exists():
@@ -261,15 +278,15 @@ def run_one(args):
         frames = read_cex(folder / "cex.txt")
         rows = replay(aig, frames)
         if not rows or rows[-1][output_names(folder).index("bad")] != 1:
-            print(f"{head}: FAIL the counterexample does not replay, log {folder}/pdr.log")
+            say(f"{head}: FAIL the counterexample does not replay, log {folder}/pdr.log")
             return 2
         steps, clk_edges, hclk_edges, ratio, runs = describe(folder, rows)
         excepted = rows[-1][output_names(folder).index("excepted")]
-        print(f"{head}: FAIL counterexample of {steps} steps, {clk_edges} clk and {hclk_edges} hclk edges "
+        say(f"{head}: FAIL counterexample of {steps} steps, {clk_edges} clk and {hclk_edges} hclk edges "
               f"(hclk/clk {ratio:.2f}, hclk edges between clk edges {runs}){' through the exception' if excepted else ''} "
               f"in {seconds:.0f} s, trace {folder}/trace.txt")
         return 3 if excepted else 1
-    print(f"{head}: FAIL pdr gave no answer in {seconds:.0f} s, log {folder}/pdr.log")
+    say(f"{head}: FAIL pdr gave no answer in {seconds:.0f} s, log {folder}/pdr.log")
     return 2
 
 
@@ -282,6 +299,7 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--seconds", type=int, default=1800)
     parser.add_argument("--param", nargs=2, action="append", default=[], metavar=("NAME", "VALUE"))
+    parser.add_argument("--jobs", type=int, default=1, help="entries of a suite run side by side")
     args = parser.parse_args()
     if bool(args.property) == bool(args.suite):
         parser.error("give either --property or --suite")
@@ -291,19 +309,31 @@ def main():
 
     # A suite passes only when every entry ends as expected. A counterexample through the
     # exception counts as such only where the entry expects it.
+    # Entries run side by side print their lines in the suite's order.
     wanted = {"proved": (0,), "counterexample": (1, 3), "excepted": (3,)}
     misses = []
     root = args.out
+    entries = []
     for prop, environment, params, expected in SUITES[args.suite]:
         entry = argparse.Namespace(**vars(args))
         entry.property = prop
         entry.label = f"{args.label} {environment}".strip()
         entry.out = root / (f"{prop}-{environment}" if environment else prop)
         entry.param = list(params.items()) + args.param
-        code = run_one(entry)
-        sys.stdout.flush()
+        entries.append((entry, expected))
+
+    def run_quietly(entry):
+        lines = []
+        code = run_one(entry, lines)
+        return code, lines
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(run_quietly, [entry for entry, _ in entries]))
+    for (entry, expected), (code, lines) in zip(entries, results):
+        for line in lines:
+            print(line)
         if code not in wanted[expected]:
-            misses.append(f"{prop} {entry.label} (expected {expected})")
+            misses.append(f"{entry.property} {entry.label} (expected {expected})")
     for miss in misses:
         print(f"MISS proof {miss}")
     print(f"proof suite {args.suite} {args.label}: {'PASS' if not misses else 'FAIL'} "

@@ -54,6 +54,7 @@ module handshake_check #(
   localparam ANSWER_OWN = 10;
   localparam P1_RULE = 11;
   localparam P1_ERROR = 12;
+  localparam NO_SPURIOUS = 13;
   localparam REACH_PERFORMED = 20;
   localparam REACH_RESET_ERROR = 21;
   localparam REACH_EVENT = 22;
@@ -463,6 +464,22 @@ module handshake_check #(
     event_seen_ever <= event_seen_ever | (event_pending & event_shown & ~event_dropped);
   end
 
+  // SPURIOUS EVENTS
+  // Each rise of the STATUS bit needs an event of kind 0 that the core took and that no earlier
+  // rise has used, counted across both resets. The count saturates at 7, far above the two
+  // events that can wait in the core or on the way for one kind.
+  reg [2:0] event_credit;
+  reg       status_past;
+  wire      event_taken = clk_edge & events_past[0] & core_rst_n_past & core_rst_n;
+  wire      status_rise = status_events[0] & ~status_past;
+  wire      spurious_bad = status_rise & (event_credit == 3'd0);
+
+  always @($global_clock) begin
+    status_past <= status_events[0];
+    event_credit <= event_credit + {2'b0, event_taken & (event_credit != 3'd7)}
+                  - {2'b0, status_rise & (event_credit != 3'd0)};
+  end
+
   // HOLD REGISTER CHECKS
   // The three crossing assertions of the unit: at each edge of their clock, outside reset, held
   // data sampled while the request or acknowledge is high equals its sample at the previous edge.
@@ -511,6 +528,7 @@ module handshake_check #(
       HOLD_CONFIG:       violation = hold_config_bad;
       HOLD_READ:         violation = hold_read_bad;
       CONFIG_STALE:      violation = config_bad;
+      NO_SPURIOUS:       violation = spurious_bad;
       ANSWER_OWN:        violation = answer_bad;
       REACH_PERFORMED:   violation = tag_okay_now & core_answered_okay & tag_held & acc_hold_write;
       REACH_RESET_ERROR: violation = tag_error_now & doomed_a & reset_after_begin;
