@@ -8,8 +8,11 @@ the fixes are part of the specification. A second reading of the plan later
 added six cases (S1 to S6), and the plan of the six-lane derivative ``sdd6``
 four more (D1 to D4). A reading of release 2.0 added E1, and our check of the
 host interface's other crossings and the reset sweeps that E1 called for
-found X1 to X5. The table keeps each finding with the test or run that
-covers it. The section Status says which of them exist and pass in
+found X1 to X5. A reading of release 2.1 as it landed added F1 and F2, and
+the section of the specification that F2's fix rests on was read, before any
+RTL of it, by a reader who had no part in it and saw only the requirements
+and that section, who worked cases through it by hand and reported H1 to H8.
+The table keeps each finding with the test or run that covers it. The section Status says which of them exist and pass in
 the current tree.
 
 .. list-table::
@@ -362,12 +365,91 @@ the current tree.
        flip cut by a core reset can reach the host afterwards and be taken as
        the acknowledge of the next flip.
      - minor
-     - Not fixed. The core comes back from a reset disabled and produces no
-       event at once; the second case needs two resets close together.
-       Listed as open, with the fixes tried (verification notes, section
-       Handshake property check).
-     - ``make handshake-proof-misses`` (P3 with both resets free fails on
-       ``sdd6``; proved with no reset after the first).
+     - Fixed in ``sdd6`` by the event link (patch ``rtl_event_link``), as F2.
+     - As F2.
+   * - F1
+     - Release 2.1's own sign-off fails: ``sdd6``'s timing model at ss gives
+       ``hrdata[8]`` 36.4 ps less slack than full timing, where the check
+       allows 25 ps, and the cause was not found.
+     - moderate
+     - See run ``r23``'s record.
+     - The release run's views step of ``sdd6`` (``make sdd6-check-views``),
+       and the record of the terms compared.
+   * - F2
+     - P3 fails on ``sdd6`` with both resets free: an event raised in the
+       first ``clk`` edges after a core reset counts with the reset's own
+       flip, and a flip cut by a core reset can be taken as the acknowledge
+       of the next. Three fixes that only held the returned copy failed.
+     - moderate
+     - An event link, a handshake of its own, tells the core that the host
+       side has seen its latest reset, and the core holds every event until
+       the link is up and the last flip of its kind has arrived (patch
+       ``rtl_event_link``, specification, section Clocks and resets).
+     - ``make handshake-proofs`` (P3 proved with both resets free at 33
+       ``hclk`` edges, a counterexample at 32, and no spurious bit), ``make
+       handshake-proof-cases`` (release 2.1's ``sdd6`` fails P3), and the
+       event reset race case (``make race-cases`` on ``sdd6`` and ``make
+       race-errata`` on release 2.1's ``sdd6``, at 48, 24 and 19.5 MHz).
+   * - H1
+     - Two core resets close together: the text holds, but at ``hclk`` =
+       ``clk``/4 with a reset just over three ``hclk`` edges the host side's
+       copy reaches 0 in the last edge before the link can rise.
+     - note
+     - None needed.
+     - P3 and the spurious-event property with both resets free (``make
+       handshake-proofs``), and the event reset race case at 19.5 MHz.
+   * - H2
+     - The text did not say which stage the host side compares with its
+       copy. Comparing the second stage, as deep as ``CORE_READY``, reports
+       the toggles' reset after a core reset as an event.
+     - moderate
+     - The specification states the third stage against the copy, as the
+       RTL has it.
+     - The spurious-event property (``make handshake-proofs``, proved), with
+       the copy without ``CORE_READY`` in the mask as its bad input (``make
+       handshake-proof-cases``).
+   * - H3
+     - The four ``hclk`` edges after a fabric reset could be counted so that
+       the fourth edge reports the refill of the host side's copy.
+     - minor
+     - The specification states that no arrival is reported at the first
+       four edges after ``hresetn`` rises.
+     - The spurious-event property with both resets free.
+   * - H4
+     - The text said both that events during a fabric reset are lost and
+       that events taken while the link is down are reported.
+     - minor
+     - The specification states each outcome: the first three ``clk`` cycles
+       of a fabric reset free, later events and held events reported.
+     - The testbench's fabric reset checks, which accept either outcome only
+       for events taken since the reset began, and the fabric reset sweeps.
+   * - H5
+     - The plan names only a fabric reset as the exception, but a core reset
+       clears the held event and the toggle.
+     - moderate
+     - The specification names a core reset before the bit is set as a
+       second exception, which follows from the plan's rule that a core
+       reset clears the control side of every crossing.
+     - P3, whose event is dropped by a reset of either side.
+   * - H6
+     - The text did not say whether an arrival or a host clear in the same
+       cycle wins.
+     - minor
+     - The specification states that the bit stays set, as the interface
+       document's table of requests that meet does.
+     - P3 with the master free to clear in any cycle.
+   * - H7
+     - The reason given for the core's link synchronizer resetting to 1 was
+       wrong, and a designer who reset it to 0 would bring X5 back.
+     - minor
+     - The specification gives the reason: only a 0 sampled after the reset
+       may raise the acknowledge.
+     - P3 with both resets free.
+   * - H8
+     - The bound was not stated.
+     - minor
+     - The specification and interface document state 33 ``hclk`` edges.
+     - P3 proved at 33 and failing at 32 (``make handshake-proofs``).
 
 Status
 ------
@@ -386,12 +468,13 @@ synthesized netlist (R15). S3 to S6 were answered by the runs ``config`` and
 ``resets``: S4 and S6 failed on the RTL before their fixes, S3 and S5 passed
 on it.
 
-E1 and X1 to X5 are covered by the runs that their rows name, which
-``make signoff`` runs, except the listed misses: the runs of steppings A and
-B that must fail (``make race-misses`` and ``make reset-sweep-misses``) and
-the property that ``sdd6`` still fails (``make handshake-proof-misses``, X5).
-X5 is open in ``sdd6``, and E1, X1, X2, X3 and X4 stay in steppings A and B
-as errata.
+E1, X1 to X5, F2 and H1 to H8 are covered by the runs that their rows name,
+which ``make signoff`` runs, except the listed misses: the runs of steppings A
+and B that must fail (``make race-misses`` and ``make reset-sweep-misses``).
+E1, X1, X2, X3 and X4 stay in steppings A and B as errata, and X5 is fixed in
+``sdd6`` only; A and B never had its link, and their event faults are X1 and
+the clear merge. F1 is covered by the views step of the release run, as its
+record states.
 
 The specified method still fails in three cases that comparison with the
 model cannot show, listed in the specification's section Limits of the

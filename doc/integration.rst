@@ -311,12 +311,12 @@ where the check must fail. The six-lane derivative has views of the same
 names in ``build/sdd6/views_handoff``, made and checked by
 ``make sdd6-views sdd6-check-views sdd6-test-views``. Its cell is also named
 ``sdd``, with the same ports and pin order, on a die of 3,052 x 1,526 um.
-Its timing model at ``ss_100C_1v60`` fails our check on one port in run
-r22: it shows 36.4 ps less slack on ``hrdata[8]`` than full timing, where the
-check allows 25 ps (every other port is within 4 ps, and the fast corner's
-model passes). The model is pessimistic there, so a top timed with it stays
-safe; the cause inside the model writer was not found
-(``sdd6-model-hrdata8`` among the listed items).
+Up to release 2.1 its timing model at ``ss_100C_1v60`` was 36.4 ps
+pessimistic on ``hrdata[8]`` (run r22), because the model writer added a
+term for two inputs of one gate that carry one signal switching together,
+which full timing does not take. The models of every level are now written,
+and checked, with such inputs timed one by one, as the sign-off timer times
+them (run r23).
 
 .. list-table::
    :header-rows: 1

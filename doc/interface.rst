@@ -337,13 +337,13 @@ registers read 0, until the host writes one of them. Transfers wider than a
 word write every byte lane.
 
 Events of one kind that come less than three core cycles apart set their
-bit once, as when four reports in a row find the FIFO full. ``DROPS`` counts
-each of them. In ``sdd6`` an event sets its bit once with the events of its
-kind that come while the last flip of that kind is on its way to the host
-side, which takes up to about three ``hclk`` and three ``clk`` cycles. Below
-26 MHz of ``hclk``, steppings A and B can miss a pair of events three or
-more core cycles apart, so that the bit is not set (integration notes,
-section Errata of steppings A and B).
+bit once in steppings A and B, as when four reports in a row find the FIFO
+full. ``DROPS`` counts each of them. Below 26 MHz of ``hclk``, steppings A
+and B can miss a pair of events three or more core cycles apart, so that the
+bit is not set (integration notes, section Errata of steppings A and B). In
+``sdd6`` the events of one kind that come while a flip of that kind is on
+its way to the host side set the bit once more when that flip has arrived,
+so a host clear between the two reports loses none of them.
 
 ``CORE_RESET`` is set in every ``hclk`` cycle in which ``CORE_READY`` reads
 0, so a write that clears it during a core reset has no effect, and it is set
@@ -354,6 +354,69 @@ it is lost, so the core always takes ``ENABLE`` at 0 when it leaves reset.
 
 ``irq`` is the registered OR of ``STATUS[4:0] & IRQ_ENABLE[4:0]``. It falls
 in the cycle after the write that clears the last enabled bit.
+
+Events across resets
+--------------------
+
+The host sees these event bits around resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - steppings A and B
+     - ``sdd6``
+   * - event with both resets high, no reset before its bit is set
+     - bit set, except the pairs of the erratum above
+     - bit set within 33 ``hclk`` cycles, whatever resets came before
+   * - event in the first ``clk`` cycles after a core reset
+     - can be lost
+     - held until the event link is up, then reported
+   * - core reset before the event's bit is set
+     - lost, ``CORE_RESET`` is set
+     - lost, ``CORE_RESET`` is set
+   * - event during a fabric reset
+     - lost
+     - in the first three ``clk`` cycles of the reset, reported after it or
+       lost; later, reported once the link is up
+   * - event in the first four ``hclk`` cycles after a fabric reset ends
+     - lost
+     - reported once the link is up
+   * - host clear of a bit while a second event of its kind is on its way
+     - the second event can be lost
+     - the bit is set again
+
+The bound of 33 ``hclk`` cycles holds at any ratio of the clocks from a
+quarter to four, and is reached only just after a reset, while the event
+link comes up. At 78 MHz of ``clk`` the event case across two core resets
+(verification notes, section Crossing races) measured these latencies, in
+``hclk`` cycles from the core's edge that takes the event to the edge that
+sets the bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hclk``
+     - ``sdd6`` of release 2.1, link settled
+     - release 2.1, event just after a core reset
+     - ``sdd6``, link settled
+     - ``sdd6``, event just after a core reset
+   * - 48 MHz
+     - 4
+     - 4 to 5, or lost in the first one or two ``clk`` cycles
+     - 4
+     - 4 to 10
+   * - 24 MHz
+     - 4
+     - 4 to 5, or lost likewise
+     - 4
+     - 4 to 8
+
+Steppings A and B pass the toggle through the same stages, so their latency
+outside the erratum's pairs should be the same; it was not measured. From the
+release of a core reset to the bit of an event in the
+first ``clk`` cycle after it, ``sdd6`` took at most 205 ns at 48 MHz and
+330 ns at 24 MHz.
 
 Enable and disable
 ------------------
@@ -508,7 +571,8 @@ Where requests meet
      - dropped, ``DROPS`` counts it, ``SET_DROPPED`` is set
    * - event in the core during a fabric reset, or in the first four
        ``hclk`` cycles after it ends
-     - lost
+     - lost in steppings A and B; in ``sdd6`` as section Events across resets
+       states
    * - transfer in the first cycle after ``hresetn`` rises
      - taken, like any other
    * - set in the first cycle after the core leaves reset

@@ -716,12 +716,54 @@ before its patch ``rtl_config_reset`` failed the same 2,210 of 43,368 cases
 (a run apart, not kept as a target); the race mutant
 ``config_request_ungated`` removes the patch's term and must fail.
 
-``make race-cases`` runs the 25 passing runs (the ten configuration runs
+``tests/event_reset_race_tb.sv`` drives ``sdd_ahb`` alone with ``clk`` at
+12.82 ns and ``hclk`` at 48, 24 or 19.5 MHz, and drives ``core_rst_n`` as
+the reset synchronizer does: it falls at any time and rises just after a
+``clk`` edge, low for max(3 T(hclk), 3 T(clk)). Each case has two core
+resets with a gap from 0 to 8 T(clk) + 12 T(hclk) between them, an event
+after the first and an event of another kind after the second, each a pulse
+of one ``clk`` cycle at swept edges after its reset, over ``clk`` phases in
+0.4 ns steps (finding F2). The second event must set its bit within 64
+``hclk`` cycles, the first must set it before the second reset begins or is
+counted as excused by it, no bit may be set without an event of its kind,
+and ``STATUS`` read over the bus must agree with the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - 48 MHz
+     - 24 MHz
+     - 19.5 MHz
+   * - ``sdd6``
+     - 169,024 cases, 0 failed, 110,677 excused
+     - 315,680, 0 failed, 201,200 excused
+     - 383,840, 0 failed, 244,059 excused
+   * - release 2.1's ``sdd6``
+     - 24,128 failed
+     - 33,216 failed
+     - 36,544 failed
+
+Every failure of release 2.1 is an event at the first or second ``clk`` edge
+after the second reset whose bit is never set: it is taken while the
+returned seen copy still reads its reset value, so it counts with the
+reset's own flip. An event after the first reset was lost in the same way,
+but the case excuses it whenever the second reset comes before its bit would
+have been set. With the link settled, an event set its bit 4 ``hclk`` cycles
+after the core's edge at every rate on both RTLs. On ``sdd6`` an event just
+after a reset took 4 to 10 cycles at 48 MHz and 4 to 8 at 24 and 19.5 MHz.
+The ``early`` and ``random`` policies also passed on ``sdd6`` at 48 and
+19.5 MHz (runs apart, not kept as targets). The case cannot tell a spurious
+bit set three or more edges after a real event of its kind from that event's
+own, which the spurious-event property covers instead.
+
+``make race-cases`` runs the 28 passing runs (the ten configuration runs
 take under 30 s together at twelve jobs), and ``make race-errata`` the eight
 runs of A and B that must fail (the access and configuration cases at
-24 MHz with the 2 T(hclk) reset, the event case at 24 and 19.5 MHz), each
-passing only when the run fails on its expected check and no other.
-``make race-misses`` runs those eight plainly, as listed misses. ``make
+24 MHz with the 2 T(hclk) reset, the event case at 24 and 19.5 MHz) and the
+three event reset runs of release 2.1's ``sdd6``, each passing only when the
+run fails on its expected check and no other. ``make race-misses`` runs the
+eight of A and B plainly, as listed misses. ``make
 race-bench-cases`` runs six one-line mutants of the host interface, each of
 which must fail an expected check of the race benches: the host's wait
 ignoring ``CORE_READY``, inverted write data, every access captured as a
@@ -784,10 +826,10 @@ each counterexample is replayed and its trace written
      - proved
      - proved (run apart, not kept)
    * - P3: an event taken with both resets high sets its ``STATUS`` bit
-       within 16 ``hclk`` edges
-     - proved with no reset after the first; counterexample with resets free
-       (listed miss)
-     - counterexample
+       within 33 ``hclk`` edges, unless a reset of either side comes first
+     - proved, both resets free; at 32 edges a counterexample; release 2.1's
+       ``sdd6`` fails it (``make handshake-proof-cases``)
+     - counterexample (in the earlier form below)
    * - the three hold assertions of ``sdd_ahb``
      - proved
      - proved (run apart, not kept)
@@ -795,7 +837,13 @@ each counterexample is replayed and its trace written
      - proved, both resets free
      - counterexample (``make handshake-proof-cases``)
 
-Each proof took under 40 s, and ``make handshake-proofs`` takes about 90 s.
+Each proof took under 40 s, except P3, whose proof took 72 s and whose
+counterexample at 32 edges took 223 s. ``make handshake-proofs`` runs six
+entries side by side and takes about 4 minutes. The spurious-event property
+(each rise of a ``STATUS`` bit needs an event of its kind that no earlier
+rise used, counted across both resets) is proved on ``sdd6`` with both
+resets free, and fails on a copy with ``CORE_READY`` taken out of the
+arrivals' mask, which reports the toggles' reset as an event.
 ``make handshake-proof-ratios`` places the access fault of A and B between
 39 MHz (proved) and 36.7 MHz (counterexample of 133 steps) with one fabric
 reset at the start, the bound 2 T(clk) - T(hclk) of a reset of three edges,
@@ -821,40 +869,48 @@ The configuration copy (finding X4) failed on ``sdd6`` too until its patch
 after the reset ended, so the core took it, possibly with ``ENABLE`` at 1.
 The patch raises the request only from a cycle that still sees the core
 ready, and the property is now proved on ``sdd6`` with both resets free.
-Steppings A and B keep it below 39 MHz. One finding stays open in ``sdd6``:
+Steppings A and B keep it below 39 MHz.
 
-- Events across resets (finding X5). In ``sdd6`` the returned seen copy
-  resets to 1, so an event in the first ``clk`` edges after a core reset
-  counts with the reset's own flip, which the host does not report, and a
-  flip cut by a core reset within a step or two can reach the host after the
-  reset and be taken as the acknowledge of the next flip, so that a later
-  flip is lost at a slow ``hclk``. The core produces no event in the first
-  cycles after a reset, since it comes back disabled; the second case needs
-  two resets close together.
+Events across resets (finding X5) failed P3 on ``sdd6`` up to release 2.1.
+Its returned seen copy reset to 1, so an event in the first ``clk`` edges
+after a core reset counted with the reset's own flip, which the host does not
+report, and a flip cut by a core reset within a step or two could reach the
+host after the reset and be taken as the acknowledge of the next flip, so
+that a later flip was lost at a slow ``hclk``. Three scratch fixes that held
+the returned copy at all ones until the host side had seen the core ready
+failed P3 even with no reset after the first: an event taken during that
+wait was dropped, holding such events still failed when a fabric reset ended
+before the host side showed the core's reset (the toggle flipped twice in a
+row and the pair cancelled), and so did the same with the copy at all ones
+from the fabric reset on. What they lacked was a way for the core to know
+that the host side had seen its latest reset. The patch ``rtl_event_link``
+adds that as a handshake of its own (specification, section Clocks and
+resets): the host side's link signal falls with every core reset and rises
+only after the core's acknowledge, raised once the core has seen it low,
+comes back, and the core holds every event until the link is up and the
+last flip of its kind has arrived.
 
-  Three scratch fixes on ``sdd6``'s RTL were checked with P3 (settle 2,
-  quiet 1) and not taken, since each fails it even with no reset after the
-  first: the host side returning a seen copy of all ones until it has seen
-  the core ready for three ``hclk`` edges drops an event that the core takes
-  during that wait; holding such events for a later flip still fails with
-  the bound raised to 40 edges, because when the fabric reset ends before
-  the host side shows the core's reset, the returned copy passes the
-  toggles' value and then all ones, and the toggle flips twice in a row so
-  the pair cancels (counterexample of 108 steps); and the same with the
-  returned copy at all ones from the fabric reset on fails too (not
-  analysed). A fix needs the host side's view of a core reset carried back
-  to the core as a handshake of its own, which was not built.
-
-An event that comes after the flip of its kind reached ``STATUS`` but
-before the core has seen that (two to three ``clk`` edges) counts with the
-flip, so a host clear in between loses it. P3 exempts these events, as the
-interface document states.
+P3 now states the rule with no event exempt, and is proved on ``sdd6`` with
+both resets free and ``hclk`` from a quarter of ``clk`` to four times it, at
+33 ``hclk`` edges. At 32 edges pdr finds a counterexample, in which an event
+taken just after a core reset waits for the link at four ``hclk`` edges to
+each ``clk`` edge, so 33 is the least bound. Release 2.1's ``sdd6`` fails P3
+as stated (counterexample of 184 steps) and in its earlier form, which
+exempted an event until the seen copy had settled after a reset and one
+merged with an arrived flip (settle 2, quiet 1, bound 16), the listed miss
+of release 2.1. The earlier form also fails on the fixed RTL when only the
+first resets are kept, because an event just after them now waits for the
+link rather than being lost, and it stays the form in which A and B fail P3.
+The clear merge is gone in ``sdd6``: an event that comes while a flip of its
+kind is on its way flips the toggle again once that flip has arrived, so a
+host clear in between no longer loses it. Steppings A and B keep the merge,
+as the interface document states.
 
 The model's weaknesses: the core's answer within four ``clk`` edges is an
 assumption (``sdd_wpos`` can wait longer while its ports are busy); only
 event kind 0 is watched; a late first stage moves a sample by one step; the
 hold assertions are carried into the monitor by hand; P2's least bound lies
-between 57 and 60 edges and P3's was not searched.
+between 57 and 60 edges.
 
 Reset sweeps
 ------------
