@@ -377,6 +377,15 @@ wait inverted, which the ``framing`` run catches), through the same wrapper
 (``make sdd6-mutant-proof-cases``): the equivalence check proved it different
 in 1 s and the property check found a counterexample at frame 26.
 
+With the patch ``rtl_event_link`` (run r23) the check drew the same two
+survivors at their new lines, and in control logic it caught 18, proved 2
+equivalent, counted 1 as hung and left mutant 94 (``kept_any`` stuck at 0 in
+``lost_unkept`` of ``sdd_seq``), which the earlier runs had proved
+equivalent themselves. It is the base's mutant 95 on the same line, and our
+equivalence check proves it equivalent on ``sdd6``'s RTL in 4 s (``make
+sdd6-mutant-proofs``), for the same reason: ``kept_any`` and
+``symbol_armed`` are never high together.
+
 Six-lane bench
 --------------
 
