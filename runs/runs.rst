@@ -239,3 +239,13 @@ standard-cell area without taps, spares included.
      - 0 in all three
      - 46.21% A, 45.94% sdd6 (sign-off figures 47.1% and 47.1%)
      - 779,606 A, 720,116 sdd6
+   * - r23
+     - c95d0f3 to 9f8fcfc
+     - sdd6 rebuilt with the event link (finding F2): every sign-off check passed but the record, whose figures moved; P3 proved with both resets free at 33 hclk edges and failing at 32, the event reset race case passes on sdd6 and fails on release 2.1's; the timing model's joint-input term found (finding F1) and the views written and checked with it off
+     - +1.014 sdd6
+     - 0.000
+     - +0.090 sdd6
+     - not read
+     - 0
+     - not read
+     - 720,810 sdd6
