@@ -245,32 +245,32 @@ the SRAM inputs at ss and ff.
      - ``sdd6``
    * - half-cycle read, setup at ss
      - 4.298 (lane 7 ``capture_q[24]``)
-     - 4.213 (lane 3 ``capture_q[24]``)
+     - 4.295 (lane 3 ``capture_q[23]``)
    * - half-cycle read, hold at ff
      - 6.568
-     - 6.657
+     - 6.627
    * - SRAM inputs, setup at ss
      - 6.252 (SRAM 9 ``csb0``)
-     - 5.690 (SRAM 9 ``csb1``)
+     - 5.870 (SRAM 9 ``csb1``)
    * - SRAM inputs, hold at ff
      - 0.226 (lane 4 ``addr0[6]``)
-     - 0.180 (lane 4 ``addr0[6]``)
+     - 0.200 (lane 3 ``din0[9]``)
    * - largest clock-to-output at ss
      - 4.716 = 0.419 + 4.298, 12.4 times the typical view
-     - 4.639 = 0.426 + 4.213, 12.0 times
+     - 4.722 = 0.426 + 4.295, 12.2 times
    * - largest SRAM setup at ss
      - 6.355
-     - 5.793
+     - 5.973
    * - largest SRAM hold at ff
      - 0.170
-     - 0.124
+     - 0.144
 
 The figures of ``sdd_respin`` differ from those of ``sdd`` by 0.006 ns at
-most. They come from the final databases of run r22 (``sdd`` and
+most. They come from the final databases of run r24 (``sdd`` and
 ``sdd_respin`` equal those of release 1.2, and give the same figures as in
-run r19). The clock-to-output and setup margins are wide. The hold margin is
+runs r19 and r22). The clock-to-output and setup margins are wide. The hold margin is
 not: an SRAM whose hold time at the fast corner is above about 0.17 ns in
-``sdd`` or 0.12 ns in ``sdd6`` would fail, and no view in the kit gives it.
+``sdd`` or 0.14 ns in ``sdd6`` would fail, and no view in the kit gives it.
 
 We found no basis for the 10% derate. In the kit's sky130hd Liberty the ratio
 of ss_100C_1v60 to tt_025C_1v80 delay is 1.48 to 2.00 for cells like those of
@@ -283,9 +283,9 @@ views, ``sram_1rw1r_32_256_8_sky130`` of the same organization, has SS and FF
 views at 1.8 V and 25 C whose read delays are exactly 1.10 and 0.90 times its
 TT view, so they repeat the derate rather than support it. Its TT view at
 100 C reads 13.2 times slower than at 25 C. Scaled by that, the worst read
-(0.380 and 0.387 ns in the typical view at its load) would take 5.01 ns in
-``sdd`` and 5.11 ns in ``sdd6``, beyond the largest clock-to-output of each
-(4.716 and 4.639 ns). We do not know whether that view is a characterization fault, but
+(0.380 and 0.388 ns in the typical view at its load) would take 5.01 ns in
+``sdd`` and 5.12 ns in ``sdd6``, beyond the largest clock-to-output of each
+(4.716 and 4.722 ns). We do not know whether that view is a characterization fault, but
 it is the kit's only figure at a high temperature, and it says that the
 half-cycle read may not close there. No characterization of the macro at the
 slow corner was run.

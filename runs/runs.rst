@@ -249,3 +249,13 @@ standard-cell area without taps, spares included.
      - 0
      - not read
      - 720,810 sdd6
+   * - r24
+     - 6eb56a6
+     - release 2.2: whole sign-off of stepping A, stepping B and sdd6 with its event link, SIGNOFF PASS on all three, A and B equal to r12 byte for byte, 29 of 29 steps of our own checks; sdd6's timing model within 0.4 ps optimistic to 7.4 ps pessimistic at ss
+     - +0.839 A, +0.840 B, +1.014 sdd6
+     - 0.000
+     - +0.055 A and B, +0.090 sdd6
+     - not read
+     - 0 in all three
+     - 46.21% A, 45.95% sdd6 (sign-off figures 47.1% and 47.1%)
+     - 779,606 A, 720,813 sdd6

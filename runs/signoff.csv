@@ -19,19 +19,19 @@ sdd6,bench_dropped_sets,0
 sdd6,bench_pass_cycles,275
 sdd6,bench_set_spacing,278
 sdd6,bench_sustained_sets,505
-sdd6,cell_area_um2,720116
+sdd6,cell_area_um2,720813
 sdd6,core_area_um2,4.44495e+06
 sdd6,die_area_um2,4.65735e+06
-sdd6,excepted_endpoints,426
+sdd6,excepted_endpoints,430
 sdd6,exceptions,8
-sdd6,hold_slack_ns,0.076213
+sdd6,hold_slack_ns,0.089817
 sdd6,max_delays_ns,19.23
 sdd6,period_ns,12.82
-sdd6,power_mw,79.9067
-sdd6,setup_slack_ns,0.800783
-sdd6,synth_cells,45954
-sdd6,timed_endpoints,50717
-sdd6,wire_length_um,3.50623e+06
+sdd6,power_mw,80.0499
+sdd6,setup_slack_ns,1.01385
+sdd6,synth_cells,45598
+sdd6,timed_endpoints,50777
+sdd6,wire_length_um,3.47923e+06
 sdd_respin,bench_change1_gates,21
 sdd_respin,bench_change2_gates,22
 sdd_respin,bench_change3_gates,7
