@@ -27,25 +27,21 @@ Runs are recorded in `runs/`.
 
 ## Status
 
-Release 2.1 (commit 2203453) passes the sign-off command on both
-steppings and on the six-lane derivative `sdd6`: run r22 rebuilt all three
-from a clean checkout of commit 9b37dc1 with an empty build folder and gave
-SIGNOFF PASS on each. 28 of the 29 steps of our own checks passed there. The
-one that failed checks `sdd6`'s hand-off timing model against full timing:
-at the slow corner the model shows 36.4 ps less slack than full timing on
-one port, `hrdata[8]`, where the check allows 25 ps, and the cause inside the
-model writer was not found (`sdd6-model-hrdata8`). Steppings A and B rebuilt
-as released: their
-synthesized netlists and final DEFs equal those of release 1.2 (run r12)
-byte for byte (`make release-compare`), and their figures are unchanged.
-`sdd6` carries five new patches: four fixes of the host interface's
+Release 2.2 (commit edb2691) passes the sign-off command on both steppings
+and on the six-lane derivative `sdd6`, and every step of our own checks:
+run r24 rebuilt all three from a clean checkout of commit 6eb56a6 with an
+empty build folder, gave SIGNOFF PASS on each, and passed 29 of the 29 steps
+of our own checks. Steppings A and B rebuilt as released: their synthesized
+netlists and final DEFs equal those of release 1.2 (run r12) byte for byte
+(`make release-compare`), and their figures are unchanged. `sdd6` carries
+six patches after its lane count: five fixes of the host interface's
 crossings and one of an assertion. Steppings A and B keep those faults, which
-the integration notes list as errata with their bounds and workarounds.
-Apart from `sdd6-model-hrdata8`, the listed items in `signoff/pending` fail
-none of the checks that `make signoff` runs: they are weaknesses of the tests and of the design,
-limits of the method, errata, and figures that differ from the plan, such as
-the cell count, each with its figure. The probe runs, `make mutant-proofs`
-and the listed misses of the errata fail on them, as listed below.
+the integration notes list as errata with their bounds and workarounds. The
+listed items in `signoff/pending` fail none of the checks that `make signoff`
+runs: they are weaknesses of the tests and of the design, limits of the
+method, errata, and figures that differ from the plan, such as the cell
+count, each with its figure. The probe runs, `make mutant-proofs` and the
+listed misses of the errata fail on them, as listed below.
 
 The RTL of stepping A is frozen at commit 021c43c. Stepping B is that RTL
 with the three patches in `eco/`, and its layout is the base's final database
@@ -55,10 +51,10 @@ are, so `make` still rebuilds the base.
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r22 (commit 9b37dc1, release
-2.1), which rebuilt both steppings from a clean checkout and gave the same
-figures for them as run r19, unless the row names another run. Both
-steppings of r22 are the layouts of run r12
+Figures come from the whole sign-off of run r24 (commit 6eb56a6, release
+2.2), which rebuilt both steppings from a clean checkout and gave the same
+figures for them as runs r19 and r22, unless the row names another run. Both
+steppings of r24 are the layouts of run r12
 (release 1.2), and the base is that of run r11 (release 1.1): their final
 DEFs and synthesized netlists are equal byte for byte. `runs/` has each record. Every SRAM figure (path delays, power, drop)
 rests on the SRAM's typical view and is an estimate.
@@ -123,56 +119,60 @@ request until the host side's synchronizers have sampled the core after a
 fabric reset; `rtl_decide_assertion` corrects an assertion of the
 decision unit; and `rtl_config_reset` raises the configuration request only
 from a cycle that still sees the core ready, so a hold copy loaded during a
-core reset is never requested after it (run r21). Ports, pin order, clocks, constraints and port budgets are
+core reset is never requested after it (run r21); and `rtl_event_link`
+holds each event until the host side, by an event link of its own, has
+shown the core that it has seen the core's last reset, so that no event
+raised while both resets are high is lost (run r23). Ports, pin order, clocks, constraints and port budgets are
 those of `sdd`. Each wing has one SRAM column at the core edge, and the
 wing's third lane stands beside SRAM 9 in the north row (chosen at
 placement in run r13). The spare flops of each driver strip take scan enable
 from buffers of their own in the strip (run r18). `make sdd6` builds it in
 `build/sdd6`, and `make sdd6-TARGET` runs any flow target there.
 
-![sdd6 layout](runs/r22_sdd6_layout.png)
+![sdd6 layout](runs/r24_sdd6_layout.png)
 
-Figures come from the whole sign-off of run r22 (commit 9b37dc1, release
-2.1), unless the row names another run.
+Figures come from the whole sign-off of run r24 (commit 6eb56a6, release
+2.2), unless the row names another run.
 
 | target (specification) | `sdd6` |
 | --- | --- |
-| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +0.801 ns |
-| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.287 ns at tt, +4.252 ns at ff; shift setup +18.370 ns at ss |
-| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.076 ns (func and shift) |
-| port budgets as `sdd` | constrained; port skew 0.175 ns |
+| core clock 78 MHz, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | +1.014 ns |
+| fabric clock 48 MHz, scan clock 20 MHz | met; func setup +3.521 ns at tt, +4.438 ns at ff; shift setup +22.592 ns at ss |
+| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.090 ns (func and shift) |
+| port budgets as `sdd` | constrained; port skew 0.093 ns (core 0.076, fabric 0.027, scan 0.093 ns at ss) |
 | 2:1 rectangle, long side south, 46% from the first routed layout, frozen at 4,632,000 to 4,682,000 um2 | 3,052 x 1,526 um (4,657,352 um2), from 2,100,101 um2 of cells, taps and SRAMs in run r14; 322 signal pins on the south edge in order |
-| 46% utilization | 45.94% over the core (own check); the sign-off command reads 47.1% |
+| 46% utilization | 45.95% over the core (own check); the sign-off command reads 47.1% |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 |
-| static IR drop at most 3% per rail, 5 mW a SRAM | 0.70% (12.5 mV, estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
+| static IR drop at most 3% per rail, 5 mW a SRAM | 0.70% (12.5 mV on VSS; 0.68% on VDD; estimate) |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.74% (2.95% with ties), worst reach 58.3 um, 56.4 um over the driver strips |
 | spare flops on clock leaves and in chains | 384 of 384 |
 | set spacing at most 278 cycles (280 kS/s) | 278 (`set_spacing`) |
 | at least 378 sustained sets, none dropped | 505 (`sustained_sets`), 0 (`dropped_sets`) |
 | every set's own pass within 278 cycles | 275 (`pass_cycles`; a symbol's last set reads 292 and is excluded) |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) |
-| about 36,000 cells at six lanes | 45,961 synthesized, 68,313 placed, 73,064 final |
+| about 36,000 cells at six lanes | 45,598 synthesized (sign-off count), 67,801 placed, 72,670 final |
 | DRC and LVS clean, antennas, router | 0 markers, LVS clean, 0, 0 |
 | coverage 90% lines and branches | 99.0% lines, 98.8% branches |
-| mutants 85% and 70% | 93.3% and 100% |
-| power (workload) | 79.9 mW, 56.1 mW of it in the SRAMs (estimate) |
-| SRAM inputs at most 0.15 ns at ss (own run report) | 0.122 (address), 0.092 (mask), 0.094 (data), 0.100 (chip select), 0.102 ns (write enable) |
-| SRAM read margin (own report, estimate) | half-cycle read +4.213 ns at ss, so an SRAM clock-to-output of up to 4.639 ns closes |
+| mutants 85% and 70% | 93.3% and 95% (mutant 94 survives and is proved equivalent) |
+| power (workload) | 80.05 mW, 56.1 mW of it in the SRAMs (estimate) |
+| SRAM inputs at most 0.15 ns at ss (own run report) | 0.123 (address), 0.092 (mask), 0.095 (data), 0.094 (chip select), 0.091 ns (write enable) |
+| SRAM read margin (own report, estimate) | half-cycle read +4.295 ns at ss, so an SRAM clock-to-output of up to 4.722 ns closes |
 | `ID` register | 0x5DD00206 (version 2, 6 lanes), checked by the bench in every run |
-| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 578 of 31,315 points on random cycles |
+| equal to the patched RTL at `LANES` = 6 | proved by our equivalence check (727 compare points, scan_en low); the sign-off command rests 568 of 31,345 points on random cycles |
 | no SRAM 9 access both refused and performed across a core reset, at any clock ratio | proved by the property check with both resets free and ratios from 1/4 to 4; the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) |
 | no configuration copy loaded during a core reset taken after it, at any clock ratio | proved by the property check with both resets free; the configuration case fails none of 43,368 at 24 MHz with a reset of 2 T(hclk), where A and B fail 2,210 |
 | no event missed at a slow fabric clock | the event case misses none at 48, 24 and 19.5 MHz |
+| an event raised while both resets are high sets its `STATUS` bit within a bound, unless a fabric reset comes in between | proved by the property check (P3) with both resets free and ratios from 1/4 to 4, at 33 `hclk` edges, with a counterexample at 32; the event reset case fails none of 169,024, 315,680 and 383,840 cases at 48, 24 and 19.5 MHz, where release 2.1 fails 24,128, 33,216 and 36,544 |
 | scan shift, four-state reset | 16 chains shifted on the final netlist; no unknown control output after reset, RTL and netlist |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs; the timing model at ss shows 36.4 ps less slack than full timing on `hrdata[8]`, beyond our check's 25 ps, and fails it (`sdd6-model-hrdata8`) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC built and checked, with their bad inputs; the timing models are within 0.4 ps optimistic to 7.4 ps pessimistic of full timing at ss and 0.0 to 3.8 ps at ff (limits 5 and 25 ps) |
 
 At 260-cycle spacing, the base's rate, the derivative drops no set: its
 256-cycle pass keeps up, and only the pass held for each symbol end runs
 late, so that bad input fails on `pass_cycles` (293) alone, and the bad input
-of `dropped_sets` runs at 250 cycles (`make sdd6-spacing-case`). Its two
-surviving mutants are the base's two on the same lines. One finding of the
-crossing check stays open in `sdd6`: events across resets that come close
-together (`sdd6-events-across-resets`).
+of `dropped_sets` runs at 250 cycles (`make sdd6-spacing-case`). Its
+surviving mutants are the base's two on the same lines, and mutant 94, which
+our equivalence check proves equivalent (verification notes, section
+Surviving mutants).
 
 ## Open items
 
@@ -192,11 +192,10 @@ sign-off command prints those that fail. The main ones:
   may need another cut (`respin-recut-by-hand`).
 - `sdd6` has the same two surviving mutants (`sdd6-mutant-survivors`): on
   its RTL mutant 27 is proved only by the property check and mutant 28 by
-  neither tool, and 578 of its 31,315 compare points rest on random
-  simulation in the sign-off command's comparison.
-- `sdd6`'s hand-off timing model at the slow corner is 36.4 ps pessimistic
-  on `hrdata[8]`, beyond our check's 25 ps, so `make sdd6-check-views` and
-  with it `make signoff` fail (`sdd6-model-hrdata8`).
+  neither tool, and 568 of its 31,345 compare points (run r24) rest on
+  random simulation in the sign-off command's comparison. Since the event
+  link the mutants check also leaves mutant 94, which our equivalence check
+  proves equivalent.
 - Errata of steppings A and B (integration notes, section Errata of steppings
   A and B): an SRAM 9 access refused and performed across a core reset that
   spans only three `hclk` edges, below 39 MHz (`access-reset-race`); event
@@ -207,8 +206,6 @@ sign-off command prints those that fail. The main ones:
   reset that spans only three `hclk` edges and taken after it, below 39 MHz
   (`erratum-config-copy`). `make race-misses` and
   `make reset-sweep-misses` run their failing runs.
-- In `sdd6` events across resets that come close together can be lost
-  (`sdd6-events-across-resets`); `make handshake-proof-misses` fails on it.
 - The SRAM figures rest on a typical view with a 10% derate that the kit
   does not support; the kit's only view at 100 C would read too slowly for
   the half-cycle read (`sram-typical-view`, `sram-hot-view`), and the SRAM
@@ -221,6 +218,42 @@ sign-off command prints those that fail. The main ones:
   scan successors unrepeated, within the slew limit
   (`base-strip-scan-repeaters`).
 
+## Release 2.2
+
+Release 2.2 is commit edb2691. Its whole sign-off is run r24 at commit
+6eb56a6 (`runs/r24_release.rst`, figures in `runs/signoff.csv`), which gave
+SIGNOFF PASS on all three levels, steppings A and B equal to release 1.2 byte
+for byte, and all 29 steps of our own checks. The commits after 6eb56a6
+change only records and documents. It closes the two open items of release
+2.1 in `sdd6`; steppings A and B are unchanged. What changed from 2.1:
+
+- `sdd6`'s sixth patch `rtl_event_link` (finding F2, which closes X5): the
+  host side tells the core by an event link that it has seen the end of its
+  last reset, and the core holds each event until the link is up and its
+  last flip has come back. An event that the core raises while both resets
+  are high now sets its `STATUS` bit within 33 `hclk` edges unless a fabric
+  reset comes in between, whatever resets came before it. The property check
+  proves this (P3) with both resets free and clock ratios from 1/4 to 4,
+  and finds a counterexample at 32; release 2.1's `sdd6` fails it. A new
+  race case with two core resets close together and an event after each
+  fails none on `sdd6` at 48, 24 and 19.5 MHz and fails 24,128 to 36,544
+  cases on release 2.1's RTL. The specification and the interface document
+  give the events' outcomes across each reset and the crossing's latency
+  (4 `hclk` cycles settled, before and after; up to 10 after a reset at
+  48 MHz). The review of that section gave findings H1 to H8 (design review).
+- `sdd6`'s hand-off timing model (finding F1): release 2.1's model was
+  36.4 ps pessimistic on `hrdata[8]` because the model writer, at its
+  default, times two inputs of one gate that carry the same signal as if
+  they switched together, which sign-off's timer does not. The views are
+  now written and checked with that term off in both sessions (a hook in
+  `tools/`), and the model passes the check at both corners (0.4 ps
+  optimistic to 7.4 ps pessimistic at ss).
+- `sdd6`'s figures: setup +1.014 ns at ss (2.1: +0.801 ns), hold +0.090 ns
+  (+0.076 ns); the table above gives the rest.
+- The property suites run six checks side by side; `make
+  handshake-proof-misses` is gone, since no handshake property of `sdd6`
+  fails now.
+
 ## Release 2.1
 
 Release 2.1 is commit 2203453. Its whole sign-off is run r22 at
@@ -228,8 +261,8 @@ commit 9b37dc1 (`runs/r22_release.rst`, figures in `runs/signoff.csv`), which
 gave SIGNOFF PASS on all three levels, steppings A and B equal to release
 1.2 byte for byte, and 28 of the 29 steps of our own checks; the check of
 `sdd6`'s timing model at the slow corner failed on one port and is listed
-(`sdd6-model-hrdata8`). The commits after 9b37dc1 change only records and
-documents. An earlier whole sign-off, run r19 at commit da819a0 before
+(`sdd6-model-hrdata8`, closed in release 2.2). The commits after 9b37dc1
+change only records and documents. An earlier whole sign-off, run r19 at commit da819a0 before
 `sdd6`'s fifth patch, gave SIGNOFF PASS on all three and failed two steps on
 two tables, which passed after their fix on its build (run r20). It fixes faults of
 the host interface's crossings in `sdd6`, lists them as errata of steppings
@@ -259,7 +292,8 @@ changed from 2.0:
 - The bench calls the model's dropped-set entry and checks the lost-symbol
   count between a dropped set 125 and the next `smp_sym`.
 - The design review adds E1 and X1 to X5. X1 to X4 are fixed in `sdd6`,
-  and X5 (events across resets that come close together) stays open there.
+  and X5 (events across resets that come close together) stayed open there
+  until release 2.2.
 
 ## Release 2.0
 
@@ -369,17 +403,17 @@ checks, the spacing case, the strip enable case and the early check on its
 placed design, and then the quick bad-input cases of the reset sweep, the
 decision unit's assertion, the clear order, the race benches' mutants and the
 handshake proofs. On a fresh clone with an empty build folder and an empty
-HOME it took 707 s at commit d7395f9 (15 cores).
+HOME it took 733 s at commit 6eb56a6 (15 cores), with the first twelve
+minutes of run r24's whole sign-off running beside it.
 
 The whole flow of both steppings and of `sdd6`, from RTL to GDS, with the
 sign-off of each, our own checks and the comparison of both steppings with
-release 1.2 (105 minutes at six threads in run r19):
+release 1.2 (138 minutes at six threads in run r24):
 
     make signoff
 
 The listed misses, which fail today and stay outside it: `make race-misses`,
-`make reset-sweep-misses`, `make handshake-proof-misses`, `make bench-probes`
-and `make mutant-proofs`.
+`make reset-sweep-misses`, `make bench-probes` and `make mutant-proofs`.
 
 The respin alone, from a built base: `make respin respin-test-checks`. The
 hand-off views: `make views check-views test-views` for the base and
