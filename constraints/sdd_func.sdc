@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name core_clk -period 12.820 [get_ports clk]
+# The core clock's period is 12.82 ns (78 MHz). A speed grade sets core_clk_period in a file of
+# its own and then reads this one, so that every other line, exception and reason is shared.
+if {![info exists core_clk_period]} {
+  set core_clk_period 12.82
+}
+create_clock -name core_clk -period $core_clk_period [get_ports clk]
 create_clock -name fabric_clk -period 20.833 [get_ports hclk]
 set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
@@ -56,7 +61,7 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_outputs
 # ASYNCHRONOUS RESET
 # rst_n reaches only the clear pins of the core reset synchronizer, so it has no clock. Its
 # assertion must still reach both stages within half a core period.
-set_max_delay 6.41 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$core_clk_period / 2.0}] -ignore_clock_latency -from [get_ports rst_n]
 # Release is resynchronized by the two stages, so no hold relation exists at the pin.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -64,11 +69,11 @@ set_false_path -hold -from [get_ports rst_n]
 # Core to fabric paths end at a two-flop synchronizer or at a held register that the fabric
 # side loads two or more fabric edges after the synchronized request. One core period bounds
 # the skew between data and request.
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The two clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Fabric to core paths end at a two-flop synchronizer or at a held register that the core side
 # loads two or more core edges after the synchronized request. One core period bounds the skew.
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The two clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
