@@ -110,6 +110,14 @@ don't-care. With ``test_mode`` at 1 and ``scan_en`` at 0 the decoder works as
 usual, except that ``rst_n`` resets and releases the core directly, without
 its synchronizer.
 
+The speed grade ``sdd6_84`` has the ports, pin order and ``ID`` of ``sdd6``,
+with ``clk`` at 84 MHz (11.9 ns) and ``hclk`` at 48 MHz as before. The
+budgets outside the block stay in nanoseconds, 5.1 ns for the sample bus and
+6.4 ns for the reports (integration notes, section Port budgets), so the
+channel bank and the report sink meet the same figures at 84 MHz as at
+78 MHz. At 300 kS/s its sets come 280 cycles apart (Eirene-SDD
+specification, section Speed grade of the six-lane derivative).
+
 Sample bus
 ----------
 

@@ -1268,3 +1268,137 @@ The outline was sized from the measured area of the first routed layout
 there. Row B's lower edge lies at y = 383 um, so the south band ends at
 320 um. Pins, pin order, the power grid's layers and pitches, and the 3%
 drop limit with 5 mW for each SRAM are those of ``sdd``.
+
+Speed grade of the six-lane derivative
+--------------------------------------
+
+``sdd6_84`` is ``sdd6`` closed with ``core_clk`` at 84 MHz (11.9 ns), so that
+the six-lane block keeps up with the full sample rate of 300 kS/s. It is built
+from the same patched RTL, and its function, ``ID`` (0x5DD00206), ports, pin
+order, modes, outline, floorplan and spares are those of ``sdd6``. Only the
+core period changes. ``fabric_clk`` (20.833 ns), ``scan_clk`` (50 ns), the
+clock uncertainties, the 5% derate and every port budget keep their values in
+nanoseconds, so the figures that depend on the core period are derived again
+at 11.9 ns. In the table, a figure with a run was measured in that run, and
+every other figure is derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``sdd6`` (12.82 ns)
+     - ``sdd6_84`` (11.9 ns)
+     - derivation
+   * - set spacing at the sample rate
+     - 278 cycles at 280 kS/s
+     - 280 cycles at 300 kS/s
+     - 1 / (T x rate)
+   * - sample rate at the bench's 278-cycle spacing
+     - 280.6 kS/s
+     - 302.3 kS/s
+     - 1 / (T x 278)
+   * - sample bus, time left inside the block
+     - 7.32 ns
+     - 6.40 ns
+     - T - 5.1 - 0.4
+   * - reports, time left inside the block
+     - 6.02 ns
+     - 5.10 ns
+     - T - 6.4 - 0.4
+   * - half-cycle SRAM read
+     - 6.41 ns
+     - 5.95 ns
+     - T / 2
+   * - largest SRAM clock-to-output that closes at ss
+     - 4.722 ns (run r24)
+     - about 4.26 ns
+     - 4.722 - (12.82 - T) / 2, estimate on the layout of ``sdd6``
+   * - symbol end, 28 cycles
+     - 359 ns
+     - 333 ns
+     - 28 T
+   * - ``rst_n`` to the reset synchronizer
+     - 6.41 ns
+     - 5.95 ns
+     - T / 2
+   * - crossings between the two clocks
+     - 12.82 ns
+     - 11.9 ns
+     - T
+   * - ``hclk`` / ``clk``
+     - 0.62
+     - 0.57
+     - 48 MHz / core clock
+   * - power
+     - 80.05 mW (run r24)
+     - about 83.5 mW, at most 86 mW
+     - estimate, below
+   * - static drop, worst rail
+     - 0.70% (run r24)
+     - about 0.75%
+     - estimate, below
+
+The testbench counts core cycles, and none of the block's cycle counts depend
+on the clock. In run r24 ``sdd6`` kept up with sets 278 cycles apart, with no
+set dropped, no pass longer than 275 cycles and 26 decision cycles. At
+11.9 ns that spacing is 302.3 kS/s, and at 300 kS/s a set comes every 280
+cycles. The grade must therefore keep its set spacing and every set's own pass
+within 280 cycles (section Throughput), drop no set in a sustained run of at
+least three symbols (378 sets), and give at least 300 kS/s at its measured
+spacing. The symbol end keeps its 28 cycles (section Symbol-end budget), which
+now last 333 ns.
+
+The channel bank and the report sink run on the same 84 MHz clock as the
+block and keep their budgets of 5.1 ns and 6.4 ns outside it. The 0.92 ns
+that the period loses therefore comes entirely out of the block's share of
+those paths, which leaves 6.40 ns for the sample bus and 5.10 ns for the
+reports before the capturing register's setup and the derates. The AHB-Lite
+ports keep 20.833 - 9.4 - 0.6 = 10.83 ns, as in ``sdd6``. Every full-cycle
+path of the core clock loses the same 0.92 ns, so on the layout of ``sdd6``
+the worst setup slack at ss, +1.014 ns in run r24, would fall to about
++0.09 ns.
+
+The lane SRAMs are read in half a cycle (section Lane pass), which leaves the
+read 5.95 ns. Its margin is worked out as in the integration notes (section
+SRAM timing margins). The largest clock-to-output at ss with which a level
+closes is the modelled delay of the worst read path (the typical view at its
+load and slew, with the 10% derate) plus that path's slack, which already
+counts the setup of the capture register, the clock skew between the SRAM and
+that register, and the wire. In ``sdd6`` 4.722 ns closes (run r24). None of
+those terms depends on the period, so on the same layout the figure loses
+half of 0.92 ns, and about 4.26 ns closes at 84 MHz. The kit's only view at
+100 C belongs to another macro of the same organization and reads 13.2 times
+slower than at 25 C. Scaled by that, the slowest read of ``sdd6`` takes about
+5.12 ns, about 0.40 ns beyond what closes at 78 MHz and about 0.86 ns beyond
+what closes at 84 MHz. These figures are estimates. The grade carries the
+shortfall as a listed item, as ``sdd6`` does, and its own clock-to-output
+figure comes from its own layout run and is given in that run's record.
+
+The functional constraints derive two bounds from the core period. The
+assertion of ``rst_n`` must reach both stages of the core reset synchronizer
+within half a period, 5.95 ns, and every path between ``core_clk`` and
+``fabric_clk`` must take at most one core period, 11.9 ns. The grade's
+constraints set only the period and then read the shared functional
+constraints, which compute both bounds from it. ``hclk`` / ``clk`` falls from
+48 / 78 = 0.62 to 48 / 84 = 0.57. The access and configuration handshakes of
+``sdd6`` hold at any ratio of the clocks, and the event bound of 33 ``hclk``
+edges holds from a quarter to four (section Clocks and resets), so the grade
+needs no change there. A reset must still last three full periods of both
+clocks, which ``hclk`` sets at 62.5 ns.
+
+Power was not estimated by a run of the grade. ``sdd6`` took 80.05 mW in run
+r24, 56.1 mW of it in the SRAMs (the typical view's 21.1 mW and the 5 mW
+configured for each of the seven). If all of it were dynamic, it would scale
+with the clock to 80.05 x 12.82 / 11.9 = 86.2 mW. The 35 mW configured for
+the SRAMs is held at 5 mW each by the limits and does not scale. Taking the
+other 45.05 mW as dynamic, the estimate is 45.05 x 12.82 / 11.9 + 35 =
+83.5 mW, with 86 mW as the upper figure. The static drop scales with the
+current in the same way, from 0.70% (run r24) to about
+0.70% x 12.82 / 11.9 = 0.75%, well inside the 3% limit on each rail.
+
+The grade drops into the site of ``sdd6``, with the same outline
+(3,052 x 1,526 um), pins and pin order. Its integrator clocks the channel
+bank, the report sink and the block at 84 MHz, and must meet the same 5.1 ns
+and 6.4 ns outside the block as before. The AHB-Lite side and ``hclk`` are
+unchanged. Firmware cannot tell the grade from ``sdd6`` by ``ID``, and does
+not need to, because the function and the SRAM 9 map are the same.
