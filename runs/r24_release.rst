@@ -115,7 +115,7 @@ The hand-off views of all three levels passed their checks at both corners
      - 80.05 mW (56.1)
    * - spares (with ties), worst reach, over the strips
      - 2.60% (2.80%), 58.3 um, 56.4 um
-     - 2.74% (2.95%), 58.3 um, 56.4 um
+     - 2.60% (2.80%), 58.3 um, 56.4 um (corrected in run r25)
    * - spare flops on clock leaves and in chains
      - 384 of 384
      - 384 of 384
@@ -141,9 +141,12 @@ The hand-off views of all three levels passed their checks at both corners
 The worst setup path is in the combining array
 (``u_combine.partial_low[5][1][3]`` to ``u_combine.product[5][1][20]``), the
 worst hold path into the scan data pin of a spare flop. The spare share is
-the own check's ``spare_share_pct`` on the placed design (2.742%, 2.953%
-with ties, within the specification's 2 to 3%); r22's record gave 2.60%
-(2.80%), and the cause of the difference was not looked into. The control-logic mutant score falls from 100% to 95%
+the own check's ``spare_share_pct`` on the final database (``make
+sdd6-check-final``), 2.600% and 2.800% with ties, within the specification's
+2 to 3%, as in r22. This record first gave 2.742% (2.953%), which is the same
+check on the placed design, before the clock tree and repair add 37,475 um2
+of cells. The spare cells are 18,738 um2 at both stages. Run r25 found the
+mix of stages and corrected the figure. The control-logic mutant score falls from 100% to 95%
 because mutant 94 survives, which our equivalence check proves equivalent
 (verification notes, section Surviving mutants). The SRAM power is the
 typical view's 21.1 mW plus the configured 5 mW for each of the seven SRAMs.

@@ -259,3 +259,13 @@ standard-cell area without taps, spares included.
      - 0 in all three
      - 46.21% A, 45.95% sdd6 (sign-off figures 47.1% and 47.1%)
      - 779,606 A, 720,813 sdd6
+   * - r25
+     - edb2691 (release 2.2's sdd6, rebuilt)
+     - findings G1 and G2: the sign-off timer's slacks match the layout tool's with the joint-input term off (within -1.25 to +0.80 ps at ss), and haddr[0]'s hold falls 8.42 ps below them with it on, so the views hook stands; r24's spare share was read on the placed design, and the final one is 2.600% (2.800% with ties)
+     - +1.014 sdd6
+     - 0.000
+     - +0.090 sdd6
+     - not read
+     - not run
+     - not read
+     - 720,813 sdd6
