@@ -105,9 +105,11 @@ check-spares: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	DESIGN_DB=$(BUILD_DIR)/4_place.odb STAGE=place SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	  $(LAYOUT_CMD) scripts/check_spares.tcl
 
-# The level's frozen outline, as the floorplan check prints it.
+# The level's frozen outline, as the floorplan check prints it, from the last settings file that
+# sets it. A level whose settings read another level's names both files.
+FROZEN_OUTLINE_SETTINGS ?= flow/settings.tcl $(FLOW_LEVEL_SETTINGS)
 FROZEN_OUTLINE = $(shell awk '/^set frozen_outline / { gsub(/[{}]/, ""); outline = sprintf("%.1f x %.1f", $$3, $$4) } \
-  END { print outline }' flow/settings.tcl $(FLOW_LEVEL_SETTINGS))
+  END { print outline }' $(FROZEN_OUTLINE_SETTINGS))
 
 test-checks: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/scan_chains.txt
 	@mkdir -p $(BUILD_DIR)/tests
@@ -271,6 +273,7 @@ ci:
 	  "$(MAKE) sdd6-design && $(SIGNOFF) run signoff/sdd6.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci-sdd6-function" \
 	  "$(MAKE) sdd6-spacing-case" \
 	  "$(MAKE) sdd6-place sdd6-test-strip-enable && $(SIGNOFF) run signoff/sdd6.toml --early $(SDD6_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6-early" \
+	  "$(MAKE) sdd6_84-place sdd6_84-check-constraints sdd6_84-test-constraints && $(SIGNOFF) run signoff/sdd6_84.toml --early $(SDD6_84_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6_84-early" \
 	  "$(MAKE) reset-sweep-case decide-assertion-case perf-clear-order-case race-bench-cases handshake-proof-cases"
 
 # SIGN-OFF
@@ -283,7 +286,7 @@ check-final: $(FINAL_DB) $(BUILD_DIR)/scan_chains.txt
 	DESIGN_DB=$(FINAL_DB) STAGE=cts SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt $(LAYOUT_CMD) scripts/check_spares.tcl
 
 # The base first, then the metal-only respin patched from its final database, then the six-lane
-# derivative. SIGNOFF_FLAGS can add --record, which writes the figures of each run to
+# derivative and its speed grade. SIGNOFF_FLAGS can add --record, which writes the figures of each run to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RESPIN_FINAL_DB := build/respin/6_final.odb
@@ -301,8 +304,8 @@ signoff: gds picture
 	  "$(SIGNOFF) run signoff/sdd_respin.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd_respin" \
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
 	  "$(MAKE) views check-views test-views VIEWS_DB=$(RESPIN_FINAL_DB)" \
-	  "$(MAKE) release-compare" \
 	  "$(MAKE) sdd6" \
+	  "$(MAKE) release-compare" \
 	  "$(SIGNOFF) run signoff/sdd6.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd6" \
 	  "$(MAKE) sdd6-check-constraints sdd6-test-constraints sdd6-check-place sdd6-test-checks sdd6-test-strip-enable" \
 	  "$(MAKE) sdd6-check-final sdd6-check-clocks CLOCK_DB=$(SDD6_DIR)/6_final.odb" \
@@ -312,19 +315,32 @@ signoff: gds picture
 	  "$(MAKE) sdd6-reset-x-sim sdd6-reset-x-sim-cases sdd6-spacing-case" \
 	  "$(MAKE) sdd6-equiv-place sdd6-equiv-cases EQUIV_PLACE_DB=$(SDD6_DIR)/6_final.odb" \
 	  "$(MAKE) sdd6-views sdd6-check-views sdd6-test-views" \
-	  "$(MAKE) sram-margin respin-sram-margin sdd6-sram-margin sram-margin-case" \
+	  "$(MAKE) sdd6_84" \
+	  "$(SIGNOFF) run signoff/sdd6_84.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd6_84" \
+	  "$(MAKE) sdd6_84-check-constraints sdd6_84-test-constraints sdd6_84-check-place sdd6_84-test-checks sdd6_84-test-strip-enable" \
+	  "$(MAKE) sdd6_84-check-final sdd6_84-check-clocks CLOCK_DB=$(SDD6_84_DIR)/6_final.odb" \
+	  "$(MAKE) sdd6_84-run-report" \
+	  "$(MAKE) sdd6_84-cell-breakdown sdd6_84-congestion-map sdd6_84-driver-picture" \
+	  "$(MAKE) sdd6_84-scan-sim sdd6_84-scan-sim-cases SCAN_DB=$(SDD6_84_DIR)/6_final.odb" \
+	  "$(MAKE) sdd6_84-reset-x-sim sdd6_84-reset-x-sim-cases" \
+	  "$(MAKE) sdd6_84-equiv-place sdd6_84-equiv-cases EQUIV_PLACE_DB=$(SDD6_84_DIR)/6_final.odb" \
+	  "$(MAKE) sdd6_84-views sdd6_84-check-views sdd6_84-test-views" \
+	  "$(MAKE) sram-margin respin-sram-margin sdd6-sram-margin sdd6_84-sram-margin sram-margin-case" \
 	  "$(MAKE) race-cases race-errata race-bench-cases" \
 	  "$(MAKE) handshake-proofs handshake-proof-cases" \
 	  "$(MAKE) reset-sweeps reset-sweep-case decide-assertion-case" \
 	  "$(MAKE) lanes7-bench lanes7-rate lanes7-beyond-case lanes7-reset-sweeps" \
 	  "$(MAKE) model-check perf-clear-order-case sdd6-mutant-proof-cases"
 
-# RELEASED STEPPINGS
+# RELEASED LEVELS
 # Steppings A and B must rebuild as released: their synthesized netlists and final DEFs equal
-# those of release 1.2 (run r12), whose sums runs/r12_release.sha256 holds.
+# those of release 1.2 (run r12), whose sums runs/r12_release.sha256 holds. sdd6 must rebuild
+# as released in 2.2: runs/release22_sdd6.sha256 holds the sums of its synthesized netlist and
+# final DEF, written by sha256sum from a build of release 2.2 (commit edb2691) made with
+# 'make sdd6' in a clean checkout of that commit.
 .PHONY: release-compare
 release-compare:
-	sha256sum --check --strict runs/r12_release.sha256
+	sha256sum --check --strict runs/r12_release.sha256 runs/release22_sdd6.sha256
 
 # MUTANT PROPERTY CHECK
 # The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.
@@ -344,6 +360,7 @@ include tools/mutant_equiv.mk
 include views.mk
 include eco.mk
 include sdd6.mk
+include sdd6_84.mk
 include tools/race.mk
 include tools/sweep.mk
 include tools/lanes7.mk

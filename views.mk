@@ -8,6 +8,11 @@ VIEWS_DB ?= $(FINAL_DB)
 VIEWS_STEM = $(basename $(VIEWS_DB))
 VIEWS_DIR ?= $(dir $(VIEWS_DB))views_handoff
 VIEWS_SDC_DIR ?= constraints
+# The source constraints of each mode. A speed grade names its own functional file.
+VIEWS_FUNC_SDC ?= $(VIEWS_SDC_DIR)/sdd_func.sdc
+VIEWS_SHIFT_SDC ?= $(VIEWS_SDC_DIR)/sdd_shift.sdc
+views_source_func = $(VIEWS_FUNC_SDC)
+views_source_shift = $(VIEWS_SHIFT_SDC)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 EXTRACT_CMD = openroad -exit -no_init -no_splash -threads $(THREADS)
 
@@ -52,14 +57,15 @@ $(VIEWS_DIR)/sdd_rcmin.spef: $(VIEWS_STEM).def flow/views_spef.tcl $(SRAM_VIEWS)
 # CONSTRAINTS
 # Each mode's constraints at each corner, with the helper's port budgets written out.
 # $(call view_sdc,corner) is the recipe of one corner.
-view_sdc = $(call view_step,sdc_$*_$(1),MODE=$* MODE_SDC=$< CORNER=$(1) FINAL_DB=$(VIEWS_DB) \
+view_sdc = $(call view_step,sdc_$*_$(1),MODE=$* MODE_SDC=$(views_source_$*) CORNER=$(1) FINAL_DB=$(VIEWS_DB) \
   SPEF_FILE=$(VIEWS_SPEF_$(1)) SDC_FILE=$@ $(LAYOUT_CMD) flow/views_sdc.tcl)
-VIEWS_SDC_INPUTS = $(wildcard $(VIEWS_SDC_DIR)/*.sdc) $(VIEWS_DB) flow/views_sdc.tcl $(SRAM_VIEWS)
+VIEWS_SDC_INPUTS = $(wildcard $(VIEWS_SDC_DIR)/*.sdc) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_DB) \
+  flow/views_sdc.tcl $(SRAM_VIEWS)
 
-$(VIEWS_DIR)/sdd_%_ss_100C_1v60.sdc: $(VIEWS_SDC_DIR)/sdd_%.sdc $(VIEWS_SPEF_slow) $(VIEWS_SDC_INPUTS)
+$(VIEWS_DIR)/sdd_%_ss_100C_1v60.sdc: $(VIEWS_SPEF_slow) $(VIEWS_SDC_INPUTS)
 	$(call view_sdc,slow)
 
-$(VIEWS_DIR)/sdd_%_ff_n40C_1v95.sdc: $(VIEWS_SDC_DIR)/sdd_%.sdc $(VIEWS_SPEF_fast) $(VIEWS_SDC_INPUTS)
+$(VIEWS_DIR)/sdd_%_ff_n40C_1v95.sdc: $(VIEWS_SPEF_fast) $(VIEWS_SDC_INPUTS)
 	$(call view_sdc,fast)
 
 # TIMING MODELS
@@ -137,7 +143,7 @@ check-views-sdc-%: views
 	$(call views_session,sdc_slack,$(views_corner),$(VIEWS_CHECKS)/sdc_$*_alone,NETLIST_FILE=$(VIEWS_DIR)/sdd.v \
 	  SPEF_FILE=$(VIEWS_SPEF_$(views_corner)) SDC_FILE=$(views_sdc) SLACK_FILE=$(VIEWS_CHECKS)/sdc_$*_alone/slack.tsv)
 	$(call views_session,sdc_slack,$(views_corner),$(VIEWS_CHECKS)/sdc_$*_helper,NETLIST_FILE=$(VIEWS_DIR)/sdd.v \
-	  SPEF_FILE=$(VIEWS_SPEF_$(views_corner)) SDC_FILE=$(VIEWS_SDC_DIR)/sdd_$(views_mode).sdc \
+	  SPEF_FILE=$(VIEWS_SPEF_$(views_corner)) SDC_FILE=$(views_source_$(views_mode)) \
 	  SLACK_FILE=$(VIEWS_CHECKS)/sdc_$*_helper/slack.tsv)
 	$(CHECK_VIEWS) sdc-slack --alone $(VIEWS_CHECKS)/sdc_$*_alone/slack.tsv \
 	  --helper $(VIEWS_CHECKS)/sdc_$*_helper/slack.tsv --tolerance $(VIEWS_SDC_TOLERANCE)
@@ -191,8 +197,8 @@ test-views: views
 	$(CHECK_VIEWS) wrapper --netlist $(VIEWS_DIR)/sdd.v --out $(VIEWS_TESTS)/liberty/wrapper.v
 	$(call liberty_case,setup_dropped,drop-setup hsel,^MISS pin hsel: no setup_rising arc from hclk)
 	$(call liberty_case,hold_lowered,lower-hold hsel,^MISS port hsel: hold slack .* (+50.0 ps))
-	$(call views_session,sdc,slow,$(VIEWS_TESTS)/sdc_source,$(views_slow) SDC_FILE=$(VIEWS_SDC_DIR)/sdd_func.sdc)
-	! $(call views_sdc_check,$(VIEWS_SDC_DIR)/sdd_func.sdc,$(VIEWS_TESTS)/sdc_source) > $(VIEWS_TESTS)/sdc_source.log
+	$(call views_session,sdc,slow,$(VIEWS_TESTS)/sdc_source,$(views_slow) SDC_FILE=$(VIEWS_FUNC_SDC))
+	! $(call views_sdc_check,$(VIEWS_FUNC_SDC),$(VIEWS_TESTS)/sdc_source) > $(VIEWS_TESTS)/sdc_source.log
 	grep '^MISS .* needs another file or the helper: source /' $(VIEWS_TESTS)/sdc_source.log
 	$(call sdc_case,delay_dropped,drop-delay,^MISS input rpt_ready has no input delay)
 	$(call sdc_case,unknown_port,unknown-port,^MISS readback: .*no_such_port)
@@ -200,7 +206,7 @@ test-views: views
 	$(call views_session,sdc_slack,slow,$(VIEWS_TESTS)/reference_swapped,$(views_slow) \
 	  SDC_FILE=$(VIEWS_TESTS)/reference_swapped.sdc SLACK_FILE=$(VIEWS_TESTS)/reference_swapped/slack.tsv)
 	$(call views_session,sdc_slack,slow,$(VIEWS_TESTS)/reference_source,$(views_slow) \
-	  SDC_FILE=$(VIEWS_SDC_DIR)/sdd_func.sdc SLACK_FILE=$(VIEWS_TESTS)/reference_source/slack.tsv)
+	  SDC_FILE=$(VIEWS_FUNC_SDC) SLACK_FILE=$(VIEWS_TESTS)/reference_source/slack.tsv)
 	! $(CHECK_VIEWS) sdc-slack --alone $(VIEWS_TESTS)/reference_swapped/slack.tsv \
 	  --helper $(VIEWS_TESTS)/reference_source/slack.tsv --tolerance $(VIEWS_SDC_TOLERANCE) > $(VIEWS_TESTS)/reference_swapped.log
 	grep '^MISS group core_clk' $(VIEWS_TESTS)/reference_swapped.log
