@@ -150,7 +150,7 @@ check-views-sdc-%: views
 
 # BAD INPUTS
 # Each check runs on a copy of a view broken in one way, and must fail with the miss that the
-# copy was made to show. The source constraints, which source the helper, serve as one case.
+# copy was made to show. The source constraints, which source other files or the helper, serve as one case.
 VIEWS_TESTS = $(VIEWS_DIR)/tests
 VIEWS_TEST_SDC = $(VIEWS_DIR)/sdd_func_ss_100C_1v60.sdc
 views_slow = NETLIST_FILE=$(VIEWS_DIR)/sdd.v SPEF_FILE=$(VIEWS_SPEF_slow)
@@ -199,7 +199,7 @@ test-views: views
 	$(call liberty_case,hold_lowered,lower-hold hsel,^MISS port hsel: hold slack .* (+50.0 ps))
 	$(call views_session,sdc,slow,$(VIEWS_TESTS)/sdc_source,$(views_slow) SDC_FILE=$(VIEWS_FUNC_SDC))
 	! $(call views_sdc_check,$(VIEWS_FUNC_SDC),$(VIEWS_TESTS)/sdc_source) > $(VIEWS_TESTS)/sdc_source.log
-	grep '^MISS .* needs another file or the helper: source /' $(VIEWS_TESTS)/sdc_source.log
+	grep '^MISS .* needs another file or the helper: source ' $(VIEWS_TESTS)/sdc_source.log
 	$(call sdc_case,delay_dropped,drop-delay,^MISS input rpt_ready has no input delay)
 	$(call sdc_case,unknown_port,unknown-port,^MISS readback: .*no_such_port)
 	$(PYTHON_EXE) tests/cases/views_sdc_broken.py $(VIEWS_TEST_SDC) $(VIEWS_TESTS)/reference_swapped.sdc swap-reference

@@ -269,3 +269,13 @@ standard-cell area without taps, spares included.
      - not run
      - not read
      - 720,813 sdd6
+   * - r26
+     - 8220f2f
+     - sdd6_84 at 11.9 ns: first placement missed by 35 ps in the decision unit's product stages, closed by the flow's own sizing and buffering at the clock tree and global route stages with no change; sign-off passed every check but the record (no row yet)
+     - -0.035 placed, +0.983 sign-off
+     - -0.119 placed, 0.000
+     - +0.088
+     - 1 track on 1 gcell edge after rip-up
+     - 0
+     - 46.18%
+     - 731,310
