@@ -4,12 +4,13 @@
 # at slow fabric clocks (event_rate_tb on sdd_ahb), a CTRL.ENABLE write whose hold copy is
 # loaded around a core reset (config_race_tb on the top sdd), and an event after each of two
 # core resets close together (event_reset_race_tb on sdd_ahb). A run is named BENCH-LEVEL-RATE,
-# with the level A (rtl/), B (rtl/ with the respin's patches), sdd6, or sdd6rel21 (the
-# derivative as released, without its event link patch) and the rate of hclk in MHz. The access,
-# configuration and event reset cases hold the core reset low for max(3 T(hclk), 3 T(clk)), or
-# for 2 T(hclk) in the runs ending in -edges, the shortest reset that can span three rising
-# edges of hclk. RACE_EXTRA adds plusargs, such as coarser steps for a trial; make signoff leaves
-# it empty.
+# with the level A (rtl/), B (rtl/ with the respin's patches), sdd6, sdd6_84 (sdd6's tree with
+# clk at the speed grade's 11.9 ns), or sdd6rel21 (the derivative as released, without its event
+# link patch) and the rate of hclk in MHz. The other levels run clk at the benches' 12.82 ns.
+# The access, configuration and event reset cases hold the core reset low for
+# max(3 T(hclk), 3 T(clk)), or for 2 T(hclk) in the runs ending in -edges, the shortest reset
+# that can span three rising edges of hclk. RACE_EXTRA adds plusargs, such as coarser steps for a
+# trial; make signoff leaves it empty.
 RACE_DIR := build/race
 RACE_MODEL := tests/models/sdd_sync_late.sv
 RACE_RTL_NAMES = $(filter-out sdd_sync.sv,$(notdir $(shell python3 -c \
@@ -21,6 +22,8 @@ race_rtl_A := rtl
 race_rtl_B := $(RACE_TREE_B)/rtl
 race_rtl_sdd6 := $(SDD6_TREE)/rtl
 race_rtl_sdd6rel21 := $(SDD6_REL21_TREE)/rtl
+race_rtl_sdd6_84 := $(SDD6_TREE)/rtl
+race_clk_sdd6_84 := $(SDD6_84_PERIOD)
 race_hclk_48 := 20.833
 race_hclk_24 := 41.667
 race_hclk_19 := 51.28
@@ -34,7 +37,11 @@ RACE_PASS_RUNS := e1-A-48 e1-B-48 e1-sdd6-48 e1-A-24 e1-B-24 e1-sdd6-24 \
   events-A-48 events-B-48 events-sdd6-48 events-sdd6-24 events-sdd6-19 \
   config-A-48 config-B-48 config-sdd6-48 config-A-24 config-B-24 config-sdd6-24 \
   config-A-48-edges config-B-48-edges config-sdd6-48-edges config-sdd6-24-edges \
-  eventreset-sdd6-48 eventreset-sdd6-24 eventreset-sdd6-19
+  eventreset-sdd6-48 eventreset-sdd6-24 eventreset-sdd6-19 \
+  e1-sdd6_84-48 e1-sdd6_84-24 e1-sdd6_84-48-edges e1-sdd6_84-24-edges \
+  events-sdd6_84-48 events-sdd6_84-24 events-sdd6_84-19 \
+  config-sdd6_84-48 config-sdd6_84-24 config-sdd6_84-48-edges config-sdd6_84-24-edges \
+  eventreset-sdd6_84-48 eventreset-sdd6_84-24 eventreset-sdd6_84-19
 RACE_MISS_RUNS := e1-A-24-edges e1-B-24-edges events-A-24 events-B-24 events-A-19 events-B-19 \
   config-A-24-edges config-B-24-edges
 RACE_BAD_RUNS := $(RACE_MISS_RUNS) eventreset-sdd6rel21-48 eventreset-sdd6rel21-24 eventreset-sdd6rel21-19
@@ -42,7 +49,8 @@ RACE_BAD_RUNS := $(RACE_MISS_RUNS) eventreset-sdd6rel21-48 eventreset-sdd6rel21-
 race_words = $(subst -, ,$*)
 race_bench = $(word 1,$(race_words))
 race_rtl = $(race_rtl_$(word 2,$(race_words)))
-race_args = +hclk_period_ns=$(race_hclk_$(word 3,$(race_words))) \
+race_clk = $(race_clk_$(word 2,$(race_words)))
+race_args = +hclk_period_ns=$(race_hclk_$(word 3,$(race_words))) $(if $(race_clk),+clk_period_ns=$(race_clk)) \
   $(if $(word 4,$(race_words)),+reset_length_ns=$(race_edges_$(word 3,$(race_words)))) $(RACE_EXTRA)
 race_inputs_e1 = $(RACE_MODEL) $(addprefix $(race_rtl)/,$(RACE_RTL_NAMES)) tests/reset_race_tb.sv $(race_args)
 race_inputs_events = $(RACE_MODEL) $(race_rtl)/sdd_clock_gate.sv $(race_rtl)/sdd_ahb.sv tests/event_rate_tb.sv \

@@ -2,10 +2,12 @@
 # Core and fabric resets at points across a symbol of traffic, each alone, at the minimum length
 # and a longer one, run as the bench's sweep tests outside the sign-off's bench. Stepping A runs
 # the design file's RTL, stepping B the RTL and bench of the respin's patches, and sdd6 the
-# derivative's design file. Each run keeps its log, and the target fails when any run fails.
+# derivative's design file. sdd6_84 runs sdd6's design file with clk at the speed grade's
+# 11.9 ns, the other levels at 12.82 ns. Each run keeps its log, and the target fails when any
+# run fails.
 SWEEP_DIR := build/sweep
 SWEEP_KINDS := core fabric
-SWEEP_LEVELS := sdd sdd_respin sdd6
+SWEEP_LEVELS := sdd sdd_respin sdd6 sdd6_84
 SWEEP_LIMIT_NS := 200000000
 SWEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SWEEP_RESPIN_TREE := $(SWEEP_DIR)/respin
@@ -14,6 +16,12 @@ SWEEP_RESPIN_PATCHES := $(sort $(wildcard eco/*.patch))
 sweep_inputs_sdd = $(SWEEP_RTL) tb/sdd_model_pkg.sv tb/sdd_tb.sv
 sweep_inputs_sdd_respin = $(addprefix $(SWEEP_RESPIN_TREE)/,$(SWEEP_RTL) tb/sdd_model_pkg.sv tb/sdd_tb.sv)
 sweep_inputs_sdd6 = $(SDD6_BENCH_INPUTS)
+sweep_inputs_sdd6_84 = $(SDD6_BENCH_INPUTS)
+
+sweep_period_sdd := 12.82
+sweep_period_sdd_respin := 12.82
+sweep_period_sdd6 := 12.82
+sweep_period_sdd6_84 := $(SDD6_84_PERIOD)
 
 .PHONY: reset-sweeps reset-sweep-case sweep-respin-tree
 
@@ -34,7 +42,7 @@ sweep-respin-tree:
 define sweep_run
 	@mkdir -p $(SWEEP_DIR)
 	@start=$$(date +%s); \
-	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(sweep_inputs_$(1)) +test=$(2)-reset-sweep +period_ns=12.82 \
+	$(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(sweep_inputs_$(1)) +test=$(2)-reset-sweep +period_ns=$(sweep_period_$(1)) \
 	  +limit_ns=$(SWEEP_LIMIT_NS) > $(SWEEP_DIR)/$(1)_$(2).log 2>&1; status=$$?; \
 	grep -qx 'BENCH PASS' $(SWEEP_DIR)/$(1)_$(2).log || status=1; \
 	grep -q '^sweep: $(2) reset, [0-9]* points, 0 failed$$' $(SWEEP_DIR)/$(1)_$(2).log || status=1; \
@@ -49,6 +57,9 @@ sweep-sdd_respin-%: sweep-respin-tree
 
 sweep-sdd6-%: sdd6-design
 	$(call sweep_run,sdd6,$*)
+
+sweep-sdd6_84-%: sdd6-design
+	$(call sweep_run,sdd6_84,$*)
 
 # The decision unit's assertion a_done_in_budget of steppings A and B looks back 17 cycles across
 # a core reset that cut the decision, and fails on a legal reset (fixed in sdd6 by its patch
