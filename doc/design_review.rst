@@ -12,6 +12,9 @@ found X1 to X5. A reading of release 2.1 as it landed added F1 and F2, and
 the section of the specification that F2's fix rests on was read, before any
 RTL of it, by a reader who had no part in it and saw only the requirements
 and that section, who worked cases through it by hand and reported H1 to H8.
+A reading of release 2.2 as it landed added G1 to G3, and the plan of the
+speed grade ``sdd6_84`` was read by one reader who had no part in it, with
+the requirements and the grade's limits, who reported J1 to J3.
 The table keeps each finding with the test or run that covers it. The section Status says which of them exist and pass in
 the current tree.
 
@@ -450,6 +453,68 @@ the current tree.
      - minor
      - The specification and interface document state 33 ``hclk`` edges.
      - P3 proved at 33 and failing at 32 (``make handshake-proofs``).
+   * - G1
+     - The views' hook turns the layout tool's joint-input term off on the
+       claim that the sign-off timer has no such term. If it had one on hold
+       paths, the model would be 8.4 ps optimistic at ``haddr[0]`` against
+       sign-off, beyond the check's 5 ps.
+     - minor
+     - None needed: the claim holds.
+     - Run r25: the sign-off's own slacks on release 2.2's ``sdd6`` match
+       full timing in the layout tool with the term off (every input path it
+       reports within -1.25 to +0.80 ps at ss), while ``haddr[0]``'s hold
+       falls 8.42 ps below them with it on.
+   * - G2
+     - ``sdd6``'s spare share read 2.742% in run r24 and 2.60% in run r22,
+       with no cause given.
+     - minor
+     - Run r24's record had read the spare check on the placed design. Its
+       final figure is 2.600% (2.800% with ties), and the record is
+       corrected.
+     - Run r25, and the spare check of the final database in each release
+       run (``make sdd6-check-final``).
+   * - G3
+     - The README had grown to 28,600 characters, with two pictures and six
+       release sections.
+     - minor
+     - The README keeps one picture and one table of targets with a column
+       for each level, and the release history moved to a document of its
+       own.
+     - The README of release 3.0.
+   * - J1
+     - The plan's fallback register for a path that cannot close could have
+       gone into a compare of the decision unit, whose decide-and-cancel
+       steps reuse one datapath four times, so ``decision_cycles`` would
+       become 30 (or 29 in the cancel product) against 28.
+     - moderate
+     - No register inside the loop. Its compares close by sizing, placement
+       and skew, and at most two registers, at one cycle each, may go
+       outside it.
+     - Runs r26 and the release run: the grade closed with no RTL patch
+       (first placement 35 ps short in the loop's product stages, +0.983 ns
+       at sign-off), and the sign-off's goals hold ``decision_cycles``
+       (26), ``pass_cycles`` (275) and ``set_spacing`` (278).
+   * - J2
+     - The half-cycle read's hot estimate worsens at 84 MHz, and the plan
+       gave only the typical one.
+     - moderate
+     - The specification states both estimates, the grade lists the
+       shortfall, and the integration notes give the clock-to-output that
+       each grade needs.
+     - The grade's SRAM margin report (``make sdd6_84-sram-margin``): 4.299 ns
+       closes in run r26, 0.74 ns short of the hot view's 5.04 ns, listed as
+       ``sram-hot-view``.
+   * - J3
+     - The reset input's bound of half a period and the crossings' bound of
+       one period were written as 6.41 and 12.82 ns, so the grade would have
+       kept the 78 MHz bounds.
+     - minor
+     - The constraints write both bounds from the core period, which the
+       grade's constraints set to 11.9 ns before they read the shared ones.
+     - The grade's sign-off, whose figure ``max_delays_ns`` reads 17.85 =
+       5.95 + 11.9 (19.23 in ``sdd6``, run r26), and ``make
+       release-compare``, which holds A, B and ``sdd6`` to their released
+       netlists and final DEFs.
 
 Status
 ------
@@ -474,7 +539,8 @@ and B that must fail (``make race-misses`` and ``make reset-sweep-misses``).
 E1, X1, X2, X3 and X4 stay in steppings A and B as errata, and X5 is fixed in
 ``sdd6`` only; A and B never had its link, and their event faults are X1 and
 the clear merge. F1 is covered by the views step of the release run, as its
-record states.
+record states. G1 and G2 are covered by run r25, G3 by the README, and J1 to
+J3 by run r26 and the release run of release 3.0.
 
 The specified method still fails in three cases that comparison with the
 model cannot show, listed in the specification's section Limits of the

@@ -18,7 +18,7 @@ Clocks
      - notes
    * - ``clk``
      - ``core_clk``
-     - 78 MHz
+     - 78 MHz (84 MHz in ``sdd6_84``)
      - sample bus, reports and the whole datapath
    * - ``hclk``
      - ``fabric_clk``
@@ -197,6 +197,10 @@ Port budgets
 
 Minimum external delays are 0 ns. Every input is expected from a
 ``sky130_fd_sc_hd__buf_2`` or stronger, and every output may see 20 fF.
+The speed grade ``sdd6_84`` keeps every budget in nanoseconds, so at 84 MHz
+the channel bank and the report sink, which run on the block's clock, must
+meet the same 5.1 ns and 6.4 ns, and the block keeps 0.92 ns less of each
+path.
 
 Pin order
 ---------
@@ -226,7 +230,7 @@ its delays by 10% (1.10 late, 0.90 early), where the cells get 5%. Its setup
 (0.103 ns) and hold (-0.056 ns) stay at the view's values at every corner.
 Chip integration that has a slower view of the memory can judge it by the
 margins below, which ``make sram-margin`` (and ``respin-sram-margin``,
-``sdd6-sram-margin``) report from a level's final database with extracted
+``sdd6-sram-margin``, ``sdd6_84-sram-margin``) report from a level's final database with extracted
 parasitics, in the functional mode. Every figure is an estimate.
 
 Every SRAM output with a load is ``dout1`` (288 pins in ``sdd``, 224 in
@@ -241,34 +245,45 @@ the SRAM inputs at ss and ff.
    :header-rows: 1
 
    * - figure
-     - ``sdd`` and ``sdd_respin``
-     - ``sdd6``
+     - ``sdd`` and ``sdd_respin`` (78 MHz)
+     - ``sdd6`` (78 MHz)
+     - ``sdd6_84`` (84 MHz)
    * - half-cycle read, setup at ss
      - 4.298 (lane 7 ``capture_q[24]``)
      - 4.295 (lane 3 ``capture_q[23]``)
+     - 3.880 (lane 2 ``capture_q[9]``)
    * - half-cycle read, hold at ff
      - 6.568
      - 6.627
+     - 6.122
    * - SRAM inputs, setup at ss
      - 6.252 (SRAM 9 ``csb0``)
      - 5.870 (SRAM 9 ``csb1``)
+     - 5.047 (SRAM 9 ``csb1``)
    * - SRAM inputs, hold at ff
      - 0.226 (lane 4 ``addr0[6]``)
      - 0.200 (lane 3 ``din0[9]``)
+     - 0.235 (lane 5 ``din0[2]``)
    * - largest clock-to-output at ss
      - 4.716 = 0.419 + 4.298, 12.4 times the typical view
      - 4.722 = 0.426 + 4.295, 12.2 times
+     - 4.299 = 0.420 + 3.880, 11.3 times
    * - largest SRAM setup at ss
      - 6.355
      - 5.973
+     - 5.150
    * - largest SRAM hold at ff
      - 0.170
      - 0.144
+     - 0.179
 
 The figures of ``sdd_respin`` differ from those of ``sdd`` by 0.006 ns at
 most. They come from the final databases of run r24 (``sdd`` and
 ``sdd_respin`` equal those of release 1.2, and give the same figures as in
-runs r19 and r22). The clock-to-output and setup margins are wide. The hold margin is
+runs r19 and r22), and those of ``sdd6_84`` from run r26. The SRAM's
+clock-to-output at ss must therefore stay below 4.716 ns in the steppings,
+4.722 ns in ``sdd6`` and 4.299 ns in ``sdd6_84``, whose half cycle is
+0.46 ns shorter. The clock-to-output and setup margins are wide. The hold margin is
 not: an SRAM whose hold time at the fast corner is above about 0.17 ns in
 ``sdd`` or 0.14 ns in ``sdd6`` would fail, and no view in the kit gives it.
 
@@ -283,9 +298,10 @@ views, ``sram_1rw1r_32_256_8_sky130`` of the same organization, has SS and FF
 views at 1.8 V and 25 C whose read delays are exactly 1.10 and 0.90 times its
 TT view, so they repeat the derate rather than support it. Its TT view at
 100 C reads 13.2 times slower than at 25 C. Scaled by that, the worst read
-(0.380 and 0.388 ns in the typical view at its load) would take 5.01 ns in
-``sdd`` and 5.12 ns in ``sdd6``, beyond the largest clock-to-output of each
-(4.716 and 4.722 ns). We do not know whether that view is a characterization fault, but
+(0.380, 0.388 and 0.382 ns in the typical view at its load) would take
+5.01 ns in ``sdd``, 5.12 ns in ``sdd6`` and 5.04 ns in ``sdd6_84``, beyond
+the largest clock-to-output of each (4.716, 4.722 and 4.299 ns, so 0.29,
+0.40 and 0.74 ns short). We do not know whether that view is a characterization fault, but
 it is the kit's only figure at a high temperature, and it says that the
 half-cycle read may not close there. No characterization of the macro at the
 slow corner was run.
@@ -311,7 +327,13 @@ where the check must fail. The six-lane derivative has views of the same
 names in ``build/sdd6/views_handoff``, made and checked by
 ``make sdd6-views sdd6-check-views sdd6-test-views``. Its cell is also named
 ``sdd``, with the same ports and pin order, on a die of 3,052 x 1,526 um.
-Up to release 2.1 its timing model at ``ss_100C_1v60`` was 36.4 ps
+The speed grade ``sdd6_84`` has views of the same names in
+``build/sdd6_84/views_handoff`` (``make sdd6_84-views sdd6_84-check-views
+sdd6_84-test-views``), written from its own functional constraints with the
+core clock at 11.9 ns. Its model was 0.3 ps optimistic to 7.4 ps
+pessimistic at ``ss_100C_1v60`` and 2.8 ps pessimistic at most at
+``ff_n40C_1v95`` against full timing (run r26). Up to release 2.1 the
+timing model of ``sdd6`` at ``ss_100C_1v60`` was 36.4 ps
 pessimistic on ``hrdata[8]`` (run r22), because the model writer added a
 term for two inputs of one gate that carry one signal switching together,
 which full timing does not take. The models of every level are now written,
@@ -370,8 +392,9 @@ these points when the models are used:
   the top must derate the ``sdd`` instance's delays by 5% early and late, as
   it does its own cells.
 - Clock uncertainty is not in the model. The top applies its own.
-- The 6.41 ns bound from ``rst_n`` to the reset synchronizer lies inside the
-  block and is not in the model. It was met at sign-off.
+- The bound from ``rst_n`` to the reset synchronizer, half a core period
+  (6.41 ns, and 5.95 ns in ``sdd6_84``), lies inside the block and is not in
+  the model. It was met at sign-off.
 - ``htrans[0]``, ``scan_en`` and ``test_mode`` have no arcs in the
   functional model. The first drives nothing and the other two are held at 0.
 
