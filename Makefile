@@ -327,7 +327,7 @@ signoff: gds picture
 	  "$(MAKE) sdd6_84-views sdd6_84-check-views sdd6_84-test-views" \
 	  "$(MAKE) sram-margin respin-sram-margin sdd6-sram-margin sdd6_84-sram-margin sram-margin-case" \
 	  "$(MAKE) race-cases race-errata race-bench-cases" \
-	  "$(MAKE) handshake-proofs handshake-proof-cases" \
+	  "$(MAKE) handshake-proofs handshake-proof-cases handshake-proofs-grade" \
 	  "$(MAKE) reset-sweeps reset-sweep-case decide-assertion-case" \
 	  "$(MAKE) lanes7-bench lanes7-rate lanes7-beyond-case lanes7-reset-sweeps" \
 	  "$(MAKE) model-check perf-clear-order-case sdd6-mutant-proof-cases"

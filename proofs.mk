@@ -16,7 +16,7 @@ PROOF_UNMASKED_RTL := $(PROOF_DIR)/unmasked/sdd_ahb.sv
 PROOF_JOBS ?= 6
 PROOF_RUN = python3 scripts/handshake_proof.py --seconds $(PROOF_SECONDS) --jobs $(PROOF_JOBS)
 
-.PHONY: handshake-proofs handshake-proof-cases handshake-proof-ratios
+.PHONY: handshake-proofs handshake-proof-cases handshake-proofs-grade handshake-proof-ratios
 
 # $(call proof_suite,suite,RTL file,label,log)
 define proof_suite
@@ -36,6 +36,15 @@ handshake-proof-cases: $(SDD6_TREE)/patched $(SDD6_REL21_TREE)/patched
 	@! cmp -s $(PROOF_FIXED_RTL) $(PROOF_UNMASKED_RTL) || { echo "MISS the unmasked copy equals the fixed RTL"; exit 1; }
 	$(call proof_suite,unmasked,$(PROOF_UNMASKED_RTL),unmasked,$(PROOF_DIR)/unmasked.log)
 	$(call proof_suite,inherent,$(PROOF_FIXED_RTL),fixed,$(PROOF_DIR)/inherent.log)
+
+# At 84 MHz of clk an hclk period of 19.5 MHz holds five clk edges, one more than the clock model
+# of the fixed suite admits, so the speed grade runs that suite again with five.
+handshake-proofs-grade: $(SDD6_TREE)/patched
+	@mkdir -p $(PROOF_DIR)
+	$(PROOF_RUN) --suite fixed --rtl $(PROOF_FIXED_RTL) --label fixed --param CLK_RUN_MAX 5 \
+	  --out $(PROOF_DIR)/fixed_five > $(PROOF_DIR)/fixed_five.log 2>&1; status=$$?; \
+	  grep -E '^(proof|MISS)' $(PROOF_DIR)/fixed_five.log || tail -n 20 $(PROOF_DIR)/fixed_five.log; \
+	  echo "log: $(PROOF_DIR)/fixed_five.log"; exit $$status
 
 handshake-proof-ratios:
 	$(call proof_suite,ratios,rtl/sdd_ahb.sv,unfixed,$(PROOF_DIR)/ratios.log)

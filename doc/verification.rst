@@ -766,8 +766,9 @@ The ``early`` and ``random`` policies also passed on ``sdd6`` at 48 and
 bit set three or more edges after a real event of its kind from that event's
 own, which the spurious-event property covers instead.
 
-``make race-cases`` runs the 28 passing runs (the ten configuration runs
-take under 30 s together at twelve jobs), and ``make race-errata`` the eight
+``make race-cases`` runs the 28 passing runs above (the ten configuration
+runs take under 30 s together at twelve jobs) and the 14 of the speed grade
+(section Crossings of the speed grade), and ``make race-errata`` the eight
 runs of A and B that must fail (the access and configuration cases at
 24 MHz with the 2 T(hclk) reset, the event case at 24 and 19.5 MHz) and the
 three event reset runs of release 2.1's ``sdd6``, each passing only when the
@@ -927,7 +928,8 @@ Reset sweeps
 Two runs of the testbench, ``+test=core-reset-sweep`` and
 ``+test=fabric-reset-sweep``, reset one domain alone at a sequence of points
 across a symbol of traffic. They run outside the sign-off's bench, through
-``make reset-sweeps`` (steppings A and B and ``sdd6``) and
+``make reset-sweeps`` (steppings A and B, ``sdd6`` and the speed grade
+``sdd6_84``) and
 ``make lanes7-reset-sweeps`` (seven lanes), and ``+sweep_step=N`` runs every
 Nth point. Each point is run twice: once at the minimum length (3 T(hclk)
 + 0.2 ns for ``rst_n``, three to four ``hclk`` cycles for ``hresetn``,
@@ -990,7 +992,8 @@ before a core reset may be lost; the first ``STATUS`` read that shows
 set at the end of that cycle (72 of 104 core points at eight lanes). The
 reports cannot tell an enable taken just before a fabric reset from one lost
 with it, nor a ``THRESHOLD`` update cut at the symbol end from one taken.
-``irq`` stays disabled in the sweeps, and the clocks stay at 78 and 48 MHz.
+``irq`` stays disabled in the sweeps. ``hclk`` stays at 48 MHz, and ``clk``
+at 78 MHz except in the speed grade's sweeps, which run it at 84 MHz.
 
 Every bench check passed at every point of every level: 104 points of each
 reset at eight lanes, 114 at six and at seven. Every SRAM 9 access cut by a
@@ -1022,6 +1025,142 @@ The bench now calls the model's dropped-set entry for every set that it
 drops, so a symbol whose set 125 is dropped ends lost at that set, and the
 ``framing`` run checks ``SYMBOLS``, ``DROPS`` and ``STATUS`` between that
 set and the next ``smp_sym``. The sign-off bench keeps its runs and figures.
+
+Crossings of the speed grade
+----------------------------
+
+The speed grade ``sdd6_84`` is ``sdd6``'s RTL tree with ``clk`` at 84 MHz
+(11.9 ns). We run every crossing bench of ``sdd6`` again on that tree at the
+grade's period, as the level ``sdd6_84``. The race benches take the period as
+``+clk_period_ns`` and run at 12.82 ns without it, and the testbench takes it
+as ``+period_ns``. ``make race-cases`` runs these 14 runs of the grade:
+
+- ``e1-sdd6_84-48``, ``e1-sdd6_84-24``, ``e1-sdd6_84-48-edges`` and
+  ``e1-sdd6_84-24-edges``
+- ``events-sdd6_84-48``, ``events-sdd6_84-24`` and ``events-sdd6_84-19``
+- ``config-sdd6_84-48``, ``config-sdd6_84-24``, ``config-sdd6_84-48-edges``
+  and ``config-sdd6_84-24-edges``
+- ``eventreset-sdd6_84-48``, ``eventreset-sdd6_84-24`` and
+  ``eventreset-sdd6_84-19``
+
+``make reset-sweeps`` runs the grade's core and fabric sweeps (logs
+``sdd6_84_core.log`` and ``sdd6_84_fabric.log``). Each run must print its
+bench's closing line and no failure, as at 78 MHz, and a failed run fails
+its target.
+
+Every one of these runs depends on the core period:
+
+- The access and configuration cases drive the top ``sdd``. Their ``clk``
+  phase is swept over one ``clk`` period in 0.25 ns steps, so the grade has
+  fewer cases. The core's request and enable synchronizers and the core reset
+  synchronizer sample on ``clk``, and the access margin is 2 T(clk) less the
+  window.
+- The event and event reset cases drive ``sdd_ahb`` alone, but ``sdd_ahb``
+  holds the core side of every crossing on ``clk`` (the access and
+  configuration request synchronizers, the enable synchronizer, the event
+  toggles and the event link). Their bursts, event edges and reset releases
+  are counted in ``clk`` cycles, and the event reset case's gaps run to
+  8 T(clk) + 12 T(hclk).
+- The sweeps place their resets at ``clk`` cycles of a symbol's traffic and
+  hold the long core reset for 400 ``clk`` cycles, while ``hclk`` keeps its
+  own period, so a reset meets the crossings at other phases.
+
+Only the reset lengths stay the same, because 3 T(hclk) exceeds 3 T(clk) at
+every rate and the ``edges`` runs use 2 T(hclk). The figures below come from
+a development run of ``make race-cases`` and ``make reset-sweeps`` on
+the RTL, benches and patches of commit ec31945, with the grade's runs added
+to the make files as commit b3cb12d has them. It has no run number, and the
+release run repeats them. The runs at 78 MHz in it repeated the figures of section Crossing
+races.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``hclk``
+     - ``sdd6`` at 78 MHz
+     - ``sdd6_84`` at 84 MHz
+   * - access (``e1``)
+     - 48 MHz
+     - 71,136 cases, 0 failed, margin 25.364 ns
+     - 65,664 cases, 0 failed, margin 23.510 ns
+   * - access (``e1``)
+     - 24 MHz
+     - 79,768, 0 failed, 25.408 ns
+     - 73,632, 0 failed, 23.438 ns
+   * - access, 2 T(hclk) reset
+     - 48 MHz
+     - 71,136, 0 failed, 4.474 ns
+     - 65,664, 0 failed, 2.642 ns
+   * - access, 2 T(hclk) reset
+     - 24 MHz
+     - 79,768, 0 failed, -16.372 ns
+     - 73,632, 0 failed, -18.162 ns
+   * - events
+     - 48, 24, 19.5 MHz
+     - 588, 1,169 and 1,442 bursts, 0 missed
+     - 588, 1,169 and 1,442 bursts, 0 missed
+   * - configuration, 3 T(hclk) and 2 T(hclk) resets
+     - 48 MHz
+     - 21,684 cases each, 0 failed
+     - 20,016 cases each, 0 failed
+   * - configuration, 3 T(hclk) and 2 T(hclk) resets
+     - 24 MHz
+     - 43,368 each, 0 failed
+     - 40,032 each, 0 failed
+   * - event reset
+     - 48 MHz
+     - 169,024 cases, 0 failed, 110,677 excused
+     - 168,960 cases, 0 failed, 110,694 excused
+   * - event reset
+     - 24 MHz
+     - 315,680, 0 failed, 201,200 excused
+     - 306,210, 0 failed, 195,222 excused
+   * - event reset
+     - 19.5 MHz
+     - 383,840, 0 failed, 244,059 excused
+     - 373,680, 0 failed, 240,432 excused
+   * - core reset sweep
+     - 48 MHz
+     - 114 points, 0 failed
+     - 114 points, 0 failed
+   * - fabric reset sweep
+     - 48 MHz
+     - 114 points, 0 failed
+     - 114 points, 0 failed
+
+The smallest access margin fell by 1.8 to 2.0 ns, close to the 1.84 ns that
+2 T(clk) loses. With the 2 T(hclk) reset at 24 MHz it is negative, and the
+grade fails no case for the same reason as ``sdd6``. With the link settled an
+event set its bit 4 ``hclk`` cycles after the core's edge at every rate, and
+an event just after a core reset took 4 to 10 cycles at 48 MHz and 4 to 8 at
+24 and 19.5 MHz, as at 78 MHz. From the release of a core reset to the bit
+of an event at the first ``clk`` edge after it the grade took at most
+202.840 ns at 48 MHz, 327.862 ns at 24 MHz and 395.130 ns at 19.5 MHz
+(205.390, 330.430 and 397.630 ns at 78 MHz). In the sweeps every SRAM 9
+access cut by a core reset (16 reads and 16 writes) was answered ERROR and
+not performed, and of the 16 writes cut by a fabric reset 10 were made and
+6 not, as in ``sdd6``.
+
+The handshake property check (section Handshake property check) lets each
+clock give at most four edges of the other from one of its edges up to the
+next, counting one that falls with the first edge, and sets no lower limit.
+At 48 MHz of ``hclk`` and 84 MHz of ``clk`` (a ratio of 0.57) a ``clk``
+period holds at most one ``hclk`` edge and an ``hclk`` period at most two
+``clk`` edges, so the model admits that pair at every phase. The proofs of
+``make handshake-proofs`` run on ``sdd6``'s ``sdd_ahb``, which the grade
+shares, and so cover the grade at 48 MHz, and at 24 MHz too (0.29, at most
+four ``clk`` edges in an ``hclk`` period). They do not cover it at 19.5 MHz.
+The ratio there is 0.23, below a quarter, and an ``hclk`` period of
+51.28 ns can hold five ``clk`` edges. At 84 MHz the band of the proofs, and
+of the specification's bound of 33 ``hclk`` edges for an event, ends at
+21 MHz of ``hclk``. ``make handshake-proofs-grade`` therefore runs the
+fixed suite again with up to five ``clk`` edges in an ``hclk`` period, which
+covers 19.5 MHz at 84 MHz (0.23, above a fifth), and ``make signoff`` runs
+it. In a development run of that target on commit 6b3b196 it ended 27 of 27
+entries as expected, with P3 proved at 33 edges in 130 s, its counterexample
+at 32 edges found (102 steps) and the spurious-event property proved. The
+bad-input suites run at the quarter only.
 
 Seven-lane runs
 ---------------
@@ -1174,6 +1313,11 @@ Known misses and weaknesses
 - The event case misses events on steppings A and B at 24 and 19.5 MHz of
   ``hclk`` (finding X1), and ``make race-misses`` runs those runs as listed
   misses.
+- The handshake proofs that ``make handshake-proofs`` runs do not cover
+  ``sdd6_84`` at 19.5 MHz of ``hclk``, a ratio of 0.23, below their quarter.
+  ``make handshake-proofs-grade`` covers it with the fixed suite alone, and
+  no bad-input suite runs at that band (section Crossings of the speed
+  grade).
 - A core reset that tears a word inside a byte lane cannot show in the RTL
   simulation, because the memory model writes whole byte lanes.
 
