@@ -395,8 +395,9 @@ The host sees these event bits around resets:
      - the bit is set again
 
 The bound of 33 ``hclk`` cycles holds at any ratio of the clocks from a
-quarter to four, and is reached only just after a reset, while the event
-link comes up. At 78 MHz of ``clk`` the event case across two core resets
+quarter to four, and for the speed grade ``sdd6_84`` also with up to five
+``clk`` edges in an ``hclk`` period (``hclk`` down to 16.8 MHz at 84 MHz). It
+is reached only just after a reset, while the event link comes up. At 78 MHz of ``clk`` the event case across two core resets
 (verification notes, section Crossing races) measured these latencies, in
 ``hclk`` cycles from the core's edge that takes the event to the edge that
 sets the bit:

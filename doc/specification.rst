@@ -1382,7 +1382,9 @@ constraints set only the period and then read the shared functional
 constraints, which compute both bounds from it. ``hclk`` / ``clk`` falls from
 48 / 78 = 0.62 to 48 / 84 = 0.57. The access and configuration handshakes of
 ``sdd6`` hold at any ratio of the clocks, and the event bound of 33 ``hclk``
-edges holds from a quarter to four (section Clocks and resets), so the grade
+edges holds from a quarter to four (section Clocks and resets). At 84 MHz a
+quarter is 21 MHz of ``hclk``, so the bound is also proved with up to five
+``clk`` edges in an ``hclk`` period, which reaches 16.8 MHz, and the grade
 needs no change there. A reset must still last three full periods of both
 clocks, which ``hclk`` sets at 62.5 ns.
 
