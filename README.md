@@ -41,7 +41,7 @@ the table is open until its release run.
 | 46% utilization | 46.21% over the core (own check); the sign-off command reads 47.1% (note 2) | the same cells | 45.95%; the sign-off command reads 47.1% | 46.18% (own check, final) |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 | the same | the same | the same |
 | static IR drop at most 3% per rail, 5 mW a SRAM | 0.84% VDD, 0.79% VSS (estimate) | 0.84%, 0.79% (estimate) | 0.70% (12.5 mV on VSS), 0.68% on VDD (estimate) | 0.72% (13.0 mV on VSS), 0.70% on VDD (estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 43 of 2,080 spare cells used | 2.74% (2.95% with ties), worst reach 58.3 um, 56.4 um over the strips | 2.589% (2.788% with ties), worst reach 58.3 um |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 43 of 2,080 spare cells used | 2.60% (2.80% with ties, final layout; run r24's record first gave the placed figure, corrected in run r25), worst reach 58.3 um, 56.4 um over the strips | 2.589% (2.788% with ties), worst reach 58.3 um |
 | spare flops on clock leaves and in chains | 416 of 416 | the used flop on a `clk` leaf in its chain | 384 of 384 | 388 of 388 |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) | 26 | 26 | 26 |
 | set cycles at most 260 (300 kS/s) | 228 (`set_cycles`) | 228 | n/a | n/a |
