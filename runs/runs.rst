@@ -279,3 +279,13 @@ standard-cell area without taps, spares included.
      - 0
      - 46.18%
      - 731,310
+   * - r27
+     - 8359d47
+     - release 3.0: whole sign-off of stepping A, stepping B, sdd6 and the speed grade sdd6_84, SIGNOFF PASS on all four, A and B equal to r12 and sdd6 to release 2.2 byte for byte, 39 of 39 steps of our own checks; the grade equal to r26
+     - +0.839 A, +0.840 B, +1.014 sdd6, +0.983 sdd6_84
+     - 0.000
+     - +0.055 A and B, +0.090 sdd6, +0.088 sdd6_84
+     - not read
+     - 0 in all four
+     - 46.21% A, 45.95% sdd6, 46.18% sdd6_84
+     - 779,606 A, 720,813 sdd6, 731,311 sdd6_84

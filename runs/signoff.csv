@@ -32,6 +32,25 @@ sdd6,setup_slack_ns,1.01385
 sdd6,synth_cells,45598
 sdd6,timed_endpoints,50777
 sdd6,wire_length_um,3.47923e+06
+sdd6_84,bench_decision_cycles,26
+sdd6_84,bench_dropped_sets,0
+sdd6_84,bench_pass_cycles,275
+sdd6_84,bench_set_spacing,278
+sdd6_84,bench_sustained_sets,505
+sdd6_84,cell_area_um2,731311
+sdd6_84,core_area_um2,4.44495e+06
+sdd6_84,die_area_um2,4.65735e+06
+sdd6_84,excepted_endpoints,430
+sdd6_84,exceptions,8
+sdd6_84,hold_slack_ns,0.087831
+sdd6_84,max_delays_ns,17.85
+sdd6_84,period_ns,11.9
+sdd6_84,power_mw,83.7352
+sdd6_84,sample_rate_ksps,302.279
+sdd6_84,setup_slack_ns,0.982919
+sdd6_84,synth_cells,47021
+sdd6_84,timed_endpoints,50785
+sdd6_84,wire_length_um,3.54897e+06
 sdd_respin,bench_change1_gates,21
 sdd_respin,bench_change2_gates,22
 sdd_respin,bench_change3_gates,7
