@@ -2,11 +2,48 @@ Eirene-SDD release history
 ==========================
 
 Every release of Eirene-SDD is built from one tree: stepping A (``sdd``),
-its metal-only respin stepping B (``sdd_respin``) and, from release 2.0, the
-six-lane derivative ``sdd6``. A release is a commit, and its whole sign-off
+its metal-only respin stepping B (``sdd_respin``), from release 2.0 the
+six-lane derivative ``sdd6``, and from release 3.0 its speed grade
+``sdd6_84``. A release is a commit, and its whole sign-off
 is a run of ``make signoff`` whose record is in ``runs/``. The figures below
 are those of the run that each release names. The newest release comes
 first.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 82d0a6a. Its whole sign-off is run r27
+at commit 8359d47 (``runs/r27_release.rst``, figures in
+``runs/signoff.csv``), which gave SIGNOFF PASS on all four levels, steppings
+A and B equal to release 1.2 and ``sdd6`` equal to release 2.2 byte for byte,
+and all 39 steps of our own checks. The commits after 8359d47 change only
+records and documents. What changed from 2.2:
+
+- The speed grade ``sdd6_84``: ``sdd6``'s patched RTL, outline, floorplan and
+  spares, closed with the core clock at 11.9 ns (84 MHz), so that six lanes
+  give 300 kS/s (302.3 kS/s at the bench's 278-cycle spacing). It needed no
+  RTL patch, flow setting or ECO: the first placement missed by 35 ps in the
+  decision unit's product stages, and the flow's own sizing and buffering
+  closed it to +0.983 ns at sign-off (run r26), hold +0.088 ns. Its SRAM
+  half-cycle read closes with a clock-to-output of up to 4.299 ns, 0.74 ns
+  short of the kit's hot view scaled to the worst read (listed). The
+  specification, the interface document and the integration notes describe
+  it, and its hand-off views are built and checked by make.
+- One set of functional constraints for both grades. The core period is a
+  variable that the grade's constraints set before they read the shared
+  ones, and the reset input's half-period bound and the crossings' one-period
+  bound are written from it (finding J3).
+- The crossing benches of ``sdd6`` run again with ``clk`` at 84 MHz on the
+  grade's RTL, and the fixed proof suite runs again with up to five ``clk``
+  edges in an ``hclk`` period, which the grade needs at 19.5 MHz
+  (``make handshake-proofs-grade``).
+- ``make release-compare`` holds ``sdd6``'s synthesized netlist and final DEF
+  to a build of release 2.2.
+- Findings of release 2.2: the sign-off timer was shown to time a gate's
+  inputs that carry one signal one by one, as the views' hook assumes
+  (G1, run r25); run r24's spare share of ``sdd6`` was the placed design's,
+  and its final share is 2.600% (G2, run r25); the README is short again and
+  this history has its own document (G3).
 
 Release 2.2
 -----------

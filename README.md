@@ -21,13 +21,14 @@ and a die 17% smaller. `sdd6_84` is `sdd6` closed at 84 MHz.
 
 ## Status
 
-Release 2.2 is commit edb2691. Its whole sign-off, run r24, rebuilt both
-steppings and `sdd6` from a clean checkout of commit 6eb56a6 with an empty
-build folder, gave SIGNOFF PASS on each, and passed 29 of the 29 steps of our
+Release 3.0 is commit 82d0a6a, the record of run r27.
+Its whole sign-off, run r27, rebuilt both steppings, `sdd6` and the speed
+grade `sdd6_84` from a clean checkout of commit 8359d47 with an empty build
+folder, gave SIGNOFF PASS on all four, and passed 39 of the 39 steps of our
 own checks. The synthesized netlists and final DEFs of steppings A and B
-equal those of release 1.2 (run r12) byte for byte (`make release-compare`).
-Release 3.0 adds the speed grade `sdd6_84` and is in progress: its column in
-the table is open until its release run.
+equal those of release 1.2 (run r12), and those of `sdd6` those of release
+2.2, byte for byte (`make release-compare`). `sdd6_84` is `sdd6` closed at
+84 MHz, with no RTL patch of its own, and gives 302.3 kS/s at six lanes.
 
 ## Targets and results
 
@@ -68,10 +69,11 @@ the table is open until its release run.
 | respin: no cell added, moved or resized | n/a | 0 added, 0 removed, 0 moved, 0 resized | n/a | n/a |
 | respin: layers through licon equal by XOR | n/a | 0 differences on 29 layers | n/a | n/a |
 
-Figures are from the whole sign-off of run r24 (commit 6eb56a6, release
-2.2) unless the cell names another run. For `sdd` and `sdd_respin` r24 gave
+Figures of `sdd`, `sdd_respin` and `sdd6` are from the whole sign-off of
+run r24 (commit 6eb56a6, release 2.2) unless the cell names another run, and
+run r27 (commit 8359d47, release 3.0) gave the same. For `sdd` and `sdd_respin` r24 gave
 the same figures as runs r19 and r22, and their layouts are those of run r12
-(release 1.2), the base's that of run r11 (release 1.1). `sdd6_84`'s figures are from run r26 (commit 8220f2f), its crossing runs at 84 MHz from the runs of its commit, and it is signed off only by the release run of release 3.0. Every SRAM figure rests on the SRAM's typical
+(release 1.2), the base's that of run r11 (release 1.1). `sdd6_84`'s figures are from run r27, whose layout of the grade equals run r26's byte for byte. Every SRAM figure rests on the SRAM's typical
 view and is an estimate. `runs/` has each record.
 
 1. The decision unit alone is about 23,000 cells, because its four
@@ -141,15 +143,16 @@ spare checks, equivalence of the placed netlist to the RTL, the scan shift and
 reset simulations, the model self-check, and the sign-off command's early
 check on the placed design. For `sdd6` it runs the lock, design and testbench
 checks, the spacing case, the strip enable case and the early check on its
-placed design, and then the quick bad-input cases of the reset sweep, the
+placed design, for `sdd6_84` the flow through placement, the constraint
+checks with their bad input and the early check, and then the quick bad-input cases of the reset sweep, the
 decision unit's assertion, the clear order, the race benches' mutants and the
 handshake proofs. On a fresh clone with an empty build folder and an empty
-HOME it took 733 s at commit 6eb56a6 (15 cores), with the first twelve
-minutes of run r24's whole sign-off running beside it.
+HOME it took 591 s at commit 6b3b196 (15 cores).
 
-The whole flow of both steppings and of `sdd6`, from RTL to GDS, with the
-sign-off of each, our own checks and the comparison of both steppings with
-release 1.2 (138 minutes at six threads in run r24):
+The whole flow of both steppings, `sdd6` and `sdd6_84`, from RTL to GDS,
+with the sign-off of each, our own checks, and the comparison of both
+steppings with release 1.2 and of `sdd6` with release 2.2 (172 minutes at six
+threads for the flow and twelve for the sign-off command in run r27):
 
     make signoff
 
@@ -162,7 +165,9 @@ hand-off views: `make views check-views test-views` for the base,
 `make views check-views test-views VIEWS_DB=build/respin/6_final.odb` for the
 respin, and `make sdd6-views sdd6-check-views sdd6-test-views` for `sdd6`.
 `make sdd6` builds the derivative to GDS, and `make sdd6-TARGET` runs any
-target of the flow on it. Results land in `build/`, which may be a link to a
+target of the flow on it; `make sdd6_84` and `make sdd6_84-TARGET` do the
+same for the speed grade, whose views are `make sdd6_84-views
+sdd6_84-check-views sdd6_84-test-views`. Results land in `build/`, which may be a link to a
 cache folder. Stages are redone when the content of their inputs changes.
 The base's RTL and scripts stay as they are, so `make` still rebuilds the
 base.
