@@ -8,7 +8,7 @@ SDD6_TREE := $(SDD6_DIR)/tree
 SDD6_STAMPS := $(SDD6_DIR)/stamps
 SDD6_PATCHES := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch sdd6/rtl_lanes6.patch \
   sdd6/rtl_access_reset.patch sdd6/rtl_event_ack.patch sdd6/rtl_decide_assertion.patch \
-  sdd6/rtl_fabric_arm.patch sdd6/rtl_config_reset.patch sdd6/rtl_event_link.patch
+  sdd6/rtl_fabric_arm.patch sdd6/rtl_config_reset.patch sdd6/rtl_event_link.patch sdd6/rtl_weight_run.patch
 SDD6_RTL := $(addprefix $(SDD6_TREE)/,$(RTL_FILES))
 # A trial floorplan builds in a folder of its own from settings of its own, such as
 # 'make sdd6-place SDD6_LAYOUT_DIR=build/sdd6_trial SDD6_SETTINGS=runs/TRIAL.tcl'.
@@ -44,7 +44,7 @@ sdd6-tree: $(SDD6_TREE)/patched
 # The derivative as released in 2.1, without its event link, is the bad input of the event
 # checks.
 SDD6_REL21_TREE := $(SDD6_DIR)/tree_rel21
-SDD6_REL21_PATCHES := $(filter-out sdd6/rtl_event_link.patch,$(SDD6_PATCHES))
+SDD6_REL21_PATCHES := $(filter-out sdd6/rtl_event_link.patch sdd6/rtl_weight_run.patch,$(SDD6_PATCHES))
 
 $(SDD6_STAMPS)/tree_rel21.sha256: FORCE
 	$(call respin_stamp,$@,$(RTL_FILES) $(SDD6_REL21_PATCHES) sdd6.mk,sdd6 release 2.1 tree)
