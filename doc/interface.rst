@@ -219,8 +219,11 @@ Address map
      - core
      - word ``haddr[9:2]``
 
-Every other address reads 0 and ignores writes, with OKAY. Reset values are
-0, except that ``CORE_RESET`` and ``CORE_READY`` reset to 1.
+Every other address reads 0 and ignores writes, with OKAY. Bits outside the
+named fields of ``CTRL`` (31:1), ``WSHIFT`` (31:16) and ``IRQ_ENABLE`` (31:5)
+read 0 and ignore writes. A write to ``ID`` or ``SYMBOLS`` is ignored and
+answered OKAY. Reset values are 0, except that ``CORE_RESET`` and
+``CORE_READY`` reset to 1.
 
 ``ID`` tells firmware which part it runs on and so which SRAM 9 map holds:
 
@@ -344,6 +347,15 @@ no configuration request, so the core keeps its configuration while the
 registers read 0, until the host writes one of them. Transfers wider than a
 word write every byte lane.
 
+The core takes ``SET_DROPPED`` and ``SYMBOL_LOST`` three ``clk`` cycles after
+the edge that samples their cause at the pins (the beat, or the cycle without
+``smp_valid``, that drops the set, or the first beat that ends the symbol
+lost). It takes ``SYMBOL_DONE`` one cycle after the edge of the last timing
+write, and ``REPORT_DROPPED`` one cycle after the edge at which the report
+finds the FIFO full. This holds in steppings A and B and in ``sdd6``. The
+``hclk`` cycles from that edge to the bit are given in section Events across
+resets.
+
 Events of one kind that come less than three core cycles apart set their
 bit once in steppings A and B, as when four reports in a row find the FIFO
 full. ``DROPS`` counts each of them. Below 26 MHz of ``hclk``, steppings A
@@ -437,8 +449,10 @@ after which the host has written weights (words 0 to W - 1), it writes:
 
 - the timing word (W), each byte 125 or less,
 - the sums ``X_aa`` and ``X_ab`` (words W + 4 to W + 13),
-- the factors ``K_ab`` (words W + 14 to W + 19), two a word at bits 11:0 and
-  27:16,
+- the factors ``K_ab`` (words W + 14 to W + 19), two a word in the order of
+  the specification's section SRAM 9, the first of each pair in bits 11:0 and
+  the second in bits 27:16 (``K_01`` in word W + 14 bits 11:0, ``K_02`` in
+  its bits 27:16),
 
 computed from those weights by the formulas of the specification's section
 Weight and position unit. ``WSHIFT`` gives the weight shift of each pen's

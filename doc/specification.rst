@@ -98,7 +98,8 @@ Sets, symbols and framing
 
 A set is six beats on six consecutive cycles with ``smp_valid`` high, the
 first with ``smp_first`` high. ``smp_sym`` is read only with ``smp_first`` and
-marks the first set of a symbol. The ingress registers the bus at the pins and
+marks the first set of a symbol. ``smp_first``, ``smp_sym`` and ``smp_data``
+are read only with ``smp_valid``. The ingress registers the bus at the pins and
 writes the beats into the free half of a double-buffered sample store.
 
 The set index ``n`` comes from an arrival counter. A first beat with
@@ -111,7 +112,9 @@ aligned. A set is dropped, and ``SET_DROPPED`` is raised, when:
 - a beat with ``smp_first`` arrives before the sixth beat (the new beat starts
   the next set),
 - a seventh beat follows the sixth beat on the next cycle (long set); the set
-  is only committed one cycle after its sixth beat for this reason,
+  is only committed one cycle after its sixth beat for this reason, and a
+  first beat in that cycle is not a seventh beat but commits the set and
+  starts the next,
 - no store half is free at its first beat (overrun), or
 - its index would exceed 125 (a symbol longer than 126 sets).
 
@@ -298,10 +301,14 @@ Centroids
     ``centroid = floor(16 x sum(E' x w) / sum(w))`` over the group (0 to 752,
     in sixteenths of an electrode), and 0 when ``sum(w) = 0``.
 
-A run computes the centroids, then the factors, then writes the sums and
+A run writes the new weights to SRAM 9 as its overwrite pass delivers them.
+It then computes the centroids, then the factors, then writes the sums and
 factors, and only then loads the factors into the decision unit and sets
-``ws_a``. One serial divider serves the 12 factors and 8 centroids. A disable
-waits for a run to end. A core reset stops a run, with some SRAM 9 words
+``ws_a``. Each new weight is written before the combining array reads it, also
+when the symbol's last pass directly follows the overwrite pass, so the last
+pass combines with the new weights however few sets were kept. One serial
+divider serves the 12 factors and 8 centroids. A disable waits for a run to
+end. A core reset stops a run, with some SRAM 9 words
 possibly new and some old. New weights, sums and factors are written to SRAM 9
 as whole words, with the unused bits (bits 7:6 of each weight byte, the bits
 above each sum or factor) at zero. The centroids go to the report unit.
@@ -335,7 +342,9 @@ a 16-entry FIFO that drains over ``rpt_valid``/``rpt_ready``.
      - slip: 0 none, 1 later, 2 earlier
    * - 55:52
      - symbol sequence number, modulo 16: the number of symbol ends
-       (decided or lost) since enable, so a lost symbol leaves a gap
+       (decided or lost) since enable before this symbol's own end, so the
+       first symbol decided after an enable reports 0 and a lost symbol
+       leaves a gap
    * - 51:48
      - weight shift ``ws_a`` used in the decision
    * - 47:38
@@ -374,8 +383,10 @@ SRAM 9 has one write port (port 0) and one read port (port 1). With
    * - W + 8 to W + 13
      - ``X_01, X_02, X_03, X_12, X_13, X_23``
    * - W + 14 to W + 19
-     - factors, two a word (bits 11:0 and 27:16), in the order
-       ``K_01, K_02, K_03, K_10, K_12, K_13, K_20, K_21, K_23, K_30, K_31, K_32``
+     - factors, two a word, in the order
+       ``K_01, K_02, K_03, K_10, K_12, K_13, K_20, K_21, K_23, K_30, K_31, K_32``,
+       the first of each pair in bits 11:0 and the second in bits 27:16
+       (``K_01`` in word W + 14 bits 11:0, ``K_02`` in its bits 27:16)
    * - W + 20 to 255
      - free (236 - W words, 140 at eight lanes)
 
@@ -605,7 +616,13 @@ event while its synchronized reset is low. The bound holds with ``hclk`` anywher
 times it, and is reached only while the link comes up after a reset.
 With the link up and no flip of its kind on its way, an event sets its bit
 three to five ``hclk`` cycles after the core's edge that takes it, as in
-steppings A and B.
+steppings A and B. The core takes a dropped set or a lost symbol three ``clk``
+cycles after the edge that samples its cause at the pins (the beat, or the
+cycle without ``smp_valid``, that drops the set, or the first beat that ends
+the symbol lost). It takes a decided symbol one cycle after the edge of its
+last timing write, and a dropped report one cycle after the edge at which the
+report finds the FIFO full. Steppings A and B take each event at the same
+edge.
 
 A fabric reset alone clears the host registers and the interrupt, and sets
 ``CORE_RESET``, because the host side cannot see a core reset while its own
@@ -640,7 +657,8 @@ cleared:
 
 - set cycles: from the clock edge that samples a kept set's first beat at the
   pins to the edge of the last write of its pass, or for a symbol's last set
-  to the edge of the last timing write,
+  to the edge of the last timing write (a set 125 that ends its symbol lost
+  counts to the last write of its pass),
 - decision cycles: from the edge at which the SRAMs latch the last read
   address of a last pass to the edge of the last timing write.
 
