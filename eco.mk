@@ -12,7 +12,7 @@ RESPIN_SYNTH_DIR = $(RESPIN_DIR)/synth
 # RTL and bench patches of the tree, its own eco/*.patch unless named here.
 RESPIN_PATCHES ?=
 # Gate lists, one a change. Each change names its new nets after its file.
-ECO_PATCHES ?= eco/change1.eco eco/change2.eco eco/change3.eco
+ECO_PATCHES ?= eco/change1.eco eco/change2.eco eco/change3.eco eco/change4.eco
 ECO_CHANGES = $(basename $(notdir $(ECO_PATCHES)))
 ECO_GATE_LIMIT := 29
 # The spare choice is annealed from each seed in turn, and the first whose result passes the

@@ -2,7 +2,7 @@ Eirene-SDD respin
 =================
 
 Stepping B is made from the final layout of stepping A by a metal-only ECO.
-The three changes of the specification (sections Stepping B and Spares and
+The four changes of the specification (sections Stepping B and Spares and
 the respin) are wired from spare cells that stepping A already carries, so every cell keeps
 its master and its place and the front-end layers stay as they are. These
 notes say how the respin is built and checked, and what its runs showed.
@@ -256,6 +256,38 @@ every run and wants version 1 in stepping A and 2 in stepping B; ``make
 stepping-id-case`` runs the stepping run as stepping B on the RTL of
 stepping A and passes only when it fails on that check.
 
+Change 4
+^^^^^^^^
+
+Change 4 holds the weight run's flag ``run_collected`` in a spare flop on an
+ungated ``clk`` leaf and moves the ``readout_valid`` input of the collect's
+AND3 onto ``readout_valid & ~run_collected``, so that no pass after the
+run's own is collected. It takes 6 spares, and with the AND3 7 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - kind
+     - why
+   * - ``last_collect``
+     - mux2 as AND
+     - ``collect & last_slot``, from the compare that already feeds the
+       combining array's ``readout_stage_last`` flop
+   * - ``collected_or_last``, ``collected_held``, ``collected_next``
+     - mux2 as OR, AND and AND
+     - the held flag with the set term, kept while ``schedule_on`` is high,
+       and the core reset through the data input
+   * - ``run_collected``
+     - flop on ``clk``
+     - the flag, without a reset pin
+   * - ``collect_valid``
+     - mux2 with A1 low
+     - ``readout_valid`` while the flag is low, onto the AND3
+
+The first seed's choice loaded the slot compare's AND4B beyond the slew limit
+(0.504 ns against 0.5 ns), so the stage kept the second seed's.
+
 Taps and sinks on the present base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -316,6 +348,18 @@ these nets and pins (drive resistances in kOhm at the slow corner):
      - ``net13615`` from the nand2 ``remap38320``, read by
        ``rebuffer13615`` (inv_4), four inverters before the port's output
        cell
+   * - ``collect`` of change 4
+     - ``net9887`` from ``rebuffer9887`` (buf_2), on the enable of the
+       collect clock gate
+   * - ``last_slot``
+     - ``_019103_`` from the and4b ``_057737_``, on D of
+       ``u_combine.readout_stage_last$_DFF_PN0_``
+   * - ``schedule_on`` and ``core_rst_n``
+     - the register's own net, and ``net20773`` from ``rebuffer20773`` on
+       its reset pin
+   * - ``readout_valid`` and the sink of change 4
+     - ``u_seq.readout_valid``, the register's own net, on C of the and3
+       ``_051223_``
 
 On the 1.0 base, built with ``make gds`` at commit 4650bc8, the queries of
 the 1.0 lists found the same nets and pins that the hand-written lists
@@ -518,7 +562,9 @@ respin's folder and the base (``-D respin=... -D base=...``).
 The frozen check starts from the base's final DEF and keeps placement, base
 layers, pins, pin order, outline, ports and clock tree, with no exception.
 Goals hold cells added, removed, moved and resized at 0, and the gate count
-of each change at 29 at most.
+of changes 1 to 3 at 29 at most. The top-level testbench prints the counts of
+those three only and stays as it is, so change 4's count is held by the gate
+count check of our own (``respin-gate-count``) alone.
 
 The sign-off takes a figure of the project only from a line that the bench
 prints. The respin's build therefore writes the gate count of each change,

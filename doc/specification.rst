@@ -821,7 +821,7 @@ Stepping B
 ----------
 
 Stepping B is the respin, made from stepping A by metal changes alone
-(section Spares and the respin). It differs in three points, and everything
+(section Spares and the respin). It differs in four points, and everything
 else stays as in stepping A.
 
 - A decided pen that is not present (``M_a <= 0``, or ``M_a x 2^ws_a`` below
@@ -836,17 +836,25 @@ else stays as in stepping A.
   it is. In stepping A bit 31 reads 0.
 - ``ID`` reads version 2 in bits 15:8 (0x5DD002 followed by ``LANES``), so
   that firmware can tell stepping B from stepping A, which reads version 1.
+- A weight run collects the readout of the overwrite pass that started it
+  and of no later pass. In stepping A the run takes any overwrite pass whose
+  readout reaches the unit before its sum schedule ends, 16 x ``EPL`` + 9
+  cycles after slot 0, and such a pass's slot 0 restarts the schedule. That
+  happens when a kept set is followed within its pass by a new ``smp_sym``,
+  and the decided symbol's centroids, new weights, sums and factors then come
+  from the later pass's words (integration notes, section Errata of steppings
+  A and B).
 
-``SLIP_SEEN`` is held in a spare flop without a reset pin. It is cleared by
-its data input at every ``clk`` edge while the synchronized core reset is
-asserted, which happens at least once in every core reset because a reset
+``SLIP_SEEN`` and the weight run's flag are held in spare flops without a
+reset pin. Each is cleared by its data input at every ``clk`` edge while the
+synchronized core reset is asserted, which happens at least once in every core reset because a reset
 lasts three cycles of both clocks. In test mode the synchronized core reset
 is the ``rst_n`` pin itself, so the same holds.
 
-The RTL of stepping B is the base RTL with three patches applied, one for
-each change (``rtl_change1``, ``rtl_change2`` and ``rtl_change3`` in the ECO
-folder). The second adds the register ``u_seq.slip_seen``, and the third
-sets the version of ``ID`` to 2.
+The RTL of stepping B is the base RTL with four patches applied, one for
+each change (``rtl_change1`` to ``rtl_change4`` in the ECO folder). The
+second adds the register ``u_seq.slip_seen``, the third sets the version of
+``ID`` to 2, and the fourth adds the register ``u_wpos.run_collected``.
 
 Spares and the respin
 ---------------------
@@ -857,12 +865,13 @@ staggered lattice so that every point of the standard-cell rows lies within
 and are never removed. Spare flops hang on an ungated clock leaf of their
 domain and are stitched into its chains.
 
-The respin carries three changes, each under 30 gates from spares only,
+The respin carries four changes, each under 30 gates from spares only,
 with no cell added, moved or resized:
 
 1. A pen that is not present gives the weaker pens no cancellation.
 2. A sticky status bit is set when any present pen slips.
 3. ``ID`` reads the version of stepping B.
+4. A weight run collects the readout of its own overwrite pass only.
 
 Each spare group has a tie cell whose low output holds the group's inputs, so
 a mux2 with one data input left on that net serves as an AND gate.
@@ -1027,6 +1036,45 @@ for ``~is_id``, an inverter for ``is_id``, a mux2 as an AND for bit 8 and a
 mux2 as an OR for bit 9. With the first cell of each chain, change 3
 rewires 7 cells.
 
+Change 4 holds the weight run's flag ``run_collected`` in a spare flop on an
+ungated ``clk`` leaf. The collect of the last slot sets it, it holds while
+the sum schedule runs, and it gates the collect::
+
+    run_collected.D = core_rst_n & schedule_on & (run_collected | (collect & last_slot))
+
+    collect = readout_valid & ~run_collected & readout_overwrite & run_pass
+
+Synthesis builds the collect as one AND3 beside the collect clock gate, and
+the compare of the readout slot with the last slot is the data input of the
+combining array's ``readout_stage_last`` flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - RTL signal
+     - netlist net or pin
+   * - tap
+     - ``collect``
+     - the net on the enable of ``u_wpos.u_collect_gate.u_gate``
+   * - tap
+     - ``readout_slot == LAST_SLOT``
+     - pin ``D`` of ``u_combine.readout_stage_last``
+   * - tap
+     - ``schedule_on``
+     - ``u_wpos.schedule_on``
+   * - tap
+     - ``core_rst_n``
+     - the reset pin of ``u_wpos.schedule_on``
+   * - drive
+     - the ``readout_valid`` input of the collect
+     - the input of the AND3 behind the collect clock gate that comes from
+       ``u_seq.readout_valid``
+
+The patch takes 6 spares: four mux2 that set, hold and reset the flag, the
+flop, and a mux2 that passes ``readout_valid`` while the flag is low. With
+the AND3 whose input moves, change 4 rewires 7 cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -1062,14 +1110,22 @@ rewires 7 cells.
      - 0
      - 5
      - 7
+   * - 4
+     - 0
+     - 0
+     - 0
+     - 5
+     - 1
+     - 6
+     - 7
 
 Six-lane derivative
 -------------------
 
 ``sdd6`` is the block at ``LANES`` = 6, with seven SRAMs on an outline of its
 own. It is a full-mask part, so it carries the function of stepping B: its RTL
-is a copy of the base RTL with the three patches of stepping B applied, then
-the derivative's own patches (the first sets ``LANES`` to 6). ``ID`` reads
+is a copy of the base RTL with the first three patches of stepping B applied,
+then the derivative's own patches (the first sets ``LANES`` to 6). ``ID`` reads
 0x5DD00206. Ports, pin order, clocks, modes, constraints and port budgets are
 those of ``sdd``, and steppings A and B are not changed by it. A fault found
 only at six lanes is fixed by a further patch of the derivative, and a fault
@@ -1083,7 +1139,9 @@ a configuration hold copy loaded during a short core reset and requested
 after it, is fixed by ``rtl_config_reset``. All four are listed as errata of
 A and B in the integration notes. The patch
 ``rtl_decide_assertion`` corrects an assertion of the decision unit, which
-synthesis leaves out.
+synthesis leaves out. The weight run's fault that change 4 of stepping B
+mends is fixed by ``rtl_weight_run``, with the same flag on a flop that has a
+reset pin.
 
 .. list-table::
    :header-rows: 1
