@@ -189,3 +189,49 @@ perf-clear-order-case:
 	  || { echo "failed: the monitor saw no clear winning over a slip, log $(PERF_CLEAR_DIR)/clear_wins.log"; exit 1; }
 	@grep -E '$(perf_clear_met)|clears across the symbol end|^BENCH FAIL' $(PERF_CLEAR_DIR)/clear_wins.log
 	@echo "perf-clear-order-case: stepping B with the clear winning fails the stepping run, log $(PERF_CLEAR_DIR)/clear_wins.log"
+
+# WEIGHT RUN
+# The weight run's bench on stepping B's RTL and on the derivative's at both core periods, each
+# a target of its own so that 'make -k' runs all three. The bench takes seconds, so it keeps to
+# two threads.
+WEIGHT_RUN_DIR = $(SIM_DIR)/weight_run
+WEIGHT_RUN_BENCH := tb/sdd_model_pkg.sv tests/weight_run_tb.sv
+WEIGHT_RUN_B_RTL = $(patsubst rtl/%,$(RESPIN_TREE)/rtl/%,$(RESET_RTL_FILES))
+WEIGHT_RUN_SDD6_INPUTS = $(shell python3 -c 'import json; d = json.load(open("$(SDD6_DIR)/design.json")); \
+  print(" ".join(["-D" + x for x in d["bench"]["defines"]] + d["files"]))')
+weight_run_miss := ^weight-run case 1: symbol B pen [0-3] centroid row [0-9]*$(sim_comma) expected [0-9]*$$
+.PHONY: weight-run-case weight-run-case-b weight-run-case-sdd6 weight-run-case-sdd6_84 weight-run-erratum
+weight-run-case weight-run-case-b weight-run-case-sdd6 weight-run-case-sdd6_84 weight-run-erratum: THREADS = 2
+
+weight-run-case: weight-run-case-b weight-run-case-sdd6 weight-run-case-sdd6_84
+
+weight-run-case-b: respin-tree
+	@mkdir -p $(WEIGHT_RUN_DIR)
+	$(call simulate,weight_run_tb,$(WEIGHT_RUN_DIR)/stepping_b.log,BENCH PASS,\
+	  -DSDD_STEPPING_B $(WEIGHT_RUN_B_RTL) $(WEIGHT_RUN_BENCH) +period_ns=12.82)
+	@grep '^weight-run case [0-9]*: [pF]' $(WEIGHT_RUN_DIR)/stepping_b.log
+
+weight-run-case-sdd6: sdd6-design
+	@mkdir -p $(WEIGHT_RUN_DIR)
+	$(call simulate,weight_run_tb,$(WEIGHT_RUN_DIR)/sdd6.log,BENCH PASS,\
+	  $(WEIGHT_RUN_SDD6_INPUTS) $(WEIGHT_RUN_BENCH) +period_ns=12.82)
+	@grep '^weight-run case [0-9]*: [pF]' $(WEIGHT_RUN_DIR)/sdd6.log
+
+weight-run-case-sdd6_84: sdd6-design
+	@mkdir -p $(WEIGHT_RUN_DIR)
+	$(call simulate,weight_run_tb,$(WEIGHT_RUN_DIR)/sdd6_84.log,BENCH PASS,\
+	  $(WEIGHT_RUN_SDD6_INPUTS) $(WEIGHT_RUN_BENCH) +period_ns=11.9)
+	@grep '^weight-run case [0-9]*: [pF]' $(WEIGHT_RUN_DIR)/sdd6_84.log
+
+# Stepping A keeps the fault, so the bench must fail there, first on a centroid of the reported
+# case, while the control case passes.
+weight-run-erratum:
+	@mkdir -p $(WEIGHT_RUN_DIR)
+	$(call simulate_bad,weight_run_tb,$(WEIGHT_RUN_DIR)/stepping_a.log,$(weight_run_miss),\
+	  $(RESET_RTL_FILES) $(WEIGHT_RUN_BENCH) +period_ns=12.82)
+	@grep -q '^BENCH FAIL weight-run case 1: symbol B pen [0-3] centroid row ' $(WEIGHT_RUN_DIR)/stepping_a.log \
+	  || { echo "failed: the first miss on stepping A is not a centroid of case 1, log $(WEIGHT_RUN_DIR)/stepping_a.log"; exit 1; }
+	@grep -q '^weight-run case 4: pass, ' $(WEIGHT_RUN_DIR)/stepping_a.log \
+	  || { echo "failed: the control case failed on stepping A, log $(WEIGHT_RUN_DIR)/stepping_a.log"; exit 1; }
+	@grep '^weight-run case [0-9]*: [pF]' $(WEIGHT_RUN_DIR)/stepping_a.log
+	@echo "weight-run-erratum: stepping A fails the reported case: $$(grep -m 1 '$(weight_run_miss)' $(WEIGHT_RUN_DIR)/stepping_a.log)"
