@@ -274,7 +274,8 @@ ci:
 	  "$(MAKE) sdd6-spacing-case" \
 	  "$(MAKE) sdd6-place sdd6-test-strip-enable && $(SIGNOFF) run signoff/sdd6.toml --early $(SDD6_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6-early" \
 	  "$(MAKE) sdd6_84-place sdd6_84-check-constraints sdd6_84-test-constraints && $(SIGNOFF) run signoff/sdd6_84.toml --early $(SDD6_84_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6_84-early" \
-	  "$(MAKE) reset-sweep-case decide-assertion-case perf-clear-order-case race-bench-cases handshake-proof-cases"
+	  "$(MAKE) reset-sweep-case decide-assertion-case perf-clear-order-case race-bench-cases handshake-proof-cases" \
+	  "$(MAKE) weight-run-case weight-run-erratum"
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command over every check, and our own checks on the final
@@ -330,17 +331,17 @@ signoff: gds picture
 	  "$(MAKE) handshake-proofs handshake-proof-cases handshake-proofs-grade" \
 	  "$(MAKE) reset-sweeps reset-sweep-case decide-assertion-case" \
 	  "$(MAKE) lanes7-bench lanes7-rate lanes7-beyond-case lanes7-reset-sweeps" \
-	  "$(MAKE) model-check perf-clear-order-case sdd6-mutant-proof-cases"
+	  "$(MAKE) model-check perf-clear-order-case sdd6-mutant-proof-cases" \
+	  "$(MAKE) weight-run-case weight-run-erratum"
 
 # RELEASED LEVELS
-# Steppings A and B must rebuild as released: their synthesized netlists and final DEFs equal
-# those of release 1.2 (run r12), whose sums runs/r12_release.sha256 holds. sdd6 must rebuild
-# as released in 2.2: runs/release22_sdd6.sha256 holds the sums of its synthesized netlist and
-# final DEF, written by sha256sum from a build of release 2.2 (commit edb2691) made with
-# 'make sdd6' in a clean checkout of that commit.
+# Stepping A must rebuild as released: its synthesized netlist and final DEF equal those of
+# release 1.2 (run r12), whose sums runs/r12_release.sha256 holds with stepping B's. Stepping B,
+# sdd6 and sdd6_84 carry the weight run's change since release 3.1, so only stepping A's lines
+# are checked.
 .PHONY: release-compare
 release-compare:
-	sha256sum --check --strict runs/r12_release.sha256 runs/release22_sdd6.sha256
+	grep -F ' build/sdd/' runs/r12_release.sha256 | sha256sum --check --strict
 
 # MUTANT PROPERTY CHECK
 # The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.

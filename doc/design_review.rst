@@ -513,8 +513,8 @@ the current tree.
        grade's constraints set to 11.9 ns before they read the shared ones.
      - The grade's sign-off, whose figure ``max_delays_ns`` reads 17.85 =
        5.95 + 11.9 (19.23 in ``sdd6``, run r26), and ``make
-       release-compare``, which holds A, B and ``sdd6`` to their released
-       netlists and final DEFs.
+       release-compare`` in run r27, which held A, B and ``sdd6`` to their
+       released netlists and final DEFs.
 
 Status
 ------

@@ -49,7 +49,7 @@ Errata of steppings A and B
 
 Four weaknesses of the host interface's crossings are shared by steppings A
 and B and fixed in the six-lane derivative ``sdd6`` (specification, section
-Clocks and resets). The bounds below are
+Clocks and resets). A fifth, in the weight run, is stepping A's alone. The bounds below are
 for ``clk`` at 78 MHz, so T(clk) = 12.82 ns, and w is a synchronizer first
 stage's resolution window, taken as 0.5 ns. The figures of the cases come
 from the runs that the verification notes name in their sections Crossing
@@ -157,6 +157,22 @@ a reset of 3 T(hclk). The workarounds of the access case avoid it too.
 ``sdd6`` is fixed (patch ``rtl_config_reset``): its host side raises the
 request only from a cycle that still sees the core ready, and the same case
 finds nothing on it at either rate and reset length.
+
+**Weight run taken from a later pass (stepping A only).** The weight run of
+a decided symbol takes any overwrite pass whose readout reaches the weight
+and position unit before the run's sum schedule ends, 16 x ``EPL`` + 9
+cycles after slot 0. When the next symbol keeps a set and a new ``smp_sym``
+comes before that set's pass ends, the following symbol's first pass is such
+a pass. It restarts the schedule, and the decided symbol's centroids, new
+weights, sums and factors come from its words, so the next symbol is also
+combined and cancelled with them. The same happens when the next symbol's
+first set waits for the decision and the new ``smp_sym`` comes before the
+decision ends. Sets at the interface's spacing never cause it, nor does a
+symbol that ends lost because its set 125 is dropped. Firmware that checks
+the reports can avoid it by keeping at least the spacing between the first
+set of one symbol and the next ``smp_sym``. The weight run's bench
+(verification notes, section Weight run) fails on stepping A. Stepping B is
+mended by its change 4, and ``sdd6`` by its patch ``rtl_weight_run``.
 
 
 Port budgets

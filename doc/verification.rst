@@ -1213,6 +1213,81 @@ lanes, 114 points each, and both pass with the derivative's assertion fix.
 The model's self-check (``make model-check``) is written for the eight-lane
 map and is run at eight lanes only.
 
+Weight run
+----------
+
+A weight run collects the decided words of the overwrite pass that started
+it. The top-level testbench never lets a later overwrite pass reach the weight
+and position unit while a run is in its pass state, so a bench of its own
+(``tests/weight_run_tb.sv``) drives that case at the top. It writes weights,
+timing word, sums and factors by the formulas, enables the decoder, decides
+symbols A and B at the interface's spacing, keeps set 0 of symbol C and then
+starts symbol D, whose sets follow to set 125. Symbol E's set 0 then runs D's
+weight run. The cases differ in when D's ``smp_sym`` comes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - D's ``smp_sym``
+   * - 1, 5
+     - 7 and 9 cycles after C's set 0, right after it is kept
+   * - 2
+     - 153 cycles after C's set 0, during C's pass
+   * - 3
+     - 30 cycles after C's set 0, which comes 30 cycles after B's set 125
+       and waits for B's decision
+   * - 4 (control)
+     - at the spacing of the level (260 or 278 cycles) after C's set 0
+
+Each case starts from a core reset and compares every field of the four
+reports of A, B and D with the reference model, and every SRAM 9 word that
+the runs write (weights, sums and factors) after B's and after D's run,
+read over AHB. It also checks ``SYMBOLS`` and ``DROPS``. The model decides a
+symbol as soon as its set 125 is handed over, so it cannot see a lost end
+that the core takes before the decision ends. The bench counts such an end
+before the decided symbol's own, as the specification's section Reports
+defines the sequence number, by bounding the decision from below by its set
+125's pass and from above by ``irq`` with ``SYMBOL_DONE`` enabled, and it
+fails when a lost end falls between the two. That adds 1 to B's number in
+case 3.
+
+``make weight-run-case`` runs the bench on stepping B's patched RTL and on
+``sdd6``'s at 12.82 and 11.9 ns, and ``make weight-run-erratum`` on stepping
+A's RTL, where it must fail first on a centroid of case 1 while case 4
+passes. CI and ``make signoff`` run both. In the development runs of commit
+2afa112 (about 4 s a run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cases 1, 2, 3, 5
+     - case 4
+     - SRAM 9 words read
+   * - stepping B (change 4)
+     - pass
+     - pass
+     - 226
+   * - ``sdd6`` at 12.82 and 11.9 ns (``rtl_weight_run``)
+     - pass
+     - pass
+     - 290
+   * - stepping A
+     - fail, 127, 127, 134 and 127 misses (B's centroids, 105 to 112
+       SRAM 9 words, D's reports); first ``symbol B pen 0 centroid row 0,
+       expected 127``
+     - pass
+     - 226
+
+Copies of both trees without the mend failed cases 1, 2, 3 and 5 and passed
+case 4, at eight and at six lanes. The bench runs one scene (the workload's
+four pens, noise 3, seed 1) at one point of each range, and on the faulty
+RTL the wrong weights of that scene all come out 0, so its misses read
+centroid 0 rather than a wrong position. It reads SRAM 9 only after each
+run, holds ``rpt_ready`` high and checks no ``STATUS`` bit, since it uses
+``SYMBOL_DONE`` only through ``irq`` to bound the decisions.
+
 Our own checks
 --------------
 
@@ -1257,6 +1332,9 @@ Our own checks
      - ``workload`` run of ``sdd6``
      - 260-cycle spacing for ``pass_cycles``, 250 for both
        (``sdd6-spacing-case``)
+   * - a weight run takes its own pass's readout only
+     - ``weight-run-case``
+     - stepping A's RTL (``weight-run-erratum``)
 
 Known misses and weaknesses
 ---------------------------
@@ -1320,4 +1398,9 @@ Known misses and weaknesses
   grade).
 - A core reset that tears a word inside a byte lane cannot show in the RTL
   simulation, because the memory model writes whole byte lanes.
+- The weight run's bench runs one scene at one point of each timing range,
+  and the reference model cannot order a lost end inside a decided symbol's
+  end, so the bench bounds that order itself (section Weight run). Stepping
+  A fails the bench, as its erratum says, and ``make weight-run-erratum``
+  runs it as a listed miss.
 
