@@ -262,7 +262,7 @@ Change 4
 Change 4 holds the weight run's flag ``run_collected`` in a spare flop on an
 ungated ``clk`` leaf and moves the ``readout_valid`` input of the collect's
 AND3 onto ``readout_valid & ~run_collected``, so that no pass after the
-run's own is collected. It takes 6 spares, and with the AND3 7 cells.
+run's own is collected. It takes 7 spares, and with the AND3 8 cells.
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +270,15 @@ run's own is collected. It takes 6 spares, and with the AND3 7 cells.
    * - gates
      - kind
      - why
+   * - ``last_slot_n``
+     - inv
+     - the compare that already feeds the combining array's
+       ``readout_stage_last`` flop, repeated by the nearest free inverter
+       because its AND4B is weak and the mux2 spares around it serve
+       change 2
    * - ``last_collect``
-     - mux2 as AND
-     - ``collect & last_slot``, from the compare that already feeds the
-       combining array's ``readout_stage_last`` flop
+     - mux2 with A1 low
+     - ``collect & last_slot``, with the inverted compare on the select
    * - ``collected_or_last``, ``collected_held``, ``collected_next``
      - mux2 as OR, AND and AND
      - the held flag with the set term, kept while ``schedule_on`` is high,
@@ -285,8 +290,10 @@ run's own is collected. It takes 6 spares, and with the AND3 7 cells.
      - mux2 with A1 low
      - ``readout_valid`` while the flag is low, onto the AND3
 
-The first seed's choice loaded the slot compare's AND4B beyond the slew limit
-(0.504 ns against 0.5 ns), so the stage kept the second seed's.
+A first cut of the list read the compare with the mux2 ``last_collect``
+130 um away, the nearest free mux2, and the sign-off read 0.534 ns of slew
+on that net against the limit of 0.5 ns, while the ECO stage's own check had
+passed it. The inverter beside the compare mends that.
 
 Taps and sinks on the present base
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1046,7 +1046,8 @@ the sum schedule runs, and it gates the collect::
 
 Synthesis builds the collect as one AND3 beside the collect clock gate, and
 the compare of the readout slot with the last slot is the data input of the
-combining array's ``readout_stage_last`` flop.
+combining array's ``readout_stage_last`` flop. That compare's gate is weak,
+so a spare inverter beside it repeats it.
 
 .. list-table::
    :header-rows: 1
@@ -1071,9 +1072,10 @@ combining array's ``readout_stage_last`` flop.
      - the input of the AND3 behind the collect clock gate that comes from
        ``u_seq.readout_valid``
 
-The patch takes 6 spares: four mux2 that set, hold and reset the flag, the
-flop, and a mux2 that passes ``readout_valid`` while the flag is low. With
-the AND3 whose input moves, change 4 rewires 7 cells.
+The patch takes 7 spares: an inverter that repeats the compare, four mux2
+that set, hold and reset the flag, the flop, and a mux2 that passes
+``readout_valid`` while the flag is low. With the AND3 whose input moves,
+change 4 rewires 8 cells.
 
 .. list-table::
    :header-rows: 1
@@ -1113,11 +1115,11 @@ the AND3 whose input moves, change 4 rewires 7 cells.
    * - 4
      - 0
      - 0
-     - 0
+     - 1
      - 5
      - 1
-     - 6
      - 7
+     - 8
 
 Six-lane derivative
 -------------------
