@@ -306,7 +306,6 @@ signoff: gds picture
 	  "$(MAKE) run-report RUN_DB=$(RESPIN_FINAL_DB)" \
 	  "$(MAKE) views check-views test-views VIEWS_DB=$(RESPIN_FINAL_DB)" \
 	  "$(MAKE) sdd6" \
-	  "$(MAKE) release-compare" \
 	  "$(SIGNOFF) run signoff/sdd6.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd6" \
 	  "$(MAKE) sdd6-check-constraints sdd6-test-constraints sdd6-check-place sdd6-test-checks sdd6-test-strip-enable" \
 	  "$(MAKE) sdd6-check-final sdd6-check-clocks CLOCK_DB=$(SDD6_DIR)/6_final.odb" \
@@ -317,6 +316,7 @@ signoff: gds picture
 	  "$(MAKE) sdd6-equiv-place sdd6-equiv-cases EQUIV_PLACE_DB=$(SDD6_DIR)/6_final.odb" \
 	  "$(MAKE) sdd6-views sdd6-check-views sdd6-test-views" \
 	  "$(MAKE) sdd6_84" \
+	  "$(MAKE) release-compare" \
 	  "$(SIGNOFF) run signoff/sdd6_84.toml -j 12 $(SIGNOFF_FLAGS) --out $(CI_OUT)/sdd6_84" \
 	  "$(MAKE) sdd6_84-check-constraints sdd6_84-test-constraints sdd6_84-check-place sdd6_84-test-checks sdd6_84-test-strip-enable" \
 	  "$(MAKE) sdd6_84-check-final sdd6_84-check-clocks CLOCK_DB=$(SDD6_84_DIR)/6_final.odb" \
@@ -335,13 +335,14 @@ signoff: gds picture
 	  "$(MAKE) weight-run-case weight-run-erratum"
 
 # RELEASED LEVELS
-# Stepping A must rebuild as released: its synthesized netlist and final DEF equal those of
-# release 1.2 (run r12), whose sums runs/r12_release.sha256 holds with stepping B's. Stepping B,
-# sdd6 and sdd6_84 carry the weight run's change since release 3.1, so only stepping A's lines
-# are checked.
+# Every level must rebuild as released. Stepping A's synthesized netlist and final DEF equal
+# those of release 1.2 (run r12), whose sums runs/r12_release.sha256 holds with stepping B's of
+# then. Stepping B, sdd6 and sdd6_84 carry the weight run's change since release 3.1, whose
+# sums runs/r28_release.sha256 holds, written by sha256sum from the build of run r28.
 .PHONY: release-compare
 release-compare:
 	grep -F ' build/sdd/' runs/r12_release.sha256 | sha256sum --check --strict
+	sha256sum --check --strict runs/r28_release.sha256
 
 # MUTANT PROPERTY CHECK
 # The open tools' stand-in where the equivalence check of a surviving mutant gives no answer.

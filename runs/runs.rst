@@ -289,3 +289,13 @@ standard-cell area without taps, spares included.
      - 0 in all four
      - 46.21% A, 45.95% sdd6, 46.18% sdd6_84
      - 779,606 A, 720,813 sdd6, 731,311 sdd6_84
+   * - r28
+     - 0656e14
+     - release 3.1: the weight run's mend as change 4 of stepping B (8 cells, 7 spares) and as sdd6's patch rtl_weight_run with new layouts of sdd6 and sdd6_84; SIGNOFF PASS on all four levels, A equal to r12, 40 of 40 steps of our own checks
+     - +0.839 A, +0.840 B, +0.545 sdd6, +0.773 sdd6_84
+     - 0.000
+     - +0.055 A and B, +0.095 sdd6, +0.090 sdd6_84
+     - sdd6 1 track on 1 gcell edge, sdd6_84 8 tracks on 8 edges, after rip-up
+     - 0 in all four
+     - 46.21% A, 46.17% sdd6, 46.12% sdd6_84
+     - 779,606 A, 730,556 sdd6, 728,556 sdd6_84
