@@ -266,40 +266,38 @@ the SRAM inputs at ss and ff.
      - ``sdd6_84`` (84 MHz)
    * - half-cycle read, setup at ss
      - 4.298 (lane 7 ``capture_q[24]``)
-     - 4.295 (lane 3 ``capture_q[23]``)
-     - 3.880 (lane 2 ``capture_q[9]``)
+     - 4.242 (lane 5 ``capture_q[28]``)
+     - 3.893 (lane 5 ``capture_q[21]``)
    * - half-cycle read, hold at ff
      - 6.568
-     - 6.627
-     - 6.122
+     - 6.645
+     - 6.185
    * - SRAM inputs, setup at ss
      - 6.252 (SRAM 9 ``csb0``)
-     - 5.870 (SRAM 9 ``csb1``)
-     - 5.047 (SRAM 9 ``csb1``)
+     - 6.214 (SRAM 9 ``din0[6]``)
+     - 4.964 (SRAM 9 ``web0``)
    * - SRAM inputs, hold at ff
      - 0.226 (lane 4 ``addr0[6]``)
-     - 0.200 (lane 3 ``din0[9]``)
-     - 0.235 (lane 5 ``din0[2]``)
+     - 0.198 (lane 4 ``addr0[7]``)
+     - 0.282 (lane 1 ``addr1[7]``)
    * - largest clock-to-output at ss
      - 4.716 = 0.419 + 4.298, 12.4 times the typical view
-     - 4.722 = 0.426 + 4.295, 12.2 times
-     - 4.299 = 0.420 + 3.880, 11.3 times
+     - 4.654 = 0.411 + 4.242, 12.4 times
+     - 4.313 = 0.420 + 3.893, 11.3 times
    * - largest SRAM setup at ss
      - 6.355
-     - 5.973
-     - 5.150
+     - 6.317
+     - 5.067
    * - largest SRAM hold at ff
      - 0.170
-     - 0.144
-     - 0.179
+     - 0.142
+     - 0.226
 
 The figures of ``sdd_respin`` differ from those of ``sdd`` by 0.006 ns at
-most. They come from the final databases of run r24 (``sdd`` and
-``sdd_respin`` equal those of release 1.2, and give the same figures as in
-runs r19 and r22), and those of ``sdd6_84`` from run r26. The SRAM's
-clock-to-output at ss must therefore stay below 4.716 ns in the steppings,
-4.722 ns in ``sdd6`` and 4.299 ns in ``sdd6_84``, whose half cycle is
-0.46 ns shorter. The clock-to-output and setup margins are wide. The hold margin is
+most. They come from the final databases of run r28 (``sdd`` equal to that
+of release 1.2). The SRAM's clock-to-output at ss must therefore stay below
+4.716 ns in the steppings, 4.654 ns in ``sdd6`` and 4.313 ns in ``sdd6_84``,
+whose half cycle is 0.46 ns shorter. The clock-to-output and setup margins are wide. The hold margin is
 not: an SRAM whose hold time at the fast corner is above about 0.17 ns in
 ``sdd`` or 0.14 ns in ``sdd6`` would fail, and no view in the kit gives it.
 
@@ -314,10 +312,10 @@ views, ``sram_1rw1r_32_256_8_sky130`` of the same organization, has SS and FF
 views at 1.8 V and 25 C whose read delays are exactly 1.10 and 0.90 times its
 TT view, so they repeat the derate rather than support it. Its TT view at
 100 C reads 13.2 times slower than at 25 C. Scaled by that, the worst read
-(0.380, 0.388 and 0.382 ns in the typical view at its load) would take
-5.01 ns in ``sdd``, 5.12 ns in ``sdd6`` and 5.04 ns in ``sdd6_84``, beyond
-the largest clock-to-output of each (4.716, 4.722 and 4.299 ns, so 0.29,
-0.40 and 0.74 ns short). We do not know whether that view is a characterization fault, but
+(0.380, 0.374 and 0.382 ns in the typical view at its load) would take
+5.01 ns in ``sdd``, 4.94 ns in ``sdd6`` and 5.04 ns in ``sdd6_84``, beyond
+the largest clock-to-output of each (4.716, 4.654 and 4.313 ns, so 0.29,
+0.28 and 0.73 ns short). We do not know whether that view is a characterization fault, but
 it is the kit's only figure at a high temperature, and it says that the
 half-cycle read may not close there. No characterization of the macro at the
 slow corner was run.
@@ -346,9 +344,9 @@ names in ``build/sdd6/views_handoff``, made and checked by
 The speed grade ``sdd6_84`` has views of the same names in
 ``build/sdd6_84/views_handoff`` (``make sdd6_84-views sdd6_84-check-views
 sdd6_84-test-views``), written from its own functional constraints with the
-core clock at 11.9 ns. Its model was 0.3 ps optimistic to 7.4 ps
-pessimistic at ``ss_100C_1v60`` and 2.8 ps pessimistic at most at
-``ff_n40C_1v95`` against full timing (run r26). Up to release 2.1 the
+core clock at 11.9 ns. Its model was 0.3 ps optimistic to 7.2 ps
+pessimistic at ``ss_100C_1v60`` and 3.9 ps pessimistic at most at
+``ff_n40C_1v95`` against full timing (run r28). Up to release 2.1 the
 timing model of ``sdd6`` at ``ss_100C_1v60`` was 36.4 ps
 pessimistic on ``hrdata[8]`` (run r22), because the model writer added a
 term for two inputs of one gate that carry one signal switching together,

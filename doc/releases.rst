@@ -9,6 +9,43 @@ is a run of ``make signoff`` whose record is in ``runs/``. The figures below
 are those of the run that each release names. The newest release comes
 first.
 
+Release 3.1
+-----------
+
+Release 3.1 is commit f91477b. Its whole sign-off is run r28 at commit
+0656e14 (``runs/r28_release.rst``, figures in ``runs/signoff.csv``), which
+gave SIGNOFF PASS on all four levels, stepping A equal to release 1.2 byte
+for byte, and all 40 steps of our own checks. The commits after 0656e14
+change only records and documents, and the release-compare step, which now
+also checks the three changed levels against run r28's sums. What changed
+from 3.0:
+
+- The weight run takes the decided words of the overwrite pass that started
+  it and of no later pass. A flag set by the collect of the last slot, and
+  held while the sum schedule runs, gates the collect. Before it, a new
+  ``smp_sym`` that followed a kept set within its pass, or within the
+  decision that the set waited for, made the next pass restart the run, and
+  the decided symbol's centroids, new weights, sums and factors came from
+  the wrong words.
+- Stepping B gets it as change 4, from 7 spares of stepping A's layout (8
+  cells with the AND3 whose input moves), with no cell added, moved or
+  resized. Its first gate list loaded the last-slot compare beyond the slew
+  limit at sign-off while the ECO stage's own check passed it, so the list
+  repeats the compare with a spare inverter.
+- ``sdd6`` and ``sdd6_84`` get it as the derivative's patch
+  ``rtl_weight_run`` and were laid out anew with unchanged settings: setup
+  +0.545 and +0.773 ns, hold +0.095 and +0.090 ns at sign-off.
+- Stepping A's RTL stays frozen, and the fault is its erratum. The weight
+  run's bench, beside the top-level testbench, passes on stepping B, ``sdd6``
+  and the grade and fails on stepping A, and CI and ``make signoff`` run it.
+- The specification and the interface document state nine behaviours that a
+  reader had to guess: framing of a first beat after a sixth beat, the
+  sequence number's count, unused register bits, writes to read-only
+  registers, inputs read only with ``smp_valid``, the weights of a last pass
+  after few kept sets, the set cycles of a set 125 that ends its symbol
+  lost, the order of the factors in a word, and the core edge that takes
+  each event.
+
 Release 3.0
 -----------
 

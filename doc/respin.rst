@@ -584,6 +584,36 @@ design file's build, and the base's design file defines none.
 Release run
 -----------
 
+Run r28 (commit 0656e14) built the respin of release 3.1 from a clean
+checkout, with change 4 added to the three changes of release 1.2. The base
+is the layout of release 1.1, unchanged. The record is
+``runs/r28_release.rst``. Seed 1 passed the electrical check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (release 3.1, run r28)
+     - result
+   * - gate count
+     - change 1: 21 cells, change 2: 22, change 3: 7, change 4: 8 (7
+       spares and the collect's AND3), limit 29
+   * - ECO stage
+     - 110 nets touched, 5 other nets rerouted beside new pins, 0 router
+       markers, 0 antenna violations, 0 wiring faults, 0 slew or load
+       violations on touched nets
+   * - front-end XOR
+     - 29 layers compared, 0 differences
+   * - equivalence
+     - equivalent to the RTL with all four patches, 853 compare points
+   * - clock spacing
+     - 0 places and 0 clock shapes
+   * - sign-off, respin
+     - SIGNOFF PASS (30 checks); setup +0.840 ns at ss, hold +0.055 ns at ff,
+       0 cells added, removed, moved or resized
+
+Release 1.2
+~~~~~~~~~~~
+
 Run r12 (commit 5c189b8) built both steppings of release 1.2 from a clean
 checkout. The base is the layout of release 1.1 (its final DEF equals r11's
 byte for byte), and the respin adds change 3 and the clock spacing bands.

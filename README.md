@@ -10,70 +10,77 @@ block, `sdd`, with nine 256x32 SRAMs, closed at 78 MHz, with a 48 MHz
 AHB-Lite host port.
 
 The RTL of stepping A (`sdd`) is frozen at commit 021c43c. Stepping B
-(`sdd_respin`) is a metal-only respin of its layout with the three patches
+(`sdd_respin`) is a metal-only respin of its layout with the four patches
 in `eco/`: a pen that is not present no longer cancels the weaker pens, a
-sticky `SLIP_SEEN` bit in `PERF_DECISION` reports a code-timing slip, and
-`ID` reads version 2. The six-lane derivative `sdd6` is that patched RTL at
-`LANES` = 6 with the patches of its own in `sdd6/`: seven SRAMs, 280 kS/s
-and a die 17% smaller. `sdd6_84` is `sdd6` closed at 84 MHz.
+sticky `SLIP_SEEN` bit in `PERF_DECISION` reports a code-timing slip, `ID`
+reads version 2, and a weight run collects the readout of its own overwrite
+pass only. The six-lane derivative `sdd6` is the RTL of the first three at
+`LANES` = 6 with the patches of its own in `sdd6/`, the weight run's mend
+among them: seven SRAMs, 280 kS/s and a die 17% smaller. `sdd6_84` is `sdd6`
+closed at 84 MHz.
 
-![sdd6 layout, run r24](runs/r24_sdd6_layout.png)
+![sdd6 layout, run r28](runs/r28_sdd6_layout.png)
 
 ## Status
 
-Release 3.0 is commit 82d0a6a, the record of run r27.
-Its whole sign-off, run r27, rebuilt both steppings, `sdd6` and the speed
-grade `sdd6_84` from a clean checkout of commit 8359d47 with an empty build
-folder, gave SIGNOFF PASS on all four, and passed 39 of the 39 steps of our
-own checks. The synthesized netlists and final DEFs of steppings A and B
-equal those of release 1.2 (run r12), and those of `sdd6` those of release
-2.2, byte for byte (`make release-compare`). `sdd6_84` is `sdd6` closed at
-84 MHz, with no RTL patch of its own, and gives 302.3 kS/s at six lanes.
+Release 3.1 is commit f91477b, the record of run r28. It mends the weight
+run, which took a later pass's readout when a kept set was followed within
+its pass by a new `smp_sym`: stepping B as its change 4 from spares, `sdd6`
+and `sdd6_84` as a patch of the derivative with new layouts. Its whole
+sign-off, run r28, rebuilt all four levels from a clean checkout of commit
+0656e14 with an empty build folder, gave SIGNOFF PASS on all four, and
+passed 40 of the 40 steps of our own checks, the weight run's bench among
+them. Stepping A's synthesized netlist and final DEF equal those of release
+1.2 (run r12) byte for byte (`make release-compare`), and stepping A keeps
+the fault as an erratum. `sdd6_84` is `sdd6` closed at 84 MHz and gives
+302.3 kS/s at six lanes.
 
 ## Targets and results
 
 | target (specification) | `sdd` | `sdd_respin` | `sdd6` | `sdd6_84` |
 | --- | --- | --- | --- | --- |
-| core clock 78 MHz (`sdd6_84` 84 MHz), setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.839 ns | +0.840 ns | +1.014 ns | +0.983 ns at 84 MHz (11.9 ns) |
-| fabric clock 48 MHz (0.6 ns uncertainty), scan clock 20 MHz | met; func setup +3.551 ns at tt, +4.419 ns at ff; shift +22.635 ns at ss | met; +3.550, +4.418, +22.635 ns | met; +3.521, +4.438, +22.592 ns | met; +2.976, +3.700, +21.149 ns |
-| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.055 ns | +0.055 ns | +0.090 ns | +0.088 ns |
-| port budgets: sample bus 5.1 ns, AHB 9.4 ns in and out, reports 6.4 ns | constrained; port skew 0.191 ns (core), 0.024 ns (fabric) at ss; fabric worst setup 5.473 ns at ss (hand-off views) | 0.189 and 0.024 ns; fabric worst setup 5.217 ns, at `hrdata[8]` through the mux2 of change 3 | constrained; port skew 0.093 ns (core 0.076, fabric 0.027, scan 0.093 ns at ss) | constrained; port skew 0.059 ns (core), 0.014 ns (fabric), 0.210 ns (scan) at ss |
+| core clock 78 MHz (`sdd6_84` 84 MHz), setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.839 ns | +0.840 ns | +0.545 ns | +0.773 ns at 84 MHz (11.9 ns) |
+| fabric clock 48 MHz (0.6 ns uncertainty), scan clock 20 MHz | met; func setup +3.551 ns at tt, +4.419 ns at ff; shift +17.720 ns at ss | met; +3.550, +4.418, +17.718 ns | met; +3.607, +4.455, +19.296 ns | met; +2.896, +3.676, +19.837 ns |
+| hold at ff_n40C_1v95, 50 ps uncertainty, both modes | +0.055 ns | +0.055 ns | +0.095 ns | +0.090 ns |
+| port budgets: sample bus 5.1 ns, AHB 9.4 ns in and out, reports 6.4 ns | constrained; port skew 0.191 ns (core), 0.024 ns (fabric), 0.262 ns (scan) at ss; fabric worst setup 5.473 ns at ss (hand-off views, run r24) | 0.189, 0.024 and 0.260 ns; fabric worst setup 5.217 ns, at `hrdata[8]` through the mux2 of change 3 (run r24) | constrained; port skew 0.104 ns (core), 0.017 ns (fabric), 0.205 ns (scan) at ss | constrained; port skew 0.109 ns (core), 0.017 ns (fabric), 0.151 ns (scan) at ss |
 | 2:1, long side and all pins south; outline frozen at 5,555,000 to 5,620,000 um2 (`sdd6`: 4,632,000 to 4,682,000 um2, 46% from the first routed layout) | 3,344 x 1,672 um, 5,591,168 um2; 322 signal pins in order | outline, pins, pin order and ports kept (frozen check) | 3,052 x 1,526 um, 4,657,352 um2, from 2,100,101 um2 of cells, taps and SRAMs (run r14); 322 pins in order | `sdd6`'s outline, 3,052 x 1,526 um, 4,657,352 um2; 322 pins in order |
-| 46% utilization | 46.21% over the core (own check); the sign-off command reads 47.1% (note 2) | the same cells | 45.95%; the sign-off command reads 47.1% | 46.18% (own check, final) |
+| 46% utilization | 46.21% over the core (own check); the sign-off command reads 47.1% (note 2) | the same cells | 46.17% (own check, final); the sign-off command reads 47.4% | 46.12% (own check, final) |
 | signals on met1 to met4, grid on met4 and met5 | no net above met4, supplies up to met5 | the same | the same | the same |
-| static IR drop at most 3% per rail, 5 mW a SRAM | 0.84% VDD, 0.79% VSS (estimate) | 0.84%, 0.79% (estimate) | 0.70% (12.5 mV on VSS), 0.68% on VDD (estimate) | 0.72% (13.0 mV on VSS), 0.70% on VDD (estimate) |
-| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 43 of 2,080 spare cells used | 2.60% (2.80% with ties, final layout; run r24's record first gave the placed figure, corrected in run r25), worst reach 58.3 um, 56.4 um over the strips | 2.589% (2.788% with ties), worst reach 58.3 um |
+| static IR drop at most 3% per rail, 5 mW a SRAM | 0.84% VDD, 0.79% VSS (estimate) | 0.84%, 0.79% (estimate) | 0.69% (12.5 mV on VSS), 0.68% on VDD (estimate) | 0.72% (12.9 mV on VSS), 0.70% on VDD (estimate) |
+| spares 2 to 3% of cell area, every row point within 60 um of each kind | 2.60% (2.80% with ties), worst reach 56.4 um, the same over the driver strips | 50 of 2,080 spare cells used | 2.565% (2.762% with ties, final), worst reach 58.3 um, 56.4 um over the strips | 2.599% (2.799% with ties), worst reach 58.3 um |
 | spare flops on clock leaves and in chains | 416 of 416 | the used flop on a `clk` leaf in its chain | 384 of 384 | 388 of 388 |
 | symbol-end decision at most 28 cycles | 26 (`decision_cycles`) | 26 | 26 | 26 |
 | set cycles at most 260 (300 kS/s) | 228 (`set_cycles`) | 228 | n/a | n/a |
 | set spacing at most 278 cycles (280 kS/s) | n/a | n/a | 278 (`set_spacing`) | 278 (`set_spacing`, at most 280 at 84 MHz), 302.3 kS/s (`sample_rate_ksps`, at least 300) |
 | at least 378 sustained sets, none dropped | n/a | n/a | 505 (`sustained_sets`), 0 (`dropped_sets`) | 505, 0 |
 | every set's own pass within 278 cycles | n/a | n/a | 275 (`pass_cycles`; a symbol's last set reads 292 and is excluded) | 275 (at most 280 at 84 MHz) |
-| about 38,000 cells (36,000 at six lanes) | 49,037 synthesized, 79,200 placed with repair, clock, spare and SRAM driver cells (note 1) | 49,589 synthesized from the patched RTL (reference), 79,200 placed | 45,598 synthesized (sign-off count), 67,801 placed, 72,670 final | 47,021 synthesized (sign-off count), 69,964 placed, 74,473 final |
+| about 38,000 cells (36,000 at six lanes) | 49,037 synthesized, 79,200 placed with repair, clock, spare and SRAM driver cells (note 1) | 49,001 synthesized from the patched RTL (reference, sign-off count), 79,200 placed | 45,806 synthesized (sign-off count), 68,067 placed, 72,857 final | 47,161 synthesized (sign-off count), 69,459 placed, 75,399 final |
 | DRC and LVS clean, antennas, router | 0 markers, LVS clean, 0, 0 | the same | the same | the same |
 | coverage 90% lines and branches | 99.0%, 98.6% | 99.0%, 98.6% | 99.0%, 98.8% | 99.0%, 98.8% |
-| mutants 85% and 70% | 93.3% and 100% | 93.3% and 95% | 93.3% and 95% (mutant 94 survives, proved equivalent) | 93.3% and 95% (the same survivors as `sdd6`) |
-| power (workload) | 96.95 mW, about 72 mW in the SRAMs (estimate) | 96.95 mW (estimate) | 80.05 mW, 56.1 mW in the SRAMs (estimate) | 83.74 mW (estimate) |
-| SRAM inputs at most 0.15 ns at ss (own run report): address, mask, data, chip select, write enable | 0.130, 0.092, 0.095, 0.088, 0.094 ns | the same | 0.123, 0.092, 0.095, 0.094, 0.091 ns | 0.129, 0.089, 0.094, 0.086, 0.095 ns |
-| SRAM read margin (own report, estimate): half-cycle read at ss, SRAM clock-to-output that closes | +4.298 ns, up to 4.716 ns | +4.298 ns, up to 4.717 ns | +4.295 ns, up to 4.722 ns | +3.880 ns, up to 4.299 ns |
+| mutants 85% and 70% | 93.3% and 100% | 93.3% and 95% | 93.3% and 100% (mutants 27 and 28 survive, 94 proved equivalent) | 93.3% and 100% (the same survivors as `sdd6`) |
+| power (workload) | 96.95 mW, about 72 mW in the SRAMs (estimate) | 96.95 mW (estimate) | 79.55 mW, 56.1 mW in the SRAMs (estimate) | 82.70 mW, 57.8 mW in the SRAMs (estimate) |
+| SRAM inputs at most 0.15 ns at ss (own run report): address, mask, data, chip select, write enable | 0.130, 0.092, 0.095, 0.088, 0.094 ns | the same | 0.125, 0.093, 0.095, 0.087, 0.092 ns | 0.125, 0.094, 0.094, 0.091, 0.096 ns |
+| SRAM read margin (own report, estimate): half-cycle read at ss, SRAM clock-to-output that closes | +4.298 ns, up to 4.716 ns | +4.298 ns, up to 4.717 ns | +4.242 ns, up to 4.654 ns | +3.893 ns, up to 4.313 ns |
 | no SRAM 9 access both refused and performed across a core reset, at any clock ratio | erratum: no fault with a reset of three full periods; fails below 39 MHz with a reset of three `hclk` edges | the same | proved (property check, both resets free, ratios 1/4 to 4); the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) | `sdd6`'s RTL and proofs; the access case fails none at 48 and 24 MHz with `clk` at 84 MHz |
 | no event missed at a slow fabric clock | erratum: misses event pairs below 26 MHz | the same | the event case misses none at 48, 24 and 19.5 MHz | the event case misses none at 48, 24 and 19.5 MHz with `clk` at 84 MHz |
 | no configuration copy loaded during a core reset taken after it, at any clock ratio | erratum: the configuration case fails 2,210 of 43,368 at 24 MHz with a reset of 2 T(hclk) | the same | proved (property check, both resets free); the case fails none of 43,368 | `sdd6`'s RTL and proofs; the case fails none of 40,032 at 24 MHz with `clk` at 84 MHz |
+| a weight run takes the decided words of its own overwrite pass only (specification, Weight and position unit) | erratum: the weight run's bench fails cases 1, 2, 3 and 5 (a new `smp_sym` within a kept set's pass or the decision it waits for) | change 4; the bench passes all five cases | `rtl_weight_run`; the bench passes all five cases | the bench passes all five cases with `clk` at 84 MHz |
 | an event raised while both resets are high sets its `STATUS` bit within a bound, unless a fabric reset comes in between | n/a (no event link) | n/a (no event link) | proved (P3, both resets free, ratios 1/4 to 4) at 33 `hclk` edges, counterexample at 32; the event reset case fails none of 169,024, 315,680 and 383,840 at 48, 24 and 19.5 MHz | `sdd6`'s proofs, and again with up to five `clk` edges an `hclk` period; the event reset case fails none of 168,960, 306,210 and 373,680 |
 | `ID` register (version in bits 15:8), checked by the bench in every run | 0x5DD00108 (version 1, 8 lanes) | 0x5DD00208 (version 2); the stepping B run fails on stepping A's RTL | 0x5DD00206 (version 2, 6 lanes) | 0x5DD00206, as `sdd6` |
-| equal to its RTL (B and `sdd6`: the patched RTL) | placed netlist proved (853 compare points, run r11); the sign-off command rests 672 of 33,712 points on random cycles (run r11) | proved (equivalence check and sign-off) | proved by our equivalence check (727 compare points, `scan_en` low); the sign-off command rests 568 of 31,345 points on random cycles | proved by our equivalence check (727 compare points); the sign-off command rests 581 of 31,345 points on random cycles |
+| equal to its RTL (B and `sdd6`: the patched RTL) | placed netlist proved (853 compare points); the sign-off command rests 672 of 33,712 points on random cycles | proved (853 compare points, equivalence check and sign-off); the sign-off command rests 668 of 33,718 points on random cycles | proved by our equivalence check (727 compare points, `scan_en` low); the sign-off command rests 583 of 31,348 points on random cycles | proved by our equivalence check (727 compare points); the sign-off command rests 581 of 31,348 points on random cycles |
 | scan shift, four-state reset | 16 of 16 chains; no unknown after reset, RTL and netlist (run r11) | not given | 16 chains shifted on the final netlist; no unknown control output after reset, RTL and netlist | 16 chains shifted on the final netlist; no unknown after reset |
-| hand-off views, timing models within 5 ps optimistic and 25 ps pessimistic of full timing | checked; 0.9 ps optimistic to 8.0 ps pessimistic at ss | checked; 0.3 to 8.0 ps at ss | GDS, LEF, Liberty, netlist, SPEF and SDC checked with their bad inputs; 0.4 ps optimistic to 7.4 ps pessimistic at ss, 0.0 to 3.8 ps at ff | checked with their bad inputs; 0.3 ps optimistic to 7.4 ps pessimistic at ss, 0.0 to 2.8 ps at ff |
-| respin: each change under 30 gates, from spares only | n/a | change 1: 21 cells (17 spares), change 2: 22 (21 spares), change 3: 7 (5 spares) | n/a | n/a |
+| hand-off views, timing models within 5 ps optimistic and 25 ps pessimistic of full timing | checked; 0.9 ps optimistic to 8.0 ps pessimistic at ss, 0.0 to 3.7 ps at ff | checked; 0.3 to 8.0 ps at ss, 0.0 to 3.8 ps at ff | GDS, LEF, Liberty, netlist, SPEF and SDC checked with their bad inputs; 1.0 ps optimistic to 7.2 ps pessimistic at ss, 0.0 to 3.4 ps at ff | checked with their bad inputs; 0.3 ps optimistic to 7.2 ps pessimistic at ss, 0.0 to 3.9 ps at ff |
+| respin: each change under 30 gates, from spares only | n/a | change 1: 21 cells (17 spares), change 2: 22 (21 spares), change 3: 7 (5 spares), change 4: 8 (7 spares) | n/a | n/a |
 | respin: no new wire or via inside a clock net's non-default spacing | n/a | 0 places (r11: 9), and the router's rule check names 0 (r11: 12) | n/a | n/a |
 | respin: no cell added, moved or resized | n/a | 0 added, 0 removed, 0 moved, 0 resized | n/a | n/a |
 | respin: layers through licon equal by XOR | n/a | 0 differences on 29 layers | n/a | n/a |
 
-Figures of `sdd`, `sdd_respin` and `sdd6` are from the whole sign-off of
-run r24 (commit 6eb56a6, release 2.2) unless the cell names another run, and
-run r27 (commit 8359d47, release 3.0) gave the same. For `sdd` and `sdd_respin` r24 gave
-the same figures as runs r19 and r22, and their layouts are those of run r12
-(release 1.2), the base's that of run r11 (release 1.1). `sdd6_84`'s figures are from run r27, whose layout of the grade equals run r26's byte for byte. Every SRAM figure rests on the SRAM's typical
+Every figure is from the whole sign-off of run r28 (commit 0656e14, release
+3.1) unless the cell names another run. Stepping A's layout is that of run
+r11 (release 1.1), and stepping B's is stepping A's with its four changes.
+The sign-off command reads the shift mode's setup at ss as +17.72 ns on
+stepping A's unchanged layout, where the records of release 1.2 give
++22.635 ns. Every SRAM figure rests on the SRAM's typical
 view and is an estimate. `runs/` has each record.
 
 1. The decision unit alone is about 23,000 cells, because its four
@@ -102,11 +109,13 @@ misses of the errata fail on them. The main ones:
 - Two testbench probe runs fail on the method's known limits
   (`probe-tracking-strict`, `probe-crosstalk-strict`).
 - The sign-off command's comparison of the final netlist with the RTL rests
-  672 of 33,712 compare points (run r11) on random simulation, and 568 of
-  31,345 for `sdd6` (run r24). It checks no density.
+  672 of 33,712 compare points on random simulation, and 583 of 31,348 for
+  `sdd6` (run r28). It checks no density.
 - The respin's gate lists were cut by hand for the base of release 1.1, and
   its spare choice is the first of twelve annealing seeds that passes the
-  electrical check (seed 1 in r12 and r17, seed 2 in r11). A rebuilt base
+  electrical check (seed 1 in r12, r17 and r28, seed 2 in r11). The ECO
+  stage's own slew check passed a first cut of change 4 that the sign-off
+  command failed at 0.534 ns (`eco-electrical-optimistic`). A rebuilt base
   may need another cut (`respin-recut-by-hand`).
 - Errata of steppings A and B (integration notes, section Errata of
   steppings A and B): an SRAM 9 access refused and performed across a core
@@ -115,7 +124,10 @@ misses of the errata fail on them. The main ones:
   reset (`host-answer-slip`), the decision unit's assertion after a legal
   core reset (`erratum-done-assertion`), and a configuration copy loaded
   during such a reset and taken after it, below 39 MHz
-  (`erratum-config-copy`).
+  (`erratum-config-copy`), and in stepping A alone a weight run that takes a
+  later pass's readout when a kept set is followed within its pass by a new
+  `smp_sym` (`erratum-weight-run`); `make weight-run-erratum` runs the weight
+  run's bench on stepping A, where it fails.
   `make race-misses` and `make reset-sweep-misses` run their failing runs.
 - The SRAM figures rest on a typical view with a 10% derate that the kit
   does not support. The kit's only view at 100 C would read too slowly for
@@ -145,14 +157,15 @@ check on the placed design. For `sdd6` it runs the lock, design and testbench
 checks, the spacing case, the strip enable case and the early check on its
 placed design, for `sdd6_84` the flow through placement, the constraint
 checks with their bad input and the early check, and then the quick bad-input cases of the reset sweep, the
-decision unit's assertion, the clear order, the race benches' mutants and the
-handshake proofs. On a fresh clone with an empty build folder and an empty
+decision unit's assertion, the clear order, the race benches' mutants, the
+handshake proofs and the weight run's bench on steppings B and A and on
+`sdd6`. On a fresh clone with an empty build folder and an empty
 HOME it took 591 s at commit 6b3b196 (15 cores).
 
 The whole flow of both steppings, `sdd6` and `sdd6_84`, from RTL to GDS,
-with the sign-off of each, our own checks, and the comparison of both
-steppings with release 1.2 and of `sdd6` with release 2.2 (172 minutes at six
-threads for the flow and twelve for the sign-off command in run r27):
+with the sign-off of each, our own checks, and the comparison of stepping A
+with release 1.2 and of the other three with release 3.1 (164 minutes at six
+threads for the flow and twelve for the sign-off command in run r28):
 
     make signoff
 
