@@ -160,7 +160,7 @@ checks with their bad input and the early check, and then the quick bad-input ca
 decision unit's assertion, the clear order, the race benches' mutants, the
 handshake proofs and the weight run's bench on steppings B and A and on
 `sdd6`. On a fresh clone with an empty build folder and an empty
-HOME it took 591 s at commit 6b3b196 (15 cores).
+HOME it took 676 s at commit 0a65de8 (15 cores).
 
 The whole flow of both steppings, `sdd6` and `sdd6_84`, from RTL to GDS,
 with the sign-off of each, our own checks, and the comparison of stepping A
