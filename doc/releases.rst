@@ -269,12 +269,14 @@ checking out commit fb20cdc and running ``make signoff`` there.
 Patches of the six-lane derivative
 ----------------------------------
 
-The RTL of ``sdd6`` is the base RTL with the three patches of stepping B in
-``eco/`` and the derivative's own patches in ``sdd6/``. After the lane count
-it carries six patches: five fix faults of the host interface's crossings
-and one corrects an assertion. Steppings A and B keep those faults, which
-the integration notes list as errata with their bounds and workarounds
-(section Errata of steppings A and B).
+The RTL of ``sdd6`` is the base RTL with stepping B's patches of changes 1
+to 3 in ``eco/`` and the derivative's own patches in ``sdd6/``. After the
+lane count it carries seven patches: five fix faults of the host interface's
+crossings, one fixes the weight run, and one corrects an assertion.
+Steppings A and B keep the crossing faults, and stepping A keeps the weight
+run's fault, which stepping B mends with its change 4; the integration notes
+list these faults as errata with their bounds and workarounds (section
+Errata of steppings A and B).
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +312,11 @@ the integration notes list as errata with their bounds and workarounds
        has shown the core that it has seen the core's last reset, so that no
        event raised while both resets are high is lost (run r23)
      - 2.2
+   * - ``rtl_weight_run``
+     - a weight run collects the readout of the overwrite pass that started
+       it and of no later pass (the flag of stepping B's change 4, on a flop
+       with a reset pin)
+     - 3.1
 
 Each wing of ``sdd6`` has one SRAM column at the core edge, and the wing's
 third lane stands beside SRAM 9 in the north row, as chosen at placement in
