@@ -11,6 +11,9 @@ RESPIN_SYNTH_DIR = $(RESPIN_DIR)/synth
 
 # RTL and bench patches of the tree, its own eco/*.patch unless named here.
 RESPIN_PATCHES ?=
+# Stepping B's RTL is the base RTL with these patches, which the benches that build stepping B's
+# RTL apply as the tree does.
+STEPPING_B_RTL_PATCHES := $(sort $(wildcard eco/rtl_*.patch))
 # Gate lists, one a change. Each change names its new nets after its file.
 ECO_PATCHES ?= eco/change1.eco eco/change2.eco eco/change3.eco eco/change4.eco
 ECO_CHANGES = $(basename $(notdir $(ECO_PATCHES)))

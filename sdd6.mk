@@ -1,13 +1,14 @@
 # SIX-LANE DERIVATIVE
 # sdd6 is the top module sdd elaborated at LANES = 6 (specification, section Six-lane
-# derivative). Its RTL is a copy of rtl/ with the respin's RTL patches applied, then the
-# derivative's own patches in sdd6/, the first of which sets LANES to 6. The same flow builds it
-# in a folder of its own, with the figures of the derivative's layout in FLOW_LEVEL_SETTINGS.
+# derivative). Its RTL is a copy of rtl/ with stepping B's patches of changes 1 to 3 and of the
+# decision unit's assertion applied, and the derivative's own patches in sdd6/, the first of
+# which sets LANES to 6. The same flow builds it in a folder of its own, with the figures of the
+# derivative's layout in FLOW_LEVEL_SETTINGS.
 SDD6_DIR := build/sdd6
 SDD6_TREE := $(SDD6_DIR)/tree
 SDD6_STAMPS := $(SDD6_DIR)/stamps
 SDD6_PATCHES := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch sdd6/rtl_lanes6.patch \
-  sdd6/rtl_access_reset.patch sdd6/rtl_event_ack.patch sdd6/rtl_decide_assertion.patch \
+  sdd6/rtl_access_reset.patch sdd6/rtl_event_ack.patch eco/rtl_decide_assertion.patch \
   sdd6/rtl_fabric_arm.patch sdd6/rtl_config_reset.patch sdd6/rtl_event_link.patch sdd6/rtl_weight_run.patch
 SDD6_RTL := $(addprefix $(SDD6_TREE)/,$(RTL_FILES))
 # A trial floorplan builds in a folder of its own from settings of its own, such as
