@@ -16,7 +16,7 @@ RACE_MODEL := tests/models/sdd_sync_late.sv
 RACE_RTL_NAMES = $(filter-out sdd_sync.sv,$(notdir $(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 RACE_TREE_B := $(RACE_DIR)/treeB
-RACE_PATCHES_B := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch eco/rtl_change4.patch
+RACE_PATCHES_B := $(STEPPING_B_RTL_PATCHES)
 
 race_rtl_A := rtl
 race_rtl_B := $(RACE_TREE_B)/rtl

@@ -157,7 +157,7 @@ sdd6-spacing-case: sdd6-design
 # from the log.
 PERF_CLEAR_DIR ?= $(SIM_DIR)/perf_clear
 PERF_CLEAR_TREE = $(PERF_CLEAR_DIR)/tree
-PERF_CLEAR_PATCHES := eco/rtl_change1.patch eco/rtl_change2.patch eco/rtl_change3.patch eco/rtl_change4.patch
+PERF_CLEAR_PATCHES = $(STEPPING_B_RTL_PATCHES)
 PERF_CLEAR_RTL = $(patsubst rtl/%,$(PERF_CLEAR_TREE)/rtl/%,$(RESET_RTL_FILES))
 PERF_CLEAR_BAD_RTL = $(subst $(PERF_CLEAR_TREE)/rtl/sdd_seq.sv,$(PERF_CLEAR_DIR)/sdd_seq_clear_wins.sv,$(PERF_CLEAR_RTL))
 PERF_CLEAR_RUN := tb/sdd_model_pkg.sv tb/sdd_tb.sv --top perf_clear_monitor tests/cases/perf_clear_monitor.sv \
