@@ -851,9 +851,11 @@ synchronized core reset is asserted, which happens at least once in every core r
 lasts three cycles of both clocks. In test mode the synchronized core reset
 is the ``rst_n`` pin itself, so the same holds.
 
-The RTL of stepping B is the base RTL with four patches applied, one for
-each change (``rtl_change1`` to ``rtl_change4`` in the ECO folder). The
-second adds the register ``u_seq.slip_seen``, the third sets the version of
+The RTL of stepping B is the base RTL with five patches applied, in the
+ECO folder: one for each change (``rtl_change1`` to ``rtl_change4``), and
+``rtl_decide_assertion``, which corrects an assertion of the decision unit
+and changes no gate, since synthesis leaves assertions out. The second
+change adds the register ``u_seq.slip_seen``, the third sets the version of
 ``ID`` to 2, and the fourth adds the register ``u_wpos.run_collected``.
 
 Spares and the respin
@@ -1126,9 +1128,9 @@ Six-lane derivative
 
 ``sdd6`` is the block at ``LANES`` = 6, with seven SRAMs on an outline of its
 own. It is a full-mask part, so it carries the function of stepping B: its RTL
-is a copy of the base RTL with the first three patches of stepping B applied,
-then the derivative's own patches (the first sets ``LANES`` to 6). ``ID`` reads
-0x5DD00206. Ports, pin order, clocks, modes, constraints and port budgets are
+is a copy of the base RTL with stepping B's patches of changes 1 to 3 and
+``rtl_decide_assertion`` applied, and the derivative's own patches (the
+first sets ``LANES`` to 6). ``ID`` reads 0x5DD00206. Ports, pin order, clocks, modes, constraints and port budgets are
 those of ``sdd``, and steppings A and B are not changed by it. A fault found
 only at six lanes is fixed by a further patch of the derivative, and a fault
 that stepping A shares is listed as an erratum of stepping A. Two faults of
@@ -1139,11 +1141,9 @@ fixed in ``sdd6`` by its patches ``rtl_access_reset`` and ``rtl_event_ack``
 have sampled the core after a fabric reset, by ``rtl_fabric_arm``. A fourth,
 a configuration hold copy loaded during a short core reset and requested
 after it, is fixed by ``rtl_config_reset``. All four are listed as errata of
-A and B in the integration notes. The patch
-``rtl_decide_assertion`` corrects an assertion of the decision unit, which
-synthesis leaves out. The weight run's fault that change 4 of stepping B
-mends is fixed by ``rtl_weight_run``, with the same flag on a flop that has a
-reset pin.
+A and B in the integration notes. The weight run's fault that change 4 of
+stepping B mends is fixed by ``rtl_weight_run``, with the same flag on a flop
+that has a reset pin.
 
 .. list-table::
    :header-rows: 1
