@@ -323,12 +323,17 @@ the current tree.
        cut a decision, at two points of the core reset sweep at every lane
        count. The decision unit itself behaves as specified there.
      - minor (simulation only)
-     - In ``sdd6`` the assertion also wants the core out of reset at every
-       other edge of the window (patch ``rtl_decide_assertion``). A and B
-       keep the assertion. Their synthesized netlists do not contain it.
-     - ``make reset-sweeps`` (the core sweeps of A and B pass only as this
-       erratum, ``sdd6``'s pass), ``make decide-assertion-case`` (the
-       reworded assertion fires when ``done`` never comes).
+     - In stepping B and ``sdd6`` the assertion also wants the core out of
+       reset at every other edge of the window (patch
+       ``rtl_decide_assertion``). Stepping A keeps the assertion as an
+       erratum. No synthesized netlist contains it.
+     - ``make reset-sweeps``: the core sweep and the decision sweep, which
+       resets the core in every cycle of a decision at two lengths, pass
+       plainly on B, ``sdd6`` and ``sdd6_84`` and on A only as this
+       erratum; ``make decision-sweep-case`` (B's RTL without the patch
+       fails the decision sweep on this assertion alone); ``make
+       decide-assertion-case`` (the reworded assertion fires when ``done``
+       never comes).
    * - X3
      - After a fabric reset the host side's acknowledge and ready
        synchronizers restart at 00 and "ready" and are trusted before they
@@ -535,8 +540,9 @@ on it.
 
 E1, X1 to X5, F2 and H1 to H8 are covered by the runs that their rows name,
 which ``make signoff`` runs, except the listed misses: the runs of steppings A
-and B that must fail (``make race-misses`` and ``make reset-sweep-misses``).
-E1, X1, X2, X3 and X4 stay in steppings A and B as errata, and X5 is fixed in
+and B that must fail (``make race-misses``, and ``make reset-sweep-misses``
+on A). E1, X1, X3 and X4 stay in steppings A and B as errata, X2 in stepping
+A alone, and X5 is fixed in
 ``sdd6`` only; A and B never had its link, and their event faults are X1 and
 the clear merge. F1 is covered by the views step of the release run, as its
 record states. G1 and G2 are covered by run r25, G3 by the README, and J1 to

@@ -270,13 +270,16 @@ Patches of the six-lane derivative
 ----------------------------------
 
 The RTL of ``sdd6`` is the base RTL with stepping B's patches of changes 1
-to 3 in ``eco/`` and the derivative's own patches in ``sdd6/``. After the
-lane count it carries seven patches: five fix faults of the host interface's
-crossings, one fixes the weight run, and one corrects an assertion.
-Steppings A and B keep the crossing faults, and stepping A keeps the weight
-run's fault, which stepping B mends with its change 4; the integration notes
-list these faults as errata with their bounds and workarounds (section
-Errata of steppings A and B).
+to 3 in ``eco/``, then the derivative's own patches in ``sdd6/`` with
+stepping B's patch ``rtl_decide_assertion`` among them, also in ``eco/``.
+After the lane count it carries seven patches: five fix faults of the host
+interface's crossings, one fixes the weight run, and one corrects an
+assertion. Steppings A and B keep the crossing faults. Stepping A keeps the
+weight run's fault, which stepping B mends with its change 4, and the
+assertion, which stepping B corrects with the same patch as ``sdd6`` since
+release 3.2. The integration notes list the crossing and weight run faults
+as errata with their bounds and workarounds (section Errata of steppings A
+and B).
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +303,8 @@ Errata of steppings A and B).
        core after a fabric reset
      - 2.1
    * - ``rtl_decide_assertion``
-     - corrects an assertion of the decision unit
+     - corrects an assertion of the decision unit (in ``eco/``; stepping B
+       carries it too from release 3.2)
      - 2.1
    * - ``rtl_config_reset``
      - raises the configuration request only from a cycle that still sees the

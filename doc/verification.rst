@@ -934,7 +934,11 @@ across a symbol of traffic. They run outside the sign-off's bench, through
 Nth point. Each point is run twice: once at the minimum length (3 T(hclk)
 + 0.2 ns for ``rst_n``, three to four ``hclk`` cycles for ``hresetn``,
 released in step with ``hclk``), and once long (400 ``clk`` or 100 ``hclk``
-cycles) with sets still arriving.
+cycles) with sets still arriving. A third run, the decision sweep
+(``+test=decision-reset-sweep``, in ``make reset-sweeps`` on the same four
+levels), resets the core in every cycle from two before a decision's start
+to its last timing write, 20 points at the symbol end, each at the minimum
+length and at twice it, with the core sweep's checks.
 
 .. list-table::
    :header-rows: 1
@@ -1006,15 +1010,41 @@ acknowledge to fall.
 
 The sweeps found one fault, of an assertion (finding X2 of the design
 review): ``a_done_in_budget`` in the decision unit looks back 17 cycles for a
-start, and a minimum core reset that cuts a decision inside that window is
-over before the window is, so the assertion fired at points 7 and 8 (resets
-14 and 8 cycles before the last timing write) at every lane count, and at
-the held pass 10 cycles before it below eight lanes. ``sdd6``'s patch
-``rtl_decide_assertion`` fixes it, and ``make decide-assertion-case`` shows
-the reworded assertion firing on a copy whose decision unit never raises
-``done``. ``make reset-sweeps`` passes the core sweeps of steppings A and B
-only as this erratum: every bench check passed and that assertion alone
-failed. ``make reset-sweep-misses`` runs them plainly and fails.
+start, and a core reset that cuts a decision inside that window is over
+before the window is. On stepping A's RTL the assertion fires at points 7
+and 8 of the core sweep (resets 14 and 8 cycles before the last timing
+write) and at 17 of the 40 points of the decision sweep: minimum resets that
+fall 2 to 12 cycles after the decision's start, and double ones 2 to 7 after
+it. The patch ``rtl_decide_assertion``, which stepping B and ``sdd6`` carry,
+also wants the core out of reset at every other edge of the window, and
+``make decide-assertion-case`` shows the reworded assertion firing on a copy
+of ``sdd6`` whose decision unit never raises ``done``. ``make reset-sweeps``
+passes stepping A's core and decision sweeps only as this erratum: every
+bench check passed and that assertion alone failed. ``make
+reset-sweep-misses`` runs them plainly and fails. The sweeps of the other
+levels are judged plainly. ``make decision-sweep-b`` runs stepping B's
+decision sweep alone, and ``make decision-sweep-case`` is its bad input:
+stepping B's tree without the patch fails the decision sweep at the same 17
+points, on ``a_done_in_budget`` alone, with every bench check passed.
+
+The other assertions that look back over clock edges were read for the same
+cause, a condition sampled before a core reset and judged after it, in the
+RTL of stepping B and ``sdd6``; no proof of this was run. A core reset holds
+``core_rst_n`` low over two ``clk`` edges at least, so the first edge that
+samples it high again still samples reset values. ``a_write_after_decision``,
+``readout_in_order``, ``read_hold_stable`` and ``rpt_data_held`` look back
+one edge from a condition on a register that the reset clears
+(``timing_write``, ``take``, the acknowledge, ``rpt_valid``), which is false
+at that first edge, so both of their samples follow the release; the read
+data that ``read_hold_stable`` holds has no reset and needs none there.
+``readout_whole_pass`` looks back one edge for ``take``, which is false on
+reset values. ``a_write_spacing``
+and ``a_four_writes`` look back at most 15 edges from a timing write or from
+``done``, which come only from a decision that began after the release, so
+they see only that decision's writes. ``acc_hold_stable`` and
+``cfg_hold_stable`` are clocked by ``hclk`` and disabled by ``hresetn``, and
+the registers they read are not cleared by the core reset. The patches of
+``sdd6`` add no assertion.
 
 ``make reset-sweep-case`` is the bad input: a copy of the RTL in which a core
 reset no longer sets ``CORE_RESET`` fails the core sweep on the ``STATUS``
@@ -1385,9 +1415,12 @@ Known misses and weaknesses
 - The fabric reset sweep cannot tell an enable taken just before the reset
   from one lost with it, nor a ``THRESHOLD`` update cut at the symbol end
   from one that was taken, because the reports are the same either way.
-- The core sweeps of steppings A and B fail on the decision unit's assertion
-  ``a_done_in_budget`` (finding X2), which their RTL keeps; ``make
+- Stepping A's core and decision sweeps fail on the decision unit's
+  assertion ``a_done_in_budget`` (finding X2), which its RTL keeps; ``make
   reset-sweep-misses`` runs them as listed misses.
+- The assertions other than ``a_done_in_budget`` that look back over clock
+  edges were checked for a condition sampled before a core reset by reading
+  the RTL, not by a proof.
 - The event case misses events on steppings A and B at 24 and 19.5 MHz of
   ``hclk`` (finding X1), and ``make race-misses`` runs those runs as listed
   misses.

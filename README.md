@@ -10,11 +10,13 @@ block, `sdd`, with nine 256x32 SRAMs, closed at 78 MHz, with a 48 MHz
 AHB-Lite host port.
 
 The RTL of stepping A (`sdd`) is frozen at commit 021c43c. Stepping B
-(`sdd_respin`) is a metal-only respin of its layout with the four patches
+(`sdd_respin`) is a metal-only respin of its layout with the four changes
 in `eco/`: a pen that is not present no longer cancels the weaker pens, a
 sticky `SLIP_SEEN` bit in `PERF_DECISION` reports a code-timing slip, `ID`
 reads version 2, and a weight run collects the readout of its own overwrite
-pass only. The six-lane derivative `sdd6` is the RTL of the first three at
+pass only. Its RTL also carries the patch `rtl_decide_assertion`, which
+corrects an assertion of the decision unit and changes no gate. The six-lane
+derivative `sdd6` is the RTL of the first three changes and that patch at
 `LANES` = 6 with the patches of its own in `sdd6/`, the weight run's mend
 among them: seven SRAMs, 280 kS/s and a die 17% smaller. `sdd6_84` is `sdd6`
 closed at 84 MHz.
@@ -121,14 +123,16 @@ misses of the errata fail on them. The main ones:
   steppings A and B): an SRAM 9 access refused and performed across a core
   reset of only three `hclk` edges, below 39 MHz (`access-reset-race`), event pairs missed below 26 MHz
   (`erratum-event-pairs`), synchronizers trusted too early after a fabric
-  reset (`host-answer-slip`), the decision unit's assertion after a legal
-  core reset (`erratum-done-assertion`), and a configuration copy loaded
+  reset (`host-answer-slip`), and a configuration copy loaded
   during such a reset and taken after it, below 39 MHz
-  (`erratum-config-copy`), and in stepping A alone a weight run that takes a
+  (`erratum-config-copy`); in stepping A alone a weight run that takes a
   later pass's readout when a kept set is followed within its pass by a new
-  `smp_sym` (`erratum-weight-run`); `make weight-run-erratum` runs the weight
-  run's bench on stepping A, where it fails.
-  `make race-misses` and `make reset-sweep-misses` run their failing runs.
+  `smp_sym` (`erratum-weight-run`), and the decision unit's assertion
+  `a_done_in_budget`, which fails after a legal core reset that cuts a
+  decision (`erratum-done-assertion`; stepping B carries the patch
+  `rtl_decide_assertion` that corrects it). `make weight-run-erratum` runs
+  the weight run's bench on stepping A, where it fails, and `make
+  race-misses` and `make reset-sweep-misses` run the other failing runs.
 - The SRAM figures rest on a typical view with a 10% derate that the kit
   does not support. The kit's only view at 100 C would read too slowly for
   the half-cycle read (`sram-typical-view`, `sram-hot-view`), and the SRAM
@@ -157,9 +161,9 @@ check on the placed design. For `sdd6` it runs the lock, design and testbench
 checks, the spacing case, the strip enable case and the early check on its
 placed design, for `sdd6_84` the flow through placement, the constraint
 checks with their bad input and the early check, and then the quick bad-input cases of the reset sweep, the
-decision unit's assertion, the clear order, the race benches' mutants, the
-handshake proofs and the weight run's bench on steppings B and A and on
-`sdd6`. On a fresh clone with an empty build folder and an empty
+decision unit's assertion, stepping B's decision sweep with its bad input,
+the clear order, the race benches' mutants, the handshake proofs and the
+weight run's bench on steppings B and A and on `sdd6`. On a fresh clone with an empty build folder and an empty
 HOME it took 676 s at commit 0a65de8 (15 cores).
 
 The whole flow of both steppings, `sdd6` and `sdd6_84`, from RTL to GDS,
