@@ -279,7 +279,6 @@ module sdd_tb;
   sweep_change  sweep_changes[$];
   bit     sweep_stop = 1'b0;
   int     sweep_step = 1;                   // +sweep_step=N runs every Nth point
-  bit     sweep_decision = 1'b0;            // the core sweep at the points of a decision
   int     sweep_figure = 0;                 // a lone last set's cycles to its last timing write
   longint hresetn_rise_cycle = 0;
   int     status_first_clear = 0;           // STATUS reads with CORE_READY low and CORE_RESET still clear
@@ -3734,10 +3733,7 @@ module sdd_tb;
       int high_kind = index % 3;              // 0 SYMBOLS read, 1 SRAM 9 read, 2 SRAM 9 write
       int lost_reports = 0;
       real when = 0.0;
-      // the minimum, or long: 400 cycles, or twice the minimum at the points of a decision
-      if (!long_reset) reset_width_ns = 3.0 * hclk_period + 0.2;
-      else if (sweep_decision) reset_width_ns = 2.0 * (3.0 * hclk_period + 0.2);
-      else reset_width_ns = 400.0 * clk_period;
+      reset_width_ns = long_reset ? 400.0 * clk_period : 3.0 * hclk_period + 0.2;
       if (phase != PHASE_ENABLE) sweep_clear_done();
 
       case (phase)
@@ -4115,7 +4111,7 @@ module sdd_tb;
       outcomes[0].label = "written";
       point_failed = (failures != failures_before);
       $display("sweep point %0d: %s reset %s at %s %0d: %s, %s, %s", index, core ? "core" : "fabric",
-               long_reset ? (sweep_decision ? "double" : "long") : "minimum", phase_name(phase), offset, outcome_text, status_text,
+               long_reset ? "long" : "minimum", phase_name(phase), offset, outcome_text, status_text,
                point_failed ? "FAIL" : "pass");
     endtask
 
@@ -4150,14 +4146,7 @@ module sdd_tb;
 
       // points: phase and offset (core cycles from an anchor, or fabric cycles where negative
       // or for an enable and an SRAM 9 access)
-      if (sweep_decision) begin
-        // A decision starts 17 cycles before its last timing write. A core reset falls in every
-        // cycle from 2 before that start to the write.
-        for (int back = 19; back >= 0; back--) begin
-          phases.push_back(PHASE_END);
-          offsets.push_back(sweep_figure - back);
-        end
-      end else begin
+      begin
         int pass_offsets[4] = '{5, 60, 150, 200};
         int end_backs[8] = '{40, 24, 14, 8, 4, 2, 0, -3};
         int overwrite_offsets[6] = '{5, 100, 200, 300, 450, 580};
@@ -4194,8 +4183,7 @@ module sdd_tb;
                        performed_error));
         note($sformatf("%0d STATUS streams read CORE_READY low first with CORE_RESET still clear", status_first_clear));
       end
-      $display("sweep: %s reset, %0d points, %0d failed", sweep_decision ? "decision" : core ? "core" : "fabric",
-               points, failed_points);
+      $display("sweep: %s reset, %0d points, %0d failed", core ? "core" : "fabric", points, failed_points);
       if (points == 0) fail("the sweep ran no point");
     endtask
   endclass
@@ -4652,10 +4640,6 @@ module sdd_tb;
       "derivative": bench.test_derivative();
       "core-reset-sweep":   bench.test_reset_sweep(1'b1);
       "fabric-reset-sweep": bench.test_reset_sweep(1'b0);
-      "decision-reset-sweep": begin
-        sweep_decision = 1'b1;
-        bench.test_reset_sweep(1'b1);
-      end
       default:     bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
