@@ -1,13 +1,12 @@
 # RESET SWEEPS
 # Core and fabric resets at points across a symbol of traffic, each alone, at the minimum length
-# and a longer one, and core resets in every cycle of a symbol's decision (the decision sweep),
-# run as the bench's sweep tests outside the sign-off's bench. Stepping A runs
+# and a longer one, run as the bench's sweep tests outside the sign-off's bench. Stepping A runs
 # the design file's RTL, stepping B the RTL and bench of the respin's patches, and sdd6 the
 # derivative's design file. sdd6_84 runs sdd6's design file with clk at the speed grade's
 # 11.9 ns, the other levels at 12.82 ns. Each run keeps its log, and the target fails when any
 # run fails.
 SWEEP_DIR := build/sweep
-SWEEP_KINDS := core fabric decision
+SWEEP_KINDS := core fabric
 SWEEP_LEVELS := sdd sdd_respin sdd6 sdd6_84
 SWEEP_LIMIT_NS := 200000000
 SWEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -69,10 +68,10 @@ sweep-sdd6_84-%: sdd6-design
 
 # Stepping A's assertion a_done_in_budget in the decision unit looks back 17 cycles across a core
 # reset that cut the decision, and fails on a legal reset (mended in stepping B and sdd6 by the
-# patch rtl_decide_assertion). Stepping A's core and decision sweeps therefore count as errata
-# here: they pass only when every bench check passed and that assertion is the only one that
-# failed. reset-sweep-misses runs them plainly, as the listed misses.
-SWEEP_ERRATA := sdd_core sdd_decision
+# patch rtl_decide_assertion). Stepping A's core sweep therefore counts as an erratum here: it
+# passes only when every bench check passed and that assertion is the only one that failed.
+# reset-sweep-misses runs it plainly, as the listed miss.
+SWEEP_ERRATA := sdd_core
 SWEEP_ERRATUM_ASSERTION := a_done_in_budget
 
 reset-sweeps: $(foreach level,$(SWEEP_LEVELS),$(addprefix sweep-$(level)-,$(SWEEP_KINDS)))
@@ -125,9 +124,9 @@ reset-sweep-case:
 	  || { echo "failed: the framing run did not fail on SYMBOLS, log $(SWEEP_CASE_DIR)/dropped_set_unseen.log"; exit 1; }
 	@echo "reset-sweep-case: a model never told of a dropped set was caught: $$(grep -m 1 'symbol C, lost' $(SWEEP_CASE_DIR)/dropped_set_unseen.log | cut -c1-120)"
 
-# The listed misses: stepping A's core and decision sweeps, judged plainly.
+# The listed miss: stepping A's core sweep, judged plainly.
 .PHONY: reset-sweep-misses
-reset-sweep-misses: sweep-sdd-core sweep-sdd-decision
+reset-sweep-misses: sweep-sdd-core
 	@status=0; for run in $(SWEEP_ERRATA); do \
 	  read code seconds < $(SWEEP_DIR)/$$run.status || code=1; \
 	  echo "reset-sweep-misses: $$run exit $$code, $$(grep -c 'concurrent assertion failed' $(SWEEP_DIR)/$$run.log) assertion failures, log $(SWEEP_DIR)/$$run.log"; \
@@ -148,31 +147,38 @@ decide-assertion-case: sdd6-design
 	  $(subst $(SDD6_TREE)/,$(DECIDE_CASE_DIR)/,$(SDD6_BENCH_INPUTS)) +test=edges +period_ns=12.82)
 	@echo "decide-assertion-case: a decision unit that never raises done fails a_done_in_budget, log $(DECIDE_CASE_DIR)/edges.log"
 
-# Stepping B's decision sweep, judged plainly: every bench check and every assertion must pass.
-# Its bad input is stepping B's tree without the patch rtl_decide_assertion, on which the sweep
-# must fail, with every bench check passed and a_done_in_budget the only assertion that failed.
-DECISION_CASE_DIR := $(SWEEP_DIR)/decision_case
-.PHONY: decision-sweep-b decision-sweep-case
-decision-sweep-b: sweep-sdd_respin-decision
-	@read code seconds < $(SWEEP_DIR)/sdd_respin_decision.status || code=1; \
-	echo "decision-sweep-b: $$(grep -m 1 '^sweep: ' $(SWEEP_DIR)/sdd_respin_decision.log || echo 'no summary'),"\
-	  "$$(grep -c 'concurrent assertion failed' $(SWEEP_DIR)/sdd_respin_decision.log) assertion failures, exit $$code,"\
-	  "log $(SWEEP_DIR)/sdd_respin_decision.log"; \
+# Stepping B's core sweep, judged plainly: every bench check and every assertion must pass, at
+# points 7 and 8 among the others, whose minimum resets cut a decision. Its bad input is stepping
+# B's tree without the patch rtl_decide_assertion, on which the sweep must fail, with every bench
+# check passed and a_done_in_budget the only assertion that failed, and only at points of the
+# symbol end.
+CORE_SWEEP_CASE_DIR := $(SWEEP_DIR)/core_b_case
+CORE_SWEEP_CASE_PATCHES = $(filter-out eco/rtl_decide_assertion.patch,$(SWEEP_RESPIN_PATCHES))
+.PHONY: core-sweep-b core-sweep-b-case
+core-sweep-b: sweep-sdd_respin-core
+	@read code seconds < $(SWEEP_DIR)/sdd_respin_core.status || code=1; \
+	echo "core-sweep-b: $$(grep -m 1 '^sweep: ' $(SWEEP_DIR)/sdd_respin_core.log || echo 'no summary'),"\
+	  "$$(grep -c 'concurrent assertion failed' $(SWEEP_DIR)/sdd_respin_core.log) assertion failures, exit $$code,"\
+	  "log $(SWEEP_DIR)/sdd_respin_core.log"; \
 	test "$$code" = 0
 
-decision-sweep-case:
-	$(call sweep_tree,$(DECISION_CASE_DIR),$(filter-out eco/rtl_decide_assertion.patch,$(SWEEP_RESPIN_PATCHES)))
-	grep -q 'localparam string STEPPING = "B";' $(DECISION_CASE_DIR)/tb/sdd_model_pkg.sv \
+core-sweep-b-case:
+	$(call sweep_tree,$(CORE_SWEEP_CASE_DIR),$(CORE_SWEEP_CASE_PATCHES))
+	grep -q 'localparam string STEPPING = "B";' $(CORE_SWEEP_CASE_DIR)/tb/sdd_model_pkg.sv \
 	  || { echo "MISS the case's tree is not stepping B's"; exit 1; }
-	! grep -q '$$past(core_rst_n' $(DECISION_CASE_DIR)/rtl/sdd_decide.sv || { echo "MISS the case's tree carries the mend"; exit 1; }
-	log=$(DECISION_CASE_DIR)/decision.log; \
-	if $(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(addprefix $(DECISION_CASE_DIR)/,$(SWEEP_RTL) tb/sdd_model_pkg.sv tb/sdd_tb.sv) \
-	  +test=decision-reset-sweep +period_ns=12.82 +limit_ns=$(SWEEP_LIMIT_NS) > $$log 2>&1; then \
-	  echo "failed: the decision sweep passed on stepping B without the mend, log $$log"; exit 1; fi; \
-	grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^sweep: decision reset, [0-9]* points, 0 failed$$' $$log \
+	! grep -q '$$past(core_rst_n' $(CORE_SWEEP_CASE_DIR)/rtl/sdd_decide.sv || { echo "MISS the case's tree carries the mend"; exit 1; }
+	log=$(CORE_SWEEP_CASE_DIR)/core.log; \
+	if $(SIM_CMD) --top sdd_tb $(SIM_MODELS) $(addprefix $(CORE_SWEEP_CASE_DIR)/,$(SWEEP_RTL) tb/sdd_model_pkg.sv tb/sdd_tb.sv) \
+	  +test=core-reset-sweep +period_ns=12.82 +limit_ns=$(SWEEP_LIMIT_NS) > $$log 2>&1; then \
+	  echo "failed: the core sweep passed on stepping B without the mend, log $$log"; exit 1; fi; \
+	grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^sweep: core reset, [0-9]* points, 0 failed$$' $$log \
 	  || { echo "failed: a bench check failed on the case, log $$log"; exit 1; }; \
 	scopes=$$(grep -A1 'concurrent assertion failed' $$log | grep -o 'Scope: [^ ]*' | sort -u); \
 	test -n "$$scopes" && test "$$(echo "$$scopes" | grep -cv '\.a_done_in_budget$$')" = 0 \
 	  || { echo "failed: not a_done_in_budget alone: $$scopes, log $$log"; exit 1; }; \
-	echo "decision-sweep-case: stepping B without the mend fails a_done_in_budget $$(grep -c 'concurrent assertion failed' $$log) times"\
-	  "in $$(grep -m 1 '^sweep: ' $$log), and every bench check passes, log $$log"
+	points=$$(awk '/concurrent assertion failed/ { failed = 1 } /^sweep point / && failed { print; failed = 0 }' $$log); \
+	test -n "$$points" && ! echo "$$points" | grep -v ' at symbol end ' \
+	  || { echo "failed: the assertion failed at a point outside the symbol end, log $$log"; exit 1; }; \
+	echo "core-sweep-b-case: stepping B without the mend fails a_done_in_budget at sweep points"\
+	  "$$(echo "$$points" | sed 's/^sweep point \([0-9]*\):.*/\1/' | tr '\n' ' ')($$(grep -m 1 '^sweep: ' $$log)),"\
+	  "every bench check passed, log $$log"
