@@ -274,7 +274,7 @@ ci:
 	  "$(MAKE) sdd6-spacing-case" \
 	  "$(MAKE) sdd6-place sdd6-test-strip-enable && $(SIGNOFF) run signoff/sdd6.toml --early $(SDD6_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6-early" \
 	  "$(MAKE) sdd6_84-place sdd6_84-check-constraints sdd6_84-test-constraints && $(SIGNOFF) run signoff/sdd6_84.toml --early $(SDD6_84_DIR)/4_place.def -j 8 --out $(CI_OUT)/ci-sdd6_84-early" \
-	  "$(MAKE) reset-sweep-case decide-assertion-case decision-sweep-b decision-sweep-case perf-clear-order-case race-bench-cases handshake-proof-cases" \
+	  "$(MAKE) reset-sweep-case decide-assertion-case core-sweep-b core-sweep-b-case perf-clear-order-case race-bench-cases handshake-proof-cases" \
 	  "$(MAKE) weight-run-case weight-run-erratum"
 
 # SIGN-OFF
@@ -329,7 +329,7 @@ signoff: gds picture
 	  "$(MAKE) sram-margin respin-sram-margin sdd6-sram-margin sdd6_84-sram-margin sram-margin-case" \
 	  "$(MAKE) race-cases race-errata race-bench-cases" \
 	  "$(MAKE) handshake-proofs handshake-proof-cases handshake-proofs-grade" \
-	  "$(MAKE) reset-sweeps reset-sweep-case decide-assertion-case decision-sweep-case" \
+	  "$(MAKE) reset-sweeps reset-sweep-case decide-assertion-case core-sweep-b-case" \
 	  "$(MAKE) lanes7-bench lanes7-rate lanes7-beyond-case lanes7-reset-sweeps" \
 	  "$(MAKE) model-check perf-clear-order-case sdd6-mutant-proof-cases" \
 	  "$(MAKE) weight-run-case weight-run-erratum"
