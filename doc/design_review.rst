@@ -327,11 +327,10 @@ the current tree.
        reset at every other edge of the window (patch
        ``rtl_decide_assertion``). Stepping A keeps the assertion as an
        erratum. No synthesized netlist contains it.
-     - ``make reset-sweeps``: the core sweep and the decision sweep, which
-       resets the core in every cycle of a decision at two lengths, pass
-       plainly on B, ``sdd6`` and ``sdd6_84`` and on A only as this
-       erratum; ``make decision-sweep-case`` (B's RTL without the patch
-       fails the decision sweep on this assertion alone); ``make
+     - ``make reset-sweeps`` (the core sweeps pass plainly on B, ``sdd6``
+       and ``sdd6_84`` and on A only as this erratum), ``make
+       core-sweep-b-case`` (B's RTL without the patch fails the core sweep
+       at points 7 and 8 on this assertion alone), ``make
        decide-assertion-case`` (the reworded assertion fires when ``done``
        never comes).
    * - X3

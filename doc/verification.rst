@@ -934,11 +934,7 @@ across a symbol of traffic. They run outside the sign-off's bench, through
 Nth point. Each point is run twice: once at the minimum length (3 T(hclk)
 + 0.2 ns for ``rst_n``, three to four ``hclk`` cycles for ``hresetn``,
 released in step with ``hclk``), and once long (400 ``clk`` or 100 ``hclk``
-cycles) with sets still arriving. A third run, the decision sweep
-(``+test=decision-reset-sweep``, in ``make reset-sweeps`` on the same four
-levels), resets the core in every cycle from two before a decision's start
-to its last timing write, 20 points at the symbol end, each at the minimum
-length and at twice it, with the core sweep's checks.
+cycles) with sets still arriving.
 
 .. list-table::
    :header-rows: 1
@@ -1012,20 +1008,21 @@ The sweeps found one fault, of an assertion (finding X2 of the design
 review): ``a_done_in_budget`` in the decision unit looks back 17 cycles for a
 start, and a core reset that cuts a decision inside that window is over
 before the window is. On stepping A's RTL the assertion fires at points 7
-and 8 of the core sweep (resets 14 and 8 cycles before the last timing
-write) and at 17 of the 40 points of the decision sweep: minimum resets that
-fall 2 to 12 cycles after the decision's start, and double ones 2 to 7 after
-it. The patch ``rtl_decide_assertion``, which stepping B and ``sdd6`` carry,
+and 8 of the core sweep, minimum resets 14 and 8 cycles before the last
+timing write. The patch ``rtl_decide_assertion``, which stepping B and ``sdd6`` carry,
 also wants the core out of reset at every other edge of the window, and
 ``make decide-assertion-case`` shows the reworded assertion firing on a copy
 of ``sdd6`` whose decision unit never raises ``done``. ``make reset-sweeps``
-passes stepping A's core and decision sweeps only as this erratum: every
-bench check passed and that assertion alone failed. ``make
-reset-sweep-misses`` runs them plainly and fails. The sweeps of the other
-levels are judged plainly. ``make decision-sweep-b`` runs stepping B's
-decision sweep alone, and ``make decision-sweep-case`` is its bad input:
-stepping B's tree without the patch fails the decision sweep at the same 17
-points, on ``a_done_in_budget`` alone, with every bench check passed.
+passes stepping A's core sweep only as this erratum: every bench check
+passed and that assertion alone failed. ``make reset-sweep-misses`` runs it
+plainly and fails. The sweeps of the other levels are judged plainly. ``make
+core-sweep-b`` runs stepping B's core sweep alone, and ``make
+core-sweep-b-case`` is its bad input: stepping B's tree without the patch
+fails the core sweep at the same points 7 and 8, on ``a_done_in_budget``
+alone, with every bench check passed. The testbench is held to its locked
+copy, so no sweep with more points inside a decision was added; only these
+two points of each core sweep cut a decision and end their reset inside the
+assertion's window.
 
 The other assertions that look back over clock edges were read for the same
 cause, a condition sampled before a core reset and judged after it, in the
@@ -1415,9 +1412,12 @@ Known misses and weaknesses
 - The fabric reset sweep cannot tell an enable taken just before the reset
   from one lost with it, nor a ``THRESHOLD`` update cut at the symbol end
   from one that was taken, because the reports are the same either way.
-- Stepping A's core and decision sweeps fail on the decision unit's
-  assertion ``a_done_in_budget`` (finding X2), which its RTL keeps; ``make
-  reset-sweep-misses`` runs them as listed misses.
+- Stepping A's core sweep fails on the decision unit's assertion
+  ``a_done_in_budget`` (finding X2), which its RTL keeps; ``make
+  reset-sweep-misses`` runs it as a listed miss.
+- Only points 7 and 8 of the core sweep cut a decision and end their reset
+  inside the assertion's window; the testbench is held to its locked copy,
+  so no denser sweep was added.
 - The assertions other than ``a_done_in_budget`` that look back over clock
   edges were checked for a condition sampled before a core reset by reading
   the RTL, not by a proof.

@@ -161,7 +161,7 @@ check on the placed design. For `sdd6` it runs the lock, design and testbench
 checks, the spacing case, the strip enable case and the early check on its
 placed design, for `sdd6_84` the flow through placement, the constraint
 checks with their bad input and the early check, and then the quick bad-input cases of the reset sweep, the
-decision unit's assertion, stepping B's decision sweep with its bad input,
+decision unit's assertion, stepping B's core reset sweep with its bad input,
 the clear order, the race benches' mutants, the handshake proofs and the
 weight run's bench on steppings B and A and on `sdd6`. On a fresh clone with an empty build folder and an empty
 HOME it took 676 s at commit 0a65de8 (15 cores).
