@@ -299,3 +299,13 @@ standard-cell area without taps, spares included.
      - 0 in all four
      - 46.21% A, 46.17% sdd6, 46.12% sdd6_84
      - 779,606 A, 730,556 sdd6, 728,556 sdd6_84
+   * - r29
+     - d33c9e0
+     - release 3.2: stepping B's RTL carries rtl_decide_assertion, no gate changed; SIGNOFF PASS on all four levels, every netlist and final DEF equal to r28, 40 of 40 steps of our own checks
+     - +0.839 A, +0.840 B, +0.545 sdd6, +0.773 sdd6_84
+     - 0.000
+     - +0.055 A and B, +0.095 sdd6, +0.090 sdd6_84
+     - as r28 (same layouts)
+     - 0 in all four
+     - 46.21% A, 46.17% sdd6, 46.12% sdd6_84
+     - 779,606 A, 730,556 sdd6, 728,556 sdd6_84
