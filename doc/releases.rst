@@ -9,6 +9,27 @@ is a run of ``make signoff`` whose record is in ``runs/``. The figures below
 are those of the run that each release names. The newest release comes
 first.
 
+Release 3.2
+-----------
+
+Release 3.2 is commit 3443e84. Its whole sign-off is run r29 at commit
+d33c9e0 (``runs/r29_release.rst``, figures in ``runs/signoff.csv``), which
+gave SIGNOFF PASS on all four levels, passed 40 of the 40 steps of our own checks, and every
+synthesized netlist and final DEF equal to release 3.1's byte for byte. The
+commits after d33c9e0 change only records and documents. What changed from
+3.1:
+
+- Stepping B's RTL carries the patch ``rtl_decide_assertion`` after its four
+  changes, so that the decision unit's assertion ``a_done_in_budget`` no
+  longer fails after a legal core reset that cuts a decision. The patch is
+  the one ``sdd6`` has carried since release 2.1, now in ``eco/``. It
+  changes no gate: stepping B's netlist, layout, spare map and XOR result
+  are those of release 3.1.
+- Stepping B's core reset sweep is judged plainly and passes; on its tree
+  without the patch it fails at points 7 and 8 (``make core-sweep-b-case``,
+  in CI and ``make signoff``). Stepping A keeps the assertion as its
+  erratum.
+
 Release 3.1
 -----------
 

@@ -23,7 +23,9 @@ scan chain list and run-time views in the same folder, and they write only to
      - result in ``build/respin``
    * - ``respin-tree``
      - copies the tracked files of ``RESPIN_REVISION`` (``HEAD``) and applies
-       its ``eco/*.patch`` exactly, RTL and bench
+       its ``eco/*.patch`` exactly: the RTL patches of the four changes,
+       ``rtl_decide_assertion`` (an assertion of the decision unit, no
+       gate) and the bench's stepping
      - ``tree/``
    * - ``respin-synth``
      - synthesizes the patched RTL with the flow's own synthesis, as the
@@ -584,15 +586,17 @@ design file's build, and the base's design file defines none.
 Release run
 -----------
 
-Run r28 (commit 0656e14) built the respin of release 3.1 from a clean
-checkout, with change 4 added to the three changes of release 1.2. The base
-is the layout of release 1.1, unchanged. The record is
-``runs/r28_release.rst``. Seed 1 passed the electrical check.
+Run r29 (commit d33c9e0) built the respin of release 3.2 from a clean
+checkout: the four changes of release 3.1 on the layout of release 1.1,
+unchanged, with the tree's RTL carrying ``rtl_decide_assertion`` as well.
+Its reference netlist and final DEF equal run r28's byte for byte, and so
+do its figures. The record is ``runs/r29_release.rst``. Seed 1 passed the
+electrical check.
 
 .. list-table::
    :header-rows: 1
 
-   * - check (release 3.1, run r28)
+   * - check (release 3.2, run r29)
      - result
    * - gate count
      - change 1: 21 cells, change 2: 22, change 3: 7, change 4: 8 (7
@@ -604,7 +608,7 @@ is the layout of release 1.1, unchanged. The record is
    * - front-end XOR
      - 29 layers compared, 0 differences
    * - equivalence
-     - equivalent to the RTL with all four patches, 853 compare points
+     - equivalent to the RTL with all five RTL patches, 853 compare points
    * - clock spacing
      - 0 places and 0 clock shapes
    * - sign-off, respin

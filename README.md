@@ -25,6 +25,15 @@ closed at 84 MHz.
 
 ## Status
 
+Release 3.2 is commit 3443e84, the record of run r29. Stepping B's RTL
+carries the patch `rtl_decide_assertion`, so that the decision unit's
+assertion `a_done_in_budget` no longer fails after a legal core reset that
+cuts a decision; the assertion is not synthesized, and no netlist or layout
+changed. Its whole sign-off, run r29, rebuilt all four levels from a clean
+checkout of commit d33c9e0 with an empty build folder, gave SIGNOFF PASS on
+all four, passed 40 of the 40 steps of our own checks, and every
+synthesized netlist and final DEF equals release 3.1's byte for byte. Stepping A keeps the assertion as an erratum.
+
 Release 3.1 is commit f91477b, the record of run r28. It mends the weight
 run, which took a later pass's readout when a kept set was followed within
 its pass by a new `smp_sym`: stepping B as its change 4 from spares, `sdd6`
@@ -66,6 +75,7 @@ the fault as an erratum. `sdd6_84` is `sdd6` closed at 84 MHz and gives
 | no SRAM 9 access both refused and performed across a core reset, at any clock ratio | erratum: no fault with a reset of three full periods; fails below 39 MHz with a reset of three `hclk` edges | the same | proved (property check, both resets free, ratios 1/4 to 4); the access case fails none at 48 and 24 MHz, also with a reset of 2 T(hclk) | `sdd6`'s RTL and proofs; the access case fails none at 48 and 24 MHz with `clk` at 84 MHz |
 | no event missed at a slow fabric clock | erratum: misses event pairs below 26 MHz | the same | the event case misses none at 48, 24 and 19.5 MHz | the event case misses none at 48, 24 and 19.5 MHz with `clk` at 84 MHz |
 | no configuration copy loaded during a core reset taken after it, at any clock ratio | erratum: the configuration case fails 2,210 of 43,368 at 24 MHz with a reset of 2 T(hclk) | the same | proved (property check, both resets free); the case fails none of 43,368 | `sdd6`'s RTL and proofs; the case fails none of 40,032 at 24 MHz with `clk` at 84 MHz |
+| no assertion fails after a legal core reset (integration notes, Clocks and resets) | erratum: `a_done_in_budget` fails at points 7 and 8 of the core reset sweep, where a minimum reset cuts a decision | `rtl_decide_assertion`; the core sweep passes plainly (104 points), and fails at points 7 and 8 without the patch | the same patch; the core sweep passes (114 points) | the core sweep passes (114 points) with `clk` at 84 MHz |
 | a weight run takes the decided words of its own overwrite pass only (specification, Weight and position unit) | erratum: the weight run's bench fails cases 1, 2, 3 and 5 (a new `smp_sym` within a kept set's pass or the decision it waits for) | change 4; the bench passes all five cases | `rtl_weight_run`; the bench passes all five cases | the bench passes all five cases with `clk` at 84 MHz |
 | an event raised while both resets are high sets its `STATUS` bit within a bound, unless a fabric reset comes in between | n/a (no event link) | n/a (no event link) | proved (P3, both resets free, ratios 1/4 to 4) at 33 `hclk` edges, counterexample at 32; the event reset case fails none of 169,024, 315,680 and 383,840 at 48, 24 and 19.5 MHz | `sdd6`'s proofs, and again with up to five `clk` edges an `hclk` period; the event reset case fails none of 168,960, 306,210 and 373,680 |
 | `ID` register (version in bits 15:8), checked by the bench in every run | 0x5DD00108 (version 1, 8 lanes) | 0x5DD00208 (version 2); the stepping B run fails on stepping A's RTL | 0x5DD00206 (version 2, 6 lanes) | 0x5DD00206, as `sdd6` |
@@ -77,8 +87,9 @@ the fault as an erratum. `sdd6_84` is `sdd6` closed at 84 MHz and gives
 | respin: no cell added, moved or resized | n/a | 0 added, 0 removed, 0 moved, 0 resized | n/a | n/a |
 | respin: layers through licon equal by XOR | n/a | 0 differences on 29 layers | n/a | n/a |
 
-Every figure is from the whole sign-off of run r28 (commit 0656e14, release
-3.1) unless the cell names another run. Stepping A's layout is that of run
+Every figure is from the whole sign-off of run r29 (commit d33c9e0, release
+3.2), whose sign-off records and builds equal run r28's (commit 0656e14,
+release 3.1), unless the cell names another run. Stepping A's layout is that of run
 r11 (release 1.1), and stepping B's is stepping A's with its four changes.
 The sign-off command reads the shift mode's setup at ss as +17.72 ns on
 stepping A's unchanged layout, where the records of release 1.2 give
@@ -164,12 +175,14 @@ checks with their bad input and the early check, and then the quick bad-input ca
 decision unit's assertion, stepping B's core reset sweep with its bad input,
 the clear order, the race benches' mutants, the handshake proofs and the
 weight run's bench on steppings B and A and on `sdd6`. On a fresh clone with an empty build folder and an empty
-HOME it took 676 s at commit 0a65de8 (15 cores).
+HOME it took 805 s at commit d33c9e0 (15 cores; `ci: 13 passed, 0 failed`),
+while run r29's own checks ran beside it.
 
 The whole flow of both steppings, `sdd6` and `sdd6_84`, from RTL to GDS,
 with the sign-off of each, our own checks, and the comparison of stepping A
-with release 1.2 and of the other three with release 3.1 (164 minutes at six
-threads for the flow and twelve for the sign-off command in run r28):
+with release 1.2 and of the other three with release 3.1 (189 minutes at six
+threads for the flow and twelve for the sign-off command in run r29, 13 of
+them beside a CI run):
 
     make signoff
 
