@@ -270,10 +270,10 @@ the current tree.
        two, and gave no place for a fix needed only at six lanes that keeps
        steppings A and B byte for byte.
      - moderate
-     - The three patches of stepping B are named (the third is the version
-       in ``ID``), and a fix of the derivative alone is a patch of its own,
-       applied after them to the same copy of the RTL, with its own
-       equivalence run.
+     - Stepping B's patches of changes 1 to 3 are named (the third is the
+       version in ``ID``), and a fix of the derivative alone is a patch of
+       its own, applied after them to the same copy of the RTL, with its
+       own equivalence run.
      - The equivalence of ``sdd6``'s final netlist with its patched RTL at
        ``LANES`` = 6 (``make sdd6-equiv-place`` and the sign-off command's
        comparison with the RTL), the bench's ``ID`` check of 0x5DD00206 in
