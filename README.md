@@ -175,8 +175,7 @@ checks with their bad input and the early check, and then the quick bad-input ca
 decision unit's assertion, stepping B's core reset sweep with its bad input,
 the clear order, the race benches' mutants, the handshake proofs and the
 weight run's bench on steppings B and A and on `sdd6`. On a fresh clone with an empty build folder and an empty
-HOME it took 805 s at commit d33c9e0 (15 cores; `ci: 13 passed, 0 failed`),
-while run r29's own checks ran beside it.
+HOME it took 597 s at commit 70253df (15 cores; `ci: 13 passed, 0 failed`).
 
 The whole flow of both steppings, `sdd6` and `sdd6_84`, from RTL to GDS,
 with the sign-off of each, our own checks, and the comparison of stepping A
